@@ -24,7 +24,7 @@ set agree_ps 0.01
 set leakage_cut_pct 15.0
 set epsilon 1e-6
 
-# file helpers
+# file reading
 
 proc lines_of {file} {
     if {![file readable $file]} { error "$file is missing" }
@@ -260,6 +260,7 @@ proc bar_timing {} {
 
     set met 0
     set broken {}
+    set lost {}
     set worse {}
     set closest ""
     foreach key [lsort [dict keys $start]] {
@@ -268,13 +269,12 @@ proc bar_timing {} {
         set before [dict get $start $key]
         set after [dict get $result $key]
 
-        # endpoints that met
+        # endpoints that met, and endpoints no longer timed
         dict for {endpoint slack} $before {
-            if {$slack < 0} continue
-            incr met
+            if {$slack >= 0} { incr met }
             if {![dict exists $after $endpoint]} {
-                lappend broken [format "%s %s %.2f -> no row" $key $endpoint $slack]
-            } elseif {[dict get $after $endpoint] < 0} {
+                lappend lost [format "%s %s %.2f -> no row" $key $endpoint $slack]
+            } elseif {$slack >= 0 && [dict get $after $endpoint] < 0} {
                 lappend broken [format "%s %s %.2f -> %.2f" $key $endpoint $slack [dict get $after $endpoint]]
             }
         }
@@ -305,14 +305,18 @@ proc bar_timing {} {
         append text ", [llength $broken] of them fail now: [join [lrange $broken 0 2] {, }]"
         if {[llength $broken] > 3} { append text " and [expr {[llength $broken] - 3}] more" }
     } else {
-        append text " and all still meet"
+        append text " and none of them fails now"
+    }
+    if {[llength $lost]} {
+        append text "; [llength $lost] endpoints are no longer timed: [join [lrange $lost 0 2] {, }]"
+        if {[llength $lost] > 3} { append text " and [expr {[llength $lost] - 3}] more" }
     }
     if {[llength $worse]} {
         append text "; beyond the noise: [join $worse {, }]"
     } else {
         append text "; WNS and TNS within the noise, closest [lindex $closest 1]"
     }
-    list [expr {![llength $broken] && ![llength $worse]}] $text
+    list [expr {![llength $broken] && ![llength $lost] && ![llength $worse]}] $text
 }
 
 proc bar_electrical {} {

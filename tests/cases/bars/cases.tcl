@@ -53,6 +53,11 @@ case met_lost {PASS FAIL PASS PASS} {func/slow max u_core/r_1_/D 120.50 -> no ro
     replace result/slacks.tsv {func/slow\tmax\tu_core/r_1_/D\t60.00\n} {}
 }
 
+# An endpoint that failed at the start must stay timed too, or TNS would improve by losing it.
+case failing_lost {PASS FAIL PASS PASS} {1 endpoints are no longer timed: bringup/slow max u_net/r_2_/D -1.20 -> no row} {
+    replace result/slacks.tsv {bringup/slow\tmax\tu_net/r_2_/D\t-1.40\n} {}
+}
+
 case wns_beyond_noise {PASS FAIL PASS PASS} {bringup/slow max WNS -3.50 -> -4.10 ps (noise 0.50)} {
     replace result/slacks.tsv {bringup/slow\tmax\tu_core/r_0_/D\t-3.90} {bringup/slow\tmax\tu_core/r_0_/D\t-4.10}
     replace result/report.json {"setup_slack_bringup_slow_ns": {"value": -0.0039}} {"setup_slack_bringup_slow_ns": {"value": -0.0041}}
