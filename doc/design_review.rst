@@ -1,0 +1,145 @@
+Design review
+=============
+
+The architecture of ``recover_leakage`` was reviewed before any design work by working concrete
+inputs through it, and each fault that could be shown was fixed in the plan. A second review of the
+fixed plan found four more cases (S1 to S4). Each row gives the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Where that test or run does not exist
+yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hold endpoint sits 1 ps above the start's worst slack, under the floor. A batch elsewhere
+       reroutes its capture clock trunk, the clock arrives 0.2 ps later and the batch is backed out.
+       Nothing of the batch is in the endpoint's cones, so the same batch fails again.
+     - serious
+     - Incremental checks keep the strict rule. A rerouted batch is allowed the block's measured noise,
+       every endpoint that met must still meet, and WNS and TNS per view stay within the noise.
+     - unit test of a batch whose only loss is within the noise (kept) and one with a met endpoint
+       that fails (backed out): not yet written. Back-out count of the full-size run: not yet run.
+   * - R2
+     - A batch fails and the tool reads the checkpoint back. OpenROAD refuses a second database in a
+       loaded session, and a router that stopped part way leaves a half-routed block in memory.
+     - serious
+     - Each step runs in a fresh OpenROAD process and state passes through files. A failed batch is
+       simply not kept.
+     - test that fails a batch on purpose and shows the next round starting from the kept database,
+       byte for byte: not yet written
+   * - R3
+     - ``extract_parasitics`` in the routing session reorders every net's wires and drops the
+       router's patches, so a clean route shows shorts and spacing markers in every later database.
+     - serious
+     - The route step writes its database and DEF before any extraction. Extraction runs in its own
+       process and its database is thrown away.
+     - sign-off's routing check on the tool's result, on the reduced router in CI and on the full-size
+       router: not yet run
+   * - R4
+     - BUFx5 (LVT) and BUFx4f (RVT) share size, function and pin names but not pin shapes, so a swap
+       without reroute leaves a via on no pin. Without the don't-use list INVx1 would also go to
+       INVxp33.
+     - serious
+     - A Vt variant needs LEF geometry identical apart from implant layers. The don't-use list is a
+       required input.
+     - unit test over the ASAP7 libraries that lists every Vt family and fails on the BUFx4f and
+       BUFx5 pair: not yet written. Sign-off's routing check (opens) on the result: not yet run.
+   * - R5
+     - After a netlist drop, an old change list removes ``hold1873``, which exists again on another
+       path, so the master check passes. A mismatch found late stops a replay half applied.
+     - serious
+     - The change list carries the start's fingerprint and each removal's nets, and replay checks
+       every command before it applies any.
+     - test that replays onto a database with one instance renamed and shows a clear error and an
+       untouched design: not yet written
+   * - R6
+     - A reset synchronizer's first D is tied high and its reset comes from the port. Neither flop
+       captures data from another clock, so both would be swapped to RVT and resolve metastability
+       more slowly.
+     - serious
+     - A flop whose asynchronous set or reset is reached from an input port or another clock starts a
+       protected chain too.
+     - unit test on a small netlist with a data synchronizer, a reset synchronizer and a plain
+       register, where exactly the first two get ``synchronizer``: not yet written
+   * - R7
+     - Downsizing one load of a select net with fanout 40 reroutes the whole net. A sibling load's
+       branch grows and its endpoint fails, but the move is in neither cone of that endpoint, so it is
+       retried and fails again.
+     - serious
+     - Blame reaches every endpoint downstream of every net whose wires a move caused to be destroyed.
+       With no move blamed, the batch is split by region around the failing endpoints.
+     - unit test of blame on a small case with a rerouted multi-fanout net: not yet written
+   * - R8
+     - An ECO ``detailed_route`` stops with DRT-1231 on nets that were not edited, and the batch
+       neither finishes nor has a defined back-out.
+     - serious
+     - Those nets' wires are destroyed too and the router runs once more. A second stop fails the
+       batch.
+     - router stops and their recovery in the full-size run record: not yet run
+   * - R9
+     - Three rounds of 22 minutes left 9 minutes spare, and one failed batch with halving after it gave
+       160 to 204 minutes. Noise failures never shrank the queue.
+     - serious
+     - Phase 1 has at most three reroute rounds, retries included, and drops what remains as
+       ``round_limit``. The budget counts a reload per round and comes to about 130 minutes.
+     - time per step of the full-size run against the two-hour aim: not yet run
+   * - R10
+     - The noise run rerouted only the nets that the tool touched, so the tolerance grew with the
+       tool's edits and could not be fixed before the work.
+     - serious
+     - One noise run per block before the tool is tuned, with every signal net rerouted and no cell
+       changed. Its committed figures are the bars' only tolerance.
+     - the router's noise run record: not yet made. ``make bars-selftest`` shows the bar comparison
+       taking its WNS and TNS tolerance from the noise file and failing on a missing row.
+   * - R11
+     - A 4,000-cell block through the flow, three reroute rounds, sign-off timing and faults that rerun
+       the flow and the tool came to 35 to 45 minutes of CI.
+     - serious
+     - A reduced router of about 2,000 cells with one reroute round in CI. Tool faults are caught by
+       unit tests and the flow-settings fault by a constraint check.
+     - CI's time per step: not yet run
+   * - R12
+     - The input check stopped every ASAP7 block at load, because TAPCELL, FILLER and DECAP cells
+       have no Liberty.
+     - minor
+     - Only instances with signal pins need Liberty in every corner.
+     - bad-input unit tests: not yet written
+   * - R13
+     - The plan quoted single-state leakage, about twice too high.
+     - minor
+     - Figures corrected to averages over the leakage states. Each Vt step is still worth about ten
+       times.
+     - none needed
+   * - S1
+     - The SRAMs have one Liberty file, so their clock-to-output is the same at every corner. A hold
+       cell on a path leaving an SRAM can be removed on fast-corner margin that does not exist.
+     - serious
+     - The SRAM hold rule also covers paths that start at SRAM outputs. No move in either phase lowers
+       their hold slack, and no hold cell on them is removed (``sram_path``).
+     - unit test: not yet written
+   * - S2
+     - In the router block, resetting one clock domain alone corrupts the asynchronous FIFOs.
+     - serious
+     - Either reset clears both sides of every crossing FIFO, and ports stay closed until both sides
+       are clear.
+     - the router's specification and testbench: not yet written
+   * - S3
+     - No step proves that the edited netlist still has the same logic.
+     - serious
+     - The final netlist is proved equivalent to the start netlist with a separate tool, in CI and on
+       every full-size release run. An incomplete proof counts as a failure.
+     - the proof in CI and in the release run: not yet written, and the prover not yet chosen
+   * - S4
+     - Noise accepted after a reroute leaves an endpoint a little under its start slack, and every later
+       Vt swap that retimes it then fails.
+     - serious
+     - For incremental checks the reference slack is the lowest of the start slack, the floor and the
+       endpoint's slack in the kept database when the round or phase began. Endpoints that met still
+       meet.
+     - unit test: not yet written

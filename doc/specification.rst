@@ -1,0 +1,653 @@
+recover_leakage specification
+=============================
+
+``recover_leakage`` cuts the standard-cell leakage of an ASAP7 block after detailed routing and
+extraction. It times the block in every sign-off view at once and spends the slack that the routed
+wires no longer need. Cells go to a higher-Vt variant or a smaller drive, and buffers and hold cells
+that routed delay has made pointless are removed. It uses the timer, the database, the legalizer, the
+router and OpenRCX of OpenROAD, and makes every decision itself. It knows no block by name and no cell
+by name pattern.
+
+Most of the saving comes from Vt swaps. Averaged over the leakage states of the kit's typical (TT)
+Liberty, an INVx1 leaks 25.6 pW in RVT, 251.5 pW in LVT and 2,552 pW in SLVT, and a DFFHQNx1 115,
+1,111 and 11,270 pW, so each Vt step is worth about ten times. A Vt variant has the same layout apart
+from its implant, so a swap needs no routing and is judged on exact parasitics. Downsizing and removal
+move pins and change nets, so they go through an ECO reroute in batches, and each batch is judged again
+after a new extraction.
+
+Operation
+---------
+
+A run has three phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 48
+
+   * - Phase
+     - Moves
+     - Reroute
+     - How a move is judged
+   * - 1
+     - remove a buffer or hold cell, downsize to a smaller drive of the same family and Vt
+     - yes
+     - screened by incremental timing on estimated parasitics, then rerouted and judged in batches
+       after re-extraction
+   * - 2
+     - swap to the least leaky Vt variant that timing allows
+     - no
+     - incremental timing on the final parasitics, which is exact
+   * - 3
+     - none
+     - no
+     - full retime of every view, electrical limits, router DRC count, placement, area and leakage
+
+The rerouted moves come first because their timing is uncertain until re-extraction. The Vt swaps
+come last, on exact parasitics, so no later reroute can take back the slack that they spent. A hold
+buffer that phase 1 has to keep is still swapped to a less leaky Vt in phase 2.
+
+Within a phase, candidates are tried in order of typical-corner leakage saved per picosecond of slack
+consumed. Each trial is made in the database and timed incrementally in every scene, and a trial that
+breaks the acceptance rule is undone on the spot. The tool never upsizes, so standard-cell area cannot
+grow.
+
+Invocation
+----------
+
+::
+
+   recover_leakage -config FILE -out DIR [-rounds N] [-threads N] [-phases {1 2 3}] [-keep_work]
+   replay_changes  -config FILE -changes DIR/changes.tcl -out DIR2
+
+Both are executable Tcl scripts in ``tool/``. ``recover_leakage`` can also be sourced inside
+OpenROAD (``source tool/recover_leakage.tcl``) and called with the same arguments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Exit code
+     - Meaning
+   * - 0
+     - success, every output is written
+   * - 1
+     - internal failure
+   * - 2
+     - bad or unsupported input. Nothing is written to ``DIR`` except ``error.txt``, which holds the
+       one message.
+
+Inputs
+------
+
+The block is described by a configuration file in Tcl syntax. It is read in a safe interpreter
+that allows only ``set``, ``file join`` and variables set earlier in the same file. Paths are relative
+to the file's folder unless absolute, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are taken from the
+environment. A missing key is bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Key
+     - Content
+   * - ``design``
+     - the top module's name
+   * - ``odb``
+     - the routed database, which is never written to. ``lef`` and ``def`` can be given instead.
+   * - ``verilog``
+     - the netlist, which must match the database instance for instance
+   * - ``modes``
+     - each mode's name and SDC, for example ``func {sdc flow/func.sdc}``
+   * - ``corners``
+     - each corner's name, role (``slow``, ``fast`` or ``typical``) and Liberty files. A macro's
+       single Liberty file is listed in every corner.
+   * - ``spef``
+     - optional SPEF per corner. Empty is the normal case, and the tool then extracts the start itself.
+   * - ``extraction_rules``
+     - the OpenRCX rules file, the same one that sign-off uses
+   * - ``lef_files``
+     - technology LEF first, then the cell and macro LEFs
+   * - ``dont_use``
+     - cell patterns that are never chosen. ASAP7 Liberty marks no cell dont_use, so the flow's list
+       must be given.
+   * - ``keep_instances``, ``keep_nets``
+     - patterns kept in addition to dont_touch
+   * - ``noise``
+     - the block's noise file (see `Noise allowance`_)
+   * - ``estimate_error``
+     - the screening estimate's error in ps, per analysis, for example ``{max 5.0 min 2.0}``
+   * - ``derate``
+     - ``{cell 0.05 net 0.05 single_view 0.10}``
+   * - ``rounds``
+     - the most reroute rounds of phase 1, normally 3
+   * - ``batch_fraction``
+     - the share of the phase 1 queue tried in one round, normally 0.25
+   * - ``sram_masters``
+     - optional. Empty means every macro (LEF class BLOCK) whose Liberty is the same file in every
+       corner.
+
+Every mode needs a slow and a fast corner, and every mode is timed at every slow and fast corner. The
+typical corner is used for leakage only.
+
+The run stops with one clear message, before anything is written, if any of these holds:
+
+* a file is missing or unreadable,
+* the netlist differs from the database,
+* a given SPEF leaves loaded nets unannotated,
+* an SDC fails to read,
+* a mode has no slow or no fast corner,
+* an instance with signal pins has no Liberty view in some corner,
+* the noise file lacks a row for some view and analysis.
+
+Taps, fill and decap have no Liberty and need none, because they have no signal pins.
+
+Views and derates
+-----------------
+
+The tool builds one OpenSTA scene per mode and corner, named ``MODE_CORNER`` inside the timer and
+written ``MODE/CORNER`` in every file. On the router block they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - View
+     - Corner
+     - RC
+     - Binding checks
+   * - ``func/slow``, ``bringup/slow``
+     - slow
+     - max
+     - setup, recovery, gating setup
+   * - ``func/fast``, ``bringup/fast``
+     - fast
+     - min
+     - hold, removal, gating hold
+   * - ``func/typical``
+     - typical
+     -
+     - leakage only
+
+Every check is kept at every timing corner, since sign-off reports hold at slow and setup at fast too.
+Each scene gets early and late derates of 5% on cell and net delays. Instances that have only one
+timing view (the SRAMs) get 10%, as sign-off applies. In the files, ``max`` is the setup side (setup,
+recovery, gating setup) and ``min`` the hold side (hold, removal, gating hold).
+
+Untouched instances
+-------------------
+
+These sets are found once, on the start, in every mode. Each of their instances still appears in
+``candidates.tsv`` with move ``none`` and its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reason
+     - Instances
+   * - ``clock_network``
+     - every cell on a path from a clock source to register clock pins, traced in each mode with case
+       analysis lifted, so that a clock mux and both of its branches count
+   * - ``synchronizer``
+     - each flip-flop that captures data launched by another clock or an asynchronous input in some
+       mode, each flip-flop whose asynchronous set or reset is reached from an input port or from
+       another clock (a reset synchronizer, whose first D is often a tie), every flip-flop of the chain
+       behind either, and any cell between its stages
+   * - ``dont_touch``
+     - the database flag and SDC ``set_dont_touch``
+   * - ``keep_list``
+     - ``keep_instances`` and cells on ``keep_nets``
+   * - ``port_buffer``
+     - the cell that drives an output port or is driven by an input port, because sign-off wants a
+       buffer at each switching port
+   * - ``physical``
+     - tie cells, taps, fill and decap
+   * - ``macro``
+     - macros
+   * - ``no_variant``
+     - no less leaky variant and no smaller drive outside the don't-use list
+   * - ``not_buffer``
+     - for removal only, a cell that is not a single-input non-inverting cell
+
+Cell families
+-------------
+
+Families come from Liberty and LEF. Cells with the same function and the same pin names form a
+family. Two members are Vt variants only if their LEF geometry is identical (size, every pin
+rectangle and every obstruction) apart from implant layers. Any other pair is a drive change and needs
+a reroute, even at equal width. For example BUFx4f and BUFx5 have the same size, function and pins,
+but their pin shapes differ, so a swap between them without a reroute would leave a via on no pin.
+Members are ranked by typical-corner leakage, and a don't-use cell is never chosen.
+
+Moves
+-----
+
+A removal candidate is any single-input non-inverting cell that is not excluded. Removing it connects
+its input net's driver to its loads. At screening the merged net is estimated from the two extracted
+nets. Their wire capacitances are added, their resistances are put in series, and the result is set as
+a pi model with Elmore delays to each load. The estimate must pass every view with the guard band and every electrical
+limit. Because every mode is timed, a hold cell that is idle in ``func`` but needed in ``bringup`` is
+kept.
+
+A downsize goes to a smaller drive of the same family and Vt. A Vt swap goes to the least leaky variant
+that passes.
+
+Acceptance rule
+---------------
+
+All slacks are in ps. For view ``v`` and analysis ``a`` (``max`` or ``min``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Symbol
+     - Meaning
+   * - ``s0(e)``
+     - slack of endpoint ``e`` at the start, from the tool's own extraction of the start
+   * - ``W0``
+     - the start's worst slack, as signed
+   * - ``TNS0``
+     - the start's total negative slack
+   * - ``n``
+     - the block's endpoint noise (``endpoint_shift_ps`` of the noise file)
+   * - ``g``
+     - the guard band, ``n + estimate_error(a)``
+   * - ``F``
+     - the floor, ``max(W0, 0) + g``
+   * - ``sk(e)``
+     - slack of ``e`` in the kept database when the current round or phase began
+   * - ``r(e)``
+     - the reference slack, ``min(s0(e), F, sk(e))``
+
+An incremental check (every Vt swap, and every phase 1 move at screening) passes when
+``s(e) >= r(e)`` for every endpoint and every endpoint that met at the start (``s0 >= 0``) still
+meets. An endpoint with room can drop to the floor. One below the floor, including every endpoint that
+fails at the start, gets no worse.
+
+A rerouted batch is judged after re-extraction with the noise allowed. It passes when
+``s(e) >= min(s0(e), F) - n`` for every endpoint, every endpoint that met at the start still meets, the
+view's worst slack is at least ``W0`` less the WNS noise and its TNS at least ``TNS0`` less the TNS
+noise. Bar 2 of the requirements allows exactly that noise, and a stricter rule would back out every
+batch for a 0.2 ps wobble on a hold wall.
+
+The reference slack takes ``sk(e)`` into account so that noise accepted with one batch does not block
+later moves. Without it, an endpoint that a reroute left slightly below its start slack would fail
+every later incremental check that retimes it, although nothing near it changes.
+
+Worked example
+~~~~~~~~~~~~~~
+
+The figures here are made up for the example. Take ``func/fast min`` with ``W0 = 1.5``, ``n = 0.3`` and
+``estimate_error(min) = 2.0``. Then ``g = 2.3`` and ``F = 1.5 + 2.3 = 3.8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 52
+
+   * - Endpoint
+     - ``s0``
+     - ``r`` in round 1
+     - What may happen
+   * - A
+     - 25.0
+     - 3.8
+     - a screened move may take A down to 3.8. After the reroute A must keep at least 3.5.
+   * - B
+     - 2.4
+     - 2.4
+     - no screened move may lower B. After the reroute B must keep at least 2.1.
+
+Say the round 1 batch passes and leaves B at 2.2 through noise alone. In round 2,
+``r(B) = min(2.4, 3.8, 2.2) = 2.2``, so a move elsewhere that leaves B at 2.2 passes screening. With
+``r(B) = 2.4`` it would fail on B every time.
+
+Guard band and noise
+~~~~~~~~~~~~~~~~~~~~
+
+The floor sits a guard band above the start's worst slack so that the estimate at screening and the
+reroute noise together cannot take an endpoint below ``W0``. At screening an endpoint may reach
+``F = max(W0, 0) + n + estimate_error``. After the reroute it can come out up to ``estimate_error``
+lower because the estimate was wrong, and up to ``n`` lower through noise. That leaves it at or above
+``max(W0, 0)``, so a view that meets keeps meeting and its worst slack stays within the noise.
+``estimate_error`` is a configuration value. Until phase 1 batches of the test blocks have measured
+the estimate's error, we use 5.0 ps for ``max`` and 2.0 ps for ``min``.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAMs have a single Liberty file for every corner, so their pin timing is the same at slow and
+fast and their hold margin cannot be trusted as a cell's can. The rule applies at every SRAM data or
+control input pin and on every path that starts at an SRAM output. No move in either phase may reduce
+hold (``min``) slack there at all, and no hold cell or buffer whose fan-out or fan-in cone reaches such
+a path's endpoint is removed. Such a move is rejected with the reason ``sram_path``.
+
+Electrical limits, placement and DRC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No net gains a max-transition, max-capacitance or max-fanout violation at any corner, by Liberty's
+limit or the SDC's, whichever is tighter. A net that violates at the start gets no worse. After each
+batch, ``check_placement`` must be clean and the router's DRC count must not exceed the start's.
+
+Noise allowance
+---------------
+
+Each block's noise is measured once, before the tool is tuned on it. The start's signal wires are
+destroyed and rerouted with no cell change, and sign-off judges the result against the start. For
+each view and analysis we take the worst shift of any endpoint, the shift of the worst slack and the
+shift of TNS. The same figures are the tolerance of the release bars, so they cannot widen as the tool
+does more. The file needs a row for every view and analysis that the tool or sign-off times. Every
+shift is a positive number meaning "may get worse by", and the first line names the run that measured
+the figures. The figures in this example are made up:
+
+::
+
+   # run: runs/router-noise.md
+   view	analysis	endpoint_shift_ps	wns_shift_ps	tns_shift_ps
+   func/slow	max	1.80	0.50	3.20
+
+A missing view or analysis row is bad input.
+
+The router block's figures go in a table here, copied from its committed noise file, and the table is
+left out until that noise run has been made.
+
+Batch loop
+----------
+
+Phase 1 works in reroute rounds.
+
+1. Evaluate screens the queue and picks the next batch, a ``batch_fraction`` share of it spread over
+   the die.
+2. Route applies the batch (``swapMaster`` and net reconnection), removes fill and legalizes with every
+   unchanged cell locked, then runs ``check_placement``. It opens an incremental global route, destroys
+   the wires of every net whose pins changed or moved, closes it, runs ``detailed_route``, fill and
+   ``global_connect``, and writes the database and DEF before any extraction.
+3. Extract writes a SPEF for every corner in a process of its own, whose database is thrown away.
+4. Judge retimes every scene with the new SPEF and applies the batch rule, the electrical limits, the
+   DRC count and placement. A batch that passes becomes the kept database. A batch that fails is simply
+   not kept.
+
+When ``detailed_route`` stops with DRT-1231 on nets that were not edited, the wires of those nets are
+destroyed too and the router runs once more. A second stop fails the batch.
+
+Blame for a failed batch goes to every move whose destroyed nets lie upstream of a failing endpoint,
+including the sibling loads of every rerouted net, and to every move next to a new DRC marker. Blamed
+moves are dropped with the reason ``backed_out`` (or ``drc``), and the rest go back to the queue. If no
+move is blamed, the batch is split by region around the failing endpoints.
+
+Phase 1 has at most ``rounds`` reroute rounds (3 on the router), retries included. Moves still waiting
+after the last round are dropped with the reason ``round_limit``.
+
+Processes
+---------
+
+An OpenROAD process cannot load a second database, and ``extract_parasitics`` rewrites the wire order
+of every net, which loses the router's patches. So the driver runs each step as a fresh process,
+
+::
+
+   openroad -no_splash -no_init -exit -threads N tool/steps/STEP.tcl
+
+with ``RL_CONFIG``, ``RL_WORK``, ``RL_STEP_IN`` and ``RL_STEP_OUT`` in its environment. State passes
+through files. Every step writes ``status.tcl`` in its own folder last, holding ``set status ok`` or
+``set status fail`` with a message. A step that exits non-zero or leaves no status stops the run with
+one message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Step
+     - Reads
+     - Writes
+   * - start
+     - configuration, database, netlist, SDCs, Liberty
+     - own extraction of the start, endpoint slacks, untouched sets, families, fingerprint
+   * - evaluate
+     - kept database and its SPEF
+     - screened candidates, the next batch
+   * - route
+     - kept database, batch
+     - routed database and DEF
+   * - extract
+     - routed database
+     - SPEF per corner
+   * - judge
+     - routed database, new SPEF
+     - verdict, blamed moves, endpoint slacks
+   * - vt
+     - kept database and its SPEF
+     - final database, DEF and netlist
+   * - final
+     - final database
+     - full retime, limits, DRC count, placement, area, leakage, summary
+
+The work folder ``DIR/work`` holds one folder per step (``start``, ``round1`` and on, ``vt``,
+``final``), the file ``kept`` naming the folder of the last kept database, the waiting queue
+``queue.tsv``, the running ``candidates.tsv`` and ``steps.tsv`` with each step's time and exit code.
+It is removed at the end unless ``-keep_work`` is given.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``changes.tcl``
+     - the kept changes in the order applied, headed by the start's fingerprint
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - the edited block, written before its last extraction
+   * - ``parasitics/CORNER.spef``
+     - the last extraction
+   * - ``candidates.tsv``
+     - one row per instance and move considered
+   * - ``summary.txt``
+     - the before-and-after figures and run time
+
+Times in every file are in ps, leakage in nW, capacitance in fF and lengths in um. Slacks print with
+2 decimals and leakage with 4.
+
+Endpoint slack table
+~~~~~~~~~~~~~~~~~~~~
+
+``slacks.tsv`` is tab-separated with a header, and has one row per constrained endpoint, view and
+analysis. An endpoint with no constrained path in a view has no row there.
+
+::
+
+   view	analysis	endpoint	slack_ps
+   func/slow	max	u_x/u_reg_3_/D	123.45
+
+Candidate table
+~~~~~~~~~~~~~~~
+
+``candidates.tsv`` is tab-separated with a header. Every instance that has signal pins appears at
+least once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Column
+     - Content
+   * - ``instance``
+     - instance name
+   * - ``master``
+     - its master at the start
+   * - ``move``
+     - ``vt``, ``downsize``, ``remove``, or ``none`` where it was excluded before any move
+   * - ``target``
+     - the new master of a ``vt`` or ``downsize`` move, else ``-``
+   * - ``outcome``
+     - ``kept``, ``rejected`` or ``untouched``
+   * - ``reason``
+     - one code of the table below
+   * - ``view``
+     - the view (for ``electrical``, the corner) that decided, else ``-``
+   * - ``slack_ps``
+     - the endpoint slack that decided, else ``-``
+   * - ``saving_nw``
+     - typical-corner leakage saved (kept) or that would have been saved (rejected), else ``-``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Outcome
+     - Reason
+     - Meaning
+   * - kept
+     - ``applied``
+     - the move is in the result
+   * - untouched
+     - see `Untouched instances`_
+     - excluded before any move
+   * - rejected
+     - ``timing``
+     - an incremental or screening check failed
+   * - rejected
+     - ``sram_path``
+     - the move would lower hold slack on an SRAM path or remove a cell that guards one
+   * - rejected
+     - ``electrical``
+     - a transition, capacitance or fanout limit
+   * - rejected
+     - ``backed_out``
+     - in a failed batch and blamed
+   * - rejected
+     - ``round_limit``
+     - still waiting after the last reroute round
+   * - rejected
+     - ``placement``
+     - the legalizer could not place it
+   * - rejected
+     - ``drc``
+     - blamed for a new router DRC marker
+   * - rejected
+     - ``superseded``
+     - the instance was removed by another move
+
+Change list
+~~~~~~~~~~~
+
+``changes.tcl`` holds only kept changes, grouped by batch, with ``eco_route`` closing each batch that
+needs a reroute (legalize, ECO route, fill and ``global_connect``, as in the route step).
+
+::
+
+   # recover_leakage change list
+   fingerprint sha256:HEX
+   batch 1 eco
+   replace_master INSTANCE EXPECTED_MASTER NEW_MASTER
+   remove_buffer INSTANCE EXPECTED_MASTER INPUT_NET OUTPUT_NET
+   eco_route
+   batch 2 vt
+   replace_master INSTANCE EXPECTED_MASTER NEW_MASTER
+
+The fingerprint is the SHA-256 of a canonical text of the start database. For each instance, sorted by
+name, the text holds ``name master x y orient status`` and then ``pin net`` for each of its pins,
+sorted by pin name. The die area comes last.
+
+Summary
+~~~~~~~
+
+``summary.txt`` has fixed labels, one figure or group per line, so that a script can read it:
+``design``, ``start_fingerprint``, ``leakage_start_nw``, ``leakage_final_nw``,
+``leakage_saving_pct``, ``std_cell_area_start_um2``, ``std_cell_area_final_um2``, one ``view`` line
+per view and analysis (``wns_start_ps``, ``wns_final_ps``, ``tns_start_ps``, ``tns_final_ps``,
+``failing_start``, ``failing_final``), ``max_transition_start``, ``max_capacitance_start``,
+``max_fanout_start``, ``router_drc_start`` (each with its ``final`` count), ``check_placement``,
+``moves``, ``rounds`` with ``backed_out`` and ``router_stops``, one ``step`` line per step with its
+seconds, and ``total_seconds``.
+
+Replay
+------
+
+``replay_changes`` checks the fingerprint and every command against the database before it applies
+any. A removal is checked against its instance's master and both of its nets, so that a change list
+cannot be replayed on a rebuilt block whose instance of the same name sits on another path. Any
+mismatch stops the replay with exit code 2 and leaves the design untouched. The changes are then
+applied with the same legalization and ECO route. The replayed netlist and placement must equal the
+tool's. The routing may differ, because the router is not deterministic, so a replayed result is judged
+again.
+
+Release bars
+------------
+
+A result is judged by sign-off in a fresh process, against a sign-off run of the start. The bars are
+those of the requirements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Bar
+     - Rule
+   * - 1
+     - standard-cell leakage at the typical corner at least 15% below the start's, macros left out
+   * - 2
+     - no endpoint that met setup or hold at the start fails in any sign-off view, and each view's worst
+       slack and TNS are no worse than the start's less the block's WNS and TNS noise
+   * - 3
+     - max-transition, max-capacitance and routing DRC counts no higher than the start's
+   * - 4
+     - standard-cell area no larger than the start's
+
+``scripts/compare_bars.tcl`` checks them from the two sign-off run folders (each holding
+``report.json``) and from a slack table of each run in the format above. ``make bars`` runs it on the
+router's start and result.
+
+Leakage is taken from sign-off's per-instance power table when both runs have one at their typical
+corner. Sign-off measures clock slew only at the typical corner, so a clock slew item at the power
+corner confirms it. Macros are the instances whose LEF class is BLOCK in sign-off's layout survey.
+Otherwise the flow's leakage tables (``instance master leakage_nw is_macro``) are used, and the output
+says which source was taken.
+
+The slack tables must be written from the sign-off run's own parasitics and constraints. Their worst
+slack in each view and analysis must agree with sign-off's within 0.01 ps, which allows for the tables'
+two decimals, and they must cover every view and analysis that sign-off times. An endpoint that met at
+the start and fails in the result fails the bar, and so does any endpoint of the start that has no row
+in the result. WNS is the view's worst slack as signed, so a view that meets must also keep its margin
+to within the noise. TNS is the sum of the negative slacks.
+
+Max-transition and max-capacitance counts are compared per view. The routing counts are the router's
+DRC markers, shorts and opens. Standard-cell area is sign-off's ``cell_area_um2``, which leaves out
+macros, taps, fill and decap.
+
+Every release run also proves the final netlist equivalent to the start netlist with a tool other than
+``recover_leakage``, and an incomplete proof counts as a failure.
+
+A missing file, section or figure, an unparsed line or a sign-off check that could not run fails the
+bar that needed it. ``make bars-selftest`` runs the script on edited copies of small hand-written
+runs and requires each bar's expected verdict.
+
+Run time
+--------
+
+The aim is a full pass on the router block in about two hours on 15 cores. The figures below are
+estimates, and the first full-size run's measured figures will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Minutes (estimate)
+   * - load, link, own extraction of the start, six scenes timed
+     - 10
+   * - screening for phase 1
+     - 10
+   * - three reroute rounds of about 27 (reload 4, legalize 1, global route 3, detailed route 10, fill
+       and extraction 5, judge 4)
+     - 81
+   * - Vt phase, with its own reload
+     - 20
+   * - final check and writes
+     - 8
+   * - total
+     - about 130
+
+A router stop with DRT-1231 adds about 10 minutes to its round.
