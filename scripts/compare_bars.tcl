@@ -27,7 +27,7 @@ set epsilon 1e-6
 # file reading
 
 proc lines_of {file} {
-    if {![file readable $file]} { error "$file is missing" }
+    if {![file readable $file]} { error "$file is missing or unreadable" }
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -37,8 +37,12 @@ proc lines_of {file} {
 }
 
 # Tcl also reads Inf and NaN as doubles, which no report should hold
+proc is_number {word} {
+    regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $word
+}
+
 proc number {word file line} {
-    if {![regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $word]} { error "$file: no number in line: $line" }
+    if {![is_number $word]} { error "$file: no number in line: $line" }
     return $word
 }
 
@@ -87,7 +91,7 @@ proc figure {side check name} {
     set found [section $side $check]
     if {![dict exists $found figures $name value]} { error "the $side run gives no $name in its $check check" }
     set value [dict get $found figures $name value]
-    if {![regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $value]} { error "the $side run's $name is not a number: $value" }
+    if {![is_number $value]} { error "the $side run's $name is not a number: $value" }
     return $value
 }
 
