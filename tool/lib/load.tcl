@@ -1,0 +1,500 @@
+# Loading the block, its views and its parasitics
+
+namespace eval rl::load {
+    variable library_files {}
+    variable corner_cells {}
+    variable cell_files {}
+    variable single_view_masters {}
+    variable scenes {}
+    variable derates {}
+    variable spef_name {}
+}
+
+# Input files
+proc rl::load::check_inputs {} {
+    set files [list [rl::config::get verilog] [rl::config::get extraction_rules] [rl::config::get noise]]
+    if {[rl::config::get odb] ne ""} {
+        lappend files [rl::config::get odb]
+    } else {
+        lappend files [rl::config::get def]
+    }
+    lappend files {*}[rl::config::get lef_files]
+    dict for {mode body} [rl::config::get modes] {
+        lappend files {*}[dict get $body sdc]
+    }
+    dict for {corner body} [rl::config::get corners] {
+        lappend files {*}[dict get $body liberty]
+    }
+    dict for {corner path} [rl::config::get spef] {
+        lappend files $path
+    }
+    foreach path $files {
+        if {![file isfile $path] || ![file readable $path]} {
+            rl::input_error "cannot read $path"
+        }
+    }
+    rl::config::noise
+}
+
+# Liberty, one library per file
+proc rl::load::read_libraries {} {
+    variable library_files
+    variable corner_cells
+    variable cell_files
+
+    set done {}
+    dict for {corner body} [rl::config::get corners] {
+        foreach path [dict get $body liberty] {
+            if {[dict exists $done $path]} {
+                set libraries [dict get $done $path]
+            } else {
+                set before [get_libs -quiet *]
+                if {[catch {read_liberty $path} message] || [llength [get_libs -quiet *]] == [llength $before]} {
+                    rl::input_error "cannot read the Liberty file $path: $message"
+                }
+                set libraries [lmap library [get_libs -quiet *] {
+                    if {$library in $before} continue
+                    set library
+                }]
+                dict set done $path $libraries
+            }
+            foreach library $libraries {
+                foreach cell [$library find_liberty_cells_matching * 0 0] {
+                    dict set corner_cells $corner [$cell name] 1
+                    dict set cell_files $corner [$cell name] $path
+                }
+            }
+        }
+    }
+    set library_files $done
+}
+
+# Block and netlist
+proc rl::load::design {{odb ""}} {
+    suppress_message STA 1111
+    suppress_message STA 1212
+    suppress_message ODB 0227
+    read_libraries
+
+    set start [expr {$odb eq ""}]
+    if {$start && [rl::config::get odb] ne ""} {
+        set odb [rl::config::get odb]
+    }
+    if {$odb ne ""} {
+        if {[catch {read_db $odb} message]} {
+            rl::input_error "cannot read the database $odb: $message"
+        }
+    } else {
+        foreach lef [rl::config::get lef_files] {
+            if {[catch {read_lef $lef} message]} {
+                rl::input_error "cannot read $lef: $message"
+            }
+        }
+        if {[catch {read_def [rl::config::get def]} message]} {
+            rl::input_error "cannot read [rl::config::get def]: $message"
+        }
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} {
+        rl::input_error "the database holds no block"
+    }
+    if {[$block getName] ne [rl::config::get design]} {
+        rl::input_error "the database holds [$block getName], and the configuration names [rl::config::get design]"
+    }
+    if {[[ord::get_db] hasHierarchy]} {
+        rl::input_error "the database is hierarchical; give the flat routed database"
+    }
+    check_liberty
+    if {$start} {
+        check_netlist [rl::config::get verilog]
+    }
+    find_single_view_masters
+    return $block
+}
+
+proc rl::load::has_signal_pins {master} {
+    foreach pin [$master getMTerms] {
+        if {[$pin getSigType] ni {POWER GROUND}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rl::load::plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc rl::load::check_liberty {} {
+    variable corner_cells
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[dict exists $missing $name] || ![has_signal_pins $master]} continue
+        dict for {corner cells} $corner_cells {
+            if {![dict exists $cells $name]} {
+                dict set missing $name "$corner ([plain [$inst getName]])"
+            }
+        }
+    }
+    if {[dict size $missing]} {
+        set first [lindex [dict keys $missing] 0]
+        rl::input_error "no Liberty view of $first at the corner [dict get $missing $first], and [expr {[dict size $missing] - 1}] more cells lack one"
+    }
+}
+
+# Masters whose single Liberty file serves every corner
+proc rl::load::find_single_view_masters {} {
+    variable cell_files
+    variable single_view_masters
+    set single_view_masters {}
+    set given [rl::config::get sram_masters]
+    set corners [dict keys [rl::config::get corners]]
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+        if {[llength $given]} {
+            if {$master in $given} {
+                lappend single_view_masters $master
+            }
+            continue
+        }
+        set db_master [[ord::get_db] findMaster $master]
+        if {![$db_master isBlock]} continue
+        set files [lsort -unique [lmap corner $corners {dict get $cell_files $corner $master}]]
+        if {[llength $files] == 1} {
+            lappend single_view_masters $master
+        }
+    }
+    return $single_view_masters
+}
+
+proc rl::load::single_view_instances {} {
+    variable single_view_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $single_view_masters} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+# Verilog, flattened from the top module
+proc rl::load::parse_verilog {path} {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    regsub -all {/\*.*?\*/} $text { } text
+    regsub -all {//[^\n]*} $text { } text
+    set modules {}
+    foreach {whole name body} [regexp -all -inline {module\s+(\\\S+|[A-Za-z_][\w$]*)\s*(.*?)\mendmodule} $text] {
+        set instances {}
+        foreach statement [lrange [split $body ";"] 1 end] {
+            set statement [string trim $statement]
+            if {![regexp {^(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(} $statement -> master instance]} continue
+            if {$master in {input output inout wire reg assign supply0 supply1 tri wand wor parameter localparam}} continue
+            lappend instances [string trimleft $master \\] [string trimleft $instance \\]
+        }
+        dict set modules [string trimleft $name \\] $instances
+    }
+    return $modules
+}
+
+proc rl::load::flatten {modules module prefix result} {
+    upvar 1 $result found
+    foreach {master instance} [dict get $modules $module] {
+        if {[dict exists $modules $master]} {
+            flatten $modules $master $prefix$instance/ found
+        } else {
+            dict set found $prefix$instance $master
+        }
+    }
+}
+
+proc rl::load::check_netlist {path} {
+    set modules [parse_verilog $path]
+    set top [rl::config::get design]
+    if {![dict exists $modules $top]} {
+        rl::input_error "the netlist $path has no module $top"
+    }
+    set netlist {}
+    flatten $modules $top "" netlist
+    set database {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![has_signal_pins $master]} continue
+        dict set database [plain [$inst getName]] [$master getName]
+    }
+    set differences {}
+    dict for {name master} $database {
+        if {![dict exists $netlist $name]} {
+            lappend differences "$name is in the database only"
+        } elseif {[dict get $netlist $name] ne $master} {
+            lappend differences "$name is $master in the database and [dict get $netlist $name] in the netlist"
+        }
+    }
+    dict for {name master} $netlist {
+        if {![dict exists $database $name]} {
+            lappend differences "$name is in the netlist only"
+        }
+    }
+    if {[llength $differences]} {
+        rl::input_error "the netlist $path differs from the database at [llength $differences] instances, first: [lindex $differences 0]"
+    }
+}
+
+# SDC reading hooks
+proc rl::load::install_hooks {} {
+    if {[info commands ::rl::load::real_derate_cmd] ne ""} return
+    rename ::sta::set_timing_derate_cmd ::rl::load::real_derate_cmd
+    rename ::sta::set_timing_derate_inst_cmd ::rl::load::real_derate_inst_cmd
+    rename ::sta::set_timing_derate_cell_cmd ::rl::load::real_derate_cell_cmd
+    rename ::sta::unset_timing_derate_cmd ::rl::load::real_unset_derate_cmd
+    proc ::sta::set_timing_derate_cmd {type path edge side factor} {
+        rl::load::note_derate global {} $type $path $edge $side $factor
+        rl::load::real_derate_cmd $type $path $edge $side $factor
+    }
+    proc ::sta::set_timing_derate_inst_cmd {inst type path edge side factor} {
+        rl::load::note_derate instance [get_full_name $inst] $type $path $edge $side $factor
+        rl::load::real_derate_inst_cmd $inst $type $path $edge $side $factor
+    }
+    proc ::sta::set_timing_derate_cell_cmd {cell type path edge side factor} {
+        rl::load::note_derate cell [$cell name] $type $path $edge $side $factor
+        rl::load::real_derate_cell_cmd $cell $type $path $edge $side $factor
+    }
+    proc ::sta::unset_timing_derate_cmd {} {
+        dict unset rl::load::derates [sta::cmd_mode_name]
+        rl::load::real_unset_derate_cmd
+    }
+
+    # A latency on a pin is a wish to the tree builder, and sign-off drops it too.
+    rename ::sta::set_clock_latency_cmd ::rl::load::real_clock_latency_cmd
+    proc ::sta::set_clock_latency_cmd {clock pin args} {
+        if {$pin eq "NULL"} {
+            rl::load::real_clock_latency_cmd $clock $pin {*}$args
+        }
+    }
+
+    # A load on a supply port crashes the timer.
+    foreach command {port_ext_pin_cap port_ext_wire_cap} {
+        rename ::sta::set_$command ::rl::load::real_$command
+        proc ::sta::set_$command {port args} [format {
+            if {[sta::port_direction $port] ni {power ground}} {
+                rl::load::real_%s $port {*}$args
+            }
+        } $command]
+    }
+}
+
+proc rl::load::note_derate {kind object type path edge side factor} {
+    variable derates
+    set mode [sta::cmd_mode_name]
+    set edges [expr {$edge eq "rise_fall" ? {rise fall} : [list $edge]}]
+    foreach one $edges {
+        dict set derates $mode [list $kind $object $type $path $one $side] $factor
+    }
+}
+
+# Derates no easier than sign-off's, whatever the SDC sets
+proc rl::load::sdc_derate {mode kinds type path edge side} {
+    variable derates
+    foreach {kind object} $kinds {
+        set key [list $kind $object $type $path $edge $side]
+        if {[dict exists $derates $mode $key]} {
+            return [dict get $derates $mode $key]
+        }
+    }
+    return 1.0
+}
+
+proc rl::load::pessimistic {side given least} {
+    if {$side eq "max"} {
+        return [expr {max($given, 1.0 + $least)}]
+    }
+    return [expr {min($given, 1.0 - $least)}]
+}
+
+proc rl::load::apply_derates {mode} {
+    set derate [rl::config::get derate]
+    set combinations {}
+    foreach path {clk data} {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                lappend combinations $path $edge $side
+            }
+        }
+    }
+    foreach {path edge side} $combinations {
+        foreach {type least} [list cell_delay [dict get $derate cell] net_delay [dict get $derate net]] {
+            set given [sdc_derate $mode {global {}} $type $path $edge $side]
+            real_derate_cmd $type $path $edge $side [pessimistic $side $given $least]
+        }
+    }
+    foreach name [single_view_instances] {
+        set inst [sta::find_instance [plain $name]]
+        set cell [[$inst liberty_cell] name]
+        foreach {path edge side} $combinations {
+            set given [sdc_derate $mode [list instance [get_full_name $inst] cell $cell global {}] cell_delay $path $edge $side]
+            real_derate_inst_cmd $inst cell_delay $path $edge $side [pessimistic $side $given [dict get $derate single_view]]
+        }
+    }
+}
+
+# Scenes: every mode at every timing corner, and the first mode at typical
+proc rl::load::scenes {{spef_dir ""}} {
+    variable scenes
+    variable spef_name
+    set ::clock_tree_built 1
+    install_hooks
+
+    set spef_name {}
+    if {$spef_dir ne ""} {
+        foreach corner [rl::config::timing_corners] {
+            set path [file join $spef_dir $corner.spef]
+            if {![file readable $path]} {
+                rl::input_error "no parasitics $path"
+            }
+            dict set spef_name $corner [read_parasitics $corner $path]
+        }
+    }
+
+    set first [lindex [rl::config::modes] 0]
+    set scenes {}
+    dict for {mode body} [rl::config::get modes] {
+        set_mode $mode
+        set ::SIGNOFF_MODE $mode
+        set ::env(SIGNOFF_MODE) $mode
+        set here [pwd]
+        cd [rl::config::folder]
+        foreach sdc [dict get $body sdc] {
+            if {[catch {read_sdc -mode $mode $sdc} message]} {
+                cd $here
+                rl::input_error "the SDC $sdc of the mode $mode fails to read: $message"
+            }
+        }
+        cd $here
+        if {[llength [all_clocks]] == 0} {
+            rl::input_error "the SDC of the mode $mode defines no clock"
+        }
+        foreach clock [all_clocks] {
+            if {![$clock is_virtual]} {
+                set_propagated_clock $clock
+            }
+        }
+        sta::set_analysis_type_cmd on_chip_variation
+        apply_derates $mode
+        foreach corner [rl::config::timing_corners] {
+            set scene ${mode}_$corner
+            set arguments [list -mode $mode -liberty [rl::config::liberty $corner]]
+            if {$spef_dir ne ""} {
+                lappend arguments -spef [dict get $spef_name $corner]
+            }
+            define_scene $scene {*}$arguments
+            dict set scenes $mode/$corner $scene
+        }
+        if {$mode eq $first} {
+            set corner [rl::config::typical_corner]
+            define_scene ${mode}_$corner -mode $mode -liberty [rl::config::liberty $corner]
+        }
+    }
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    return $scenes
+}
+
+proc rl::load::scene {view} {
+    variable scenes
+    return [sta::find_scene [dict get $scenes $view]]
+}
+
+proc rl::load::typical_scene {} {
+    return [sta::find_scene [lindex [rl::config::modes] 0]_[rl::config::typical_corner]]
+}
+
+# Parasitics
+proc rl::load::read_parasitics {corner path} {
+    set handle [open $path r]
+    set head [read $handle 4000]
+    close $handle
+    set divider /
+    regexp -line {^\*DIVIDER\s+(\S)} $head -> divider
+    sta::set_path_divider $divider
+    set code [catch {read_spef -name rc_$corner $path} message]
+    sta::set_path_divider /
+    if {$code} {
+        rl::input_error "cannot read the parasitics $path: $message"
+    }
+    return rc_$corner
+}
+
+# Every driven net with loads must be annotated
+proc rl::load::check_annotation {} {
+    foreach corner [rl::config::timing_corners] {
+        sta::redirect_string_begin
+        report_parasitic_annotation -name rc_$corner -report_unannotated
+        set text [sta::redirect_string_end]
+        set unannotated {}
+        foreach line [split $text \n] {
+            set line [string trim $line]
+            if {$line eq "" || [string match Found* $line]} continue
+            if {[catch {sta::get_port_pin_error pin $line} pin] || $pin eq "NULL"} {
+                rl::internal_error "cannot read the annotation report line '$line'"
+            }
+            set net [$pin net]
+            if {$net eq "NULL"} continue
+            set loaded 0
+            set iterator [$net connected_pin_iterator]
+            while {[$iterator has_next]} {
+                if {[[$iterator next] is_load]} {
+                    set loaded 1
+                }
+            }
+            $iterator finish
+            if {$loaded} {
+                lappend unannotated $line
+            }
+        }
+        if {[llength $unannotated]} {
+            rl::input_error "the parasitics of $corner leave [llength $unannotated] loaded nets unannotated, first at [lindex $unannotated 0]"
+        }
+    }
+}
+
+# Extraction, as sign-off runs it
+proc rl::load::set_cut_resistance {} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [rl::config::get via_resistance] {
+        set found [$tech findLayer $layer]
+        if {$found eq "NULL" || [$found getType] ne "CUT"} {
+            rl::input_error "via_resistance names $layer, which is no cut layer"
+        }
+        $found setResistance $ohms
+    }
+}
+
+proc rl::load::extract {spef_dir} {
+    set_cut_resistance
+    file mkdir $spef_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [rl::config::get extraction_rules]
+    set raw [file join $spef_dir raw.spef]
+    write_spef $raw
+
+    # With flat names that hold a slash, the reader would look for a module there.
+    set handle [open $raw r]
+    set text [read $handle]
+    close $handle
+    set start [string first *D_NET $text]
+    if {$start < 0} {
+        rl::internal_error "extraction found no routed net"
+    }
+    if {[regexp -line {^\*\d+ \S*[^\\\s]/} [string range $text 0 $start]]} {
+        regsub -line {^\*DIVIDER /} $text {*DIVIDER |} text
+    }
+    foreach corner [dict keys [rl::config::get corners]] {
+        set handle [open [file join $spef_dir $corner.spef] w]
+        puts -nonewline $handle $text
+        close $handle
+    }
+    file delete $raw
+}
