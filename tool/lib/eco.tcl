@@ -1,0 +1,340 @@
+# ECO application, legalization and incremental routing of a phase 1 batch
+
+namespace eval rl::eco {}
+
+# Step facts, kept apart from status.tcl, which the next step of the round rewrites
+proc rl::eco::record {folder key value {file route_result.tcl}} {
+    rl::step::set_status $key $value
+    set path [file join $folder $file]
+    set handle [open $path.tmp w]
+    dict for {name entry} $rl::step::status {
+        puts $handle [list set $name $entry]
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+proc rl::eco::read_record {folder {file route_result.tcl}} {
+    set path [file join $folder $file]
+    if {![file readable $path]} {
+        rl::internal_error "$path is missing"
+    }
+    set reader [interp create -safe]
+    set before [$reader eval {info vars}]
+    set code [catch {$reader invokehidden source $path} message]
+    set values {}
+    if {!$code} {
+        foreach name [$reader eval {info vars}] {
+            if {$name ni $before} {
+                dict set values $name [$reader eval [list set $name]]
+            }
+        }
+    }
+    interp delete $reader
+    if {$code} {
+        rl::internal_error "cannot read $path: $message"
+    }
+    return $values
+}
+
+# Batch file
+proc rl::eco::read_batch {file} {
+    if {![file readable $file]} {
+        error "recover_leakage: batch file $file cannot be read" {} {RL INPUT}
+    }
+    set moves {}
+    set channel [open $file r]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set words [split [regsub -all {\s+} $line " "] " "]
+        switch -- [lindex $words 0] {
+            batch - eco_route {}
+            replace_master {
+                if {[llength $words] != 4} {
+                    close $channel
+                    error "recover_leakage: $file line $number: replace_master needs 3 arguments" {} {RL INPUT}
+                }
+                lappend moves $words
+            }
+            remove_buffer {
+                if {[llength $words] != 5} {
+                    close $channel
+                    error "recover_leakage: $file line $number: remove_buffer needs 4 arguments" {} {RL INPUT}
+                }
+                lappend moves $words
+            }
+            default {
+                close $channel
+                error "recover_leakage: $file line $number: unknown command [lindex $words 0]" {} {RL INPUT}
+            }
+        }
+    }
+    close $channel
+    return $moves
+}
+
+proc rl::eco::write_batch {file round moves} {
+    set channel [open $file w]
+    puts $channel "# recover_leakage batch"
+    puts $channel "batch $round eco"
+    foreach move $moves {
+        puts $channel [join $move " "]
+    }
+    puts $channel "eco_route"
+    close $channel
+}
+
+proc rl::eco::signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets [$net getName]
+    }
+    return [lsort -unique $nets]
+}
+
+proc rl::eco::buffer_terms {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {$input ne ""} {
+                return {}
+            }
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            if {$output ne ""} {
+                return {}
+            }
+            set output $iterm
+        }
+    }
+    if {$input eq "" || $output eq ""} {
+        return {}
+    }
+    return [list $input $output]
+}
+
+# Check one move against the database
+proc rl::eco::check_move {block move} {
+    lassign $move command name expected
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        return "instance $name not found"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $expected} {
+        return "instance $name is $master, expected $expected"
+    }
+    if {$command eq "replace_master"} {
+        set target [lindex $move 3]
+        set new [[ord::get_db] findMaster $target]
+        if {$new eq "NULL"} {
+            return "master $target not found"
+        }
+        return ""
+    }
+    lassign [lrange $move 3 4] input_name output_name
+    set terms [rl::eco::buffer_terms $inst]
+    if {$terms eq {}} {
+        return "instance $name is not a single-input single-output cell"
+    }
+    lassign $terms input output
+    if {[$input getNet] eq "NULL" || [[$input getNet] getName] ne $input_name} {
+        return "instance $name input is not on net $input_name"
+    }
+    if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne $output_name} {
+        return "instance $name output is not on net $output_name"
+    }
+    if {[llength [[$output getNet] getBTerms]] > 0} {
+        return "net $output_name drives a port"
+    }
+    return ""
+}
+
+# Apply moves; returns a dict per move index with its touched nets
+proc rl::eco::apply {moves} {
+    set block [ord::get_db_block]
+    foreach move $moves {
+        set problem [rl::eco::check_move $block $move]
+        if {$problem ne ""} {
+            error "recover_leakage: batch does not match the database: $problem" {} {RL INPUT}
+        }
+    }
+
+    set result {}
+    set index 0
+    foreach move $moves {
+        lassign $move command name expected
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        if {$command eq "replace_master"} {
+            set nets [rl::eco::signal_nets $inst]
+            if {![$inst swapMaster [[ord::get_db] findMaster [lindex $move 3]]]} {
+                error "recover_leakage: swapMaster refused $name to [lindex $move 3]"
+            }
+        } else {
+            lassign [rl::eco::buffer_terms $inst] input output
+            set input_net [$input getNet]
+            set output_net [$output getNet]
+            foreach load [$output_net getITerms] {
+                if {[$load getInst] eq $inst} {
+                    continue
+                }
+                $load disconnect
+                $load connect $input_net
+            }
+            $input disconnect
+            $output disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            set nets [list [$input_net getName]]
+        }
+        dict set result $index [dict create move $move x $x y $y nets $nets]
+        incr index
+    }
+    return $result
+}
+
+# Legalize with every unchanged cell locked
+proc rl::eco::legalize {changed} {
+    set block [ord::get_db_block]
+    set locked {}
+    set before {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set before $name [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error "recover_leakage: legalization failed: $message"
+    }
+
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
+proc rl::eco::destroy_wires {net_names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+proc rl::eco::filler_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            dict set masters [$master getName] 1
+        }
+    }
+    return [lsort [dict keys $masters]]
+}
+
+proc rl::eco::access_failures {text} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have} $text] {
+        set slash [string last "/" $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Detailed route; one retry after a stop on pin access
+proc rl::eco::detailed_route {folder threads} {
+    set stops 0
+    set retry_nets {}
+    set attempt 0
+    while 1 {
+        incr attempt
+        set report [file join $folder drc_$attempt.rpt]
+        utl::teeStringBegin
+        set failed [catch {
+            ::detailed_route -output_drc $report -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        incr stops
+        set nets [rl::eco::access_failures "$text\n$message"]
+        if {$attempt > 1 || [llength $nets] == 0} {
+            return [dict create ok 0 stops $stops retry_nets $retry_nets \
+                        message "detailed_route stopped: [string trim $message]" report $report]
+        }
+        lappend retry_nets {*}$nets
+        ::global_route -start_incremental
+        rl::eco::destroy_wires $nets
+        ::global_route -end_incremental
+    }
+    return [dict create ok 1 stops $stops retry_nets $retry_nets message "" report $report]
+}
+
+proc rl::eco::count_markers {report} {
+    if {![file readable $report]} {
+        error "recover_leakage: router DRC report $report is missing"
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^\s*violation type:} $text]
+}
+
+proc rl::eco::marker_boxes {report} {
+    set boxes {}
+    if {![file readable $report]} {
+        return $boxes
+    }
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $channel
+    return $boxes
+}

@@ -1,0 +1,665 @@
+# Phase 1: removal and downsizing candidates, screening and batch choice
+
+namespace eval rl::phase1 {
+    variable scenes {}
+    variable sram_pins {}
+    variable sram_cone {}
+    variable estimates {}
+}
+
+proc rl::phase1::ps {seconds} {
+    return [expr {$seconds * 1e12}]
+}
+
+# Endpoint slacks below a threshold, rounded as the slack tables are, so that
+# an unchanged endpoint compares equal to its own row
+proc rl::phase1::below {view analysis threshold {pins {}}} {
+    set scene [rl::load::scene $view]
+    set to NULL
+    if {[llength $pins]} {
+        set to [sta::make_exception_to $pins {} {} rise_fall rise_fall]
+        set threshold 1e30
+    }
+    set ends [sta::find_path_ends NULL {} $to 0 [list $scene] $analysis $sta::group_path_count_max 1 1 0 \
+                  -1e30 [expr {$threshold * 1e-12}] 0 {} {*}[dict get $rl::timing::checks $analysis]]
+    set found {}
+    foreach end $ends {
+        set slack [$end slack]
+        if {$slack > 1e29 || $slack < -1e29} continue
+        set endpoint [rl::timing::name [$end pin]]
+        set slack [format %.2f [ps $slack]]
+        if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} {
+            dict set found $endpoint $slack
+        }
+    }
+    return $found
+}
+
+# Reference slacks, SRAM endpoints and the cells in their cones
+proc rl::phase1::setup {start kept} {
+    variable scenes
+    variable sram_pins
+    variable sram_cone
+    set scenes {}
+    foreach view [rl::config::views] {
+        dict set scenes $view [rl::load::scene $view]
+    }
+    set endpoints [rl::timing::find_sram_endpoints]
+    rl::timing::set_sram_endpoints $endpoints
+    rl::timing::set_reference $start $kept
+
+    set sram_pins {}
+    set sram_cone {}
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin ne ""} {
+            lappend sram_pins $pin
+        }
+    }
+    if {[llength $sram_pins] == 0} {
+        return
+    }
+    foreach inst [get_fanin -to $sram_pins -flat -only_cells] {
+        dict set sram_cone [rl::timing::name $inst] 1
+    }
+    set outputs {}
+    foreach name [rl::load::single_view_instances] {
+        lappend outputs {*}[get_pins -quiet -of_objects [get_cells [rl::load::plain $name]] -filter "direction == output"]
+    }
+    if {[llength $outputs]} {
+        foreach inst [get_fanout -from $outputs -flat -only_cells] {
+            dict set sram_cone [rl::timing::name $inst] 1
+        }
+    }
+}
+
+proc rl::phase1::guards_sram {name} {
+    variable sram_cone
+    return [dict exists $sram_cone $name]
+}
+
+# Incremental rule after a trial; returns {} or {reason view slack}
+proc rl::phase1::timing_violation {sram} {
+    variable sram_pins
+    set current {}
+    foreach view [rl::config::views] {
+        foreach analysis {max min} {
+            set slacks [below $view $analysis [rl::timing::floor $view $analysis]]
+            if {$sram && $analysis eq "min" && [llength $sram_pins]} {
+                dict for {endpoint slack} [below $view min 0 $sram_pins] {
+                    dict set slacks $endpoint $slack
+                }
+            }
+            dict set current $view $analysis $slacks
+        }
+    }
+    set verdict [rl::timing::accept_incremental $current]
+    if {[dict get $verdict accepted]} {
+        return {}
+    }
+    set first [lindex [dict get $verdict failures] 0]
+    set reason [expr {[dict get $first rule] eq "sram" ? "sram_path" : "timing"}]
+    return [list $reason [dict get $first view] [dict get $first slack_ps]]
+}
+
+proc rl::phase1::electrical_violation {before nets} {
+    set after [rl::timing::electrical_snapshot $nets]
+    set verdict [rl::timing::electrical_ok $before $after]
+    if {[dict get $verdict accepted]} {
+        return {}
+    }
+    set first [lindex [dict get $verdict failures] 0]
+    set corner [lindex [split [dict get $first view] /] 1]
+    return [list electrical $corner [dict get $first slack]]
+}
+
+# Pin helpers
+proc rl::phase1::driver_of {net} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return $pin
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+        return [sta::get_port_pin $port]
+    }
+    return ""
+}
+
+proc rl::phase1::loads_of {net} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+        lappend loads [sta::get_port_pin $port]
+    }
+    return $loads
+}
+
+proc rl::phase1::buffer_pins {inst} {
+    set input ""
+    set output ""
+    set iterator [$inst pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[$pin is_pwr_gnd]} continue
+        switch [sta::pin_direction $pin] {
+            input {set input $pin}
+            output {set output $pin}
+        }
+    }
+    $iterator finish
+    return [list $input $output]
+}
+
+proc rl::phase1::delay_through {input output analysis} {
+    set in_path [sta::vertex_worst_arrival_path [lindex [$input vertices] 0] $analysis]
+    set out_path [sta::vertex_worst_arrival_path [lindex [$output vertices] 0] $analysis]
+    if {$in_path eq "NULL" || $out_path eq "NULL" || $in_path eq "" || $out_path eq ""} {
+        return 0.0
+    }
+    return [ps [expr {[$out_path arrival] - [$in_path arrival]}]]
+}
+
+# Pi models of a driver, per scene, min and max
+proc rl::phase1::save_parasitics {driver loads} {
+    variable scenes
+    set saved {}
+    dict for {view scene} $scenes {
+        sta::set_cmd_scene $scene
+        foreach analysis {max min} {
+            set pi [sta::find_pi_elmore $driver rise $analysis]
+            if {[llength $pi] != 3} {
+                # An earlier edit dropped the reduction, and only a delay update makes it again
+                sta::find_delays
+                set pi [sta::find_pi_elmore $driver rise $analysis]
+            }
+            if {[llength $pi] != 3} {
+                return {}
+            }
+            set elmore {}
+            foreach load $loads {
+                dict set elmore [get_full_name $load] [sta::find_elmore $driver $load rise $analysis]
+            }
+            dict set saved $view $analysis [dict create pi $pi elmore $elmore]
+        }
+    }
+    return $saved
+}
+
+proc rl::phase1::set_parasitics {driver saved} {
+    variable scenes
+    set name [get_full_name $driver]
+    dict for {view scene} $scenes {
+        if {![dict exists $saved $view]} continue
+        sta::set_cmd_scene $scene
+        foreach analysis {max min} {
+            set model [dict get $saved $view $analysis]
+            lassign [dict get $model pi] c2 rpi c1
+            sta::set_pi_model -$analysis $name \
+                [expr {max($c2, 1e-21) * 1e15}] [expr {max($rpi, 1e-3) / 1e3}] [expr {max($c1, 1e-21) * 1e15}]
+            dict for {load delay} [dict get $model elmore] {
+                sta::set_elmore -$analysis $name $load [expr {max($delay, 1e-16) * 1e12}]
+            }
+        }
+    }
+}
+
+# Merged net of a removal. Max takes the downstream net's charge at the driver
+# and a series resistance of twice the pi resistance, min hides it behind the pi
+# resistance and adds no delay, so each side leans to its pessimistic end.
+proc rl::phase1::merged_parasitics {upstream downstream input_pin} {
+    variable scenes
+    set merged {}
+    set input_name [get_full_name $input_pin]
+    set port [$input_pin liberty_port]
+    dict for {view scene} $scenes {
+        foreach analysis {max min} {
+            set a [dict get $upstream $view $analysis]
+            set b [dict get $downstream $view $analysis]
+            lassign [dict get $a pi] c2a rpia c1a
+            lassign [dict get $b pi] c2b rpib c1b
+            set pin_cap [expr {[$port capacitance $scene $analysis]}]
+            set charge [expr {$c2b + $c1b}]
+            set tap [dict get $a elmore $input_name]
+            set elmore {}
+            if {$analysis eq "max"} {
+                set pi [list [expr {$c2a + $charge}] $rpia [expr {max($c1a - $pin_cap, 0.0)}]]
+                set extra [expr {2.0 * $rpia * $charge}]
+            } else {
+                set pi [list $c2a $rpia [expr {max($c1a - $pin_cap, 0.0) + $charge}]]
+                set extra 0.0
+            }
+            dict for {load delay} [dict get $a elmore] {
+                if {$load ne $input_name} {
+                    dict set elmore $load [expr {$delay + $extra}]
+                }
+            }
+            dict for {load delay} [dict get $b elmore] {
+                dict set elmore $load [expr {$tap + $extra + $delay}]
+            }
+            dict set merged $view $analysis [dict create pi $pi elmore $elmore]
+        }
+    }
+    return $merged
+}
+
+# Estimates set so far, re-applied when an edit drops them
+proc rl::phase1::reapply_estimates {nets} {
+    variable estimates
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set name [get_full_name $driver]
+        if {[dict exists $estimates $name]} {
+            set_parasitics $driver [dict get $estimates $name]
+        }
+    }
+}
+
+# Trials
+proc rl::phase1::try_remove {name} {
+    variable estimates
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL"} {
+        return [list fail superseded - -]
+    }
+    lassign [buffer_pins $inst] input output
+    set input_net [$input net]
+    set output_net [$output net]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [get_ports -quiet -of_objects $output_net]]} {
+        return [list fail timing - -]
+    }
+    set driver [driver_of $input_net]
+    if {$driver eq ""} {
+        return [list fail timing - -]
+    }
+    set upstream [save_parasitics $driver [loads_of $input_net]]
+    set downstream [save_parasitics $output [loads_of $output_net]]
+    if {$upstream eq {} || $downstream eq {}} {
+        rl::internal_error "no reduced parasitics at [get_full_name $driver] or [get_full_name $output]"
+    }
+    set before [rl::timing::electrical_snapshot [list $input_net $output_net]]
+    set sram [guards_sram_loads $input_net]
+
+    set block [ord::get_db_block]
+    set db_inst [$block findInst $name]
+    set db_input [$db_inst findITerm [$input port_name]]
+    set db_output [$db_inst findITerm [$output port_name]]
+    set db_input_net [$db_input getNet]
+    set db_output_net [$db_output getNet]
+    set moved {}
+    foreach iterm [$db_output_net getITerms] {
+        if {$iterm eq $db_output} continue
+        $iterm disconnect
+        $iterm connect $db_input_net
+        lappend moved $iterm
+    }
+    $db_input disconnect
+    set merged [merged_parasitics $upstream $downstream $input]
+    set_parasitics $driver $merged
+
+    set undo [list remove $name $db_input $db_input_net $db_output_net $moved $driver $upstream $output $downstream]
+    set problem [timing_violation $sram]
+    if {$problem eq {}} {
+        set problem [electrical_violation $before [list $input_net]]
+    }
+    if {$problem ne {}} {
+        undo $undo
+        return [list fail {*}$problem]
+    }
+    dict set estimates [get_full_name $driver] $merged
+    return [list ok $undo [list remove_buffer $name [get_name [$inst liberty_cell]] \
+                               [$db_input_net getName] [$db_output_net getName]]]
+}
+
+proc rl::phase1::guards_sram_loads {net} {
+    foreach pin [concat [loads_of $net] [list [driver_of $net]]] {
+        if {$pin eq "" || [$pin is_top_level_port]} continue
+        if {[guards_sram [rl::timing::name [$pin instance]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rl::phase1::try_downsize {name target} {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL"} {
+        return [list fail superseded - -]
+    }
+    set master [get_name [$inst liberty_cell]]
+    set nets {}
+    set input_nets {}
+    set iterator [$inst pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        lappend nets [$pin net]
+        if {[sta::pin_direction $pin] ne "output"} {
+            lappend input_nets [$pin net]
+        }
+    }
+    $iterator finish
+    set before [rl::timing::electrical_snapshot $nets]
+    set sram [guards_sram $name]
+    foreach net $input_nets {
+        if {[guards_sram_loads $net]} {
+            set sram 1
+        }
+    }
+
+    if {![replace_cell $name $target]} {
+        return [list fail timing - -]
+    }
+    reapply_estimates $input_nets
+    set undo [list downsize $name $master $input_nets]
+    set problem [timing_violation $sram]
+    if {$problem eq {}} {
+        set problem [electrical_violation $before $nets]
+    }
+    if {$problem ne {}} {
+        undo $undo
+        return [list fail {*}$problem]
+    }
+    return [list ok $undo [list replace_master $name $master $target]]
+}
+
+proc rl::phase1::undo {record} {
+    variable estimates
+    switch [lindex $record 0] {
+        remove {
+            lassign $record - name db_input db_input_net db_output_net moved driver upstream output downstream
+            foreach iterm $moved {
+                $iterm disconnect
+                $iterm connect $db_output_net
+            }
+            $db_input connect $db_input_net
+            set_parasitics $driver $upstream
+            set_parasitics $output $downstream
+            dict unset estimates [get_full_name $driver]
+        }
+        downsize {
+            lassign $record - name master input_nets
+            replace_cell $name $master
+            reapply_estimates $input_nets
+        }
+    }
+}
+
+# A removal needs a driven input net and an output net without ports
+proc rl::phase1::removable {inst} {
+    lassign [buffer_pins $inst] input output
+    if {$input eq "" || $output eq "" || [$input net] eq "NULL" || [$output net] eq "NULL"} {
+        return 0
+    }
+    if {[llength [get_ports -quiet -of_objects [$output net]]] || [driver_of [$input net]] eq ""} {
+        return 0
+    }
+    return 1
+}
+
+# Candidate moves, best saving per ps first
+proc rl::phase1::dont_use {master} {
+    foreach pattern [rl::config::get dont_use] {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rl::phase1::candidates {untouched} {
+    set found {}
+    foreach db_inst [[ord::get_db_block] getInsts] {
+        set name [rl::load::plain [$db_inst getName]]
+        if {[dict exists $untouched $name]} continue
+        set master [[$db_inst getMaster] getName]
+        set inst [sta::find_instance $name]
+        if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
+        set leakage [rl::leakage::master $master]
+
+        if {[rl::families::is_buffer $master] && [removable $inst]} {
+            lassign [buffer_pins $inst] input output
+            set consumed [delay_through $input $output min]
+            lappend found [dict create instance $name master $master move remove target - \
+                               targets {} saving $leakage score [expr {$leakage / max($consumed, 0.1)}]]
+        }
+
+        set targets {}
+        foreach target [rl::families::smaller_drives $master] {
+            if {[dont_use $target]} continue
+            set saving [expr {$leakage - [rl::leakage::master $target]}]
+            if {$saving > 0} {
+                lappend targets [list $target $saving]
+            }
+        }
+        if {[llength $targets]} {
+            set targets [lsort -real -decreasing -index 1 $targets]
+            set best [lindex $targets 0]
+            set output ""
+            set input ""
+            set iterator [$inst pin_iterator]
+            while {[$iterator has_next]} {
+                set pin [$iterator next]
+                if {[$pin is_pwr_gnd]} continue
+                if {[sta::pin_direction $pin] eq "output"} {
+                    set output $pin
+                } elseif {$input eq ""} {
+                    set input $pin
+                }
+            }
+            $iterator finish
+            set delay 1.0
+            if {$input ne "" && $output ne ""} {
+                set delay [delay_through $input $output max]
+            }
+            set ratio [expr {$leakage / max([rl::leakage::master [lindex $best 0]], 1e-9)}]
+            set consumed [expr {$delay * max($ratio - 1.0, 0.0)}]
+            lappend found [dict create instance $name master $master move downsize target [lindex $best 0] \
+                               targets [try_order $targets] saving [lindex $best 1] \
+                               score [expr {[lindex $best 1] / max($consumed, 0.1)}]]
+        }
+    }
+    return [lsort -decreasing -command rl::phase1::by_score $found]
+}
+
+proc rl::phase1::by_score {a b} {
+    return [expr {[dict get $a score] < [dict get $b score] ? -1 : [dict get $a score] > [dict get $b score] ? 1 : 0}]
+}
+
+# At most three drives per instance: the smallest, the middle and the next smaller
+proc rl::phase1::try_order {targets} {
+    set count [llength $targets]
+    set picks [lsort -unique -integer [list 0 [expr {$count / 2}] [expr {$count - 1}]]]
+    return [lmap index $picks {lindex $targets $index}]
+}
+
+# Candidate table rows
+proc rl::phase1::row {candidate target outcome reason {view -} {slack -}} {
+    return [dict create instance [dict get $candidate instance] master [dict get $candidate master] \
+                move [dict get $candidate move] target $target outcome $outcome reason $reason \
+                view $view slack_ps $slack saving_nw [dict get $candidate saving]]
+}
+
+# Pass 1: every candidate alone, each trial undone
+proc rl::phase1::screen {candidates} {
+    set queue {}
+    set rows {}
+    set done {}
+    foreach candidate $candidates {
+        set name [dict get $candidate instance]
+        if {[dict exists $done $name]} {
+            continue
+        }
+        if {[dict get $candidate move] eq "remove"} {
+            if {[guards_sram $name]} {
+                lappend rows [row $candidate - rejected sram_path]
+                continue
+            }
+            set result [try_remove $name]
+            if {[lindex $result 0] eq "ok"} {
+                undo [lindex $result 1]
+                lappend queue $candidate
+                dict set done $name 1
+            } else {
+                lappend rows [rejected_row $candidate - [lrange $result 1 end]]
+            }
+            continue
+        }
+        set passed 0
+        set last {}
+        foreach pair [dict get $candidate targets] {
+            lassign $pair target saving
+            set result [try_downsize $name $target]
+            if {[lindex $result 0] eq "ok"} {
+                undo [lindex $result 1]
+                dict set candidate target $target
+                dict set candidate saving $saving
+                lappend queue $candidate
+                dict set done $name 1
+                set passed 1
+                break
+            }
+            set last [lrange $result 1 end]
+        }
+        if {!$passed} {
+            lappend rows [rejected_row $candidate [dict get $candidate target] $last]
+        }
+    }
+    return [list $queue $rows]
+}
+
+proc rl::phase1::rejected_row {candidate target problem} {
+    lassign $problem reason where slack
+    if {$reason eq "electrical" || $slack eq ""} {
+        set slack -
+    }
+    if {$where eq ""} {
+        set where -
+    }
+    return [row $candidate $target rejected $reason $where $slack]
+}
+
+# Spread over the die: boxes of the changed nets may not share a grid cell
+proc rl::phase1::move_box {candidate} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [dict get $candidate instance]]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        lassign [$inst getLocation] x y
+        return [list $x $y $x $y]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc rl::phase1::grid_cells {box pitch} {
+    lassign $box x1 y1 x2 y2
+    set cells {}
+    for {set i [expr {$x1 / $pitch}]} {$i <= $x2 / $pitch} {incr i} {
+        for {set j [expr {$y1 / $pitch}]} {$j <= $y2 / $pitch} {incr j} {
+            lappend cells $i,$j
+        }
+    }
+    return $cells
+}
+
+# Pass 2: the batch, tried together in queue order
+proc rl::phase1::choose {queue size} {
+    set block [ord::get_db_block]
+    set pitch [expr {[$block micronsToDbu 10.0]}]
+    set used {}
+    set batch {}
+    set commands {}
+    set rest {}
+    set rows {}
+    foreach candidate $queue {
+        if {[llength $batch] >= $size} {
+            lappend rest $candidate
+            continue
+        }
+        set name [dict get $candidate instance]
+        if {[$block findInst $name] eq "NULL"} {
+            lappend rows [row $candidate [dict get $candidate target] rejected superseded]
+            continue
+        }
+        set cells [grid_cells [move_box $candidate] $pitch]
+        set clash 0
+        foreach cell $cells {
+            if {[dict exists $used $cell]} {
+                set clash 1
+                break
+            }
+        }
+        if {$clash} {
+            lappend rest $candidate
+            continue
+        }
+        if {[dict get $candidate move] eq "remove"} {
+            set result [try_remove $name]
+        } else {
+            set result [try_downsize $name [dict get $candidate target]]
+        }
+        if {[lindex $result 0] ne "ok"} {
+            # It passed alone, so it waits for a batch without its neighbours
+            lappend rest $candidate
+            continue
+        }
+        foreach cell $cells {
+            dict set used $cell 1
+        }
+        lappend batch $candidate
+        lappend commands [lindex $result 2]
+    }
+    return [list $batch $commands $rest $rows]
+}
+
+# Queue file
+proc rl::phase1::write_queue {path queue} {
+    set handle [open $path.tmp w]
+    puts $handle [join {instance master move target saving_nw score} \t]
+    foreach candidate $queue {
+        puts $handle [join [list [dict get $candidate instance] [dict get $candidate master] \
+                                [dict get $candidate move] [dict get $candidate target] \
+                                [format %.4f [dict get $candidate saving]] [dict get $candidate score]] \t]
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+proc rl::phase1::read_queue {path} {
+    if {![file readable $path]} {
+        rl::internal_error "the queue $path is missing"
+    }
+    set handle [open $path r]
+    set lines [split [read $handle] \n]
+    close $handle
+    if {[lindex $lines 0] ne [join {instance master move target saving_nw score} \t]} {
+        rl::internal_error "$path has an unknown header"
+    }
+    set queue {}
+    foreach line [lrange $lines 1 end] {
+        if {$line eq ""} continue
+        lassign [split $line \t] instance master move target saving score
+        lappend queue [dict create instance $instance master $master move $move target $target \
+                           targets [list [list $target $saving]] saving $saving score $score]
+    }
+    return $queue
+}

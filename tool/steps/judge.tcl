@@ -1,0 +1,165 @@
+# Judge a rerouted batch on its own extraction; keep it or blame its moves
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib all.tcl]
+
+rl::step::run {
+    set work [rl::step::folder RL_WORK]
+    set out [rl::step::folder RL_STEP_OUT]
+    rl::config::read [rl::step::folder RL_CONFIG]
+    set round [rl::judge::round_number $out]
+    set last [expr {$round >= [rl::judge::round_limit]}]
+    set kept [rl::judge::kept_folder $work]
+    set batch [rl::phase1::read_queue [file join $out batch.tsv]]
+    set queue_path [file join $work queue.tsv]
+    set queue [rl::phase1::read_queue $queue_path]
+    set candidates_path [file join $work candidates.tsv]
+    set route [rl::eco::read_record $out]
+    set start_status [rl::eco::read_record [file join $work start] status.tcl]
+    set failures {}
+    set blamed {}
+    set places {}
+    set verdict fail
+
+    if {![dict get $route routed]} {
+        # The batch never reached a routed database
+        lappend failures [list route [dict get $route failure] [dict get $route message]]
+        set moves {}
+        if {[file exists [file join $out moves.tsv]]} {
+            set moves [rl::judge::read_moves [file join $out moves.tsv]]
+        }
+        if {[dict get $route failure] eq "placement"} {
+            foreach index [lsearch -all -exact [lmap candidate $batch {dict get $candidate move}] downsize] {
+                dict set blamed $index placement
+            }
+        }
+    } else {
+        set database [file join $out routed.odb]
+        rl::load::design $database
+        rl::load::scenes [file join $out spef]
+        set start_table [rl::timing::read_slacks [file join $work start slacks.tsv]]
+        set kept_table [rl::timing::read_slacks [file join $kept slacks.tsv]]
+        rl::timing::set_sram_endpoints [rl::timing::find_sram_endpoints]
+        rl::timing::set_reference $start_table $kept_table
+
+        # Timing with the noise allowed
+        set current [rl::timing::write_slacks [file join $out slacks.tsv]]
+        set timing [rl::timing::accept_batch $current]
+        foreach failure [dict get $timing failures] {
+            lappend failures [list timing [dict get $failure view] [dict get $failure analysis] \
+                                  [dict get $failure endpoint] [dict get $failure rule] \
+                                  [format %.2f [dict get $failure slack_ps]] [format %.2f [dict get $failure reference_ps]]]
+        }
+
+        # Limits against the kept database
+        set before [rl::judge::read_electrical [file join $out electrical_before.tsv]]
+        set now [rl::timing::electrical_snapshot]
+        set electrical [rl::timing::electrical_ok $before $now]
+        set electrical_nets {}
+        foreach failure [dict get $electrical failures] {
+            lappend failures [list electrical [dict get $failure kind] [dict get $failure view] [dict get $failure pin]]
+            set pin [get_pins -quiet [dict get $failure pin]]
+            if {$pin ne ""} {
+                lappend electrical_nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+
+        # Router markers and placement
+        if {![dict exists $start_status router_drc]} {
+            rl::internal_error "the start step left no router DRC count"
+        }
+        set drc [dict get $route router_drc]
+        set markers {}
+        if {$drc > [dict get $start_status router_drc]} {
+            lappend failures [list drc $drc [dict get $start_status router_drc]]
+            foreach report [glob -nocomplain [file join $out drc_*.rpt]] {
+                set markers [rl::eco::marker_boxes $report]
+            }
+        }
+        if {[catch {check_placement} message]} {
+            lappend failures [list placement $message]
+        }
+
+        # Blame
+        set moves [rl::judge::read_moves [file join $out moves.tsv]]
+        set reach [rl::judge::downstream $moves]
+        set endpoints [rl::judge::failing_endpoints [dict get $timing failures] $current $start_table]
+        set blamed [rl::judge::blame $moves $reach $endpoints $markers $electrical_nets]
+        foreach endpoint $endpoints {
+            set place [rl::judge::pin_place $endpoint]
+            if {$place ne {}} {
+                lappend places $place
+            }
+        }
+        foreach box $markers {
+            lassign $box x1 y1 x2 y2
+            lappend places [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        }
+        if {[llength $failures] == 0} {
+            set verdict pass
+        }
+
+        # Estimate and noise, for the record
+        if {[file exists [file join $out estimate.tsv]]} {
+            set estimate [rl::timing::read_slacks [file join $out estimate.tsv]]
+            set worst [rl::judge::estimate_error $estimate $current $kept_table $reach [file join $out estimate_error.tsv]]
+            rl::step::set_status estimate_loss $worst
+        }
+    }
+
+    # Verdict, candidate rows and the queue
+    set rows {}
+    set back {}
+    set tail {}
+    if {$verdict eq "pass"} {
+        rl::judge::set_kept $work $out
+        foreach candidate $batch {
+            lappend rows [rl::phase1::row $candidate [dict get $candidate target] kept applied]
+        }
+    } else {
+        set index 0
+        set waiting {}
+        foreach candidate $batch {
+            if {[dict exists $blamed $index]} {
+                lappend rows [rl::phase1::row $candidate [dict get $candidate target] rejected [dict get $blamed $index]]
+            } else {
+                dict set waiting $index $candidate
+            }
+            incr index
+        }
+        if {[dict size $blamed] == 0 && [dict size $waiting] > 1} {
+            set positions {}
+            if {[info exists moves]} {
+                set positions [dict filter $moves key {*}[dict keys $waiting]]
+            }
+            if {[dict size $positions] == [dict size $waiting]} {
+                lassign [rl::judge::split_by_region $positions $places] far near
+                set back [lmap index $far {dict get $waiting $index}]
+                set tail [lmap index $near {dict get $waiting $index}]
+            } else {
+                set back [dict values $waiting]
+            }
+        } else {
+            set back [dict values $waiting]
+        }
+    }
+    set queue [concat $back $queue $tail]
+    if {$last} {
+        foreach candidate $queue {
+            lappend rows [rl::phase1::row $candidate [dict get $candidate target] rejected round_limit]
+        }
+        set queue {}
+    }
+    rl::report::append_candidates $candidates_path $rows
+    rl::phase1::write_queue $queue_path $queue
+
+    set handle [open [file join $out verdict.tcl] w]
+    puts $handle [list set verdict $verdict]
+    puts $handle [list set failures [llength $failures]]
+    puts $handle [list set first_failures [lrange $failures 0 9]]
+    puts $handle [list set blamed $blamed]
+    puts $handle [list set requeued [expr {[llength $back] + [llength $tail]}]]
+    close $handle
+    rl::step::set_status verdict $verdict
+    rl::step::set_status failures [llength $failures]
+    rl::step::set_status blamed [dict size $blamed]
+    rl::step::set_status queue_left [llength $queue]
+}
