@@ -1,0 +1,440 @@
+Router test block
+=================
+
+``noc_router`` is the first test block of ``recover_leakage``: a five-port mesh router (north, east,
+south, west and local) with XY routing, virtual channels (VCs) and credit flow control, together with
+the network interface (NI) that connects the local port to a core. The router and the NI's network
+side run on the network clock. The NI's core side and its SRAMs run on ``core_clk``. The two sides
+meet in two dual-clock FIFOs with Gray-coded pointers and two-flop synchronizers.
+
+The same top module has two configurations. The full one is the release block. The reduced one, which
+is selected by the Verilog define ``NOC_REDUCED``, goes through the flow in CI. Both have the same
+ports (with narrower buses), the same clock mux, the same synchronizers and the same instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Parameter
+     - Full
+     - ``NOC_REDUCED``
+   * - Flit width ``FLIT_W`` (bits)
+     - 56
+     - 16
+   * - VCs per port ``NUM_VC``
+     - 4
+     - 2
+   * - Input buffer depth per VC ``DEPTH`` (flits, in flip-flops)
+     - 4
+     - 2
+   * - Injection buffer (flits, 256 per bank)
+     - 512 in 2 banks
+     - 256 in 1 bank
+   * - Reorder buffer (flits)
+     - 1,024 in 4 banks, 256 per VC
+     - 256 in 1 bank, 128 per VC
+   * - fakeram7_256x32 macros
+     - 12
+     - 2
+   * - Injection FIFO, ejection FIFO (entries)
+     - 8, 8
+     - 4, 4
+   * - Cells after ORFS synthesis
+     - 36,472
+     - 5,549
+
+The cell counts are read from ``synth_stat.txt`` of the ORFS synthesis step (``make synth``, asap7,
+``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``SYNTH_HIERARCHICAL = 0``, with the fakeram7_256x32
+LEF and Liberty added) on the RTL of commit da31089. At that point the full block has 5,980
+flip-flops without reset and 672 with an asynchronous reset. The flow adds buffers, hold cells and taps, which should bring the
+full block to about 45,000 cells. The reduced block is larger than the 2,000 cells planned for it,
+because its 5-port router, NI, two crossings and SRAM control already hold about 950 flip-flops at a
+16-bit flit.
+
+Ports
+-----
+
+Each link port (``n``, ``e``, ``s``, ``w``) has the same set of signals, shown here for north. All
+of them are in the network clock domain. ``VC_W`` is the number of bits that ``NUM_VC`` needs (2 in
+the full block and 1 in the reduced one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``net_clk``
+     - in
+     - 1
+     - network clock in ``func`` mode
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, and the network clock in ``bringup`` mode
+   * - ``net_rst_n``
+     - in
+     - 1
+     - network reset, active low, asserted asynchronously
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``bringup``
+     - in
+     - 1
+     - static mode select of the clock mux: 0 for ``func``, 1 for ``bringup``
+   * - ``node_x``, ``node_y``
+     - in
+     - 3 each
+     - this router's coordinate in the mesh, timed as a network-domain input
+   * - ``n_in_valid``
+     - in
+     - 1
+     - a flit is offered on ``n_in_vc`` and ``n_in_flit``
+   * - ``n_in_vc``
+     - in
+     - ``VC_W``
+     - VC of the offered flit
+   * - ``n_in_flit``
+     - in
+     - ``FLIT_W``
+     - offered flit
+   * - ``n_in_credit``
+     - out
+     - ``NUM_VC``
+     - one pulse per VC for each input buffer slot freed
+   * - ``n_out_valid``
+     - out
+     - 1
+     - a flit is sent on ``n_out_vc`` and ``n_out_flit``
+   * - ``n_out_vc``
+     - out
+     - ``VC_W``
+     - VC of the sent flit
+   * - ``n_out_flit``
+     - out
+     - ``FLIT_W``
+     - sent flit
+   * - ``n_out_credit``
+     - in
+     - ``NUM_VC``
+     - one pulse per VC for each downstream buffer slot freed
+   * - ``inj_valid``, ``inj_ready``
+     - in, out
+     - 1, 1
+     - injection handshake in the core domain; a flit moves on each rising ``core_clk`` edge where
+       both are high
+   * - ``inj_flit``
+     - in
+     - ``FLIT_W``
+     - injected flit, held while ``inj_valid`` is high and ``inj_ready`` low
+   * - ``ej_valid``, ``ej_ready``
+     - out, in
+     - 1, 1
+     - ejection handshake in the core domain
+   * - ``ej_flit``
+     - out
+     - ``FLIT_W``
+     - ejected flit
+
+Every output is driven from a flip-flop except ``inj_ready``, which is decoded from the injection
+buffer's state, and ``ej_flit`` and ``ej_valid``, which come from the reorder buffer's output queue.
+None depends on an input in the same cycle.
+
+Clocks and modes
+----------------
+
+The network clock comes from a clock mux at the top level, built from kit cells because ASAP7 has no
+MUX2, so that the constraints of both modes can name its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Instance
+     - Cell
+     - Pins
+   * - ``u_clk_sel_inv``
+     - INVx2_ASAP7_75t_R
+     - A = ``bringup``, Y = ``clk_sel_n``
+   * - ``u_clk_mux``
+     - AO22x2_ASAP7_75t_R
+     - A1 = ``net_clk``, A2 = ``clk_sel_n``, B1 = ``core_clk``, B2 = ``bringup``,
+       Y = ``net_domain_clk``
+
+In ``func`` (``bringup`` = 0) the router and the NI's network side run on ``net_clk``, and the two
+FIFO crossings are asynchronous. In ``bringup`` (``bringup`` = 1) they run on ``core_clk``, so the
+crossings become synchronous paths that are timed, hold included. The RTL is the same in both modes,
+and ``bringup`` must not change while either clock runs.
+
+Flits and packets
+-----------------
+
+A packet is a head flit, any number of body flits and a tail flit, so it has at least two flits. It
+may be at most as long as one VC's share of the reorder buffer (256 flits in the full block and 128 in
+the reduced one), because a longer packet that ends at this node could never complete there. The top
+two bits of every flit give its kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[FLIT_W-1:FLIT_W-2]``
+     - kind
+     - 01 head, 00 body, 10 tail, 11 cut tail
+   * - ``[FLIT_W-3:FLIT_W-5]``
+     - dest_x
+     - destination column (head only)
+   * - ``[FLIT_W-6:FLIT_W-8]``
+     - dest_y
+     - destination row (head only)
+   * - ``[FLIT_W-9:0]``
+     - payload
+     - free for the core (head), and ``[FLIT_W-3:0]`` in body and tail flits
+
+A cut tail ends a packet that a core reset cut short (see Resets). Its other bits are zero. A core
+must treat a packet that ends with a cut tail as incomplete, and must never inject one itself. The NI
+treats an injected cut tail as a tail.
+
+Router
+------
+
+Each input port has one FIFO per VC, ``DEPTH`` flits deep, in flip-flops. A flit that arrives with
+``in_valid`` is written into the FIFO of its VC. The sender must hold a credit for that VC, and a flit
+that arrives on a full FIFO is dropped. When a flit leaves the FIFO, the port pulses the VC's bit of
+``in_credit`` on the next cycle.
+
+A head at the front of a VC FIFO is routed XY from its destination. If ``dest_x`` is greater than
+``node_x`` the packet goes east, if it is smaller it goes west, and otherwise it goes north for a
+greater ``dest_y``, south for a smaller one, and local for the same row. Body and tail flits follow
+the route of their head. A router does not check that a route is sensible, so a head that arrives from
+the east with a destination further east is sent back east.
+
+A packet keeps its VC from input to output. The head takes the output VC, and no other head can use
+that output VC until the tail (or a cut tail) has passed. Each output keeps one credit counter per
+VC. It starts at ``DEPTH`` for a link port and at 2 for the local port (the ejection FIFO's 8
+entries shared by 4 VCs, or 4 by 2 in the reduced block). A flit is sent only on a credit, and each
+``out_credit`` pulse gives one back.
+
+Switch allocation takes one cycle and is separable, input first. Each input port picks one of its
+eligible VCs round-robin. A VC is eligible when it holds a flit, its output has a credit for the VC,
+and (for a head) the output VC is free. Each output then grants one of the input ports that picked
+it, round-robin, and registers the flit, so a flit leaves on the edge after its grant. An input
+whose pick loses at the output offers nothing else in that cycle.
+
+With the credit returned one cycle after a flit leaves a neighbour's buffer, a link credit comes back
+four cycles after it was spent (grant, write at the neighbour, the neighbour's grant, the credit
+pulse). So the four credits of a full-block VC keep one VC streaming at one flit a cycle, and the
+reduced block needs both of its VCs to fill a link.
+
+Network interface
+-----------------
+
+Injection. Flits from the core are written into the injection buffer, a FIFO in SRAM banks whose
+consecutive entries lie in consecutive banks. A read runs one cycle ahead into a two-entry output
+queue. Each bank has one port, so a write and a read that fall on the same bank in one cycle cannot
+both proceed. The read goes first, and ``inj_ready`` is low for that cycle. With two banks this
+settles after one lost cycle into writes and reads on opposite banks. The reduced block's single
+bank takes at most one write or read a cycle.
+
+Each packet then gets a VC in turn (0, 1, 2, 3, 0 and so on, restarting at 0 after either reset), and
+its flits enter the injection FIFO with that VC. A body or tail flit that comes with no head before
+it is dropped. On the network side the NI holds one credit counter per VC of the router's local input
+and sends the flit at the head of the FIFO when its VC has a credit. The FIFO is in order, so a flit
+whose VC has no credit holds up the flits behind it.
+
+Ejection. Flits from the router's local output enter the ejection FIFO with their VC. For each
+entry that the core side frees, the network side pulses the local output's credit for that entry's
+VC, one entry a cycle. The core side writes each flit into its VC's region of the reorder buffer. A
+packet becomes complete when its tail is stored, and the read side then sends complete packets to
+the core, whole, choosing among the VCs that hold one round-robin. A body or tail flit whose VC has no
+open packet (the rest of a packet whose head a core reset removed) is dropped. Reads and writes on
+one bank follow the same rule as in the injection buffer.
+
+At equal clock rates an ejection credit comes back about nine cycles after it was spent (two
+synchronizer stages each way, the FIFO write and read, and the credit pulse), so the 8 entries carry
+nearly one flit a cycle spread over the VCs but only two flits in nine cycles on one VC.
+
+Resets
+------
+
+Each port reset is asserted asynchronously and released through a two-flop synchronizer in the
+domain that it resets. A reset must be held low for at least two cycles of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Synchronizer
+     - Clock
+     - Cleared by
+     - Resets
+   * - ``u_router_rst_sync``
+     - network clock
+     - ``net_rst_n``
+     - router, local link state of the NI
+   * - ``u_net_ni_rst_sync``
+     - network clock
+     - either reset
+     - NI network side, local output credits
+   * - ``u_core_ni_rst_sync``
+     - ``core_clk``
+     - either reset
+     - NI core side
+
+Either reset clears both halves of each crossing FIFO. If each half were cleared by its own domain
+alone, a network reset in mid-traffic would return the injection FIFO's read pointer to 0 while the
+core side's write pointer stayed at, say, 5, and the five old entries would be sent again. A core
+reset would leave the network side's write pointer at, say, 11 against a read pointer of 0, which the
+core side reads as 11 entries in a FIFO of 8. So the NI's state on both sides follows both resets,
+while the router and the state that describes the router's buffers follow the network reset alone.
+
+A port is closed while the logic behind it is in reset. ``inj_ready`` and ``ej_valid`` are low from
+the moment either reset falls. The first rising ``core_clk`` edge after both resets are high is
+edge 1 (an edge within a setup time of the release may or may not count), and the injection port can
+take its first flit on edge 3. Likewise the link ports ignore ``in_valid`` and ``out_credit`` and
+hold ``out_valid`` and ``in_credit`` low from the fall of ``net_rst_n`` to edge 2 of the network
+clock after its rise, and take their first flit on edge 3. During a core reset the router's local
+output is closed as well, and flits for the core wait in the router.
+
+Network reset alone. Every flit inside the block is lost, including the flits that the core had
+injected and the packets waiting in the reorder buffer. The credit counters on both sides of every
+link restart full and every buffer restarts empty, so the network reset must reach every router and
+link partner of the mesh at the same time. On the core side a packet being ejected stops part way,
+and the core sees the next head without a tail before it. If the core was part way through injecting
+a packet, the flits it offers after the reset, up to its next head, are taken and dropped.
+
+Core reset alone. Traffic between the link ports goes on unchanged. Every flit in the NI is lost.
+For a packet from the core whose head had already reached the router, the NI sends a cut tail on the
+packet's VC when its credit allows, so that the output VC that the head holds is released. The
+destination then receives the head, the flits that had passed the NI before the reset, and the cut
+tail. For a packet to the core whose head had reached the ejection FIFO, the flits that arrive after
+the reset are dropped, so that packet is lost whole. A packet whose head reaches the NI after the
+reset is delivered whole. No credit is lost or counted twice: the local output's credits are reset
+together with the ejection FIFO that they count, and the NI's credits for the router's local input
+are kept together with the router buffers that they count.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Two input ports pick one output in the same cycle
+     - round-robin over the input ports (north, east, south, west, local), starting after the last
+       port that this output granted
+   * - Two VCs of one input port are eligible
+     - round-robin over the VCs, starting after the last VC that this port sent
+   * - Two heads want the same free output VC
+     - only one can win the output in that cycle; it holds the VC until its tail and the other waits
+   * - A cut tail and a FIFO flit are both ready at the NI
+     - the cut tail goes first
+   * - A write and a read fall on one bank of the injection or reorder buffer
+     - the read goes first, and the write waits a cycle
+   * - Several VCs hold complete packets in the reorder buffer
+     - round-robin over the VCs, one whole packet each
+
+Packets that enter on one input VC and leave on one output keep their order, and so do the packets
+of one input VC that are ejected to the core. Any other order is free.
+
+Instance names
+--------------
+
+These flat names were read from the synthesized netlist (``1_2_yosys.v``) of the run that gave the
+cell counts above. Flip-flop instances carry the suffix that Yosys appends, as in
+``u_router_rst_sync.rst_sync_ff1$_DFF_PN0_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Instances
+     - Function
+   * - ``u_clk_sel_inv``, ``u_clk_mux``
+     - clock mux
+   * - ``u_ni.u_inject_buffer.bank[B].u_bank.slice[S].u_ram``
+     - injection buffer SRAMs, B = 0 to 1 and S = 0 to 1 (reduced: B = 0, S = 0)
+   * - ``u_ni.u_reorder_buffer.bank[B].u_bank.slice[S].u_ram``
+     - reorder buffer SRAMs, B = 0 to 3 and S = 0 to 1 (reduced: B = 0, S = 0)
+   * - ``u_router_rst_sync.rst_sync_ff1``, ``…_ff2``
+     - network reset synchronizer
+   * - ``u_net_ni_rst_sync.rst_sync_ff1``, ``…_ff2``
+     - NI network-side reset synchronizer
+   * - ``u_core_ni_rst_sync.rst_sync_ff1``, ``…_ff2``
+     - NI core-side reset synchronizer
+   * - ``u_ni.u_inject_fifo.wr_gray_sync_ff1[i]``, ``…_ff2[i]``
+     - injection write pointer into the network domain
+   * - ``u_ni.u_inject_fifo.rd_gray_sync_ff1[i]``, ``…_ff2[i]``
+     - injection read pointer into the core domain
+   * - ``u_ni.u_eject_fifo.wr_gray_sync_ff1[i]``, ``…_ff2[i]``
+     - ejection write pointer into the core domain
+   * - ``u_ni.u_eject_fifo.rd_gray_sync_ff1[i]``, ``…_ff2[i]``
+     - ejection read pointer into the network domain
+
+The pointer synchronizers are 4 bits wide (i = 0 to 3) in the full block and 3 bits in the reduced
+one. The FIFO storage (``u_ni.u_inject_fifo.storage``, ``u_ni.u_eject_fifo.storage``) is written in
+the writing domain and read in the other, through the read pointer, so its paths are crossings that
+the synchronized pointers qualify. Note that the kit's only flip-flop with an asynchronous reset has
+an inverted output, so in the netlist an inverter sits between the two stages of each synchronizer.
+
+Verification
+------------
+
+The testbench (``tests/cases/router/tb/noc_router_tb.sv``) drives all five ports and checks them
+against a reference model of the packets. Four neighbour models send packets on random VCs, within
+their credits and with random gaps, and take flits on the four link outputs, returning credits at a
+rate that changes every few hundred cycles and is sometimes zero. A core model injects with random
+gaps and ejects with ``ej_ready`` sometimes held low. A quarter of the packets are addressed to the
+node itself. The model tracks every packet by its source, VC and output, and checks each flit, the
+order within each stream, that every packet arrives whole and once, that no output sends without a
+credit and that no input returns a credit it never took.
+
+In the runs named ``resets``, each reset is pulsed alone in mid-traffic, and every packet sent after
+it must arrive before the next reset. While each reset is low and up to edge 2 after its release,
+the bench offers a flit on every link input and on the injection port and checks that none is taken
+and that no output is active. On edge 3 it checks that the injection port and each link input take
+a new packet, which must then be delivered. After a core reset the model allows the cuts and losses
+described above for packets to and from the core, and no others. After a network reset it expects
+none of the earlier packets again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Clocks
+   * - ``+test=traffic +seed=1 +core_ns=1.0``
+     - ``func``, equal periods
+   * - ``+test=traffic +seed=2 +core_ns=1.37``
+     - ``func``, slower core
+   * - ``+test=traffic +seed=3 +core_ns=0.71``
+     - ``func``, faster core
+   * - ``+test=traffic +seed=4 +bringup=1``
+     - ``bringup``
+   * - ``+test=resets +seed=5 +core_ns=1.23``
+     - ``func``
+   * - ``+test=resets +seed=6 +bringup=1``
+     - ``bringup``
+   * - ``+test=resets +seed=7 +core_ns=0.83``
+     - ``func``
+
+The network clock period comes from ``+period_ns``. All seven runs pass on both configurations in
+``signoff run --only design,bench`` with Verilator 5.046, and so did 124 further runs with seeds 100
+to 130 (both tests, both configurations, core periods from 0.55 to 1.8 ns, every third seed in
+``bringup``). Copies of the RTL with one planted fault each were seen to fail: a single-stage reset
+synchronizer, ``inj_ready`` high in reset, one credit too many per link VC, the crossing FIFOs
+cleared by their own domain's reset only, no cut tail, and no dropping of headless flits in the
+reorder buffer. A local output left open during the NI's reset failed only one of six runs.
+
+The bench does not model metastability, so a synchronizer always takes exactly two edges. It does
+not check the fairness of arbitration, the throughput figures above, or the four-state behaviour of
+the RTL. Line and branch coverage, mutants and gate-level runs have not been measured yet.
