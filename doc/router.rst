@@ -43,7 +43,7 @@ ports (with narrower buses), the same clock mux, the same synchronizers and the 
      - 36,472
      - 5,549
 
-The cell counts are read from ``synth_stat.txt`` of the ORFS synthesis step (``make synth``, asap7,
+We read the cell counts from ``synth_stat.txt`` of the ORFS synthesis step (``make synth``, asap7,
 ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``SYNTH_HIERARCHICAL = 0``, with the fakeram7_256x32
 LEF and Liberty added) on the RTL of commit da31089. At that point the full block has 5,980
 flip-flops without reset and 672 with an asynchronous reset. The flow adds buffers, hold cells and taps, which should bring the
@@ -196,7 +196,10 @@ two bits of every flit give its kind.
      - destination row (head only)
    * - ``[FLIT_W-9:0]``
      - payload
-     - free for the core (head), and ``[FLIT_W-3:0]`` in body and tail flits
+     - free for the core (head only)
+   * - ``[FLIT_W-3:0]``
+     - payload
+     - free for the core (body and tail)
 
 A cut tail ends a packet that a core reset cut short (see Resets). Its other bits are zero. A core
 must treat a packet that ends with a cut tail as incomplete, and must never inject one itself. The NI
@@ -292,8 +295,9 @@ Either reset clears both halves of each crossing FIFO. If each half were cleared
 alone, a network reset in mid-traffic would return the injection FIFO's read pointer to 0 while the
 core side's write pointer stayed at, say, 5, and the five old entries would be sent again. A core
 reset would leave the network side's write pointer at, say, 11 against a read pointer of 0, which the
-core side reads as 11 entries in a FIFO of 8. So the NI's state on both sides follows both resets,
-while the router and the state that describes the router's buffers follow the network reset alone.
+core side reads as 11 entries in a FIFO of 8. So we clear the NI's state on both sides with either
+reset, while the router and the state that describes the router's buffers follow the network reset
+alone.
 
 A port is closed while the logic behind it is in reset. ``inj_ready`` and ``ej_valid`` are low from
 the moment either reset falls. The first rising ``core_clk`` edge after both resets are high is
