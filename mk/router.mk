@@ -1,0 +1,62 @@
+# Router test block: the stock-flow start, its sign-off figures and the reroute-noise run
+
+ROUTER_FLOW := tests/cases/router/flow
+ROUTER_FINAL := results/asap7/noc_router/base/6_final
+
+.PHONY: router-start router-reduced-start router-start-signoff router-reduced-start-signoff \
+        router-noise router-reduced-noise router-freeze check-frozen
+
+router-start:
+	scripts/flow/run_flow.sh $(ROUTER_FLOW)/config.mk build/router
+
+router-reduced-start:
+	scripts/flow/run_flow.sh $(ROUTER_FLOW)/config-reduced.mk build/router-reduced
+
+# Sign-off of a start in a fresh process, then every endpoint's slack and the leakage
+# figures from its extraction. The target fails with sign-off, after the figures are written.
+# $(1) build folder, $(2) sign-off configuration
+define router_signoff
+	status=0; signoff run $(2) -j $(NUM_CORES) --only timing,layout --out $(1)/signoff-start || status=$$?; \
+	[ $$status -le 1 ] || exit $$status; \
+	mkdir -p $(1)/start && \
+	ODB=$(1)/$(ROUTER_FINAL).odb SPEF=$(1)/signoff-start/parasitics/SS.spef \
+	FUNC_SDC=$(ROUTER_FLOW)/func.sdc BRINGUP_SDC=$(ROUTER_FLOW)/bringup.sdc \
+	OUT=$(1)/start/endpoint_slacks.tsv openroad -no_init -exit scripts/flow/endpoint_slacks.tcl && \
+	ODB=$(1)/$(ROUTER_FINAL).odb OUT=$(1)/start/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl && \
+	exit $$status
+endef
+
+router-start-signoff:
+	$(call router_signoff,build/router,signoff/router.toml)
+
+router-reduced-start-signoff:
+	$(call router_signoff,build/router-reduced,signoff/router-reduced.toml)
+
+# Reroute noise: every signal net of the start routed again with no cell change, judged by
+# sign-off against the start's own run. Sign-off's verdict on the start's failing items
+# (exit 1) does not stop it, a configuration error (exit 2) does.
+# $(1) build folder, $(2) sign-off configuration, $(3) run record
+define router_noise
+	test -f $(1)/signoff-start/report.json || { echo "router-noise: run the start's sign-off first"; exit 1; }
+	ODB=$(1)/$(ROUTER_FINAL).odb OUT=$(1)/noise openroad -threads $(NUM_CORES) -no_init -exit scripts/flow/noise_reroute.tcl
+	status=0; signoff run $(2) -j $(NUM_CORES) -D final=$(1)/noise/final --only timing,routing \
+	    --out $(1)/signoff-noise || status=$$?; [ $$status -le 1 ]
+	tclsh scripts/flow/noise_shift.tcl $(1)/signoff-start $(1)/signoff-noise $(1)/noise/noise.tsv "$(3)"
+endef
+
+router-noise:
+	$(call router_noise,build/router,signoff/router.toml,the full router start (runs/router-noise.md))
+
+router-reduced-noise:
+	$(call router_noise,build/router-reduced,signoff/router-reduced.toml,the reduced router start (runs/router-noise.md))
+
+# The block's sources, constraints, flow settings and limits, fixed once the start was chosen
+ROUTER_FROZEN = $(sort $(wildcard tests/cases/router/rtl/*.sv)) tests/cases/router/design.json \
+    tests/cases/router/design-reduced.json $(sort $(wildcard $(ROUTER_FLOW)/*)) signoff/router.limits.toml
+
+router-freeze:
+	{ echo "# sha256 of the router block's frozen files, written by make router-freeze"; \
+	  sha256sum $(ROUTER_FROZEN); } > tests/cases/router/frozen.sha256
+
+check-frozen:
+	set -o pipefail; grep -v '^#' tests/cases/router/frozen.sha256 | sha256sum --check --strict --quiet -

@@ -1,0 +1,62 @@
+# noc_router in bringup mode: the network domain runs on core_clk (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+set net_period 900
+set core_period 900
+
+# net_clk
+# Created so that the port is a clock in both modes. The mux keeps it from every register here.
+create_clock -name net_clk -period $net_period [get_ports net_clk]
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode select held at 1, so the clock mux passes core_clk to the network domain
+set_case_analysis 1 [get_ports bringup]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a single timing view for every corner, so they get twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Network ports
+set network_inputs [get_ports {node_x[*] node_y[*]}]
+set network_outputs {}
+foreach side {n e s w} {
+    lappend network_inputs {*}[get_ports [list ${side}_in_valid ${side}_in_vc* ${side}_in_flit* ${side}_out_credit*]]
+    lappend network_outputs {*}[get_ports [list ${side}_out_valid ${side}_out_vc* ${side}_out_flit* ${side}_in_credit*]]
+}
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $network_inputs
+set_input_delay {*}$outside -min 0 $network_inputs
+set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $network_outputs
+set_output_delay {*}$outside -min 0 $network_outputs
+
+# Core ports
+set core_inputs [get_ports {inj_valid inj_flit[*] ej_ready}]
+set core_outputs [get_ports {inj_ready ej_valid ej_flit[*]}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Resets
+# Both resets are asserted asynchronously and released through synchronizers, so their
+# paths are bounded to one period and have no removal check.
+set_max_delay -ignore_clock_latency [expr {min($net_period, $core_period)}] -from [get_ports {net_rst_n core_rst_n}]
+set_false_path -hold -from [get_ports {net_rst_n core_rst_n}]
+
+# Clock domain crossings
+# None here: both sides of each dual-clock FIFO run on core_clk, so its paths are timed as
+# ordinary single-cycle paths, hold included.

@@ -1,0 +1,9 @@
+# noc_router, full configuration: twelve SRAMs, about 45,000 cells
+export ROUTER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROUTER_FLOW)/flow.mk
+
+# floorplan
+# 120 x 136 um of core: three SRAMs stacked at a 43.2 um pitch fill 129.6 um of its height
+export DIE_AREA  = 0 0 124.2 140.4
+export CORE_AREA = 2.16 2.16 122.04 138.24
+export PLACE_DENSITY = 0.60

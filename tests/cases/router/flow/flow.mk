@@ -1,0 +1,64 @@
+# Stock ORFS flow for noc_router on asap7, shared by both configurations.
+# Each section below holds the settings that its stage is the first to read, so that
+# scripts/flow/run_flow.sh can rerun a stage when its own settings change.
+
+export PLATFORM    = asap7
+export DESIGN_NAME = noc_router
+export ROUTER_HOME := $(abspath $(ROUTER_FLOW)/..)
+
+export VERILOG_FILES = $(sort $(wildcard $(ROUTER_HOME)/rtl/*.sv))
+export SDC_FILE      = $(ROUTER_FLOW)/func.sdc
+# SDC_FILE is unset by the time the hooks run, so they take each mode's constraints from these
+export ROUTER_FUNC_SDC    = $(ROUTER_FLOW)/func.sdc
+export ROUTER_BRINGUP_SDC = $(ROUTER_FLOW)/bringup.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# LVT comes first, so flops, tie cells and clock buffers are LVT and repair starts from LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis and the default scene use the slow corner. CORNERS stays unset because
+# define_corners in OpenROAD 26Q2 leaves a second mode without paths. modes.tcl defines
+# the slow and fast scenes of both modes instead, and runs where setRC.tcl would.
+export CORNER = WC
+export ROUTER_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ROUTER_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(ROUTER_FLOW)/modes.tcl
+# The platform sets PLATFORM_TCL after this file, so the setting is an override
+override export PLATFORM_TCL = $(ROUTER_FLOW)/libraries.tcl
+
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+# ABC maps by delay among every flavour it is given, which left most of the netlist RVT and
+# a seventh SLVT (runs/router-start.md). Synthesis maps to LVT alone, so that the start is
+# mostly LVT, and the resizer keeps RVT and SLVT for its own Vt swaps and power recovery.
+# The list repeats the platform's.
+do-yosys do-yosys-canonicalize: export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL
+# The stock adder map gives FAx1 and HAxp5, which the resizer may not size (HAxp5 is on the
+# platform's don't-use list). Without it ABC maps adders from plain gates.
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^set net_period \([0-9.]*\).*/\1/p' $(ROUTER_FLOW)/func.sdc)
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(ROUTER_FLOW)/macro_place.tcl
+# The macro placer still runs after macro_place.tcl and stops on any SRAM whose platform
+# halo (10 um) does not fit the core. The halo is brought down to the row and grid halos.
+export MACRO_PLACE_HALO = 2 2
+export HOLD_SLACK_MARGIN = 5
+
+# placement
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(ROUTER_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(ROUTER_FLOW)/post_cts.tcl
+
+# global route
+export RECOVER_POWER = 100
+
+# detailed route
+
+# finishing
