@@ -1,12 +1,15 @@
 # release bars of a result against its start
 
-BARS_START_RUN ?= build/signoff/router-start
-BARS_RESULT_RUN ?= build/signoff/router-result
-BARS_START_SLACKS ?= $(BARS_START_RUN)/slacks.tsv
-BARS_RESULT_SLACKS ?= $(BARS_RESULT_RUN)/slacks.tsv
+# The start's files are where router-start-signoff leaves them. The tables name corners as the
+# tool's configuration does, and BARS_CORNERS maps them to sign-off's corner names.
+BARS_START_RUN ?= build/router/signoff-start
+BARS_START_SLACKS ?= build/router/start/endpoint_slacks.tsv
+BARS_START_LEAKAGE ?= build/router/start/leakage.tsv
+BARS_RESULT_RUN ?= build/router/signoff-result
+BARS_RESULT_SLACKS ?= build/router/result/endpoint_slacks.tsv
+BARS_RESULT_LEAKAGE ?= build/router/result/leakage.tsv
 BARS_NOISE ?= tests/cases/router/noise.tsv
-BARS_START_LEAKAGE ?=
-BARS_RESULT_LEAKAGE ?=
+BARS_CORNERS ?= slow SS fast FF
 
 .PHONY: bars bars-selftest
 test: bars-selftest
@@ -14,8 +17,7 @@ test: bars-selftest
 bars:
 	tclsh scripts/compare_bars.tcl -start $(BARS_START_RUN) -result $(BARS_RESULT_RUN) \
 	    -start_slacks $(BARS_START_SLACKS) -result_slacks $(BARS_RESULT_SLACKS) -noise $(BARS_NOISE) \
-	    $(if $(BARS_START_LEAKAGE),-start_leakage $(BARS_START_LEAKAGE)) \
-	    $(if $(BARS_RESULT_LEAKAGE),-result_leakage $(BARS_RESULT_LEAKAGE))
+	    -start_leakage $(BARS_START_LEAKAGE) -result_leakage $(BARS_RESULT_LEAKAGE) -corners "$(BARS_CORNERS)"
 
 # The second run expects a wrong verdict, and must fail.
 bars-selftest:

@@ -4,19 +4,20 @@ package require json
 
 proc usage {} {
     puts stderr "usage: compare_bars.tcl -start RUN -result RUN -start_slacks FILE -result_slacks FILE -noise FILE\
-        \[-start_leakage FILE -result_leakage FILE\]"
+        \[-start_leakage FILE -result_leakage FILE\] \[-corners {TABLE_CORNER SIGNOFF_CORNER ...}\]"
     exit 2
 }
 
-array set arg {}
+array set arg {-corners {}}
 if {[llength $argv] % 2} usage
 foreach {name value} $argv {
-    if {$name ni {-start -result -start_slacks -result_slacks -noise -start_leakage -result_leakage}} usage
+    if {$name ni {-start -result -start_slacks -result_slacks -noise -start_leakage -result_leakage -corners}} usage
     set arg($name) $value
 }
 foreach name {-start -result -start_slacks -result_slacks -noise} {
     if {![info exists arg($name)]} usage
 }
+if {[catch {dict size $arg(-corners)}]} usage
 
 # The slack tables print 2 decimals and sign-off 6 decimals of a ns, so a table written from
 # sign-off's own parasitics and constraints agrees with its worst slack to well within this.
@@ -126,7 +127,10 @@ proc read_slacks {file} {
 
 proc read_noise {file} {
     set lines [lines_of $file]
-    if {![regexp {^# run: \S} [lindex $lines 0]]} { error "$file does not name the run that measured it (# run: ...)" }
+    set first [lindex $lines 0]
+    if {![regexp {^# run: \S} $first] && ![regexp {^#.*\mruns/[^ ()]+\.md} $first]} {
+        error "$file does not name the run that measured it (# run: ...)"
+    }
     set noise {}
     foreach row [table_rows $file {view analysis endpoint_shift_ps wns_shift_ps tns_shift_ps}] {
         set line [join $row \t]
@@ -141,15 +145,17 @@ proc read_noise {file} {
     return $noise
 }
 
-# Every worst slack that sign-off reports must be in the table and agree with it, and the reverse
+# Every worst slack that sign-off reports must be in the table and agree with it, and the reverse.
+# The tables may name corners as the tool does, and -corners maps those names to sign-off's.
 proc agree_with_signoff {side table} {
-    global agree_ps epsilon
+    global agree_ps epsilon arg
     set figures [dict get [section $side slack] figures]
     foreach name [dict keys $figures] {
         if {[regexp {^(setup|hold)_slack_(.+)_ns$} $name -> word view]} { dict set wanted "$word $view" $name }
     }
     foreach key [dict keys $table] {
         lassign [split [lindex $key 0] /] mode corner
+        if {[dict exists $arg(-corners) $corner]} { set corner [dict get $arg(-corners) $corner] }
         set word [expr {[lindex $key 1] eq "max" ? "setup" : "hold"}]
         set name ${word}_slack_${mode}_${corner}_ns
         set signoff [expr {1000.0 * [figure $side slack $name]}]
@@ -207,12 +213,19 @@ proc signoff_leakage {side} {
     return [list $cells $macros "sign-off's power table at corner $corner"]
 }
 
+# The flow's table lists every instance in nW with a macro flag, or only standard cells in pW
 proc flow_leakage {side} {
     global arg
     if {![info exists arg(-${side}_leakage)]} { error "no -${side}_leakage table was given" }
     set file $arg(-${side}_leakage)
     set cells 0.0
     set macros 0.0
+    if {[lindex [lines_of $file] 0] eq "instance\tmaster\tflavour\tarea_um2\tleakage_pw"} {
+        foreach row [table_rows $file {instance master flavour area_um2 leakage_pw}] {
+            set cells [expr {$cells + [number [lindex $row 4] $file [join $row \t]] / 1000.0}]
+        }
+        return [list $cells {} "the flow's leakage tables, which hold standard cells only"]
+    }
     foreach row [table_rows $file {instance master leakage_nw is_macro}] {
         set nanowatts [number [lindex $row 2] $file [join $row \t]]
         switch -- [lindex $row 3] {
@@ -243,11 +256,14 @@ proc bar_leakage {} {
         }
     }
     lassign $start before macros_before source
-    lassign $result after macros_after
+    lassign $result after macros_after other
+    if {$source ne $other} { error "the start's and the result's leakage tables differ in form" }
     if {$before <= 0} { error "the start's standard-cell leakage is not above zero" }
     set cut [expr {100.0 * ($before - $after) / $before}]
-    set text [format "standard-cell leakage %.4f -> %.4f nW, %.2f%% below the start (at least %.0f%%), macros %.4f -> %.4f nW left out, from %s%s" \
-        $before $after $cut $leakage_cut_pct $macros_before $macros_after $source $why]
+    set text [format "standard-cell leakage %.4f -> %.4f nW, %.2f%% below the start (at least %.0f%%)" \
+        $before $after $cut $leakage_cut_pct]
+    if {$macros_before ne ""} { append text [format ", macros %.4f -> %.4f nW left out" $macros_before $macros_after] }
+    append text ", from $source$why"
     list [expr {$before - $after + $epsilon >= $leakage_cut_pct / 100.0 * $before}] $text
 }
 

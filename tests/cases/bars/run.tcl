@@ -57,7 +57,7 @@ set failed 0
 foreach entry $cases {
     lassign $entry name verdicts says edits
     set folder [file join $work $name]
-    set extra {}
+    set extra [list -corners {slow SS fast FF}]
     file delete -force $folder
     file mkdir $folder
     foreach part {start result noise.tsv} {
