@@ -603,12 +603,17 @@ router's start and result.
 Leakage is taken from sign-off's per-instance power table when both runs have one at their typical
 corner. Sign-off measures clock slew only at the typical corner, so a clock slew item at the power
 corner confirms it. Macros are the instances whose LEF class is BLOCK in sign-off's layout survey.
-Otherwise the flow's leakage tables (``instance master leakage_nw is_macro``) are used, and the output
-says which source was taken.
+Otherwise the flow's leakage tables are used, either with every instance in nW and a macro flag
+(``instance master leakage_nw is_macro``) or with standard cells only in pW
+(``instance master flavour area_um2 leakage_pw``). The output says which source was taken.
 
 The slack tables must be written from the sign-off run's own parasitics and constraints. Their worst
 slack in each view and analysis must agree with sign-off's within 0.01 ps, which allows for the tables'
-two decimals, and they must cover every view and analysis that sign-off times. An endpoint that met at
+two decimals, and they must cover every view and analysis that sign-off times. Sign-off names corners
+as the kit does (SS, TT and FF on ASAP7), while the tables and the noise file use the tool's names, so
+``-corners`` maps one to the other (``make bars`` gives ``slow SS fast FF``). The router's sign-off
+modes name no corners, so sign-off times each mode at TT as well, and the tables and the noise file
+need rows for those views too. An endpoint that met at
 the start and fails in the result fails the bar, and so does any endpoint of the start that has no row
 in the result. WNS is the view's worst slack as signed, so a view that meets must also keep its margin
 to within the noise. TNS is the sum of the negative slacks.
