@@ -285,7 +285,7 @@ proc rl::eco::access_failures {text} {
 }
 
 # Detailed route; one retry after a stop on pin access
-proc rl::eco::detailed_route {folder threads} {
+proc rl::eco::detailed_route {folder} {
     set stops 0
     set retry_nets {}
     set attempt 0
@@ -337,4 +337,76 @@ proc rl::eco::marker_boxes {report} {
     }
     close $channel
     return $boxes
+}
+
+# One batch from fill removal to fill: apply, legalize, ECO route, fill, global_connect
+proc rl::eco::legalize_and_route {moves {folder ""}} {
+    if {$folder eq "" && [info exists ::env(RL_STEP_OUT)]} {
+        set folder $::env(RL_STEP_OUT)
+    } elseif {$folder eq ""} {
+        set folder [pwd]
+    }
+    file mkdir $folder
+    set times {}
+    set started [clock milliseconds]
+    set fillers [filler_masters]
+    remove_fillers
+    ::global_route -start_incremental
+    set applied [apply $moves]
+    set changed {}
+    dict for {index entry} $applied {
+        set move [dict get $entry move]
+        if {[lindex $move 0] eq "replace_master"} {
+            dict set changed [lindex $move 1] $index
+        }
+    }
+    set result [dict create ok 0 applied $applied stops 0 retry_nets {} times {}]
+    if {[catch {legalize $changed} moved]} {
+        return [dict merge $result [dict create failure placement message $moved]]
+    }
+    foreach name $moved {
+        set index [dict get $changed $name]
+        set nets [concat [dict get $applied $index nets] [signal_nets [[ord::get_db_block] findInst $name]]]
+        dict set applied $index nets [lsort -unique $nets]
+    }
+    dict set result applied $applied
+    if {[catch {check_placement -verbose} message]} {
+        return [dict merge $result [dict create failure placement message $message]]
+    }
+    lappend times legalize [clock milliseconds]
+
+    # Incremental global route over the nets whose pins changed or moved
+    set nets {}
+    dict for {index entry} $applied {
+        lappend nets {*}[dict get $entry nets]
+    }
+    dict set result destroyed [destroy_wires [lsort -unique $nets]]
+    ::global_route -end_incremental
+    lappend times global_route [clock milliseconds]
+
+    set routed [detailed_route $folder]
+    lappend times detailed_route [clock milliseconds]
+    dict set result stops [dict get $routed stops]
+    dict set result retry_nets [dict get $routed retry_nets]
+    dict set result report [dict get $routed report]
+    if {![dict get $routed ok]} {
+        return [dict merge $result [dict create failure router message [dict get $routed message]]]
+    }
+
+    if {[llength $fillers]} {
+        filler_placement $fillers
+    }
+    global_connect
+    if {[catch {check_placement} message]} {
+        return [dict merge $result [dict create failure placement message $message]]
+    }
+    lappend times fill [clock milliseconds]
+    dict set result ok 1
+    dict set result message ""
+    set previous $started
+    foreach {name stamp} $times {
+        dict set result times ${name}_seconds [expr {($stamp - $previous) / 1000.0}]
+        set previous $stamp
+    }
+    return $result
 }

@@ -5,6 +5,8 @@ namespace eval rl::phase1 {
     variable sram_pins {}
     variable sram_cone {}
     variable estimates {}
+    variable cones {}
+    variable electrical {}
 }
 
 proc rl::phase1::ps {seconds} {
@@ -18,7 +20,6 @@ proc rl::phase1::below {view analysis threshold {pins {}}} {
     set to NULL
     if {[llength $pins]} {
         set to [sta::make_exception_to $pins {} {} rise_fall rise_fall]
-        set threshold 1e30
     }
     set ends [sta::find_path_ends NULL {} $to 0 [list $scene] $analysis $sta::group_path_count_max 1 1 0 \
                   -1e30 [expr {$threshold * 1e-12}] 0 {} {*}[dict get $rl::timing::checks $analysis]]
@@ -47,6 +48,8 @@ proc rl::phase1::setup {start kept} {
     set endpoints [rl::timing::find_sram_endpoints]
     rl::timing::set_sram_endpoints $endpoints
     rl::timing::set_reference $start $kept
+    variable electrical [rl::timing::electrical_snapshot]
+    variable cones {}
 
     set sram_pins {}
     set sram_cone {}
@@ -81,15 +84,41 @@ proc rl::phase1::guards_sram {name} {
     return [dict exists $sram_cone $name]
 }
 
+# Endpoints in the fan-out of the given drivers, which are all that a trial can move
+proc rl::phase1::cone {drivers} {
+    variable cones
+    set found {}
+    foreach driver $drivers {
+        set name [get_full_name $driver]
+        if {![dict exists $cones $name]} {
+            dict set cones $name [sta::find_fanout_pins [list $driver] 1 1 0 0 1 1]
+        }
+        foreach pin [dict get $cones $name] {
+            dict set found $pin 1
+        }
+    }
+    return [dict keys $found]
+}
+
 # Incremental rule after a trial; returns {} or {reason view slack}
-proc rl::phase1::timing_violation {sram} {
+proc rl::phase1::timing_violation {drivers} {
     variable sram_pins
+    set pins [cone $drivers]
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set sram {}
+    foreach pin $pins {
+        if {[rl::timing::is_sram_endpoint [rl::timing::name $pin]]} {
+            lappend sram $pin
+        }
+    }
     set current {}
     foreach view [rl::config::views] {
         foreach analysis {max min} {
-            set slacks [below $view $analysis [rl::timing::floor $view $analysis]]
-            if {$sram && $analysis eq "min" && [llength $sram_pins]} {
-                dict for {endpoint slack} [below $view min 0 $sram_pins] {
+            set slacks [below $view $analysis [rl::timing::floor $view $analysis] $pins]
+            if {$analysis eq "min" && [llength $sram]} {
+                dict for {endpoint slack} [below $view min 1e30 $sram] {
                     dict set slacks $endpoint $slack
                 }
             }
@@ -105,7 +134,10 @@ proc rl::phase1::timing_violation {sram} {
     return [list $reason [dict get $first view] [dict get $first slack_ps]]
 }
 
-proc rl::phase1::electrical_violation {before nets} {
+# Limits of the touched nets against the kept database's violations
+proc rl::phase1::electrical_violation {nets} {
+    variable electrical
+    set before $electrical
     set after [rl::timing::electrical_snapshot $nets]
     set verdict [rl::timing::electrical_ok $before $after]
     if {[dict get $verdict accepted]} {
@@ -160,27 +192,60 @@ proc rl::phase1::delay_through {input output analysis} {
     return [ps [expr {[$out_path arrival] - [$in_path arrival]}]]
 }
 
-# Pi models of a driver, per scene, min and max
+# Worst slack through a pin, with the view that sets it
+proc rl::phase1::pin_slack {pin analysis} {
+    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $analysis]
+    if {$path eq "NULL" || $path eq ""} {
+        return [list 1e30 -]
+    }
+    set slack [ps [$path slack]]
+    set view -
+    set scene [lindex [$path tag] 1]
+    foreach candidate [rl::config::views] {
+        if {[rl::config::scene_name $candidate] eq $scene} {
+            set view $candidate
+        }
+    }
+    return [list $slack $view]
+}
+
+# A move that would clearly take the slack through its cell below the floor
+# is not worth a trial. Only the clear cases go: what is close is tried.
+proc rl::phase1::clearly_fails {through consumed analysis} {
+    lassign $through slack view
+    if {$view eq "-"} {
+        return 0
+    }
+    set floor [rl::timing::floor $view $analysis]
+    if {$slack <= $floor} {
+        return [expr {$consumed > 0.5}]
+    }
+    return [expr {$slack - $consumed < $floor - 1.0}]
+}
+
+# Pi models of a driver, per scene, analysis and edge, in SI units
 proc rl::phase1::save_parasitics {driver loads} {
     variable scenes
     set saved {}
     dict for {view scene} $scenes {
         sta::set_cmd_scene $scene
         foreach analysis {max min} {
-            set pi [sta::find_pi_elmore $driver rise $analysis]
-            if {[llength $pi] != 3} {
-                # An earlier edit dropped the reduction, and only a delay update makes it again
-                sta::find_delays
-                set pi [sta::find_pi_elmore $driver rise $analysis]
+            foreach edge {rise fall} {
+                set pi [sta::find_pi_elmore $driver $edge $analysis]
+                if {[llength $pi] != 3} {
+                    # An earlier edit dropped the reduction, and only a delay update makes it again
+                    sta::find_delays
+                    set pi [sta::find_pi_elmore $driver $edge $analysis]
+                }
+                if {[llength $pi] != 3} {
+                    return {}
+                }
+                set elmore {}
+                foreach load $loads {
+                    dict set elmore [get_full_name $load] [sta::find_elmore $driver $load $edge $analysis]
+                }
+                dict set saved $view $analysis $edge [dict create pi $pi elmore $elmore]
             }
-            if {[llength $pi] != 3} {
-                return {}
-            }
-            set elmore {}
-            foreach load $loads {
-                dict set elmore [get_full_name $load] [sta::find_elmore $driver $load rise $analysis]
-            }
-            dict set saved $view $analysis [dict create pi $pi elmore $elmore]
         }
     }
     return $saved
@@ -188,17 +253,21 @@ proc rl::phase1::save_parasitics {driver loads} {
 
 proc rl::phase1::set_parasitics {driver saved} {
     variable scenes
-    set name [get_full_name $driver]
     dict for {view scene} $scenes {
         if {![dict exists $saved $view]} continue
         sta::set_cmd_scene $scene
         foreach analysis {max min} {
-            set model [dict get $saved $view $analysis]
-            lassign [dict get $model pi] c2 rpi c1
-            sta::set_pi_model -$analysis $name \
-                [expr {max($c2, 1e-21) * 1e15}] [expr {max($rpi, 1e-3) / 1e3}] [expr {max($c1, 1e-21) * 1e15}]
-            dict for {load delay} [dict get $model elmore] {
-                sta::set_elmore -$analysis $name $load [expr {max($delay, 1e-16) * 1e12}]
+            foreach edge {rise fall} {
+                set model [dict get $saved $view $analysis $edge]
+                lassign [dict get $model pi] c2 rpi c1
+                sta::set_pi_model_cmd $driver $edge $analysis $c2 $rpi $c1
+                dict for {load delay} [dict get $model elmore] {
+                    set pin [get_pins -quiet $load]
+                    if {$pin eq ""} {
+                        set pin [sta::get_port_pin [get_ports $load]]
+                    }
+                    sta::set_elmore_cmd $driver $pin $edge $analysis $delay
+                }
             }
         }
     }
@@ -214,30 +283,32 @@ proc rl::phase1::merged_parasitics {upstream downstream input_pin} {
     set port [$input_pin liberty_port]
     dict for {view scene} $scenes {
         foreach analysis {max min} {
-            set a [dict get $upstream $view $analysis]
-            set b [dict get $downstream $view $analysis]
-            lassign [dict get $a pi] c2a rpia c1a
-            lassign [dict get $b pi] c2b rpib c1b
-            set pin_cap [expr {[$port capacitance $scene $analysis]}]
-            set charge [expr {$c2b + $c1b}]
-            set tap [dict get $a elmore $input_name]
-            set elmore {}
-            if {$analysis eq "max"} {
-                set pi [list [expr {$c2a + $charge}] $rpia [expr {max($c1a - $pin_cap, 0.0)}]]
-                set extra [expr {2.0 * $rpia * $charge}]
-            } else {
-                set pi [list $c2a $rpia [expr {max($c1a - $pin_cap, 0.0) + $charge}]]
-                set extra 0.0
-            }
-            dict for {load delay} [dict get $a elmore] {
-                if {$load ne $input_name} {
-                    dict set elmore $load [expr {$delay + $extra}]
+            set pin_cap [$port capacitance $scene $analysis]
+            foreach edge {rise fall} {
+                set a [dict get $upstream $view $analysis $edge]
+                set b [dict get $downstream $view $analysis $edge]
+                lassign [dict get $a pi] c2a rpia c1a
+                lassign [dict get $b pi] c2b rpib c1b
+                set charge [expr {$c2b + $c1b}]
+                set tap [dict get $a elmore $input_name]
+                if {$analysis eq "max"} {
+                    set pi [list [expr {$c2a + $charge}] $rpia [expr {max($c1a - $pin_cap, 0.0)}]]
+                    set extra [expr {2.0 * $rpia * $charge}]
+                } else {
+                    set pi [list $c2a $rpia [expr {max($c1a - $pin_cap, 0.0) + $charge}]]
+                    set extra 0.0
                 }
+                set elmore {}
+                dict for {load delay} [dict get $a elmore] {
+                    if {$load ne $input_name} {
+                        dict set elmore $load [expr {$delay + $extra}]
+                    }
+                }
+                dict for {load delay} [dict get $b elmore] {
+                    dict set elmore $load [expr {$tap + $extra + $delay}]
+                }
+                dict set merged $view $analysis $edge [dict create pi $pi elmore $elmore]
             }
-            dict for {load delay} [dict get $b elmore] {
-                dict set elmore $load [expr {$tap + $extra + $delay}]
-            }
-            dict set merged $view $analysis [dict create pi $pi elmore $elmore]
         }
     }
     return $merged
@@ -278,8 +349,6 @@ proc rl::phase1::try_remove {name} {
     if {$upstream eq {} || $downstream eq {}} {
         rl::internal_error "no reduced parasitics at [get_full_name $driver] or [get_full_name $output]"
     }
-    set before [rl::timing::electrical_snapshot [list $input_net $output_net]]
-    set sram [guards_sram_loads $input_net]
 
     set block [ord::get_db_block]
     set db_inst [$block findInst $name]
@@ -299,9 +368,9 @@ proc rl::phase1::try_remove {name} {
     set_parasitics $driver $merged
 
     set undo [list remove $name $db_input $db_input_net $db_output_net $moved $driver $upstream $output $downstream]
-    set problem [timing_violation $sram]
+    set problem [timing_violation [list $driver]]
     if {$problem eq {}} {
-        set problem [electrical_violation $before [list $input_net]]
+        set problem [electrical_violation [list $input_net]]
     }
     if {$problem ne {}} {
         undo $undo
@@ -310,16 +379,6 @@ proc rl::phase1::try_remove {name} {
     dict set estimates [get_full_name $driver] $merged
     return [list ok $undo [list remove_buffer $name [get_name [$inst liberty_cell]] \
                                [$db_input_net getName] [$db_output_net getName]]]
-}
-
-proc rl::phase1::guards_sram_loads {net} {
-    foreach pin [concat [loads_of $net] [list [driver_of $net]]] {
-        if {$pin eq "" || [$pin is_top_level_port]} continue
-        if {[guards_sram [rl::timing::name [$pin instance]]]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc rl::phase1::try_downsize {name target} {
@@ -340,11 +399,11 @@ proc rl::phase1::try_downsize {name target} {
         }
     }
     $iterator finish
-    set before [rl::timing::electrical_snapshot $nets]
-    set sram [guards_sram $name]
+    set drivers {}
     foreach net $input_nets {
-        if {[guards_sram_loads $net]} {
-            set sram 1
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            lappend drivers $driver
         }
     }
 
@@ -353,9 +412,9 @@ proc rl::phase1::try_downsize {name target} {
     }
     reapply_estimates $input_nets
     set undo [list downsize $name $master $input_nets]
-    set problem [timing_violation $sram]
+    set problem [timing_violation $drivers]
     if {$problem eq {}} {
-        set problem [electrical_violation $before $nets]
+        set problem [electrical_violation $nets]
     }
     if {$problem ne {}} {
         undo $undo
@@ -409,6 +468,7 @@ proc rl::phase1::dont_use {master} {
 }
 
 proc rl::phase1::candidates {untouched} {
+    sta::find_requireds
     set found {}
     foreach db_inst [[ord::get_db_block] getInsts] {
         set name [rl::load::plain [$db_inst getName]]
@@ -422,7 +482,8 @@ proc rl::phase1::candidates {untouched} {
             lassign [buffer_pins $inst] input output
             set consumed [delay_through $input $output min]
             lappend found [dict create instance $name master $master move remove target - \
-                               targets {} saving $leakage score [expr {$leakage / max($consumed, 0.1)}]]
+                               targets {} saving $leakage score [expr {$leakage / max($consumed, 0.1)}] \
+                               consumed $consumed through [pin_slack $output min]]
         }
 
         set targets {}
@@ -453,11 +514,18 @@ proc rl::phase1::candidates {untouched} {
             if {$input ne "" && $output ne ""} {
                 set delay [delay_through $input $output max]
             }
-            set ratio [expr {$leakage / max([rl::leakage::master [lindex $best 0]], 1e-9)}]
-            set consumed [expr {$delay * max($ratio - 1.0, 0.0)}]
+            set consumed {}
+            foreach pair $targets {
+                set ratio [expr {$leakage / max([rl::leakage::master [lindex $pair 0]], 1e-9)}]
+                lappend consumed [expr {$delay * max($ratio - 1.0, 0.0)}]
+            }
+            set through [list 1e30 -]
+            if {$output ne ""} {
+                set through [pin_slack $output max]
+            }
             lappend found [dict create instance $name master $master move downsize target [lindex $best 0] \
-                               targets [try_order $targets] saving [lindex $best 1] \
-                               score [expr {[lindex $best 1] / max($consumed, 0.1)}]]
+                               targets $targets consumed $consumed through $through saving [lindex $best 1] \
+                               score [expr {[lindex $best 1] / max([lindex $consumed 0], 0.1)}]]
         }
     }
     return [lsort -decreasing -command rl::phase1::by_score $found]
@@ -465,13 +533,6 @@ proc rl::phase1::candidates {untouched} {
 
 proc rl::phase1::by_score {a b} {
     return [expr {[dict get $a score] < [dict get $b score] ? -1 : [dict get $a score] > [dict get $b score] ? 1 : 0}]
-}
-
-# At most three drives per instance: the smallest, the middle and the next smaller
-proc rl::phase1::try_order {targets} {
-    set count [llength $targets]
-    set picks [lsort -unique -integer [list 0 [expr {$count / 2}] [expr {$count - 1}]]]
-    return [lmap index $picks {lindex $targets $index}]
 }
 
 # Candidate table rows
@@ -496,6 +557,11 @@ proc rl::phase1::screen {candidates} {
                 lappend rows [row $candidate - rejected sram_path]
                 continue
             }
+            if {[clearly_fails [dict get $candidate through] [dict get $candidate consumed] min]} {
+                lassign [dict get $candidate through] slack view
+                lappend rows [row $candidate - rejected timing $view $slack]
+                continue
+            }
             set result [try_remove $name]
             if {[lindex $result 0] eq "ok"} {
                 undo [lindex $result 1]
@@ -507,8 +573,13 @@ proc rl::phase1::screen {candidates} {
             continue
         }
         set passed 0
-        set last {}
-        foreach pair [dict get $candidate targets] {
+        lassign [dict get $candidate through] slack view
+        set last [list timing $view $slack]
+        set tried 0
+        foreach pair [dict get $candidate targets] consumed [dict get $candidate consumed] {
+            if {$tried == 2} break
+            if {[clearly_fails [dict get $candidate through] [expr {0.5 * $consumed}] max]} continue
+            incr tried
             lassign $pair target saving
             set result [try_downsize $name $target]
             if {[lindex $result 0] eq "ok"} {
@@ -618,8 +689,13 @@ proc rl::phase1::choose {queue size} {
             set result [try_downsize $name [dict get $candidate target]]
         }
         if {[lindex $result 0] ne "ok"} {
-            # It passed alone, so it waits for a batch without its neighbours
-            lappend rest $candidate
+            if {[llength $batch] == 0} {
+                # Alone on the kept database, so this is its own verdict
+                lappend rows [rejected_row $candidate [dict get $candidate target] [lrange $result 1 end]]
+            } else {
+                # It may pass in a batch without these neighbours
+                lappend rest $candidate
+            }
             continue
         }
         foreach cell $cells {

@@ -16,7 +16,7 @@ rl::step::run {
     set start_table [rl::timing::read_slacks [file join $work start slacks.tsv]]
     set kept_table [rl::timing::read_slacks [file join $kept slacks.tsv]]
     rl::phase1::setup $start_table $kept_table
-    rl::judge::write_electrical [file join $out electrical_before.tsv] [rl::timing::electrical_snapshot]
+    rl::judge::write_electrical [file join $out electrical_before.tsv] $rl::phase1::electrical
     rl::eco::record $out load_seconds [expr {([clock milliseconds] - $started) / 1000.0}] evaluate_result.tcl
 
     # Screening on the first round, the waiting queue after it
