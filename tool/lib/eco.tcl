@@ -126,10 +126,35 @@ proc rl::eco::buffer_terms {inst} {
     return [list $input $output]
 }
 
+# Names as the change list writes them (unescaped) or as the database holds them
+proc rl::eco::find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+proc rl::eco::find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc rl::eco::plain_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [string map {\\ {}} [$net getName]]
+}
+
 # Check one move against the database
 proc rl::eco::check_move {block move} {
     lassign $move command name expected
-    set inst [$block findInst $name]
+    set inst [find_inst $block $name]
     if {$inst eq "NULL"} {
         return "instance $name not found"
     }
@@ -151,10 +176,10 @@ proc rl::eco::check_move {block move} {
         return "instance $name is not a single-input single-output cell"
     }
     lassign $terms input output
-    if {[$input getNet] eq "NULL" || [[$input getNet] getName] ne $input_name} {
+    if {[plain_net $input] ne [string map {\\ {}} $input_name]} {
         return "instance $name input is not on net $input_name"
     }
-    if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne $output_name} {
+    if {[plain_net $output] ne [string map {\\ {}} $output_name]} {
         return "instance $name output is not on net $output_name"
     }
     if {[llength [[$output getNet] getBTerms]] > 0} {
@@ -163,21 +188,19 @@ proc rl::eco::check_move {block move} {
     return ""
 }
 
-# Apply moves; returns a dict per move index with its touched nets
+# Apply moves, each checked just before; returns a dict per move index with its touched nets
 proc rl::eco::apply {moves} {
     set block [ord::get_db_block]
-    foreach move $moves {
-        set problem [rl::eco::check_move $block $move]
-        if {$problem ne ""} {
-            error "recover_leakage: batch does not match the database: $problem" {} {RL INPUT}
-        }
-    }
-
     set result {}
     set index 0
     foreach move $moves {
+        set problem [check_move $block $move]
+        if {$problem ne ""} {
+            rl::internal_error "the batch does not match the database: $problem"
+        }
         lassign $move command name expected
-        set inst [$block findInst $name]
+        set inst [find_inst $block $name]
+        set database_name [$inst getName]
         lassign [$inst getLocation] x y
         if {$command eq "replace_master"} {
             set nets [rl::eco::signal_nets $inst]
@@ -201,7 +224,7 @@ proc rl::eco::apply {moves} {
             odb::dbNet_destroy $output_net
             set nets [list [$input_net getName]]
         }
-        dict set result $index [dict create move $move x $x y $y nets $nets]
+        dict set result $index [dict create move $move instance $database_name x $x y $y nets $nets]
         incr index
     }
     return $result
@@ -355,9 +378,8 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     set applied [apply $moves]
     set changed {}
     dict for {index entry} $applied {
-        set move [dict get $entry move]
-        if {[lindex $move 0] eq "replace_master"} {
-            dict set changed [lindex $move 1] $index
+        if {[lindex [dict get $entry move] 0] eq "replace_master"} {
+            dict set changed [dict get $entry instance] $index
         }
     }
     set result [dict create ok 0 applied $applied stops 0 retry_nets {} times {}]

@@ -251,7 +251,7 @@ proc rl::judge::split_by_region {moves places} {
 proc rl::judge::pin_place {name} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-        set inst [[ord::get_db_block] findInst [rl::load::plain [get_full_name [$pin instance]]]]
+        set inst [rl::eco::find_inst [ord::get_db_block] [get_full_name [$pin instance]]]
         if {$inst ne "NULL"} {
             set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
             lassign [$inst getLocation] x y

@@ -351,7 +351,7 @@ proc rl::phase1::try_remove {name} {
     }
 
     set block [ord::get_db_block]
-    set db_inst [$block findInst $name]
+    set db_inst [rl::eco::find_inst $block $name]
     set db_input [$db_inst findITerm [$input port_name]]
     set db_output [$db_inst findITerm [$output port_name]]
     set db_input_net [$db_input getNet]
@@ -378,7 +378,7 @@ proc rl::phase1::try_remove {name} {
     }
     dict set estimates [get_full_name $driver] $merged
     return [list ok $undo [list remove_buffer $name [get_name [$inst liberty_cell]] \
-                               [$db_input_net getName] [$db_output_net getName]]]
+                               [rl::load::plain [$db_input_net getName]] [rl::load::plain [$db_output_net getName]]]]
 }
 
 proc rl::phase1::try_downsize {name target} {
@@ -614,7 +614,7 @@ proc rl::phase1::rejected_row {candidate target problem} {
 # Spread over the die: boxes of the changed nets may not share a grid cell
 proc rl::phase1::move_box {candidate} {
     set block [ord::get_db_block]
-    set inst [$block findInst [dict get $candidate instance]]
+    set inst [rl::eco::find_inst $block [dict get $candidate instance]]
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -667,7 +667,7 @@ proc rl::phase1::choose {queue size} {
             continue
         }
         set name [dict get $candidate instance]
-        if {[$block findInst $name] eq "NULL"} {
+        if {[rl::eco::find_inst $block $name] eq "NULL"} {
             lappend rows [row $candidate [dict get $candidate target] rejected superseded]
             continue
         }
