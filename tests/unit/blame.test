@@ -1,0 +1,57 @@
+# Blame of a failed batch on a hand-written netlist
+
+unit::load_tool
+
+set platform [file join $env(FLOW_HOME) platforms asap7]
+set logic [file join $unit::cases logic]
+set liberty {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty {*}[glob [file join $platform lib NLDM asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib*]]
+}
+suppress_message STA 1212
+
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+read_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
+foreach path $liberty {
+    read_liberty $path
+}
+read_verilog [file join $logic fanout.v]
+link_design fanout_case
+read_sdc [file join $logic fanout.sdc]
+
+# Move 1 downsizes load0, so its input net sel is rerouted with every sibling
+# load on it. Move 2 downsizes the buffer of an unrelated path.
+set moves [dict create \
+    1 [dict create move {replace_master load0 NAND2x1p5_ASAP7_75t_L NAND2x1_ASAP7_75t_L} x 0 y 0 nets {sel n0}] \
+    2 [dict create move {replace_master other_buf BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} x 0 y 0 nets {other_launch other_mid}]]
+set reach [rl::judge::downstream $moves]
+
+# R7: a sibling load's endpoint is in the reach of the move that rerouted its net
+test blame-r7-reach {move 1 reaches every endpoint behind sel, move 2 none of them} -body {
+    set one [lmap pin {cap0/D cap1/D cap2/D cap3/D} {expr {$pin in [dict get $reach 1]}}]
+    set two [lmap pin {cap0/D cap1/D cap2/D cap3/D} {expr {$pin in [dict get $reach 2]}}]
+    list $one $two [expr {"other_cap/D" in [dict get $reach 2]}]
+} -result {{1 1 1 1} {0 0 0 0} 1}
+
+test blame-r7-sibling-load {a failing sibling endpoint blames the move on load0 alone} -body {
+    rl::judge::blame $moves $reach {cap3/D} {} {}
+} -result {1 backed_out}
+
+test blame-unrelated {a failure behind the other path blames only move 2} -body {
+    rl::judge::blame $moves $reach {other_cap/D} {} {}
+} -result {2 backed_out}
+
+# A failing endpoint outside every reach blames nobody, so the batch is split
+test blame-nobody {a failure outside both reaches blames no move} -body {
+    rl::judge::blame $moves $reach {q0} {} {}
+} -result {}
+
+test blame-split-by-region {with nobody blamed, the moves nearest the failure are split from the rest} -body {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed {}
+    foreach index {1 2 3 4} x {1 2 30 40} {
+        dict set placed $index [dict create move {} x [expr {$x * $dbu}] y 0 nets {}]
+    }
+    set halves [rl::judge::split_by_region $placed {{0.0 0.0}}]
+    list [lsort [lindex $halves 0]] [lsort [lindex $halves 1]]
+} -result {{3 4} {1 2}}
