@@ -52,11 +52,14 @@ proc rl::step::read_status {folder} {
         return {}
     }
     set reader [interp create -safe]
+    set before [$reader eval {info vars}]
     set code [catch {$reader invokehidden source $path} message]
     set values {}
     if {!$code} {
         foreach name [$reader eval {info vars}] {
-            dict set values $name [$reader eval [list set $name]]
+            if {$name ni $before} {
+                dict set values $name [$reader eval [list set $name]]
+            }
         }
     }
     interp delete $reader

@@ -275,6 +275,21 @@ proc rl::load::install_hooks {} {
         }
     }
 
+    # OpenSTA crashes on reference-pin port delays once several modes are loaded. Each mode here holds one
+    # scene, so the delay is moved onto the clock edge by the reference pin's clock arrival in that scene.
+    foreach command {input_delay_cmd output_delay_cmd} {
+        rename ::sta::set_$command ::rl::load::real_$command
+        proc ::sta::set_$command {pin edge clock clock_edge reference source network side add delay} [format {
+            if {$reference eq "NULL"} {
+                return [rl::load::real_%1$s $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+            }
+            foreach one [expr {$side eq "min_max" ? {min max} : [list $side]}] {
+                set shifted [expr {$delay + [rl::load::reference_arrival $reference $clock $clock_edge $one]}]
+                rl::load::real_%1$s $pin $edge $clock $clock_edge NULL 0 0 $one $add $shifted
+            }
+        } $command]
+    }
+
     # A load on a supply port crashes the timer.
     foreach command {port_ext_pin_cap port_ext_wire_cap} {
         rename ::sta::set_$command ::rl::load::real_$command
@@ -284,6 +299,48 @@ proc rl::load::install_hooks {} {
             }
         } $command]
     }
+}
+
+# Clock arrival at a reference pin, from the clock edge, in the current mode's scene (seconds)
+proc rl::load::reference_arrival {pin clock clock_edge side} {
+    variable reference_arrivals
+    variable mode_scenes
+    set scene [dict get $mode_scenes [sta::cmd_mode_name]]
+    set name [get_name $clock]
+    set key [list $scene [get_full_name $pin] $name $clock_edge $side]
+    if {[info exists reference_arrivals] && [dict exists $reference_arrivals $key]} {
+        return [dict get $reference_arrivals $key]
+    }
+    set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
+    set found {}
+    set upright {}
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) ([v^])\S* (\S+) ([v^]) \(clock } [$path tag] -> at transition source edge_mark]} continue
+            if {$at ne $scene || $source ne $name || $edge_mark ne $mark} continue
+            set time [expr {[$path arrival] - [$clock time $clock_edge]}]
+            set pick [expr {$side eq "max" ? "max" : "min"}]
+            if {$found eq {} || [tcl::mathfunc::$pick $time $found] != $found} {
+                set found $time
+            }
+            if {$transition eq $mark && ($upright eq {} || [tcl::mathfunc::$pick $time $upright] != $upright)} {
+                set upright $time
+            }
+        }
+        $paths finish
+    }
+    if {$upright ne {}} {
+        set found $upright
+    }
+    if {$found eq {}} {
+        rl::input_error "no arrival of $name at the reference pin [get_full_name $pin] in $scene"
+    }
+    dict set reference_arrivals $key $found
+    return $found
 }
 
 proc rl::load::note_derate {kind object type path edge side factor} {
@@ -340,10 +397,21 @@ proc rl::load::apply_derates {mode} {
     }
 }
 
-# Scenes: every mode at every timing corner, and the first mode at typical
-proc rl::load::scenes {{spef_dir ""}} {
+# Scenes: every mode at every timing corner, and the first mode at typical. Each scene gets an
+# OpenSTA mode of its own, so that an SDC is read once per mode and corner as sign-off reads it.
+# The scene at the first timing corner keeps the configuration's mode name.
+proc rl::load::mode_of {view} {
+    lassign [split $view /] mode corner
+    if {$corner eq [lindex [rl::config::timing_corners] 0]} {
+        return $mode
+    }
+    return [rl::config::scene_name $view]
+}
+
+proc rl::load::scenes {{spef_dir ""} {typical 1}} {
     variable scenes
     variable spef_name
+    variable mode_scenes
     set ::clock_tree_built 1
     install_hooks
 
@@ -358,48 +426,69 @@ proc rl::load::scenes {{spef_dir ""}} {
         }
     }
 
-    set first [lindex [rl::config::modes] 0]
     set scenes {}
-    dict for {mode body} [rl::config::get modes] {
-        set_mode $mode
-        set ::SIGNOFF_MODE $mode
-        set ::env(SIGNOFF_MODE) $mode
-        set here [pwd]
-        cd [rl::config::folder]
-        foreach sdc [dict get $body sdc] {
-            if {[catch {read_sdc -mode $mode $sdc} message]} {
-                cd $here
-                rl::input_error "the SDC $sdc of the mode $mode fails to read: $message"
-            }
+    set mode_scenes {}
+    set views [rl::config::views]
+    if {$typical} {
+        lappend views [lindex [rl::config::modes] 0]/[rl::config::typical_corner]
+    }
+    foreach view $views {
+        set_mode [mode_of $view]
+        dict set mode_scenes [mode_of $view] [rl::config::scene_name $view]
+    }
+    foreach view $views {
+        lassign [split $view /] mode corner
+        set scene [rl::config::scene_name $view]
+        set arguments [list -mode [mode_of $view] -liberty [rl::config::liberty $corner]]
+        if {$spef_dir ne "" && [dict exists $spef_name $corner]} {
+            lappend arguments -spef [dict get $spef_name $corner]
         }
-        cd $here
-        if {[llength [all_clocks]] == 0} {
-            rl::input_error "the SDC of the mode $mode defines no clock"
-        }
-        foreach clock [all_clocks] {
-            if {![$clock is_virtual]} {
-                set_propagated_clock $clock
-            }
-        }
-        sta::set_analysis_type_cmd on_chip_variation
-        apply_derates $mode
-        foreach corner [rl::config::timing_corners] {
-            set scene ${mode}_$corner
-            set arguments [list -mode $mode -liberty [rl::config::liberty $corner]]
-            if {$spef_dir ne ""} {
-                lappend arguments -spef [dict get $spef_name $corner]
-            }
-            define_scene $scene {*}$arguments
-            dict set scenes $mode/$corner $scene
-        }
-        if {$mode eq $first} {
-            set corner [rl::config::typical_corner]
-            define_scene ${mode}_$corner -mode $mode -liberty [rl::config::liberty $corner]
-        }
+        define_scene $scene {*}$arguments
+        dict set scenes $view $scene
+    }
+    foreach view $views {
+        read_constraints $view
     }
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
     return $scenes
+}
+
+proc rl::load::read_constraints {view} {
+    lassign [split $view /] mode corner
+    set scene [rl::config::scene_name $view]
+    set own [mode_of $view]
+    set_mode $own
+    sta::set_cmd_scene [sta::find_scene $scene]
+    foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner \
+        SIGNOFF_ROLE [dict get [rl::config::get corners] $corner role]] {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    # The sign-off helper tracks reference-pin delays for one session, and here each mode has its own constraints.
+    if {[namespace exists ::clock_arrival]} {
+        set ::clock_arrival::referenced {}
+    }
+    set here [pwd]
+    cd [rl::config::folder]
+    foreach sdc [dict get [rl::config::get modes] $mode sdc] {
+        if {[catch {read_sdc -mode $own $sdc} message]} {
+            cd $here
+            rl::input_error "the SDC $sdc of the mode $mode fails to read at $corner: $message"
+        }
+    }
+    cd $here
+    set clocks [sta::get_scene_clocks [list [sta::find_scene $scene]]]
+    if {[llength $clocks] == 0} {
+        rl::input_error "the SDC of the mode $mode defines no clock"
+    }
+    foreach clock $clocks {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    apply_derates $own
 }
 
 proc rl::load::scene {view} {
@@ -497,4 +586,48 @@ proc rl::load::extract {spef_dir} {
         close $handle
     }
     file delete $raw
+}
+
+# Standard-cell area: macros and cells without signal pins (taps, fill, decap) left out
+proc rl::load::std_cell_area {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![has_signal_pins $master]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    return $area
+}
+
+proc rl::load::write_lines {path lines} {
+    set handle [open $path.tmp w]
+    foreach line $lines {
+        puts $handle $line
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+proc rl::load::read_lines {path} {
+    if {![file readable $path]} {
+        rl::internal_error "cannot read $path"
+    }
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    return [lsearch -all -inline -not -exact [split $text \n] ""]
+}
+
+# Masters with no signal pins, which the netlist leaves out
+proc rl::load::physical_masters {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![has_signal_pins $master]} {
+            dict set names [$master getName] 1
+        }
+    }
+    return [dict keys $names]
 }

@@ -9,6 +9,7 @@ namespace eval rl::timing {
     variable floor {}
     variable start_summary {}
     variable sram {}
+    variable pin_of {}
 }
 
 proc rl::timing::name {pin} {
@@ -22,6 +23,7 @@ proc rl::timing::ps {seconds} {
 # Slack of each endpoint in one view and analysis
 proc rl::timing::endpoint_slacks {view analysis {pins {}}} {
     variable checks
+    variable pin_of
     set scene [rl::load::scene $view]
     set to NULL
     if {[llength $pins]} {
@@ -33,7 +35,9 @@ proc rl::timing::endpoint_slacks {view analysis {pins {}}} {
     foreach end $ends {
         set slack [$end slack]
         if {$slack > 1e29 || $slack < -1e29} continue
-        set endpoint [name [$end pin]]
+        set pin [$end pin]
+        set endpoint [name $pin]
+        dict set pin_of $endpoint $pin
         set slack [ps $slack]
         if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} {
             dict set found $endpoint $slack
@@ -51,6 +55,15 @@ proc rl::timing::table {{pins {}}} {
         }
     }
     return $table
+}
+
+# Pin object of an endpoint named in a table of this process
+proc rl::timing::endpoint_pin {endpoint} {
+    variable pin_of
+    if {![dict exists $pin_of $endpoint]} {
+        rl::internal_error "no timed endpoint $endpoint"
+    }
+    return [dict get $pin_of $endpoint]
 }
 
 proc rl::timing::write_slacks {path {table {}}} {
@@ -307,12 +320,12 @@ proc rl::timing::accept_batch {current} {
 }
 
 # Electrical limits: slew and capacitance at every pin, fanout at every driver
-proc rl::timing::limit_report {kind net scene} {
+proc rl::timing::limit_report {kind net scenes} {
     sta::redirect_string_begin
     switch $kind {
-        max_transition { sta::report_slew_checks $net 100000000 [expr {$net eq "NULL"}] 0 [list $scene] max }
-        max_capacitance { sta::report_capacitance_checks $net 100000000 [expr {$net eq "NULL"}] 0 [list $scene] max }
-        max_fanout { sta::report_fanout_checks $net 100000000 [expr {$net eq "NULL"}] 0 [list $scene] max }
+        max_transition { sta::report_slew_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
+        max_capacitance { sta::report_capacitance_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
+        max_fanout { sta::report_fanout_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
     }
     set text [sta::redirect_string_end]
     set found {}
@@ -323,7 +336,6 @@ proc rl::timing::limit_report {kind net scene} {
         if {![regexp {^(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
             rl::internal_error "cannot read the $kind report line '$line'"
         }
-        set pin [string map {\\ {}} $pin]
         if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
             dict set found $pin $slack
         }
@@ -336,7 +348,7 @@ proc rl::timing::electrical_snapshot {{nets {}}} {
     set snapshot {}
     foreach kind {max_transition max_capacitance max_fanout} {
         foreach view [rl::config::views] {
-            set scene [rl::load::scene $view]
+            set scene [list [rl::load::scene $view]]
             set found {}
             if {[llength $nets]} {
                 foreach net $nets {
@@ -361,6 +373,95 @@ proc rl::timing::violation_count {snapshot kind} {
         }
     }
     return [dict size $pins]
+}
+
+# Pins of the given nets that break the electrical rule, judged on the worst of all views at once;
+# returns {} or the first failure with the view that shows it
+proc rl::timing::start_electrical {} {
+    variable electrical_start
+    return $electrical_start
+}
+
+proc rl::timing::set_electrical_start {start} {
+    variable worst_start
+    variable electrical_start
+    set electrical_start $start
+    set worst_start {}
+    dict for {kind views} $start {
+        dict for {view found} $views {
+            dict for {pin slack} $found {
+                if {$slack < 0 && (![dict exists $worst_start $kind $pin] || $slack < [dict get $worst_start $kind $pin])} {
+                    dict set worst_start $kind $pin $slack
+                }
+            }
+        }
+    }
+}
+
+proc rl::timing::net_limits_ok {nets} {
+    variable worst_start
+    set scenes [lmap view [rl::config::views] {rl::load::scene $view}]
+    foreach net $nets {
+        foreach kind {max_transition max_capacitance max_fanout} {
+            dict for {pin slack} [limit_report $kind $net $scenes] {
+                if {$slack >= 0} continue
+                set before [expr {[dict exists $worst_start $kind $pin] ? [dict get $worst_start $kind $pin] : 0.0}]
+                if {$slack < $before - 1e-6} {
+                    set view -
+                    foreach candidate [rl::config::views] {
+                        set found [limit_report $kind $net [list [rl::load::scene $candidate]]]
+                        if {[dict exists $found $pin] && [dict get $found $pin] < $before - 1e-6} {
+                            set view $candidate
+                            break
+                        }
+                    }
+                    return [dict create kind $kind view $view pin $pin slack $slack start $before]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc rl::timing::write_electrical {path snapshot} {
+    set handle [open $path.tmp w]
+    puts $handle "kind\tview\tpin\tslack"
+    dict for {kind views} $snapshot {
+        dict for {view found} $views {
+            dict for {pin slack} $found {
+                puts $handle "$kind\t$view\t$pin\t$slack"
+            }
+        }
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+proc rl::timing::read_electrical {path} {
+    if {![file readable $path]} {
+        rl::internal_error "cannot read the electrical snapshot $path"
+    }
+    set handle [open $path r]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "kind\tview\tpin\tslack"} {
+        rl::internal_error "$path has no electrical snapshot header"
+    }
+    set snapshot {}
+    foreach kind {max_transition max_capacitance max_fanout} {
+        foreach view [rl::config::views] {
+            dict set snapshot $kind $view {}
+        }
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        lassign $fields kind view pin slack
+        if {[llength $fields] != 4 || ![string is double -strict $slack]} {
+            rl::internal_error "$path: cannot read '$line'"
+        }
+        dict set snapshot $kind $view $pin $slack
+    }
+    return $snapshot
 }
 
 # No pin gains a violation, and a violating pin gets no worse
