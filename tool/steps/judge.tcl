@@ -70,9 +70,7 @@ rl::step::run {
         set markers {}
         if {$drc > [dict get $start_status router_drc]} {
             lappend failures [list drc $drc [dict get $start_status router_drc]]
-            foreach report [glob -nocomplain [file join $out drc_*.rpt]] {
-                set markers [rl::eco::marker_boxes $report]
-            }
+            set markers [rl::eco::marker_boxes [file join $out drc.rpt]]
         }
         if {[catch {check_placement} message]} {
             lappend failures [list placement $message]

@@ -34,8 +34,15 @@ rl::step::run {
     write_db [file join $out routed.odb]
     write_def [file join $out routed.def]
     rl::eco::record $out write_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+    # Markers counted as the start's were, after fill and on the written layout
+    set started [clock milliseconds]
+    set report [file join $out drc.rpt]
+    drt::check_drc -output_file $report -marker_name recover_leakage
+    rl::eco::record $out router_drc [rl::eco::count_markers $report]
+    rl::eco::record $out router_drc_after_route [rl::eco::count_markers [dict get $result report]]
+    rl::eco::record $out check_drc_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     rl::eco::record $out moves [llength $moves]
     rl::eco::record $out destroyed_wires [dict get $result destroyed]
-    rl::eco::record $out router_drc [rl::eco::count_markers [dict get $result report]]
     rl::eco::record $out routed 1
 }
