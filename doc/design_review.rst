@@ -4,8 +4,8 @@ Design review
 The architecture of ``recover_leakage`` was reviewed before any design work by working concrete
 inputs through it, and each fault that could be shown was fixed in the plan. A second review of the
 fixed plan found four more cases (S1 to S4). Each row gives the failing case, its severity, the fix
-or the reason for none, and the test or run that covers it. Where that test or run does not exist
-yet, the row says so.
+or the reason for none, and the test or run that covers it. Unit tests are named by file in
+``tests/unit`` and test name. Where a test or run does not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -23,16 +23,16 @@ yet, the row says so.
      - serious
      - Incremental checks keep the strict rule. A rerouted batch is allowed the block's measured noise,
        every endpoint that met must still meet, and WNS and TNS per view stay within the noise.
-     - unit test of a batch whose only loss is within the noise (kept) and one with a met endpoint
-       that fails (backed out): not yet written. Back-out count of the full-size run: not yet run.
+     - ``acceptance.test``: ``acceptance-r1-noise-kept``, ``acceptance-r1-met-now-fails``. Back-out
+       count of the full-size run: not yet run.
    * - R2
      - A batch fails and the tool reads the checkpoint back. OpenROAD refuses a second database in a
        loaded session, and a router that stopped part way leaves a half-routed block in memory.
      - serious
      - Each step runs in a fresh OpenROAD process and state passes through files. A failed batch is
        simply not kept.
-     - test that fails a batch on purpose and shows the next round starting from the kept database,
-       byte for byte: not yet written
+     - ``rounds.test``: ``rounds-r2-batch-fails``, ``rounds-r2-kept-unchanged``,
+       ``rounds-r2-next-round``
    * - R3
      - ``extract_parasitics`` in the routing session reorders every net's wires and drops the
        router's patches, so a clean route shows shorts and spacing markers in every later database.
@@ -48,16 +48,18 @@ yet, the row says so.
      - serious
      - A Vt variant needs LEF geometry identical apart from implant layers. The don't-use list is a
        required input.
-     - unit test over the ASAP7 libraries that lists every Vt family and fails on the BUFx4f and
-       BUFx5 pair: not yet written. Sign-off's routing check (opens) on the result: not yet run.
+     - ``families.test``: ``families-r4-groups-share-geometry``, ``families-r4-bufx4f-bufx5``,
+       ``families-r4-dont-use-never-chosen``, ``families-r4-invx1-with-list``,
+       ``families-r4-invx1-without-list``. Sign-off's routing check (opens) on the result: not yet
+       run.
    * - R5
      - After a netlist drop, an old change list removes ``hold1873``, which exists again on another
        path, so the master check passes. A mismatch found late stops a replay half applied.
      - serious
      - The change list carries the start's fingerprint and each removal's nets, and replay checks
        every command before it applies any.
-     - test that replays onto a database with one instance renamed and shows a clear error and an
-       untouched design: not yet written
+     - ``replay.test``: ``replay-r5-renamed-instance``, ``replay-r5-wrong-nets``,
+       ``replay-r5-same-result``
    * - R6
      - A reset synchronizer's first D is tied high and its reset comes from the port. Neither flop
        captures data from another clock, so both would be swapped to RVT and resolve metastability
@@ -65,8 +67,7 @@ yet, the row says so.
      - serious
      - A flop whose asynchronous set or reset is reached from an input port or another clock starts a
        protected chain too.
-     - unit test on a small netlist with a data synchronizer, a reset synchronizer and a plain
-       register, where exactly the first two get ``synchronizer``: not yet written
+     - ``untouched.test``: ``untouched-r6-synchronizers``, ``untouched-r6-plain-register``
    * - R7
      - Downsizing one load of a select net with fanout 40 reroutes the whole net. A sibling load's
        branch grows and its endpoint fails, but the move is in neither cone of that endpoint, so it is
@@ -74,7 +75,8 @@ yet, the row says so.
      - serious
      - Blame reaches every endpoint downstream of every net whose wires a move caused to be destroyed.
        With no move blamed, the batch is split by region around the failing endpoints.
-     - unit test of blame on a small case with a rerouted multi-fanout net: not yet written
+     - ``blame.test``: ``blame-r7-reach``, ``blame-r7-sibling-load``, ``blame-split-by-region``.
+       ``rounds.test``: ``rounds-r7-destroyed-nets``
    * - R8
      - An ECO ``detailed_route`` stops with DRT-1231 on nets that were not edited, and the batch
        neither finishes nor has a defined back-out.
@@ -109,26 +111,29 @@ yet, the row says so.
        have no Liberty.
      - minor
      - Only instances with signal pins need Liberty in every corner.
-     - bad-input unit tests: not yet written
+     - ``formats.test``: ``formats-r12-physical-cells``
    * - R13
      - The plan quoted single-state leakage, about twice too high.
      - minor
      - Figures corrected to averages over the leakage states. Each Vt step is still worth about ten
        times.
-     - none needed
+     - none needed. ``families.test`` holds the corrected figures to 1%
+       (``families-leakage-inverter``, ``families-leakage-flop``).
    * - S1
      - The SRAMs have one Liberty file, so their clock-to-output is the same at every corner. A hold
        cell on a path leaving an SRAM can be removed on fast-corner margin that does not exist.
      - serious
      - The SRAM hold rule also covers paths that start at SRAM outputs. No move in either phase lowers
        their hold slack, and no hold cell on them is removed (``sram_path``).
-     - unit test: not yet written
+     - ``acceptance.test``: ``acceptance-s1-sram-screening``, ``acceptance-s1-sram-batch``.
+       ``sram.test``: ``sram-s1-buffers-kept``, ``sram-s1-reason``, ``sram-s1-hold-slack``
    * - S2
      - In the router block, resetting one clock domain alone corrupts the asynchronous FIFOs.
      - serious
      - Either reset clears both sides of every crossing FIFO, and ports stay closed until both sides
        are clear.
-     - the router's specification and testbench: not yet written
+     - Router test block, section Resets, and the router testbench's network and core resets in
+       mid-traffic and on the first edge after each (``tests/cases/router/tb``)
    * - S3
      - No step proves that the edited netlist still has the same logic.
      - serious
@@ -142,4 +147,4 @@ yet, the row says so.
      - For incremental checks the reference slack is the lowest of the start slack, the floor and the
        endpoint's slack in the kept database when the round or phase began. Endpoints that met still
        meet.
-     - unit test: not yet written
+     - ``acceptance.test``: ``acceptance-s4-kept-slack``
