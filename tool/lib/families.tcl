@@ -4,7 +4,7 @@ namespace eval rl::families {
     variable table {}
     variable by_family {}
     variable by_group {}
-    variable duties {}
+    variable trees {}
 }
 
 # Boolean expressions of Liberty
@@ -134,24 +134,74 @@ proc rl::families::evaluate {tree values} {
     }
 }
 
-# Every input independent at duty 0.5, as OpenSTA's power report does without activity
-proc rl::families::duty {tree} {
+# Probability that an expression is true, its variables independent with the
+# given duties, in the way OpenSTA's power report evaluates a when condition
+proc rl::families::duty {tree duties} {
     switch -- [lindex $tree 0] {
-        var { return 0.5 }
+        var {
+            if {[dict exists $duties [lindex $tree 1]]} {
+                return [dict get $duties [lindex $tree 1]]
+            }
+            return 0.5
+        }
         const { return [expr {double([lindex $tree 1])}] }
-        not { return [expr {1.0 - [duty [lindex $tree 1]]}] }
-        and { return [expr {[duty [lindex $tree 1]] * [duty [lindex $tree 2]]}] }
+        not { return [expr {1.0 - [duty [lindex $tree 1] $duties]}] }
+        and { return [expr {[duty [lindex $tree 1] $duties] * [duty [lindex $tree 2] $duties]}] }
         or {
-            set a [duty [lindex $tree 1]]
-            set b [duty [lindex $tree 2]]
+            set a [duty [lindex $tree 1] $duties]
+            set b [duty [lindex $tree 2] $duties]
             return [expr {$a + $b - $a * $b}]
         }
         xor {
-            set a [duty [lindex $tree 1]]
-            set b [duty [lindex $tree 2]]
+            set a [duty [lindex $tree 1] $duties]
+            set b [duty [lindex $tree 2] $duties]
             return [expr {$a * (1.0 - $b) + $b * (1.0 - $a)}]
         }
     }
+}
+
+# Exact for any expression: the recursion where each variable occurs once,
+# else a sum over the states of its variables
+proc rl::families::probability {text duties} {
+    set tree [parsed $text]
+    set names [variables $tree]
+    if {[llength [leaves $tree]] == [llength $names]} {
+        return [duty $tree $duties]
+    }
+    set total 0.0
+    set count [llength $names]
+    for {set row 0} {$row < (1 << $count)} {incr row} {
+        set values {}
+        set weight 1.0
+        for {set i 0} {$i < $count} {incr i} {
+            set name [lindex $names $i]
+            set bit [expr {($row >> $i) & 1}]
+            dict set values $name $bit
+            set p [expr {[dict exists $duties $name] ? [dict get $duties $name] : 0.5}]
+            set weight [expr {$weight * ($bit ? $p : 1.0 - $p)}]
+        }
+        if {[evaluate $tree $values]} {
+            set total [expr {$total + $weight}]
+        }
+    }
+    return $total
+}
+
+proc rl::families::leaves {tree} {
+    switch -- [lindex $tree 0] {
+        var { return [list [lindex $tree 1]] }
+        const { return {} }
+        not { return [leaves [lindex $tree 1]] }
+        default { return [concat [leaves [lindex $tree 1]] [leaves [lindex $tree 2]]] }
+    }
+}
+
+proc rl::families::parsed {text} {
+    variable trees
+    if {![dict exists $trees $text]} {
+        dict set trees $text [parse_expression $text]
+    }
+    return [dict get $trees $text]
 }
 
 proc rl::families::truth_table {text inputs} {
@@ -198,7 +248,7 @@ proc rl::families::power_scale {unit file} {
 
 # Conditional groups are weighted by the duty of their when, and
 # unconditional groups or cell_leakage_power count only without them, as in OpenSTA.
-proc rl::families::cell_leakage {groups cell_value} {
+proc rl::families::cell_leakage {groups cell_value duties} {
     set conditional 0.0
     set found_conditional 0
     set unconditional 0.0
@@ -206,11 +256,7 @@ proc rl::families::cell_leakage {groups cell_value} {
     foreach group $groups {
         lassign $group value when
         if {$when ne ""} {
-            variable duties
-            if {![dict exists $duties $when]} {
-                dict set duties $when [duty [parse_expression $when]]
-            }
-            set conditional [expr {$conditional + $value * [dict get $duties $when]}]
+            set conditional [expr {$conditional + $value * [probability $when $duties]}]
             set found_conditional 1
         } else {
             set unconditional [expr {$unconditional + $value}]
@@ -225,6 +271,11 @@ proc rl::families::cell_leakage {groups cell_value} {
         return $cell_value
     }
     return 0.0
+}
+
+proc rl::families::master_leakage {entry duties} {
+    lassign $entry groups cell_value scale
+    return [expr {[cell_leakage $groups $cell_value $duties] * $scale}]
 }
 
 # Leakage groups hold no nested groups, so each is found whole by one pattern
@@ -264,7 +315,7 @@ proc rl::families::liberty_leakage {files} {
             lset cell_values [owner $starts [lindex $match 0] $file] [string range $text {*}$value]
         }
         foreach name $names cell_groups $groups cell_value $cell_values {
-            dict set result $name [expr {[cell_leakage $cell_groups $cell_value] * $scale}]
+            dict set result $name [list $cell_groups $cell_value $scale]
         }
     }
     return $result
@@ -311,7 +362,9 @@ proc rl::families::liberty_signature {liberty_cell} {
     $iterator finish
     set inputs [lsort $inputs]
 
+    # An output's duty is the share of input states that set it, every input at 0.5
     set functions {}
+    set duties {}
     foreach port $outputs {
         set function [$port function]
         set enable [$port tristate_enable]
@@ -319,6 +372,10 @@ proc rl::families::liberty_signature {liberty_cell} {
         set enable_table ""
         if {$function ne ""} {
             set table [truth_table $function $inputs]
+            if {![string match expr:* $table]} {
+                set ones [string length [string map {0 ""} $table]]
+                dict set duties [$port name] [expr {double($ones) / [string length $table]}]
+            }
         }
         if {$enable ne ""} {
             set enable_table [truth_table $enable $inputs]
@@ -348,7 +405,7 @@ proc rl::families::liberty_signature {liberty_cell} {
                       && [llength $pins] == 2
                       && [lindex $functions 0] eq "[[lindex $outputs 0] name]=01/"}]
     return [list key [list [lsort $pins] [lsort $functions] [lsort -unique $arcs]] \
-                buffer $buffer sequential $sequential]
+                buffer $buffer sequential $sequential duties $duties]
 }
 
 # LEF geometry of a master, implant layers apart. Polygons come decomposed
@@ -482,7 +539,7 @@ proc rl::families::build {args} {
                 key [dict get $signature key] \
                 shape [dict get $geometry shape] \
                 implant [dict get $geometry implant] \
-                leakage_nw [dict get $leakage $name] \
+                leakage_nw [master_leakage [dict get $leakage $name] [dict get $signature duties]] \
                 area_um2 [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}] \
                 dont_use [is_dont_use $name $dont_use] \
                 buffer [dict get $signature buffer] \

@@ -266,12 +266,21 @@ proc rl::untouched::clock_network {mode_scenes} {
                 dict set sink $driver 1
                 continue
             }
+            set dead_end 1
             foreach output [dict_value $class through $port] {
                 set out_pin [find_pin $inst $output]
                 if {$out_pin eq "NULL" || $out_pin eq ""} continue
+                if {[llength [loads_of $out_pin]]} {
+                    set dead_end 0
+                }
                 dict lappend next $driver $out_pin
                 dict lappend entered $out_pin $inst
                 lappend queue $out_pin
+            }
+
+            # A cell that only loads a clock net is a dummy load of the tree, there for its balance
+            if {$dead_end && [dict get $class kind] eq "combinational"} {
+                dict set members $inst 1
             }
         }
     }

@@ -26,5 +26,5 @@ rl::step::run {
 
     write_db [file join $out final.odb]
     write_def [file join $out final.def]
-    write_verilog [file join $out final.v]
+    write_verilog -remove_cells [rl::load::physical_masters] [file join $out final.v]
 }
