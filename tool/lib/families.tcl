@@ -683,7 +683,31 @@ proc rl::families::read {file} {
         dict lappend by_family [dict get $row family] $name
         dict lappend by_group [dict get $row vt_group] $name
     }
+    require_masters
     return [dict size $table]
+}
+
+# Every master of the table must exist in the loaded database before a move
+# can name it, so the configuration's cell LEFs are added where they are missing.
+proc rl::families::require_masters {} {
+    variable table
+    set db [ord::get_db]
+    if {[ord::get_db_block] eq "NULL"} {
+        return
+    }
+    set missing [lmap name [dict keys $table] {
+        if {[$db findMaster $name] ne "NULL"} continue
+        set name
+    }]
+    if {![llength $missing]} {
+        return
+    }
+    read_cell_lefs [rl::config::get lef_files]
+    foreach name $missing {
+        if {[$db findMaster $name] eq "NULL"} {
+            rl::input_error "the cell family table names $name, which no LEF of the configuration holds"
+        }
+    }
 }
 
 # Queries
