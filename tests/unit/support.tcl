@@ -153,10 +153,11 @@ proc unit::config_values {path} {
             $slave eval [list set $name $::env($name)]
         }
     }
+    set before [$slave eval {info vars}]
     $slave eval [slurp $path]
     set values {}
     foreach name [$slave eval {info vars}] {
-        if {$name in {FLOW_HOME PDK_ROOT}} continue
+        if {$name in $before} continue
         dict set values $name [$slave eval [list set $name]]
     }
     interp delete $slave
@@ -216,7 +217,10 @@ proc unit::bad_run {name values args} {
     set out [file join $folder out]
     set odb [dict get $values odb]
     set before [expr {[file exists $odb] ? [sha256 $odb] : "-"}]
-    set result [recover -config $config -out $out {*}$args]
+
+    # Bad input must stop the start step, so a run that goes on is cut short
+    variable tool
+    set result [run timeout 300 $tool -config $config -out $out {*}$args]
     set after [expr {[file exists $odb] ? [sha256 $odb] : "-"}]
     set written [expr {[file isdirectory $out] ? [files $out] : {}}]
     set message ""
@@ -231,7 +235,9 @@ proc unit::bad_run {name values args} {
 # message line naming the fault, and the database's bytes as they were.
 proc unit::bad_verdict {outcome pattern} {
     set problems {}
-    if {[dict get $outcome status] != 2} {
+    if {[dict get $outcome status] == 124} {
+        lappend problems "the run went on past 300 s instead of stopping"
+    } elseif {[dict get $outcome status] != 2} {
         lappend problems "exit code [dict get $outcome status], not 2"
     }
     if {[dict get $outcome written] ne {error.txt}} {
@@ -255,12 +261,95 @@ proc unit::bad_verdict {outcome pattern} {
 # The tool's library, as the steps load it
 proc unit::load_tool {} {
     variable root
-    if {[info exists ::env(UNIT_TOOL_PARTS)]} {
-        namespace eval ::rl {}
-        foreach part $::env(UNIT_TOOL_PARTS) {
-            uplevel #0 [list source [file join $root tool lib $part.tcl]]
-        }
-        return
-    }
     uplevel #0 [list source [file join $root tool lib all.tcl]]
+}
+
+# Hash of the tool, a configuration's values and the OpenROAD build
+proc unit::run_key {values} {
+    variable root
+    set paths {}
+    foreach path [files [file join $root tool]] {
+        lappend paths [file join $root tool $path]
+    }
+    set text [exec sha256sum {*}$paths]
+    append text \n $values \n [sha256 [dict get $values odb]] \n [exec openroad -version]
+    return [lindex [exec sha256sum << $text] 0]
+}
+
+# One run of the tool on the small block with its work folder kept, shared
+# by every test file and made again when its key changes. Test files run side
+# by side, so the first to come makes it under a lock and the rest wait.
+proc unit::shared_run {} {
+    variable scratch
+    set values [need_small_block]
+    set folder [file join $scratch shared]
+    set lock [file join $scratch shared.lock]
+    file mkdir $scratch
+    set key [run_key $values]
+
+    set waited 0
+    while {[catch {open $lock {WRONLY CREAT EXCL}} handle]} {
+        if {![catch {string trim [slurp $lock]} owner] && [string is integer -strict $owner]
+            && $owner ne "" && ![file exists /proc/$owner]} {
+            file delete $lock
+            continue
+        }
+        after 2000
+        if {[incr waited 2] > 1800} {
+            error "waited 30 minutes for the shared run's lock $lock"
+        }
+    }
+    puts $handle [pid]
+    close $handle
+    try {
+        set key_path [file join $folder key]
+        if {![file exists $key_path] || [slurp $key_path] ne $key} {
+            file delete -force $folder
+            file mkdir $folder
+            set config [write_config [file join $folder block.cfg] $values]
+            set result [recover -config $config -out [file join $folder out] -keep_work -threads 6]
+            spit [file join $folder result.tcl] [list set result $result]
+            spit $key_path $key
+        }
+    } finally {
+        file delete $lock
+    }
+    set reader [interp create -safe]
+    $reader eval [slurp [file join $folder result.tcl]]
+    set result [$reader eval {set result}]
+    interp delete $reader
+    return [dict merge $result [dict create folder $folder out [file join $folder out] \
+        work [file join $folder out work] config [file join $folder block.cfg] values $values]]
+}
+
+# One step of the tool as the driver starts it; returns the exit code and the
+# step's status values
+proc unit::step {name config work in out {rounds 1}} {
+    variable root
+    file mkdir $out
+    foreach {key value} [list RL_CONFIG $config RL_WORK $work RL_STEP_IN $in RL_STEP_OUT $out RL_ROUNDS $rounds] {
+        set ::env($key) $value
+    }
+    set result [run openroad -no_splash -no_init -exit -threads 4 [file join $root tool steps $name.tcl]]
+    foreach key {RL_CONFIG RL_WORK RL_STEP_IN RL_STEP_OUT RL_ROUNDS} {
+        unset ::env($key)
+    }
+    spit [file join $out $name.unit.log] [dict get $result output]
+    set status {}
+    set path [file join $out status.tcl]
+    if {[file exists $path]} {
+        set reader [interp create -safe]
+        set before [$reader eval {info vars}]
+        $reader eval [slurp $path]
+        foreach variable [$reader eval {info vars}] {
+            if {$variable ni $before} {
+                dict set status $variable [$reader eval [list set $variable]]
+            }
+        }
+        interp delete $reader
+    }
+    if {[dict get $result status] != 0 || ![dict exists $status status] || [dict get $status status] ne "ok"} {
+        error "the $name step failed:\n[string range [dict get $result output] end-2000 end]"
+    }
+    return $status
 }

@@ -49,17 +49,27 @@ module small_block (
       write_enable <= valid_q;
     end
 
-  wire [31:0] read_data;
-  fakeram7_256x32 sram (
+  wire [20:0] read_data;
+  fakeram7_64x21 sram (
     .clk     (core_clk),
     .ce_in   (1'b1),
     .we_in   (write_enable),
-    .addr_in ({4'h0, address}),
-    .wd_in   ({28'h0, write_data}),
+    .addr_in ({2'b00, address}),
+    .wd_in   ({17'h00000, write_data}),
     .rd_out  (read_data)
   );
 
-  assign sram_q = read_data[7:0];
+  // Each read bit leaves through two buffers. The receiving register wants
+  // 300 ps of hold after the edge, and the stock hold repair leaves the paths
+  // from the SRAM to the ports alone.
+  wire [7:0] read_mid;
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : read_hold
+      BUFx2_ASAP7_75t_L first  (.A(read_data[bit_index]), .Y(read_mid[bit_index]));
+      BUFx2_ASAP7_75t_L second (.A(read_mid[bit_index]),  .Y(sram_q[bit_index]));
+    end
+  endgenerate
 
   // mixing register, wide enough that its enable needs a fanout tree
   reg [23:0] mix;
@@ -68,7 +78,7 @@ module small_block (
       mix <= 24'h000001;
     else if (valid_q)
       mix <= {mix[22:0], mix[23] ^ mix[22] ^ mix[21] ^ mix[16]}
-             ^ read_data[31:8] ^ {3{data_q}};
+             ^ {11'h000, read_data[20:8]} ^ {3{data_q}};
 
   // toggle for the crossing
   reg core_toggle;

@@ -12,8 +12,8 @@ export ASAP7_USE_VT = LVT
 export CORNER       = WC
 
 # SRAM
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
 export MACRO_PLACEMENT_TCL = $(SMALL_CASE_DIR)/flow/macro.tcl
 export MACRO_PLACE_HALO    = 2 2
 
@@ -23,12 +23,16 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export DIE_AREA      = 0 0 18 50
-export CORE_AREA     = 1.08 1.08 16.92 48.92
+export DIE_AREA      = 0 0 20 18.5
+export CORE_AREA     = 1.08 1.08 18.92 17.28
 export PLACE_DENSITY = 0.60
 
 # A hold margin, so that the flow leaves hold buffers for the tool to judge
 export HOLD_SLACK_MARGIN = 15
+
+# The timing-driven placer strips every buffer first, the SRAM read path's
+# hold buffers in the RTL among them
+export GPL_TIMING_DRIVEN = 0
 
 export SKIP_LAST_GASP     = 1
 export SKIP_REPORT_METRICS = 1
