@@ -7,6 +7,7 @@ namespace eval rl::phase1 {
     variable estimates {}
     variable cones {}
     variable electrical {}
+    variable clock_nets {}
 }
 
 proc rl::phase1::ps {seconds} {
@@ -50,6 +51,10 @@ proc rl::phase1::setup {start kept} {
     rl::timing::set_reference $start $kept
     variable electrical [rl::timing::electrical_snapshot]
     variable cones {}
+    variable clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [rl::load::plain [$net getName]] 1
+    }
 
     set sram_pins {}
     set sram_cone {}
@@ -445,6 +450,47 @@ proc rl::phase1::undo {record} {
     }
 }
 
+# A cell on a clock net moves clock arrivals, which the fan-out cone of a
+# trial does not cover, so such cells are left to the Vt phase
+proc rl::phase1::on_clock_net {inst} {
+    variable clock_nets
+    set iterator [$inst pin_iterator]
+    set found 0
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        set net [$pin net]
+        if {$net ne "NULL" && [dict exists $clock_nets [rl::load::plain [get_full_name $net]]]} {
+            set found 1
+            break
+        }
+    }
+    $iterator finish
+    return $found
+}
+
+# Setup that a removal costs the driver's other loads: the driver's own delay
+# grows with the charge that the buffer had shielded
+proc rl::phase1::driver_load {input output} {
+    set driver [driver_of [$input net]]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+        return [list 0.0 [list 1e30 -]]
+    }
+    set scene [dict get $rl::phase1::scenes [lindex [rl::config::views] 0]]
+    set upstream [[$input net] capacitance $scene max]
+    set downstream [[$output net] capacitance $scene max]
+    set shielded [expr {$downstream - [[$input liberty_port] capacitance $scene max]}]
+    set slowest 0.0
+    set iterator [[$driver instance] pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[$pin is_pwr_gnd] || [sta::pin_direction $pin] ne "input"} continue
+        set slowest [expr {max($slowest, [delay_through $pin $driver max])}]
+    }
+    $iterator finish
+    set loaded [expr {$upstream > 0 ? $slowest * max($shielded, 0.0) / $upstream : 0.0}]
+    return [list $loaded [pin_slack $driver max]]
+}
+
 # A removal needs a driven input net and an output net without ports
 proc rl::phase1::removable {inst} {
     lassign [buffer_pins $inst] input output
@@ -475,15 +521,17 @@ proc rl::phase1::candidates {untouched} {
         if {[dict exists $untouched $name]} continue
         set master [[$db_inst getMaster] getName]
         set inst [sta::find_instance $name]
-        if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
+        if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
         set leakage [rl::leakage::master $master]
 
         if {[rl::families::is_buffer $master] && [removable $inst]} {
             lassign [buffer_pins $inst] input output
             set consumed [delay_through $input $output min]
+            lassign [driver_load $input $output] loaded driver_through
             lappend found [dict create instance $name master $master move remove target - \
-                               targets {} saving $leakage score [expr {$leakage / max($consumed, 0.1)}] \
-                               consumed $consumed through [pin_slack $output min]]
+                               targets {} saving $leakage score [expr {$leakage / max($consumed, $loaded, 0.1)}] \
+                               consumed $consumed through [pin_slack $output min] \
+                               loaded $loaded driver_through $driver_through]
         }
 
         set targets {}
@@ -557,8 +605,14 @@ proc rl::phase1::screen {candidates} {
                 lappend rows [row $candidate - rejected sram_path]
                 continue
             }
+            set through {}
             if {[clearly_fails [dict get $candidate through] [dict get $candidate consumed] min]} {
-                lassign [dict get $candidate through] slack view
+                set through [dict get $candidate through]
+            } elseif {[clearly_fails [dict get $candidate driver_through] [dict get $candidate loaded] max]} {
+                set through [dict get $candidate driver_through]
+            }
+            if {$through ne {}} {
+                lassign $through slack view
                 lappend rows [row $candidate - rejected timing $view $slack]
                 continue
             }

@@ -11,7 +11,7 @@ rl::step::run {
     # Kept database and its parasitics
     set started [clock milliseconds]
     rl::load::design [rl::judge::database $kept]
-    rl::load::scenes [file join $kept spef]
+    rl::load::scenes [file join $kept spef] 0
     rl::families::read [file join $work start families.tsv]
     set start_table [rl::timing::read_slacks [file join $work start slacks.tsv]]
     set kept_table [rl::timing::read_slacks [file join $kept slacks.tsv]]

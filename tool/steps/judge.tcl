@@ -34,7 +34,7 @@ rl::step::run {
     } else {
         set database [file join $out routed.odb]
         rl::load::design $database
-        rl::load::scenes [file join $out spef]
+        rl::load::scenes [file join $out spef] 0
         set start_table [rl::timing::read_slacks [file join $work start slacks.tsv]]
         set kept_table [rl::timing::read_slacks [file join $kept slacks.tsv]]
         rl::timing::set_sram_endpoints [rl::timing::find_sram_endpoints]
