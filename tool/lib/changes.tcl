@@ -15,7 +15,10 @@ proc rl::changes::fingerprint {path} {
         set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            set net_name [expr {$net eq "NULL" ? "-" : [rl::load::plain [$net getName]]}]
+            set net_name -
+            if {$net ne "NULL"} {
+                set net_name [rl::load::plain [$net getName]]
+            }
             lappend pins [list [[$iterm getMTerm] getName] $net_name]
         }
         lassign [$inst getLocation] x y
@@ -100,7 +103,10 @@ proc rl::changes::parse_text {text path} {
         }
         set words $line
         set command [lindex $words 0]
-        set current [expr {[llength $batches] ? [lindex $batches end] : {}}]
+        set current {}
+        if {[llength $batches]} {
+            set current [lindex $batches end]
+        }
         switch -- $command {
             batch {
                 set expected [expr {[llength $batches] + 1}]
@@ -206,13 +212,12 @@ proc rl::changes::buffer_nets {inst} {
     return $names
 }
 
-# Every command against the database, with earlier removals followed, and
-# nothing applied. Returns the first problem, or "".
+# Every command against the database, with earlier removals followed and
+# nothing applied. Returns the problems found, in list order.
 proc rl::changes::problems {changes} {
     variable instances
     variable nets
     index_names
-    set db [ord::get_db]
     set masters {}
     set removed {}
     set merged {}
@@ -231,7 +236,10 @@ proc rl::changes::problems {changes} {
                 continue
             }
             set inst [dict get $instances $name]
-            set master [expr {[dict exists $masters $name] ? [dict get $masters $name] : [[$inst getMaster] getName]}]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $masters $name]} {
+                set master [dict get $masters $name]
+            }
             if {$master ne $expected} {
                 lappend problems "$where: the instance is $master, the list expects $expected"
                 continue
@@ -334,6 +342,9 @@ proc rl::changes::check {changes} {
 proc rl::changes::apply {changes} {
     variable instances
     variable nets
+    if {![dict size $instances]} {
+        rl::internal_error "the change list is applied before it was checked"
+    }
     set db [ord::get_db]
     set results {}
     foreach batch [dict get $changes batches] {
