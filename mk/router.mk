@@ -1,16 +1,25 @@
 # Router test block: the stock-flow start, its sign-off figures and the reroute-noise run
 
 ROUTER_FLOW := tests/cases/router/flow
-ROUTER_FINAL := results/asap7/noc_router/base/6_final
+ROUTER_RESULTS := results/asap7/noc_router/base
+
+# The start's files, copied where the tool and sign-off look for them
+# $(1) build folder
+define router_start_files
+	mkdir -p $(1)/start
+	cp -p $(addprefix $(1)/$(ROUTER_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.sdc 1_2_yosys.v) $(1)/start/
+endef
 
 .PHONY: router-start router-reduced-start router-start-signoff router-reduced-start-signoff \
         router-noise router-reduced-noise router-freeze check-frozen
 
 router-start:
 	scripts/flow/run_flow.sh $(ROUTER_FLOW)/config.mk build/router
+	$(call router_start_files,build/router)
 
 router-reduced-start:
 	scripts/flow/run_flow.sh $(ROUTER_FLOW)/config-reduced.mk build/router-reduced
+	$(call router_start_files,build/router-reduced)
 
 # Sign-off of a start in a fresh process, then every endpoint's slack and the leakage
 # figures from its extraction. The target fails with sign-off, after the figures are written.
@@ -19,10 +28,10 @@ define router_signoff
 	status=0; signoff run $(2) -j $(NUM_CORES) --only timing,layout --out $(1)/signoff-start || status=$$?; \
 	[ $$status -le 1 ] || exit $$status; \
 	mkdir -p $(1)/start && \
-	ODB=$(1)/$(ROUTER_FINAL).odb SPEF=$(1)/signoff-start/parasitics/SS.spef \
+	ODB=$(1)/start/6_final.odb SPEF=$(1)/signoff-start/parasitics/SS.spef \
 	FUNC_SDC=$(ROUTER_FLOW)/func.sdc BRINGUP_SDC=$(ROUTER_FLOW)/bringup.sdc \
 	OUT=$(1)/start/endpoint_slacks.tsv openroad -no_init -exit scripts/flow/endpoint_slacks.tcl && \
-	ODB=$(1)/$(ROUTER_FINAL).odb OUT=$(1)/start/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl && \
+	ODB=$(1)/start/6_final.odb OUT=$(1)/start/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl && \
 	exit $$status
 endef
 
@@ -38,7 +47,7 @@ router-reduced-start-signoff:
 # $(1) build folder, $(2) sign-off configuration, $(3) run record
 define router_noise
 	test -f $(1)/signoff-start/report.json || { echo "router-noise: run the start's sign-off first"; exit 1; }
-	ODB=$(1)/$(ROUTER_FINAL).odb OUT=$(1)/noise openroad -threads $(NUM_CORES) -no_init -exit scripts/flow/noise_reroute.tcl
+	ODB=$(1)/start/6_final.odb OUT=$(1)/noise openroad -threads $(NUM_CORES) -no_init -exit scripts/flow/noise_reroute.tcl
 	status=0; signoff run $(2) -j $(NUM_CORES) -D final=$(1)/noise/final --only timing,routing \
 	    --out $(1)/signoff-noise || status=$$?; [ $$status -le 1 ]
 	tclsh scripts/flow/noise_shift.tcl $(1)/signoff-start $(1)/signoff-noise $(1)/noise/noise.tsv "$(3)"

@@ -8,6 +8,7 @@ foreach name {ODB SPEF FUNC_SDC BRINGUP_SDC OUT} {
 }
 foreach name {ODB SPEF FUNC_SDC BRINGUP_SDC} {
     if {![file readable $::env($name)]} { error "endpoint_slacks: $::env($name) cannot be read" }
+    set ::env($name) [file normalize $::env($name)]
 }
 
 # Libraries, as sign-off names them
@@ -27,6 +28,17 @@ suppress_message STA 1212
 foreach file [lsort -unique [concat {*}[dict values $corners]]] { read_liberty $file }
 read_db $::env(ODB)
 
+# The kit's RVT fast-corner XOR, XNOR and half-adder cells have other arc conditions than the
+# slow corner's, and one session keeps one set of arcs for both, so such a cell would be
+# timed wrongly at one corner. A layout that holds one is refused.
+set mismatched {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+                XNOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R HAxp5_ASAP7_75t_R}
+foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] in $mismatched} {
+        error "endpoint_slacks: [$instance getName] is a [[$instance getMaster] getName], whose corners cannot share a session"
+    }
+}
+
 # One scene per mode and corner
 # read_sdc -mode fills the command scene's mode, so both modes are made empty before the
 # scenes, and each SDC is read once the parasitics are in and a scene of its mode is current.
@@ -36,7 +48,8 @@ set divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 sta::set_path_divider $divider
 foreach mode {func bringup} {
     dict for {corner libraries} $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $::env(SPEF)
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        read_spef -corner ${mode}_$corner $::env(SPEF)
     }
 }
 sta::set_path_divider /
@@ -68,7 +81,7 @@ foreach mode {func bringup} {
             }
             if {![dict size $worst]} { error "endpoint_slacks: no $analysis path in $mode/$corner" }
             dict for {pin slack} $worst {
-                puts $out [format "%s/%s\t%s\t%s\t%.3f" $mode $corner $analysis $pin $slack]
+                puts $out [format "%s/%s\t%s\t%s\t%.2f" $mode $corner $analysis $pin $slack]
             }
             puts [format "%s/%s %s: %d endpoints" $mode $corner $analysis [dict size $worst]]
         }

@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
 # Reroute noise per view, from two sign-off runs of the same cells: the start and its reroute.
 # Usage: noise_shift.tcl START_OUT REROUTE_OUT RESULT.tsv RUN_NAME
-# A shift is a loss in ps, start less reroute, so a positive figure means the reroute is worse.
-# endpoint_shift is the largest loss at any endpoint, tns sums the negative slacks.
+# A shift is a loss in ps, start less reroute, and a gain counts as no loss, since the figures
+# are tolerances. endpoint_shift is the largest loss at any endpoint, tns sums negative slacks.
 
 if {[llength $argv] != 4} {
     puts stderr "usage: noise_shift.tcl START_OUT REROUTE_OUT RESULT.tsv RUN_NAME"
@@ -60,8 +60,8 @@ foreach {view corner} $views {
         }
         lassign [worst_and_total $before] worst_before total_before
         lassign [worst_and_total $after] worst_after total_after
-        lappend rows [format "%s\t%s\t%.2f\t%.2f\t%.2f" $view $analysis $largest \
-            [expr {$worst_before - $worst_after}] [expr {$total_before - $total_after}]]
+        lappend rows [format "%s\t%s\t%.2f\t%.2f\t%.2f" $view $analysis [expr {max(0.0, $largest)}] \
+            [expr {max(0.0, $worst_before - $worst_after)}] [expr {max(0.0, $total_before - $total_after)}]]
     }
 }
 

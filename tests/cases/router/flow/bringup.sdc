@@ -2,8 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-set net_period 900
-set core_period 900
+set net_period 1200
+set core_period 1200
 
 # net_clk
 # Created so that the port is a clock in both modes. The mux keeps it from every register here.
@@ -37,7 +37,7 @@ foreach side {n e s w} {
     lappend network_outputs {*}[get_ports [list ${side}_out_valid ${side}_out_vc* ${side}_out_flit* ${side}_in_credit*]]
 }
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $network_inputs
+set_input_delay {*}$outside -max [expr {0.20 * $core_period}] $network_inputs
 set_input_delay {*}$outside -min 0 $network_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $network_outputs
 set_output_delay {*}$outside -min 0 $network_outputs
@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0 $network_outputs
 set core_inputs [get_ports {inj_valid inj_flit[*] ej_ready}]
 set core_outputs [get_ports {inj_ready ej_valid ej_flit[*]}]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $core_inputs
+set_input_delay {*}$outside -max [expr {0.20 * $core_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs

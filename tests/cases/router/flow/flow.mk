@@ -30,13 +30,20 @@ override export PLATFORM_TCL = $(ROUTER_FLOW)/libraries.tcl
 
 export SKIP_REPORT_METRICS = 1
 
+# The kit's RVT fast-corner SIMPLE library is a later revision whose XOR and XNOR arcs have
+# other conditions than the slow corner's. With both corners in one session OpenSTA keeps one
+# set of arcs (STA-1111), and a slow-corner XNOR2x2 came out at 19 ps where sign-off, with one
+# corner a session, gives 50. Those cells are kept out. The platform sets DONT_USE_CELLS after
+# this file, so the setting is an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+    XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 # ABC maps by delay among every flavour it is given, which left most of the netlist RVT and
 # a seventh SLVT (runs/router-start.md). Synthesis maps to LVT alone, so that the start is
 # mostly LVT, and the resizer keeps RVT and SLVT for its own Vt swaps and power recovery.
-# The list repeats the platform's.
-do-yosys do-yosys-canonicalize: export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL
+do-yosys do-yosys-canonicalize: override export DONT_USE_CELLS += *_ASAP7_75t_R *_ASAP7_75t_SL
 # The stock adder map gives FAx1 and HAxp5, which the resizer may not size (HAxp5 is on the
 # platform's don't-use list). Without it ABC maps adders from plain gates.
 export ADDER_MAP_FILE =
@@ -57,6 +64,8 @@ export PRE_CTS_TCL  = $(ROUTER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ROUTER_FLOW)/post_cts.tcl
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL  = $(ROUTER_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROUTER_FLOW)/post_grt.tcl
 export RECOVER_POWER = 100
 
 # detailed route

@@ -1,0 +1,35 @@
+# noc_router: the specification's limits for the block, both configurations
+kind = "block"
+kit = "asap7"
+cells = 45000
+
+[timing]
+max_delay_ns = 1.2
+
+[[timing.clock]]
+name = "*"
+period_ns = 1.2
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 20]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/router/flow/func.sdc"]
+
+[[mode]]
+name = "bringup"
+sdc = ["tests/cases/router/flow/bringup.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["net_rst_n", "core_rst_n"]
+reason = "each domain's reset port is asserted asynchronously and released through a two-flop synchronizer"
