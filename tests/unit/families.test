@@ -186,18 +186,38 @@ test families-leakage-flop {DFFHQNx1 typical leakage within 1% of the specificat
 } -result {}
 
 # Sign-off takes leakage from OpenSTA's power report, so every cell's table
-# figure must equal what that report gives for one instance of the cell.
+# figure must equal what that report gives for one instance of the cell. Each
+# instance has its inputs on ports of their own and its clock pin on a clock,
+# as in a block.
 test families-leakage-as-signoff {every cell's leakage equals OpenSTA's report_power figure} -body {
     set masters [lmap row [lindex [unit::read_tsv [file join $scratch families.tsv]] 1] {dict get $row master}]
-    set text "module every_cell ();\n"
+    set ports {clk}
+    set cells ""
     set number 0
     foreach master $masters {
-        append text "  $master cell_[incr number] ();\n"
+        incr number
+        set connections {}
+        set iterator [[sta::find_liberty_cell $master] liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            if {[sta::liberty_port_direction $port] ne "input"} continue
+            if {[get_property $port is_register_clock]} {
+                lappend connections ".[$port name](clk)"
+            } else {
+                set net in_${number}_[$port name]
+                lappend ports $net
+                lappend connections ".[$port name]($net)"
+            }
+        }
+        $iterator finish
+        append cells "  $master cell_$number ([join $connections {, }]);\n"
     }
+    set text "module every_cell ([join $ports {, }]);\n  input [join $ports {, }];\n$cells"
     append text "endmodule\n"
     unit::spit [file join $scratch every_cell.v] $text
     read_verilog [file join $scratch every_cell.v]
     link_design every_cell
+    create_clock -name clk -period 1000 [get_ports clk]
     sta::redirect_string_begin
     report_power -instances [get_cells *] -digits 12
     set report [sta::redirect_string_end]
@@ -216,11 +236,11 @@ test families-leakage-as-signoff {every cell's leakage equals OpenSTA's report_p
         set sta [dict get $measured $master]
         set table [dict get [rl::families::row $master] leakage_nw]
         if {abs($table - $sta) > max(1e-6, 1e-3 * $sta)} {
-            lappend off "$master table $table sta $sta"
+            lappend off "$master table [format %.6f $table] sta [format %.6f $sta]"
         }
     }
-    list [expr {[dict size $measured] > 500}] [lrange $off 0 9]
-} -result {1 {}}
+    list [expr {[dict size $measured] > 500}] [llength $off] [lrange $off 0 9]
+} -result {1 0 {}}
 
 # R4: no move ever targets a don't-use cell
 test families-r4-dont-use-never-chosen {no variant or smaller drive matches the don't-use list} -body {
