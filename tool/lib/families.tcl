@@ -30,7 +30,7 @@ proc rl::families::tokenize {text} {
     return $tokens
 }
 
-# Precedence follows OpenSTA: or below and below xor below not.
+# Precedence as in OpenSTA, with or binding loosest and not tightest
 proc rl::families::parse_expression {text} {
     variable tokens [tokenize $text]
     variable position 0
