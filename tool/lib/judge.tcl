@@ -140,8 +140,8 @@ proc rl::judge::downstream {moves} {
     dict for {index entry} $moves {
         set found {}
         foreach name [dict get $entry nets] {
-            set net [get_nets -quiet $name]
-            if {$net eq ""} continue
+            set net [sta::find_net [string map {\\ {}} $name]]
+            if {$net eq "NULL"} continue
             set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
             foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
                 lappend drivers [sta::get_port_pin $port]
@@ -211,7 +211,7 @@ proc rl::judge::blame {moves reach endpoints markers electrical_nets} {
         }
         if {[dict exists $blamed $index]} continue
         foreach net [dict get $entry nets] {
-            if {$net in $electrical_nets} {
+            if {[string map {\\ {}} $net] in $electrical_nets} {
                 dict set blamed $index backed_out
                 break
             }
@@ -227,6 +227,77 @@ proc rl::judge::blame {moves reach endpoints markers electrical_nets} {
         }
     }
     return $blamed
+}
+
+# Nets that a move touched, and those a few stages behind them, where a move
+# can have slowed an edge or added load
+proc rl::judge::electrical_reach {moves} {
+    set found {}
+    set drivers {}
+    dict for {index entry} $moves {
+        foreach name [dict get $entry nets] {
+            set net [sta::find_net [string map {\\ {}} $name]]
+            if {$net eq "NULL"} continue
+            dict set found [rl::timing::name $net] 1
+            set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+            foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+                lappend pins [sta::get_port_pin $port]
+            }
+            lappend drivers {*}$pins
+        }
+    }
+    if {[llength $drivers]} {
+        foreach pin [sta::find_fanout_pins $drivers 1 0 3 0 1 1] {
+            set net [$pin net]
+            if {$net ne "NULL"} {
+                dict set found [rl::timing::name $net] 1
+            }
+        }
+    }
+    return $found
+}
+
+# A pin that broke a limit at the kept database and is a little worse now, on a
+# net that no move reaches, has moved through reroute noise, which the noise
+# allowance covers as it does for timing. Every new violation counts.
+proc rl::judge::electrical_failures {failures reach} {
+    set counted {}
+    set noise {}
+    foreach failure $failures {
+        set pin [sta::find_pin [dict get $failure pin]]
+        set net ""
+        if {$pin ne "NULL" && [$pin net] ne "NULL"} {
+            set net [rl::timing::name [$pin net]]
+        }
+        if {[dict get $failure start] < 0 && ($net eq "" || ![dict exists $reach $net])} {
+            lappend noise $failure
+        } else {
+            lappend counted $failure
+        }
+    }
+    return [list $counted $noise]
+}
+
+# Nets a few stages upstream of pins that break a limit, where a move can have slowed the edge
+proc rl::judge::electrical_sources {pins} {
+    set found {}
+    set objects {}
+    foreach name $pins {
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL"} {
+            lappend objects $pin
+        }
+    }
+    if {[llength $objects] == 0} {
+        return {}
+    }
+    foreach pin [concat $objects [sta::find_fanin_pins $objects 1 0 3 0 1 1]] {
+        set net [$pin net]
+        if {$net ne "NULL"} {
+            dict set found [rl::timing::name $net] 1
+        }
+    }
+    return [dict keys $found]
 }
 
 # With nobody blamed: the half of the batch nearest the trouble waits at the back
@@ -249,8 +320,8 @@ proc rl::judge::split_by_region {moves places} {
 }
 
 proc rl::judge::pin_place {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && ![$pin is_top_level_port]} {
         set inst [rl::eco::find_inst [ord::get_db_block] [get_full_name [$pin instance]]]
         if {$inst ne "NULL"} {
             set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

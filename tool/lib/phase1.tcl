@@ -8,6 +8,8 @@ namespace eval rl::phase1 {
     variable cones {}
     variable electrical {}
     variable clock_nets {}
+    variable violator_nets {}
+    variable violation_counts {}
 }
 
 proc rl::phase1::ps {seconds} {
@@ -50,6 +52,20 @@ proc rl::phase1::setup {start kept} {
     rl::timing::set_sram_endpoints $endpoints
     rl::timing::set_reference $start $kept
     variable electrical [rl::timing::electrical_snapshot]
+    variable violator_nets {}
+    dict for {kind views} $electrical {
+        dict for {view found} $views {
+            dict for {pin slack} $found {
+                set object [sta::find_pin $pin]
+                if {$object eq "NULL"} continue
+                set net [$object net]
+                if {$net ne "NULL"} {
+                    dict set violator_nets [get_full_name $net] $net
+                }
+            }
+        }
+    }
+    variable violation_counts [violation_counts]
     variable cones {}
     variable clock_nets {}
     foreach net [sta::find_all_clk_nets] {
@@ -59,11 +75,8 @@ proc rl::phase1::setup {start kept} {
     set sram_pins {}
     set sram_cone {}
     foreach name $endpoints {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin ne ""} {
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL"} {
             lappend sram_pins $pin
         }
     }
@@ -139,18 +152,42 @@ proc rl::phase1::timing_violation {drivers} {
     return [list $reason [dict get $first view] [dict get $first slack_ps]]
 }
 
-# Limits of the touched nets against the kept database's violations
-proc rl::phase1::electrical_violation {nets} {
+proc rl::phase1::violation_counts {} {
+    return [dict create max_transition [sta::max_slew_violation_count] \
+                max_capacitance [sta::max_capacitance_violation_count]]
+}
+
+# Limits of the touched nets, and of every net near them in the fan-out that
+# already violates, against the kept database. A slower edge travels a few
+# stages, so the design's counts of violations may not grow either.
+proc rl::phase1::electrical_violation {nets drivers} {
     variable electrical
-    set before $electrical
-    set after [rl::timing::electrical_snapshot $nets]
-    set verdict [rl::timing::electrical_ok $before $after]
-    if {[dict get $verdict accepted]} {
-        return {}
+    variable violator_nets
+    variable violation_counts
+    set check {}
+    foreach net $nets {
+        dict set check [get_full_name $net] $net
     }
-    set first [lindex [dict get $verdict failures] 0]
-    set corner [lindex [split [dict get $first view] /] 1]
-    return [list electrical $corner [dict get $first slack]]
+    if {[dict size $violator_nets] && [llength $drivers]} {
+        foreach pin [sta::find_fanout_pins $drivers 1 0 3 0 1 1] {
+            set net [$pin net]
+            if {$net ne "NULL" && [dict exists $violator_nets [get_full_name $net]]} {
+                dict set check [get_full_name $net] $net
+            }
+        }
+    }
+    set after [rl::timing::electrical_snapshot [dict values $check]]
+    set verdict [rl::timing::electrical_ok $electrical $after]
+    if {![dict get $verdict accepted]} {
+        set first [lindex [dict get $verdict failures] 0]
+        return [list electrical [lindex [split [dict get $first view] /] 1] -]
+    }
+    dict for {kind count} [violation_counts] {
+        if {$count > [dict get $violation_counts $kind]} {
+            return [list electrical - -]
+        }
+    }
+    return {}
 }
 
 # Pin helpers
@@ -267,10 +304,7 @@ proc rl::phase1::set_parasitics {driver saved} {
                 lassign [dict get $model pi] c2 rpi c1
                 sta::set_pi_model_cmd $driver $edge $analysis $c2 $rpi $c1
                 dict for {load delay} [dict get $model elmore] {
-                    set pin [get_pins -quiet $load]
-                    if {$pin eq ""} {
-                        set pin [sta::get_port_pin [get_ports $load]]
-                    }
+                    set pin [sta::find_pin $load]
                     sta::set_elmore_cmd $driver $pin $edge $analysis $delay
                 }
             }
@@ -375,7 +409,7 @@ proc rl::phase1::try_remove {name} {
     set undo [list remove $name $db_input $db_input_net $db_output_net $moved $driver $upstream $output $downstream]
     set problem [timing_violation [list $driver]]
     if {$problem eq {}} {
-        set problem [electrical_violation [list $input_net]]
+        set problem [electrical_violation [list $input_net] [list $driver]]
     }
     if {$problem ne {}} {
         undo $undo
@@ -419,7 +453,7 @@ proc rl::phase1::try_downsize {name target} {
     set undo [list downsize $name $master $input_nets]
     set problem [timing_violation $drivers]
     if {$problem eq {}} {
-        set problem [electrical_violation $nets]
+        set problem [electrical_violation $nets $drivers]
     }
     if {$problem ne {}} {
         undo $undo
@@ -665,7 +699,7 @@ proc rl::phase1::rejected_row {candidate target problem} {
     return [row $candidate $target rejected $reason $where $slack]
 }
 
-# Spread over the die: boxes of the changed nets may not share a grid cell
+# Spread over the die: no two moves whose changed nets' boxes overlap
 proc rl::phase1::move_box {candidate} {
     set block [ord::get_db_block]
     set inst [rl::eco::find_inst $block [dict get $candidate instance]]
@@ -706,6 +740,12 @@ proc rl::phase1::grid_cells {box pitch} {
     return $cells
 }
 
+proc rl::phase1::boxes_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
 # Pass 2: the batch, tried together in queue order
 proc rl::phase1::choose {queue size} {
     set block [ord::get_db_block]
@@ -725,13 +765,18 @@ proc rl::phase1::choose {queue size} {
             lappend rows [row $candidate [dict get $candidate target] rejected superseded]
             continue
         }
-        set cells [grid_cells [move_box $candidate] $pitch]
+        set box [move_box $candidate]
+        set cells [grid_cells $box $pitch]
         set clash 0
         foreach cell $cells {
-            if {[dict exists $used $cell]} {
-                set clash 1
-                break
+            if {![dict exists $used $cell]} continue
+            foreach other [dict get $used $cell] {
+                if {[boxes_overlap $box $other]} {
+                    set clash 1
+                    break
+                }
             }
+            if {$clash} break
         }
         if {$clash} {
             lappend rest $candidate
@@ -753,7 +798,7 @@ proc rl::phase1::choose {queue size} {
             continue
         }
         foreach cell $cells {
-            dict set used $cell 1
+            dict lappend used $cell $box
         }
         lappend batch $candidate
         lappend commands [lindex $result 2]

@@ -15,6 +15,7 @@ rl::step::run {
     set route [rl::eco::read_record $out]
     set start_status [rl::eco::read_record [file join $work start] status.tcl]
     set failures {}
+    set electrical_noise {0 0.00}
     set blamed {}
     set places {}
     set verdict fail
@@ -53,14 +54,21 @@ rl::step::run {
         set before [rl::judge::read_electrical [file join $out electrical_before.tsv]]
         set now [rl::timing::electrical_snapshot]
         set electrical [rl::timing::electrical_ok $before $now]
-        set electrical_nets {}
-        foreach failure [dict get $electrical failures] {
-            lappend failures [list electrical [dict get $failure kind] [dict get $failure view] [dict get $failure pin]]
-            set pin [get_pins -quiet [dict get $failure pin]]
-            if {$pin ne ""} {
-                lappend electrical_nets [get_full_name [get_nets -of_objects $pin]]
-            }
+        set moves [rl::judge::read_moves [file join $out moves.tsv]]
+        lassign [rl::judge::electrical_failures [dict get $electrical failures] \
+                     [rl::judge::electrical_reach $moves]] counted noise
+        set worst 0.0
+        foreach failure $noise {
+            set worst [expr {max($worst, [dict get $failure start] - [dict get $failure slack])}]
         }
+        set electrical_noise [list [llength $noise] [format %.2f $worst]]
+        rl::step::set_status electrical_noise $electrical_noise
+        set electrical_pins {}
+        foreach failure $counted {
+            lappend failures [list electrical [dict get $failure kind] [dict get $failure view] [dict get $failure pin]]
+            lappend electrical_pins [dict get $failure pin]
+        }
+        set electrical_nets [rl::judge::electrical_sources [lsort -unique $electrical_pins]]
 
         # Router markers and placement
         if {![dict exists $start_status router_drc]} {
@@ -77,11 +85,10 @@ rl::step::run {
         }
 
         # Blame
-        set moves [rl::judge::read_moves [file join $out moves.tsv]]
         set reach [rl::judge::downstream $moves]
         set endpoints [rl::judge::failing_endpoints [dict get $timing failures] $current $start_table]
         set blamed [rl::judge::blame $moves $reach $endpoints $markers $electrical_nets]
-        foreach endpoint $endpoints {
+        foreach endpoint [concat $endpoints $electrical_pins] {
             set place [rl::judge::pin_place $endpoint]
             if {$place ne {}} {
                 lappend places $place
@@ -155,6 +162,7 @@ rl::step::run {
     puts $handle [list set first_failures [lrange $failures 0 9]]
     puts $handle [list set blamed $blamed]
     puts $handle [list set requeued [expr {[llength $back] + [llength $tail]}]]
+    puts $handle [list set electrical_noise $electrical_noise]
     close $handle
     rl::step::set_status verdict $verdict
     rl::step::set_status failures [llength $failures]
