@@ -140,7 +140,8 @@ proc rl::load::check_liberty {} {
     }
     if {[dict size $missing]} {
         set first [lindex [dict keys $missing] 0]
-        rl::input_error "no Liberty view of $first at the corner [dict get $missing $first], and [expr {[dict size $missing] - 1}] more cells lack one"
+        set more [expr {[dict size $missing] > 1 ? ", and [expr {[dict size $missing] - 1}] more cells lack one" : ""}]
+        rl::input_error "no Liberty view of $first at the corner [dict get $missing $first]$more"
     }
 }
 
@@ -569,21 +570,43 @@ proc rl::load::extract {spef_dir} {
     set raw [file join $spef_dir raw.spef]
     write_spef $raw
 
-    # With flat names that hold a slash, the reader would look for a module there.
+    # With flat names that hold a slash, the reader would look for a module there, so the divider changes
     set handle [open $raw r]
-    set text [read $handle]
+    set divider 0
+    set nets 0
+    while {[gets $handle line] >= 0} {
+        if {[string match {\*D_NET*} $line]} {
+            set nets 1
+            break
+        }
+        if {[regexp {^\*\d+ \S*[^\\\s]/} $line]} {
+            set divider 1
+        }
+    }
     close $handle
-    set start [string first *D_NET $text]
-    if {$start < 0} {
+    if {!$nets} {
         rl::internal_error "extraction found no routed net"
     }
-    if {[regexp -line {^\*\d+ \S*[^\\\s]/} [string range $text 0 $start]]} {
-        regsub -line {^\*DIVIDER /} $text {*DIVIDER |} text
-    }
     foreach corner [dict keys [rl::config::get corners]] {
-        set handle [open [file join $spef_dir $corner.spef] w]
-        puts -nonewline $handle $text
-        close $handle
+        set path [file join $spef_dir $corner.spef]
+        if {$divider} {
+            set in [open $raw r]
+            set out [open $path w]
+            set done 0
+            while {[gets $in line] >= 0} {
+                if {!$done && $line eq "*DIVIDER /"} {
+                    set line "*DIVIDER |"
+                    set done 1
+                }
+                puts $out $line
+                if {$done} break
+            }
+            fcopy $in $out
+            close $in
+            close $out
+        } else {
+            file copy -force $raw $path
+        }
     }
     file delete $raw
 }

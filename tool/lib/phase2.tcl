@@ -5,7 +5,20 @@ namespace eval rl::phase2 {
     variable current_masters {}
     variable trials 0
     variable checks 0
+    variable evaluated 0
     variable group_size 64
+    variable references {}
+    variable margins {}
+    # Margins in ps: an endpoint closer than guard to its reference after the estimated loss is retimed.
+    # A register's input capacitance moves its clock by far less than clock_guard, and a slower cell
+    # changes hold downstream of its own loads by less than hold_guard.
+    variable guard 1.0
+    variable clock_guard 0.5
+    variable hold_guard 0.5
+    # Safety factor on the estimated delay added by a Vt step
+    variable estimate_factor 1.5
+    # Seconds for the whole phase after which swaps undone in repair are not tried again
+    variable budget_seconds 900
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -39,24 +52,42 @@ proc rl::phase2::nets_of {inst} {
     return [dict values $nets]
 }
 
-# Endpoints whose timing a swap of the instance can change: the fan-out of every driver of its input
-# nets (its input capacitance loads them) and of its own outputs. On a clock net the input capacitance
-# moves the clock at every register below that net, so their checks and launches count too.
+# Endpoints whose timing a swap of the instance can change, in three sets. Direct: its own input
+# pins and the loads of its outputs, where its slew and checks act. Data: the fan-out of its outputs
+# and of every driver of its input nets, which its input capacitance loads. Clock: on a clock net the
+# input capacitance moves the clock at every register below that net, so their checks and launches.
 proc rl::phase2::cone {name} {
     variable cones
     if {[dict exists $cones $name]} {
         return [dict get $cones $name]
     }
     set inst [sta_instance $name]
+    set direct {}
+    foreach pin [pins_of $inst input] {
+        dict set direct $pin 1
+    }
     set starts [pins_of $inst output]
-    set endpoints {}
+    foreach pin $starts {
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        set iterator [$net connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {[$other is_load]} {
+                dict set direct $other 1
+            }
+        }
+        $iterator finish
+    }
+    set clocked {}
     foreach pin [pins_of $inst input] {
         set net [$pin net]
         if {$net eq "NULL"} continue
         if {[llength [get_property $pin clocks]]} {
             foreach endpoint [clock_cone $net] {
-                dict set endpoints $endpoint 1
+                dict set clocked $endpoint 1
             }
+            continue
         }
         set iterator [$net connected_pin_iterator]
         while {[$iterator has_next]} {
@@ -67,13 +98,32 @@ proc rl::phase2::cone {name} {
         }
         $iterator finish
     }
+    set data {}
     if {[llength $starts]} {
         foreach endpoint [sta::find_fanout_pins $starts 1 1 0 0 1 1] {
-            dict set endpoints $endpoint 1
+            if {![dict exists $direct $endpoint]} {
+                dict set data $endpoint 1
+            }
         }
     }
-    dict set cones $name [dict keys $endpoints]
-    return [dict keys $endpoints]
+    set clock {}
+    foreach endpoint [dict keys $clocked] {
+        if {![dict exists $direct $endpoint] && ![dict exists $data $endpoint]} {
+            lappend clock $endpoint
+        }
+    }
+    set result [list [dict keys $direct] [dict keys $data] $clock]
+    dict set cones $name $result
+    return $result
+}
+
+proc rl::phase2::is_clocked {name} {
+    foreach pin [pins_of [sta_instance $name] input] {
+        if {[llength [get_property $pin clocks]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Checks and launched paths of every register that a clock net reaches, through the clock tree below it
@@ -161,10 +211,6 @@ proc rl::phase2::delay_and_slack {name} {
 proc rl::phase2::swap {name master} {
     variable current_masters
     variable trials
-    set cell [get_lib_cells -quiet */$master]
-    if {[llength $cell] == 0} {
-        rl::internal_error "no Liberty cell $master for $name"
-    }
     if {![replace_cell [sta_instance $name] $master]} {
         rl::internal_error "cannot replace $name by $master"
     }
@@ -172,36 +218,159 @@ proc rl::phase2::swap {name master} {
     incr trials
 }
 
-# Timing and electrical check of the current state over the given instances' cones
-proc rl::phase2::check {names} {
-    variable checks
-    incr checks
-    set endpoints {}
-    foreach name $names {
-        foreach pin [cone $name] {
-            dict set endpoints $pin 1
+# Reference slacks by endpoint pin, and each endpoint's margin over them (the least over views)
+proc rl::phase2::setup_margins {table} {
+    variable references
+    variable margins
+    set references {}
+    set margins {max {} min {}}
+    foreach view [rl::config::views] {
+        foreach analysis {max min} {
+            set found {}
+            dict for {endpoint slack} [dict get $table $view $analysis] {
+                set pin [rl::timing::endpoint_pin $endpoint]
+                set r [rl::timing::reference $view $analysis $endpoint]
+                set met 1
+                if {$r eq {}} {
+                    set r [rl::timing::floor $view $analysis]
+                } else {
+                    set met [rl::timing::met_at_start $view $analysis $endpoint]
+                }
+                dict set found $pin [list $r $met [expr {$analysis eq "min" && [rl::timing::is_sram_endpoint $endpoint]}]]
+                set margin [expr {$slack - $r}]
+                if {![dict exists $margins $analysis $pin] || $margin < [dict get $margins $analysis $pin]} {
+                    dict set margins $analysis $pin $margin
+                }
+            }
+            dict set references [list $view $analysis] $found
         }
     }
-    set current {}
-    if {[dict size $endpoints]} {
-        set pins [dict keys $endpoints]
+}
+
+# Exact slacks of the given endpoints (or of every endpoint) in every view, against their references.
+# Returns the failures, worst first, and each evaluated endpoint's margin.
+proc rl::phase2::failures {selected} {
+    variable references
+    variable evaluated
+    set resolution $rl::timing::resolution
+    set found {}
+    set fresh {max {} min {}}
+    foreach analysis {max min} {
+        if {$selected eq "all"} {
+            set pins {}
+        } else {
+            set pins [dict keys [dict get $selected $analysis]]
+            if {![llength $pins]} continue
+        }
+        incr evaluated [expr {$selected eq "all" ? 1 : [llength $pins]}]
         foreach view [rl::config::views] {
-            foreach analysis {max min} {
-                dict set current $view $analysis [rl::timing::endpoint_slacks $view $analysis $pins]
+            set scene [rl::load::scene $view]
+            # The search takes the exception and frees it, so each call gets its own
+            set to NULL
+            if {[llength $pins]} {
+                set to [sta::make_exception_to $pins {} {} rise_fall rise_fall]
+            }
+            set ends [sta::find_path_ends NULL {} $to 0 [list $scene] $analysis $sta::group_path_count_max 1 1 0 \
+                -1e30 1e30 0 {} {*}[dict get $rl::timing::checks $analysis]]
+            set known [dict get $references [list $view $analysis]]
+            set slacks {}
+            foreach end $ends {
+                set slack [$end slack]
+                if {abs($slack) > 1e29} continue
+                set pin [$end pin]
+                set slack [expr {$slack * 1e12}]
+                if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+                    dict set slacks $pin $slack
+                }
+            }
+            dict for {pin slack} $slacks {
+                if {[dict exists $known $pin]} {
+                    lassign [dict get $known $pin] r met sram
+                } else {
+                    set r [rl::timing::floor $view $analysis]
+                    set met 1
+                    set sram 0
+                }
+                set margin [expr {$slack - $r}]
+                if {![dict exists $fresh $analysis $pin] || $margin < [dict get $fresh $analysis $pin]} {
+                    dict set fresh $analysis $pin $margin
+                }
+                if {$slack < $r - $resolution || ($met && $slack < 0)} {
+                    set short [expr {$slack < $r - $resolution ? $r - $slack : -$slack}]
+                    lappend found [dict create pin $pin view $view analysis $analysis slack_ps $slack \
+                        reference_ps $r short $short reason [expr {$sram ? "sram_path" : "timing"}]]
+                }
             }
         }
     }
-    set verdict [rl::timing::accept_incremental $current]
+    set ordered [lmap item [lsort -real -decreasing -index 1 [lmap failure $found {
+        list $failure [dict get $failure short]
+    }]] {lindex $item 0}]
+    return [list $ordered $fresh]
+}
+
+proc rl::phase2::evaluate {selected} {
+    lassign [failures $selected] found fresh
+    if {[llength $found]} {
+        set worst [lindex $found 0]
+        return [dict create accepted 0 reason [dict get $worst reason] view [dict get $worst view] \
+            slack_ps [dict get $worst slack_ps] endpoint [rl::timing::name [dict get $worst pin]] \
+            analysis [dict get $worst analysis] reference_ps [dict get $worst reference_ps]]
+    }
+    return [dict create accepted 1 fresh $fresh]
+}
+
+# Timing and electrical check of a group at its targets. An endpoint whose margin cannot be used up by
+# the group's estimated delay is not retimed, and its margin is lowered by that estimate instead.
+proc rl::phase2::check {group} {
+    variable checks
+    variable margins
+    variable guard
+    variable clock_guard
+    variable hold_guard
+    incr checks
+    set selected {max {} min {}}
+    set drop {max {} min {}}
+    foreach member $group {
+        lassign $member name target delta
+        lassign [cone $name] direct data clock
+        foreach pin $direct {
+            dict set selected max $pin 1
+            dict set selected min $pin 1
+        }
+        foreach {pins max min} [list $data $delta $hold_guard $clock $clock_guard $clock_guard] {
+            foreach pin $pins {
+                foreach analysis {max min} amount [list $max $min] {
+                    if {[dict exists $drop $analysis $pin]} {
+                        dict set drop $analysis $pin [expr {[dict get $drop $analysis $pin] + $amount}]
+                    } else {
+                        dict set drop $analysis $pin $amount
+                    }
+                }
+            }
+        }
+    }
+    set lowered {max {} min {}}
+    dict for {analysis pins} $drop {
+        dict for {pin amount} $pins {
+            if {[dict exists $selected $analysis $pin]} continue
+            if {![dict exists $margins $analysis $pin]} continue
+            set margin [expr {[dict get $margins $analysis $pin] - $amount}]
+            if {$margin < $guard} {
+                dict set selected $analysis $pin 1
+            } else {
+                dict set lowered $analysis $pin $margin
+            }
+        }
+    }
+    set verdict [evaluate $selected]
     if {![dict get $verdict accepted]} {
-        set failure [lindex [dict get $verdict failures] 0]
-        set reason [expr {[dict get $failure rule] eq "sram" ? "sram_path" : "timing"}]
-        return [dict create accepted 0 reason $reason view [dict get $failure view] \
-            slack_ps [dict get $failure slack_ps] endpoint [dict get $failure endpoint]]
+        return $verdict
     }
 
     set nets {}
-    foreach name $names {
-        foreach net [nets_of [sta_instance $name]] {
+    foreach member $group {
+        foreach net [nets_of [sta_instance [lindex $member 0]]] {
             dict set nets [get_full_name $net] $net
         }
     }
@@ -210,6 +379,10 @@ proc rl::phase2::check {names} {
         return [dict create accepted 0 reason electrical view [dict get $failure view] slack_ps - \
             endpoint [dict get $failure pin]]
     }
+    foreach analysis {max min} {
+        set margins [dict replace $margins $analysis [dict merge [dict get $margins $analysis] \
+            [dict get $lowered $analysis] [dict get $verdict fresh $analysis]]]
+    }
     return [dict create accepted 1]
 }
 
@@ -217,12 +390,12 @@ proc rl::phase2::check {names} {
 proc rl::phase2::try_group {group} {
     variable current_masters
     set before {}
-    foreach item $group {
-        lassign $item name target
+    foreach member $group {
+        lassign $member name target
         dict set before $name [dict get $current_masters $name]
         swap $name $target
     }
-    set verdict [check [lmap item $group {lindex $item 0}]]
+    set verdict [check $group]
     if {[dict get $verdict accepted]} {
         return [dict create kept $group failed {}]
     }
@@ -239,22 +412,23 @@ proc rl::phase2::try_group {group} {
         failed [concat [dict get $first failed] [dict get $second failed]]]
 }
 
-# Runs the phase; returns {changes ROWS rows ROWS statistics DICT}
-proc rl::phase2::run {untouched start_masters electrical} {
+# Runs the phase; returns {changes ROWS rows ROWS statistics DICT}. Every candidate goes to its least
+# leaky variant at once. The whole design is then retimed, and on the worst path to each failing
+# endpoint the swaps that saved least per ps are undone, until every view passes. An undone swap comes
+# back at its next, leakier variant. Swaps undone that way are tried once more one at a time, cone by
+# cone, while the time budget lasts.
+proc rl::phase2::run {untouched start_masters electrical table} {
     variable current_masters
-    variable group_size
+    variable candidates
+    variable estimate_factor
+    variable budget_seconds
     rl::timing::set_electrical_start $electrical
+    setup_margins $table
+    set started [clock seconds]
 
-    # Candidates and their order
+    # Candidates: variants, estimated delay cost and priority
     set block [ord::get_db_block]
-    set easy {}
-    set hard {}
-    set floor_max 0.0
-    foreach view [rl::config::views] {
-        set floor_max [expr {max($floor_max, [rl::timing::floor $view max])}]
-    }
-    set considered 0
-    set originals {}
+    set candidates {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![rl::load::has_signal_pins $master]} continue
@@ -263,93 +437,254 @@ proc rl::phase2::run {untouched start_masters electrical} {
         set variants [rl::families::vt_variants [$master getName]]
         if {![llength $variants]} continue
         dict set current_masters $name [$master getName]
-        dict set originals $name [$master getName]
-        incr considered
         set own [rl::families::leakage [$master getName]]
-        set target [lindex $variants 0]
-        set saving [expr {$own - [rl::families::leakage $target]}]
+        set saving [expr {$own - [rl::families::leakage [lindex $variants 0]]}]
         lassign [delay_and_slack $name] delay slack
         # Each Vt step costs roughly a quarter more delay at the slow corner
         set consumed [expr {max(1.0, [rl::timing::ps $delay] * (pow(1.25, [llength $variants]) - 1.0))}]
-        set priority [expr {$saving / $consumed}]
-        set headroom [expr {$slack > 1e29 ? 1e30 : [rl::timing::ps $slack] - $floor_max}]
-        set entry [list $name $target $priority $variants]
-        if {$headroom >= 2.0 * $consumed} {
-            lappend easy $entry
-        } else {
-            lappend hard $entry
-        }
+        dict set candidates $name [dict create original [$master getName] variants $variants level 0 \
+            priority [expr {$saving / $consumed}] delta [expr {$estimate_factor * $consumed}] verdict {}]
     }
-    set easy [lsort -real -decreasing -index 2 $easy]
-    set hard [lsort -real -decreasing -index 2 $hard]
+    puts "vt: [dict size $candidates] candidates"
 
-    # Groups of the easy ones at their least leaky variant
-    set kept {}
-    set retry {}
-    set size $group_size
-    set index 0
-    while {$index < [llength $easy]} {
-        set group [lmap entry [lrange $easy $index [expr {$index + $size - 1}]] {lrange $entry 0 1}]
-        incr index [llength $group]
-        set result [try_group $group]
-        foreach item [dict get $result kept] {
-            dict set kept [lindex $item 0] [lindex $item 1]
-        }
-        foreach failed [dict get $result failed] {
-            lappend retry [lindex $failed 0 0]
-        }
-        if {[llength [dict get $result failed]] == 0} {
-            set size [expr {min(4 * $group_size, $size * 2)}]
-        } else {
-            set size [expr {max(4, $size / 2)}]
-        }
+    # All at once, then repair
+    dict for {name candidate} $candidates {
+        swap $name [lindex [dict get $candidate variants] 0]
     }
+    lassign [repair $started] rounds undone
+    setup_margins [rl::timing::table]
 
-    # One at a time: the rest, each from its least leaky variant up
-    set variants_of {}
-    foreach entry [concat $easy $hard] {
-        dict set variants_of [lindex $entry 0] [lindex $entry 3]
-    }
-    set singles [concat $retry [lmap entry $hard {lindex $entry 0}]]
-    set failures {}
-    foreach name $singles {
-        set verdict {}
-        foreach target [dict get $variants_of $name] {
-            set result [try_group [list [list $name $target]]]
+    # Second chance, one at a time and cheapest first, within the budget
+    set retried 0
+    set recovered 0
+    set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
+        set candidate [dict get $candidates $name]
+        if {[dict get $candidate level] == 0} continue
+        list $name [dict get $candidate priority]
+    }]]
+    foreach item $waiting {
+        if {[clock seconds] - $started > $budget_seconds} break
+        set name [lindex $item 0]
+        set candidate [dict get $candidates $name]
+        set variants [dict get $candidate variants]
+        set level [dict get $candidate level]
+        set last [expr {$level < 0 ? [llength $variants] : $level}]
+        incr retried
+        for {set try 0} {$try < $last} {incr try} {
+            set result [try_group [list [list $name [lindex $variants $try] [dict get $candidate delta]]]]
             if {[llength [dict get $result kept]]} {
-                dict set kept $name $target
+                dict set candidates $name level $try
+                incr recovered
                 break
             }
-            if {$verdict eq {}} {
-                set verdict [lindex [dict get $result failed] 0 1]
-            }
-        }
-        if {![dict exists $kept $name]} {
-            dict set failures $name $verdict
         }
     }
+
+    lassign [repair $started] more again
+    incr rounds $more
+    incr undone $again
 
     # Candidate rows and the change list
     set rows {}
     set changes {}
-    dict for {name variants} $variants_of {
+    set kept 0
+    dict for {name candidate} $candidates {
         set start_master [expr {[dict exists $start_masters $name] ? [dict get $start_masters $name] : "-"}]
-        set original [dict get $originals $name]
-        if {[dict exists $kept $name]} {
-            set target [dict get $kept $name]
+        set original [dict get $candidate original]
+        set level [dict get $candidate level]
+        set variants [dict get $candidate variants]
+        if {$level >= 0} {
+            incr kept
+            set target [lindex $variants $level]
             lappend rows [dict create instance $name master $start_master move vt target $target outcome kept \
                 reason applied saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]
             lappend changes [list $name $original $target]
         } else {
-            set verdict [dict get $failures $name]
+            set verdict [dict get $candidate verdict]
             set target [lindex $variants 0]
             lappend rows [dict create instance $name master $start_master move vt target $target outcome rejected \
                 reason [dict get $verdict reason] view [dict get $verdict view] slack_ps [dict get $verdict slack_ps] \
                 saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]
         }
     }
-    return [dict create changes $changes rows $rows statistics [dict create considered $considered \
-        easy [llength $easy] hard [llength $hard] kept [dict size $kept] trials $rl::phase2::trials checks $rl::phase2::checks]]
+    return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
+        kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered \
+        trials $rl::phase2::trials checks $rl::phase2::checks]]
+}
+
+# Retimes the whole design and undoes the blamed swaps until every view passes
+proc rl::phase2::repair {started} {
+    variable candidates
+    set rounds 0
+    set undone 0
+    while 1 {
+        incr rounds
+        lassign [failures all] found fresh
+        set electrical_failures [dict get [rl::timing::electrical_ok [rl::timing::start_electrical] \
+            [rl::timing::electrical_snapshot]] failures]
+        puts "vt: round $rounds, [llength $found] endpoint failures and [llength $electrical_failures]\
+            limit failures, [expr {[clock seconds] - $started}] s"
+        if {![llength $found] && ![llength $electrical_failures]} break
+        if {$rounds > 40} {
+            rl::internal_error "Vt swaps still break the rule after 40 rounds of repair"
+        }
+        set blamed {}
+        foreach failure $found {
+            foreach name [blame $failure] {
+                if {![dict exists $blamed $name]} {
+                    dict set blamed $name [verdict_of $failure]
+                }
+            }
+        }
+        foreach failure $electrical_failures {
+            foreach name [blame_limit $failure] {
+                if {![dict exists $blamed $name]} {
+                    dict set blamed $name [dict create accepted 0 reason electrical view [dict get $failure view] \
+                        slack_ps - endpoint [dict get $failure pin]]
+                }
+            }
+        }
+        if {![dict size $blamed]} {
+            rl::internal_error "[llength $found] endpoints and [llength $electrical_failures] pins fail, and no swap\
+                lies on their paths or nets"
+        }
+        dict for {name verdict} $blamed {
+            incr undone
+            set candidate [dict get $candidates $name]
+            if {[dict get $candidate verdict] eq {}} {
+                dict set candidates $name verdict $verdict
+            }
+            set level [expr {[dict get $candidate level] + 1}]
+            set variants [dict get $candidate variants]
+            if {$level < [llength $variants]} {
+                dict set candidates $name level $level
+                swap $name [lindex $variants $level]
+            } else {
+                dict set candidates $name level -1
+                swap $name [dict get $candidate original]
+            }
+        }
+    }
+    return [list $rounds $undone]
+}
+
+proc rl::phase2::verdict_of {failure} {
+    return [dict create accepted 0 reason [dict get $failure reason] view [dict get $failure view] \
+        slack_ps [dict get $failure slack_ps] endpoint [rl::timing::name [dict get $failure pin]]]
+}
+
+proc rl::phase2::is_swapped {name} {
+    variable candidates
+    variable current_masters
+    return [expr {[dict exists $candidates $name]
+        && [dict get $current_masters $name] ne [dict get $candidates $name original]}]
+}
+
+proc rl::phase2::instance_name {inst} {
+    return [string map {\\ {}} [get_full_name $inst]]
+}
+
+# Swaps to undo for a failing endpoint: its own register; else, on its worst path in the failing view,
+# the swaps that saved least per ps until their estimated delay covers the shortfall; else the swaps
+# that load the path's nets or share the clock nets of its registers
+proc rl::phase2::blame {failure} {
+    variable candidates
+    set pin [dict get $failure pin]
+    set own [instance_name [$pin instance]]
+    if {[is_swapped $own]} {
+        return [list $own]
+    }
+    set scene [rl::load::scene [dict get $failure view]]
+    set analysis [dict get $failure analysis]
+    set to [sta::make_exception_to [list $pin] {} {} rise_fall rise_fall]
+    set ends [sta::find_path_ends NULL {} $to 0 [list $scene] $analysis 1 1 1 0 -1e30 1e30 0 {} \
+        {*}[dict get $rl::timing::checks $analysis]]
+    set path_pins {}
+    if {[llength $ends]} {
+        set path_pins [[[lindex $ends 0] path] pins]
+    }
+    set on_path {}
+    foreach path_pin $path_pins {
+        set inst [$path_pin instance]
+        if {$inst eq "NULL"} continue
+        set name [instance_name $inst]
+        if {[is_swapped $name]} {
+            dict set on_path $name [dict get $candidates $name priority]
+        }
+    }
+    if {[dict size $on_path]} {
+        if {$analysis eq "min"} {
+            return [dict keys $on_path]
+        }
+        set chosen {}
+        set covered 0.0
+        foreach item [lsort -real -index 1 [lmap {name priority} $on_path {list $name $priority}]] {
+            set name [lindex $item 0]
+            lappend chosen $name
+            set covered [expr {$covered + [dict get $candidates $name delta]}]
+            if {$covered >= [dict get $failure short]} break
+        }
+        return $chosen
+    }
+    set nearby {}
+    set registers [list [$pin instance]]
+    if {[llength $path_pins]} {
+        lappend registers [[lindex $path_pins end] instance]
+    }
+    foreach path_pin $path_pins {
+        set net [$path_pin net]
+        if {$net ne "NULL"} {
+            foreach name [swapped_on_net $net] {
+                dict set nearby $name 1
+            }
+        }
+    }
+    foreach inst $registers {
+        if {$inst eq "NULL"} continue
+        foreach input [pins_of $inst input] {
+            if {![llength [get_property $input clocks]]} continue
+            foreach name [swapped_on_net [$input net]] {
+                dict set nearby $name 1
+            }
+        }
+    }
+    if {[dict size $nearby]} {
+        return [dict keys $nearby]
+    }
+    set changed {}
+    dict for {name candidate} $candidates {
+        if {[is_swapped $name]} {
+            dict set changed $name 1
+        }
+    }
+    return [suspects [list $pin] $changed]
+}
+
+proc rl::phase2::swapped_on_net {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set inst [[$iterator next] instance]
+        if {$inst eq "NULL"} continue
+        set name [instance_name $inst]
+        if {[is_swapped $name]} {
+            lappend found $name
+        }
+    }
+    $iterator finish
+    return $found
+}
+
+# Swaps to undo for a limit failure: those on the failing pin's net
+proc rl::phase2::blame_limit {failure} {
+    set pin [sta::find_pin [dict get $failure pin]]
+    if {$pin eq "NULL"} {
+        return {}
+    }
+    return [swapped_on_net [$pin net]]
 }
 
 # Instances on every net of an endpoint's fan-in, sibling loads included
@@ -378,75 +713,4 @@ proc rl::phase2::suspects {pins changed} {
         $iterator finish
     }
     return [dict keys $found]
-}
-
-# Full retime of what was kept; swaps in the cones of any failure are undone until every view passes
-proc rl::phase2::verify {changes} {
-    set changed {}
-    foreach change $changes {
-        lassign $change name original target
-        dict set changed $name $change
-    }
-    set start [rl::timing::start_electrical]
-    set undone {}
-    for {set round 1} {$round <= 8} {incr round} {
-        set table [rl::timing::table]
-        set timing [rl::timing::accept_incremental $table]
-        set electrical [rl::timing::electrical_ok $start [rl::timing::electrical_snapshot]]
-        if {[dict get $timing accepted] && [dict get $electrical accepted]} {
-            break
-        }
-        set blamed {}
-        foreach failure [lrange [dict get $timing failures] 0 499] {
-            set pin [rl::timing::endpoint_pin [dict get $failure endpoint]]
-            set reason [expr {[dict get $failure rule] eq "sram" ? "sram_path" : "timing"}]
-            foreach name [suspects [list $pin] $changed] {
-                if {![dict exists $blamed $name]} {
-                    dict set blamed $name [dict create accepted 0 reason $reason view [dict get $failure view] \
-                        slack_ps [dict get $failure slack_ps] endpoint [dict get $failure endpoint]]
-                }
-            }
-        }
-        foreach failure [dict get $electrical failures] {
-            set pin [sta::find_pin [dict get $failure pin]]
-            if {$pin eq "NULL"} continue
-            foreach name [suspects [list $pin] $changed] {
-                if {![dict exists $blamed $name]} {
-                    dict set blamed $name [dict create accepted 0 reason electrical view [dict get $failure view] \
-                        slack_ps - endpoint [dict get $failure pin]]
-                }
-            }
-        }
-        if {![dict size $blamed]} {
-            rl::internal_error "the kept swaps break the rule at [llength [dict get $timing failures]] endpoints and\
-                [llength [dict get $electrical failures]] pins, and none of them lies in a failing cone"
-        }
-        dict for {name verdict} $blamed {
-            swap $name [lindex [dict get $changed $name] 1]
-            dict unset changed $name
-            dict set undone $name $verdict
-        }
-    }
-    if {$round > 8} {
-        rl::internal_error "the kept swaps still break the rule after undoing [dict size $undone] of them"
-    }
-    set kept [lmap change $changes {
-        if {[dict exists $undone [lindex $change 0]]} continue
-        set change
-    }]
-    return [dict create changes $kept undone $undone table $table]
-}
-
-proc rl::phase2::final_rows {rows undone} {
-    return [lmap row $rows {
-        set name [dict get $row instance]
-        if {[dict exists $undone $name] && [dict get $row outcome] eq "kept"} {
-            set verdict [dict get $undone $name]
-            dict set row outcome rejected
-            dict set row reason [dict get $verdict reason]
-            dict set row view [dict get $verdict view]
-            dict set row slack_ps [dict get $verdict slack_ps]
-        }
-        set row
-    }]
 }

@@ -10,6 +10,8 @@ namespace eval rl::timing {
     variable start_summary {}
     variable sram {}
     variable pin_of {}
+    # Slack tables print two decimals, so a change of less than half their last digit is none
+    variable resolution 0.005
 }
 
 proc rl::timing::name {pin} {
@@ -233,6 +235,14 @@ proc rl::timing::reference {view analysis endpoint} {
     return {}
 }
 
+proc rl::timing::met_at_start {view analysis endpoint} {
+    variable reference
+    if {[dict exists $reference $view $analysis $endpoint]} {
+        return [lindex [dict get $reference $view $analysis $endpoint] 1]
+    }
+    return 1
+}
+
 proc rl::timing::failure {view analysis endpoint slack bound rule} {
     return [dict create view $view analysis $analysis endpoint $endpoint slack_ps $slack reference_ps $bound rule $rule]
 }
@@ -247,6 +257,7 @@ proc rl::timing::sort_failures {failures} {
 # Incremental rule: s(e) >= r(e), and every endpoint that met at the start still meets
 proc rl::timing::accept_incremental {current} {
     variable reference
+    variable resolution
     set failures {}
     dict for {view analyses} $current {
         dict for {analysis slacks} $analyses {
@@ -259,7 +270,7 @@ proc rl::timing::accept_incremental {current} {
                     set met 1
                 }
                 set rule [expr {$analysis eq "min" && [is_sram_endpoint $endpoint] ? "sram" : "floor"}]
-                if {$slack < $r} {
+                if {$slack < $r - $resolution} {
                     lappend failures [failure $view $analysis $endpoint $slack $r $rule]
                 } elseif {$met && $slack < 0} {
                     lappend failures [failure $view $analysis $endpoint $slack 0.0 met]
@@ -274,6 +285,7 @@ proc rl::timing::accept_incremental {current} {
 proc rl::timing::accept_batch {current} {
     variable reference
     variable start_summary
+    variable resolution
     set noise [rl::config::noise]
     set failures {}
     set summary [view_summary $current]
@@ -296,7 +308,7 @@ proc rl::timing::accept_batch {current} {
                 set slack [dict get $slacks $endpoint]
                 set bound [expr {$batch - $n}]
                 set rule [expr {$analysis eq "min" && [is_sram_endpoint $endpoint] ? "sram" : "floor"}]
-                if {$slack < $bound} {
+                if {$slack < $bound - $resolution} {
                     lappend failures [failure $view $analysis $endpoint $slack $bound $rule]
                 } elseif {$met && $slack < 0} {
                     lappend failures [failure $view $analysis $endpoint $slack 0.0 met]
@@ -306,12 +318,12 @@ proc rl::timing::accept_batch {current} {
             set now [dict get $summary $view $analysis]
             if {[dict get $start wns] ne {} && [dict get $now wns] ne {}} {
                 set bound [expr {[dict get $start wns] - [dict get $shifts wns]}]
-                if {[dict get $now wns] < $bound} {
+                if {[dict get $now wns] < $bound - $resolution} {
                     lappend failures [failure $view $analysis - [dict get $now wns] $bound wns]
                 }
             }
             set bound [expr {[dict get $start tns] - [dict get $shifts tns]}]
-            if {[dict get $now tns] < $bound} {
+            if {[dict get $now tns] < $bound - $resolution} {
                 lappend failures [failure $view $analysis - [dict get $now tns] $bound tns]
             }
         }

@@ -13,6 +13,11 @@ rl::step::run {
     }
     set database [file join $in final.odb]
     rl::load::design $database
+
+    # The written netlist must be the database's
+    if {[catch {rl::load::check_netlist [file join $in final.v]} message]} {
+        rl::internal_error "final.v does not match final.odb: $message"
+    }
     set figures [dict create design [rl::config::get design] start_fingerprint [dict get $start_status fingerprint]]
     set verdict PASS
 

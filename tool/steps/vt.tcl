@@ -30,27 +30,31 @@ rl::step::run {
     if {[info exists ::env(RL_SKIP_SWAPS)]} {
         set result [dict create changes {} rows {} statistics {}]
     } else {
-        set result [rl::phase2::run $untouched $start_masters $electrical]
+        set result [rl::phase2::run $untouched $start_masters $electrical $kept_table]
     }
     rl::step::set_status swap_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     dict for {key value} [dict get $result statistics] {
         rl::step::set_status $key $value
     }
 
-    # Whole-design check of what was kept, with repair by undoing swaps in failing cones
+    # The repair leaves every view passing; the whole design is retimed once more for the record
     set started [clock milliseconds]
-    set repair [rl::phase2::verify [dict get $result changes]]
-    set changes [dict get $repair changes]
-    rl::step::set_status undone [llength [dict get $repair undone]]
+    set table [rl::timing::table]
+    set verdict [rl::timing::accept_incremental $table]
+    if {![dict get $verdict accepted]} {
+        rl::internal_error "after the Vt swaps [llength [dict get $verdict failures]] endpoints break the rule,\
+            first [lindex [dict get $verdict failures] 0]"
+    }
+    set changes [dict get $result changes]
+    set rows [dict get $result rows]
     rl::step::set_status verify_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-    set rows [rl::phase2::final_rows [dict get $result rows] [dict get $repair undone]]
 
     # Results, written before any extraction
     set block [ord::get_db_block]
     write_db [file join $out final.odb]
     write_def [file join $out final.def]
     write_verilog -remove_cells [rl::load::physical_masters] [file join $out final.v]
-    rl::timing::write_slacks [file join $out slacks.tsv] [dict get $repair table]
+    rl::timing::write_slacks [file join $out slacks.tsv] $table
     set handle [open [file join $out batch.tcl] w]
     puts $handle "# recover_leakage batch"
     puts $handle "batch vt"
