@@ -150,8 +150,16 @@ proc read_noise {file} {
 proc agree_with_signoff {side table} {
     global agree_ps epsilon arg
     set figures [dict get [section $side slack] figures]
+    # Only the timing corners that -corners names are sign-off views of the bars. The typical
+    # corner is there for leakage, and its slack is printed but not judged.
+    set judged [lmap {own theirs} $arg(-corners) {set theirs}]
     foreach name [dict keys $figures] {
-        if {[regexp {^(setup|hold)_slack_(.+)_ns$} $name -> word view]} { dict set wanted "$word $view" $name }
+        if {![regexp {^(setup|hold)_slack_(.+)_ns$} $name -> word view]} continue
+        if {[llength $judged] && [lindex [split $view _] end] ni $judged} {
+            puts [format "note: %s at %s is %.1f ps, not judged" $word $view [expr {1000.0 * [dict get $figures $name value]}]]
+            continue
+        }
+        dict set wanted "$word $view" $name
     }
     foreach key [dict keys $table] {
         lassign [split [lindex $key 0] /] mode corner

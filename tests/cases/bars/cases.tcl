@@ -88,8 +88,13 @@ case table_disagrees {PASS FAIL PASS PASS} {sign-off's 30.500 ps} {
 }
 
 # Sign-off times the typical corner too, so a table without it fails.
-case table_lacks_view {PASS FAIL PASS PASS} {no rows for sign-off's hold_slack_func_TT_ns} {
-    replace result/report.json {"period_ns"} {"hold_slack_func_TT_ns": {"value": 0.02},\n    "period_ns"}
+case table_lacks_view {PASS FAIL PASS PASS} {no rows for sign-off's hold_slack_test_SS_ns} {
+    replace result/report.json {"period_ns"} {"hold_slack_test_SS_ns": {"value": 0.02},\n    "period_ns"}
+}
+
+# The typical corner times leakage only, so its slack is printed and not judged
+case typical_not_judged {PASS PASS PASS PASS} {note: hold at func_TT is -500.0 ps, not judged} {
+    replace result/report.json {"period_ns"} {"hold_slack_func_TT_ns": {"value": -0.5},\n    "period_ns"}
 }
 
 case slack_unparsed {PASS FAIL PASS PASS} {no number in line: func/slow} {

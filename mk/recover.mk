@@ -1,0 +1,28 @@
+# The tool on a router start, then sign-off of the result in a fresh process and the release bars
+
+ROUTER_CASE := tests/cases/router
+RECOVER_THREADS ?= $(NUM_CORES)
+
+# $(1) build folder, $(2) tool configuration, $(3) sign-off configuration, $(4) noise file, $(5) reroute rounds
+define router_recover
+	test -f $(1)/signoff-start/report.json || { echo "recover: run the start's sign-off first"; exit 1; }
+	rm -rf $(1)/result $(1)/signoff-result
+	start=$$SECONDS; tool/recover_leakage -config $(2) -out $(1)/result -rounds $(5) -threads $(RECOVER_THREADS); \
+	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ]
+	status=0; signoff run $(3) -j $(NUM_CORES) -D final=$(1)/result/final --only timing,layout,equiv \
+	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ]
+	ODB=$(1)/result/final.odb SPEF=$(1)/signoff-result/parasitics/SS.spef \
+	    FUNC_SDC=$(ROUTER_CASE)/flow/func.sdc BRINGUP_SDC=$(ROUTER_CASE)/flow/bringup.sdc \
+	    OUT=$(1)/result/endpoint_slacks.tsv openroad -no_init -exit scripts/flow/endpoint_slacks.tcl
+	ODB=$(1)/result/final.odb OUT=$(1)/result/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl
+	$(MAKE) --no-print-directory bars BARS_START_RUN=$(1)/signoff-start BARS_RESULT_RUN=$(1)/signoff-result \
+	    BARS_START_SLACKS=$(1)/start/endpoint_slacks.tsv BARS_RESULT_SLACKS=$(1)/result/endpoint_slacks.tsv \
+	    BARS_START_LEAKAGE=$(1)/start/leakage.tsv BARS_RESULT_LEAKAGE=$(1)/result/leakage.tsv BARS_NOISE=$(4)
+endef
+
+.PHONY: router-recover router-reduced-recover
+router-recover:
+	$(call router_recover,build/router,$(ROUTER_CASE)/recover.cfg,signoff/router.toml,$(ROUTER_CASE)/noise.tsv,3)
+
+router-reduced-recover:
+	$(call router_recover,build/router-reduced,$(ROUTER_CASE)/recover-reduced.cfg,signoff/router-reduced.toml,$(ROUTER_CASE)/noise-reduced.tsv,1)
