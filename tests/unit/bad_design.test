@@ -23,3 +23,19 @@ test bad-liberty-missing {a flip-flop without fast Liberty stops the run} -body 
     dict set broken corners fast liberty $liberty
     unit::bad_verdict [unit::bad_run liberty $broken -threads 2] {no Liberty.*fast|fast.*no Liberty}
 } -result ok
+
+# A netlist written with its taps, fill and decap matches the database
+# instance for instance, so it is no bad input
+test bad-netlist-with-physical-cells {a netlist that lists the physical cells too is accepted} -body {
+    set folder [unit::fresh bad/netlist_physical]
+    read_db [dict get $values odb]
+    set netlist [file join $folder full.v]
+    write_verilog $netlist
+    set physical [regexp -all {\m(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s} [unit::slurp $netlist]]
+    set config [dict get $values]
+    dict set config verilog $netlist
+    unit::load_tool
+    rl::config::read [unit::write_config [file join $folder block.cfg] $config]
+    set code [catch {rl::load::check_netlist $netlist} message]
+    list [expr {$physical > 100}] $code $message
+} -result {1 0 {}}

@@ -92,9 +92,9 @@ proc summary_problems {path} {
         start_fingerprint {^start_fingerprint\s+sha256:[0-9a-f]{64}$} \
         leakage_start_nw "^leakage_start_nw\\s+\\d+\\.\\d{4}\$" \
         leakage_final_nw "^leakage_final_nw\\s+\\d+\\.\\d{4}\$" \
-        leakage_saving_pct "^leakage_saving_pct\\s+$number\$" \
-        std_cell_area_start_um2 "^std_cell_area_start_um2\\s+$number\$" \
-        std_cell_area_final_um2 "^std_cell_area_final_um2\\s+$number(\\s+FAIL)?\$" \
+        leakage_saving_pct "^leakage_saving_pct\\s+${number}\$" \
+        std_cell_area_start_um2 "^std_cell_area_start_um2\\s+${number}\$" \
+        std_cell_area_final_um2 "^std_cell_area_final_um2\\s+${number}(\\s+FAIL)?\$" \
         max_transition {^max_transition_start \d+ final \d+(\s+FAIL)?$} \
         max_capacitance {^max_capacitance_start \d+ final \d+(\s+FAIL)?$} \
         max_fanout {^max_fanout_start \d+ final \d+(\s+FAIL)?$} \
@@ -110,7 +110,7 @@ proc summary_problems {path} {
     }
     foreach view $views {
         foreach analysis {max min} {
-            set pattern "^view $view $analysis wns_start_ps (-|$number) wns_final_ps (-|$number) tns_start_ps $number tns_final_ps $number failing_start \\d+ failing_final \\d+(\\s+FAIL)?\$"
+            set pattern "^view $view $analysis wns_start_ps (-|${number}) wns_final_ps (-|${number}) tns_start_ps ${number} tns_final_ps ${number} failing_start \\d+ failing_final \\d+(\\s+FAIL)?\$"
             if {[llength [regexp -all -line -inline -- $pattern $text]] == 0} {
                 lappend problems "no view line for $view $analysis"
             }

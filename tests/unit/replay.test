@@ -46,7 +46,8 @@ test replay-r5-same-result {replay on the start gives the tool's netlist and pla
     list [expr {[llength [commands $changes]] > 0}] [first_difference $tool $replayed]
 } -result {1 {}}
 
-# R5: the same change list on a database where one changed instance has another name
+# R5: the same change list on a database where one changed instance has another
+# name, with a netlist written as the flow writes it (physical cells left out)
 test replay-r5-renamed-instance {replay onto a database with one instance renamed stops with exit 2} -body {
     set folder [unit::fresh replay/renamed]
     set first [lindex [commands $changes] 0]
@@ -65,7 +66,21 @@ test replay-r5-renamed-instance {replay onto a database with one instance rename
         }
         $inst rename renamed_instance
         write_db @DB@
-        write_verilog @V@
+        set physical {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set signal 0
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] ni {POWER GROUND}} {
+                        set signal 1
+                    }
+                }
+                if {!$signal} {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $physical @V@
     }]
     set made [unit::openroad replay/rename $script 0]
     unit::need $database $netlist

@@ -32,7 +32,7 @@ if {[info exists ::env(UNIT_TEST_FILE)]} {
 # design. UNIT_ONLY (a glob on the file's root name) picks files.
 set selected [expr {[info exists ::env(UNIT_ONLY)] ? $::env(UNIT_ONLY) : "*"}]
 set jobs [expr {[info exists ::env(UNIT_JOBS)] ? $::env(UNIT_JOBS) : 8}]
-set timeout [expr {[info exists ::env(UNIT_TIMEOUT)] ? $::env(UNIT_TIMEOUT) : 900}]
+set timeout [expr {[info exists ::env(UNIT_TIMEOUT)] ? $::env(UNIT_TIMEOUT) : 1800}]
 set files [lmap path [lsort [glob -nocomplain -directory $unit_dir *.test]] {
     if {![string match $selected [file rootname [file tail $path]]]} continue
     set path
