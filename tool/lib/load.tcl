@@ -8,6 +8,7 @@ namespace eval rl::load {
     variable scenes {}
     variable derates {}
     variable spef_name {}
+    variable inconsistent {}
 }
 
 # Input files
@@ -43,6 +44,7 @@ proc rl::load::read_libraries {} {
     variable cell_files
 
     set done {}
+    set arcs {}
     dict for {corner body} [rl::config::get corners] {
         foreach path [dict get $body liberty] {
             if {[dict exists $done $path]} {
@@ -62,11 +64,29 @@ proc rl::load::read_libraries {} {
                 foreach cell [$library find_liberty_cells_matching * 0 0] {
                     dict set corner_cells $corner [$cell name] 1
                     dict set cell_files $corner [$cell name] $path
+                    if {[dict get $body role] ne "typical"} {
+                        dict set arcs [$cell name] $corner [lsort [lmap set [$cell timing_arc_sets] {$set full_name}]]
+                    }
                 }
             }
         }
     }
     set library_files $done
+
+    # A cell whose timing arcs differ between corners cannot be timed in one session, which keeps
+    # one set of arcs for every scene (the kit's RVT XOR, XNOR and half adder at the fast corner)
+    variable inconsistent
+    set inconsistent {}
+    dict for {name by_corner} $arcs {
+        if {[llength [lsort -unique [dict values $by_corner]]] > 1} {
+            dict set inconsistent $name 1
+        }
+    }
+}
+
+proc rl::load::timeable {master} {
+    variable inconsistent
+    return [expr {![dict exists $inconsistent $master]}]
 }
 
 # Block and netlist
@@ -138,6 +158,13 @@ proc rl::load::check_liberty {} {
             }
         }
     }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![timeable $name]} {
+            rl::input_error "$name ([plain [$inst getName]]) has other timing arcs at one timing corner than at another,\
+                so one session cannot time every view of it"
+        }
+    }
     if {[dict size $missing]} {
         set first [lindex [dict keys $missing] 0]
         set more [expr {[dict size $missing] > 1 ? ", and [expr {[dict size $missing] - 1}] more cells lack one" : ""}]
@@ -186,17 +213,25 @@ proc rl::load::parse_verilog {path} {
     set text [read $handle]
     close $handle
     regsub -all {/\*.*?\*/} $text { } text
-    regsub -all {//[^\n]*} $text { } text
+    regsub -all -line {//.*$} $text { } text
+    set starts [regexp -all -indices -inline {\mmodule\s+(?:\\\S+|[A-Za-z_][\w$]*)} $text]
+    set ends [regexp -all -indices -inline {\mendmodule\M} $text]
+    if {[llength $starts] != [llength $ends]} {
+        rl::input_error "the netlist $path has [llength $starts] module headers and [llength $ends] endmodule lines"
+    }
     set modules {}
-    foreach {whole name body} [regexp -all -inline {module\s+(\\\S+|[A-Za-z_][\w$]*)\s*(.*?)\mendmodule} $text] {
+    foreach start $starts end $ends {
+        set body [string range $text [lindex $start 0] [expr {[lindex $end 0] - 1}]]
+        set statements [split $body ";"]
+        regexp {^module\s+(\S+)} [lindex $statements 0] -> name
         set instances {}
-        foreach statement [lrange [split $body ";"] 1 end] {
-            set statement [string trim $statement]
-            if {![regexp {^(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(} $statement -> master instance]} continue
+        foreach statement [lrange $statements 1 end] {
+            set statement [string trimleft $statement]
+            if {![regexp {^(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\([^;]*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(} $statement -> master instance]} continue
             if {$master in {input output inout wire reg assign supply0 supply1 tri wand wor parameter localparam}} continue
             lappend instances [string trimleft $master \\] [string trimleft $instance \\]
         }
-        dict set modules [string trimleft $name \\] $instances
+        dict set modules [string trimleft [string trimright $name "("] \\] $instances
     }
     return $modules
 }
@@ -278,17 +313,20 @@ proc rl::load::install_hooks {} {
 
     # OpenSTA crashes on reference-pin port delays once several modes are loaded. Each mode here holds one
     # scene, so the delay is moved onto the clock edge by the reference pin's clock arrival in that scene.
-    foreach command {input_delay_cmd output_delay_cmd} {
+    # An input launches on the late arrival for setup and the early one for hold, and an output is
+    # captured on the early arrival for setup and the late one for hold.
+    foreach {command sign late} {input_delay_cmd 1 max output_delay_cmd -1 min} {
         rename ::sta::set_$command ::rl::load::real_$command
         proc ::sta::set_$command {pin edge clock clock_edge reference source network side add delay} [format {
             if {$reference eq "NULL"} {
                 return [rl::load::real_%1$s $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
             }
             foreach one [expr {$side eq "min_max" ? {min max} : [list $side]}] {
-                set shifted [expr {$delay + [rl::load::reference_arrival $reference $clock $clock_edge $one]}]
-                rl::load::real_%1$s $pin $edge $clock $clock_edge NULL 0 0 $one $add $shifted
+                set arrival_side [expr {$one eq "max" ? "%3$s" : ("%3$s" eq "max" ? "min" : "max")}]
+                set arrival [rl::load::reference_arrival $reference $clock $clock_edge $arrival_side]
+                rl::load::real_%1$s $pin $edge $clock $clock_edge NULL 0 0 $one $add [expr {$delay + %2$s * $arrival}]
             }
-        } $command]
+        } $command $sign $late]
     }
 
     # A load on a supply port crashes the timer.
@@ -302,12 +340,55 @@ proc rl::load::install_hooks {} {
     }
 }
 
+# The sign-off helper picks the register nearest the clock's mean arrival over every corner of its
+# session, and here the session holds every mode. The pick is made again as sign-off makes it, among
+# the registers that the clock reaches in this scene alone.
+proc rl::load::reference_choice {scene name} {
+    variable reference_choices
+    if {[info exists reference_choices] && [dict exists $reference_choices $scene $name]} {
+        return [dict get $reference_choices $scene $name]
+    }
+    if {![info exists reference_choices] || ![dict exists $reference_choices $scene]} {
+        dict set reference_choices $scene [dict create latencies [::clock_arrival::latencies [::clock_arrival::macros]]]
+    }
+    set latencies [dict get $reference_choices $scene latencies]
+    set chosen {}
+    if {[dict exists $latencies $name]} {
+        set times {}
+        dict for {pin corners} [dict get $latencies $name] {
+            if {[dict exists $corners $scene]} {
+                lappend times [dict get $corners $scene]
+            }
+        }
+        if {[llength $times]} {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set ranked {}
+            dict for {pin corners} [dict get $latencies $name] {
+                set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {![dict exists $rising $name $scene]} continue
+                lappend ranked [list [expr {abs([dict get $rising $name $scene] - $mean)}] [get_full_name $pin] $pin]
+            }
+            if {[llength $ranked]} {
+                set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+            }
+        }
+    }
+    dict set reference_choices $scene $name $chosen
+    return $chosen
+}
+
 # Clock arrival at a reference pin, from the clock edge, in the current mode's scene (seconds)
 proc rl::load::reference_arrival {pin clock clock_edge side} {
     variable reference_arrivals
     variable mode_scenes
     set scene [dict get $mode_scenes [sta::cmd_mode_name]]
     set name [get_name $clock]
+    if {[namespace exists ::clock_arrival]} {
+        set choice [reference_choice $scene $name]
+        if {$choice ne {}} {
+            set pin $choice
+        }
+    }
     set key [list $scene [get_full_name $pin] $name $clock_edge $side]
     if {[info exists reference_arrivals] && [dict exists $reference_arrivals $key]} {
         return [dict get $reference_arrivals $key]

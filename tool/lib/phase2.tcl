@@ -434,7 +434,10 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         if {![rl::load::has_signal_pins $master]} continue
         set name [rl::load::plain [$inst getName]]
         if {[dict exists $untouched $name]} continue
-        set variants [rl::families::vt_variants [$master getName]]
+        set variants [lmap variant [rl::families::vt_variants [$master getName]] {
+            if {![rl::load::timeable $variant]} continue
+            set variant
+        }]
         if {![llength $variants]} continue
         dict set current_masters $name [$master getName]
         set own [rl::families::leakage [$master getName]]
