@@ -10,3 +10,7 @@ final = "build/router-reduced/start/6_final"
 synth = "build/router-reduced/start/1_2_yosys.v"
 odb = "$final.odb"
 gds = "$final.gds"
+
+# The workload runs both clocks at the signed-off period
+[power]
+workload = "+test=traffic +seed=1 +core_ns=1.3"

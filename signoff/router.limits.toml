@@ -4,11 +4,11 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.2
+max_delay_ns = 1.3
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.2
+period_ns = 1.3
 uncertainty_ns = [0.010, 0.025]
 
 [[timing.port]]

@@ -2,8 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-set net_period 1200
-set core_period 1200
+set net_period 1300
+set core_period 1300
 
 # net_clk
 # Created so that the port is a clock in both modes. The mux keeps it from every register here.

@@ -54,6 +54,10 @@ export MACRO_PLACEMENT_TCL = $(ROUTER_FLOW)/macro_place.tcl
 # The macro placer still runs after macro_place.tcl and stops on any SRAM whose platform
 # halo (10 um) does not fit the core. The halo is brought down to the row and grid halos.
 export MACRO_PLACE_HALO = 2 2
+# Every repair stops once slack reaches its margin, so without a setup margin the critical
+# path grows to fill any period, and power recovery later spends half of what is left. The
+# setup margin keeps a reserve through the stages (runs/router-start.md).
+export SETUP_SLACK_MARGIN = 140
 export HOLD_SLACK_MARGIN = 5
 
 # placement

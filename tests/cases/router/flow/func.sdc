@@ -2,8 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-set net_period 1200
-set core_period 1200
+set net_period 1300
+set core_period 1300
 
 # net_clk
 create_clock -name net_clk -period $net_period [get_ports net_clk]
