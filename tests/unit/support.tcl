@@ -114,8 +114,7 @@ proc unit::run {args} {
 # A script in a fresh OpenROAD process, with the tool's library loaded first
 proc unit::openroad {name script {with_tool 1}} {
     variable root
-    set folder [file join [fresh $name.script] ]
-    set path [file join $folder script.tcl]
+    set path [file join [fresh $name.script] script.tcl]
     set text ""
     if {$with_tool} {
         append text [list source [file join $root tool lib all.tcl]] \n
