@@ -9,8 +9,10 @@ router and OpenRCX of OpenROAD, and makes every decision itself. It knows no blo
 by name pattern.
 
 Most of the saving comes from Vt swaps. Averaged over the leakage states of the kit's typical (TT)
-Liberty, an INVx1 leaks 25.6 pW in RVT, 251.5 pW in LVT and 2,552 pW in SLVT, and a DFFHQNx1 115,
-1,111 and 11,270 pW, so each Vt step is worth about ten times. A Vt variant has the same layout apart
+Liberty, an INVx1 leaks 25.6 pW in RVT, 251.5 pW in LVT and 2,552 pW in SLVT, and a DFFHQNx1 229.7,
+2,223 and 22,540 pW, so each Vt step is worth about ten times. These are the figures that OpenSTA's
+power report gives for one clocked instance, which is how sign-off counts leakage. (A plain mean over
+every leakage group of the flop's Liberty gives half as much, because its ground-pin groups are zero.) A Vt variant has the same layout apart
 from its implant, so a swap needs no routing and is judged on exact parasitics. Downsizing and removal
 move pins and change nets, so they go through an ECO reroute in batches, and each batch is judged again
 after a new extraction.

@@ -182,7 +182,7 @@ test families-leakage-inverter {INVx1 typical leakage within 1% of the specifica
 } -result {}
 
 test families-leakage-flop {DFFHQNx1 typical leakage within 1% of the specification's figures} -body {
-    leakage_off {DFFHQNx1_ASAP7_75t_R 115 DFFHQNx1_ASAP7_75t_L 1111 DFFHQNx1_ASAP7_75t_SL 11270}
+    leakage_off {DFFHQNx1_ASAP7_75t_R 229.7 DFFHQNx1_ASAP7_75t_L 2223 DFFHQNx1_ASAP7_75t_SL 22540}
 } -result {}
 
 # Sign-off takes leakage from OpenSTA's power report, so every cell's table
