@@ -324,6 +324,11 @@ control input pin and on every path that starts at an SRAM output. No move in ei
 hold (``min``) slack there at all, and no hold cell or buffer whose fan-out or fan-in cone reaches such
 a path's endpoint is removed. Such a move is rejected with the reason ``sram_path``.
 
+"No move" means each trial that is timed incrementally, at screening and in the Vt phase. A rerouted
+batch is judged after re-extraction, where wires near an SRAM can move without any move there, so an
+SRAM endpoint gets the same noise allowance ``n`` as every other endpoint, measured from the lower of
+its start and kept slack.
+
 Electrical limits, placement and DRC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
