@@ -347,19 +347,42 @@ proc rl::eco::count_markers {report} {
     return [regexp -all -line {^\s*violation type:} $text]
 }
 
-proc rl::eco::marker_boxes {report} {
-    set boxes {}
-    if {![file readable $report]} {
-        return $boxes
-    }
-    set channel [open $report r]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [list $x1 $y1 $x2 $y2]
+# Marker boxes of a check_drc report, less those that the reference report
+# holds with the same type, box and layer
+proc rl::eco::marker_boxes {report {reference ""}} {
+    set old {}
+    if {$reference ne ""} {
+        foreach marker [markers $reference] {
+            dict set old $marker 1
         }
     }
-    close $channel
+    set boxes {}
+    foreach marker [markers $report] {
+        if {![dict exists $old $marker]} {
+            lappend boxes [lrange $marker 1 4]
+        }
+    }
     return $boxes
+}
+
+proc rl::eco::markers {report} {
+    if {![file readable $report]} {
+        rl::internal_error "router DRC report $report is missing"
+    }
+    set channel [open $report r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set found {}
+    set type ""
+    foreach line $lines {
+        if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line -> type]} {
+            continue
+        }
+        if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)(?:\s*on Layer\s*(\S+))?} $line -> x1 y1 x2 y2 layer]} {
+            lappend found [list $type $x1 $y1 $x2 $y2 $layer]
+        }
+    }
+    return $found
 }
 
 # One batch from fill removal to fill: apply, legalize, ECO route, fill, global_connect

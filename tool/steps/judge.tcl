@@ -78,7 +78,7 @@ rl::step::run {
         set markers {}
         if {$drc > [dict get $start_status router_drc]} {
             lappend failures [list drc $drc [dict get $start_status router_drc]]
-            set markers [rl::eco::marker_boxes [file join $out drc.rpt]]
+            set markers [rl::eco::marker_boxes [file join $out drc.rpt] [file join $kept drc.rpt]]
         }
         if {[catch {check_placement} message]} {
             lappend failures [list placement $message]
