@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
-# Draws planted-fault rows: tclsh scripts/faults/draw.tcl -seed N -file PATH -catch COMMAND [-count K] [-table FILE]
+# Draws planted-fault rows: tclsh scripts/faults/draw.tcl -seed N -file PATH -catch COMMAND [-procs LIST] [-count K] [-table FILE]
 #
 # A row names a line by its file, the proc around it and its exact text, so the
 # fault follows the line when it moves. Rows are only ever appended.
 
-set options [dict create -seed 1 -count 1 -table faults/table.tsv -file {} -catch {}]
+set options [dict create -seed 1 -count 1 -table faults/table.tsv -file {} -catch {} -procs {}]
 foreach {key value} $argv {
     if {![dict exists $options $key]} {
         puts stderr "draw: unknown option $key"
@@ -68,6 +68,7 @@ foreach line $lines {
     }
     set text [string trim $line]
     if {$text eq {} || [string index $text 0] eq "#"} continue
+    if {[llength [dict get $options -procs]] && $proc_name ni [dict get $options -procs]} continue
     foreach candidate [candidates $text] {
         lappend eligible [list $number $proc_name $text {*}$candidate]
     }
