@@ -378,7 +378,8 @@ When ``detailed_route`` stops with DRT-1231 on nets that were not edited, the wi
 destroyed too and the router runs once more. A second stop fails the batch.
 
 Blame for a failed batch goes to every move whose destroyed nets lie upstream of a failing endpoint,
-including the sibling loads of every rerouted net, and to every move next to a new DRC marker. Blamed
+including the sibling loads of every rerouted net, and to every move within 5 um of a new DRC marker
+(measured from the moved cell's origin to the marker's box). Blamed
 moves are dropped with the reason ``backed_out`` (or ``drc``), and the rest go back to the queue. If no
 move is blamed, the batch is split by region around the failing endpoints.
 

@@ -107,8 +107,12 @@ proc mutate {folder row} {
 
 proc run_catch {folder command log} {
     global options
-    set script "cd [list $folder] && timeout [dict get $options -timeout] bash -c [list $command]"
-    set code [catch {exec bash -c $script >& $log} message]
+    set script [file rootname $log].sh
+    set handle [open $script w]
+    puts $handle "cd '$folder'"
+    puts $handle $command
+    close $handle
+    set code [catch {exec timeout [dict get $options -timeout] bash $script >& $log} message]
     if {!$code} {
         return 0
     }

@@ -55,3 +55,22 @@ test blame-split-by-region {with nobody blamed, the moves nearest the failure ar
     set halves [rl::judge::split_by_region $placed {{0.0 0.0}}]
     list [lsort [lindex $halves 0]] [lsort [lindex $halves 1]]
 } -result {{3 4} {1 2}}
+
+# A move within 5 um of a new DRC marker is blamed for it, one farther off is not
+test blame-drc-near {a marker 3 um from move 1 blames it, and move 2 at 40 um stays} -body {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed {}
+    foreach index {1 2} x {10 50} {
+        dict set placed $index [dict create move {} x [expr {$x * $dbu}] y 0 nets {}]
+    }
+    rl::judge::blame $placed {1 {} 2 {}} {} {{13.0 -1.0 14.0 1.0}} {}
+} -result {1 drc}
+
+test blame-drc-far {a marker 8 um from every move blames none} -body {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed {}
+    foreach index {1 2} x {10 50} {
+        dict set placed $index [dict create move {} x [expr {$x * $dbu}] y 0 nets {}]
+    }
+    rl::judge::blame $placed {1 {} 2 {}} {} {{18.0 -1.0 19.0 1.0}} {}
+} -result {}
