@@ -21,8 +21,9 @@ router-reduced-start:
 	scripts/flow/run_flow.sh $(ROUTER_FLOW)/config-reduced.mk build/router-reduced
 	$(call router_start_files,build/router-reduced)
 
-# Sign-off of a start in a fresh process, then every endpoint's slack and the leakage
-# figures from its extraction. The target fails with sign-off, after the figures are written.
+# Sign-off of a start in a fresh process, then every endpoint's slack from its extraction,
+# held to sign-off's own, and the standard-cell leakage from its power check. The target
+# fails with sign-off, after the figures are written.
 # $(1) build folder, $(2) sign-off configuration
 define router_signoff
 	status=0; signoff run $(2) -j $(NUM_CORES) --only timing,layout --out $(1)/signoff-start || status=$$?; \
@@ -31,7 +32,8 @@ define router_signoff
 	ODB=$(1)/start/6_final.odb SPEF=$(1)/signoff-start/parasitics/SS.spef \
 	FUNC_SDC=$(ROUTER_FLOW)/func.sdc BRINGUP_SDC=$(ROUTER_FLOW)/bringup.sdc \
 	OUT=$(1)/start/endpoint_slacks.tsv openroad -no_init -exit scripts/flow/endpoint_slacks.tcl && \
-	ODB=$(1)/start/6_final.odb OUT=$(1)/start/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl && \
+	tclsh scripts/flow/slack_check.tcl $(1)/signoff-start $(1)/start/endpoint_slacks.tsv && \
+	tclsh scripts/flow/leakage_summary.tcl $(1)/signoff-start $(1)/start/leakage.tsv && \
 	exit $$status
 endef
 
