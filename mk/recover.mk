@@ -1,4 +1,5 @@
-# The tool on a router start, then sign-off of the result in a fresh process and the release bars
+# The tool on a router start, then sign-off of the result in a fresh process and the release bars,
+# judged on sign-off's own endpoint slacks and leakage
 
 ROUTER_CASE := tests/cases/router
 RECOVER_THREADS ?= $(NUM_CORES)
@@ -11,12 +12,10 @@ define router_recover
 	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ]
 	status=0; signoff run $(3) -j $(NUM_CORES) -D final=$(1)/result/final --only timing,layout,equiv \
 	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ]
-	ODB=$(1)/result/final.odb SPEF=$(1)/signoff-result/parasitics/SS.spef \
-	    FUNC_SDC=$(ROUTER_CASE)/flow/func.sdc BRINGUP_SDC=$(ROUTER_CASE)/flow/bringup.sdc \
-	    OUT=$(1)/result/endpoint_slacks.tsv openroad -no_init -exit scripts/flow/endpoint_slacks.tcl
-	ODB=$(1)/result/final.odb OUT=$(1)/result/leakage.tsv openroad -no_init -exit scripts/flow/leakage.tcl
+	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-start $(1)/start/signoff_slacks.tsv
+	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-result $(1)/result/signoff_slacks.tsv
 	$(MAKE) --no-print-directory bars BARS_START_RUN=$(1)/signoff-start BARS_RESULT_RUN=$(1)/signoff-result \
-	    BARS_START_SLACKS=$(1)/start/endpoint_slacks.tsv BARS_RESULT_SLACKS=$(1)/result/endpoint_slacks.tsv \
+	    BARS_START_SLACKS=$(1)/start/signoff_slacks.tsv BARS_RESULT_SLACKS=$(1)/result/signoff_slacks.tsv \
 	    BARS_START_LEAKAGE=$(1)/start/leakage.tsv BARS_RESULT_LEAKAGE=$(1)/result/leakage.tsv BARS_NOISE=$(4)
 endef
 
