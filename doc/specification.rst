@@ -312,8 +312,11 @@ reroute noise together cannot take an endpoint below ``W0``. At screening an end
 ``F = max(W0, 0) + n + estimate_error``. After the reroute it can come out up to ``estimate_error``
 lower because the estimate was wrong, and up to ``n`` lower through noise. That leaves it at or above
 ``max(W0, 0)``, so a view that meets keeps meeting and its worst slack stays within the noise.
-``estimate_error`` is a configuration value. Until phase 1 batches of the test blocks have measured
-the estimate's error, we use 5.0 ps for ``max`` and 2.0 ps for ``min``.
+``estimate_error`` is a configuration value. On the first phase 1 round of the reduced router (26
+moves, 435 endpoints in their reach) the estimate was at most 13.46 ps optimistic for setup and 3.46 ps
+for hold. The worst setup errors came from removing or downsizing repair buffers on nets with about
+250 endpoints behind them. The router's configurations therefore use 14.0 ps for ``max`` and 3.5 ps
+for ``min``.
 
 SRAM paths
 ~~~~~~~~~~
