@@ -19,6 +19,10 @@ namespace eval rl::phase2 {
     variable estimate_factor 1.5
     # Seconds for the whole phase after which swaps undone in repair are not tried again
     variable budget_seconds 900
+    # Repair rounds that undo by worst path before whole fan-in cones are taken back
+    variable path_rounds 8
+    # Batches take the candidates with this many times their estimated delay cost to spare
+    variable batch_room {3.0 1.0}
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -177,7 +181,7 @@ proc rl::phase2::clock_cone {net} {
     return [dict keys $endpoints]
 }
 
-# Cell delay estimate at the worst corner from arrivals, and the setup slack through its outputs
+# Cell delay estimate at the worst corner from arrivals, and the setup slack through its outputs, in ps
 proc rl::phase2::delay_and_slack {name} {
     set inst [sta_instance $name]
     set latest {}
@@ -204,6 +208,11 @@ proc rl::phase2::delay_and_slack {name} {
         if {[string is double -strict $value] && abs($value) < 1e20} {
             set slack [expr {min($slack, $value)}]
         }
+    }
+    # Properties come in the library's time unit
+    set delay [expr {[sta::time_ui_sta $delay] * 1e12}]
+    if {$slack < 1e29} {
+        set slack [expr {[sta::time_ui_sta $slack] * 1e12}]
     }
     return [list $delay $slack]
 }
@@ -412,16 +421,17 @@ proc rl::phase2::try_group {group} {
         failed [concat [dict get $first failed] [dict get $second failed]]]
 }
 
-# Runs the phase; returns {changes ROWS rows ROWS statistics DICT}. Every candidate goes to its least
-# leaky variant at once. The whole design is then retimed, and on the worst path to each failing
-# endpoint the swaps that saved least per ps are undone, until every view passes. An undone swap comes
-# back at its next, leakier variant. Swaps undone that way are tried once more one at a time, cone by
-# cone, while the time budget lasts.
+# Runs the phase; returns {changes ROWS rows ROWS statistics DICT}. Candidates whose outputs have slack
+# to spare over the floor go to their least leaky variant together, first those with the most room.
+# After each batch the whole design is retimed, and on the worst path to each failing endpoint the
+# swaps that saved least per ps are undone until every view passes; an undone swap comes back at its
+# next, leakier variant. What is left is tried one at a time, cone by cone, within the time budget.
 proc rl::phase2::run {untouched start_masters electrical table} {
     variable current_masters
     variable candidates
     variable estimate_factor
     variable budget_seconds
+    variable batch_room
     rl::timing::set_electrical_start $electrical
     setup_margins $table
     set started [clock seconds]
@@ -444,20 +454,43 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         set saving [expr {$own - [rl::families::leakage [lindex $variants 0]]}]
         lassign [delay_and_slack $name] delay slack
         # Each Vt step costs roughly a quarter more delay at the slow corner
-        set consumed [expr {max(1.0, [rl::timing::ps $delay] * (pow(1.25, [llength $variants]) - 1.0))}]
-        dict set candidates $name [dict create original [$master getName] variants $variants level 0 \
-            priority [expr {$saving / $consumed}] delta [expr {$estimate_factor * $consumed}] verdict {}]
+        set consumed [expr {max(1.0, $delay * (pow(1.25, [llength $variants]) - 1.0))}]
+        dict set candidates $name [dict create original [$master getName] variants $variants level -1 tried 0 \
+            priority [expr {$saving / $consumed}] consumed $consumed delta [expr {$estimate_factor * $consumed}] \
+            verdict {} slack $slack]
     }
     puts "vt: [dict size $candidates] candidates"
-
-    # All at once, then repair
-    dict for {name candidate} $candidates {
-        swap $name [lindex [dict get $candidate variants] 0]
+    set floor_max 0.0
+    foreach view [rl::config::views] {
+        set floor_max [expr {max($floor_max, [rl::timing::floor $view max])}]
     }
-    lassign [repair $started] rounds undone
+
+    # Batches by room, each followed by repair
+    set rounds 0
+    set undone 0
+    foreach room $batch_room {
+        set batch {}
+        dict for {name candidate} $candidates {
+            if {[dict get $candidate tried]} continue
+            set slack [lindex [delay_and_slack $name] 1]
+            dict set candidates $name slack $slack
+            if {$slack > 1e29 || $slack - $floor_max >= $room * [dict get $candidate consumed]} {
+                lappend batch $name
+            }
+        }
+        foreach name $batch {
+            dict set candidates $name tried 1
+            dict set candidates $name level 0
+            swap $name [lindex [dict get $candidates $name variants] 0]
+        }
+        puts "vt: batch of [llength $batch] with [format %.1f $room] times their estimated cost to spare"
+        lassign [repair $started] more again
+        incr rounds $more
+        incr undone $again
+    }
     setup_margins [rl::timing::table]
 
-    # Second chance, one at a time and cheapest first, within the budget
+    # One at a time, cheapest first, within the budget
     set retried 0
     set recovered 0
     set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
@@ -473,6 +506,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         set level [dict get $candidate level]
         set last [expr {$level < 0 ? [llength $variants] : $level}]
         incr retried
+        dict set candidates $name tried 1
         for {set try 0} {$try < $last} {incr try} {
             set result [try_group [list [list $name [lindex $variants $try] [dict get $candidate delta]]]]
             if {[llength [dict get $result kept]]} {
@@ -480,9 +514,15 @@ proc rl::phase2::run {untouched start_masters electrical table} {
                 incr recovered
                 break
             }
+            if {[dict get $candidates $name verdict] eq {}} {
+                dict set candidates $name verdict [lindex [dict get $result failed] 0 1]
+            }
+        }
+        if {$retried % 200 == 0} {
+            puts "vt: $retried of [llength $waiting] tried one at a time, $recovered kept,\
+                [expr {[clock seconds] - $started}] s"
         }
     }
-
     lassign [repair $started] more again
     incr rounds $more
     incr undone $again
@@ -491,33 +531,46 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set rows {}
     set changes {}
     set kept 0
+    set untried 0
     dict for {name candidate} $candidates {
         set start_master [expr {[dict exists $start_masters $name] ? [dict get $start_masters $name] : "-"}]
         set original [dict get $candidate original]
         set level [dict get $candidate level]
         set variants [dict get $candidate variants]
+        set row [dict create instance $name master $start_master move vt]
         if {$level >= 0} {
             incr kept
             set target [lindex $variants $level]
-            lappend rows [dict create instance $name master $start_master move vt target $target outcome kept \
-                reason applied saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]
+            lappend rows [dict merge $row [dict create target $target outcome kept reason applied \
+                saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]]
             lappend changes [list $name $original $target]
+            continue
+        }
+        set target [lindex $variants 0]
+        dict set row target $target
+        dict set row outcome rejected
+        dict set row saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]
+        set verdict [dict get $candidate verdict]
+        if {$verdict ne {}} {
+            lappend rows [dict merge $row [dict create reason [dict get $verdict reason] view [dict get $verdict view] \
+                slack_ps [dict get $verdict slack_ps]]]
         } else {
-            set verdict [dict get $candidate verdict]
-            set target [lindex $variants 0]
-            lappend rows [dict create instance $name master $start_master move vt target $target outcome rejected \
-                reason [dict get $verdict reason] view [dict get $verdict view] slack_ps [dict get $verdict slack_ps] \
-                saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]
+            # Left before its trial for want of slack through it
+            incr untried
+            set slack [dict get $candidate slack]
+            lappend rows [dict merge $row [dict create reason timing \
+                slack_ps [expr {$slack > 1e29 ? "-" : $slack}]]]
         }
     }
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
-        kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered \
+        kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks]]
 }
 
 # Retimes the whole design and undoes the blamed swaps until every view passes
 proc rl::phase2::repair {started} {
     variable candidates
+    variable path_rounds
     set rounds 0
     set undone 0
     while 1 {
@@ -531,9 +584,19 @@ proc rl::phase2::repair {started} {
         if {$rounds > 40} {
             rl::internal_error "Vt swaps still break the rule after 40 rounds of repair"
         }
+        # An endpoint with many failing paths gives up one path a round, so later rounds take back every
+        # swap on the nets of its fan-in at once
         set blamed {}
+        set changed {}
+        if {$rounds > $path_rounds} {
+            dict for {name candidate} $candidates {
+                if {[is_swapped $name]} {
+                    dict set changed $name 1
+                }
+            }
+        }
         foreach failure $found {
-            foreach name [blame $failure] {
+            foreach name [expr {$rounds <= $path_rounds ? [blame $failure] : [blame_cone $failure $changed]}] {
                 if {![dict exists $blamed $name]} {
                     dict set blamed $name [verdict_of $failure]
                 }
@@ -593,12 +656,12 @@ proc rl::phase2::instance_name {inst} {
 proc rl::phase2::blame {failure} {
     variable candidates
     set pin [dict get $failure pin]
-    set own [instance_name [$pin instance]]
-    if {[is_swapped $own]} {
-        return [list $own]
+    set port [$pin is_top_level_port]
+    set analysis [dict get $failure analysis]
+    if {!$port && $analysis eq "min" && [is_swapped [instance_name [$pin instance]]]} {
+        return [list [instance_name [$pin instance]]]
     }
     set scene [rl::load::scene [dict get $failure view]]
-    set analysis [dict get $failure analysis]
     set to [sta::make_exception_to [list $pin] {} {} rise_fall rise_fall]
     set ends [sta::find_path_ends NULL {} $to 0 [list $scene] $analysis 1 1 1 0 -1e30 1e30 0 {} \
         {*}[dict get $rl::timing::checks $analysis]]
@@ -606,8 +669,65 @@ proc rl::phase2::blame {failure} {
     if {[llength $ends]} {
         set path_pins [[[lindex $ends 0] path] pins]
     }
-    set on_path {}
+
+    # Registers of the path: the capture register and the launching one
+    set registers [expr {$port ? {} : [list [$pin instance]]}]
     foreach path_pin $path_pins {
+        if {[$path_pin is_top_level_port]} continue
+        set inst [$path_pin instance]
+        if {$inst eq "NULL" || [lsearch -exact $registers $inst] >= 0} continue
+        set clocked 0
+        foreach input [pins_of $inst input] {
+            if {[llength [get_property $input clocks]]} {
+                set clocked 1
+            }
+        }
+        set carries 0
+        foreach output [pins_of $inst output] {
+            if {[llength [get_property $output clocks]]} {
+                set carries 1
+            }
+        }
+        if {$clocked && !$carries} {
+            lappend registers $inst
+        }
+    }
+
+    # A slower cell only adds hold slack, so a hold loss comes from the slew of the endpoint's driver,
+    # from a register's own check, or from a register's clock moving with the load on its clock net
+    if {$analysis eq "min"} {
+        set found {}
+        set net [$pin net]
+        if {$net ne "NULL"} {
+            foreach name [swapped_on_net $net] {
+                dict set found $name 1
+            }
+        }
+        foreach inst $registers {
+            set name [instance_name $inst]
+            if {[is_swapped $name]} {
+                dict set found $name 1
+            }
+            foreach input [pins_of $inst input] {
+                if {![llength [get_property $input clocks]]} continue
+                foreach name [swapped_on_net [$input net]] {
+                    dict set found $name 1
+                }
+            }
+        }
+        if {[dict size $found]} {
+            return [dict keys $found]
+        }
+    }
+
+    # On the path: the swaps that saved least per ps, until their estimated delay covers the shortfall
+    set on_path {}
+    if {!$port && [is_swapped [instance_name [$pin instance]]]} {
+        set name [instance_name [$pin instance]]
+        dict set on_path $name [dict get $candidates $name priority]
+    }
+    foreach path_pin $path_pins {
+        if {[$path_pin is_top_level_port]} continue
         set inst [$path_pin instance]
         if {$inst eq "NULL"} continue
         set name [instance_name $inst]
@@ -616,9 +736,6 @@ proc rl::phase2::blame {failure} {
         }
     }
     if {[dict size $on_path]} {
-        if {$analysis eq "min"} {
-            return [dict keys $on_path]
-        }
         set chosen {}
         set covered 0.0
         foreach item [lsort -real -index 1 [lmap {name priority} $on_path {list $name $priority}]] {
@@ -629,21 +746,15 @@ proc rl::phase2::blame {failure} {
         }
         return $chosen
     }
+
+    # Loads on the path's nets and on its registers' clock nets
     set nearby {}
-    set registers [list [$pin instance]]
-    if {[llength $path_pins]} {
-        lappend registers [[lindex $path_pins end] instance]
-    }
     foreach path_pin $path_pins {
-        set net [$path_pin net]
-        if {$net ne "NULL"} {
-            foreach name [swapped_on_net $net] {
-                dict set nearby $name 1
-            }
+        foreach name [swapped_on_net [$path_pin net]] {
+            dict set nearby $name 1
         }
     }
     foreach inst $registers {
-        if {$inst eq "NULL"} continue
         foreach input [pins_of $inst input] {
             if {![llength [get_property $input clocks]]} continue
             foreach name [swapped_on_net [$input net]] {
@@ -661,6 +772,15 @@ proc rl::phase2::blame {failure} {
         }
     }
     return [suspects [list $pin] $changed]
+}
+
+proc rl::phase2::blame_cone {failure changed} {
+    set pin [dict get $failure pin]
+    set found [suspects [list $pin] $changed]
+    if {![llength $found]} {
+        set found [blame $failure]
+    }
+    return $found
 }
 
 proc rl::phase2::swapped_on_net {net} {

@@ -113,7 +113,11 @@ rl::step::run {
     foreach line [lrange [rl::load::read_lines [file join $start leakage.tsv]] 1 end] {
         lassign [split $line \t] name master
         if {[dict exists $listed $name]} continue
-        if {![llength [rl::families::vt_variants $master]] && ![llength [rl::families::smaller_drives $master]]} {
+        set usable [lmap other [concat [rl::families::vt_variants $master] [rl::families::smaller_drives $master]] {
+            if {![rl::load::timeable $other]} continue
+            set other
+        }]
+        if {![llength $usable]} {
             lappend rows [dict create instance $name master $master move none outcome untouched reason no_variant]
         } else {
             incr unlisted
