@@ -1,5 +1,83 @@
 # witney-pwr
 
-`recover_leakage` cuts standard-cell leakage on a routed and extracted ASAP7 block by Vt swaps, downsizing and removal of needless buffers and hold cells, while sign-off timing holds in every mode at the slow and fast corners.
+`recover_leakage` cuts the standard-cell leakage of an ASAP7 block after detailed routing and extraction. It times the block in every mode at the slow and fast corners at once, and spends the slack that the routed wires no longer need on higher-Vt variants, smaller drives and the removal of buffers and hold cells that routed delay has made pointless. It runs inside OpenROAD and uses its timer, database, legalizer, router and OpenRCX, but makes every decision itself. The specification is `doc/specification.rst`, and `doc/design_review.rst` keeps the review of the plan with the test or run that covers each finding.
 
-This file is filled in as the parts land.
+## Using the tool
+
+```
+tool/recover_leakage -config BLOCK.cfg -out DIR [-rounds N] [-threads N] [-phases {1 2 3}] [-keep_work]
+tool/replay_changes  -config BLOCK.cfg -changes DIR/changes.tcl -out DIR2
+```
+
+The block configuration is a Tcl file of `set` commands: the routed database and its Verilog, one SDC per mode, the Liberty sets of the slow, typical and fast corners, the extraction rules, the don't-use list, keep patterns, and the block's measured reroute noise. `tests/cases/router/recover.cfg` is a complete example. Each step runs in a fresh OpenROAD process, and the run leaves in `DIR`:
+
+| File | Content |
+|---|---|
+| `changes.tcl` | the kept changes in order, headed by a fingerprint of the start database, for `replay_changes` |
+| `final.odb`, `final.def`, `final.v` | the edited block, written before its last extraction |
+| `parasitics/CORNER.spef` | the last extraction |
+| `candidates.tsv` | every candidate with its move, outcome and reason, and the view and slack that decided |
+| `summary.txt` | leakage, area, WNS and TNS per view, limit violations, router DRC count, rounds, back-outs and step times |
+
+Bad or unsupported input stops the run with one message and exit code 2 before anything is written.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `tool/` | the driver, the step scripts and the Tcl library (namespace `rl`) |
+| `tests/unit/` | tcltest files, run inside OpenROAD by `tests/unit/run.tcl` |
+| `tests/cases/small/` | the small two-clock block and hand-written netlists for the unit tests |
+| `tests/cases/router/` | the router test block: RTL, bench, flow settings, SDCs, tool configurations, noise figures |
+| `tests/cases/bars/` | inputs of the bar comparison's self-test |
+| `signoff/` | sign-off configurations and limits of the router block |
+| `scripts/` | the bar comparison, flow helpers and the planted-fault scripts |
+| `faults/` | the planted-fault table |
+| `runs/` | records of the runs that decided something |
+| `mk/` | make targets by area, included by the top `Makefile` |
+
+`build/` holds every product and is not committed. Flow stages rerun only when the content of their inputs changes.
+
+## Tests
+
+The test command is `make test`, which CI runs through `.ci/run`. It runs, in this order:
+
+1. the bar comparison's self-test (`make bars-selftest`),
+2. the reduced router through the stock flow (`make router-reduced-start`) and its sign-off (`make router-reduced-start-signoff`),
+3. the tool on the reduced router with one reroute round, sign-off of the result in a fresh process (timing, layout and the equivalence proof against the synthesized netlist) and the release bars (`make router-reduced-recover`),
+4. the planted faults (`make faults`),
+5. the unit tests, after building the small block (`make unit`).
+
+## Full-size runs
+
+These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`.
+
+## Status
+
+The figures here come from commit 97e2ebc and the runs recorded in `runs/`.
+
+| Block | Start | Tool result, judged by sign-off in a fresh process |
+|---|---|---|
+| Reduced router (6,268 placed cells, two SRAMs) | 7.2% setup slack at 1.3 ns, 8,338 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 49.4% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
+| Full-size router (36,472 cells after synthesis, twelve SRAMs) | in the stock flow, not yet finished | not run |
+
+Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: every full-size figure, so the release target of a 15% cut on the 45,000-cell block is neither met nor judged yet.
+
+## Known issues
+
+This is the one list of what is unmet, failing, skipped or weak.
+
+1. The full-size router start has not finished the stock flow. Its run at 1.3 ns with a 140 ps setup margin was in global route (power recovery at 71 ps of setup slack) when the figures above were taken. Its sign-off figures, its reroute noise, the freeze of its sources, and the tool's full-size run (`make router-recover`) with every bar of the requirements are therefore open. No full-size leakage saving is claimed.
+2. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
+3. The unit suite took 17 minutes on a loaded machine against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
+4. Phase 1 is slow. On the reduced router, screening took 463 s for 641 candidates and each reroute round 9 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
+5. Phase 1 kept no move on the reduced router. Its one round failed on worst slack by 0.31 ps in func/slow setup, where the measured WNS shift is 0.00 ps, and CI allows no retry. The whole saving there came from Vt swaps.
+6. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s, which would not fit the budget's 20 minutes at full size.
+7. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
+8. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
+9. In one OpenSTA session with both modes loaded, a port budget's reference register is chosen over every scene, so the tool's own table differed from sign-off's by up to 13.6 ps at bringup's ports on the reduced start. The bars use sign-off's own endpoint slacks, not the tool's.
+10. OpenSTA's `max_fanout_violation_count` crashes, so the fanout limit is checked on the nets that a move touches only.
+11. The DRT-1231 retry of the ECO route has been exercised only in a simulated case, never in a real run.
+12. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
+13. The small block's noise figures are test inputs made up for the unit tests, not measured.
+14. Sign-off's function and logic checks (coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) have not been run on the router block; routine runs use `--only timing,layout`.
