@@ -39,8 +39,9 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - The route step writes its database and DEF before any extraction. Extraction runs in its own
        process and its database is thrown away.
-     - sign-off's routing check on the tool's result, on the reduced router in CI and on the full-size
-       router: not yet run
+     - sign-off's routing check on the tool's result: passed on the reduced router
+       (``runs/recover-reduced.md``, and in CI by ``make router-reduced-recover``); full-size router not
+       yet run
    * - R4
      - BUFx5 (LVT) and BUFx4f (RVT) share size, function and pin names but not pin shapes, so a swap
        without reroute leaves a via on no pin. Without the don't-use list INVx1 would also go to
@@ -75,8 +76,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - Blame reaches every endpoint downstream of every net whose wires a move caused to be destroyed.
        With no move blamed, the batch is split by region around the failing endpoints.
-     - ``blame.test``: ``blame-r7-reach``, ``blame-r7-sibling-load``, ``blame-split-by-region``.
-       ``rounds.test``: ``rounds-r7-destroyed-nets``
+     - ``blame.test``: ``blame-r7-reach``, ``blame-r7-sibling-load``, ``blame-split-by-region``,
+       ``blame-drc-near``, ``blame-drc-far``. ``rounds.test``: ``rounds-r7-destroyed-nets``
    * - R8
      - An ECO ``detailed_route`` stops with DRT-1231 on nets that were not edited, and the batch
        neither finishes nor has a defined back-out.
@@ -97,15 +98,17 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - One noise run per block before the tool is tuned, with every signal net rerouted and no cell
        changed. Its committed figures are the bars' only tolerance.
-     - the router's noise run record: not yet made. ``make bars-selftest`` shows the bar comparison
-       taking its WNS and TNS tolerance from the noise file and failing on a missing row.
+     - the reduced router's noise run (``runs/router-noise.md``), made before the tool ran on it; the
+       full-size router's: not yet made. ``make bars-selftest`` shows the bar comparison taking its WNS
+       and TNS tolerance from the noise file and failing on a missing row.
    * - R11
      - A 4,000-cell block through the flow, three reroute rounds, sign-off timing and faults that rerun
        the flow and the tool came to 35 to 45 minutes of CI.
      - serious
      - A reduced router of about 2,000 cells with one reroute round in CI. Tool faults are caught by
        unit tests and the flow-settings fault by a constraint check.
-     - CI's time per step: not yet run
+     - CI's time per step, printed by ``.ci/run``. Not met: the reduced router came to 5,590 cells
+       rather than 2,000, and its flow alone takes about 35 minutes.
    * - R12
      - The input check stopped every ASAP7 block at load, because TAPCELL, FILLER and DECAP cells
        have no Liberty.
@@ -113,10 +116,12 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - Only instances with signal pins need Liberty in every corner.
      - ``formats.test``: ``formats-r12-physical-cells``
    * - R13
-     - The plan quoted single-state leakage, about twice too high.
+     - The plan quoted single-state leakage, about twice too high. The corrected flop figure then
+       averaged in the Liberty's zero-valued ground-pin groups and came out at half of what OpenSTA,
+       and so sign-off, reports.
      - minor
-     - Figures corrected to averages over the leakage states. Each Vt step is still worth about ten
-       times.
+     - Figures are OpenSTA's for one clocked instance (DFFHQNx1 229.7, 2,223 and 22,540 pW). Each Vt
+       step is still worth about ten times.
      - none needed. ``families.test`` holds the corrected figures to 1%
        (``families-leakage-inverter``, ``families-leakage-flop``).
    * - S1
@@ -139,7 +144,10 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - The final netlist is proved equivalent to the start netlist with a separate tool, in CI and on
        every full-size release run. An incomplete proof counts as a failure.
-     - the proof in CI and in the release run: not yet written, and the prover not yet chosen
+     - sign-off's ``equiv`` check proves the result's netlist equal to the synthesized netlist (which
+       the start's own sign-off ties to the start), and an undecided point fails it. It runs in
+       ``make router-reduced-recover`` (CI) and ``make router-recover``, and passed on the reduced
+       router (``runs/recover-reduced.md``).
    * - S4
      - Noise accepted after a reroute leaves an endpoint a little under its start slack, and every later
        Vt swap that retimes it then fails.
