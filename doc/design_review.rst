@@ -144,8 +144,9 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - The final netlist is proved equivalent to the start netlist with a separate tool, in CI and on
        every full-size release run. An incomplete proof counts as a failure.
-     - sign-off's ``equiv`` check proves the result's netlist equal to the synthesized netlist (which
-       the start's own sign-off ties to the start), and an undecided point fails it. It runs in
+     - sign-off's ``equiv`` check proves the result's netlist equal to the synthesized netlist that the
+       start was built from, and an undecided point fails it. The start's own netlist is not proved
+       against it, since the start's sign-off runs timing and layout only. It runs in
        ``make router-reduced-recover`` (CI) and ``make router-recover``, and passed on the reduced
        router (``runs/recover-reduced.md``).
    * - S4
