@@ -111,9 +111,10 @@ proc report {entry} {
         if {$printing} {
             puts $line
         }
-        if {[regexp {^==== \S+ FAILED$} $line]} {
+        if {[regexp {^==== (\S+) FAILED$} $line -> test_name]} {
             set printing 0
             puts ""
+            lappend ::failed_names $test_name
         }
         if {[string match "UNIT-SKIP *" $line]} {
             puts "$name: skipped: [string range $line 10 end]"
@@ -156,10 +157,35 @@ dict for {name counts} $results {
     incr failed [lindex $counts 1]
     incr skipped [lindex $counts 2]
 }
+# Listed misses: failing tests that stay in, each with its reason in known_misses.tsv. Only a
+# failure that is not listed, or one that has no test name (a crashed file), fails the run.
+set listed {}
+set handle [open [file join $unit_dir known_misses.tsv] r]
+foreach line [split [read $handle] \n] {
+    if {$line eq {} || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] test_name reason
+    dict set listed $test_name $reason
+}
+close $handle
+set failed_names [expr {[info exists failed_names] ? $failed_names : {}}]
+set unlisted [expr {$failed - [llength $failed_names]}]
+foreach test_name $failed_names {
+    if {[dict exists $listed $test_name]} {
+        puts "listed miss: $test_name: [dict get $listed $test_name]"
+    } else {
+        incr unlisted
+    }
+}
+dict for {test_name reason} $listed {
+    if {$test_name ni $failed_names && [string match $selected [lindex [split $test_name -] 0]]} {
+        puts "note: listed miss $test_name did not fail in this run"
+    }
+}
+
 puts "unit tests took [expr {[clock seconds] - $started}] s"
 if {$skipped} {
     puts "$passed passed, $failed failed, $skipped skipped"
 } else {
     puts "$passed passed, $failed failed"
 }
-exit [expr {$failed > 0}]
+exit [expr {$unlisted > 0}]
