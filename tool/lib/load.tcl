@@ -329,6 +329,10 @@ proc rl::load::install_hooks {} {
         } $command $sign $late]
     }
 
+    # The helper measures every register's clock for each of its calls. Its last measurement is kept,
+    # so that picking a reference pin per scene does not measure again.
+    trace add execution ::source leave rl::load::watch_helper
+
     # A load on a supply port crashes the timer.
     foreach command {port_ext_pin_cap port_ext_wire_cap} {
         rename ::sta::set_$command ::rl::load::real_$command
@@ -340,6 +344,20 @@ proc rl::load::install_hooks {} {
     }
 }
 
+proc rl::load::watch_helper {args} {
+    if {[info commands ::clock_arrival::latencies] eq ""} return
+    if {[lsearch -exact [trace info execution ::clock_arrival::latencies] {leave rl::load::keep_latencies}] < 0} {
+        trace add execution ::clock_arrival::latencies leave rl::load::keep_latencies
+    }
+}
+
+proc rl::load::keep_latencies {command code result operation} {
+    variable measured
+    if {$code == 0} {
+        set measured [list [sta::cmd_mode_name] $result]
+    }
+}
+
 # The sign-off helper picks the register nearest the clock's mean arrival over every corner of its
 # session, and here the session holds every mode. The pick is made again as sign-off makes it, among
 # the registers that the clock reaches in this scene alone.
@@ -348,8 +366,14 @@ proc rl::load::reference_choice {scene name} {
     if {[info exists reference_choices] && [dict exists $reference_choices $scene $name]} {
         return [dict get $reference_choices $scene $name]
     }
+    variable measured
     if {![info exists reference_choices] || ![dict exists $reference_choices $scene]} {
-        dict set reference_choices $scene [dict create latencies [::clock_arrival::latencies [::clock_arrival::macros]]]
+        if {[info exists measured] && [lindex $measured 0] eq [sta::cmd_mode_name]} {
+            set latencies [lindex $measured 1]
+        } else {
+            set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        }
+        dict set reference_choices $scene [dict create latencies $latencies]
     }
     set latencies [dict get $reference_choices $scene latencies]
     set chosen {}
@@ -547,6 +571,8 @@ proc rl::load::read_constraints {view} {
         set ::$name $value
         set ::env($name) $value
     }
+    variable measured
+    unset -nocomplain measured
     # The sign-off helper tracks reference-pin delays for one session, and here each mode has its own constraints.
     if {[namespace exists ::clock_arrival]} {
         set ::clock_arrival::referenced {}

@@ -21,8 +21,11 @@ namespace eval rl::phase2 {
     variable budget_seconds 900
     # Repair rounds that undo by worst path before whole fan-in cones are taken back
     variable path_rounds 8
-    # Batches take the candidates with this many times their estimated delay cost to spare
-    variable batch_room {3.0 1.0}
+    # Batches take the candidates with this many times their estimated delay cost to spare. The last
+    # takes the rest, because a cell's slack is its worst path's, and the endpoint of that path often
+    # has a worse path elsewhere, so that the cell may slow down after all.
+    variable batch_room {3.0 1.0 0.0 -1e9}
+    variable batch_members {}
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -429,6 +432,7 @@ proc rl::phase2::try_group {group} {
 proc rl::phase2::run {untouched start_masters electrical table} {
     variable current_masters
     variable candidates
+    variable batch_members
     variable estimate_factor
     variable budget_seconds
     variable batch_room
@@ -478,12 +482,18 @@ proc rl::phase2::run {untouched start_masters electrical table} {
                 lappend batch $name
             }
         }
+        set batch_members {}
         foreach name $batch {
             dict set candidates $name tried 1
             dict set candidates $name level 0
+            dict set batch_members $name 1
             swap $name [lindex [dict get $candidates $name variants] 0]
         }
-        puts "vt: batch of [llength $batch] with [format %.1f $room] times their estimated cost to spare"
+        if {$room > -1e6} {
+            puts "vt: batch of [llength $batch] with [format %.1f $room] times their estimated cost to spare"
+        } else {
+            puts "vt: batch of the [llength $batch] left"
+        }
         lassign [repair $started] more again
         incr rounds $more
         incr undone $again
@@ -498,6 +508,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         if {[dict get $candidate level] == 0} continue
         list $name [dict get $candidate priority]
     }]]
+    set batch_members {}
     foreach item $waiting {
         if {[clock seconds] - $started > $budget_seconds} break
         set name [lindex $item 0]
@@ -511,6 +522,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             set result [try_group [list [list $name [lindex $variants $try] [dict get $candidate delta]]]]
             if {[llength [dict get $result kept]]} {
                 dict set candidates $name level $try
+                dict set batch_members $name 1
                 incr recovered
                 break
             }
@@ -639,11 +651,14 @@ proc rl::phase2::verdict_of {failure} {
         slack_ps [dict get $failure slack_ps] endpoint [rl::timing::name [dict get $failure pin]]]
 }
 
+# Only the swaps of the batch under repair are blamed: the earlier ones passed on their own
 proc rl::phase2::is_swapped {name} {
     variable candidates
     variable current_masters
+    variable batch_members
     return [expr {[dict exists $candidates $name]
-        && [dict get $current_masters $name] ne [dict get $candidates $name original]}]
+        && [dict get $current_masters $name] ne [dict get $candidates $name original]
+        && [dict exists $batch_members $name]}]
 }
 
 proc rl::phase2::instance_name {inst} {
