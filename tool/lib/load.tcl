@@ -269,8 +269,15 @@ proc rl::load::check_netlist {path} {
             lappend differences "$name is $master in the database and [dict get $netlist $name] in the netlist"
         }
     }
+    # A netlist may list taps, fill and decap too, which have no signal pins and are not compared
+    set physical {}
     dict for {name master} $netlist {
-        if {![dict exists $database $name]} {
+        if {[dict exists $database $name]} continue
+        if {![dict exists $physical $master]} {
+            set db_master [[ord::get_db] findMaster $master]
+            dict set physical $master [expr {$db_master ne "NULL" && ![has_signal_pins $db_master]}]
+        }
+        if {![dict get $physical $master]} {
             lappend differences "$name is in the netlist only"
         }
     }
