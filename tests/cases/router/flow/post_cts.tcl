@@ -26,13 +26,20 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
+# The leaves are listed before any SRAM buffer exists, since a new buffer would count as a
+# leaf and the next SRAM could hang on a branch from the far side of the die.
+set leaves [dict create]
+foreach {name root_name} $::router_sram_clocks {
+    if {![dict exists $leaves $root_name]} { dict set leaves $root_name [leaf_buffers [$block findNet $root_name]] }
+}
+
 set count 0
 foreach {name root_name} $::router_sram_clocks {
     set sram [$block findInst $name]
     set clock_pin [$sram findITerm clk]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set nearest ""
-    foreach leaf [leaf_buffers [$block findNet $root_name]] {
+    foreach leaf [dict get $leaves $root_name] {
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
