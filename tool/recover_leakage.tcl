@@ -103,7 +103,8 @@ proc rl::driver::step {name in out} {
         } elseif {![dict exists $status status]} {
             set message "recover_leakage: the $name step left no status (exit $exit); see $log"
         }
-        set kind [expr {$exit == 2 ? "RL INPUT" : "RL INTERNAL"}]
+        # Only the start step judges the inputs; a later step that calls its input bad has found a fault of ours
+        set kind [expr {$exit == 2 && $name eq "start" ? "RL INPUT" : "RL INTERNAL"}]
         return -code error -errorcode $kind $message
     }
     return $status

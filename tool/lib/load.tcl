@@ -539,11 +539,16 @@ proc rl::load::scenes {{spef_dir ""} {typical 1}} {
         }
     }
 
+    # The typical scene is read with its own mode, ahead of the other modes. The sign-off helper looks
+    # up the clock of every timed path at a register by name in the mode being read, so a mode read
+    # later must not meet clocks that only an earlier mode defines in between.
     set scenes {}
     set mode_scenes {}
     set views [rl::config::views]
     if {$typical} {
-        lappend views [lindex [rl::config::modes] 0]/[rl::config::typical_corner]
+        set first [lindex [rl::config::modes] 0]
+        set last [lindex [lsearch -all -glob $views $first/*] end]
+        set views [linsert $views $last+1 $first/[rl::config::typical_corner]]
     }
     foreach view $views {
         set_mode [mode_of $view]

@@ -597,10 +597,10 @@ proc rl::phase2::repair {started} {
             rl::internal_error "Vt swaps still break the rule after 40 rounds of repair"
         }
         # An endpoint with many failing paths gives up one path a round, so later rounds take back every
-        # swap on the nets of its fan-in at once
+        # swap on the worst path, and after that every swap on the nets of its fan-in
         set blamed {}
         set changed {}
-        if {$rounds > $path_rounds} {
+        if {$rounds > 2 * $path_rounds} {
             dict for {name candidate} $candidates {
                 if {[is_swapped $name]} {
                     dict set changed $name 1
@@ -608,7 +608,14 @@ proc rl::phase2::repair {started} {
             }
         }
         foreach failure $found {
-            foreach name [expr {$rounds <= $path_rounds ? [blame $failure] : [blame_cone $failure $changed]}] {
+            if {$rounds <= $path_rounds} {
+                set names [blame $failure 0]
+            } elseif {$rounds <= 2 * $path_rounds} {
+                set names [blame $failure 1]
+            } else {
+                set names [blame_cone $failure $changed]
+            }
+            foreach name $names {
                 if {![dict exists $blamed $name]} {
                     dict set blamed $name [verdict_of $failure]
                 }
@@ -668,7 +675,7 @@ proc rl::phase2::instance_name {inst} {
 # Swaps to undo for a failing endpoint: its own register; else, on its worst path in the failing view,
 # the swaps that saved least per ps until their estimated delay covers the shortfall; else the swaps
 # that load the path's nets or share the clock nets of its registers
-proc rl::phase2::blame {failure} {
+proc rl::phase2::blame {failure whole} {
     variable candidates
     set pin [dict get $failure pin]
     set port [$pin is_top_level_port]
@@ -757,7 +764,7 @@ proc rl::phase2::blame {failure} {
             set name [lindex $item 0]
             lappend chosen $name
             set covered [expr {$covered + [dict get $candidates $name delta]}]
-            if {$covered >= [dict get $failure short]} break
+            if {!$whole && $covered >= [dict get $failure short]} break
         }
         return $chosen
     }
@@ -793,7 +800,7 @@ proc rl::phase2::blame_cone {failure changed} {
     set pin [dict get $failure pin]
     set found [suspects [list $pin] $changed]
     if {![llength $found]} {
-        set found [blame $failure]
+        set found [blame $failure 1]
     }
     return $found
 }
