@@ -12,18 +12,11 @@ create_clock -name net_clk -period $net_period [get_ports net_clk]
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# Mode select held at 1, so the clock mux passes core_clk to the network domain
-set_case_analysis 1 [get_ports bringup]
-
-# Network-domain clock
-# The network registers hang on the mux output, a tree of their own behind the core side's,
-# so they are given a clock there and port budgets count from each side's own mean arrival.
-# The flow reads this file only once the tree is built, since the tree builder stops on a
-# clock created at a mux (CTS-0114).
-create_generated_clock -name net_domain_clk -source [get_ports core_clk] -combinational [get_pins u_clk_mux/Y]
-
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode select held at 1, so the clock mux passes core_clk to the network domain
+set_case_analysis 1 [get_ports bringup]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -43,7 +36,7 @@ foreach side {n e s w} {
     lappend network_inputs {*}[get_ports [list ${side}_in_valid ${side}_in_vc* ${side}_in_flit* ${side}_out_credit*]]
     lappend network_outputs {*}[get_ports [list ${side}_out_valid ${side}_out_vc* ${side}_out_flit* ${side}_in_credit*]]
 }
-set outside [at_mean_arrival net_domain_clk]
+set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max [expr {0.20 * $core_period}] $network_inputs
 set_input_delay {*}$outside -min 0 $network_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $network_outputs
