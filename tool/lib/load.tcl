@@ -510,6 +510,34 @@ proc rl::load::apply_derates {mode} {
     }
 }
 
+# Constraints read by later steps must be the ones the start read
+proc rl::load::record_inputs {path} {
+    set files [list [rl::config::get noise]]
+    dict for {mode body} [rl::config::get modes] {
+        lappend files {*}[dict get $body sdc]
+    }
+    set lines {}
+    foreach file [lsort -unique $files] {
+        lappend lines [list [lindex [exec sha256sum $file] 0] $file]
+    }
+    write_lines $path $lines
+}
+
+proc rl::load::check_unchanged {file} {
+    variable recorded
+    if {![info exists recorded]} {
+        set recorded {}
+        if {[info exists ::env(RL_WORK)] && [file readable [file join $::env(RL_WORK) start inputs.sha256]]} {
+            foreach line [read_lines [file join $::env(RL_WORK) start inputs.sha256]] {
+                dict set recorded [lindex $line 1] [lindex $line 0]
+            }
+        }
+    }
+    if {[dict exists $recorded $file] && [lindex [exec sha256sum $file] 0] ne [dict get $recorded $file]} {
+        rl::internal_error "$file changed since the start step read it, so this run's views no longer agree"
+    }
+}
+
 # Scenes: every mode at every timing corner, and the first mode at typical. Each scene gets an
 # OpenSTA mode of its own, so that an SDC is read once per mode and corner as sign-off reads it.
 # The scene at the first timing corner keeps the configuration's mode name.
@@ -592,6 +620,7 @@ proc rl::load::read_constraints {view} {
     set here [pwd]
     cd [rl::config::folder]
     foreach sdc [dict get [rl::config::get modes] $mode sdc] {
+        check_unchanged $sdc
         if {[catch {read_sdc -mode $own $sdc} message]} {
             cd $here
             rl::input_error "the SDC $sdc of the mode $mode fails to read at $corner: $message"

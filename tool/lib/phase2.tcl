@@ -697,20 +697,7 @@ proc rl::phase2::blame {failure whole} {
     foreach path_pin $path_pins {
         if {[$path_pin is_top_level_port]} continue
         set inst [$path_pin instance]
-        if {$inst eq "NULL" || [lsearch -exact $registers $inst] >= 0} continue
-        set clocked 0
-        foreach input [pins_of $inst input] {
-            if {[llength [get_property $input clocks]]} {
-                set clocked 1
-            }
-        }
-        set carries 0
-        foreach output [pins_of $inst output] {
-            if {[llength [get_property $output clocks]]} {
-                set carries 1
-            }
-        }
-        if {$clocked && !$carries} {
+        if {$inst ne "NULL" && [lsearch -exact $registers $inst] < 0 && [is_register $inst]} {
             lappend registers $inst
         }
     }
@@ -730,9 +717,8 @@ proc rl::phase2::blame {failure whole} {
             if {[is_swapped $name]} {
                 dict set found $name 1
             }
-            foreach input [pins_of $inst input] {
-                if {![llength [get_property $input clocks]]} continue
-                foreach name [swapped_on_net [$input net]] {
+            foreach net [clock_nets $inst] {
+                foreach name [swapped_on_net $net] {
                     dict set found $name 1
                 }
             }
@@ -777,9 +763,8 @@ proc rl::phase2::blame {failure whole} {
         }
     }
     foreach inst $registers {
-        foreach input [pins_of $inst input] {
-            if {![llength [get_property $input clocks]]} continue
-            foreach name [swapped_on_net [$input net]] {
+        foreach net [clock_nets $inst] {
+            foreach name [swapped_on_net $net] {
                 dict set nearby $name 1
             }
         }
@@ -794,6 +779,48 @@ proc rl::phase2::blame {failure whole} {
         }
     }
     return [suspects [list $pin] $changed]
+}
+
+# A register: a clock reaches one of its inputs and none of its outputs
+proc rl::phase2::is_register {inst} {
+    variable registers
+    if {[info exists registers] && [dict exists $registers $inst]} {
+        return [dict get $registers $inst]
+    }
+    set clocked 0
+    foreach input [pins_of $inst input] {
+        if {[llength [get_property $input clocks]]} {
+            set clocked 1
+            break
+        }
+    }
+    set carries 0
+    if {$clocked} {
+        foreach output [pins_of $inst output] {
+            if {[llength [get_property $output clocks]]} {
+                set carries 1
+                break
+            }
+        }
+    }
+    dict set registers $inst [expr {$clocked && !$carries}]
+    return [dict get $registers $inst]
+}
+
+# Clock nets of a register's clock pins
+proc rl::phase2::clock_nets {inst} {
+    variable clock_nets
+    if {[info exists clock_nets] && [dict exists $clock_nets $inst]} {
+        return [dict get $clock_nets $inst]
+    }
+    set nets {}
+    foreach input [pins_of $inst input] {
+        if {[llength [get_property $input clocks]]} {
+            lappend nets [$input net]
+        }
+    }
+    dict set clock_nets $inst $nets
+    return $nets
 }
 
 proc rl::phase2::blame_cone {failure changed} {

@@ -11,6 +11,8 @@ rl::step::run {
     set block [rl::load::design]
     set started [clock milliseconds]
 
+    rl::load::record_inputs [file join $out inputs.sha256]
+
     # The input database is copied, never written
     if {[rl::config::get odb] ne ""} {
         file copy -force [rl::config::get odb] [file join $out design.odb]
