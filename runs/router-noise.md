@@ -12,19 +12,19 @@ The tool judges every rerouted batch against the start with the block's reroute 
 
 ## Reduced block
 
-Run of 2026-12-21 on the reduced start of commit 1297a25 (periods 1.3 ns), 4 threads. The detailed route took 13 min 40 s and went from 1,677 violations after its first pass to none after the fifth. It never stopped with DRT-1231. Sign-off's routing check passed on the rerouted layout, and the instance count did not change.
+Run of 2026-12-21 on the reduced start of commit 7f317a3 (`runs/router-reduced.md`), 5 threads. The detailed route took 12 min 23 s and went from 1,611 violations after its first pass to none after the fifth. It never stopped with DRT-1231. Sign-off's routing check passed on the rerouted layout, and the instance count did not change.
 
 | View | Analysis | Endpoint shift (ps) | WNS shift (ps) | TNS shift (ps) |
 |---|---|---|---|---|
-| func/slow | max | 2.28 | 0.00 | 0.00 |
-| func/slow | min | 1.09 | 0.00 | 0.00 |
-| func/fast | max | 1.58 | 0.00 | 0.00 |
-| func/fast | min | 0.64 | 0.00 | 0.00 |
-| bringup/slow | max | 2.28 | 0.00 | 0.00 |
-| bringup/slow | min | 1.09 | 0.10 | 0.00 |
-| bringup/fast | max | 1.55 | 0.00 | 0.00 |
-| bringup/fast | min | 0.64 | 0.04 | 0.00 |
+| func/slow | max | 1.20 | 0.00 | 0.00 |
+| func/slow | min | 2.19 | 0.05 | 0.00 |
+| func/fast | max | 1.05 | 0.00 | 0.00 |
+| func/fast | min | 1.15 | 0.00 | 0.00 |
+| bringup/slow | max | 0.95 | 0.00 | 0.00 |
+| bringup/slow | min | 2.19 | 0.00 | 0.00 |
+| bringup/fast | max | 1.06 | 0.00 | 0.00 |
+| bringup/fast | min | 1.15 | 0.00 | 0.00 |
 
-The start and the reroute both have no negative slack, so every TNS shift is zero. The worst slacks moved by 0.1 ps at most (setup 93.82 to 95.82 ps in bringup at the slow corner, hold 1.98 to 1.94 ps in bringup at the fast corner). The figures are committed as `tests/cases/router/noise-reduced.tsv`.
+The start and the reroute both have no negative slack, so every TNS shift is zero. The worst setup slacks improved by about 4 ps (bringup at the slow corner from 94.57 to 98.96 ps), and the worst hold slacks moved by 0.05 ps at most. The figures are committed as `tests/cases/router/noise-reduced.tsv`.
 
-A shakeout of the same scripts on an earlier reduced layout (built at 1.2 ns without the setup margin, then timed at 1.3 ns) gave shifts up to 6.9 ps for setup and 3.1 ps for hold. That layout was not a start, and its figures are not used.
+Two earlier measurements used the same scripts on layouts that are no longer the start. One, on a layout built at 1.2 ns without the setup margin and timed at 1.3 ns, gave shifts up to 6.9 ps for setup and 3.1 ps for hold. The other, on the reduced start of commit 1297a25, gave up to 2.3 ps for setup and 1.1 ps for hold, and was committed until this start replaced it.
