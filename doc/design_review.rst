@@ -3,7 +3,8 @@ Design review
 
 The architecture of ``recover_leakage`` was reviewed before any design work by working concrete
 inputs through it, and each fault that could be shown was fixed in the plan. A second review of the
-fixed plan found four more cases (S1 to S4). Each row gives the failing case, its severity, the fix
+fixed plan found four more cases (S1 to S4), and a run of the tool found one more (P1), which was
+fixed the same way. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Unit tests are named by file in
 ``tests/unit`` and test name. Where a test or run does not exist yet, the row says so.
 
@@ -157,3 +158,15 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        endpoint's slack in the kept database when the round or phase began. Endpoints that met still
        meet.
      - ``acceptance.test``: ``acceptance-s4-kept-slack``
+   * - P1
+     - Vt swaps of registers change the load on their leaf clock nets. Sign-off sets each port budget
+       from the clock arrival at the register nearest the clock's mean arrival, so at a fresh load the
+       pick and the budgets move, while the timer in the Vt phase keeps the budgets of its load. On the
+       reduced router the result lost 0.07 ps of hold slack on an input path that the Vt phase never
+       saw, beyond the 0.05 ps of WNS noise, and bar 2 failed.
+     - serious
+     - The cells on the clock nets of the reference registers are untouched (``port_reference``). The Vt
+       phase sets every reference-pin port delay again before each full retime once a clocked cell has
+       been swapped, and if repair then finds nothing to undo, it takes back every swap of a clocked cell.
+     - ``ports.test`` (written with the code, not apart from it), and the reduced router's run in CI
+

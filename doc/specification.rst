@@ -48,6 +48,20 @@ The rerouted moves come first because their timing is uncertain until re-extract
 come last, on exact parasitics, so no later reroute can take back the slack that they spent. A hold
 buffer that phase 1 has to keep is still swapped to a less leaky Vt in phase 2.
 
+Port budgets need care in phase 2. Sign-off sets each port delay from the clock arrival at a
+reference register, the one nearest the clock's mean arrival, and it does so whenever it loads the
+block. A register swapped to another Vt has another clock pin capacitance, so its leaf buffer and
+every register on that net see their clock move by a few hundredths of a picosecond. That shifts the
+mean, can hand the pick to another register, and moves every port budget behind it. OpenSTA keeps the
+delays that were set at load, so the timer would then differ from a fresh load. On the reduced router
+the Vt swaps moved the network clock's pick to another register and a hold path from ``ej_ready`` lost
+0.07 ps that the in-process timer did not see. Phase 2 therefore sets the port delays again from the
+clocks of the moment before each full retime, whenever a clocked cell has been swapped since the last
+time. The cells on the clock nets of the start's reference registers are untouched
+(``port_reference``), so those arrivals stay put, and only a change of pick can move a budget. If
+repair then finds nothing left to undo for a failing endpoint, every swap of a clocked cell is taken
+back, with the reason ``port_reference``, and repair goes on from the load's own clocks.
+
 Within a phase, candidates are tried in order of typical-corner leakage saved per picosecond of slack
 consumed. Each trial is made in the database and timed incrementally in every scene, and a trial that
 breaks the acceptance rule is undone on the spot. The tool never upsizes, so standard-cell area cannot
@@ -202,6 +216,9 @@ These sets are found once, on the start, in every mode. Each of their instances 
    * - ``port_buffer``
      - the cell that drives an output port or is driven by an input port, because sign-off wants a
        buffer at each switching port
+   * - ``port_reference``
+     - every cell on the clock nets that lead to a port delay's reference register, found again in
+       phase 2 on the database it loads
    * - ``physical``
      - tie cells, taps, fill and decap
    * - ``macro``
@@ -540,6 +557,9 @@ least once.
    * - rejected
      - ``superseded``
      - the instance was removed by another move
+   * - rejected
+     - ``port_reference``
+     - a Vt swap of a clocked cell, taken back because a port budget moved (see `Operation`_)
 
 Change list
 ~~~~~~~~~~~

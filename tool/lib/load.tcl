@@ -9,6 +9,8 @@ namespace eval rl::load {
     variable derates {}
     variable spef_name {}
     variable inconsistent {}
+    variable port_delays {}
+    variable reference_calls {}
 }
 
 # Input files
@@ -332,6 +334,8 @@ proc rl::load::install_hooks {} {
                 set arrival_side [expr {$one eq "max" ? "%3$s" : ("%3$s" eq "max" ? "min" : "max")}]
                 set arrival [rl::load::reference_arrival $reference $clock $clock_edge $arrival_side]
                 rl::load::real_%1$s $pin $edge $clock $clock_edge NULL 0 0 $one $add [expr {$delay + %2$s * $arrival}]
+                lappend ::rl::load::port_delays [list %1$s %2$s [sta::cmd_mode_name] $pin $edge $clock $clock_edge \
+                    $reference $arrival_side $one $add $delay $arrival]
             }
         } $command $sign $late]
     }
@@ -408,11 +412,21 @@ proc rl::load::reference_choice {scene name} {
     return $chosen
 }
 
-# Clock arrival at a reference pin, from the clock edge, in the current mode's scene (seconds)
+# Clock arrival at a reference pin, from the clock edge, in the current mode's scene (seconds).
+# Each call is noted, so that a later check can tell whether a fresh load would set the same delay.
 proc rl::load::reference_arrival {pin clock clock_edge side} {
-    variable reference_arrivals
+    variable reference_calls
     variable mode_scenes
     set scene [dict get $mode_scenes [sta::cmd_mode_name]]
+    lassign [measure_reference $scene $pin $clock $clock_edge $side] chosen found
+    dict set reference_calls [list $scene [get_full_name $pin] [get_name $clock] $clock_edge $side] \
+        [list $pin $clock [get_full_name $chosen] $found]
+    return $found
+}
+
+# The reference pin that sign-off would take, and the clock arrival there
+proc rl::load::measure_reference {scene pin clock clock_edge side} {
+    variable reference_arrivals
     set name [get_name $clock]
     if {[namespace exists ::clock_arrival]} {
         set choice [reference_choice $scene $name]
@@ -422,7 +436,7 @@ proc rl::load::reference_arrival {pin clock clock_edge side} {
     }
     set key [list $scene [get_full_name $pin] $name $clock_edge $side]
     if {[info exists reference_arrivals] && [dict exists $reference_arrivals $key]} {
-        return [dict get $reference_arrivals $key]
+        return [list $pin [dict get $reference_arrivals $key]]
     }
     set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
     set found {}
@@ -453,7 +467,133 @@ proc rl::load::reference_arrival {pin clock clock_edge side} {
         rl::input_error "no arrival of $name at the reference pin [get_full_name $pin] in $scene"
     }
     dict set reference_arrivals $key $found
-    return $found
+    return [list $pin $found]
+}
+
+# Reference pins of the port delays as set at load
+proc rl::load::reference_pins {} {
+    variable reference_calls
+    set pins {}
+    if {[info exists reference_calls]} {
+        dict for {key entry} $reference_calls {
+            dict set pins [lindex $entry 2] [lindex $entry 0]
+        }
+    }
+    return $pins
+}
+
+# Instances on the clock nets that lead to the port delays' reference pins, the tree's own cells
+# included. A change to any of them moves a reference arrival and so every port budget behind it.
+proc rl::load::reference_clock_loads {} {
+    set found {}
+    set seen {}
+    set queue [dict values [reference_pins]]
+    while {[llength $queue]} {
+        set queue [lassign $queue pin]
+        set net [$pin net]
+        if {$net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        set iterator [$net connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {[$other is_top_level_port]} continue
+            set inst [$other instance]
+            if {[$other is_load]} {
+                dict set found [string map {\\ {}} [get_full_name $inst]] 1
+            }
+            if {[$other is_driver]} {
+                set inputs [$inst pin_iterator]
+                while {[$inputs has_next]} {
+                    set input [$inputs next]
+                    if {[$input is_pwr_gnd]} continue
+                    if {[get_property $input direction] eq "input" && [llength [get_property $input clocks]]} {
+                        lappend queue $input
+                    }
+                }
+                $inputs finish
+            }
+        }
+        $iterator finish
+    }
+    return [dict keys $found]
+}
+
+# Sets every reference-pin port delay again from the clock arrivals and picks of now, as a fresh load
+# would set it. Returns those that moved, with their shift in ps.
+proc rl::load::refresh_port_delays {} {
+    variable port_delays
+    variable reference_arrivals
+    variable reference_choices
+    variable measured
+    variable mode_scenes
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    unset -nocomplain reference_arrivals reference_choices measured
+    set moved {}
+    set refreshed {}
+    foreach entry $port_delays {
+        lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
+        set_mode $mode
+        sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
+        set arrival [reference_arrival $reference $clock $clock_edge $arrival_side]
+        if {abs($arrival - $applied) > 1e-16} {
+            real_$command $pin $edge $clock $clock_edge NULL 0 0 $side $add [expr {$delay + $sign * $arrival}]
+            lappend moved [dict create port [get_full_name $pin] mode $mode clock [get_name $clock] side $side \
+                shift_ps [expr {($arrival - $applied) * 1e12}]]
+        }
+        lappend refreshed [lreplace $entry end end $arrival]
+    }
+    set port_delays $refreshed
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+    return $moved
+}
+
+# Port delays that a fresh load would set otherwise, because another register is now nearest the mean
+# clock arrival or the reference register's clock has moved. OpenSTA keeps the delays set at load, so
+# after a change to the loads of a clock net the timing here can differ from sign-off's.
+proc rl::load::stale_port_delays {} {
+    variable reference_calls
+    variable reference_arrivals
+    variable reference_choices
+    variable measured
+    variable mode_scenes
+    if {![info exists reference_calls]} {
+        return {}
+    }
+    set saved {}
+    foreach name {reference_arrivals reference_choices measured} {
+        if {[info exists $name]} {
+            dict set saved $name [set $name]
+        }
+    }
+    unset -nocomplain reference_arrivals reference_choices measured
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    set modes {}
+    dict for {mode scene} $mode_scenes {
+        dict set modes $scene $mode
+    }
+    set stale {}
+    dict for {key entry} $reference_calls {
+        lassign $key scene given name clock_edge side
+        lassign $entry pin clock chosen arrival
+        set_mode [dict get $modes $scene]
+        sta::set_cmd_scene [sta::find_scene $scene]
+        lassign [measure_reference $scene $pin $clock $clock_edge $side] now found
+        set now [get_full_name $now]
+        if {$now ne $chosen || abs($found - $arrival) > 1e-16} {
+            lappend stale [dict create scene $scene clock $name side $side pin $chosen now $now \
+                shift_ps [expr {($found - $arrival) * 1e12}]]
+        }
+    }
+    unset -nocomplain reference_arrivals reference_choices measured
+    dict for {name value} $saved {
+        set $name $value
+    }
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+    return $stale
 }
 
 proc rl::load::note_derate {kind object type path edge side factor} {

@@ -26,6 +26,10 @@ namespace eval rl::phase2 {
     # has a worse path elsewhere, so that the cell may slow down after all.
     variable batch_room {3.0 1.0 0.0 -1e9}
     variable batch_members {}
+    variable ports_moved 0
+    variable clocked_taken_back 0
+    variable clocks_changed 0
+    variable clocked {}
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -125,12 +129,17 @@ proc rl::phase2::cone {name} {
 }
 
 proc rl::phase2::is_clocked {name} {
-    foreach pin [pins_of [sta_instance $name] input] {
-        if {[llength [get_property $pin clocks]]} {
-            return 1
+    variable clocked
+    if {![dict exists $clocked $name]} {
+        dict set clocked $name 0
+        foreach pin [pins_of [sta_instance $name] input] {
+            if {[llength [get_property $pin clocks]]} {
+                dict set clocked $name 1
+                break
+            }
         }
     }
-    return 0
+    return [dict get $clocked $name]
 }
 
 # Checks and launched paths of every register that a clock net reaches, through the clock tree below it
@@ -228,6 +237,9 @@ proc rl::phase2::swap {name master} {
     }
     dict set current_masters $name $master
     incr trials
+    if {[is_clocked $name]} {
+        set rl::phase2::clocks_changed 1
+    }
 }
 
 # Reference slacks by endpoint pin, and each endpoint's margin over them (the least over views)
@@ -440,14 +452,28 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     setup_margins $table
     set started [clock seconds]
 
+    # The port budgets' reference registers of this database, which can differ from the start's
+    set reference_loads {}
+    foreach name [rl::load::reference_clock_loads] {
+        if {![dict exists $untouched $name]} {
+            dict set reference_loads $name 1
+        }
+    }
+
     # Candidates: variants, estimated delay cost and priority
     set block [ord::get_db_block]
     set candidates {}
+    set rows {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![rl::load::has_signal_pins $master]} continue
         set name [rl::load::plain [$inst getName]]
         if {[dict exists $untouched $name]} continue
+        if {[dict exists $reference_loads $name]} {
+            lappend rows [dict create instance $name master [$master getName] move none outcome untouched \
+                reason port_reference]
+            continue
+        }
         set variants [lmap variant [rl::families::vt_variants [$master getName]] {
             if {![rl::load::timeable $variant]} continue
             set variant
@@ -506,6 +532,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
         set candidate [dict get $candidates $name]
         if {[dict get $candidate level] == 0} continue
+        if {[dict get $candidate verdict] ne {} && [dict get $candidate verdict reason] eq "port_reference"} continue
         list $name [dict get $candidate priority]
     }]]
     set batch_members {}
@@ -540,7 +567,6 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     incr undone $again
 
     # Candidate rows and the change list
-    set rows {}
     set changes {}
     set kept 0
     set untried 0
@@ -576,7 +602,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     }
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
         kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered untried $untried \
-        trials $rl::phase2::trials checks $rl::phase2::checks]]
+        trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \
+        clocked_taken_back $rl::phase2::clocked_taken_back]]
 }
 
 # Retimes the whole design and undoes the blamed swaps until every view passes
@@ -587,6 +614,7 @@ proc rl::phase2::repair {started} {
     set undone 0
     while 1 {
         incr rounds
+        refresh_ports
         lassign [failures all] found fresh
         set electrical_failures [dict get [rl::timing::electrical_ok [rl::timing::start_electrical] \
             [rl::timing::electrical_snapshot]] failures]
@@ -594,6 +622,9 @@ proc rl::phase2::repair {started} {
             limit failures, [expr {[clock seconds] - $started}] s"
         if {![llength $found] && ![llength $electrical_failures]} break
         if {$rounds > 40} {
+            if {[take_back_clocked]} {
+                continue
+            }
             rl::internal_error "Vt swaps still break the rule after 40 rounds of repair"
         }
         # An endpoint with many failing paths gives up one path a round, so later rounds take back every
@@ -629,6 +660,9 @@ proc rl::phase2::repair {started} {
                 }
             }
         }
+        if {![dict size $blamed] && [take_back_clocked]} {
+            continue
+        }
         if {![dict size $blamed]} {
             rl::internal_error "[llength $found] endpoints and [llength $electrical_failures] pins fail, and no swap\
                 lies on their paths or nets"
@@ -651,6 +685,60 @@ proc rl::phase2::repair {started} {
         }
     }
     return [list $rounds $undone]
+}
+
+# Sign-off sets each port budget from the clock arrival at a register picked near the clock's mean
+# arrival, and a swap on any clock net can move that mean or the register's clock. The delays set at
+# load are then set again, so that this timing stays a fresh load's.
+proc rl::phase2::refresh_ports {} {
+    variable ports_moved
+    variable clocks_changed
+    if {!$clocks_changed} {
+        return
+    }
+    set clocks_changed 0
+    set moved [rl::load::refresh_port_delays]
+    if {![llength $moved]} {
+        return
+    }
+    set first [lindex $moved 0]
+    puts "vt: [llength $moved] port delays set again, first [dict get $first port] in [dict get $first mode]\
+        by [format %.4f [dict get $first shift_ps]] ps"
+    incr ports_moved
+}
+
+# Where port delays moved and repair finds nothing more to undo, the failures are taken to come from the
+# moved budgets, and every swap of a clocked cell is taken back, which restores the clocks of the load
+proc rl::phase2::take_back_clocked {} {
+    variable ports_moved
+    variable clocked_taken_back
+    variable candidates
+    variable current_masters
+    variable batch_members
+    if {!$ports_moved || $clocked_taken_back} {
+        return 0
+    }
+    set clocked_taken_back 1
+    set count 0
+    set batch_members {}
+    dict for {name candidate} $candidates {
+        set swapped [expr {[dict get $current_masters $name] ne [dict get $candidate original]}]
+        if {![is_clocked $name]} {
+            if {$swapped} {
+                dict set batch_members $name 1
+            }
+            continue
+        }
+        dict set candidates $name level -1
+        dict set candidates $name tried 1
+        dict set candidates $name verdict [dict create accepted 0 reason port_reference view - slack_ps -]
+        if {$swapped} {
+            swap $name [dict get $candidate original]
+            incr count
+        }
+    }
+    puts "vt: $count swaps of clocked cells taken back, the port delays having moved"
+    return 1
 }
 
 proc rl::phase2::verdict_of {failure} {

@@ -5,8 +5,8 @@ namespace eval rl::report {
     variable moves {vt downsize remove none}
     variable reasons {
         kept {applied}
-        untouched {clock_network synchronizer dont_touch keep_list port_buffer physical macro no_variant not_buffer}
-        rejected {timing sram_path electrical backed_out round_limit placement drc superseded}
+        untouched {clock_network synchronizer dont_touch keep_list port_buffer port_reference physical macro no_variant not_buffer}
+        rejected {timing sram_path electrical backed_out round_limit placement drc superseded port_reference}
     }
 }
 

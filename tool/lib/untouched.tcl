@@ -6,7 +6,7 @@ namespace eval rl::untouched {
     variable drivers {}
     variable launch {}
     variable domains {}
-    variable reasons {macro physical dont_touch keep_list clock_network synchronizer port_buffer}
+    variable reasons {macro physical dont_touch keep_list clock_network synchronizer port_buffer port_reference}
 }
 
 # Liberty classes of a master
@@ -694,6 +694,11 @@ proc rl::untouched::compute {args} {
             if {![dict exists $found $inst_name]} {
                 dict set found $inst_name $reason
             }
+        }
+    }
+    foreach inst_name [rl::load::reference_clock_loads] {
+        if {![dict exists $found $inst_name]} {
+            dict set found $inst_name port_reference
         }
     }
     sta::set_cmd_scene $previous_scene

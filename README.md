@@ -69,10 +69,12 @@ This is the one list of what is unmet, failing, skipped or weak.
 
 1. The full-size router start has not finished the stock flow. Its run at 1.3 ns with a 140 ps setup margin finished global route (87 minutes, power recovery included, at 71 ps of setup slack) and was in detailed route when these figures were taken. Its sign-off figures, its reroute noise, the freeze of its sources, and the tool's full-size run (`make router-recover`) with every bar of the requirements are therefore open. No full-size leakage saving is claimed.
 2. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
-3. Two unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `bad-netlist-with-physical-cells`, because the netlist check refuses a netlist that also lists taps, fill and decap, and `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use).
+3. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
 4. The unit suite took 17 minutes on a loaded machine against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
 5. Phase 1 is slow. On the reduced router, screening took 463 s for 641 candidates and each reroute round 9 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
-6. Phase 1 kept no move on the reduced router. Its one round failed on worst slack by 0.31 ps in func/slow setup, where the measured WNS shift is 0.00 ps, and CI allows no retry. The whole saving there came from Vt swaps.
+6. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
+17. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
+18. `tests/unit/ports.test` was written together with the port budget code, not apart from it from the specification.
 7. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s, which would not fit the budget's 20 minutes at full size.
 8. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 9. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.

@@ -57,3 +57,33 @@ Phase 2 swapped 3,180 cells to a less leaky Vt. It first swapped a group of 1,79
 
 - Phase 1 kept nothing. With one round the batch could not be retried, and the measured WNS shift of 0.00 ps in most views leaves a batch no room on the worst path.
 - The Vt phase took 16 minutes on 6,268 cells, most of it in the one-at-a-time trials (about 0.3 s each). At the full block's size this would far exceed the 20 minutes of the run-time budget.
+
+## CI run of commit 7b0be35 on the 65% start: bar 2 failed
+
+The first CI run on the narrowed reduced start (`runs/router-reduced.md`) cut leakage by 58.4% by sign-off but failed bar 2 on one view:
+
+```
+bar 2 timing     FAIL  8 views and analyses, 11400 endpoints met at the start and none of them fails now; beyond the noise: func/slow min WNS 35.09 -> 35.03 ps (noise 0.05)
+```
+
+The tool's own final check had flagged the same view (35.10 to 35.03 ps in `summary.txt`), and the run repeated exactly by hand on the same start. The worst func/slow hold path runs from the port `ej_ready` into `u_ni.u_reorder_buffer.queue_head`. The Vt process timed it at 35.10 ps after all its swaps, and a fresh load of the database that it wrote timed it at 35.03. The two path reports differ in one line only, the input's external delay:
+
+```
+in the Vt process   127.2850  127.2850 v input external delay
+fresh load          127.2144  127.2144 v input external delay
+```
+
+The router's SDCs set every port budget from the clock arrival at the register nearest the clock's mean arrival, as sign-off's helper measures it whenever the block is loaded. RVT registers have about 3% less clock pin capacitance than LVT ones, so the 653 register swaps moved the leaf clocks, the mean, and with it the pick: for net_clk in func/slow the reference went from `u_switch.input_port[3].u_input.buffer[2][14]` to `u_switch.input_port[4].u_input.in_credit[1]`, and twelve port delays moved by up to 0.19 ps. OpenSTA keeps the delays that were set at load, so the Vt phase never saw the loss.
+
+The fix has three parts (specification, section Operation). The cells on the clock nets of the reference registers are untouched (`port_reference`, 127 instances here). The Vt phase sets every reference-pin port delay again from the clocks of the moment before each full retime, once a clocked cell has been swapped. If repair then finds nothing left to undo, every swap of a clocked cell is taken back. `tests/unit/ports.test` covers the refresh on a hand-written netlist.
+
+We ran the fixed tool by hand in the same way (`-rounds 1 -threads 8 -keep_work`) on the same start and signed the result off in a fresh process:
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| 1. Standard-cell leakage (sign-off, typical corner) | 8,197.7 nW | 5,971.7 nW (-27.2%) | PASS |
+| 2. Endpoints that met and now fail, WNS and TNS within the noise | 0 of 11,400 | 0 | PASS |
+| 3. Max-transition, max-capacitance, router markers, shorts, opens | 0, 0, 0, 0, 0 | 0, 0, 0, 0, 0 | PASS |
+| 4. Standard-cell area | 869.61 um2 | 869.61 um2 | PASS |
+
+The first Vt batch moved the port delays three times during its repair (by -0.07, -0.02 and +0.08 ps on `node_x[2]` in func), and 36 to 40 endpoints kept failing with nothing left to blame, so the fallback took back the 82 register swaps of that batch and kept every clocked cell out from then on. That costs most of the saving on registers, which hold 42% of the start's leakage by the tool's own table: 2,829 swaps were kept against 3,495 before the fix, and the cut fell from 58.4% to 27.2%. The Vt step took 972 s against 551 s, mostly in the port delay refreshes (about 15 s each on this block). Phase 1 again kept nothing. Its round failed on func/fast hold WNS (6.48 against 6.49 ps, with 0.00 ps of WNS noise) and on nine new router markers (63 against 54).
