@@ -3,6 +3,7 @@
 
 ROUTER_CASE := tests/cases/router
 RECOVER_THREADS ?= $(NUM_CORES)
+ROUTER_ROUNDS ?= 3
 
 # $(1) build folder, $(2) tool configuration, $(3) sign-off configuration, $(4) noise file, $(5) reroute rounds
 define router_recover
@@ -21,7 +22,7 @@ endef
 
 .PHONY: router-recover router-reduced-recover
 router-recover:
-	$(call router_recover,build/router,$(ROUTER_CASE)/recover.cfg,signoff/router.toml,$(ROUTER_CASE)/noise.tsv,3)
+	$(call router_recover,build/router,$(ROUTER_CASE)/recover.cfg,signoff/router.toml,$(ROUTER_CASE)/noise.tsv,$(ROUTER_ROUNDS))
 
 router-reduced-recover:
 	$(call router_recover,build/router-reduced,$(ROUTER_CASE)/recover-reduced.cfg,signoff/router-reduced.toml,$(ROUTER_CASE)/noise-reduced.tsv,1)

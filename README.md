@@ -43,10 +43,11 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 The test command is `make test`, which CI runs through `.ci/run`. It runs, in this order:
 
 1. the bar comparison's self-test (`make bars-selftest`),
-2. the reduced router through the stock flow (`make router-reduced-start`) and its sign-off (`make router-reduced-start-signoff`),
-3. the tool on the reduced router with one reroute round, sign-off of the result in a fresh process (timing, layout and the equivalence proof against the synthesized netlist) and the release bars (`make router-reduced-recover`),
-4. the planted faults (`make faults`),
-5. the unit tests, after building the small block (`make unit`). A failure fails the run unless it is a listed miss.
+2. the check that the router block's frozen sources, constraints, flow settings and limits are unchanged (`make check-frozen`),
+3. the reduced router through the stock flow (`make router-reduced-start`) and its sign-off (`make router-reduced-start-signoff`),
+4. the tool on the reduced router with one reroute round, sign-off of the result in a fresh process (timing, layout and the equivalence proof against the synthesized netlist) and the release bars (`make router-reduced-recover`),
+5. the planted faults (`make faults`),
+6. the unit tests, after building the small block (`make unit`). A failure fails the run unless it is a listed miss.
 
 ## Full-size runs
 
