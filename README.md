@@ -55,34 +55,35 @@ These are make targets run outside CI. `make router-start` rebuilds the full-siz
 
 ## Status
 
-The figures here come from commit 97e2ebc and the runs recorded in `runs/`.
+The figures here come from the runs recorded in `runs/`: the reduced router's tool run at commit 72b735f, and the full-size start at commit 7b0be35, whose files are unchanged since.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs) | 7.2% setup slack at 1.3 ns, 8,338 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 49.4% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
-| Full-size router (36,472 cells after synthesis, twelve SRAMs) | in the stock flow, not yet finished | not run |
+| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
+| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`) | not run |
 
-Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: every full-size figure, so the release target of a 15% cut on the 45,000-cell block is neither met nor judged yet.
+Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: the full-size noise run and the tool's full-size run, so the release target of a 15% cut on the router block is neither met nor judged yet.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The full-size router start has not finished the stock flow. Its run at 1.3 ns with a 140 ps setup margin finished global route (87 minutes, power recovery included, at 71 ps of setup slack) and was in detailed route when these figures were taken. Its sign-off figures, its reroute noise, the freeze of its sources, and the tool's full-size run (`make router-recover`) with every bar of the requirements are therefore open. No full-size leakage saving is claimed.
-2. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
-3. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
-4. The unit suite took 17 minutes on a loaded machine against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
-5. Phase 1 is slow. On the reduced router, screening took 463 s for 641 candidates and each reroute round 9 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
-6. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
-17. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
-18. `tests/unit/ports.test` was written together with the port budget code, not apart from it from the specification.
-7. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s, which would not fit the budget's 20 minutes at full size.
-8. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
-9. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
-10. In one OpenSTA session with both modes loaded, a port budget's reference register is chosen over every scene, so the tool's own table differed from sign-off's by up to 13.6 ps at bringup's ports on the reduced start. The bars use sign-off's own endpoint slacks, not the tool's.
-11. OpenSTA's `max_fanout_violation_count` crashes, so the fanout limit is checked on the nets that a move touches only.
-12. The DRT-1231 retry of the ECO route has been exercised only in a simulated case, never in a real run.
-13. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
-14. The small block's noise figures are test inputs made up for the unit tests, not measured.
-15. Sign-off's function and logic checks (coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) have not been run on the router block; routine runs use `--only timing,layout`.
-16. No placement picture is committed. OpenROAD's `save_image` failed headless here (GUI-0078), and no other renderer was set up.
+1. The tool has not been run on the full-size router start, and its reroute noise is not measured yet, so no full-size leakage saving is claimed and the release target is open.
+2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
+3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
+4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
+5. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
+6. The unit suite took 12 minutes (17 on a more loaded machine) against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
+7. Phase 1 is slow. On the reduced router, screening took 145 to 463 s and each reroute round 7 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
+8. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
+9. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
+10. `tests/unit/ports.test` was written together with the port budget code, not apart from it from the specification.
+11. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s and, since the port budget fix, in setting the port delays again (about 15 s each time), which would not fit the budget's 20 minutes at full size.
+12. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
+13. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
+14. The tool's own timing of port paths is pessimistic. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, but times port endpoints up to 34.6 ps worse than sign-off and never better, so moves on port paths are refused that sign-off would allow. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
+15. OpenSTA's `max_fanout_violation_count` crashes, so the fanout limit is checked on the nets that a move touches only.
+16. The DRT-1231 retry of the ECO route has been exercised only in a simulated case, never in a real run.
+17. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
+18. The small block's noise figures are test inputs made up for the unit tests, not measured.
+19. Sign-off's function and logic checks (coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) have not been run on the router block; routine runs use `--only timing,layout`.
