@@ -4,12 +4,13 @@
 ROUTER_CASE := tests/cases/router
 RECOVER_THREADS ?= $(NUM_CORES)
 ROUTER_ROUNDS ?= 3
+RECOVER_FLAGS ?=
 
 # $(1) build folder, $(2) tool configuration, $(3) sign-off configuration, $(4) noise file, $(5) reroute rounds
 define router_recover
 	test -f $(1)/signoff-start/report.json || { echo "recover: run the start's sign-off first"; exit 1; }
 	rm -rf $(1)/result $(1)/signoff-result
-	start=$$SECONDS; tool/recover_leakage -config $(2) -out $(1)/result -rounds $(5) -threads $(RECOVER_THREADS); \
+	start=$$SECONDS; tool/recover_leakage -config $(2) -out $(1)/result -rounds $(5) -threads $(RECOVER_THREADS) $(RECOVER_FLAGS); \
 	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ]
 	status=0; signoff run $(3) -j $(NUM_CORES) -D final=$(1)/result/final --only timing,layout,equiv \
 	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ]
