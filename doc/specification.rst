@@ -375,8 +375,61 @@ the figures. The figures in this example are made up:
 
 A missing view or analysis row is bad input.
 
-The router block's figures go in a table here, copied from its committed noise file, and the table is
-left out until that noise run has been made.
+The router block's figures, copied from its committed noise file (``tests/cases/router/noise.tsv``),
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 22 22
+
+   * - View
+     - Analysis
+     - Endpoint shift (ps)
+     - WNS shift (ps)
+     - TNS shift (ps)
+   * - ``func/slow``
+     - max
+     - 4.98
+     - 0.06
+     - 0.00
+   * - ``func/slow``
+     - min
+     - 2.06
+     - 0.05
+     - 0.00
+   * - ``func/fast``
+     - max
+     - 4.91
+     - 0.09
+     - 0.00
+   * - ``func/fast``
+     - min
+     - 1.32
+     - 0.02
+     - 0.00
+   * - ``bringup/slow``
+     - max
+     - 4.98
+     - 0.00
+     - 0.00
+   * - ``bringup/slow``
+     - min
+     - 2.11
+     - 0.00
+     - 0.00
+   * - ``bringup/fast``
+     - max
+     - 4.75
+     - 0.00
+     - 0.00
+   * - ``bringup/fast``
+     - min
+     - 1.45
+     - 0.00
+     - 0.00
+
+With an endpoint noise of 4.98 ps and the estimate error of 14.0 ps, the setup floor of the full
+router's func/slow view lies 18.98 ps above its start WNS of 55.57 ps, at 74.55 ps.
 
 Batch loop
 ----------
