@@ -55,20 +55,20 @@ These are make targets run outside CI. `make router-start` rebuilds the full-siz
 
 ## Status
 
-The figures here come from the runs recorded in `runs/`: the reduced router's tool run at commit 72b735f, and the full-size start at commit 7b0be35, whose files are unchanged since.
+The figures here come from the runs recorded in `runs/`: the reduced router's tool run at commit 72b735f, and the full-size start at commit 7b0be35, whose files are unchanged since, and its noise run at commit 43c71a3.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
 | Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
-| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`) | not run |
+| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | running |
 
-Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: the full-size noise run and the tool's full-size run, so the release target of a 15% cut on the router block is neither met nor judged yet.
+Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: the tool's full-size run, so the release target of a 15% cut on the router block is neither met nor judged yet.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The tool has not been run on the full-size router start, and its reroute noise is not measured yet, so no full-size leakage saving is claimed and the release target is open.
+1. The tool's run on the full-size router start has not finished, so no full-size leakage saving is claimed and the release target is open.
 2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
 3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
 4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
