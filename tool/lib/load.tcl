@@ -322,9 +322,9 @@ proc rl::load::install_hooks {} {
 
     # OpenSTA crashes on reference-pin port delays once several modes are loaded. Each mode here holds one
     # scene, so the delay is moved onto the clock edge by the reference pin's clock arrival in that scene.
-    # An input launches on the late arrival for setup and the early one for hold, and an output is
-    # captured on the early arrival for setup and the late one for hold.
-    foreach {command sign late} {input_delay_cmd 1 max output_delay_cmd -1 min} {
+    # Both an input's launch and an output's capture take the late arrival for setup and the early one
+    # for hold, as OpenSTA itself takes a reference pin's arrival.
+    foreach {command sign late} {input_delay_cmd 1 max output_delay_cmd -1 max} {
         rename ::sta::set_$command ::rl::load::real_$command
         proc ::sta::set_$command {pin edge clock clock_edge reference source network side add delay} [format {
             if {$reference eq "NULL"} {
@@ -757,6 +757,9 @@ proc rl::load::read_constraints {view} {
     if {[namespace exists ::clock_arrival]} {
         set ::clock_arrival::referenced {}
     }
+    # Port budgets are measured as the SDC sets them, and sign-off measures them with its derates on,
+    # so the derates go on first as well as after
+    apply_derates $own
     set here [pwd]
     cd [rl::config::folder]
     foreach sdc [dict get [rl::config::get modes] $mode sdc] {
