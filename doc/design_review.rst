@@ -168,5 +168,6 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - The cells on the clock nets of the reference registers are untouched (``port_reference``). The Vt
        phase sets every reference-pin port delay again before each full retime once a clocked cell has
        been swapped, and if repair then finds nothing to undo, it takes back every swap of a clocked cell.
-     - ``ports.test`` (written with the code, not apart from it), and the reduced router's run in CI
+     - ``ports.test`` (written with the code) and ``ports_spec.test`` (written apart from it, from the
+       specification), and the reduced router's run in CI
 

@@ -77,11 +77,11 @@ This is the one list of what is unmet, failing, skipped or weak.
 7. Phase 1 is slow. On the reduced router, screening took 145 to 463 s and each reroute round 7 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
 8. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
 9. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
-10. `tests/unit/ports.test` was written together with the port budget code, not apart from it from the specification.
+10. `tests/unit/ports.test` was written together with the port budget code. `tests/unit/ports_spec.test` was written apart from it, from the specification, and found two faults that were then fixed: output budgets took the reference arrival on the wrong edges, and budgets were measured before the derates. Neither file covers a change of reference pick or the take-back of register swaps, which rest on phase 2's state.
 11. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s and, since the port budget fix, in setting the port delays again (about 15 s each time), which would not fit the budget's 20 minutes at full size.
 12. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 13. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
-14. The tool's own timing of port paths is pessimistic. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, but times port endpoints up to 34.6 ps worse than sign-off and never better, so moves on port paths are refused that sign-off would allow. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
+14. The tool's own timing of port paths still differs from sign-off's. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, and at the ports within 5.6 ps, where it was 34.6 ps pessimistic at outputs before the edge fix. The largest differences are at the fast corner's outputs, pessimistic for hold and optimistic for setup (where slack is over 800 ps), and we have not found their cause. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
 15. OpenSTA's `max_fanout_violation_count` crashes, so the fanout limit is checked on the nets that a move touches only.
 16. The DRT-1231 retry of the ECO route has been exercised only in a simulated case, never in a real run.
 17. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.

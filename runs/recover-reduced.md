@@ -87,3 +87,16 @@ We ran the fixed tool by hand in the same way (`-rounds 1 -threads 8 -keep_work`
 | 4. Standard-cell area | 869.61 um2 | 869.61 um2 | PASS |
 
 The first Vt batch moved the port delays three times during its repair (by -0.07, -0.02 and +0.08 ps on `node_x[2]` in func), and 36 to 40 endpoints kept failing with nothing left to blame, so the fallback took back the 82 register swaps of that batch and kept every clocked cell out from then on. That costs most of the saving on registers, which hold 42% of the start's leakage by the tool's own table: 2,829 swaps were kept against 3,495 before the fix, and the cut fell from 58.4% to 27.2%. The Vt step took 972 s against 551 s, mostly in the port delay refreshes (about 15 s each on this block). Phase 1 again kept nothing. Its round failed on func/fast hold WNS (6.48 against 6.49 ps, with 0.00 ps of WNS noise) and on nine new router markers (63 against 54).
+
+## Output budgets on OpenSTA's edges
+
+A test file written from the specification (`tests/unit/ports_spec.test`) showed that the tool took an output budget's reference arrival on the early edge for setup and the late one for hold, the reverse of OpenSTA's own handling, which sign-off uses. On the reduced start this had made the tool's port endpoints up to 34.6 ps more pessimistic than sign-off's. With the fix (commit b685bb2) the tool's start table agrees with sign-off's within 5.6 ps at ports and 0.005 ps elsewhere. The same run of the tool as above, on the fixed code, gave:
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| 1. Standard-cell leakage (sign-off, typical corner) | 8,197.7 nW | 6,130.6 nW (-25.2%) | PASS |
+| 2. Endpoints that met and now fail, WNS and TNS within the noise | 0 of 11,400 | 0 | PASS |
+| 3. Max-transition, max-capacitance, router markers, shorts, opens | 0, 0, 0, 0, 0 | 0, 0, 0, 0, 0 | PASS |
+| 4. Standard-cell area | 869.61 um2 | 869.61 um2 | PASS |
+
+The register swaps were taken back in the first batch again, and 2,557 swaps were kept. The one-at-a-time trials stop at a time budget, so their count follows the machine's load, and the cut moved between 25.2% and 27.2% over the runs of this section (26.5% in the clean-clone run of commit 72b735f).
