@@ -74,7 +74,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
 5. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
 6. The unit suite took 12 minutes (17 on a more loaded machine) against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
-7. Phase 1 is slow. On the reduced router, screening took 145 to 463 s and each reroute round 7 to 11 minutes. Projected to the full block, phase 1 alone takes 2.5 to 3.5 hours against the architecture's 91 minutes.
+7. Phase 1 is slow. On the reduced router, screening took 66 to 463 s and each reroute round 7 to 11 minutes. On the full start the screening ran 57 minutes without finishing, and the end-to-end run was stopped there (`runs/recover-full.md`), so the tool has not run end to end at full size. Screening has no time budget.
 8. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
 9. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
 10. `tests/unit/ports.test` was written together with the port budget code. `tests/unit/ports_spec.test` was written apart from it, from the specification, and found two faults that were then fixed: output budgets took the reference arrival on the wrong edges, and budgets were measured before the derates. Neither file covers a change of reference pick or the take-back of register swaps, which rest on phase 2's state.
