@@ -55,20 +55,20 @@ These are make targets run outside CI. `make router-start` rebuilds the full-siz
 
 ## Status
 
-The figures here come from the runs recorded in `runs/`: the reduced router's tool run at commit 72b735f, and the full-size start at commit 7b0be35, whose files are unchanged since, and its noise run at commit 43c71a3.
+The figures here come from the runs recorded in `runs/`: the reduced router's tool runs at commits 72b735f and b685bb2, and the full-size start at commit 7b0be35, whose files are unchanged since, and its noise run at commit 43c71a3.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
 | Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
-| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | running |
+| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | no result: both runs stopped (`runs/recover-full.md`) |
 
-Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: the tool's full-size run, so the release target of a 15% cut on the router block is neither met nor judged yet.
+Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: a full-size result, so the release target of a 15% cut on the router block is neither met nor judged yet.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The tool's run on the full-size router start has not finished, so no full-size leakage saving is claimed and the release target is open.
+1. The tool has produced no result on the full-size router start, so no full-size leakage saving is claimed and the release target is open. The end-to-end run was stopped after 57 minutes of phase 1 screening, and a run without phase 1 stopped after an hour in the Vt phase with an internal error: 24 pins that violated the slew limit at the start got slightly worse through swaps upstream of their nets, and repair blames only swaps on the failing net (`runs/recover-full.md`).
 2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
 3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
 4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
@@ -78,7 +78,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 8. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
 9. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
 10. `tests/unit/ports.test` was written together with the port budget code. `tests/unit/ports_spec.test` was written apart from it, from the specification, and found two faults that were then fixed: output budgets took the reference arrival on the wrong edges, and budgets were measured before the derates. Neither file covers a change of reference pick or the take-back of register swaps, which rest on phase 2's state.
-11. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s and, since the port budget fix, in setting the port delays again (about 15 s each time), which would not fit the budget's 20 minutes at full size.
+11. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s and, since the port budget fix, in setting the port delays again (about 15 s each time), which would not fit the budget's 20 minutes at full size. On the full start it took 47 minutes before its first repair round and about 2.5 minutes for each round after.
 12. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 13. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
 14. The tool's own timing of port paths still differs from sign-off's. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, and at the ports within 5.6 ps, where it was 34.6 ps pessimistic at outputs before the edge fix. The largest differences are at the fast corner's outputs, pessimistic for hold and optimistic for setup (where slack is over 800 ps), and we have not found their cause. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
