@@ -24,8 +24,9 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - Incremental checks keep the strict rule. A rerouted batch is allowed the block's measured noise,
        every endpoint that met must still meet, and WNS and TNS per view stay within the noise.
-     - ``acceptance.test``: ``acceptance-r1-noise-kept``, ``acceptance-r1-met-now-fails``. Back-out
-       count of the full-size run: not yet run.
+     - ``acceptance.test``: ``acceptance-r1-noise-kept``, ``acceptance-r1-met-now-fails``. No
+       full-size batch has been judged, because both full-size runs stopped first
+       (``runs/recover-full.md``).
    * - R2
      - A batch fails and the tool reads the checkpoint back. OpenROAD refuses a second database in a
        loaded session, and a router that stopped part way leaves a half-routed block in memory.
@@ -41,8 +42,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - The route step writes its database and DEF before any extraction. Extraction runs in its own
        process and its database is thrown away.
      - sign-off's routing check on the tool's result: passed on the reduced router
-       (``runs/recover-reduced.md``, and in CI by ``make router-reduced-recover``); full-size router not
-       yet run
+       (``runs/recover-reduced.md``, and in CI by ``make router-reduced-recover``); no full-size result exists yet
+       (``runs/recover-full.md``)
    * - R4
      - BUFx5 (LVT) and BUFx4f (RVT) share size, function and pin names but not pin shapes, so a swap
        without reroute leaves a via on no pin. Without the don't-use list INVx1 would also go to
@@ -52,8 +53,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        required input.
      - ``families.test``: ``families-r4-groups-share-geometry``, ``families-r4-bufx4f-bufx5``,
        ``families-r4-dont-use-never-chosen``, ``families-r4-invx1-with-list``,
-       ``families-r4-invx1-without-list``. Sign-off's routing check (opens) on the result: not yet
-       run.
+       ``families-r4-invx1-without-list``. Sign-off's routing check (opens) on the result: passed on
+       the reduced router, none at full size yet.
    * - R5
      - After a netlist drop, an old change list removes ``hold1873``, which exists again on another
        path, so the master check passes. A mismatch found late stops a replay half applied.
@@ -85,14 +86,17 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - Those nets' wires are destroyed too and the router runs once more. A second stop fails the
        batch.
-     - router stops and their recovery in the full-size run record: not yet run
+     - router stops and their recovery at full size: no reroute has run yet, since the end-to-end run
+       stopped in screening (``runs/recover-full.md``)
    * - R9
      - Three rounds of 22 minutes left 9 minutes spare, and one failed batch with halving after it gave
        160 to 204 minutes. Noise failures never shrank the queue.
      - serious
      - Phase 1 has at most three reroute rounds, retries included, and drops what remains as
        ``round_limit``. The budget counts a reload per round and comes to about 130 minutes.
-     - time per step of the full-size run against the two-hour aim: not yet run
+     - time per step at full size: screening alone ran 57 minutes without finishing and the Vt phase
+       needed 47 minutes before its first repair, so the two-hour aim is missed
+       (``runs/recover-full.md``)
    * - R10
      - The noise run rerouted only the nets that the tool touched, so the tolerance grew with the
        tool's edits and could not be fixed before the work.
@@ -100,7 +104,7 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - One noise run per block before the tool is tuned, with every signal net rerouted and no cell
        changed. Its committed figures are the bars' only tolerance.
      - the reduced router's noise run (``runs/router-noise.md``), made before the tool ran on it; the
-       full-size router's: not yet made. ``make bars-selftest`` shows the bar comparison taking its WNS
+       full-size router's, also made before any tool run on it. ``make bars-selftest`` shows the bar comparison taking its WNS
        and TNS tolerance from the noise file and failing on a missing row.
    * - R11
      - A 4,000-cell block through the flow, three reroute rounds, sign-off timing and faults that rerun
