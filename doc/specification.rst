@@ -67,6 +67,13 @@ consumed. Each trial is made in the database and timed incrementally in every sc
 breaks the acceptance rule is undone on the spot. The tool never upsizes, so standard-cell area cannot
 grow.
 
+Phase 2 also swaps whole groups at once and then retimes the design. A failing endpoint is then
+blamed on the swaps along its worst path, and a pin that breaks a slew or capacitance limit on the
+swaps on its own net. If there are none, the nets that feed the net's driver are searched, up to four
+levels and never through a clock input, because a slower cell upstream passes a worse slew on through
+cells that are never swapped, such as port buffers. The full router start has 103 slew violations,
+and there a violating pin must not get worse either.
+
 Invocation
 ----------
 

@@ -74,3 +74,21 @@ test blame-drc-far {a marker 8 um from every move blames none} -body {
     }
     rl::judge::blame $placed {1 {} 2 {}} {} {{18.0 -1.0 19.0 1.0}} {}
 } -result {}
+
+# Vt repair of a limit failure. other_reg stands as swapped in the batch under repair, while
+# other_buf, which drives the failing net, is not swapped.
+set rl::phase2::candidates [dict create other_reg [dict create original DFFHQNx1_ASAP7_75t_L]]
+set rl::phase2::current_masters [dict create other_reg DFFHQNx2_ASAP7_75t_L]
+set rl::phase2::batch_members [dict create other_reg 1]
+
+test blame-limit-upstream {a slew failure behind an unswapped buffer blames the swap that feeds it} -body {
+    rl::phase2::blame_limit [dict create pin other_cap/D]
+} -result other_reg
+
+test blame-limit-own-net {a swap on the failing net is blamed before any upstream} -body {
+    rl::phase2::blame_limit [dict create pin other_buf/A]
+} -result other_reg
+
+test blame-limit-not-through-clock {a failure whose fan-in meets the swap only on a clock net blames none} -body {
+    rl::phase2::blame_limit [dict create pin cap0/D]
+} -result {}

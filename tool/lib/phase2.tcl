@@ -938,13 +938,42 @@ proc rl::phase2::swapped_on_net {net} {
     return $found
 }
 
-# Swaps to undo for a limit failure: those on the failing pin's net
+# Swaps to undo for a limit failure: those on the failing pin's net, else those on the nets that feed
+# its driver, a level at a time. A slower cell upstream passes a worse slew on through cells that are
+# never swapped, such as port buffers, so a pin that violated at the start can get worse without any
+# swap on its own net. Clock inputs are not followed.
 proc rl::phase2::blame_limit {failure} {
     set pin [sta::find_pin [dict get $failure pin]]
     if {$pin eq "NULL"} {
         return {}
     }
-    return [swapped_on_net [$pin net]]
+    set nets [list [$pin net]]
+    set seen {}
+    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        set found {}
+        set upstream {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
+            dict set seen [get_full_name $net] 1
+            lappend found {*}[swapped_on_net $net]
+            set iterator [$net connected_pin_iterator]
+            while {[$iterator has_next]} {
+                set other [$iterator next]
+                if {![$other is_driver] || [$other is_top_level_port]} continue
+                foreach input [pins_of [$other instance] input] {
+                    if {![llength [get_property $input clocks]]} {
+                        lappend upstream [$input net]
+                    }
+                }
+            }
+            $iterator finish
+        }
+        if {[llength $found]} {
+            return [lsort -unique $found]
+        }
+        set nets $upstream
+    }
+    return {}
 }
 
 # Instances on every net of an endpoint's fan-in, sibling loads included

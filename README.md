@@ -68,7 +68,7 @@ Met: on the reduced router, all four bars of the requirements, with sign-off's e
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The tool has produced no result on the full-size router start, so no full-size leakage saving is claimed and the release target is open. The end-to-end run was stopped after 57 minutes of phase 1 screening, and a run without phase 1 stopped after an hour in the Vt phase with an internal error: 24 pins that violated the slew limit at the start got slightly worse through swaps upstream of their nets, and repair blames only swaps on the failing net (`runs/recover-full.md`).
+1. The tool has produced no result on the full-size router start, so no full-size leakage saving is claimed and the release target is open. The end-to-end run was stopped after 57 minutes of phase 1 screening, and a run without phase 1 stopped after an hour in the Vt phase with an internal error: 24 pins that violated the slew limit at the start got slightly worse through swaps upstream of their nets, and repair blamed only swaps on the failing net (`runs/recover-full.md`). Limit blame now searches the nets upstream of the driver too (`blame.test`), but the full block has not been run again with it.
 2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
 3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
 4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.

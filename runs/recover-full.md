@@ -26,7 +26,7 @@ recover_leakage: 0 endpoints and 24 pins fail, and no swap lies on their paths o
 
 Two things went wrong. The port delays moved by up to 0.22 ps with each repair round, as on the reduced block, and the register swaps were taken back after round 5. That part worked as designed and left every endpoint passing. But 24 pins kept failing the limit rule from round 3 on, and repair blames a limit failure only on swaps whose cell sits on the failing pin's net. The start has 103 slew violations of the tool's own count, and a pin that already violates may get no worse. A swap upstream of such a net slows the slew into its driver, which is not swapped (a port buffer or a clock network cell, for example), and the driver passes a slightly worse slew on. Repair has nothing on the net to undo and stops. The tool did not write a result, as it must not after an internal error.
 
-The fix is to let limit blame walk up through the driver's input nets. It is not built yet, and the full block has not produced a result.
+Limit blame now walks up through the driver's input nets, up to four levels and never through a clock input (`blame.test`: `blame-limit-upstream`, which failed on the earlier code). The full block has not been run again with it, so it has still not produced a result.
 
 | Step | Seconds |
 |---|---|
