@@ -62,7 +62,7 @@ The figures here come from the runs recorded in `runs/`: the reduced router's to
 | Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
 | Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | no result: both runs stopped (`runs/recover-full.md`) |
 
-Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof. Open: a full-size result, so the release target of a 15% cut on the router block is neither met nor judged yet.
+Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof, in hand runs (25.2% and 27.2%) and in clean-clone runs of `.ci/run` at commits 72b735f (26.5%, 81 minutes) and b685bb2 (27.1%, 76 minutes). Open: a full-size result, so the release target of a 15% cut on the router block is neither met nor judged yet.
 
 ## Known issues
 

@@ -99,4 +99,4 @@ A test file written from the specification (`tests/unit/ports_spec.test`) showed
 | 3. Max-transition, max-capacitance, router markers, shorts, opens | 0, 0, 0, 0, 0 | 0, 0, 0, 0, 0 | PASS |
 | 4. Standard-cell area | 869.61 um2 | 869.61 um2 | PASS |
 
-The register swaps were taken back in the first batch again, and 2,557 swaps were kept. The one-at-a-time trials stop at a time budget, so their count follows the machine's load, and the cut moved between 25.2% and 27.2% over the runs of this section (26.5% in the clean-clone run of commit 72b735f).
+The register swaps were taken back in the first batch again, and 2,557 swaps were kept. The one-at-a-time trials stop at a time budget, so their count follows the machine's load, and the cut moved between 25.2% and 27.2% over the runs of this section (26.5% in the clean-clone run of commit 72b735f). A clean-clone run of `.ci/run` at commit b685bb2 passed in 76 minutes with a 27.1% cut and every bar met.
