@@ -71,7 +71,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 1. The tool has produced no result on the full-size router start, so no full-size leakage saving is claimed and the release target is open. The end-to-end run was stopped after 57 minutes of phase 1 screening, and a run without phase 1 stopped after an hour in the Vt phase with an internal error: 24 pins that violated the slew limit at the start got slightly worse through swaps upstream of their nets, and repair blamed only swaps on the failing net (`runs/recover-full.md`). Limit blame now searches the nets upstream of the driver too (`blame.test`), but the full block has not been run again with it.
 2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
 3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
-4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, so CI takes well over the twenty minutes aimed at.
+4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, and a clean-clone CI run takes 76 to 81 minutes against the twenty aimed at (well inside the 180-minute limit).
 5. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
 6. The unit suite took 12 minutes (17 on a more loaded machine) against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
 7. Phase 1 is slow. On the reduced router, screening took 66 to 463 s and each reroute round 7 to 11 minutes. On the full start the screening ran 57 minutes without finishing, and the end-to-end run was stopped there (`runs/recover-full.md`), so the tool has not run end to end at full size. Screening has no time budget.
