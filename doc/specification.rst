@@ -145,6 +145,8 @@ environment. A missing key is bad input.
      - the most reroute rounds of phase 1, normally 3
    * - ``batch_fraction``
      - the share of the phase 1 queue tried in one round, normally 0.25
+   * - ``screening_minutes``
+     - optional, 10 if not given: the most minutes that phase 1 screening spends on its trials
    * - ``sram_masters``
      - optional. Empty means every macro (LEF class BLOCK) whose Liberty is the same file in every
        corner.
@@ -463,6 +465,11 @@ including the sibling loads of every rerouted net, and to every move within 5 um
 moves are dropped with the reason ``backed_out`` (or ``drc``), and the rest go back to the queue. If no
 move is blamed, the batch is split by region around the failing endpoints.
 
+Screening tries the candidates one by one, best score first, and stops when ``screening_minutes``
+have passed since its first trial. Each move left then is rejected with the reason
+``screening_budget``. On the full router a trial on detailed parasitics in all
+eight views takes more than a second, so the budget, not the candidate count, bounds the step.
+
 Phase 1 has at most ``rounds`` reroute rounds (3 on the router), retries included. Moves still waiting
 after the last round are dropped with the reason ``round_limit``.
 
@@ -608,6 +615,9 @@ least once.
    * - rejected
      - ``round_limit``
      - still waiting after the last reroute round
+   * - rejected
+     - ``screening_budget``
+     - not screened, because the screening budget (``screening_minutes``) ran out first
    * - rejected
      - ``placement``
      - the legalizer could not place it

@@ -39,3 +39,9 @@ test bad-noise-row-missing {a noise file without a row for bringup/fast min stop
     dict set broken noise [unit::spit [file join $folder noise.tsv] "[join $lines \n]\n"]
     unit::bad_verdict [unit::bad_run noise_row $broken -threads 2] {bringup/fast min}
 } -result ok
+
+test bad-screening-minutes {a screening budget of zero minutes stops the run} -body {
+    set broken $values
+    dict set broken screening_minutes 0
+    unit::bad_verdict [unit::bad_run screening_minutes $broken -threads 2] {screening_minutes}
+} -result ok

@@ -6,7 +6,7 @@ namespace eval rl::config {
     variable folder {}
     variable required {design verilog modes corners extraction_rules lef_files dont_use noise estimate_error}
     variable defaults {
-        spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 sram_masters {}
+        spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 screening_minutes 10 sram_masters {}
         derate {cell 0.05 net 0.05 single_view 0.10}
         odb {} def {} via_resistance {}
     }
@@ -198,6 +198,10 @@ proc rl::config::check {path} {
     set fraction [dict get $values batch_fraction]
     if {![string is double -strict $fraction] || $fraction <= 0 || $fraction > 1} {
         rl::input_error "$path: 'batch_fraction' must lie in (0, 1]"
+    }
+    set minutes [dict get $values screening_minutes]
+    if {![string is double -strict $minutes] || $minutes <= 0} {
+        rl::input_error "$path: 'screening_minutes' must be a number of minutes above zero"
     }
     set vias [dict get $values via_resistance]
     if {[catch {dict size $vias}]} {

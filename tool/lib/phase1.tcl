@@ -624,14 +624,32 @@ proc rl::phase1::row {candidate target outcome reason {view -} {slack -}} {
                 view $view slack_ps $slack saving_nw [dict get $candidate saving]]
 }
 
-# Pass 1: every candidate alone, each trial undone
-proc rl::phase1::screen {candidates} {
+# Pass 1: every candidate alone, each trial undone, best score first. Each move still waiting when
+# the screening budget (seconds from the first trial) has run out is rejected with the reason
+# screening_budget.
+proc rl::phase1::screen {candidates {budget_seconds 1e9}} {
+    variable unscreened 0
     set queue {}
     set rows {}
     set done {}
+    set started [clock milliseconds]
+    set seen_count 0
     foreach candidate $candidates {
         set name [dict get $candidate instance]
         if {[dict exists $done $name]} {
+            continue
+        }
+        if {[incr seen_count] % 100 == 0 && !$unscreened} {
+            puts "evaluate: $seen_count candidates screened, [llength $queue] passed,\
+                [expr {([clock milliseconds] - $started) / 1000}] s"
+        }
+        if {([clock milliseconds] - $started) / 1000.0 > $budget_seconds} {
+            if {[dict get $candidate move] eq "remove"} {
+                lappend rows [row $candidate - rejected screening_budget]
+            } else {
+                lappend rows [row $candidate [dict get $candidate target] rejected screening_budget]
+            }
+            incr unscreened
             continue
         }
         if {[dict get $candidate move] eq "remove"} {

@@ -483,6 +483,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         set own [rl::families::leakage [$master getName]]
         set saving [expr {$own - [rl::families::leakage [lindex $variants 0]]}]
         lassign [delay_and_slack $name] delay slack
+        # Known before any swap: asked after one, the clocks of a pin make the timer update at once
+        is_clocked $name
         # Each Vt step costs roughly a quarter more delay at the slow corner
         set consumed [expr {max(1.0, $delay * (pow(1.25, [llength $variants]) - 1.0))}]
         dict set candidates $name [dict create original [$master getName] variants $variants level -1 tried 0 \

@@ -26,9 +26,14 @@ rl::step::run {
     if {![file exists $queue_path]} {
         set untouched [rl::untouched::read [file join $work start untouched.tsv]]
         set candidates [rl::phase1::candidates $untouched]
-        lassign [rl::phase1::screen $candidates] queue rows
+        puts "evaluate: [llength $candidates] phase 1 candidates in\
+            [expr {([clock milliseconds] - $started) / 1000.0}] s"
+        rl::eco::record $out candidates_seconds [expr {([clock milliseconds] - $started) / 1000.0}] \
+            evaluate_result.tcl
+        lassign [rl::phase1::screen $candidates [expr {60.0 * [rl::config::get screening_minutes]}]] queue rows
         rl::report::append_candidates $candidates_path $rows
         rl::eco::record $out candidates [llength $candidates] evaluate_result.tcl
+        rl::eco::record $out unscreened $rl::phase1::unscreened evaluate_result.tcl
         rl::eco::record $out queue_start [llength $queue] evaluate_result.tcl
         set queue_start [llength $queue]
     } else {

@@ -1,0 +1,59 @@
+# The screening budget of phase 1: candidates still waiting when it runs out are rejected with
+# the reason screening_budget, best score first screened, and a run within budget has none.
+
+set run [unit::shared_run]
+set values [dict get $run values]
+set folder [unit::fresh screening]
+set work [file join $folder work]
+file mkdir $work
+file copy [file join [dict get $run work] start] [file join $work start]
+unit::spit [file join $work kept] "start\n"
+
+proc reasons {path} {
+    set counts {}
+    foreach row [lindex [unit::read_tsv $path] 1] {
+        if {[dict get $row move] ni {remove downsize}} continue
+        dict incr counts [dict get $row reason]
+    }
+    return $counts
+}
+
+# A budget of about a tenth of a second
+dict set values screening_minutes 0.002
+set config [unit::write_config [file join $folder block.cfg] $values]
+set round1 [file join $work round1]
+set status [unit::step evaluate $config $work "" $round1 1]
+set counts [reasons [file join $work candidates.tsv]]
+
+test screening-budget-rows {candidates left when the budget runs out are rejected with screening_budget} -body {
+    expr {[dict exists $counts screening_budget] && [dict get $counts screening_budget] > 0
+          && [dict get $status unscreened] == [dict get $counts screening_budget]}
+} -result 1
+
+test screening-budget-each-once {each move left by the budget has one row, and none of them was queued} -body {
+    set seen {}
+    set problems {}
+    foreach row [lindex [unit::read_tsv [file join $work candidates.tsv]] 1] {
+        if {[dict get $row reason] ne "screening_budget"} continue
+        set key [dict get $row instance]/[dict get $row move]
+        if {[dict exists $seen $key]} {
+            lappend problems "$key twice"
+        }
+        dict set seen $key 1
+    }
+    set queued [concat [lrange [split [string trim [unit::slurp [file join $work queue.tsv]]] \n] 1 end] \
+        [lrange [split [string trim [unit::slurp [file join $round1 batch.tsv]]] \n] 1 end]]
+    foreach line $queued {
+        set name [lindex [split $line \t] 0]
+        foreach move {remove downsize} {
+            if {[dict exists $seen $name/$move]} {
+                lappend problems "$name/$move queued and left by the budget"
+            }
+        }
+    }
+    set problems
+} -result {}
+
+test screening-within-budget {the shared run, screened within its ten minutes, has no screening_budget row} -body {
+    dict exists [reasons [file join [dict get $run work] candidates.tsv]] screening_budget
+} -result 0
