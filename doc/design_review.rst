@@ -24,9 +24,10 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - Incremental checks keep the strict rule. A rerouted batch is allowed the block's measured noise,
        every endpoint that met must still meet, and WNS and TNS per view stay within the noise.
-     - ``acceptance.test``: ``acceptance-r1-noise-kept``, ``acceptance-r1-met-now-fails``. No
-       full-size batch has been judged, because both full-size runs stopped first
-       (``runs/recover-full.md``).
+     - ``acceptance.test``: ``acceptance-r1-noise-kept``, ``acceptance-r1-met-now-fails``. On the full
+       router at commit 3b202cb one batch of 27 moves was judged and failed on hold: a bringup/fast
+       endpoint that met at the start fell to -0.04 ps, and endpoints that no move reached lost up to
+       2.33 ps (``runs/recover-full.md``).
    * - R2
      - A batch fails and the tool reads the checkpoint back. OpenROAD refuses a second database in a
        loaded session, and a router that stopped part way leaves a half-routed block in memory.
@@ -42,8 +43,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - The route step writes its database and DEF before any extraction. Extraction runs in its own
        process and its database is thrown away.
      - sign-off's routing check on the tool's result: passed on the reduced router
-       (``runs/recover-reduced.md``, and in CI by ``make router-reduced-recover``); no full-size result exists yet
-       (``runs/recover-full.md``)
+       (``runs/recover-reduced.md``, and in CI by ``make router-reduced-recover``) and on the full
+       router's result at commit 3b202cb, which kept only Vt swaps (``runs/recover-full.md``)
    * - R4
      - BUFx5 (LVT) and BUFx4f (RVT) share size, function and pin names but not pin shapes, so a swap
        without reroute leaves a via on no pin. Without the don't-use list INVx1 would also go to
@@ -54,7 +55,7 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - ``families.test``: ``families-r4-groups-share-geometry``, ``families-r4-bufx4f-bufx5``,
        ``families-r4-dont-use-never-chosen``, ``families-r4-invx1-with-list``,
        ``families-r4-invx1-without-list``. Sign-off's routing check (opens) on the result: passed on
-       the reduced router, none at full size yet.
+       the reduced router and on the full router's result at commit 3b202cb (``runs/recover-full.md``).
    * - R5
      - After a netlist drop, an old change list removes ``hold1873``, which exists again on another
        path, so the master check passes. A mismatch found late stops a replay half applied.
@@ -86,16 +87,18 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - serious
      - Those nets' wires are destroyed too and the router runs once more. A second stop fails the
        batch.
-     - router stops and their recovery at full size: no reroute has run yet, since the end-to-end run
-       stopped in screening (``runs/recover-full.md``)
+     - router stops and their recovery at full size: the one full-size reroute (27 moves, 1,330 s of
+       detailed routing) had no router stop, so the recovery is still exercised only in a simulated case
+       (``runs/recover-full.md``)
    * - R9
      - Three rounds of 22 minutes left 9 minutes spare, and one failed batch with halving after it gave
        160 to 204 minutes. Noise failures never shrank the queue.
      - serious
      - Phase 1 has at most three reroute rounds, retries included, and drops what remains as
        ``round_limit``. The budget counts a reload per round and comes to about 130 minutes.
-     - time per step at full size: screening alone ran 57 minutes without finishing and the Vt phase
-       needed 47 minutes before its first repair, so the two-hour aim is missed
+     - time per step at full size: the end-to-end run at commit 3b202cb with one reroute round took
+       5,050 s (84 minutes), with screening bounded at 10 minutes and detailed routing 22 minutes of
+       the round; three rounds at that rate would come to about 152 minutes, over the two-hour aim
        (``runs/recover-full.md``)
    * - R10
      - The noise run rerouted only the nets that the tool touched, so the tolerance grew with the
@@ -153,7 +156,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        start was built from, and an undecided point fails it. The start's own netlist is not proved
        against it, since the start's sign-off runs timing and layout only. It runs in
        ``make router-reduced-recover`` (CI) and ``make router-recover``, and passed on the reduced
-       router (``runs/recover-reduced.md``).
+       router (``runs/recover-reduced.md``) and on the full router's result at commit 3b202cb
+       (``runs/recover-full.md``).
    * - S4
      - Noise accepted after a reroute leaves an endpoint a little under its start slack, and every later
        Vt swap that retimes it then fails.

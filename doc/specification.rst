@@ -733,27 +733,38 @@ runs and requires each bar's expected verdict.
 Run time
 --------
 
-The aim is a full pass on the router block in about two hours on 15 cores. The figures below are
-estimates, and the first full-size run's measured figures will replace them.
+The aim is a full pass on the router block in about two hours on 15 cores. The figures below were
+measured on the full router at commit 3b202cb with one reroute round (``runs/recover-full.md``), on a
+machine shared with other runs. The estimates that they replace are in the last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 60 20 20
 
    * - Step
-     - Minutes (estimate)
+     - Minutes, measured
+     - Minutes, estimated
    * - load, link, own extraction of the start, six scenes timed
      - 10
-   * - screening for phase 1
      - 10
-   * - three reroute rounds of about 27 (reload 4, legalize 1, global route 3, detailed route 10, fill
-       and extraction 5, judge 4)
-     - 81
+   * - evaluate: reload 4, candidates 0.4, screening 10 (its budget), batch choice 1
+     - 15
+     - 10
+   * - one reroute round: route 25 (detailed route 22, DRC count 3), extraction 0.4, judge 4
+     - 29
+     - 27
    * - Vt phase, with its own reload
+     - 23
      - 20
    * - final check and writes
+     - 7
      - 8
-   * - total
+   * - total, one reroute round
+     - 84
+     - 76
+   * - total, three reroute rounds at the same rate (each later round adds an evaluate of 5 minutes
+       without screening and a round of 29)
+     - about 152
      - about 130
 
 A router stop with DRT-1231 adds about 10 minutes to its round.

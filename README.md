@@ -55,30 +55,30 @@ These are make targets run outside CI. `make router-start` rebuilds the full-siz
 
 ## Status
 
-The figures here come from the runs recorded in `runs/`: the reduced router's tool runs at commits 72b735f and b685bb2, and the full-size start at commit 7b0be35, whose files are unchanged since, and its noise run at commit 43c71a3.
+The figures here come from the runs recorded in `runs/`: the reduced router's tool runs at commits 72b735f and b685bb2, the full-size start at commit 7b0be35, whose files are unchanged since, its noise run at commit 43c71a3, and the tool's end-to-end run on it at commit 3b202cb.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
 | Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
-| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | no result: both runs stopped (`runs/recover-full.md`) |
+| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | leakage 21.5% below the start (68,026.6 to 53,407.6 nW), no endpoint worse than allowed, slew violations fewer and no new router marker, same area, netlist proved equal; Vt swaps only, since phase 1's one batch failed on hold (`runs/recover-full.md`) |
 
-Met: on the reduced router, all four bars of the requirements, with sign-off's equivalence proof, in hand runs (25.2% and 27.2%) and in clean-clone runs of `.ci/run` at commits 72b735f (26.5%, 81 minutes) and b685bb2 (27.1%, 76 minutes). Open: a full-size result, so the release target of a 15% cut on the router block is neither met nor judged yet.
+Met: the release target. On the full-size router start the tool ran end to end with one reroute round in 84 minutes (commit 3b202cb), and sign-off in a fresh process measured a cut of 21.49% with all four bars met and the netlist proved equal (`runs/recover-full.md`). On the reduced router all four bars were met in hand runs (25.2% and 27.2%) and in clean-clone runs of `.ci/run` at commits 72b735f (26.5%, 81 minutes), b685bb2 (27.1%, 76 minutes) and 3b202cb (86 minutes on a machine shared with the full-size run). Open: the items below, chiefly phase 1, which has kept no move on either block, and the register swaps lost to moving port budgets.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The tool has produced no result on the full-size router start, so no full-size leakage saving is claimed and the release target is open. The end-to-end run was stopped after 57 minutes of phase 1 screening, and a run without phase 1 stopped after an hour in the Vt phase with an internal error: 24 pins that violated the slew limit at the start got slightly worse through swaps upstream of their nets, and repair blamed only swaps on the failing net (`runs/recover-full.md`). Limit blame now searches the nets upstream of the driver too (`blame.test`), but the full block has not been run again with it.
+1. The full-size result rests on one end-to-end run with one reroute round (commit 3b202cb), not the three rounds that `make router-recover` runs by default; a three-round run has not been made. Two earlier full-size runs stopped, one in screening without a time budget and one on an internal error in limit blame, and both faults were fixed before this run (`runs/recover-full.md`).
 2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
-3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`).
-4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, and a clean-clone CI run takes 76 to 81 minutes against the twenty aimed at (well inside the 180-minute limit).
+3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`). Sign-off fails the full-size result on the same two checks: 76, 52 and 99 slew pins at SS, TT and FF (88, 71 and 102 at the start, same worst pin) and the same port skew (`runs/recover-full.md`).
+4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, and a clean-clone CI run takes 74 to 86 minutes against the twenty aimed at (well inside the 180-minute limit).
 5. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
 6. The unit suite took 12 minutes (17 on a more loaded machine) against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
-7. Phase 1 is slow. On the reduced router, screening took 66 to 463 s and each reroute round 7 to 11 minutes. On the full start the screening ran 57 minutes without finishing, and the end-to-end run was stopped there (`runs/recover-full.md`), so the tool has not run end to end at full size. Screening has no time budget.
-8. Phase 1 kept no move on the reduced router. Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
-9. Register Vt swaps are mostly lost. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
+7. Phase 1 is slow. A full-size screening trial takes about 2 s, so its 10-minute budget timed 306 of 3,638 candidate moves and rejected 3,219 as `screening_budget`. The one full-size reroute round took 29 minutes, 22 of them in detailed routing of 27 moves. On the reduced router, screening took 66 to 463 s and each reroute round 7 to 11 minutes.
+8. Phase 1 kept no move on either block. On the full router its one batch of 27 moves failed on hold: a bringup/fast endpoint that met at the start fell to -0.04 ps (WNS 0.48 ps at the start), SRAM write-data pins lost 0.1 to 0.3 ps of hold slack, and endpoints that no move reached lost up to 2.33 ps through the reroute alone (`runs/recover-full.md`). On the reduced router: Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
+9. Register Vt swaps are mostly lost. On the full router 6,188 candidates on clocked cells stayed at their start Vt as `port_reference`, and LVT cells still hold 79% of the result's leakage. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
 10. `tests/unit/ports.test` was written together with the port budget code. `tests/unit/ports_spec.test` was written apart from it, from the specification, and found two faults that were then fixed: output budgets took the reference arrival on the wrong edges, and budgets were measured before the derates. Neither file covers a change of reference pick or the take-back of register swaps, which rest on phase 2's state.
-11. The Vt phase took 16 minutes on the reduced router's 6,268 cells, mostly in one-at-a-time trials of about 0.3 s and, since the port budget fix, in setting the port delays again (about 15 s each time), which would not fit the budget's 20 minutes at full size. On the full start it took 47 minutes before its first repair round and about 2.5 minutes for each round after.
+11. The Vt phase took 23 minutes on the full start, against 20 estimated, after a fix: it had asked after every swap whether the cell was clocked, which brought the clock arrivals up to date each time and took 50 minutes before the first repair round (`runs/recover-full.md`). On the reduced router it took 16 minutes, mostly in one-at-a-time trials of about 0.3 s and in setting the port delays again. On the full start no one-at-a-time trial ran, because the phase's 15-minute budget for them had passed before the batches ended.
 12. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 13. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
 14. The tool's own timing of port paths still differs from sign-off's. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, and at the ports within 5.6 ps, where it was 34.6 ps pessimistic at outputs before the edge fix. The largest differences are at the fast corner's outputs, pessimistic for hold and optimistic for setup (where slack is over 800 ps), and we have not found their cause. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
@@ -87,3 +87,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 17. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
 18. The small block's noise figures are test inputs made up for the unit tests, not measured.
 19. Sign-off's function and logic checks (coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) have not been run on the router block; routine runs use `--only timing,layout`.
+20. The tool's own leakage figures differ from sign-off's on the full router: 64,777.2 to 50,362.0 nW (22.25%) against sign-off's 68,026.6 to 53,407.6 nW (21.49%). The cause has not been looked into; item 5 is a different and smaller gap, in the family table's figures for ICG cells. The bars use sign-off's figures.

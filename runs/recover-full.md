@@ -32,3 +32,70 @@ Limit blame now walks up through the driver's input nets, up to four levels and 
 |---|---|
 | start | 490 |
 | vt, up to the stop | 3,677 |
+
+## Vt phase profile, and the fix that followed
+
+Before rerunning, we profiled the Vt phase on the full start (the start step's database from the run above, loaded as the Vt step loads it, timed by a throwaway script). Per candidate, the estimate took 0.17 ms once timing was up to date, `replace_cell` 0.04 ms, and asking whether a swapped cell's pins carry a clock 17.6 ms. The swap loop asked that after every swap, and each such query brought the clock arrivals up to date. Whether a cell is clocked is now found for every candidate before any swap (commit 3b202cb).
+
+A run of the Vt phase alone at commit b5d2967 (before that fix; `-phases '2 3'`, started at 06:59 on a machine shared with the runs below) showed the cost: its first batch line came 50 minutes after the candidate count, and its first repair round 2.3 minutes after that. It finished without error (exit 0) after about 98 minutes. Its result was not signed off, since the end-to-end run below finished soon after it.
+
+## End-to-end run at commit 3b202cb
+
+`make router-recover ROUTER_ROUNDS=1 RECOVER_FLAGS=-keep_work NUM_CORES=15`, started on 2026-12-22 at 07:27 on a machine shared with the Vt-only run above and a clean-clone CI run. Phase 1 screening now stops after its budget of 10 minutes. The tool ran end to end in 5,050 s and exited 0; sign-off of the result in a fresh process (`--only timing,layout,equiv`) and the bar comparison followed.
+
+| Step | Seconds | Estimate in the specification (s) |
+|---|---|---|
+| start (load, own extraction, six scenes) | 580 | 600 |
+| evaluate (load 233, candidates 25, screening 627, batch choice 59) | 919 | 600 |
+| route (detailed route 1,330, DRC check 159) | 1,507 | |
+| extract | 24 | |
+| judge | 216 | |
+| reroute round, together | 1,747 | 1,620 |
+| vt (load and swaps) | 1,362 | 1,200 |
+| final | 441 | 480 |
+| total | 5,050 | about 7,800 with three rounds |
+
+With one reroute round the run took 84 minutes, inside the two-hour aim. Three rounds at this rate would come to about 152 minutes, each later round adding an evaluate of about 5 minutes without screening and a reroute round of 29.
+
+Phase 1: 3,638 candidates. In its 10 minutes screening reached 419 of them, timed 306 moves (the rest were second moves of instances already queued) and passed 191. The other 3,219 moves were rejected as `screening_budget`. The batch held 27 moves (9 removals, 18 downsizes), spread over the die. It was rerouted with no router stop (no DRT-1231) and no new router marker, and failed the judge on 68 failures, all in hold. The first of them, from the judge's verdict (view and analysis, endpoint, rule, slack now, slack at the start, in ps):
+
+```
+timing bringup/fast min - wns -0.04 0.48
+timing bringup/slow min - wns 14.04 14.71
+timing func/slow min - wns 30.28 30.78
+timing bringup/fast min u_ni.u_reorder_buffer.bank[2].u_bank.slice[0].u_ram/wd_in[22] sram 37.31 37.54
+timing bringup/fast min u_switch.output_port[0].channel[3].credits[1]$_DFF_PN0_/D met -0.04 0.00
+```
+
+A bringup/fast hold endpoint that met at the start fell to -0.04 ps, and hold slack at SRAM write-data pins fell by 0.1 to 0.3 ps, which the SRAM rule forbids. The judge measured how far the screening estimate was off: endpoints downstream of a move lost up to 10.81 ps of setup and 1.74 ps of hold slack, and endpoints that no move reached lost up to 1.97 ps of setup and 2.33 ps of hold slack through the reroute alone. Nine moves were blamed and dropped as `backed_out`. With one round allowed, the 18 others and the 164 still queued were dropped as `round_limit`. Phase 1 kept nothing.
+
+Vt phase: 26,650 candidates. The first batch of 14,218 came 5 s after the candidate count, where the run above took 50 minutes. Repair needed 7 rounds for that batch, with the register swaps taken back after round 5 as before (1,808 swaps, the port delays having moved by up to 0.22 ps), 3 and 2 rounds for the two middle batches, and 15 for the last batch of 11,332. No limit failure was left, the upstream limit blame having cleared the pins that had stopped the earlier run. 11,327 swaps were kept. Of the candidates left, 8,333 were rejected for timing, 6,188 as `port_reference`, 516 as `sram_path` and 286 for limits.
+
+The tool's summary gave 64,777.2 nW before and 50,362.0 nW after (22.25%), on its own Liberty sums.
+
+Sign-off of the result and the bars (`scripts/compare_bars.tcl` against the start's sign-off and `tests/cases/router/noise.tsv`):
+
+```
+bar 1 leakage    PASS  standard-cell leakage 68026.6207 -> 53407.5749 nW, 21.49% below the start (at least 15%), macros 1546799.9037 -> 1546799.9037 nW left out, from sign-off's power table at corner TT
+bar 2 timing     PASS  8 views and analyses, 64640 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 522 -> 454, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 5430.66 -> 5430.66 um2 (+0.00%)
+4 passed, 0 failed
+```
+
+Sign-off's own verdict stays FAIL on the two checks that the start fails as well: slew (76, 52 and 99 pins over at SS, TT and FF, against 88, 71 and 102 at the start, with the same worst pin) and bringup's core_clk port skew (86 ps against 65 ps). Its equivalence check proved the result's netlist equal to the synthesized netlist (6 of 6 items), and placement, routing, parasitics, slack, corners, power, ir, constrained, exceptions and sdc passed.
+
+| Flavour | Cells, start | Leakage at start (nW) | Cells, result | Leakage in result (nW) |
+|---|---|---|---|---|
+| LVT | 27,928 | 51,718.1 | 17,190 | 42,292.4 |
+| RVT | 8,306 | 870.2 | 19,374 | 1,919.9 |
+| SLVT | 840 | 15,438.3 | 510 | 9,195.2 |
+| total | 37,074 | 68,026.6 | 37,074 | 53,407.6 |
+
+(sign-off's typical-corner power table, by `scripts/flow/leakage_summary.tcl`)
+
+The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
+
+![result placement](recover-full-placement.png)
+
+What this run leaves open: phase 1 kept no move, because the reroute of 27 moves cost up to 2.33 ps of hold slack at endpoints that no move reached and the start's bringup/fast hold WNS is only 0.48 ps; 6,188 clocked candidates (registers among them) were left at their start Vt because their swaps move the port budgets; and LVT cells still hold 79% of the leakage.
