@@ -8,3 +8,8 @@ include $(ROUTER_FLOW)/flow.mk
 export DIE_AREA  = 0 0 115.32 140.4
 export CORE_AREA = 2.16 2.16 113.16 138.24
 export PLACE_DENSITY = 0.60
+
+# global route
+# Setup repaired back to 100 ps after power recovery, the middle of the 65 to 130 ps window
+# less what detailed routing lost on the first full-size start (runs/router-start.md)
+export ROUTER_POST_RECOVERY_SETUP_MARGIN = 100
