@@ -4,6 +4,8 @@
 ROUTER_CASE := tests/cases/router
 RECOVER_THREADS ?= $(NUM_CORES)
 ROUTER_ROUNDS ?= 3
+# CI gives the reduced router one round; the release gives it the default three
+REDUCED_ROUNDS ?= 1
 RECOVER_FLAGS ?=
 
 # $(1) build folder, $(2) tool configuration, $(3) sign-off configuration, $(4) noise file, $(5) reroute rounds
@@ -26,4 +28,4 @@ router-recover:
 	$(call router_recover,build/router,$(ROUTER_CASE)/recover.cfg,signoff/router.toml,$(ROUTER_CASE)/noise.tsv,$(ROUTER_ROUNDS))
 
 router-reduced-recover:
-	$(call router_recover,build/router-reduced,$(ROUTER_CASE)/recover-reduced.cfg,signoff/router-reduced.toml,$(ROUTER_CASE)/noise-reduced.tsv,1)
+	$(call router_recover,build/router-reduced,$(ROUTER_CASE)/recover-reduced.cfg,signoff/router-reduced.toml,$(ROUTER_CASE)/noise-reduced.tsv,$(REDUCED_ROUNDS))

@@ -1,0 +1,39 @@
+# Release: both router blocks from committed files and an empty build folder. Each block's start
+# goes through the stock flow and sign-off, its reroute noise is measured, the tool runs with its
+# default settings and sign-off judges the result with the four bars. Sign-off then runs whole,
+# without --only, on the full router's start and result. A failed step stops the release, and
+# scripts/release_summary.tcl fails on any missing figure.
+
+RELEASE_OUT := build/release
+RELEASE_STEPS := router-start router-start-signoff router-noise router-recover release-full-signoff \
+    router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-recover
+
+.PHONY: release release-full-signoff
+release:
+	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
+	git rev-parse HEAD > $(RELEASE_OUT)/commit
+	git status --porcelain --untracked-files=no > $(RELEASE_OUT)/changes
+	for step in $(RELEASE_STEPS); do \
+	    start=$$SECONDS; echo "release: $$step"; \
+	    $(MAKE) --no-print-directory $$step REDUCED_ROUNDS=3 > $(RELEASE_OUT)/$$step.log 2>&1; status=$$?; \
+	    printf '%s\t%d\t%d\n' $$step $$((SECONDS - start)) $$status >> $(RELEASE_OUT)/times.tsv; \
+	    if [ $$status -ne 0 ]; then tail -30 $(RELEASE_OUT)/$$step.log; echo "release: $$step failed"; exit 1; fi; \
+	done
+	tclsh scripts/release_summary.tcl $(RELEASE_OUT) $(RELEASE_OUT)/summary.md
+	cat $(RELEASE_OUT)/summary.md
+
+# Every sign-off check on the full router's start and result. The decks read a GDS, so the
+# result's is streamed from the tool's final DEF as the flow streams the start's. Sign-off's
+# verdict (exit 1) does not stop the step, since the start's own misses are listed, but a
+# configuration error (exit 2) or a missing report does.
+release-full-signoff:
+	test -f build/router/result/final.def || { echo "release-full-signoff: run router-recover first"; exit 1; }
+	scripts/flow/stream_gds.sh $(ROUTER_FLOW)/config.mk build/router build/router/result/final.def \
+	    build/router/result/final.gds
+	status=0; signoff run signoff/router.toml -j $(NUM_CORES) --out build/router/signoff-start-full \
+	    || status=$$?; [ $$status -le 1 ]
+	status=0; signoff run signoff/router.toml -j $(NUM_CORES) -D final=build/router/result/final \
+	    --out build/router/signoff-result-full || status=$$?; [ $$status -le 1 ]
+	tclsh scripts/flow/signoff_diff.tcl build/router/signoff-start-full build/router/signoff-result-full \
+	    > build/router/signoff-full-diff.txt
+	cat build/router/signoff-full-diff.txt
