@@ -1,0 +1,647 @@
+recover_leakage user guide
+==========================
+
+``recover_leakage`` takes an ASAP7 block that the stock flow has placed, routed and extracted, and
+hands back the same block with less standard-cell leakage. It swaps cells to a less leaky Vt variant
+with the same layout, downsizes cells to a smaller drive of the same family and Vt, and removes
+buffers and hold cells that routed delay has made pointless. Every move is judged in every mode at
+the slow and fast corners with sign-off's derates, so the result keeps the start's timing within the
+block's measured reroute noise, and its electrical limits, placement, router DRC count and area. This
+guide is written for the owner of a block other than the router test block. The rules behind each
+decision are in the specification, and the guide names its sections rather than repeating them.
+
+What the tool does to a block
+-----------------------------
+
+A run has three phases, and every step of them runs in a fresh OpenROAD process.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Phase
+     - What happens to the block
+   * - 1
+     - Buffers and hold cells are removed and cells are downsized. Each candidate is first tried
+       alone with incremental timing on estimated parasitics (screening). Those that pass go in
+       batches through legalization, an ECO route, a new extraction and a full retime. A batch that
+       breaks a rule is not kept, and the moves blamed for it are dropped.
+   * - 2
+     - Cells go to the least leaky Vt variant that timing allows, on the parasitics of the kept
+       database. No wire moves.
+   * - 3
+     - The result is loaded afresh, extracted and checked against the start in every view, for the
+       electrical limits, the router DRC count, placement and area.
+
+A swap or a downsize replaces the master of an instance and keeps its name. A removal connects the
+loads of a buffer to the net that drives it and deletes the buffer and its output net. No cell with
+signal pins is added, no instance is renamed and the standard-cell area never grows. Fill is removed
+before a rerouted batch is legalized and placed again after its route. The input database is only
+read.
+
+What the tool needs from the block
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Input
+     - What is needed
+   * - Routed database
+     - the block after detailed routing, as ``.odb`` (or DEF with its LEFs). It must be flat, and its
+       top block must carry the configuration's ``design`` name.
+   * - Netlist
+     - the Verilog written with that database. Every instance with signal pins must be in it with the
+       same master. Taps, fill and decap may be listed or left out.
+   * - Constraints
+     - one SDC per mode (a mode may have several files). Each must read cleanly at every corner and
+       define at least one clock.
+   * - Liberty
+     - a set for each of the slow, fast and typical corners, holding every Vt flavour that the tool
+       may choose and each macro's single Liberty file
+   * - Extraction rules
+     - the OpenRCX rules file that sign-off uses, and the via resistances that sign-off sets on the
+       cut layers, because the ASAP7 technology LEF states none
+   * - LEF
+     - the technology LEF first, then the LEF of every cell flavour and of every macro. The routed
+       database holds only the libraries that the flow read, so a flavour whose LEF is not listed
+       cannot be chosen.
+   * - Don't-use list
+     - the flow's own list of cell patterns. ASAP7 Liberty marks no cell dont_use, and without the
+       list INVx1 would go to INVxp33.
+   * - Keep list
+     - optional patterns of instances and nets to leave alone, in addition to dont_touch
+   * - Noise figures
+     - the block's reroute noise, measured once on its start (see `Reroute noise`_)
+
+Parasitics are normally not given, and the tool extracts the start itself with the rules above, as
+sign-off does. A cell whose timing arcs differ between the slow and fast Liberty cannot be timed in one
+session. In the kit these are the RVT XOR, XNOR and half adder at the fast corner, so a start that
+uses one of them is refused as bad input, and none of them is ever chosen as a target.
+
+Each SDC is read once for every view, with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE``
+set as global variables and in the environment. Every real clock is propagated. The tool ignores
+``set_clock_latency`` on a pin, as sign-off does, and takes any SDC derate that is weaker than the
+configuration's up to it.
+
+The tool needs ``openroad`` and ``tclsh`` on the path, and ``FLOW_HOME`` and ``PDK_ROOT`` in the
+environment when the configuration names them.
+
+Configuration
+-------------
+
+The configuration is a Tcl file of ``set`` commands. It is read in a safe interpreter that allows
+only ``set NAME VALUE`` with a plain name, ``file join``, and variables set earlier in the same file,
+so helper variables such as the router's ``lib`` and ``lef`` are fine. ``$FLOW_HOME`` and
+``$PDK_ROOT`` come from the environment. Relative paths are taken from the configuration file's
+folder, and the SDCs are read with that folder as the working directory. The router's
+``tests/cases/router/recover.cfg`` is a complete example for a block with two modes, three Vt
+flavours and SRAMs. The unit tests' ``tests/cases/small/block.cfg`` gives LVT and RVT only and leaves
+``spef``, ``via_resistance``, ``sram_masters`` and ``screening_minutes`` at their defaults. We find it
+easiest to copy the router's file and change the design, database, netlist, modes, macro files and
+noise file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 35 14 34
+
+   * - Key
+     - Meaning
+     - Default
+     - Check
+   * - ``design``
+     - the top block's name
+     - required
+     - a plain name, equal to the database's block name
+   * - ``odb``
+     - the routed database, never written to
+     - empty
+     - either ``odb`` or ``def`` must be given, not both. The file must be readable and hold a flat
+       block.
+   * - ``def``
+     - the routed DEF, read after ``lef_files``, instead of ``odb``
+     - empty
+     - as for ``odb``
+   * - ``verilog``
+     - the netlist
+     - required
+     - readable, has a module named ``design``, and matches the database instance for instance
+   * - ``modes``
+     - each mode as ``NAME {sdc FILES}``, for example ``func {sdc flow/func.sdc}``
+     - required
+     - at least one mode, plain names, every SDC readable. At load each SDC must read at every
+       corner and define a clock, and it must not change while the tool runs.
+   * - ``corners``
+     - each corner as ``NAME {role ROLE liberty FILES}``, the role being ``slow``, ``fast`` or
+       ``typical``
+     - required
+     - plain names, at least one slow and one fast corner, exactly one typical corner, every file
+       readable. Every instance with signal pins needs a Liberty view in every corner.
+   * - ``spef``
+     - given parasitics as ``CORNER FILE`` pairs
+     - empty (the tool extracts)
+     - if given, a file for every slow and fast corner, readable, and no loaded net left unannotated
+   * - ``extraction_rules``
+     - the OpenRCX rules file
+     - required
+     - readable
+   * - ``via_resistance``
+     - resistance per cut layer as ``LAYER OHMS`` pairs, set before every extraction
+     - empty
+     - numbers of zero or more, each layer a cut layer of the technology
+   * - ``lef_files``
+     - technology LEF first, then cell and macro LEFs
+     - required
+     - not empty, every file readable
+   * - ``dont_use``
+     - glob patterns of masters that are never chosen
+     - required
+     - present. An empty list is accepted, so the flow's list must be copied in.
+   * - ``keep_instances``
+     - glob patterns of instance names to leave alone
+     - empty
+     - none
+   * - ``keep_nets``
+     - glob patterns of net names whose every connected cell is left alone
+     - empty
+     - none
+   * - ``sram_masters``
+     - masters that the SRAM hold rule covers and that get the single-view derate
+     - empty, meaning every macro (LEF class BLOCK) with one Liberty file for all corners
+     - none
+   * - ``noise``
+     - the block's noise file
+     - required
+     - readable, the exact header, five tab-separated fields a row, analysis ``max`` or ``min``,
+       shifts of zero or more, and a row for every view of a slow or fast corner in both analyses
+   * - ``estimate_error``
+     - the screening estimate's error in ps, as ``{max PS min PS}``
+     - required
+     - both numbers of zero or more
+   * - ``derate``
+     - early and late derates as ``{cell F net F single_view F}``
+     - ``{cell 0.05 net 0.05 single_view 0.10}``
+     - none below the default, which is sign-off's. An SDC derate can make timing harder, never easier.
+   * - ``rounds``
+     - the most phase 1 reroute rounds, overridden by ``-rounds``
+     - 3
+     - a whole number of zero or more
+   * - ``batch_fraction``
+     - the share of the first screened queue tried in one round
+     - 0.25
+     - above 0 and at most 1
+   * - ``screening_minutes``
+     - the time that phase 1 screening may spend on its trials
+     - 10
+     - above 0
+
+Patterns are matched with Tcl's ``string match`` on names without escapes, so a literal bracket in a
+pattern must be written ``\[``. Any command other than ``set`` and ``file join``, a missing required
+key or a failed check stops the run as bad input.
+
+``estimate_error`` has no measured figure for a new block until its first phase 1 round. The router's
+figures, 14.0 ps for ``max`` and 3.5 ps for ``min``, come from the reduced router's first round
+(specification, section Guard band and noise). The judge step writes the estimate's error of every
+round to ``work/roundN/estimate_error.tsv``, which ``-keep_work`` keeps. Note that the figure also
+raises the floor of the Vt phase, so a larger one than needed costs swaps.
+
+Reroute noise
+-------------
+
+A rerouted batch moves wires that no move touched, so the tool allows every endpoint of such a batch
+to lose up to the block's reroute noise, and the release bars allow the same figures. We measure them
+once per block, on its start and before the tool is tuned on the block, so that they cannot grow with
+what the tool does (specification, section Noise allowance). The measurement routes every
+signal and clock net of the start again with no cell change, and compares sign-off's timing of that
+layout with sign-off's timing of the start. For the router these are the steps of ``make
+router-noise`` in ``mk/router.mk``:
+
+1. Sign the start off in a fresh process:
+   ``signoff run CONFIG --only timing,layout --out START_RUN`` (``make router-start-signoff``).
+2. Route it again:
+   ``ODB=START.odb OUT=NOISE_DIR openroad -threads N -no_init -exit scripts/flow/noise_reroute.tcl``.
+   The script opens an incremental global route, destroys the wires of every signal and clock net,
+   closes the global route and runs ``detailed_route`` on the whole block, once more if it stops. It
+   checks that the instance count has not changed and writes ``final.odb`` and ``final.def`` before
+   any extraction. It uses the ASAP7 platform's routing layers (M2 to M7, clocks on M4 to M7).
+3. Sign the rerouted layout off:
+   ``signoff run CONFIG -D final=NOISE_DIR/final --only timing,routing --out NOISE_RUN``. Sign-off's
+   exit code 1, for a failed check that the start may fail as well, does not stop the measurement,
+   and exit code 2 does.
+4. Compare: ``tclsh scripts/flow/noise_shift.tcl START_RUN NOISE_RUN noise.tsv "RUN NAME"``. It reads
+   both runs' ``sta.tsv`` files endpoint by endpoint and writes the noise file, whose first line
+   names the run.
+
+``noise_shift.tcl`` lists the router's views (modes ``func`` and ``bringup``, with sign-off's corner
+names SS and FF for the tool's ``slow`` and ``fast``), so that list must be given the block's own
+views first. The script stops with an error when a timing file is missing or cut off, or when the two
+runs differ in their endpoints. Each figure is a loss from start to reroute, and a gain counts as no
+loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Meaning and use
+   * - ``endpoint_shift_ps``
+     - the largest slack loss of any endpoint in the view and analysis. It is ``n`` of the acceptance
+       rule, the allowance of every endpoint after a reroute, and part of the floor.
+   * - ``wns_shift_ps``
+     - the loss of the view's worst slack. After a reroute, and in phase 3, the view's worst slack
+       may fall by no more than this.
+   * - ``tns_shift_ps``
+     - the loss of the view's total negative slack, used the same way for TNS
+
+A view whose worst slack did not move in the noise run has a WNS shift of 0.00 ps, and then a batch
+may not lower that view's worst slack at all. On the reduced router a batch failed for that reason
+on 0.31 ps of func/slow setup (run at commit 97e2ebc, ``runs/recover-reduced.md``). The full router's
+noise run of 2026-12-22 spent 39 minutes in detailed routing at 8 threads, and the reduced router's of
+2026-12-21 spent 12 minutes 23 seconds at 5 threads (``runs/router-noise.md``).
+
+Running the tool
+----------------
+
+::
+
+   tool/recover_leakage -config BLOCK.cfg -out DIR [-rounds N] [-threads N] [-phases {1 2 3}] [-keep_work]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Option
+     - Effect
+   * - ``-config FILE``
+     - the block's configuration (required)
+   * - ``-out DIR``
+     - the result folder (required). Earlier results in it are deleted once the command line has been
+       read, even when the configuration or the design then turns out to be bad input.
+   * - ``-rounds N``
+     - the most phase 1 reroute rounds, instead of the configuration's ``rounds``. ``-rounds 0`` skips
+       phase 1.
+   * - ``-threads N``
+     - passed to every OpenROAD process as ``-threads N``. The default is every core of the machine.
+   * - ``-phases LIST``
+     - the phases to run, a list of 1, 2 and 3. Without 2 the kept database passes through unchanged.
+       Without 3 there is no final check and no ``summary.txt``, and the parasitics come from a plain
+       extraction of the result.
+   * - ``-keep_work``
+     - keeps ``DIR/work``, with a folder per step holding its log, batch, verdict and slack tables.
+       Without it the folder is removed at the end of a finished run. It stays after an internal
+       failure and is removed after bad input.
+
+Phase 1 stops early when no batch can be formed or the queue runs empty. Each round after the first
+takes its batch from the queue without screening again. The router's configuration allows three
+rounds, and CI runs one. Every round that a full-size run adds costs about 34 minutes at the rate of
+the run below (specification, section Run time).
+
+A finished run leaves these files in ``DIR``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``changes.tcl``
+     - the kept changes in order, headed by the start's fingerprint, for ``replay_changes``
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - the edited block, written before its last extraction
+   * - ``parasitics/CORNER.spef``
+     - the last extraction
+   * - ``candidates.tsv``
+     - every candidate with its move, outcome and reason
+   * - ``summary.txt``
+     - the before-and-after figures and the time of every step
+
+The tool's own phase 3 check is not the release judgement. ``make router-recover`` (``mk/recover.mk``)
+shows the sequence for the router: the result is signed off in a fresh process with
+``signoff run CONFIG -D final=DIR/final --only timing,layout,equiv``, and ``scripts/compare_bars.tcl``
+compares that run with the start's sign-off run, with the noise file as the only tolerance
+(specification, section Release bars).
+
+Cost
+~~~~
+
+The table gives the time of every step in two recorded runs, each on a machine shared with other runs.
+The full router (37,074 cells) ran end to end at commit 3b202cb with one reroute round and 15 threads
+(``make router-recover ROUTER_ROUNDS=1 RECOVER_FLAGS=-keep_work NUM_CORES=15``,
+``runs/recover-full.md``). The reduced router ran at commit 97e2ebc with ``-rounds 1 -threads 6``
+(``runs/recover-reduced.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Full router (s)
+     - Reduced router (s)
+   * - start: load, checks, own extraction, every scene timed
+     - 580
+     - 140
+   * - evaluate: reload, candidates, screening, batch choice
+     - 919
+     - 204
+   * - route
+     - 1,507
+     - 491
+   * - extract
+     - 24
+     - 2
+   * - judge
+     - 216
+     - 76
+   * - vt
+     - 1,362
+     - 972
+   * - final
+     - 441
+     - 142
+   * - total
+     - 5,050
+     - 2,027
+
+In the full-size run, evaluate spent 233 s loading, 25 s finding 3,638 candidate moves, 627 s
+screening and 59 s choosing the batch, and route spent 1,330 s in detailed routing of 27 moves and 159 s
+in its DRC check. A screening trial there takes about 2 s, so the 10-minute budget timed 306 moves and
+left 3,219 as ``screening_budget``. Three rounds at the same rate would take about 152 minutes, over
+the two-hour aim (specification, section Run time). The Vt phase tries the candidates that its
+batches left one at a time only within 15 minutes of its start, so its result varies with the
+machine's load. On the reduced router the cut measured by sign-off moved between 25.2% and 27.2% over
+the runs recorded in ``runs/recover-reduced.md``.
+
+No recorded run has measured the tool's memory.
+
+Reading the results
+-------------------
+
+summary.txt
+~~~~~~~~~~~
+
+``summary.txt`` has one figure or group per line after a fixed label, so that a script can read it.
+It is written by phase 3 and holds the tool's own figures, not sign-off's. A line that broke the
+phase 3 rule ends in ``FAIL``, and the run then exits with code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Line
+     - Content
+   * - ``design``, ``start_fingerprint``
+     - the block and the fingerprint of its start database
+   * - ``leakage_start_nw``, ``leakage_final_nw``, ``leakage_saving_pct``
+     - standard-cell leakage at the typical corner by the tool's timer, macros left out
+   * - ``std_cell_area_start_um2``, ``std_cell_area_final_um2``
+     - standard-cell area, without macros, taps, fill and decap. Fails if it grew.
+   * - ``view V A wns_start_ps ... failing_final N``
+     - one line per view and analysis with the worst slack, TNS and failing endpoint count at the
+       start and in the result. Fails if the result breaks the batch rule against the start, with the
+       noise allowed (specification, section Acceptance rule).
+   * - ``max_transition_start N final N``, likewise ``max_capacitance``, ``max_fanout``
+     - pins that violate the limit in some view. Fails if a pin gained a violation or got worse, or if
+       the count rose.
+   * - ``router_drc_start N final N``
+     - markers of the tool's own router DRC check. Fails if the count rose.
+   * - ``check_placement``
+     - ``clean``, or the number of report lines, which fails
+   * - ``moves vt N downsize N remove N``
+     - kept moves by kind
+   * - ``rounds N  backed_out N  router_stops N``
+     - reroute rounds run, moves dropped as ``backed_out``, and router stops with DRT-1231
+   * - ``step NAME SECONDS``
+     - one line per step process, in order
+   * - ``total_seconds``
+     - the whole run
+   * - ``note TEXT``
+     - for example the number of instances with variants that were never considered because a phase
+       was left out
+
+The tool's leakage and marker counts are not sign-off's. On the full router the tool gave 64,777.2 nW
+before and 50,362.0 nW after (22.25%), where sign-off measured 68,026.6 and 53,407.6 nW (21.49%), in
+the run at commit 3b202cb. Its own check counted 310 router markers on the full start, where
+sign-off's routing check found none (``runs/recover-full.md``). The bars use sign-off's figures.
+
+candidates.tsv
+~~~~~~~~~~~~~~
+
+``candidates.tsv`` is tab-separated with a header. Every instance with signal pins appears at least
+once in a run with phase 3, and an instance appears once for each move that was considered for it,
+so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the instance name
+   * - ``master``
+     - its master at the start
+   * - ``move``
+     - ``vt``, ``downsize``, ``remove``, or ``none`` for an instance left out before any move
+   * - ``target``
+     - the new master of a ``vt`` or ``downsize`` move, else ``-``. For a kept Vt swap it is the variant
+       kept, which need not be the least leaky one.
+   * - ``outcome``
+     - ``kept``, ``rejected`` or ``untouched``
+   * - ``reason``
+     - one code of the table below
+   * - ``view``
+     - the view that decided, as ``MODE/CORNER``. A phase 1 limit failure gives the corner only, and
+       ``-`` means no single view.
+   * - ``slack_ps``
+     - the slack that decided, in ps with two decimals. It is the failing endpoint's slack, or the
+       worst slack through the cell where the move was refused before any trial. Otherwise ``-``.
+   * - ``saving_nw``
+     - typical-corner leakage that the move saved, or would have saved, in nW. ``-`` for untouched
+       rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 17 38 35
+
+   * - Outcome
+     - Reason
+     - Meaning
+     - What the block owner can do
+   * - kept
+     - ``applied``
+     - the move is in the result
+     -
+   * - untouched
+     - ``clock_network``
+     - the cell lies on a path from a clock source to a register or macro clock pin in some mode, with
+       case analysis lifted, or is a dummy load on a clock net
+     - nothing. Check the SDC's clock sources if a data cell shows up here.
+   * - untouched
+     - ``synchronizer``
+     - a flop that captures data from another clock or an unclocked input port, or whose asynchronous
+       set or reset comes from an input port or another clock, every flop chained behind it through
+       single-input cells, and the cells between them
+     - give every synchronous input port an input delay on the capturing clock (or on a virtual
+       clock of the same period and waveform), since a port without one counts as asynchronous. A
+       flop whose set or reset is driven from an input port, through any logic, is always kept.
+   * - untouched
+     - ``dont_touch``
+     - the database's dont_touch flag on the instance or on a net that it connects to
+     - clear the flag in the flow if the protection is not meant
+   * - untouched
+     - ``keep_list``
+     - matched by ``keep_instances``, or connected to a net of ``keep_nets``
+     - narrow the patterns
+   * - untouched
+     - ``port_buffer``
+     - the cell drives an output port or loads an input port
+     - nothing, sign-off wants a buffer at each port
+   * - untouched
+     - ``port_reference``
+     - the cell is on the clock nets that lead to a register from which the SDC sets port delays
+       (specification, section Operation)
+     - nothing. It occurs only with port delays set from a reference register, such as those of
+       sign-off's ``at_mean_arrival``.
+   * - untouched
+     - ``physical``
+     - a tie cell, tap, fill, decap or other cell without logic
+     -
+   * - untouched
+     - ``macro``
+     - a macro (LEF class BLOCK)
+     -
+   * - untouched
+     - ``no_variant``
+     - no less leaky Vt variant and no smaller drive outside the don't-use list
+     - check that every flavour's Liberty (in every corner) and LEF are given, and that the don't-use
+       patterns are not wider than the flow's
+   * - rejected
+     - ``timing``
+     - an endpoint would fall below its reference slack, or one that met at the start would fail. In
+       phase 2 also a candidate left for want of slack through it before any trial.
+     - nothing directly. An endpoint may fall only to the floor, which lies ``estimate_error`` plus the
+       endpoint noise above the start's worst slack, so an ``estimate_error`` larger than measured
+       costs moves.
+   * - rejected
+     - ``sram_path``
+     - the move would lower hold slack at an SRAM input pin or on a path from an SRAM output, or
+       remove a cell in such a path's cone
+     - nothing. Set ``sram_masters`` if a macro is taken for an SRAM by mistake.
+   * - rejected
+     - ``electrical``
+     - a pin would gain a slew, capacitance or fanout violation or get worse, or the design's count of
+       violations would rise
+     - repair the start's limit violations in the flow, which leaves more room
+   * - rejected
+     - ``backed_out``
+     - the move was in a rerouted batch that failed, and its rerouted nets lie upstream of a failing
+       endpoint or of a new limit violation
+     - nothing. The ``first_failures`` of ``work/roundN/verdict.tcl`` show what failed.
+   * - rejected
+     - ``round_limit``
+     - the move still waited when the last reroute round ended
+     - allow more rounds, at about 34 minutes each at full size
+   * - rejected
+     - ``screening_budget``
+     - the move was never screened because ``screening_minutes`` ran out first
+     - raise ``screening_minutes``
+   * - rejected
+     - ``placement``
+     - a downsize in a batch that legalization or ``check_placement`` refused
+     -
+   * - rejected
+     - ``drc``
+     - the moved cell lies within 5 um of a new router DRC marker
+     -
+   * - rejected
+     - ``superseded``
+     - the instance was removed by another move first
+     -
+   * - rejected
+     - ``port_reference``
+     - a Vt swap of a clocked cell, taken back because port delays moved and repair found nothing else
+       to undo
+     - nothing yet (see `What the tool does not do`_)
+
+Replay after a netlist drop
+---------------------------
+
+::
+
+   tool/replay_changes -config BLOCK.cfg -changes DIR/changes.tcl -out DIR2 [-threads N]
+
+``replay_changes`` applies a change list to the database named by the configuration. Before it applies
+anything it computes that database's fingerprint, a SHA-256 hash of every instance with its master,
+placement and connections and of the die area, and checks it against the list's first line. The
+configuration's database and netlist are checked as in a tool run, and so is every command. Its
+instance must exist with the expected master, a new master must be of the same family, off the
+don't-use list and no larger (and share the layout in a Vt batch), and a removed buffer must still sit
+between the two nets that the list names. A mismatch of any kind stops the replay with exit code 2 and
+one message in ``DIR2/error.txt``, before anything is applied. Otherwise the changes are applied batch
+by batch with the same legalization and ECO route as the tool's, and ``final.odb``, ``final.def``,
+``final.v``, ``replay.log`` and the step's ``work`` folder are written to ``DIR2``. Replay neither
+extracts nor times the result. The router is not deterministic, so the replayed routing can differ from
+the tool's and the result must be signed off again.
+
+A netlist drop changes the start, so its fingerprint changes too, and the old change list is refused
+with a message that names both fingerprints and, where there is one, the first command that no
+longer fits. A change list
+therefore serves only the database that it was made on. After a drop the tool is run again on the new
+start. The noise figures stay those of the block's noise run.
+
+Exit codes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Code
+     - ``recover_leakage``
+     - ``replay_changes``
+   * - 0
+     - success. Every output is written, and phase 3 (if run) found no rule broken.
+     - success, and the replayed block is written
+   * - 1
+     - an internal failure, with the message in ``DIR/error.txt`` and ``DIR/work`` kept. Also a run
+       whose phase 3 found a rule broken, with every output written and ``FAIL`` marks in
+       ``summary.txt``.
+     - an internal failure, such as a batch that fails to route on replay, with ``DIR2/error.txt``
+   * - 2
+     - bad or unsupported input, found before any step edits the design. Nothing but ``error.txt``,
+       with one message, is written to ``DIR``.
+     - bad input, or a change list that does not match the database, with ``DIR2/error.txt`` alone.
+       A wrong command line only prints the usage.
+
+What the tool does not do
+-------------------------
+
+The tool never upsizes and never adds a cell with signal pins. It leaves alone the clock network,
+synchronizers, dont_touch and keep-list objects, port buffers, the cells on the clock nets of port
+reference registers, tie cells, taps, fill, decap and macros (specification, section Untouched
+instances). Phase 1 also leaves every cell with a pin on a clock net to the Vt phase, so registers can
+change Vt but are never downsized. The tool does not repair anything. An endpoint, limit violation or
+router marker that fails at the start is carried over and may get no worse, and no setup, hold, slew or
+capacitance violation is fixed. No trial may lower hold slack at an SRAM input pin or on a path from an
+SRAM output.
+
+The known issues in the README add these limits:
+
+* Phase 1 has kept no move on either test block. On the full router its one batch failed on hold,
+  because the reroute alone cost up to 2.33 ps at endpoints that no move reached, against a start
+  hold WNS of 0.48 ps in bringup/fast (run at commit 3b202cb). The whole saving so far comes from Vt
+  swaps.
+* Where the SDC sets port delays from a reference register, register Vt swaps move those delays and
+  are mostly taken back as ``port_reference``. On the full router 6,188 clocked candidates stayed at
+  their start Vt in the run at commit 3b202cb.
+* Only the slow and fast corners are guarded. The typical corner is timed by sign-off but not by the
+  tool.
+* The tool's timing of port paths differs from sign-off's, by up to 5.6 ps on the reduced router's
+  start at commit b685bb2. Internal endpoints agree within 0.005 ps.
+* At screening the fanout limit is checked only on the nets near a move, because OpenSTA's fanout
+  violation count crashes. The judge and phase 3 check it at every pin.
+* The retry after a DRT-1231 router stop has been exercised only in a simulated case.
+* The synchronizer rule protects more flops than it must, such as read-side FIFO flops that capture
+  the other domain's data through logic.
+* A full-size run has used one reroute round only. Three rounds have not been run.
