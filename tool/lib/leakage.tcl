@@ -4,6 +4,7 @@ namespace eval rl::leakage {
     variable groups {}
     variable functions {}
     variable figures {}
+    variable clock_gates {}
     variable parsed 0
     variable activity ""
 }
@@ -68,6 +69,18 @@ proc rl::leakage::parse_liberty {path} {
         dict lappend found $cell [list [expr {$when eq "" ? "unconditional" : "conditional"}] [expr {$value * $factor}] $when]
     }
     set groups [dict merge $groups $found]
+
+    # Clock-gating pins, which OpenSTA gives a duty of their own
+    variable clock_gates
+    set index -1
+    foreach {whole pin role} [regexp -all -indices -inline {\mpin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\{\}]*?\mclock_gate_(out|enable|clock)_pin\s*:\s*true} $text] {
+        set at [lindex $whole 0]
+        while {$index + 1 < [llength $starts] && [lindex $starts $index+1] < $at} {
+            incr index
+        }
+        if {$index < 0} continue
+        dict set clock_gates [lindex $names $index] [string range $text {*}$role] [string range $text {*}$pin]
+    }
 }
 
 proc rl::leakage::require_groups {} {
@@ -110,9 +123,11 @@ proc rl::leakage::weighted {master duties} {
     return 0.0
 }
 
-# Pin duties of a lone instance: inputs and clocks at 0.5, outputs as their function gives
+# Pin duties of a lone instance: inputs and clocks at 0.5, outputs as their function gives, and a
+# clock gate's output as the product of its clock and enable duties
 proc rl::leakage::lone_duties {master} {
     variable functions
+    variable clock_gates
     if {[dict exists $functions $master]} {
         return [dict get $functions $master]
     }
@@ -136,6 +151,10 @@ proc rl::leakage::lone_duties {master} {
             set duty 0.5
         }
         dict set duties $port $duty
+    }
+    if {[dict exists $clock_gates $master] && [llength [dict get $clock_gates $master]] == 6} {
+        set gate [dict get $clock_gates $master]
+        dict set duties [dict get $gate out] [expr {[dict get $duties [dict get $gate clock]] * [dict get $duties [dict get $gate enable]]}]
     }
     dict set functions $master $duties
     return $duties
