@@ -105,7 +105,7 @@ Inputs
 The block is described by a configuration file in Tcl syntax. It is read in a safe interpreter
 that allows only ``set``, ``file join`` and variables set earlier in the same file. Paths are relative
 to the file's folder unless absolute, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are taken from the
-environment. A missing key is bad input.
+environment. A missing required key is bad input, and a key marked optional takes its default.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,13 @@ environment. A missing key is bad input.
    * - ``sram_masters``
      - optional. Empty means every macro (LEF class BLOCK) whose Liberty is the same file in every
        corner.
+   * - ``via_resistance``
+     - optional ``LAYER OHMS`` pairs for the cut layers, set before every extraction, for a technology
+       LEF that states no via resistance
+   * - ``activity``
+     - optional. A file of pin activities in sign-off's annotation format, normally the
+       ``activity/activity.tcl`` of sign-off's run on the start. Leakage at the typical corner is then
+       counted at the workload's pin duties, as sign-off counts it (see `Leakage figures`_).
 
 Every mode needs a slow and a fast corner, and every mode is timed at every slow and fast corner. The
 typical corner is used for leakage only.
@@ -165,6 +172,28 @@ The run stops with one clear message, before anything is written, if any of thes
 * the noise file lacks a row for some view and analysis.
 
 Taps, fill and decap have no Liberty and need none, because they have no signal pins.
+
+Leakage figures
+---------------
+
+The kit's Liberty gives each cell one leakage group per pin state, and its ground-pin groups are
+zero. OpenSTA, and so sign-off, weighs each group by the probability of its ``when`` condition, with
+the pins taken as independent at their duties. Because the output pin is part of the condition, a
+combinational cell whose inputs switch at random counts about half of its mean state leakage, and a
+cell whose pins sit still counts all of it. Sign-off takes the duties from its workload's simulation.
+
+The tool counts the same way. Moves are ranked by the figure of a lone instance with every input at
+a duty of 0.5 and a clock gate's output at the product of its clock and enable duties, which is
+OpenSTA's figure within 0.1% for every cell of the kit's typical libraries. The totals in
+``summary.txt`` are the timer's per-instance figures at the typical scene. Without ``activity`` the
+timer uses its default duties, and the totals differ from sign-off's. On the reduced router start
+the tool counted 7,784.4 nW where sign-off counts 8,197.7 nW (5.0% under), and on the full router's
+first start 64,777.2 nW against 68,026.6 nW (4.8% under). Most of the gap lies in the flops with
+asynchronous set and reset (281 on the reduced start), whose Liberty lists 20 of their 32 pin states.
+Those states hold all of the probability only when set and reset stay inactive, as they do in the
+workload. With sign-off's activity file of the reduced start the tool counted 8,195.1 nW. The last
+2.5 nW arise because sign-off models the SRAMs' clocked outputs as combinational for its power
+check. The release bars always use sign-off's figures.
 
 Views and derates
 -----------------

@@ -146,6 +146,12 @@ noise file.
      - the OpenRCX rules file
      - required
      - readable
+   * - ``activity``
+     - pin activities in sign-off's annotation format, normally ``activity/activity.tcl`` of
+       sign-off's run on the start, so that the tool counts leakage at the workload's duties as
+       sign-off does
+     - empty (the timer's default duties, about 5% under sign-off's figure on the router)
+     - readable
    * - ``via_resistance``
      - resistance per cut layer as ``LAYER OHMS`` pairs, set before every extraction
      - empty

@@ -45,3 +45,9 @@ test bad-screening-minutes {a screening budget of zero minutes stops the run} -b
     dict set broken screening_minutes 0
     unit::bad_verdict [unit::bad_run screening_minutes $broken -threads 2] {screening_minutes}
 } -result ok
+
+test bad-activity-file {an activity file that cannot be read stops the run} -body {
+    set broken $values
+    dict set broken activity [file join [unit::fresh bad/activity] missing_activity.tcl]
+    unit::bad_verdict [unit::bad_run activity $broken -threads 2] {missing_activity\.tcl}
+} -result ok

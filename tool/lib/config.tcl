@@ -8,7 +8,7 @@ namespace eval rl::config {
     variable defaults {
         spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 screening_minutes 10 sram_masters {}
         derate {cell 0.05 net 0.05 single_view 0.10}
-        odb {} def {} via_resistance {}
+        odb {} def {} via_resistance {} activity {}
     }
     # Sign-off's own derates. A configuration may ask for more, never for less.
     variable least_derate {cell 0.05 net 0.05 single_view 0.10}
@@ -107,7 +107,7 @@ proc rl::config::absolute {name} {
 
 proc rl::config::resolve_paths {} {
     variable values
-    foreach key {odb def verilog extraction_rules noise} {
+    foreach key {odb def verilog extraction_rules noise activity} {
         dict set values $key [absolute [dict get $values $key]]
     }
     dict set values lef_files [lmap name [dict get $values lef_files] {absolute $name}]
@@ -217,6 +217,10 @@ proc rl::config::check {path} {
     }
     if {[llength [dict get $values lef_files]] == 0} {
         rl::input_error "$path: 'lef_files' is empty"
+    }
+    set activity [dict get $values activity]
+    if {$activity ne "" && ![file readable $activity]} {
+        rl::input_error "$path: the activity file $activity cannot be read"
     }
 }
 
