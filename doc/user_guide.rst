@@ -91,16 +91,35 @@ environment when the configuration names them.
 Configuration
 -------------
 
-The configuration is a Tcl file of ``set`` commands. It is read in a safe interpreter that allows
-only ``set NAME VALUE`` with a plain name, ``file join``, and variables set earlier in the same file,
-so helper variables such as the router's ``lib`` and ``lef`` are fine. ``$FLOW_HOME`` and
-``$PDK_ROOT`` come from the environment. Relative paths are taken from the configuration file's
-folder, and the SDCs are read with that folder as the working directory. The router's
-``tests/cases/router/recover.cfg`` is a complete example for a block with two modes, three Vt
-flavours and SRAMs. The unit tests' ``tests/cases/small/block.cfg`` gives LVT and RVT only and leaves
-``spef``, ``via_resistance``, ``sram_masters`` and ``screening_minutes`` at their defaults. We find it
-easiest to copy the router's file and change the design, database, netlist, modes, macro files and
-noise file.
+The configuration is a Tcl file of ``set`` commands. It is read in a safe interpreter that knows only
+``set NAME VALUE`` with a plain name and ``file join``. Every other command, ``list`` included, is bad
+input (``invalid command name "list"``). Variables set earlier in the same file may be used, so helper
+variables such as the router's ``lib`` and ``lef`` are fine, and ``$FLOW_HOME`` and ``$PDK_ROOT`` come
+from the environment. A list that holds variables is therefore written in double quotes, which
+substitute, and not in braces, which do not. Inside the quotes, braces only group, so the variables
+within them are substituted too:
+
+::
+
+   set lib $FLOW_HOME/platforms/asap7/lib/NLDM
+   set slow "
+       $lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+       $lib/fakeram7_256x32.lib
+   "
+   set corners "
+       slow    {role slow liberty {$slow}}
+       fast    {role fast liberty {$fast}}
+       typical {role typical liberty {$typical}}
+   "
+
+Relative paths are taken from the configuration file's folder, and the SDCs are read with that folder
+as the working directory. The router's ``tests/cases/router/recover.cfg`` is a complete example for a
+block with two modes, three Vt flavours and SRAMs. The unit tests' ``tests/cases/small/block.cfg``
+gives LVT and RVT only and leaves ``spef``, ``via_resistance``, ``activity``, ``sram_masters`` and
+``screening_minutes`` at their defaults. We find it easiest to copy the router's file and change the
+design, database, netlist, modes, macro files and noise file. We also name the corners ``slow``,
+``fast`` and ``typical`` as the router does, because the bar comparison names its views that way and one
+noise file then serves both (see `Noise file`_).
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +225,153 @@ Patterns are matched with Tcl's ``string match`` on names without escapes, so a 
 pattern must be written ``\[``. Any command other than ``set`` and ``file join``, a missing required
 key or a failed check stops the run as bad input.
 
-``estimate_error`` has no measured figure for a new block until its first phase 1 round. The router's
-figures, 14.0 ps for ``max`` and 3.5 ps for ``min``, come from the reduced router's first round
-(specification, section Guard band and noise). The judge step writes the estimate's error of every
-round to ``work/roundN/estimate_error.tsv``, which ``-keep_work`` keeps. Note that the figure also
-raises the floor of the Vt phase, so a larger one than needed costs swaps.
+Liberty and LEF files on ASAP7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty files are in ``$FLOW_HOME/platforms/asap7/lib/NLDM``. Each corner takes five files
+per Vt flavour, one per cell group, and the single Liberty file of each macro, which is the same file in
+every corner. For LVT at the slow corner the files are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - File
+   * - AO
+     - ``asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz``
+   * - INVBUF
+     - ``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz``
+   * - OA
+     - ``asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz``
+   * - SEQ
+     - ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``
+   * - SIMPLE
+     - ``asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz``
+   * - macro
+     - ``fakeram7_256x32.lib`` on the router, in all three corners
+
+RVT and SLVT replace ``LVT`` in the name, and the fast and typical corners replace ``SS`` with ``FF``
+and ``TT``. The LEFs are in ``$FLOW_HOME/platforms/asap7/lef``, and ``lef_files`` lists them in this
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Content
+     - File
+   * - technology
+     - ``asap7_tech_1x_201209.lef``
+   * - LVT cells
+     - ``asap7sc7p5t_28_L_1x_220121a.lef``
+   * - RVT cells
+     - ``asap7sc7p5t_28_R_1x_220121a.lef``
+   * - SLVT cells
+     - ``asap7sc7p5t_28_SL_1x_220121a.lef``
+   * - macro
+     - ``fakeram7_256x32.lef`` on the router
+
+A flavour that the start uses must be given in all three corners, or the run stops as bad input. Any
+other flavour may be left out, and the tool then never chooses it. SLVT leaks about ten times as much
+as LVT, so a start without SLVT cells loses nothing when SLVT is left out, while RVT is where the Vt
+swaps of an LVT start go. The tool recognizes a Vt variant by its layout, so a swap needs the LEF of
+both masters as well as the typical Liberty of both. A flavour whose Liberty is given and whose LEF is
+not gives no warning. Every cell that could have gone to it is reported as ``no_variant``, and the run
+simply saves less. On the small block, leaving out the RVT LEF gave 324 ``no_variant`` rows and no
+move at all (hand run at commit b30a899). We count the ``no_variant`` rows after every first run on a
+new block.
+
+Extraction and via resistance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tool sets ``via_resistance`` on the technology's cut layers before each of its extractions, as
+sign-off does before its own, because neither the ASAP7 technology LEF nor the OpenRCX rules file
+states a via resistance. The router's configuration gives sign-off's figures in ohms:
+
+::
+
+   set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+The key is optional. Without it the extraction uses whatever the database holds. A database written by
+the stock flow holds V1 to V8 at the figures above, which the platform's ``setRC.tcl`` sets, and V9 at
+zero (read from the small block's start). A block read from DEF with the kit's LEFs holds none, so we
+always copy the router's line. A layer that is not a cut layer is bad input.
+
+Don't-use list
+~~~~~~~~~~~~~~
+
+The flow's list is ``DONT_USE_CELLS`` in ``$FLOW_HOME/platforms/asap7/config.mk``, and a block's own
+flow settings may add to it:
+
+::
+
+   set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+The router's configuration gives exactly these four patterns. The router's flow also keeps the RVT
+XOR2 and XNOR2 cells out (``tests/cases/router/flow/flow.mk``), but the tool needs no pattern for them,
+because it never chooses a cell whose timing arcs differ between the slow and fast Liberty (see
+`What the tool needs from the block`_). Patterns wider than the flow's only cost moves.
+
+Estimate error
+~~~~~~~~~~~~~~
+
+``estimate_error`` has no measured figure for a new block until its first phase 1 round. We start
+with the router's figures, ``{max 14.0 min 3.5}``, which come from the reduced router's first round
+(specification, section Guard band and noise), and make the first run with ``-rounds 1 -keep_work``.
+If the round's batch was routed, the judge step writes ``work/round1/estimate_error.tsv``, with two
+rows for each view and analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Content
+   * - ``view``, ``analysis``
+     - as in the noise file
+   * - ``group``
+     - ``reached``, the endpoints downstream of some move of the batch, or ``unreached``, the rest
+   * - ``endpoints``
+     - the number of endpoints in the group
+   * - ``worst_loss_ps``
+     - for ``reached``, the largest amount by which the screening estimate was above the slack after
+       the reroute and new extraction. For ``unreached``, the largest loss against the kept database,
+       which is reroute noise alone.
+   * - ``mean_loss_ps``
+     - the mean of the same differences. A negative mean means that the estimate was pessimistic on
+       average.
+
+The estimate's error for each analysis is the largest ``worst_loss_ps`` of the ``reached`` rows over
+every view, and the ``unreached`` rows should lie within the noise file's endpoint shifts. On the small
+block the first round gave 2.67 ps for ``max`` and 1.22 ps for ``min`` on 47 reached endpoints, and up
+to 0.42 ps on the unreached ones (hand run at commit b30a899). One round is one sample, so a later batch
+can do worse. Note that the figure raises the floor of both phases, so a larger one than needed costs
+moves. It does not widen the batch rule, which lets an endpoint fall only the endpoint noise below
+``min(s0, F)`` after a reroute (specification, section Acceptance rule).
+
+Sign-off of the block
+---------------------
+
+The noise run and the release bars both use sign-off, so a block other than the router needs its own
+sign-off configuration. The router's is ``signoff/router.toml`` with ``signoff/router.limits.toml`` and
+``tests/cases/router/design.json``, and ``signoff help block``, ``signoff help timing`` and ``signoff help
+function`` describe every key. Modelled on the router's files, a block needs at least:
+
+* ``kind = "block"``, ``kit = "asap7"`` and ``cells``, the clock periods and uncertainties
+  (``[[timing.clock]]``), the port budgets with their driver and load (``[[timing.port]]``),
+  ``[timing] max_delay_ns``, a ``[[macro]]`` for each of the kit's macros, and a ``[[mode]]`` with its
+  SDCs for each mode of the tool's configuration,
+* a ``design.json`` with the top, its RTL files, clocks, resets, macros, the flow's configuration and
+  SDCs, and a ``bench``,
+* ``[files]`` with the synthesized netlist, the database and the GDS, named through a variable ``final``
+  under ``[vars]``, so that ``-D final=DIR/final`` points sign-off at a reroute or at the tool's result,
+* ``[power] workload``, the bench run whose activity gives power.
+
+``signoff validate FILE`` reads such a file without running anything. The bench matters for leakage.
+Sign-off's power check runs the workload on the final netlist, so without a bench it cannot run. Then
+sign-off measures no leakage, bar 1 cannot be judged, and the tool's ``activity`` key has no file to
+take. Sign-off also requires the SDCs to set its derates (see `summary.txt`_).
 
 Reroute noise
 -------------
@@ -237,7 +398,7 @@ router-noise`` in ``mk/router.mk``:
    and exit code 2 does.
 4. Compare: ``tclsh scripts/flow/noise_shift.tcl START_RUN NOISE_RUN noise.tsv "RUN NAME"``. It reads
    both runs' ``sta.tsv`` files endpoint by endpoint and writes the noise file, whose first line
-   names the run.
+   names the run (see `Noise file`_).
 
 ``noise_shift.tcl`` lists the router's views (modes ``func`` and ``bringup``, with sign-off's corner
 names SS and FF for the tool's ``slow`` and ``fast``), so that list must be given the block's own
@@ -265,6 +426,46 @@ may not lower that view's worst slack at all. On the reduced router a batch fail
 on 0.31 ps of func/slow setup (run at commit 97e2ebc, ``runs/recover-reduced.md``). The full router's
 noise run of 2026-12-22 spent 39 minutes in detailed routing at 8 threads, and the reduced router's of
 2026-12-21 spent 12 minutes 23 seconds at 5 threads (``runs/router-noise.md``).
+
+Noise file
+~~~~~~~~~~
+
+The noise file is tab-separated. It begins with a line that names the run, then the exact header and
+one row for each view and analysis:
+
+::
+
+   # run: runs/router-noise.md
+   view	analysis	endpoint_shift_ps	wns_shift_ps	tns_shift_ps
+   func/slow	max	4.98	0.06	0.00
+
+A view is ``MODE/CORNER``, with the mode names and the names of the configuration's slow and fast
+corners, so a configuration whose corners are ``SS`` and ``FF`` needs rows such as ``func/SS``. Every
+shift is zero or more, and both analyses of every such view must be there. The tool skips comment
+lines, but ``scripts/compare_bars.tcl`` refuses a file whose first line names no run. That line must
+either begin with ``# run:`` followed by some text, or be a comment that holds the path of a run record,
+``runs/NAME.md``. ``noise_shift.tcl`` writes ``# reroute noise of RUN NAME, by ...``, so its RUN NAME
+must hold such a path, as the router's targets give ``the full router start (runs/router-noise.md)``.
+Otherwise the first line is written by hand. The bar comparison looks the figures up under the view
+names of the slack tables, which always use ``slow`` and ``fast``.
+
+Checking the reroute
+~~~~~~~~~~~~~~~~~~~~
+
+A reroute that rebuilds exactly the start's wires measures no noise at all. Before the figures are
+used, we compare sign-off's ``wire_length_um`` and ``vias`` in the routing check of the two runs'
+``report.json``, or the NETS sections of the two DEFs:
+
+::
+
+   diff <(sed -n '/^NETS/,/^END NETS/p' START.def) <(sed -n '/^NETS/,/^END NETS/p' NOISE_DIR/final.def)
+
+On the small block the reroute gave the start's NETS section unchanged (893.465 um of wire and 2,843
+vias in both runs) in two reroutes, and every figure of its noise file came out 0.00 ps
+(hand run at commit b30a899). Such a file allows no loss at any endpoint after a reroute and no change
+of WNS or TNS, while the ECO route of a batch also moves wires that no move touched. Phase 1 can then
+keep no batch on that block. This is a known limit, with no remedy yet. On the small block the one batch
+of 10 removals failed because endpoints that no move reached lost up to 0.42 ps.
 
 Running the tool
 ----------------
@@ -303,6 +504,14 @@ takes its batch from the queue without screening again. The router's configurati
 rounds, and CI runs one. Every round that a full-size run adds costs about 34 minutes at the rate of
 the run below (specification, section Run time).
 
+The tool prints nothing while it runs, and ``DIR/work`` is where a run can be followed, since it exists
+until the end of every run. ``work/steps.tsv`` gains a line with the step's folder and name, its seconds
+and its exit code as each step ends. Each step writes its OpenROAD output to ``work/FOLDER/STEP.log``:
+``work/start/start.log``, then ``evaluate.log``, ``route.log``, ``extract.log`` and ``judge.log`` in
+``work/round1`` and on, ``work/vt/vt.log`` and ``work/final/final.log``. The evaluate step prints how many
+candidates it found and screened, and the vt step prints each batch and repair round, so ``tail -f`` on
+the newest log shows where a step stands. A step's ``status.tcl`` appears when it ends.
+
 A finished run leaves these files in ``DIR``:
 
 .. list-table::
@@ -322,11 +531,33 @@ A finished run leaves these files in ``DIR``:
    * - ``summary.txt``
      - the before-and-after figures and the time of every step
 
-The tool's own phase 3 check is not the release judgement. ``make router-recover`` (``mk/recover.mk``)
-shows the sequence for the router: the result is signed off in a fresh process with
-``signoff run CONFIG -D final=DIR/final --only timing,layout,equiv``, and ``scripts/compare_bars.tcl``
-compares that run with the start's sign-off run, with the noise file as the only tolerance
-(specification, section Release bars).
+The tool's own phase 3 check is not the release judgement. The result is signed off in a fresh process
+and compared with the start's sign-off run, with the noise file as the only tolerance (specification,
+section Release bars). ``make router-recover`` runs this for the router (``mk/recover.mk`` and
+``mk/bars.mk``), and for another block the commands are these:
+
+::
+
+   signoff run BLOCK.toml -D final=DIR/final --only timing,layout,equiv --out RESULT_RUN
+   tclsh scripts/flow/signoff_slacks.tcl START_RUN START_SLACKS.tsv
+   tclsh scripts/flow/signoff_slacks.tcl RESULT_RUN RESULT_SLACKS.tsv
+   tclsh scripts/compare_bars.tcl -start START_RUN -result RESULT_RUN \
+       -start_slacks START_SLACKS.tsv -result_slacks RESULT_SLACKS.tsv \
+       -noise NOISE.tsv -corners "slow SS fast FF"
+
+``START_RUN`` is the start's sign-off run of the noise measurement. Sign-off's exit code 1 does not stop
+the sequence, and exit code 2 does. ``signoff_slacks.tcl`` copies sign-off's own endpoint slacks at SS
+and FF into the tool's table format, with the corners named ``slow`` and ``fast``. ``-corners "slow SS
+fast FF"`` maps those names back to sign-off's, so that each table's worst slack can be held to
+sign-off's figure within 0.01 ps. It also limits the judged views to SS and FF, and sign-off's TT slacks
+are printed as notes. Without it the script looks for sign-off figures named after ``slow`` and
+``fast`` and stops.
+
+Bar 1 takes the leakage from the power table of both sign-off runs (``power/instances.tsv``), so both
+need the power check. ``-start_leakage`` and ``-result_leakage`` are read only when a run has no power
+table. ``mk/recover.mk`` passes the table that ``scripts/flow/leakage_summary.tcl`` writes from the
+start's sign-off in ``make router-start-signoff``, but that table gives leakage by Vt flavour, in a form
+that ``compare_bars.tcl`` does not read, so it cannot stand in for a missing power check.
 
 Cost
 ~~~~
@@ -416,7 +647,8 @@ phase 3 rule ends in ``FAIL``, and the run then exits with code 1.
    * - ``moves vt N downsize N remove N``
      - kept moves by kind
    * - ``rounds N  backed_out N  router_stops N``
-     - reroute rounds run, moves dropped as ``backed_out``, and router stops with DRT-1231
+     - reroute rounds run, moves dropped as ``backed_out``, and router stops with DRT-1231. A failed
+       batch on which no move was blamed adds nothing to ``backed_out`` (see below).
    * - ``step NAME SECONDS``
      - one line per step process, in order
    * - ``total_seconds``
@@ -424,6 +656,21 @@ phase 3 rule ends in ``FAIL``, and the run then exits with code 1.
    * - ``note TEXT``
      - for example the number of instances with variants that were never considered because a phase
        was left out
+
+Each round's own verdict is in ``work/roundN/verdict.tcl``, which ``-keep_work`` keeps. It sets
+``verdict`` (``pass`` or ``fail``), the number of ``failures`` and the first ten of them as
+``first_failures``, ``blamed`` (each blamed move's position in the batch with its reason), ``requeued``
+and ``electrical_noise``. Only blamed moves count as ``backed_out``, and the moves of a failed batch that
+no failure was blamed on go back to the queue. After the last round they become ``round_limit``, so
+``rounds 1 backed_out 0`` can hide a failed batch. On the small block the one batch of 10 removals
+failed with 55 failures, ``blamed {}`` and ``requeued 10``, and the summary read ``rounds 1
+backed_out 0`` (hand run at commit b30a899).
+
+The ``view`` lines are the tool's own timing, with the configuration's derates (5% early and late on
+cells and nets, and 10% on single-view instances, by default) in every view. An SDC derate that is
+weaker is raised to them. Sign-off applies only what the SDC sets, so for an SDC without derates the
+two differ, and sign-off's sdc check fails. The small block's SDCs set none, and sign-off gave func/SS
+a setup WNS of 14.6 ps where the tool gave func/slow -13.55 ps (hand run at commit b30a899).
 
 The tool's leakage and marker counts are not sign-off's. On the full router the tool gave 64,777.2 nW
 before and 50,362.0 nW after (22.25%), where sign-off measured 68,026.6 and 53,407.6 nW (21.49%), in
@@ -519,9 +766,13 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
      -
    * - untouched
      - ``no_variant``
-     - no less leaky Vt variant and no smaller drive outside the don't-use list
-     - check that every flavour's Liberty (in every corner) and LEF are given, and that the don't-use
-       patterns are not wider than the flow's
+     - no less leaky Vt variant and no smaller drive that the tool may choose. That is the case for a
+       cell already at its least leaky flavour and smallest drive, for a target on the don't-use list,
+       for a flavour whose LEF or typical Liberty is not given, and where the only less leaky variant
+       is one of the kit's RVT XOR2, XNOR2 and half adder cells, whose fast Liberty has other timing
+       arcs than the slow one.
+     - check that every flavour's Liberty (in every corner) and LEF are given, since a missing LEF
+       gives no warning, and that the don't-use patterns are not wider than the flow's
    * - rejected
      - ``timing``
      - an endpoint would fall below its reference slack, or one that met at the start would fail. In
@@ -546,8 +797,10 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
      - nothing. The ``first_failures`` of ``work/roundN/verdict.tcl`` show what failed.
    * - rejected
      - ``round_limit``
-     - the move still waited when the last reroute round ended
-     - allow more rounds, at about 34 minutes each at full size
+     - the move still waited when the last reroute round ended. This includes the moves of a failed
+       batch that no failure was blamed on.
+     - allow more rounds, at about 34 minutes each at full size. ``work/roundN/verdict.tcl`` shows
+       whether the moves came from a failed batch.
    * - rejected
      - ``screening_budget``
      - the move was never screened because ``screening_minutes`` ran out first
@@ -569,6 +822,12 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
      - a Vt swap of a clocked cell, taken back because port delays moved and repair found nothing else
        to undo
      - nothing yet (see `What the tool does not do`_)
+
+The ``saving_nw`` of a row is the difference between the two masters' leakage for a lone instance
+with every input at a duty of 0.5, which is the figure that ranks the moves. The summary's leakage is
+the timer's figure for each instance at its own pin duties (the workload's, given ``activity``). The
+savings of the kept rows therefore do not add up to the summary's difference. On the small block they
+summed to 190.8 nW against a difference of 196.2 nW (hand run at commit b30a899).
 
 Replay after a netlist drop
 ---------------------------
@@ -651,3 +910,14 @@ The known issues in the README add these limits:
 * The synchronizer rule protects more flops than it must, such as read-side FIFO flops that capture
   the other domain's data through logic.
 * A full-size run has used one reroute round only. Three rounds have not been run.
+
+Runs on the small block showed two more:
+
+* On a block whose noise run measured 0.00 ps everywhere, phase 1 can keep no batch (see `Checking the
+  reroute`_).
+* A run that keeps no move can still fail phase 3 by 0.01 ps of TNS in a view with no TNS noise. The
+  start's TNS is summed from its slack table, which holds two decimals, and the result's from the
+  timer's own figures. On the small block, ``-rounds 0 -phases 3`` ended with exit code 1 on
+  bringup/slow hold TNS, -400.97 ps at the start and -400.98 ps in the result. The three failing
+  endpoints had the same slacks in both tables, and the two extractions differed only in their date
+  line (hand run at commit 5429156).
