@@ -10,6 +10,11 @@ namespace eval rl::phase1 {
     variable clock_nets {}
     variable violator_nets {}
     variable violation_counts {}
+    variable violators {}
+    variable counted 1
+    variable trigger_nets {}
+    variable reaches {}
+    variable applied 0
 }
 
 proc rl::phase1::ps {seconds} {
@@ -66,6 +71,10 @@ proc rl::phase1::setup {start kept} {
         }
     }
     variable violation_counts [violation_counts]
+    set_violators
+    find_trigger_nets
+    variable reaches {}
+    variable applied 0
     variable cones {}
     variable clock_nets {}
     foreach net [sta::find_all_clk_nets] {
@@ -157,13 +166,211 @@ proc rl::phase1::violation_counts {} {
                 max_capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Violating pins of the kept database by limit and net. The design's counts
+# are kept up to date from the nets that each trial can change, so no trial
+# has to count over the whole design.
+proc rl::phase1::set_violators {} {
+    variable electrical
+    variable violation_counts
+    variable violators {}
+    foreach kind {max_transition max_capacitance} {
+        set pins {}
+        dict for {view found} [dict get $electrical $kind] {
+            foreach pin [dict keys $found] {
+                dict set pins $pin 1
+            }
+        }
+        if {[dict size $pins] != [dict get $violation_counts $kind]} {
+            rl::internal_error "the $kind report lists [dict size $pins] violating pins,\
+                the timer counts [dict get $violation_counts $kind]"
+        }
+        set by_net {}
+        foreach pin [dict keys $pins] {
+            set object [sta::find_pin $pin]
+            if {$object eq "NULL"} {
+                rl::internal_error "the $kind violation at $pin names no pin"
+            }
+            # Ports and unconnected outputs go under no net, since a trial that
+            # reaches them is counted over the whole design
+            set net ""
+            if {[$object net] ne "NULL"} {
+                set net [get_full_name [$object net]]
+            }
+            dict lappend by_net $net $pin
+        }
+        dict set violators $kind [dict create count [dict size $pins] nets $by_net]
+    }
+    variable counted 1
+}
+
+# Nets whose limits a net's own report does not show in full: those that
+# feed a sequential arc (a register's clock, set or clear, or a latch), where
+# the fan-out search stops although a slew change still passes on, and those
+# that reach a port, whose pin the report leaves out. A trial that reaches
+# one is counted over the whole design.
+proc rl::phase1::find_trigger_nets {} {
+    variable trigger_nets {}
+    foreach net [get_nets -quiet *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [llength [$db_net getBTerms]]} {
+            dict set trigger_nets [get_full_name $net] 1
+        }
+    }
+    set ports_of {}
+    foreach inst [get_cells -hierarchical *] {
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        set master [get_name $cell]
+        if {![dict exists $ports_of $master]} {
+            set ports {}
+            foreach arc_set [$cell timing_arc_sets] {
+                set role [$arc_set role]
+                if {$role ni {combinational {tristate enable} {tristate disable}} && ![sta::timing_role_is_check $role]} {
+                    dict set ports [[$arc_set from] name] 1
+                }
+            }
+            dict set ports_of $master $ports
+        }
+        set ports [dict get $ports_of $master]
+        if {[dict size $ports] == 0} continue
+        set iterator [$inst pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[dict exists $ports [$pin port_name]] && [$pin net] ne "NULL"} {
+                dict set trigger_nets [get_full_name [$pin net]] 1
+            }
+        }
+        $iterator finish
+    }
+}
+
+# Every net with a pin in the fan-out of the given pins, through any number of
+# levels, and whether it reaches past a sequential cell or an unconnected
+# output. Computed on the database as it is before the trial's edit, and kept
+# only while no trial is applied.
+proc rl::phase1::reach {roots} {
+    variable reaches
+    variable trigger_nets
+    variable applied
+    set nets {}
+    set past 0
+    foreach root $roots {
+        set name [get_full_name $root]
+        if {$applied == 0 && [dict exists $reaches $name]} {
+            lassign [dict get $reaches $name] found hit
+        } else {
+            set found {}
+            set hit 0
+            foreach pin [sta::find_fanout_pins [list $root] 1 0 0 0 1 1] {
+                set net [$pin net]
+                if {$net eq "NULL"} {
+                    if {[sta::pin_direction $pin] ne "input"} {
+                        set hit 1
+                    }
+                    continue
+                }
+                set net_name [get_full_name $net]
+                if {![dict exists $found $net_name]} {
+                    dict set found $net_name $net
+                    if {[dict exists $trigger_nets $net_name]} {
+                        set hit 1
+                    }
+                }
+            }
+            if {$applied == 0} {
+                dict set reaches $name [list $found $hit]
+            }
+        }
+        set nets [dict merge $nets $found]
+        set past [expr {$past || $hit}]
+    }
+    return [list $nets $past]
+}
+
+# The report lists violations only, as the timer counts them, so a slack that
+# prints as -0.00 still counts
+proc rl::phase1::violating_pins {kind net} {
+    variable scenes
+    return [dict keys [rl::timing::limit_report $kind $net [dict values $scenes] 1]]
+}
+
+# Design counts after a trial, from the nets it can change: every reached net
+# for slew, and the touched nets for capacitance, whose load and limit do not
+# depend on slews. Returns 1 when a count grew, and the nets' new violations
+# in fresh.
+proc rl::phase1::count_violation {touched reached fresh_name} {
+    variable violators
+    variable violation_counts
+    upvar 1 $fresh_name fresh
+    set fresh {}
+    foreach kind {max_transition max_capacitance} {
+        set nets $touched
+        if {$kind eq "max_transition"} {
+            set nets [dict merge $reached $touched]
+        }
+        set count [dict get $violators $kind count]
+        dict for {name net} $nets {
+            if {[dict exists $violators $kind nets $name]} {
+                incr count -[llength [dict get $violators $kind nets $name]]
+            }
+            set pins [violating_pins $kind $net]
+            incr count [llength $pins]
+            dict set fresh $kind $name $pins
+        }
+        if {$count > [dict get $violation_counts $kind]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Counts kept with an applied trial; returns what undo needs to restore them.
+# A trial counted over the whole design leaves the per-net table unknown until
+# it is undone.
+proc rl::phase1::note_violations {fresh} {
+    variable violators
+    variable counted
+    variable applied
+    incr applied
+    set saved [list $violators $counted]
+    if {$fresh eq "uncounted"} {
+        set counted 0
+        return $saved
+    }
+    dict for {kind nets} $fresh {
+        set count [dict get $violators $kind count]
+        dict for {name pins} $nets {
+            if {[dict exists $violators $kind nets $name]} {
+                incr count -[llength [dict get $violators $kind nets $name]]
+                dict unset violators $kind nets $name
+            }
+            if {[llength $pins]} {
+                dict set violators $kind nets $name $pins
+            }
+            incr count [llength $pins]
+        }
+        dict set violators $kind count $count
+    }
+    return $saved
+}
+
+proc rl::phase1::restore_violations {saved} {
+    variable violators
+    variable counted
+    variable applied
+    incr applied -1
+    lassign $saved violators counted
+}
+
 # Limits of the touched nets, and of every net near them in the fan-out that
-# already violates, against the kept database. A slower edge travels a few
-# stages, so the design's counts of violations may not grow either.
-proc rl::phase1::electrical_violation {nets drivers} {
+# already violates, against the kept database. A slower edge travels on
+# through the fan-out, so the design's counts of violations may not grow
+# either. Returns {} or {problem {}}, or {{} fresh} when it passes.
+proc rl::phase1::electrical_violation {nets drivers touched reached} {
     variable electrical
     variable violator_nets
     variable violation_counts
+    variable counted
     set check {}
     foreach net $nets {
         dict set check [get_full_name $net] $net
@@ -180,14 +387,27 @@ proc rl::phase1::electrical_violation {nets drivers} {
     set verdict [rl::timing::electrical_ok $electrical $after]
     if {![dict get $verdict accepted]} {
         set first [lindex [dict get $verdict failures] 0]
-        return [list electrical [lindex [split [dict get $first view] /] 1] -]
+        return [list [list electrical [lindex [split [dict get $first view] /] 1] -] {}]
     }
-    dict for {kind count} [violation_counts] {
-        if {$count > [dict get $violation_counts $kind]} {
-            return [list electrical - -]
+    variable trigger_nets
+    lassign $reached reached_nets past
+    foreach name [dict keys $touched] {
+        if {[dict exists $trigger_nets $name]} {
+            set past 1
         }
     }
-    return {}
+    if {$past || !$counted} {
+        dict for {kind count} [violation_counts] {
+            if {$count > [dict get $violation_counts $kind]} {
+                return [list [list electrical - -] {}]
+            }
+        }
+        return [list {} uncounted]
+    }
+    if {[count_violation $touched $reached_nets fresh]} {
+        return [list [list electrical - -] {}]
+    }
+    return [list {} $fresh]
 }
 
 # Pin helpers
@@ -388,6 +608,8 @@ proc rl::phase1::try_remove {name} {
     if {$upstream eq {} || $downstream eq {}} {
         rl::internal_error "no reduced parasitics at [get_full_name $driver] or [get_full_name $output]"
     }
+    set reached [reach [list $driver $output]]
+    set touched [dict create [get_full_name $input_net] $input_net [get_full_name $output_net] $output_net]
 
     set block [ord::get_db_block]
     set db_inst [rl::eco::find_inst $block $name]
@@ -406,16 +628,17 @@ proc rl::phase1::try_remove {name} {
     set merged [merged_parasitics $upstream $downstream $input]
     set_parasitics $driver $merged
 
-    set undo [list remove $name $db_input $db_input_net $db_output_net $moved $driver $upstream $output $downstream]
+    set undo [list remove $name $db_input $db_input_net $db_output_net $moved $driver $upstream $output $downstream {}]
     set problem [timing_violation [list $driver]]
     if {$problem eq {}} {
-        set problem [electrical_violation [list $input_net] [list $driver]]
+        lassign [electrical_violation [list $input_net] [list $driver] $touched $reached] problem fresh
     }
     if {$problem ne {}} {
         undo $undo
         return [list fail {*}$problem]
     }
     dict set estimates [get_full_name $driver] $merged
+    lset undo end [note_violations $fresh]
     return [list ok $undo [list remove_buffer $name [get_name [$inst liberty_cell]] \
                                [rl::load::plain [$db_input_net getName]] [rl::load::plain [$db_output_net getName]]]]
 }
@@ -428,6 +651,7 @@ proc rl::phase1::try_downsize {name target} {
     set master [get_name [$inst liberty_cell]]
     set nets {}
     set input_nets {}
+    set outputs {}
     set iterator [$inst pin_iterator]
     while {[$iterator has_next]} {
         set pin [$iterator next]
@@ -435,6 +659,8 @@ proc rl::phase1::try_downsize {name target} {
         lappend nets [$pin net]
         if {[sta::pin_direction $pin] ne "output"} {
             lappend input_nets [$pin net]
+        } else {
+            lappend outputs $pin
         }
     }
     $iterator finish
@@ -445,20 +671,26 @@ proc rl::phase1::try_downsize {name target} {
             lappend drivers $driver
         }
     }
+    set reached [reach [concat $drivers $outputs]]
+    set touched {}
+    foreach net $nets {
+        dict set touched [get_full_name $net] $net
+    }
 
     if {![replace_cell $name $target]} {
         return [list fail timing - -]
     }
     reapply_estimates $input_nets
-    set undo [list downsize $name $master $input_nets]
+    set undo [list downsize $name $master $input_nets {}]
     set problem [timing_violation $drivers]
     if {$problem eq {}} {
-        set problem [electrical_violation $nets $drivers]
+        lassign [electrical_violation $nets $drivers $touched $reached] problem fresh
     }
     if {$problem ne {}} {
         undo $undo
         return [list fail {*}$problem]
     }
+    lset undo end [note_violations $fresh]
     return [list ok $undo [list replace_master $name $master $target]]
 }
 
@@ -466,7 +698,7 @@ proc rl::phase1::undo {record} {
     variable estimates
     switch [lindex $record 0] {
         remove {
-            lassign $record - name db_input db_input_net db_output_net moved driver upstream output downstream
+            lassign $record - name db_input db_input_net db_output_net moved driver upstream output downstream counts
             foreach iterm $moved {
                 $iterm disconnect
                 $iterm connect $db_output_net
@@ -477,10 +709,13 @@ proc rl::phase1::undo {record} {
             dict unset estimates [get_full_name $driver]
         }
         downsize {
-            lassign $record - name master input_nets
+            lassign $record - name master input_nets counts
             replace_cell $name $master
             reapply_estimates $input_nets
         }
+    }
+    if {$counts ne {}} {
+        restore_violations $counts
     }
 }
 

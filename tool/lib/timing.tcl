@@ -332,12 +332,15 @@ proc rl::timing::accept_batch {current} {
 }
 
 # Electrical limits: slew and capacitance at every pin, fanout at every driver
-proc rl::timing::limit_report {kind net scenes} {
+proc rl::timing::limit_report {kind net scenes {violators ""}} {
+    if {$violators eq ""} {
+        set violators [expr {$net eq "NULL"}]
+    }
     sta::redirect_string_begin
     switch $kind {
-        max_transition { sta::report_slew_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
-        max_capacitance { sta::report_capacitance_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
-        max_fanout { sta::report_fanout_checks $net 100000000 [expr {$net eq "NULL"}] 0 $scenes max }
+        max_transition { sta::report_slew_checks $net 100000000 $violators 0 $scenes max }
+        max_capacitance { sta::report_capacitance_checks $net 100000000 $violators 0 $scenes max }
+        max_fanout { sta::report_fanout_checks $net 100000000 $violators 0 $scenes max }
     }
     set text [sta::redirect_string_end]
     set found {}
