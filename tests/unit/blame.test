@@ -92,3 +92,40 @@ test blame-limit-own-net {a swap on the failing net is blamed before any upstrea
 test blame-limit-not-through-clock {a failure whose fan-in meets the swap only on a clock net blames none} -body {
     rl::phase2::blame_limit [dict create pin cap0/D]
 } -result {}
+
+# Hold blame at a port path, in a session of its own on the three-leaf case. far_a captures din.
+# far_b, on far_a's clock net, and mid_a stand as swapped in the batch under repair.
+set capture_script {
+    set logic [file join $unit::cases logic]
+    rl::config::read [file join $logic steering.cfg]
+    suppress_message STA 1212
+    foreach lef [rl::config::get lef_files] {
+        read_lef $lef
+    }
+    rl::load::read_libraries
+    read_verilog [file join $logic steering.v]
+    link_design steering_case
+    rl::load::scenes {} 0
+    foreach name {far_b mid_a} {
+        dict set rl::phase2::candidates $name [dict create original DFFHQNx1_ASAP7_75t_L priority 1.0 delta 1.5]
+        dict set rl::phase2::current_masters $name DFFHQNx1_ASAP7_75t_R
+        dict set rl::phase2::batch_members $name 1
+    }
+    set failure [dict create pin [get_pins far_a/D] view func/slow analysis min slack_ps 5.0 reference_ps 5.1 short 0.1]
+    puts "PLAIN [lsort [rl::phase2::blame $failure 0]]"
+    puts "BUDGET [lsort [rl::phase2::blame [dict merge $failure {budget_ps -0.07}] 0]]"
+    puts "GAINED [lsort [rl::phase2::blame [dict merge $failure {budget_ps 0.02}] 0]]"
+}
+set capture_run [unit::openroad blame_capture [string map [list {$unit::cases} [list $unit::cases]] $capture_script]]
+set capture_lines {}
+foreach line [split [dict get $capture_run output] \n] {
+    if {[regexp {^([A-Z]+) (.*)$} $line -> tag rest]} {
+        dict set capture_lines $tag $rest
+    }
+}
+
+test blame-hold-capture-leaf-kept {a hold loss partly due to a moved budget keeps the capture leaf's other swaps} -body {
+    lmap tag {PLAIN BUDGET GAINED} {
+        expr {[dict exists $capture_lines $tag] ? [dict get $capture_lines $tag] : "no $tag line"}
+    }
+} -result {far_b {} far_b}

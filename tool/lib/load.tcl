@@ -11,6 +11,12 @@ namespace eval rl::load {
     variable inconsistent {}
     variable port_delays {}
     variable reference_calls {}
+    variable pick_model {}
+    variable leaf_pins {}
+    variable dirty_nets {}
+    variable synced 0
+    # Registers this close to the nearest one (seconds) count as tied with it
+    variable tie_margin 1e-18
 }
 
 # Input files
@@ -426,7 +432,6 @@ proc rl::load::reference_arrival {pin clock clock_edge side} {
 
 # The reference pin that sign-off would take, and the clock arrival there
 proc rl::load::measure_reference {scene pin clock clock_edge side} {
-    variable reference_arrivals
     set name [get_name $clock]
     if {[namespace exists ::clock_arrival]} {
         set choice [reference_choice $scene $name]
@@ -434,9 +439,18 @@ proc rl::load::measure_reference {scene pin clock clock_edge side} {
             set pin $choice
         }
     }
+    set found [pin_arrival $scene $pin $clock $clock_edge $side]
+    return [list $pin $found]
+}
+
+# Clock arrival at one register clock pin, from the clock edge, in a scene (seconds). Upright arrivals
+# win over inverted ones, as OpenSTA takes them for a reference pin.
+proc rl::load::pin_arrival {scene pin clock clock_edge side} {
+    variable reference_arrivals
+    set name [get_name $clock]
     set key [list $scene [get_full_name $pin] $name $clock_edge $side]
     if {[info exists reference_arrivals] && [dict exists $reference_arrivals $key]} {
-        return [list $pin [dict get $reference_arrivals $key]]
+        return [dict get $reference_arrivals $key]
     }
     set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
     set found {}
@@ -467,7 +481,7 @@ proc rl::load::measure_reference {scene pin clock clock_edge side} {
         rl::input_error "no arrival of $name at the reference pin [get_full_name $pin] in $scene"
     }
     dict set reference_arrivals $key $found
-    return [list $pin $found]
+    return $found
 }
 
 # Reference pins of the port delays as set at load
@@ -547,6 +561,300 @@ proc rl::load::refresh_port_delays {} {
     sta::set_cmd_scene $previous_scene
     set_mode $previous_mode
     return $moved
+}
+
+# Pick model. For every scene and every clock that a port delay references, the latency of each
+# register that the helper counts, in the helper's own order, its upright rising latency and its leaf
+# net. The mean is summed again in full after each update, never kept as a running sum, so that it
+# stays bit for bit the helper's. Only the registers on nets marked dirty are measured again.
+proc rl::load::build_pick_model {} {
+    variable port_delays
+    variable mode_scenes
+    variable pick_model
+    variable leaf_pins
+    variable dirty_nets
+    variable synced
+    set pick_model {}
+    set leaf_pins {}
+    set dirty_nets {}
+    set synced 0
+    set wanted {}
+    foreach entry $port_delays {
+        dict set wanted [lindex $entry 2] [get_name [lindex $entry 5]] 1
+    }
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    dict for {mode names} $wanted {
+        set scene [dict get $mode_scenes $mode]
+        set_mode $mode
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        foreach name [dict keys $names] {
+            set table [dict create mode $mode pins {} names {} nets {} latency {} rising {}]
+            if {[dict exists $latencies $name]} {
+                dict for {pin corners} [dict get $latencies $name] {
+                    if {![dict exists $corners $scene]} continue
+                    dict lappend table pins $pin
+                    dict set table names $pin [get_full_name $pin]
+                    dict set table nets $pin [get_full_name [$pin net]]
+                    dict set table latency $pin [dict get $corners $scene]
+                    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                    if {[dict exists $rising $name $scene]} {
+                        dict set table rising $pin [dict get $rising $name $scene]
+                    }
+                    dict lappend leaf_pins [get_full_name [$pin net]] [list $scene $name $pin]
+                }
+            }
+            dict set pick_model $scene $name [rank $table]
+        }
+    }
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+}
+
+# Mean and ranking as the helper makes them: by pin name, then stably by distance to the mean
+proc rl::load::rank {table} {
+    variable tie_margin
+    set values [lmap pin [dict get $table pins] {dict get $table latency $pin}]
+    dict set table mean {}
+    dict set table ranked {}
+    dict set table tied {}
+    if {![llength $values]} {
+        return $table
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set ranked {}
+    dict for {pin rising} [dict get $table rising] {
+        lappend ranked [list [expr {abs($rising - $mean)}] [dict get $table names $pin] $pin]
+    }
+    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+    set tied {}
+    if {[llength $ranked]} {
+        set nearest [lindex $ranked 0 0]
+        foreach item $ranked {
+            if {[lindex $item 0] - $nearest > $tie_margin} break
+            lappend tied [lindex $item 2]
+        }
+    }
+    dict set table mean $mean
+    dict set table ranked $ranked
+    dict set table tied $tied
+    return $table
+}
+
+proc rl::load::mark_dirty {net} {
+    variable dirty_nets
+    dict set dirty_nets $net 1
+}
+
+# Measures the registers of the dirty nets again and ranks their clocks again. Returns the number of
+# register pins measured.
+proc rl::load::update_pick_model {} {
+    variable pick_model
+    variable leaf_pins
+    variable dirty_nets
+    variable reference_arrivals
+    variable synced
+    if {![dict size $dirty_nets]} {
+        return 0
+    }
+    set synced 0
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    sta::worst_slack_cmd max
+    set touched {}
+    set names {}
+    set count 0
+    foreach net [dict keys $dirty_nets] {
+        if {![dict exists $leaf_pins $net]} continue
+        foreach item [dict get $leaf_pins $net] {
+            lassign $item scene name pin
+            set table [dict get $pick_model $scene $name]
+            set_mode [dict get $table mode]
+            sta::set_cmd_scene [sta::find_scene $scene]
+            set vertex [lindex [$pin vertices] 0]
+            set now [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+            if {![dict exists $now $name $scene]} {
+                rl::internal_error "the clock $name no longer reaches [dict get $table names $pin] in $scene"
+            }
+            dict set pick_model $scene $name latency $pin [dict get $now $name $scene]
+            if {[dict exists $table rising $pin]} {
+                set rising [::clock_arrival::at_vertex $vertex rise 1]
+                dict set pick_model $scene $name rising $pin [dict get $rising $name $scene]
+            }
+            dict set touched [list $scene $name] 1
+            dict set names [dict get $table names $pin] 1
+            incr count
+        }
+    }
+    set dirty_nets {}
+    foreach key [dict keys $touched] {
+        dict set pick_model {*}$key [rank [dict get $pick_model {*}$key]]
+    }
+
+    # Arrivals measured at a pin that has moved are measured again when next asked for
+    if {[info exists reference_arrivals]} {
+        set reference_arrivals [dict filter $reference_arrivals script {key value} {
+            expr {![dict exists $names [lindex $key 1]]}
+        }]
+    }
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+    return $count
+}
+
+# Scene, clock and pin of every modelled register on a net
+proc rl::load::leaf_registers {net} {
+    variable leaf_pins
+    if {![dict exists $leaf_pins $net]} {
+        return {}
+    }
+    return [dict get $leaf_pins $net]
+}
+
+proc rl::load::predicted_pick {scene name} {
+    variable pick_model
+    if {![dict exists $pick_model $scene $name]} {
+        return {}
+    }
+    return [dict get $pick_model $scene $name]
+}
+
+# The arrival that a port delay entry takes from the predicted pick. Where several registers are tied,
+# the one that leaves the port path least slack is taken, so that either break of the tie passes.
+proc rl::load::predicted_arrival {entry} {
+    variable mode_scenes
+    lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side
+    set scene [dict get $mode_scenes $mode]
+    set table [predicted_pick $scene [get_name $clock]]
+    if {$table eq {}} {
+        return [lindex [measure_reference $scene $reference $clock $clock_edge $arrival_side] 1]
+    }
+    set candidates [dict get $table tied]
+    if {![llength $candidates]} {
+        set candidates [list $reference]
+    }
+    set worst [expr {($sign > 0) == ($side eq "max") ? "max" : "min"}]
+    set found {}
+    foreach candidate $candidates {
+        set arrival [pin_arrival $scene $candidate $clock $clock_edge $arrival_side]
+        if {$found eq {} || [tcl::mathfunc::$worst $arrival $found] != $found} {
+            set found $arrival
+        }
+    }
+    return $found
+}
+
+# Applied arrivals of every port delay entry, in the order of port_delays
+proc rl::load::port_snapshot {} {
+    variable port_delays
+    return [lmap entry $port_delays {lindex $entry end}]
+}
+
+# Sets again the port delays whose predicted arrival differs from the applied one. Returns those that
+# moved, with their index and shift in ps.
+proc rl::load::sync_port_delays {} {
+    variable port_delays
+    variable mode_scenes
+    variable synced
+    if {$synced} {
+        return {}
+    }
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    set moved {}
+    set index 0
+    set updated {}
+    foreach entry $port_delays {
+        lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
+        set arrival [predicted_arrival $entry]
+        if {$arrival != $applied} {
+            set_mode $mode
+            sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
+            real_$command $pin $edge $clock $clock_edge NULL 0 0 $side $add [expr {$delay + $sign * $arrival}]
+            lappend moved [dict create index $index port [get_full_name $pin] mode $mode clock [get_name $clock] \
+                side $side shift_ps [expr {($arrival - $applied) * 1e12}]]
+            set entry [lreplace $entry end end $arrival]
+        }
+        lappend updated $entry
+        incr index
+    }
+    set port_delays $updated
+    set synced 1
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+    return $moved
+}
+
+# Measures every register again as a fresh load would and requires the model to equal it exactly:
+# every latency, rising latency, mean and pick, and the arrival applied from an untied pick
+proc rl::load::verify_pick_model {} {
+    variable pick_model
+    variable port_delays
+    variable mode_scenes
+    variable reference_arrivals
+    set previous_scene [sta::cmd_scene]
+    set previous_mode [sta::cmd_mode_name]
+    set problems {}
+    dict for {scene clocks} $pick_model {
+        set mode [dict get [lindex [dict values $clocks] 0] mode]
+        set_mode $mode
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        dict for {name table} $clocks {
+            set fresh [dict create mode $mode pins {} names {} latency {} rising {}]
+            if {[dict exists $latencies $name]} {
+                dict for {pin corners} [dict get $latencies $name] {
+                    if {![dict exists $corners $scene]} continue
+                    dict lappend fresh pins $pin
+                    dict set fresh names $pin [get_full_name $pin]
+                    dict set fresh latency $pin [dict get $corners $scene]
+                    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                    if {[dict exists $rising $name $scene]} {
+                        dict set fresh rising $pin [dict get $rising $name $scene]
+                    }
+                }
+            }
+            if {[dict get $fresh pins] ne [dict get $table pins]} {
+                lappend problems "registers of $name in $scene"
+                continue
+            }
+            foreach pin [dict get $fresh pins] {
+                if {[dict get $fresh latency $pin] != [dict get $table latency $pin]} {
+                    lappend problems "latency of [dict get $fresh names $pin] for $name in $scene"
+                }
+                set known [dict exists $table rising $pin]
+                if {[dict exists $fresh rising $pin] != $known
+                    || ($known && [dict get $fresh rising $pin] != [dict get $table rising $pin])} {
+                    lappend problems "rising latency of [dict get $fresh names $pin] for $name in $scene"
+                }
+            }
+            set fresh [rank $fresh]
+            if {[dict get $fresh mean] != [dict get $table mean] || [dict get $fresh ranked] ne [dict get $table ranked]} {
+                lappend problems "mean or ranking of $name in $scene"
+            }
+        }
+    }
+    unset -nocomplain reference_arrivals
+    foreach entry $port_delays {
+        lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
+        set scene [dict get $mode_scenes $mode]
+        set table [predicted_pick $scene [get_name $clock]]
+        if {$table eq {} || [llength [dict get $table tied]] != 1} continue
+        set_mode $mode
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set fresh [pin_arrival $scene [lindex [dict get $table tied] 0] $clock $clock_edge $arrival_side]
+        if {$fresh != $applied} {
+            lappend problems "$side delay of [get_full_name $pin] in $mode"
+        }
+    }
+    sta::set_cmd_scene $previous_scene
+    set_mode $previous_mode
+    if {[llength $problems]} {
+        rl::internal_error "the port budget model differs from a fresh measurement at [llength $problems] places,\
+            first the [lindex $problems 0]"
+    }
+    return 1
 }
 
 # Port delays that a fresh load would set otherwise, because another register is now nearest the mean

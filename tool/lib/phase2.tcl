@@ -21,6 +21,8 @@ namespace eval rl::phase2 {
     variable budget_seconds 900
     # Repair rounds that undo by worst path before whole fan-in cones are taken back
     variable path_rounds 8
+    # Repair rounds after which every swap of a clocked cell is taken back
+    variable round_limit 40
     # Batches take the candidates with this many times their estimated delay cost to spare. The last
     # takes the rest, because a cell's slack is its worst path's, and the endpoint of that path often
     # has a worse path elsewhere, so that the cell may slow down after all.
@@ -28,8 +30,17 @@ namespace eval rl::phase2 {
     variable batch_members {}
     variable ports_moved 0
     variable clocked_taken_back 0
-    variable clocks_changed 0
     variable clocked {}
+    variable clock_inputs {}
+    variable snapshot {}
+    variable entries {}
+    variable port_cones {}
+    variable picks_changed 0
+    variable steering_undone 0
+    variable fallbacks 0
+    variable model_seconds 0.0
+    variable verify_seconds 0.0
+    variable steering_seconds 0.0
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -128,16 +139,22 @@ proc rl::phase2::cone {name} {
     return $result
 }
 
+# A clocked cell has an input that carries a clock, a register's clock pin or a clock used as data.
+# The nets of all such inputs are kept, because a swap changes the load there and so moves the clock
+# of every register on them.
 proc rl::phase2::is_clocked {name} {
     variable clocked
+    variable clock_inputs
     if {![dict exists $clocked $name]} {
-        dict set clocked $name 0
+        set nets {}
         foreach pin [pins_of [sta_instance $name] input] {
-            if {[llength [get_property $pin clocks]]} {
-                dict set clocked $name 1
-                break
+            set net [$pin net]
+            if {$net ne "NULL" && [llength [get_property $pin clocks]]} {
+                lappend nets [get_full_name $net]
             }
         }
+        dict set clocked $name [expr {[llength $nets] > 0}]
+        dict set clock_inputs $name $nets
     }
     return [dict get $clocked $name]
 }
@@ -238,7 +255,9 @@ proc rl::phase2::swap {name master} {
     dict set current_masters $name $master
     incr trials
     if {[is_clocked $name]} {
-        set rl::phase2::clocks_changed 1
+        foreach net [dict get $rl::phase2::clock_inputs $name] {
+            rl::load::mark_dirty $net
+        }
     }
 }
 
@@ -322,7 +341,7 @@ proc rl::phase2::failures {selected} {
                 if {$slack < $r - $resolution || ($met && $slack < 0)} {
                     set short [expr {$slack < $r - $resolution ? $r - $slack : -$slack}]
                     lappend found [dict create pin $pin view $view analysis $analysis slack_ps $slack \
-                        reference_ps $r short $short reason [expr {$sram ? "sram_path" : "timing"}]]
+                        reference_ps $r met $met short $short reason [expr {$sram ? "sram_path" : "timing"}]]
                 }
             }
         }
@@ -339,7 +358,8 @@ proc rl::phase2::evaluate {selected} {
         set worst [lindex $found 0]
         return [dict create accepted 0 reason [dict get $worst reason] view [dict get $worst view] \
             slack_ps [dict get $worst slack_ps] endpoint [rl::timing::name [dict get $worst pin]] \
-            analysis [dict get $worst analysis] reference_ps [dict get $worst reference_ps]]
+            analysis [dict get $worst analysis] reference_ps [dict get $worst reference_ps] \
+            pin [dict get $worst pin] met [dict get $worst met]]
     }
     return [dict create accepted 1 fresh $fresh]
 }
@@ -374,6 +394,13 @@ proc rl::phase2::check {group} {
             }
         }
     }
+    # Port budgets that the group moves, through the pick or the pick's own clock
+    set moved [sync_ports]
+    foreach pin [moved_port_endpoints $moved] {
+        dict set selected max $pin 1
+        dict set selected min $pin 1
+    }
+
     set lowered {max {} min {}}
     dict for {analysis pins} $drop {
         dict for {pin amount} $pins {
@@ -389,6 +416,16 @@ proc rl::phase2::check {group} {
     }
     set verdict [evaluate $selected]
     if {![dict get $verdict accepted]} {
+        if {[llength $moved] && [dict get $verdict reason] eq "timing"} {
+            set shifts {}
+            foreach delay $moved {
+                dict set shifts [dict get $delay index] [dict get $delay shift_ps]
+            }
+            set b [budget_share [dict get $verdict pin] [dict get $verdict view] [dict get $verdict analysis] $shifts]
+            if {$b ne {} && [passes_without $verdict $b]} {
+                dict set verdict reason port_reference
+            }
+        }
         return $verdict
     }
 
@@ -426,6 +463,7 @@ proc rl::phase2::try_group {group} {
     dict for {name master} $before {
         swap $name $master
     }
+    sync_ports
     if {[llength $group] == 1} {
         return [dict create kept {} failed [list [list [lindex $group 0] $verdict]]]
     }
@@ -492,6 +530,22 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             verdict {} slack $slack]
     }
     puts "vt: [dict size $candidates] candidates"
+
+    # Port delay entries and the pick model that predicts their budgets
+    index_entries
+    if {[llength $rl::load::port_delays]} {
+        set model_started [clock milliseconds]
+        rl::load::build_pick_model
+        set moved [rl::load::sync_port_delays]
+        rl::phase2::add_seconds model_seconds $model_started
+        # The delays set at load are a fresh load's, so the model moves none of them unless it is wrong
+        if {[llength $moved]} {
+            set first [lindex $moved 0]
+            puts "vt: the pick model moves [llength $moved] port delays of the load, first [dict get $first port]\
+                in [dict get $first mode] by [format %.5f [dict get $first shift_ps]] ps"
+            setup_margins [rl::timing::table]
+        }
+    }
     set floor_max 0.0
     foreach view [rl::config::views] {
         set floor_max [expr {max($floor_max, [rl::timing::floor $view max])}]
@@ -511,6 +565,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             }
         }
         set batch_members {}
+        set rl::phase2::snapshot [rl::load::port_snapshot]
+        set picks [picks_now]
         foreach name $batch {
             dict set candidates $name tried 1
             dict set candidates $name level 0
@@ -525,6 +581,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         lassign [repair $started] more again
         incr rounds $more
         incr undone $again
+        report_picks $picks
+        verify_model
     }
     setup_margins [rl::timing::table]
 
@@ -538,6 +596,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         list $name [dict get $candidate priority]
     }]]
     set batch_members {}
+    set rl::phase2::snapshot [rl::load::port_snapshot]
+    set picks [picks_now]
     foreach item $waiting {
         if {[clock seconds] - $started > $budget_seconds} break
         set name [lindex $item 0]
@@ -567,10 +627,14 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     lassign [repair $started] more again
     incr rounds $more
     incr undone $again
+    report_picks $picks
+    verify_model
 
     # Candidate rows and the change list
     set changes {}
     set kept 0
+    set clocked_kept 0
+    set clocked_saving 0.0
     set untried 0
     dict for {name candidate} $candidates {
         set start_master [expr {[dict exists $start_masters $name] ? [dict get $start_masters $name] : "-"}]
@@ -581,6 +645,10 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         if {$level >= 0} {
             incr kept
             set target [lindex $variants $level]
+            if {[is_clocked $name]} {
+                incr clocked_kept
+                set clocked_saving [expr {$clocked_saving + [rl::families::leakage $original] - [rl::families::leakage $target]}]
+            }
             lappend rows [dict merge $row [dict create target $target outcome kept reason applied \
                 saving_nw [expr {[rl::families::leakage $original] - [rl::families::leakage $target]}]]]
             lappend changes [list $name $original $target]
@@ -605,30 +673,53 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
         kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \
-        clocked_taken_back $rl::phase2::clocked_taken_back]]
+        picks_changed $rl::phase2::picks_changed steering_undone $rl::phase2::steering_undone \
+        fallbacks $rl::phase2::fallbacks clocked_kept $clocked_kept \
+        clocked_saving_nw [format %.1f $clocked_saving] model_seconds [format %.1f $rl::phase2::model_seconds] \
+        model_verify_seconds [format %.1f $rl::phase2::verify_seconds] \
+        steering_seconds [format %.1f $rl::phase2::steering_seconds]]]
 }
 
 # Retimes the whole design and undoes the blamed swaps until every view passes
 proc rl::phase2::repair {started} {
     variable candidates
     variable path_rounds
+    variable round_limit
     set rounds 0
     set undone 0
     while 1 {
         incr rounds
-        refresh_ports
+        sync_ports
         lassign [failures all] found fresh
         set electrical_failures [dict get [rl::timing::electrical_ok [rl::timing::start_electrical] \
             [rl::timing::electrical_snapshot]] failures]
         puts "vt: round $rounds, [llength $found] endpoint failures and [llength $electrical_failures]\
             limit failures, [expr {[clock seconds] - $started}] s"
         if {![llength $found] && ![llength $electrical_failures]} break
-        if {$rounds > 40} {
+        if {$rounds > $round_limit} {
             if {[take_back_clocked]} {
                 continue
             }
-            rl::internal_error "Vt swaps still break the rule after 40 rounds of repair"
+            rl::internal_error "Vt swaps still break the rule after $round_limit rounds of repair"
         }
+
+        # A failure that the port budgets' move since the batch began explains alone is steered
+        set shifts [budget_shifts]
+        set budget {}
+        set others {}
+        foreach failure $found {
+            set b {}
+            if {[dict size $shifts]} {
+                set b [budget_share [dict get $failure pin] [dict get $failure view] [dict get $failure analysis] $shifts]
+            }
+            dict set failure budget_ps $b
+            if {$b ne {} && [passes_without $failure $b]} {
+                lappend budget $failure
+            } else {
+                lappend others $failure
+            }
+        }
+
         # An endpoint with many failing paths gives up one path a round, so later rounds take back every
         # swap on the worst path, and after that every swap on the nets of its fan-in
         set blamed {}
@@ -640,13 +731,17 @@ proc rl::phase2::repair {started} {
                 }
             }
         }
-        foreach failure $found {
+        foreach failure $others {
             if {$rounds <= $path_rounds} {
                 set names [blame $failure 0]
             } elseif {$rounds <= 2 * $path_rounds} {
                 set names [blame $failure 1]
             } else {
                 set names [blame_cone $failure $changed]
+            }
+            # A hold loss that is partly the budget's and finds nothing else to undo is steered too
+            if {![llength $names] && [dict get $failure budget_ps] ne {} && [dict get $failure budget_ps] < 0} {
+                lappend budget $failure
             }
             foreach name $names {
                 if {![dict exists $blamed $name]} {
@@ -662,14 +757,20 @@ proc rl::phase2::repair {started} {
                 }
             }
         }
-        if {![dict size $blamed] && [take_back_clocked]} {
-            continue
+        set steered 0
+        if {[llength $budget]} {
+            set steered [steer $budget $others]
+            incr undone $steered
         }
-        if {![dict size $blamed]} {
+        if {![dict size $blamed] && !$steered} {
+            if {[take_back_clocked]} {
+                continue
+            }
             rl::internal_error "[llength $found] endpoints and [llength $electrical_failures] pins fail, and no swap\
                 lies on their paths or nets"
         }
         dict for {name verdict} $blamed {
+            if {![is_swapped $name]} continue
             incr undone
             set candidate [dict get $candidates $name]
             if {[dict get $candidate verdict] eq {}} {
@@ -690,37 +791,334 @@ proc rl::phase2::repair {started} {
 }
 
 # Sign-off sets each port budget from the clock arrival at a register picked near the clock's mean
-# arrival, and a swap on any clock net can move that mean or the register's clock. The delays set at
-# load are then set again, so that this timing stays a fresh load's.
-proc rl::phase2::refresh_ports {} {
+# arrival, and a swap on any clock net can move that mean or the register's clock. The model predicts
+# the pick of a fresh load, and the delays are set from it before each timing check.
+proc rl::phase2::sync_ports {} {
     variable ports_moved
-    variable clocks_changed
-    if {!$clocks_changed} {
-        return
+    variable model_seconds
+    set started [clock milliseconds]
+    rl::load::update_pick_model
+    set moved [rl::load::sync_port_delays]
+    set model_seconds [expr {$model_seconds + ([clock milliseconds] - $started) / 1000.0}]
+    if {[llength $moved]} {
+        incr ports_moved
     }
-    set clocks_changed 0
-    set moved [rl::load::refresh_port_delays]
-    if {![llength $moved]} {
-        return
-    }
-    set first [lindex $moved 0]
-    puts "vt: [llength $moved] port delays set again, first [dict get $first port] in [dict get $first mode]\
-        by [format %.4f [dict get $first shift_ps]] ps"
-    incr ports_moved
+    return $moved
 }
 
-# Where port delays moved and repair finds nothing more to undo, the failures are taken to come from the
-# moved budgets, and every swap of a clocked cell is taken back, which restores the clocks of the load
+# Endpoints whose timing a moved port delay changes: the fan-out of a moved input, a moved output itself
+proc rl::phase2::moved_port_endpoints {moved} {
+    variable port_cones
+    set found {}
+    foreach delay $moved {
+        set entry [lindex $rl::load::port_delays [dict get $delay index]]
+        set pin [lindex $entry 3]
+        if {[lindex $entry 0] ne "input_delay_cmd"} {
+            dict set found $pin 1
+            continue
+        }
+        set port [get_full_name $pin]
+        if {![dict exists $port_cones $port]} {
+            dict set port_cones $port [sta::find_fanout_pins [list $pin] 1 1 0 0 1 1]
+        }
+        foreach endpoint [dict get $port_cones $port] {
+            dict set found $endpoint 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Shift in ps of every port delay entry since the batch began
+proc rl::phase2::budget_shifts {} {
+    variable snapshot
+    set shifts {}
+    set index 0
+    foreach before $snapshot after [rl::load::port_snapshot] {
+        if {$after != $before} {
+            dict set shifts $index [expr {($after - $before) * 1e12}]
+        }
+        incr index
+    }
+    return $shifts
+}
+
+# Slack in ps that the given port delay shifts take from an endpoint's worst path in a view, or {} when
+# that path neither starts at an input nor ends at an output with a shifted delay. An input's setup
+# and an output's hold lose what its reference arrival gains.
+proc rl::phase2::budget_share {pin view analysis shifts} {
+    variable entries
+    set ports {}
+    if {[$pin is_top_level_port]} {
+        lappend ports [get_full_name $pin]
+    } else {
+        set to [sta::make_exception_to [list $pin] {} {} rise_fall rise_fall]
+        set ends [sta::find_path_ends NULL {} $to 0 [list [rl::load::scene $view]] $analysis 1 1 1 0 -1e30 1e30 0 {} \
+            {*}[dict get $rl::timing::checks $analysis]]
+        if {![llength $ends]} {
+            return {}
+        }
+        foreach path_pin [[[lindex $ends 0] path] pins] {
+            if {[$path_pin is_top_level_port]} {
+                lappend ports [get_full_name $path_pin]
+            }
+        }
+    }
+    set mode [rl::load::mode_of $view]
+    set share {}
+    foreach port $ports {
+        if {![dict exists $entries [list $mode $port $analysis]]} continue
+        foreach index [dict get $entries [list $mode $port $analysis]] {
+            if {![dict exists $shifts $index]} continue
+            set sign [lindex $rl::load::port_delays $index 1]
+            set one [expr {($analysis eq "max" ? -1 : 1) * $sign * [dict get $shifts $index]}]
+            if {$share eq {} || $one < $share} {
+                set share $one
+            }
+        }
+    }
+    return $share
+}
+
+proc rl::phase2::passes_without {failure share} {
+    set slack [expr {[dict get $failure slack_ps] - $share}]
+    return [expr {$slack >= [dict get $failure reference_ps] - $rl::timing::resolution
+        && (![dict get $failure met] || $slack >= 0)}]
+}
+
+# Port paths of every view as timed now, each with its reference, its delay entries and the scene and
+# clock of their pick: {view analysis pin slack r met indices pair}
+proc rl::phase2::port_paths {} {
+    variable entries
+    variable references
+    set items {}
+    foreach view [rl::config::views] {
+        set mode [rl::load::mode_of $view]
+        set scene [rl::load::scene $view]
+        set scene_name [dict get $rl::load::mode_scenes $mode]
+        foreach analysis {max min} {
+            set inputs {}
+            set outputs {}
+            dict for {key indices} $entries {
+                lassign $key entry_mode port side
+                if {$entry_mode ne $mode || $side ne $analysis} continue
+                set entry [lindex $rl::load::port_delays [lindex $indices 0]]
+                if {[lindex $entry 0] eq "input_delay_cmd"} {
+                    lappend inputs [lindex $entry 3]
+                } else {
+                    lappend outputs [lindex $entry 3]
+                }
+            }
+            set known [dict get $references [list $view $analysis]]
+            foreach {from to} [list $inputs {} {} $outputs] {
+                if {![llength $from] && ![llength $to]} continue
+                set from_exception NULL
+                set to_exception NULL
+                if {[llength $from]} {
+                    set from_exception [sta::make_exception_from $from {} {} rise_fall]
+                }
+                if {[llength $to]} {
+                    set to_exception [sta::make_exception_to $to {} {} rise_fall rise_fall]
+                }
+                set ends [sta::find_path_ends $from_exception {} $to_exception 0 [list $scene] $analysis \
+                    $sta::group_path_count_max 1 1 0 -1e30 1e30 0 {} {*}[dict get $rl::timing::checks $analysis]]
+                foreach end $ends {
+                    set slack [$end slack]
+                    if {abs($slack) > 1e29} continue
+                    set pin [$end pin]
+                    set port $pin
+                    if {![llength $to]} {
+                        foreach path_pin [[$end path] pins] {
+                            if {[$path_pin is_top_level_port]} {
+                                set port $path_pin
+                            }
+                        }
+                    }
+                    set key [list $mode [get_full_name $port] $analysis]
+                    if {![dict exists $entries $key]} continue
+                    set indices [dict get $entries $key]
+                    set clock [get_name [lindex $rl::load::port_delays [lindex $indices 0] 5]]
+                    if {[dict exists $known $pin]} {
+                        lassign [dict get $known $pin] r met
+                    } else {
+                        set r [rl::timing::floor $view $analysis]
+                        set met 1
+                    }
+                    lappend items [list $view $analysis $pin [expr {$slack * 1e12}] $r $met $indices \
+                        [list $scene_name $clock]]
+                }
+            }
+        }
+    }
+    return $items
+}
+
+# Whether every given port path passes with the arrivals that the model predicts now
+proc rl::phase2::predicted_pass {items} {
+    set arrivals {}
+    foreach item $items {
+        lassign $item view analysis pin slack r met indices
+        set share {}
+        foreach index $indices {
+            if {![dict exists $arrivals $index]} {
+                set entry [lindex $rl::load::port_delays $index]
+                dict set arrivals $index [expr {([rl::load::predicted_arrival $entry] - [lindex $entry end]) * 1e12}]
+            }
+            set one [expr {($analysis eq "max" ? -1 : 1) * [lindex $rl::load::port_delays $index 1] \
+                * [dict get $arrivals $index]}]
+            if {$share eq {} || $one < $share} {
+                set share $one
+            }
+        }
+        set predicted [expr {$slack + $share}]
+        if {$predicted < $r - $rl::timing::resolution || ($met && $predicted < 0)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Steering. For each clock whose pick moved a budget far enough to fail, the batch's swaps of clocked
+# cells on that clock's leaves are undone one at a time, back to the start master, until the model's
+# picks give every port path of every scene that those leaves reach its slack back. The pick's own leaf
+# goes first, and the leaves of failing input hold endpoints go last, because undoing a swap there
+# moves that capture clock later. When nothing is left to undo, the clock's batch swaps have all been
+# taken back, which restores its budgets. Returns the number undone.
+proc rl::phase2::steer {budget others} {
+    variable candidates
+    variable steering_undone
+    variable steering_seconds
+    variable fallbacks
+    set started [clock milliseconds]
+    set items [port_paths]
+    set failing {}
+    foreach failure $others {
+        dict set failing [list [dict get $failure view] [dict get $failure analysis] [dict get $failure pin]] 1
+    }
+
+    set keys {}
+    foreach failure $budget {
+        set mode [rl::load::mode_of [dict get $failure view]]
+        foreach item $items {
+            lassign $item view analysis pin slack r met indices pair
+            if {$view eq [dict get $failure view] && $analysis eq [dict get $failure analysis]
+                && $pin eq [dict get $failure pin]} {
+                dict lappend keys $pair $failure
+            }
+        }
+    }
+    set total 0
+    dict for {pair failures} $keys {
+        lassign $pair scene name
+        set order [steering_order $scene $name $failures]
+        if {![llength $order]} continue
+
+        # Port paths whose pick these leaves can move, and that only the budget makes fail or that pass
+        set reach {}
+        foreach candidate $order {
+            foreach net [dict get $rl::phase2::clock_inputs $candidate] {
+                foreach leaf [rl::load::leaf_registers $net] {
+                    dict set reach [lrange $leaf 0 1] 1
+                }
+            }
+        }
+        set checked [lmap item $items {
+            lassign $item view analysis pin slack r met indices item_pair
+            if {![dict exists $reach $item_pair] || [dict exists $failing [list $view $analysis $pin]]} continue
+            set item
+        }]
+        if {[predicted_pass $checked]} continue
+
+        set mean [dict get [rl::load::predicted_pick $scene $name] mean]
+        set first [lindex $failures 0]
+        set verdict [dict create accepted 0 reason port_reference view [dict get $first view] \
+            slack_ps [dict get $first slack_ps] endpoint [rl::timing::name [dict get $first pin]]]
+        set count 0
+        set passed 0
+        foreach candidate $order {
+            dict set candidates $candidate level -1
+            dict set candidates $candidate tried 1
+            dict set candidates $candidate verdict $verdict
+            swap $candidate [dict get $candidates $candidate original]
+            incr count
+            rl::load::update_pick_model
+            if {[predicted_pass $checked]} {
+                set passed 1
+                break
+            }
+        }
+        incr total $count
+        set moved [expr {([dict get [rl::load::predicted_pick $scene $name] mean] - $mean) * 1e12}]
+        puts "vt: steering $name in $scene took back $count of [llength $order] swaps, mean moved by\
+            [format %.5f $moved] ps[expr {$passed ? "" : ", every one of them"}]"
+        if {!$passed} {
+            incr fallbacks
+        }
+    }
+    incr steering_undone $total
+    set steering_seconds [expr {$steering_seconds + ([clock milliseconds] - $started) / 1000.0}]
+    return $total
+}
+
+# Swaps to steer for one scene's clock, in order of undo
+proc rl::phase2::steering_order {scene name failures} {
+    variable candidates
+    set table [rl::load::predicted_pick $scene $name]
+    set leaves {}
+    foreach pin [dict get $table pins] {
+        dict incr leaves [dict get $table nets $pin]
+    }
+    set pick_leaf {}
+    if {[llength [dict get $table tied]]} {
+        set pick_leaf [dict get $table nets [lindex [dict get $table tied] 0]]
+    }
+    set capture {}
+    foreach failure $failures {
+        set pin [dict get $failure pin]
+        if {[dict get $failure analysis] ne "min" || [$pin is_top_level_port]} continue
+        foreach net [clock_nets [$pin instance]] {
+            dict set capture [get_full_name $net] 1
+        }
+    }
+    set first {}
+    set middle {}
+    set last {}
+    dict for {candidate entry} $candidates {
+        if {![is_swapped $candidate] || ![is_clocked $candidate]} continue
+        set nets [dict get $rl::phase2::clock_inputs $candidate]
+        set size 0
+        foreach net $nets {
+            if {[dict exists $leaves $net]} {
+                set size [expr {max($size, [dict get $leaves $net])}]
+            }
+        }
+        if {!$size} continue
+        if {$pick_leaf in $nets} {
+            lappend first $candidate
+        } elseif {[llength [lmap net $nets {if {![dict exists $capture $net]} continue; set net}]]} {
+            lappend last $candidate
+        } else {
+            # Least leakage saved per share of the clock's registers moved
+            set saving [expr {[rl::families::leakage [dict get $entry original]]
+                - [rl::families::leakage [dict get $rl::phase2::current_masters $candidate]]}]
+            lappend middle [list $candidate [expr {$saving / $size}]]
+        }
+    }
+    return [concat $first [lmap item [lsort -real -index 1 $middle] {lindex $item 0}] $last]
+}
+
+# After the round limit, every swap of a clocked cell in the phase is taken back. That restores the
+# clocks and port budgets of the load, so repair can always finish.
 proc rl::phase2::take_back_clocked {} {
-    variable ports_moved
     variable clocked_taken_back
     variable candidates
     variable current_masters
     variable batch_members
-    if {!$ports_moved || $clocked_taken_back} {
+    variable fallbacks
+    if {$clocked_taken_back} {
         return 0
     }
     set clocked_taken_back 1
+    incr fallbacks
     set count 0
     set batch_members {}
     dict for {name candidate} $candidates {
@@ -739,8 +1137,65 @@ proc rl::phase2::take_back_clocked {} {
             incr count
         }
     }
-    puts "vt: $count swaps of clocked cells taken back, the port delays having moved"
+    puts "vt: $count swaps of clocked cells taken back, repair having found no other way"
     return 1
+}
+
+# Port delay entries by mode, port and side
+proc rl::phase2::index_entries {} {
+    variable entries
+    set entries {}
+    set index 0
+    foreach entry $rl::load::port_delays {
+        lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side
+        dict lappend entries [list $mode [get_full_name $pin] $side] $index
+        incr index
+    }
+}
+
+proc rl::phase2::add_seconds {name started} {
+    variable $name
+    set $name [expr {[set $name] + ([clock milliseconds] - $started) / 1000.0}]
+}
+
+# Predicted pick of every scene and clock with its early and late arrival
+proc rl::phase2::picks_now {} {
+    set picks {}
+    foreach entry $rl::load::port_delays {
+        lassign $entry command sign mode pin edge clock clock_edge
+        set scene [dict get $rl::load::mode_scenes $mode]
+        set name [get_name $clock]
+        if {[dict exists $picks [list $scene $name]]} continue
+        set table [rl::load::predicted_pick $scene $name]
+        if {$table eq {} || ![llength [dict get $table tied]]} continue
+        set pick [lindex [dict get $table tied] 0]
+        set arrivals {}
+        foreach side {min max} {
+            lappend arrivals [rl::load::pin_arrival $scene $pick $clock $clock_edge $side]
+        }
+        dict set picks [list $scene $name] [list [dict get $table names $pick] {*}$arrivals]
+    }
+    return $picks
+}
+
+# A line for each pick that a batch has changed for good
+proc rl::phase2::report_picks {before} {
+    variable picks_changed
+    dict for {key now} [picks_now] {
+        if {![dict exists $before $key]} continue
+        lassign [dict get $before $key] old early late
+        lassign $now new early_now late_now
+        if {$new eq $old} continue
+        incr picks_changed
+        puts "vt: pick of [lindex $key 1] in [lindex $key 0] moved from $old to $new, hold budget            [format %+.4f [expr {($early_now - $early) * 1e12}]] ps, setup budget            [format %+.4f [expr {($late_now - $late) * 1e12}]] ps"
+    }
+}
+
+proc rl::phase2::verify_model {} {
+    if {![llength $rl::load::port_delays]} return
+    set started [clock milliseconds]
+    rl::load::verify_pick_model
+    add_seconds verify_seconds $started
 }
 
 proc rl::phase2::verdict_of {failure} {
@@ -792,6 +1247,14 @@ proc rl::phase2::blame {failure whole} {
         }
     }
 
+    # When a moved port budget takes part of a hold loss, the swaps on the capture register's clock net
+    # are left alone. They moved the capture clock early and so gave the port path hold slack.
+    set capture_kept {}
+    if {$analysis eq "min" && !$port && [dict exists $failure budget_ps] && [dict get $failure budget_ps] ne {}
+        && [dict get $failure budget_ps] < 0} {
+        set capture_kept [$pin instance]
+    }
+
     # A slower cell only adds hold slack, so a hold loss comes from the slew of the endpoint's driver,
     # from a register's own check, or from a register's clock moving with the load on its clock net
     if {$analysis eq "min"} {
@@ -807,6 +1270,7 @@ proc rl::phase2::blame {failure whole} {
             if {[is_swapped $name]} {
                 dict set found $name 1
             }
+            if {$inst eq $capture_kept} continue
             foreach net [clock_nets $inst] {
                 foreach name [swapped_on_net $net] {
                     dict set found $name 1
@@ -853,6 +1317,7 @@ proc rl::phase2::blame {failure whole} {
         }
     }
     foreach inst $registers {
+        if {$inst eq $capture_kept} continue
         foreach net [clock_nets $inst] {
             foreach name [swapped_on_net $net] {
                 dict set nearby $name 1
