@@ -49,18 +49,56 @@ come last, on exact parasitics, so no later reroute can take back the slack that
 buffer that phase 1 has to keep is still swapped to a less leaky Vt in phase 2.
 
 Port budgets need care in phase 2. Sign-off sets each port delay from the clock arrival at a
-reference register, the one nearest the clock's mean arrival, and it does so whenever it loads the
-block. A register swapped to another Vt has another clock pin capacitance, so its leaf buffer and
-every register on that net see their clock move by a few hundredths of a picosecond. That shifts the
-mean, can hand the pick to another register, and moves every port budget behind it. OpenSTA keeps the
-delays that were set at load, so the timer would then differ from a fresh load. On the reduced router
-the Vt swaps moved the network clock's pick to another register and a hold path from ``ej_ready`` lost
-0.07 ps that the in-process timer did not see. Phase 2 therefore sets the port delays again from the
-clocks of the moment before each full retime, whenever a clocked cell has been swapped since the last
-time. The cells on the clock nets of the start's reference registers are untouched
-(``port_reference``), so those arrivals stay put, and only a change of pick can move a budget. If
-repair then finds nothing left to undo for a failing endpoint, every swap of a clocked cell is taken
-back, with the reason ``port_reference``, and repair goes on from the load's own clocks.
+reference register, the one whose rising clock arrival is nearest the clock's mean arrival over its
+registers, and it makes that pick again whenever it loads the block, for each mode and corner on its
+own. A register swapped to another Vt has another clock pin capacitance, so its leaf buffer and every
+register on that net see their clock move by a few thousandths of a picosecond. That shifts the mean,
+can hand the pick to another register, and moves every port budget of the clock by the difference
+between the two registers' arrivals, which on the reduced router reached 0.33 ps (hold) and 0.27 ps
+(setup). OpenSTA keeps the delays that were set at load, so without further care the timer would
+differ from a fresh load.
+
+Phase 2 therefore keeps a model of the pick. For every timed scene and every clock that a port delay
+references, it holds the latency of each register as sign-off's helper measures it, in the helper's
+order, and it ranks the registers with the helper's own arithmetic and name order. A swap of a clocked
+cell marks the nets of its inputs that carry a clock. That covers a clock used as data as well as a
+register's clock pin. Before every timing check the registers on marked nets are measured again, and
+the port delays whose predicted arrival has moved are set again. Registers within 1e-6 ps of the
+nearest one count as tied with it, and each delay is then set from the tied register that leaves its
+port path the least slack, so that either break of the tie passes. After each batch and before the
+final retime the whole model is compared with a fresh measurement, and any difference in a latency,
+a mean or a pick stops the run with an internal error. The cells on the clock nets of the start's
+reference registers stay untouched (``port_reference``).
+
+A one-at-a-time trial is thus judged with the budget that its own swap causes. A trial that fails at a
+port path, and would have passed with that budget's earlier value, is refused with the reason
+``port_reference``.
+
+In the repair of a batch, each failing endpoint's worst path is taken in its view. If the path starts
+at an input or ends at an output whose delay has moved since the batch began, and the endpoint would
+pass without that move, the failure is a budget failure of the scene's clock. Repair then steers. It
+takes back the batch's swaps on that clock's leaves one at a time, each to its start master, in this
+order: the swaps on the predicted pick's own leaf, then the rest by least leakage saved per register
+on their leaf, and last the swaps on the capture leaves of failing hold endpoints. After each undo the
+model predicts the pick of every scene whose registers the undone leaves hold, and steering stops as
+soon as every port path of those scenes passes, setup and hold, with the predicted budgets. The next
+repair round checks this with a full retime. If steering runs out of swaps, every batch swap on that
+clock's leaves has been taken back, which restores its budgets, and this is counted as a fallback.
+
+A hold failure at a port path that a moved budget takes part of, but not all of, is blamed as any other
+failure, except that the swaps on the capture register's clock net are left in place. They moved that
+clock early and so gave the path hold slack. If failures remain after 40 repair rounds, or nothing can
+be blamed or steered, every swap of a clocked cell in the phase is taken back as a last resort. A swap
+taken back by steering or by the last resort gets the reason ``port_reference`` and is not tried
+again.
+
+The Vt step's log has one line per steering
+(``vt: steering CLOCK in SCENE took back N of M swaps, mean moved by X ps``) and one per pick that a
+batch has changed for good
+(``vt: pick of CLOCK in SCENE moved from PIN to PIN, hold budget X ps, setup budget Y ps``). Its status
+counts ``picks_changed``, ``steering_undone``, ``fallbacks``, ``clocked_taken_back`` (1 after the
+last resort), ``port_delays_moved``, ``clocked_kept`` and ``clocked_saving_nw``, with the seconds
+spent in the model, its verification and steering.
 
 Within a phase, candidates are tried in order of typical-corner leakage saved per picosecond of slack
 consumed. Each trial is made in the database and timed incrementally in every scene, and a trial that
@@ -629,7 +667,8 @@ least once.
      - the instance was removed by another move
    * - rejected
      - ``port_reference``
-     - a Vt swap of a clocked cell, taken back because a port budget moved (see `Operation`_)
+     - a Vt swap of a clocked cell, refused in its trial or taken back in repair because it moved a
+       port budget through the reference pick (see `Operation`_)
 
 Change list
 ~~~~~~~~~~~

@@ -294,7 +294,7 @@ append repair_script {
     set rl::phase2::round_limit 0
     batch {near_a mid_b clk_probe}
     lassign [rl::phase2::repair [clock seconds]] rounds undone
-    puts "LIMIT $rounds [expr {[hold_slack] >= $start}] $rl::phase2::fallbacks [list [outcome]]\
+    puts "LIMIT $rounds [expr {[hold_slack] >= $start}] $rl::phase2::clocked_taken_back [list [outcome]]\
         [lsort -unique [lmap name {near_a mid_b clk_probe} {dict get $rl::phase2::current_masters $name}]]"
 }
 set repair_run [unit::openroad ports_repair $repair_script]

@@ -674,7 +674,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \
         picks_changed $rl::phase2::picks_changed steering_undone $rl::phase2::steering_undone \
-        fallbacks $rl::phase2::fallbacks clocked_kept $clocked_kept \
+        fallbacks $rl::phase2::fallbacks clocked_taken_back $rl::phase2::clocked_taken_back clocked_kept $clocked_kept \
         clocked_saving_nw [format %.1f $clocked_saving] model_seconds [format %.1f $rl::phase2::model_seconds] \
         model_verify_seconds [format %.1f $rl::phase2::verify_seconds] \
         steering_seconds [format %.1f $rl::phase2::steering_seconds]]]
@@ -1113,12 +1113,10 @@ proc rl::phase2::take_back_clocked {} {
     variable candidates
     variable current_masters
     variable batch_members
-    variable fallbacks
     if {$clocked_taken_back} {
         return 0
     }
     set clocked_taken_back 1
-    incr fallbacks
     set count 0
     set batch_members {}
     dict for {name candidate} $candidates {
