@@ -187,8 +187,14 @@ append model_script {
         lappend shares [format %.2f [rl::phase2::budget_share $object func/slow $analysis $shifts]]
     }
     puts "SHARES $shares"
+
+    # A hold path that lost 0.1 ps of budget and is 0.05 ps short would pass at the batch's start
+    # budgets, so steering may mend it. At 0.15 ps short it would not, and blame must.
+    puts "AT_START [rl::phase2::passes_at_snapshot {func/slow min - 5.0 5.05 1 1} {1 -0.1}]\
+        [rl::phase2::passes_at_snapshot {func/slow min - 5.0 5.15 1 1} {1 -0.1}]"
 }
 set model_run [unit::openroad ports_model $model_script]
+set first_run $model_run
 set model_lines {}
 foreach line [split [dict get $model_run output] \n] {
     if {[regexp {^([A-Z_]+) (.*)$} $line -> tag rest]} {
@@ -316,3 +322,9 @@ test ports-steering-repair {steering takes back the swaps on the pick's leaf and
 test ports-round-limit-take-back {past the round limit every clocked swap is taken back and counted} -body {
     model_line LIMIT
 } -result {2 1 1 {near_a port_reference mid_b port_reference clk_probe port_reference} DFFHQNx1_ASAP7_75t_L}
+
+set model_run $first_run
+
+test ports-steering-mends-budget-only {steering counts a port path only where the batch's start budgets pass it} -body {
+    model_line AT_START
+} -result {1 0}

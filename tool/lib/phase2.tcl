@@ -952,6 +952,28 @@ proc rl::phase2::port_paths {} {
     return $items
 }
 
+# Whether a port path passes with its slack moved by the given share (ps)
+proc rl::phase2::passes_at_share {item share} {
+    lassign $item view analysis pin slack r met
+    set moved [expr {$slack + $share}]
+    return [expr {$moved >= $r - $rl::timing::resolution && (!$met || $moved >= 0)}]
+}
+
+# Whether a port path would pass with the budgets of the batch's start. One that would not fails
+# through the batch's other swaps, which blame takes back, and steering cannot mend it.
+proc rl::phase2::passes_at_snapshot {item shifts} {
+    lassign $item view analysis pin slack r met indices
+    set share {}
+    foreach index $indices {
+        set shift [expr {[dict exists $shifts $index] ? [dict get $shifts $index] : 0.0}]
+        set one [expr {($analysis eq "max" ? -1 : 1) * [lindex $rl::load::port_delays $index 1] * $shift}]
+        if {$share eq {} || $one < $share} {
+            set share $one
+        }
+    }
+    return [passes_at_share $item [expr {$share eq {} ? 0.0 : -$share}]]
+}
+
 # Whether every given port path passes with the arrivals that the model predicts now
 proc rl::phase2::predicted_pass {items} {
     set arrivals {}
@@ -990,6 +1012,7 @@ proc rl::phase2::steer {budget others} {
     variable fallbacks
     set started [clock milliseconds]
     set items [port_paths]
+    set shifts [budget_shifts]
     set failing {}
     foreach failure $others {
         dict set failing [list [dict get $failure view] [dict get $failure analysis] [dict get $failure pin]] 1
@@ -1024,6 +1047,8 @@ proc rl::phase2::steer {budget others} {
         set checked [lmap item $items {
             lassign $item view analysis pin slack r met indices item_pair
             if {![dict exists $reach $item_pair] || [dict exists $failing [list $view $analysis $pin]]} continue
+            if {![passes_at_snapshot $item $shifts]} continue
+            if {$item_pair ne $pair && ![passes_at_share $item 0.0]} continue
             set item
         }]
         if {[predicted_pass $checked]} continue
