@@ -89,8 +89,10 @@ A hold failure at a port path that a moved budget takes part of, but not all of,
 failure, except that the swaps on the capture register's clock net are left in place. They moved that
 clock early and so gave the path hold slack. If failures remain after 40 repair rounds, or nothing can
 be blamed or steered, every swap of a clocked cell in the phase is taken back as a last resort. A swap
-taken back by steering or by the last resort gets the reason ``port_reference`` and is not tried
-again.
+taken back by steering or by the last resort gets the reason ``port_reference``. A swap that steering
+took back is not tried again within its batch, so the pick cannot swing back and forth, but the
+one-at-a-time trials take it up once more, because each of them is judged with its own budget. After
+the last resort no clocked cell is tried again.
 
 The Vt step's log has one line per steering
 (``vt: steering CLOCK in SCENE took back N of M swaps, mean moved by X ps``) and one per pick that a

@@ -586,13 +586,15 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     }
     setup_margins [rl::timing::table]
 
-    # One at a time, cheapest first, within the budget
+    # One at a time, cheapest first, within the budget. A swap that steering took back is tried again
+    # here, because a trial is judged with the budget that it causes itself.
     set retried 0
     set recovered 0
     set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
         set candidate [dict get $candidates $name]
         if {[dict get $candidate level] == 0} continue
-        if {[dict get $candidate verdict] ne {} && [dict get $candidate verdict reason] eq "port_reference"} continue
+        if {$rl::phase2::clocked_taken_back && [dict get $candidate verdict] ne {}
+            && [dict get $candidate verdict reason] eq "port_reference"} continue
         list $name [dict get $candidate priority]
     }]]
     set batch_members {}
@@ -1210,7 +1212,10 @@ proc rl::phase2::report_picks {before} {
         lassign $now new early_now late_now
         if {$new eq $old} continue
         incr picks_changed
-        puts "vt: pick of [lindex $key 1] in [lindex $key 0] moved from $old to $new, hold budget            [format %+.4f [expr {($early_now - $early) * 1e12}]] ps, setup budget            [format %+.4f [expr {($late_now - $late) * 1e12}]] ps"
+        set hold [format %+.4f [expr {($early_now - $early) * 1e12}]]
+        set setup [format %+.4f [expr {($late_now - $late) * 1e12}]]
+        puts "vt: pick of [lindex $key 1] in [lindex $key 0] moved from $old to $new, hold budget $hold ps,\
+            setup budget $setup ps"
     }
 }
 
