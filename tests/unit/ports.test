@@ -296,6 +296,14 @@ append repair_script {
     }
     rl::phase2::sync_ports
 
+    # A trial of a swap on the pick's leaf is judged with the budget that it moves
+    set rl::phase2::candidates [dict create mid_b [dict create original $low variants [list $high] level -1 tried 0 \
+        priority 1.0 consumed 1.0 delta 1.5 verdict {} slack 100]]
+    set rl::phase2::batch_members {}
+    set result [rl::phase2::try_group [list [list mid_b $high 1.5]]]
+    puts "TRIAL [llength [dict get $result kept]] [dict get [lindex [dict get $result failed] 0 1] reason]\
+        [dict get $rl::phase2::current_masters mid_b] [expr {[hold_slack] >= $start}] [verdict {rl::load::verify_pick_model}]"
+
     # With the round limit at zero the first failing round takes back every clocked swap
     set rl::phase2::round_limit 0
     batch {near_a mid_b clk_probe}
@@ -328,3 +336,8 @@ set model_run $first_run
 test ports-steering-mends-budget-only {steering counts a port path only where the batch's start budgets pass it} -body {
     model_line AT_START
 } -result {1 0}
+
+set model_run $repair_run
+test ports-trial-sees-budget {a trial that moves din's budget past its reference is refused as port_reference and undone} -body {
+    model_line TRIAL
+} -result {0 port_reference DFFHQNx1_ASAP7_75t_L 1 ok 1}
