@@ -54,8 +54,8 @@ registers, and it makes that pick again whenever it loads the block, for each mo
 own. A register swapped to another Vt has another clock pin capacitance, so its leaf buffer and every
 register on that net see their clock move by a few thousandths of a picosecond. That shifts the mean,
 can hand the pick to another register, and moves every port budget of the clock by the difference
-between the two registers' arrivals, which on the reduced router reached 0.33 ps (hold) and 0.27 ps
-(setup). OpenSTA keeps the delays that were set at load, so without further care the timer would
+between the two registers' early or late arrivals. Two registers equally near the mean can have clock
+paths of different spread, so that move can be far larger than the mean's own. OpenSTA keeps the delays that were set at load, so without further care the timer would
 differ from a fresh load.
 
 Phase 2 therefore keeps a model of the pick. For every timed scene and every clock that a port delay
@@ -81,8 +81,10 @@ takes back the batch's swaps on that clock's leaves one at a time, each to its s
 order: the swaps on the predicted pick's own leaf, then the rest by least leakage saved per register
 on their leaf, and last the swaps on the capture leaves of failing hold endpoints. After each undo the
 model predicts the pick of every scene whose registers the undone leaves hold, and steering stops as
-soon as every port path of those scenes passes, setup and hold, with the predicted budgets. The next
-repair round checks this with a full retime. If steering runs out of swaps, every batch swap on that
+soon as the port paths of those scenes pass, setup and hold, with the predicted budgets. Only paths
+that the budgets of the batch's start would pass are counted, because steering cannot mend the others,
+and a path of another clock that fails already is left to that clock's own steering. The next repair
+round checks the result with a full retime. If steering runs out of swaps, every batch swap on that
 clock's leaves has been taken back, which restores its budgets, and this is counted as a fallback.
 
 A hold failure at a port path that a moved budget takes part of, but not all of, is blamed as any other
@@ -97,8 +99,8 @@ the last resort no clocked cell is tried again.
 The Vt step's log has one line per steering
 (``vt: steering CLOCK in SCENE took back N of M swaps, mean moved by X ps``) and one per pick that a
 batch has changed for good
-(``vt: pick of CLOCK in SCENE moved from PIN to PIN, hold budget X ps, setup budget Y ps``). Its status
-counts ``picks_changed``, ``steering_undone``, ``fallbacks``, ``clocked_taken_back`` (1 after the
+(``vt: pick of CLOCK in SCENE moved from PIN to PIN, hold budget X ps, setup budget Y ps``). Its
+``status.tcl`` counts ``picks_changed``, ``steering_undone``, ``fallbacks``, ``clocked_taken_back`` (1 after the
 last resort), ``port_delays_moved``, ``clocked_kept`` and ``clocked_saving_nw``, with the seconds
 spent in the model, its verification and steering.
 
