@@ -55,8 +55,8 @@ own. A register swapped to another Vt has another clock pin capacitance, so its 
 register on that net see their clock move by a few thousandths of a picosecond. That shifts the mean,
 can hand the pick to another register, and moves every port budget of the clock by the difference
 between the two registers' early or late arrivals. Two registers equally near the mean can have clock
-paths of different spread, so that move can be far larger than the mean's own. OpenSTA keeps the delays that were set at load, so without further care the timer would
-differ from a fresh load.
+paths of different spread, so that move can be far larger than the mean's own. OpenSTA keeps the
+delays that were set at load, so without further care the timer would differ from a fresh load.
 
 Phase 2 therefore keeps a model of the pick. For every timed scene and every clock that a port delay
 references, it holds the latency of each register as sign-off's helper measures it, in the helper's
@@ -100,9 +100,10 @@ The Vt step's log has one line per steering
 (``vt: steering CLOCK in SCENE took back N of M swaps, mean moved by X ps``) and one per pick that a
 batch has changed for good
 (``vt: pick of CLOCK in SCENE moved from PIN to PIN, hold budget X ps, setup budget Y ps``). Its
-``status.tcl`` counts ``picks_changed``, ``steering_undone``, ``fallbacks``, ``clocked_taken_back`` (1 after the
-last resort), ``port_delays_moved``, ``clocked_kept`` and ``clocked_saving_nw``, with the seconds
-spent in the model, its verification and steering.
+``status.tcl`` counts ``picks_changed``, ``steering_undone``, ``fallbacks``,
+``clocked_taken_back`` (1 after the last resort), ``port_delays_moved``, ``clocked_kept`` and
+``clocked_saving_nw``, with the seconds spent in the model (``model_seconds``), its verification
+(``model_verify_seconds``) and steering (``steering_seconds``).
 
 Within a phase, candidates are tried in order of typical-corner leakage saved per picosecond of slack
 consumed. Each trial is made in the database and timed incrementally in every scene, and a trial that
