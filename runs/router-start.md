@@ -2,11 +2,11 @@
 
 The start is the full `noc_router` block (64-bit flits, four virtual channels, twelve fakeram7_256x32 SRAMs in the injection and reorder buffers) taken through the stock ORFS asap7 flow with every repair step on, power recovery included. `make router-start` rebuilds it from the committed files in `tests/cases/router/flow/` and `make router-start-signoff` judges it in a fresh process. The tool reads it from `build/router/start/`.
 
-The figures below come from `make router-start` on commit 7b0be35 (synthesis, floorplan, placement and clock tree from 2026-12-21, global route to finishing rerun from their stamps on 2026-12-22, on a machine shared with other runs) and from `make router-start-signoff`, sign-off 1.6d with `--only timing,layout` in a fresh process (`build/router/signoff-start`).
+The figures below come from `make router-start` on commit 6a4784b, run from a clean build folder on 2026-12-22 (15:40 to 17:31, 12 threads, on a machine shared with other work), and from `make router-start-signoff`, sign-off 1.6d with `--only timing,layout` in a fresh process (`build/router/signoff-start`). The first start on the same core, whose setup slack missed the requirements' window, is kept below as history.
 
 ## Floorplan
 
-The core is 111 by 136 um. The twelve SRAMs stand in four columns of three, stacked at a 43.2 um pitch so that every SRAM pin lies on an M4 track and every SRAM on a row boundary. Every fakeram pin is on the left edge on M4, a horizontal layer, so the SRAMs stay upright: turned by 90 degrees their pins would need vertical access on M4. The outer columns sit on the left and right core edges, and the inner two stand back to back in the middle, each column mirrored so that its pins face the logic beside it (`macro_place.tcl`). The picture is the flow's final placement view, scaled down.
+The core is 111 by 136 um. The twelve SRAMs stand in four columns of three, stacked at a 43.2 um pitch so that every SRAM pin lies on an M4 track and every SRAM on a row boundary. Every fakeram pin is on the left edge on M4, a horizontal layer, so the SRAMs stay upright: turned by 90 degrees their pins would need vertical access on M4. The outer columns sit on the left and right core edges, and the inner two stand back to back in the middle, each column mirrored so that its pins face the logic beside it (`macro_place.tcl`). The picture shows the start's placement with each standard cell coloured by flavour (LVT red, RVT green, SLVT blue) and the SRAMs grey, drawn by `scripts/flow/vt_picture.py` from its DEF.
 
 ![placement](router-start-placement.png)
 
@@ -26,6 +26,7 @@ The settings are arranged by stage in `flow.mk`, and each was either needed to g
 | clock tree | `set_wire_rc -clock -layer M5` | the platform estimates clock wires at 51 ohm/um, M5 has 19 |
 | global route | `RECOVER_POWER = 100` | the strongest setting, and timing still met at sign-off |
 | global route | `post_grt.tcl` | power recovery left slew violations that no later stage repairs |
+| global route | `ROUTER_POST_RECOVERY_SETUP_MARGIN = 100` (full block only) | setup repaired back to 100 ps after power recovery, so that the start lands inside its slack window (below) |
 
 The SRAM clock pins are disconnected before the tree is built, because the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. After the tree each SRAM gets a clock buffer beside its pin edge, driven from the branch net that feeds the nearest register leaf buffer, so the SRAMs are clocked at the registers' depth.
 
@@ -46,16 +47,114 @@ The kit's RVT fast-corner SIMPLE library is a later revision (2025) whose XOR2 a
 
 ## Choosing the period
 
-Both clocks run at 1.3 ns in both modes. We chose it in four steps and then froze it.
+Both clocks run at 1.3 ns in both modes. We chose it in four steps and then froze it, and a fifth step placed the start inside its window.
 
 1. A first synthesis of the reduced block gave about 1.04 ns for the reorder buffer's completion logic at the slow corner, with ideal clocks and unbuffered fan-outs, so the first full-size run used 900 ps. Its floorplan repair ran 30 minutes from -140 ps to -88 ps, and we stopped it.
 2. At 1.1 ns with 30% input budgets, setup was -173 ps after the clock tree and -91 ps after 45 minutes of repair. The worst paths ran from `node_x` into the input ports' credit counters: 330 ps of input delay and 905 ps of logic at placement. A mesh neighbour drives its outputs from registers over a short link, so inputs now have 20% of the period and outputs keep 30%.
 3. At 1.2 ns the reduced block came out of global route at +0.2 ps. Every repair stops once slack reaches its margin, so the critical path grows to fill whatever period it is given, and power recovery then spends half of what is left: on the reduced block's tree database timed at 1.3 ns it took setup from 140 ps to 70 ps, resizing 1,114 cells for 9% of the slow-corner cell leakage.
 4. `SETUP_SLACK_MARGIN = 140` ps keeps a reserve through floorplan, tree and global route. Power recovery halves it and detailed routing gains 15 to 25 ps over the global-route estimate, which gives about 90 ps, 7% of 1.3 ns. 1.3 ns leaves room for the margin on the full block.
 
-The full start reached +141.4 ps at global route before power recovery and +70.7 ps after it (7,414 cells resized in 76 minutes). Detailed routing then lost 15 ps instead of gaining, and sign-off measures +55.6 ps, 4.3% of the period. That misses the requirements' window of 5 to 10% (see below).
+The first full start reached +141.4 ps at global route before power recovery and +70.7 ps after it (7,414 cells resized in 76 minutes). Detailed routing then lost 15 ps instead of gaining, and sign-off measured +55.6 ps, 4.3% of the period, under the requirements' window of 5 to 10%.
+
+5. For the second attempt we kept the period, the margin, 65% utilization and every repair at its strongest, and changed only what happens after power recovery. `post_grt.tcl` now repairs setup back to `ROUTER_POST_RECOVERY_SETUP_MARGIN` and hold back to its own margin, before the slew repair's placement and incremental route. The window runs from 65 to 130 ps. We aimed at 100 ps, because detailed routing moved the worst slack by -15 ps on the first full start and by +15 to +25 ps on the reduced block, and 100 ps stays inside the window either way.
+
+On this start power recovery took setup from 141.4 ps (the margin held as before) to 70.82 ps in 2,458 s. The repair after it brought setup to 100.13 ps by resizing 26 cells (25 Vt swaps back and one upsize) and inserted one hold buffer, in 84 s with the slew repair. Detailed routing then moved the worst setup slack by less than a picosecond, and sign-off measures 100.73 ps in func and 106.84 ps in bringup, 7.7% and 8.2% of the period.
 
 ## Figures
+
+| Figure | Value |
+|---|---|
+| Standard cells (placed, without taps and fill) | 37,075 |
+| Standard-cell area | 5,430.8 um2 |
+| Core area, SRAM area | 15,100.8 um2, 4,213.4 um2 |
+| Utilization (cells, taps and SRAMs over the core) | 64.3% |
+| Standard-cell leakage, typical corner, SRAMs left out | 68,319.8 nW |
+| Router violations | 0 |
+| Max-transition violations | 87 pins at slow, 65 at typical, 80 at fast, the same in both modes |
+| Max-capacitance violations | 0 in every mode and corner |
+| Clock latency, skew, slew at the registers | 292 ps, 117 ps, 40 ps |
+
+| Mode | Corner | Setup WNS (ps) | Hold WNS (ps) |
+|---|---|---|---|
+| func | slow | 100.7 | 31.5 |
+| func | typical | 323.4 | 18.1 |
+| func | fast | 434.3 | 9.2 |
+| bringup | slow | 106.8 | 15.4 |
+| bringup | typical | 326.5 | 6.8 |
+| bringup | fast | 435.6 | 0.7 |
+
+TNS is zero in every view. The worst setup slack at the slow corner is 7.7% of the 1.3 ns period in func and 8.2% in bringup, inside the requirements' window of 5 to 10%.
+
+| Flavour | Cells | Share of cells | Leakage (nW) | Share of leakage |
+|---|---|---|---|---|
+| LVT | 27,926 | 75.3% | 51,716.8 | 75.7% |
+| RVT | 8,285 | 22.3% | 867.4 | 1.3% |
+| SLVT | 864 | 2.3% | 15,735.6 | 23.0% |
+
+The leakage is sign-off's per-instance figure at the typical corner (`scripts/flow/leakage_summary.tcl`, `build/router/start/leakage.tsv`).
+
+## Buffers and hold cells
+
+`scripts/flow/buffer_inventory.tcl` sorts the start's buffers into the hold cells that the flow's hold repair inserted (named `hold` by the resizer), the clock buffers found by tracing back from every register and SRAM clock pin, and the rest, with sign-off's typical-corner leakage.
+
+| Kind | Count | Leakage (nW) | Share of the start's leakage | Masters |
+|---|---|---|---|---|
+| hold cells | 1,202 | 90.6 | 0.13% | every one a BUFx2 in RVT |
+| clock buffers | 516 | 3,037.8 | 4.4% | 410 BUFx24 in LVT (2,887.8 nW) |
+| other buffers | 1,908 | 8,759.7 | 12.8% | 697 BUFx6f in LVT (2,166.6 nW), 84 BUFx6f and 29 BUFx12f in SLVT (5,083.1 nW) |
+
+The hold repair already used the least leaky flavour, so removing every hold cell would save 0.13% of the start's leakage. The other buffers are where phase 1 can gain: 1,090 of them come from placement's repair (`place` prefix, 7,076.3 nW), 318 and 310 are port buffers, which the tool keeps, and 52 come from setup repair (`rebuffer`).
+
+## Stage times
+
+| Stage | Seconds |
+|---|---|
+| synthesis | 54 |
+| floorplan | 112 |
+| placement | 454 |
+| clock tree | 838 |
+| global route, power recovery and the repair after it included | 3,561 |
+| detailed route | 1,489 |
+| finishing | 121 |
+| total | 6,629 (1 h 50 min) |
+
+Power recovery alone took 2,458 s of the global route stage.
+
+## Endpoint table against sign-off
+
+`scripts/flow/endpoint_slacks.tcl` times the start in one OpenROAD session with four scenes, and `scripts/flow/slack_check.tcl` holds its table to sign-off's sessions. The bars read sign-off's own endpoint slacks (`build/router/start/signoff_slacks.tsv`, by `scripts/flow/signoff_slacks.tcl`), so this table only shows how far a single session strays.
+
+| View | Analysis | Endpoints | WNS, table (ps) | WNS, sign-off (ps) | Largest endpoint difference (ps) |
+|---|---|---|---|---|---|
+| func/slow | max | 8,087 | 100.70 | 100.73 | 1.09 |
+| func/slow | min | 8,065 | 31.50 | 31.48 | 2.05 |
+| func/fast | max | 8,087 | 434.23 | 434.29 | 1.90 |
+| func/fast | min | 8,065 | 9.16 | 9.16 | 1.46 |
+| bringup/slow | max | 8,087 | 104.36 | 106.84 | 22.28 |
+| bringup/slow | min | 8,081 | 17.15 | 15.36 | 15.79 |
+| bringup/fast | max | 8,087 | 438.04 | 435.58 | 6.88 |
+| bringup/fast | min | 8,081 | -1.22 | 0.69 | 6.95 |
+
+As on the reduced block, the large differences are at bringup's ports, whose budgets the helper measures from a register picked over every scene of the session.
+
+## Sign-off's verdict
+
+Timing, slack, corners, SDC, exceptions, placement, grid, macros, parasitics, power, IR drop and routing passed. Two checks failed, as on the first start:
+
+```
+electrical fail slew/func/SS: 87 pins over; worst _44593_/A1 0.358 ns (at most 0.32), _44595_/A1 0.3579 ns (at most 0.32)
+clocks fail port_skew/bringup/SS/core_clk: 0.085814 ns (at most 0.065), u_ni.u_inject_buffer.queue_count[1]$_DFF_PN0_/CLK at 0.2062, mean 0.292; 23 of 4395 port registers over
+```
+
+The slew misses appear after detailed routing. The flow's last repair of slew runs on global-route parasitics (`post_grt.tcl`), and the stock flow has no repair after detailed routing. The port skew is bringup's: in that mode every register runs on core_clk, and the network side's registers are clocked up to 86 ps ahead of the mean. The tool's bar 3 compares violation counts with the start's, so these misses are the start's own and are carried as they are.
+
+## Earlier full-size starts
+
+The first full-size start used a 120 by 136 um core. It came to 38,502 cells at 60.2% utilization, +82.1 ps of setup slack (6.3%) and +3.4 ps of hold slack, with 66,620.9 nW of cell leakage, and failed the same two checks (28 slew pins, bringup port skew of 103 ps). Its core was then narrowed to 111 um to approach 65% utilization, which cost 27 ps of setup slack. Its database was not kept.
+
+The second, on the 111 um core without the repair after power recovery, was built at commit 7b0be35 and carried the tool's first full-size run (`runs/recover-full.md`). It missed the window at 4.3% of the period. Its database was lost with the build folder, and its figures follow.
+
+### Figures
 
 | Figure | Value |
 |---|---|
@@ -88,7 +187,7 @@ TNS is zero in every view. The worst setup slack at the slow corner is 4.3% of t
 
 The leakage is sign-off's per-instance figure at the typical corner (`scripts/flow/leakage_summary.tcl`, `build/router/start/leakage.tsv`).
 
-## Stage times
+### Stage times
 
 | Stage | Seconds |
 |---|---|
@@ -103,7 +202,7 @@ The leakage is sign-off's per-instance figure at the typical corner (`scripts/fl
 
 Power recovery alone took 4,573 s of the global route stage.
 
-## Endpoint table against sign-off
+### Endpoint table against sign-off
 
 `scripts/flow/endpoint_slacks.tcl` times the start in one OpenROAD session with four scenes, and `scripts/flow/slack_check.tcl` holds its table to sign-off's sessions. The bars read sign-off's own endpoint slacks (`build/router/start/signoff_slacks.tsv`, by `scripts/flow/signoff_slacks.tcl`), so this table only shows how far a single session strays.
 
@@ -120,7 +219,7 @@ Power recovery alone took 4,573 s of the global route stage.
 
 As on the reduced block, the large differences are at bringup's ports, whose budgets the helper measures from a register picked over every scene of the session.
 
-## Sign-off's verdict
+### Sign-off's verdict
 
 Timing, slack, corners, SDC, exceptions, placement, grid, macros, parasitics, power, IR drop and routing passed. Two checks failed:
 
@@ -130,10 +229,6 @@ clocks fail port_skew/bringup/SS/core_clk 0.085567 ns (at most 0.065), u_ni.u_in
 ```
 
 The slew misses appear after detailed routing. The flow's last repair of slew runs on global-route parasitics (`post_grt.tcl`, 95 nets repaired), and the stock flow has no repair after detailed routing. The port skew is bringup's: in that mode every register runs on core_clk, and the network side's registers are clocked up to 86 ps ahead of the mean. The tool's bar 3 compares violation counts with the start's, so these misses are the start's own and are carried as they are.
-
-## Earlier full-size start
-
-The first full-size start used a 120 by 136 um core. It came to 38,502 cells at 60.2% utilization, +82.1 ps of setup slack (6.3%) and +3.4 ps of hold slack, with 66,620.9 nW of cell leakage, and failed the same two checks (28 slew pins, bringup port skew of 103 ps). Its core was then narrowed to 111 um to approach 65% utilization, which cost 27 ps of setup slack. Its database was not kept.
 
 ## Checks seen to fail
 
@@ -149,6 +244,5 @@ Each check that the router flow adds was run once on a bad input (`build/router-
 
 ## Failed or unchecked
 
-- The worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' 5%. The period was chosen once, on the wider core, and a longer one needs the whole flow again (about three hours). The other way back, the wider core, leaves utilization at 60%.
 - Sign-off's electrical and clocks checks fail on the start, as above.
-- Sign-off's function and logic checks (bench, coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) were not run on this start.
+- Sign-off's function and logic checks and the decks (DRC, LVS) were not run on this start with `--only timing,layout`. Their run is recorded with the release.
