@@ -12,22 +12,22 @@ The tool judges every rerouted batch against the start with the block's reroute 
 
 ## Full block
 
-Run of 2026-12-22 on the full start of `runs/router-start.md`, 8 threads, by the commands of `make router-noise` run one after another by hand, so that the reroute could start while the start's own sign-off was still running. The detailed route took 39 minutes and went from 8,862 violations after its first pass to none after the seventh. It never stopped with DRT-1231, and the instance count did not change. Sign-off's routing check passed on the rerouted layout. Its electrical and clocks checks failed as on the start (89 slew pins at the slow corner against the start's 88, 65 at typical against 71, 102 at fast as before, and the same bringup port skew).
+Run of 2026-12-22 on the second full start of `runs/router-start.md` (commit 6a4784b), by the commands of `make router-noise`, with the reroute started beside the start's own sign-off and 8 threads. The detailed route took 18 min 47 s and went from 8,905 violations after its first pass to none after the seventh. It never stopped with DRT-1231, and the instance count did not change. Sign-off's routing check passed on the rerouted layout. Its electrical and clocks checks failed as on the start (81 slew pins at the slow corner against the start's 87, 65 at typical and 80 at fast as before, and the same bringup port skew).
 
 | View | Analysis | Endpoint shift (ps) | WNS shift (ps) | TNS shift (ps) |
 |---|---|---|---|---|
-| func/slow | max | 4.98 | 0.06 | 0.00 |
-| func/slow | min | 2.06 | 0.05 | 0.00 |
-| func/fast | max | 4.91 | 0.09 | 0.00 |
-| func/fast | min | 1.32 | 0.02 | 0.00 |
-| bringup/slow | max | 4.98 | 0.00 | 0.00 |
-| bringup/slow | min | 2.11 | 0.00 | 0.00 |
-| bringup/fast | max | 4.75 | 0.00 | 0.00 |
-| bringup/fast | min | 1.45 | 0.00 | 0.00 |
+| func/slow | max | 3.87 | 0.00 | 0.00 |
+| func/slow | min | 5.26 | 0.00 | 0.00 |
+| func/fast | max | 12.24 | 0.00 | 0.00 |
+| func/fast | min | 2.95 | 0.00 | 0.00 |
+| bringup/slow | max | 4.00 | 0.00 | 0.00 |
+| bringup/slow | min | 5.26 | 0.00 | 0.00 |
+| bringup/fast | max | 12.12 | 0.00 | 0.00 |
+| bringup/fast | min | 2.84 | 0.00 | 0.00 |
 
-The start and the reroute both have no negative slack, so every TNS shift is zero. The worst slacks moved by less than 0.1 ps in every view (func/slow setup from 55.57 to 55.51 ps, bringup/fast hold from 0.48 to 0.54 ps). The figures are committed as `tests/cases/router/noise.tsv`, before any tool run on this start.
+The start and the reroute both have no negative slack, so every TNS shift is zero, and no view's worst slack got worse (func/slow setup went from 100.73 to 103.32 ps, bringup/fast hold from 0.69 to 0.90 ps). The figures are committed as `tests/cases/router/noise.tsv`, before any tool run on this start. The fast-corner setup shifts of 12 ps fall on endpoints with more than 400 ps of slack.
 
-The slew count at the slow corner rose by one through the reroute alone. Bar 3 of the requirements allows no rise, and the noise file has no figure for it, so the tool's own per-net limit check is what keeps it.
+The first full start (commit 7b0be35), whose database is lost, measured endpoint shifts of 1.32 to 4.98 ps and WNS shifts of up to 0.09 ps with the same scripts. Its reroute took 39 minutes on a more loaded machine.
 
 ## Reduced block
 
