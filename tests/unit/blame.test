@@ -4,8 +4,10 @@ unit::load_tool
 
 set platform [file join $env(FLOW_HOME) platforms asap7]
 set logic [file join $unit::cases logic]
+
+# Liberty of the groups that the netlist uses
 set liberty {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
+foreach group {INVBUF SIMPLE SEQ} {
     lappend liberty {*}[glob [file join $platform lib NLDM asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib*]]
 }
 suppress_message STA 1212

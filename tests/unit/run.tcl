@@ -37,6 +37,17 @@ set files [lmap path [lsort [glob -nocomplain -directory $unit_dir *.test]] {
     if {![string match $selected [file rootname [file tail $path]]]} continue
     set path
 }]
+
+# Files that start the most tool runs go first, so that the long ones do not
+# wait for a free job behind the quick ones.
+proc tool_runs {path} {
+    set handle [open $path r]
+    set count [regexp -all {unit::(step|replay|recover|shared_run|bad_run)\M} [read $handle]]
+    close $handle
+    return $count
+}
+set ranked [lsort -integer -decreasing -index 1 [lmap path $files {list $path [tool_runs $path]}]]
+set files [lmap entry $ranked {lindex $entry 0}]
 if {[llength $files] == 0} {
     puts "no test file matches '$selected'"
     puts "0 passed, 1 failed"

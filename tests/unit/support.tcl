@@ -3,7 +3,8 @@
 namespace eval unit {
     variable root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
     variable cases [file join $root tests cases small]
-    variable scratch [file join $root build tests]
+    variable scratch [expr {[info exists ::env(UNIT_SCRATCH)] ? $::env(UNIT_SCRATCH) : [file join $root build tests]}]
+    variable threads [expr {[info exists ::env(UNIT_THREADS)] ? $::env(UNIT_THREADS) : 4}]
     variable start [file join $root build small start]
     variable tool [file join $root tool recover_leakage]
     variable replay [file join $root tool replay_changes]
@@ -280,6 +281,7 @@ proc unit::run_key {values} {
 # by side, so the first to come makes it under a lock and the rest wait.
 proc unit::shared_run {} {
     variable scratch
+    variable threads
     set values [need_small_block]
     set folder [file join $scratch shared]
     set lock [file join $scratch shared.lock]
@@ -306,7 +308,7 @@ proc unit::shared_run {} {
             file delete -force $folder
             file mkdir $folder
             set config [write_config [file join $folder block.cfg] $values]
-            set result [recover -config $config -out [file join $folder out] -keep_work -threads 6]
+            set result [recover -config $config -out [file join $folder out] -keep_work -threads $threads]
             spit [file join $folder result.tcl] [list set result $result]
             spit $key_path $key
         }
@@ -325,11 +327,12 @@ proc unit::shared_run {} {
 # step's status values
 proc unit::step {name config work in out {rounds 1}} {
     variable root
+    variable threads
     file mkdir $out
     foreach {key value} [list RL_CONFIG $config RL_WORK $work RL_STEP_IN $in RL_STEP_OUT $out RL_ROUNDS $rounds] {
         set ::env($key) $value
     }
-    set result [run openroad -no_splash -no_init -exit -threads 4 [file join $root tool steps $name.tcl]]
+    set result [run openroad -no_splash -no_init -exit -threads $threads [file join $root tool steps $name.tcl]]
     foreach key {RL_CONFIG RL_WORK RL_STEP_IN RL_STEP_OUT RL_ROUNDS} {
         unset ::env($key)
     }
