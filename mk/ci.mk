@@ -1,6 +1,32 @@
-# What CI runs, in this order: the bar self-test, the router block's frozen files, the reduced
-# router through the stock flow, its sign-off, the tool on it with one reroute round, sign-off of
-# the result with the bars, the planted faults and the unit tests
+# What CI runs. Each step waits only for the steps whose products it reads, so make -j runs
+# the reduced router's chain (flow, its sign-off, the tool and the result's sign-off with the
+# bars) beside the bar self-test, the frozen-file check, the small block and the unit tests.
+# The planted faults wait for the reduced start, because the constraint fault is caught by
+# sign-off's SDC check on it.
 
-test: check-frozen
-test: router-reduced-start router-reduced-start-signoff router-reduced-recover faults
+CI_STEPS := bars-selftest check-frozen router-reduced-start router-reduced-start-signoff \
+            router-reduced-recover small-block unit faults
+
+# $(1) step, $(2) the steps it waits for
+define ci_after
+$(1): $(2)
+ci-begin-$(1): $(2)
+endef
+
+$(eval $(call ci_after,router-reduced-start-signoff,router-reduced-start))
+$(eval $(call ci_after,router-reduced-recover,router-reduced-start-signoff))
+$(eval $(call ci_after,unit,small-block))
+$(eval $(call ci_after,faults,router-reduced-start))
+
+# Step times. A step's begin mark becomes ready together with the step, and make -j starts
+# both at once, so the mark's time is the step's start.
+CI_MARKS := build/ci
+.PHONY: test $(addprefix ci-begin-,$(CI_STEPS)) $(addprefix ci-end-,$(CI_STEPS))
+test: $(addprefix ci-end-,$(CI_STEPS))
+
+$(addprefix ci-begin-,$(CI_STEPS)): ci-begin-%:
+	@mkdir -p $(CI_MARKS) && date +%s > $(CI_MARKS)/$*.begin
+
+$(addprefix ci-end-,$(CI_STEPS)): ci-end-%: % ci-begin-%
+	@date +%s > $(CI_MARKS)/$*.end; \
+	echo "ci: $* took $$(( $$(cat $(CI_MARKS)/$*.end) - $$(cat $(CI_MARKS)/$*.begin) )) s"
