@@ -21,8 +21,11 @@ $(eval $(call ci_after,faults,router-reduced-start))
 # Step times. A step's begin mark becomes ready together with the step, and make -j starts
 # both at once, so the mark's time is the step's start.
 CI_MARKS := build/ci
-.PHONY: test $(addprefix ci-begin-,$(CI_STEPS)) $(addprefix ci-end-,$(CI_STEPS))
+.PHONY: test ci-steps $(addprefix ci-begin-,$(CI_STEPS)) $(addprefix ci-end-,$(CI_STEPS))
 test: $(addprefix ci-end-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 $(addprefix ci-begin-,$(CI_STEPS)): ci-begin-%:
 	@mkdir -p $(CI_MARKS) && date +%s > $(CI_MARKS)/$*.begin
