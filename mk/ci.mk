@@ -7,6 +7,11 @@
 CI_STEPS := bars-selftest check-frozen router-reduced-start router-reduced-start-signoff \
             router-reduced-recover small-block unit faults
 
+# The tools inside the steps (the stock flow's make, sign-off's simulation build) would
+# join this make's job server through MAKEFLAGS and run their own goals out of order, so
+# every step runs with MAKEFLAGS cleared, as it did under serial make.
+$(CI_STEPS): MAKEFLAGS =
+
 # $(1) step, $(2) the steps it waits for
 define ci_after
 $(1): $(2)
