@@ -6,7 +6,8 @@ namespace eval rl::config {
     variable folder {}
     variable required {design verilog modes corners extraction_rules lef_files dont_use noise estimate_error}
     variable defaults {
-        spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 screening_minutes 10 sram_masters {}
+        spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 screening_minutes 10 total_minutes 120 reroute_halo 1.0
+        sram_masters {}
         derate {cell 0.05 net 0.05 single_view 0.10}
         odb {} def {} via_resistance {}
     }
@@ -202,6 +203,14 @@ proc rl::config::check {path} {
     set minutes [dict get $values screening_minutes]
     if {![string is double -strict $minutes] || $minutes <= 0} {
         rl::input_error "$path: 'screening_minutes' must be a number of minutes above zero"
+    }
+    set minutes [dict get $values total_minutes]
+    if {![string is double -strict $minutes] || $minutes <= 0} {
+        rl::input_error "$path: 'total_minutes' must be a number of minutes above zero"
+    }
+    set halo [dict get $values reroute_halo]
+    if {![string is double -strict $halo] || $halo < 0} {
+        rl::input_error "$path: 'reroute_halo' must be a number of um, zero or more"
     }
     set vias [dict get $values via_resistance]
     if {[catch {dict size $vias}]} {

@@ -164,26 +164,361 @@ proc rl::judge::downstream {moves} {
     return $reach
 }
 
-# Endpoints that a failed batch rule names, with the view totals resolved to
-# the endpoints that lost slack there
-proc rl::judge::failing_endpoints {failures current start} {
-    set endpoints {}
+# Endpoints that a failed batch rule names. A WNS failure resolves to every endpoint below the
+# failed bound, and a TNS failure to every negative endpoint that fell by a table step or more,
+# largest loss first. Each entry is {endpoint view analysis rule slack loss}.
+proc rl::judge::resolve_failures {failures current start} {
+    set resolution $rl::timing::resolution
+    set entries {}
+    set seen {}
     foreach failure $failures {
-        set endpoint [dict get $failure endpoint]
-        if {$endpoint ne "-"} {
-            dict set endpoints $endpoint 1
-            continue
-        }
         set view [dict get $failure view]
         set analysis [dict get $failure analysis]
+        set rule [dict get $failure rule]
         set before [dict get $start $view $analysis]
-        dict for {name slack} [dict get $current $view $analysis] {
-            if {$slack < 0 && (![dict exists $before $name] || $slack < [dict get $before $name] - 0.01)} {
-                dict set endpoints $name 1
+        set endpoint [dict get $failure endpoint]
+        set found {}
+        if {$endpoint ne "-"} {
+            set slack [dict get $failure slack_ps]
+            set loss [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint] - $slack : 0.0}]
+            lappend found [list $endpoint $view $analysis $rule $slack $loss]
+        } else {
+            set bound [dict get $failure reference_ps]
+            set now [dict get $current $view $analysis]
+            dict for {name slack} $now {
+                set loss [expr {[dict exists $before $name] ? [dict get $before $name] - $slack : 1e30}]
+                if {$rule eq "wns"} {
+                    set hit [expr {$slack < $bound - $resolution}]
+                } else {
+                    set hit [expr {$slack < 0 && $loss >= 0.01 - $resolution}]
+                }
+                if {$hit} {
+                    lappend found [list $name $view $analysis $rule $slack $loss]
+                }
+            }
+            set found [lsort -real -decreasing -index 5 $found]
+        }
+        foreach entry $found {
+            set key [lrange $entry 0 2]
+            if {[dict exists $seen $key]} continue
+            dict set seen $key 1
+            lappend entries $entry
+        }
+    }
+    return $entries
+}
+
+proc rl::judge::failing_endpoints {failures current start} {
+    set names {}
+    foreach entry [resolve_failures $failures $current $start] {
+        dict set names [lindex $entry 0] 1
+    }
+    return [dict keys $names]
+}
+
+# Pin boxes of each move's nets, grown by the reroute halo (database units)
+proc rl::judge::move_zones {moves halo} {
+    set block [ord::get_db_block]
+    set zones {}
+    dict for {index entry} $moves {
+        set boxes {}
+        foreach name [dict get $entry nets] {
+            set net [rl::eco::find_net $block [string map {\\ {}} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL"} continue
+            set bounds [$net getTermBBox]
+            lappend boxes [list [expr {[$bounds xMin] - $halo}] [expr {[$bounds yMin] - $halo}] \
+                               [expr {[$bounds xMax] + $halo}] [expr {[$bounds yMax] + $halo}]]
+        }
+        dict set zones $index $boxes
+    }
+    return $zones
+}
+
+# Nets whose wires the route step changed; {} when the route step wrote no list, which means
+# unknown and never none
+proc rl::judge::changed_nets {folder} {
+    set path [file join $folder changed_nets.txt]
+    if {![file exists $path]} {
+        return {}
+    }
+    set found {}
+    foreach line [rl::load::read_lines $path] {
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        dict set found [rl::load::plain $name] 1
+    }
+    return [dict create nets $found]
+}
+
+# Port budget reference picks of a loaded database, as scene, reference pin, clock, edge, side, pick
+proc rl::judge::picks {} {
+    set rows {}
+    if {[info exists rl::load::reference_calls]} {
+        dict for {key entry} $rl::load::reference_calls {
+            lassign $key scene pin clock edge side
+            lappend rows [list $scene $pin $clock $edge $side [lindex $entry 2] [lindex $entry 3]]
+        }
+    }
+    return $rows
+}
+
+proc rl::judge::write_picks {path} {
+    set handle [open $path.tmp w]
+    puts $handle [join {scene reference clock edge side pick arrival} \t]
+    foreach row [picks] {
+        puts $handle [join $row \t]
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+# Picks by scene: {scene {{reference clock edge side} pick}}, or {} if the file is missing
+proc rl::judge::read_picks {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set found [dict create]
+    foreach line [lrange [rl::load::read_lines $path] 1 end] {
+        if {$line eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            rl::internal_error "$path: cannot read '$line'"
+        }
+        lassign $fields scene reference clock edge side pick
+        dict set found $scene [list $reference $clock $edge $side] $pick
+    }
+    return [dict create known 1 picks $found]
+}
+
+# Picks that differ between two databases, per scene, as {clock old new}
+proc rl::judge::moved_picks {old new} {
+    if {$old eq {} || $new eq {}} {
+        return {}
+    }
+    set moved [dict create]
+    dict for {scene entries} [dict get $new picks] {
+        dict for {key pick} $entries {
+            set before -
+            if {[dict exists $old picks $scene $key]} {
+                set before [dict get $old picks $scene $key]
+            }
+            if {$before ne $pick} {
+                dict lappend moved $scene [list [lindex $key 1] $before $pick]
             }
         }
     }
-    return [dict keys $endpoints]
+    return [dict create known 1 moved $moved]
+}
+
+# A path to the endpoint starts or ends at a port, so its budget hangs on a reference pick
+proc rl::judge::port_path {view analysis endpoint} {
+    set pin [sta::find_pin $endpoint]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    if {[$pin is_top_level_port]} {
+        return 1
+    }
+    set to [sta::make_exception_to [list $pin] {} {} rise_fall rise_fall]
+    foreach end [sta::find_path_ends NULL {} $to 0 [list [rl::load::scene $view]] $analysis 1 1 1 0 \
+                     -1e30 1e30 0 {} {*}[dict get $rl::timing::checks $analysis]] {
+        if {[[lindex [[$end path] pins] end] is_top_level_port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Explanation of each failing endpoint by the first of: cone (a move reaches it), path (a move
+# rerouted a net of its near-worst paths), region (a move's zone overlaps a branch of those
+# paths), changed (a net of those paths that the router changed unasked lies within a move's zone),
+# reference_pick (a port path whose budget pick moved). What none of them explains is unexplained.
+# Each result is the entry followed by {explanation moves detail}.
+proc rl::judge::explain {entries moves reach zones changed moved_picks} {
+    set error [rl::config::get estimate_error]
+    set noise [rl::config::noise]
+    set results {}
+    foreach entry $entries {
+        lassign $entry endpoint view analysis
+        set how unexplained
+        set named {}
+        set detail -
+        dict for {index endpoints} $reach {
+            if {$endpoint in $endpoints} {
+                lappend named $index
+            }
+        }
+        if {[llength $named]} {
+            set how cone
+        }
+        set branches {}
+        if {$how eq "unexplained" && [dict exists $noise $view $analysis]} {
+            set window [expr {[dict get $noise $view $analysis endpoint] + [dict get $error $analysis]}]
+            set branches [rl::phase1::endpoint_paths $view $analysis $endpoint $window]
+            set path_nets [lmap branch $branches {lindex $branch 0}]
+            dict for {index entry_move} $moves {
+                foreach net [dict get $entry_move nets] {
+                    if {[rl::load::plain $net] in $path_nets} {
+                        lappend named $index
+                        break
+                    }
+                }
+            }
+            if {[llength $named]} {
+                set how path
+            }
+        }
+        if {$how eq "unexplained"} {
+            dict for {index boxes} $zones {
+                foreach branch $branches {
+                    set box [lindex $branch 1]
+                    if {$box eq {}} continue
+                    set hit 0
+                    foreach zone $boxes {
+                        if {[rl::phase1::boxes_overlap $zone $box]} {
+                            set hit 1
+                            break
+                        }
+                    }
+                    if {$hit} {
+                        lappend named $index
+                        break
+                    }
+                }
+            }
+            if {[llength $named]} {
+                set how region
+            }
+        }
+        if {$how eq "unexplained" && $changed ne {}} {
+            set destroyed {}
+            dict for {index entry_move} $moves {
+                foreach net [dict get $entry_move nets] {
+                    dict set destroyed [rl::load::plain $net] 1
+                }
+            }
+            set nearest {}
+            foreach branch $branches {
+                lassign $branch net box
+                if {$box eq {} || ![dict exists $changed nets $net] || [dict exists $destroyed $net]} continue
+                dict for {index boxes} $zones {
+                    foreach zone $boxes {
+                        set gap [box_gap $zone $box]
+                        if {$gap <= 0 && ($nearest eq {} || $gap < [lindex $nearest 0])} {
+                            set nearest [list $gap $index $net]
+                        }
+                    }
+                }
+            }
+            if {$nearest ne {}} {
+                set how changed
+                set named [list [lindex $nearest 1]]
+                set detail [lindex $nearest 2]
+            }
+        }
+        if {$how eq "unexplained" && $moved_picks ne {}} {
+            set scene [rl::config::scene_name $view]
+            if {[dict exists $moved_picks moved $scene] && [port_path $view $analysis $endpoint]} {
+                set how reference_pick
+                set detail [join [lmap pick [dict get $moved_picks moved $scene] {
+                    lassign $pick clock old new
+                    string cat $clock " " $old " -> " $new
+                }] {; }]
+            }
+        }
+        lappend results [concat $entry [list $how [lsort -unique -integer $named] $detail]]
+    }
+    return $results
+}
+
+# Gap between two boxes, negative or zero where they touch or overlap
+proc rl::judge::box_gap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    return [expr {max($dx, $dy)}]
+}
+
+# Moves named by the explanations
+proc rl::judge::explained_moves {explained} {
+    set blamed {}
+    foreach result $explained {
+        foreach index [lindex $result 7] {
+            dict set blamed $index backed_out
+        }
+    }
+    return $blamed
+}
+
+proc rl::judge::write_explained {path explained} {
+    set handle [open $path.tmp w]
+    puts $handle [join {endpoint view analysis rule slack_ps loss_ps explanation moves detail} \t]
+    foreach result $explained {
+        lassign $result endpoint view analysis rule slack loss how named detail
+        set loss [expr {$loss > 1e29 ? "-" : [format %.2f $loss]}]
+        puts $handle [join [list $endpoint $view $analysis $rule [format %.2f $slack] $loss $how \
+                                [expr {[llength $named] ? [join $named ,] : "-"}] $detail] \t]
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+# Sensitive endpoints: a failing endpoint that nothing explained joins O with its slack
+proc rl::judge::read_observed {path} {
+    set rows {}
+    if {![file exists $path]} {
+        return $rows
+    }
+    set handle [open $path r]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne [join {view analysis endpoint slack_ps round} \t]} {
+        rl::internal_error "$path has an unknown header"
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 3]]} {
+            rl::internal_error "$path: cannot read '$line'"
+        }
+        lappend rows $fields
+    }
+    return $rows
+}
+
+proc rl::judge::add_observed {path explained round} {
+    set fresh [expr {![file exists $path]}]
+    set handle [open $path a]
+    if {$fresh} {
+        puts $handle [join {view analysis endpoint slack_ps round} \t]
+    }
+    set count 0
+    foreach result $explained {
+        lassign $result endpoint view analysis rule slack loss how
+        if {$how ne "unexplained"} continue
+        puts $handle [join [list $view $analysis $endpoint [format %.2f $slack] $round] \t]
+        incr count
+    }
+    close $handle
+    return $count
+}
+
+# Observed slacks that still count: those of failed rounds after the last kept one
+proc rl::judge::observed_slacks {rows kept_round} {
+    set slacks {}
+    set sensitive {}
+    foreach row $rows {
+        lassign $row view analysis endpoint slack round
+        lappend sensitive [list $view $analysis $endpoint $slack]
+        if {$round <= $kept_round} continue
+        if {![dict exists $slacks $view $analysis $endpoint] || $slack < [dict get $slacks $view $analysis $endpoint]} {
+            dict set slacks $view $analysis $endpoint $slack
+        }
+    }
+    return [list $slacks $sensitive]
 }
 
 proc rl::judge::box_distance {box x y} {

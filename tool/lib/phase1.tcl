@@ -652,6 +652,7 @@ proc rl::phase1::screen {candidates {budget_seconds 1e9}} {
             incr unscreened
             continue
         }
+        if {[exclude $candidate queue done]} continue
         if {[dict get $candidate move] eq "remove"} {
             if {[guards_sram $name]} {
                 lappend rows [row $candidate - rejected sram_path]
@@ -764,7 +765,8 @@ proc rl::phase1::boxes_overlap {a b} {
     return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
 }
 
-# Pass 2: the batch, tried together in queue order
+# Pass 2: the batch, tried together in queue order. Rules 1 to 3 are checked again before each
+# trial and rule 4 after it, and a move that they keep out waits with its reason noted.
 proc rl::phase1::choose {queue size} {
     set block [ord::get_db_block]
     set pitch [expr {[$block micronsToDbu 10.0]}]
@@ -780,9 +782,17 @@ proc rl::phase1::choose {queue size} {
         }
         set name [dict get $candidate instance]
         if {[rl::eco::find_inst $block $name] eq "NULL"} {
+            forget_waiting $candidate
             lappend rows [row $candidate [dict get $candidate target] rejected superseded]
             continue
         }
+        set problem [exposed $candidate]
+        if {$problem ne {}} {
+            note_waiting $candidate $problem
+            lappend rest $candidate
+            continue
+        }
+        forget_waiting $candidate
         set box [move_box $candidate]
         set cells [grid_cells $box $pitch]
         set clash 0
@@ -800,6 +810,8 @@ proc rl::phase1::choose {queue size} {
             lappend rest $candidate
             continue
         }
+        set moved [disturbs $candidate]
+        set before [load_arrivals [dict get $moved nets]]
         if {[dict get $candidate move] eq "remove"} {
             set result [try_remove $name]
         } else {
@@ -815,6 +827,16 @@ proc rl::phase1::choose {queue size} {
             }
             continue
         }
+        set change [arrival_change $before [load_arrivals [dict get $moved nets]]]
+        set problem [estimate_margin $moved $change]
+        if {$problem ne {}} {
+            undo [lindex $result 1]
+            if {[llength $batch] == 0} {
+                note_waiting $candidate $problem
+            }
+            lappend rest $candidate
+            continue
+        }
         foreach cell $cells {
             dict lappend used $cell $box
         }
@@ -822,6 +844,442 @@ proc rl::phase1::choose {queue size} {
         lappend commands [lindex $result 2]
     }
     return [list $batch $commands $rest $rows]
+}
+
+# Exposure of a batch to the batch rule. N holds the endpoints whose room under the batch bound
+# is less than the reroute noise, S the SRAM hold endpoints and O the endpoints that a failed
+# round left unexplained. Rule 2 fences the nets of every path of an N endpoint within the noise
+# and the estimate error of its worst, and rule 3 the branches of the near-worst paths of O.
+proc rl::phase1::exposure {start kept observed sensitive} {
+    variable exposure
+    variable disturbed {}
+    variable waiting
+    if {![info exists waiting]} {
+        set waiting {}
+    }
+    set error [rl::config::get estimate_error]
+    set noise [rl::config::noise]
+    set bounds [rl::timing::batch_bounds $start $kept $observed]
+
+    # N and its path nets
+    set exposed [rl::timing::noise_exposed $bounds]
+    set noise_nets {}
+    foreach entry $exposed {
+        lassign $entry view analysis endpoint slack
+        set window [expr {[dict get $noise $view $analysis endpoint] + [dict get $error $analysis]}]
+        foreach branch [endpoint_paths $view $analysis $endpoint $window] {
+            set net [lindex $branch 0]
+            if {![dict exists $noise_nets $net] || $slack < [lindex [dict get $noise_nets $net] 2]} {
+                dict set noise_nets $net [list $endpoint $view $slack]
+            }
+        }
+    }
+
+    # S
+    set sram {}
+    dict for {view analyses} $bounds {
+        dict for {endpoint entry} [dict get $analyses min] {
+            if {![rl::timing::is_sram_endpoint $endpoint]} continue
+            set slack [lindex $entry 2]
+            if {![dict exists $sram $endpoint] || $slack < [lindex [dict get $sram $endpoint] 1]} {
+                dict set sram $endpoint [list $view $slack]
+            }
+        }
+    }
+
+    # O and its path branches
+    set regions {}
+    foreach entry $sensitive {
+        lassign $entry view analysis endpoint slack
+        if {![dict exists $bounds $view $analysis]} continue
+        set window [dict get $noise $view $analysis endpoint]
+        foreach branch [endpoint_paths $view $analysis $endpoint $window] {
+            lassign $branch net box
+            if {$box ne {}} {
+                lappend regions [list $box $net $endpoint $view $slack]
+            }
+        }
+    }
+
+    set block [ord::get_db_block]
+    set halo [expr {int(round([rl::config::get reroute_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+    set exposure [dict create bounds $bounds noise [llength $exposed] noise_nets $noise_nets sram $sram \
+                      sensitive [llength $sensitive] regions $regions halo $halo]
+    return $exposure
+}
+
+# Nets of the paths to an endpoint within a window of its worst, each with its branch box (the
+# driving and the loading instance), back to the launching clock leaf, and the capturing leaf
+proc rl::phase1::endpoint_paths {view analysis endpoint window} {
+    variable clock_nets
+    set pin [sta::find_pin $endpoint]
+    if {$pin eq "NULL"} {
+        return {}
+    }
+    set to [sta::make_exception_to [list $pin] {} {} rise_fall rise_fall]
+    set ends [sta::find_path_ends NULL {} $to 0 [list [rl::load::scene $view]] $analysis 10 10 1 0 \
+                  -1e30 1e30 0 {} {*}[dict get $rl::timing::checks $analysis]]
+    set worst 1e30
+    foreach end $ends {
+        set worst [expr {min($worst, [ps [$end slack]])}]
+    }
+    set found {}
+    foreach end $ends {
+        if {[ps [$end slack]] > $worst + $window} continue
+        set previous ""
+        foreach current [[$end path] pins] {
+            set net [$current net]
+            if {$net ne "NULL" && [dict exists $clock_nets [rl::load::plain [get_full_name $net]]]} {
+                set driver [driver_of $net]
+                dict set found [list [rl::load::plain [get_full_name $net]] [pins_box [list $current $driver]]] 1
+                break
+            }
+            if {$previous ne ""} {
+                set shared [shared_net $previous $current]
+                if {$shared ne ""} {
+                    dict set found [list $shared [pins_box [list $current $previous]]] 1
+                }
+            }
+            set previous $current
+        }
+    }
+    if {[llength $ends] && ![$pin is_top_level_port]} {
+        set iterator [[$pin instance] pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {[$other is_pwr_gnd] || [$other net] eq "NULL"} continue
+            set net [$other net]
+            if {[dict exists $clock_nets [rl::load::plain [get_full_name $net]]]} {
+                dict set found [list [rl::load::plain [get_full_name $net]] [pins_box [list $other [driver_of $net]]]] 1
+                break
+            }
+        }
+        $iterator finish
+    }
+    return [dict keys $found]
+}
+
+# Net that joins two neighbouring pins of a path. A top-level port has no net of its own here, so
+# it takes the net of the pin beside it.
+proc rl::phase1::shared_net {first second} {
+    set one [$first net]
+    set two [$second net]
+    if {$one ne "NULL" && $two ne "NULL"} {
+        if {[get_full_name $one] eq [get_full_name $two]} {
+            return [rl::load::plain [get_full_name $one]]
+        }
+        return ""
+    }
+    if {$one eq "NULL" && $two ne "NULL" && [$first is_top_level_port]} {
+        return [rl::load::plain [get_full_name $two]]
+    }
+    if {$two eq "NULL" && $one ne "NULL" && [$second is_top_level_port]} {
+        return [rl::load::plain [get_full_name $one]]
+    }
+    return ""
+}
+
+# Box of the instances of some pins, in database units
+proc rl::phase1::pins_box {pins} {
+    set box {}
+    foreach pin $pins {
+        if {$pin eq "" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set bounds [$inst getBBox]
+        set next [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+        if {$box eq {}} {
+            set box $next
+        } else {
+            lassign $box x1 y1 x2 y2
+            lassign $next u1 v1 u2 v2
+            set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+        }
+    }
+    return $box
+}
+
+# What a move disturbs: the nets whose wires the route step destroys, the endpoints behind them
+# with sibling loads, and each net's pin box grown by the reroute halo
+proc rl::phase1::disturbs {candidate} {
+    variable disturbed
+    variable exposure
+    set name [dict get $candidate instance]
+    if {[info exists disturbed] && [dict exists $disturbed $name]} {
+        return [dict get $disturbed $name]
+    }
+    set block [ord::get_db_block]
+    set inst [rl::eco::find_inst $block $name]
+    set result [dict create nets {} reach {} boxes {}]
+    if {$inst ne "NULL"} {
+        set nets [lmap net [rl::eco::signal_nets $inst] {rl::load::plain $net}]
+        set reach [dict get [rl::judge::downstream [dict create 0 [dict create nets $nets]]] 0]
+        set halo 0
+        if {[info exists exposure] && [dict exists $exposure halo]} {
+            set halo [dict get $exposure halo]
+        }
+        set boxes {}
+        foreach net $nets {
+            set db_net [rl::eco::find_net $block $net]
+            if {$db_net eq "NULL"} continue
+            set bounds [$db_net getTermBBox]
+            lappend boxes [list [expr {[$bounds xMin] - $halo}] [expr {[$bounds yMin] - $halo}] \
+                               [expr {[$bounds xMax] + $halo}] [expr {[$bounds yMax] + $halo}]]
+        }
+        set result [dict create nets $nets reach $reach boxes $boxes]
+    }
+    dict set disturbed $name $result
+    return $result
+}
+
+# Rules 1 to 3, which need no trial; returns {} or {reason view slack rule endpoint}
+proc rl::phase1::exposed {candidate} {
+    variable exposure
+    if {![info exists exposure] || $exposure eq {}} {
+        return {}
+    }
+    set moved [disturbs $candidate]
+
+    # 1. SRAM cone
+    foreach endpoint [dict get $moved reach] {
+        if {[dict exists $exposure sram $endpoint]} {
+            lassign [dict get $exposure sram $endpoint] view slack
+            return [list sram_path $view [format %.2f $slack] sram_cone $endpoint]
+        }
+    }
+
+    # 2. Noise path
+    foreach net [dict get $moved nets] {
+        if {[dict exists $exposure noise_nets $net]} {
+            lassign [dict get $exposure noise_nets $net] endpoint view slack
+            return [list batch_margin $view [format %.2f $slack] noise_path $endpoint]
+        }
+    }
+
+    # 3. Observed region
+    foreach region [dict get $exposure regions] {
+        lassign $region box net endpoint view slack
+        if {$net in [dict get $moved nets]} continue
+        foreach zone [dict get $moved boxes] {
+            if {[boxes_overlap $zone $box]} {
+                return [list batch_margin $view [format %.2f $slack] observed_region $endpoint]
+            }
+        }
+    }
+    return {}
+}
+
+# Worst arrival of each analysis at the loads of a move's nets, in ps
+proc rl::phase1::load_arrivals {nets} {
+    set found {}
+    foreach name $nets {
+        set net [sta::find_net $name]
+        if {$net eq "NULL"} continue
+        foreach pin [loads_of $net] {
+            set vertex [lindex [$pin vertices] 0]
+            if {$vertex eq ""} continue
+            foreach analysis {max min} {
+                set path [sta::vertex_worst_arrival_path $vertex $analysis]
+                if {$path eq "NULL" || $path eq ""} continue
+                dict set found [get_full_name $pin] $analysis [ps [$path arrival]]
+            }
+        }
+    }
+    return $found
+}
+
+proc rl::phase1::arrival_change {before after} {
+    set change {max 0.0 min 0.0}
+    dict for {pin analyses} $before {
+        dict for {analysis arrival} $analyses {
+            if {![dict exists $after $pin $analysis]} continue
+            set moved [expr {abs([dict get $after $pin $analysis] - $arrival)}]
+            dict set change $analysis [expr {max([dict get $change $analysis], $moved)}]
+        }
+    }
+    return $change
+}
+
+# Rule 4, after a trial: every endpoint that the move reaches must keep the estimate error and the
+# noise above its batch bound, whichever way its estimate moved. The error is bounded per move by
+# the largest arrival change that the trial made at the loads of its nets, because an estimate
+# cannot be off by more than the change that it estimates, and the configured error caps it.
+proc rl::phase1::estimate_margin {moved change} {
+    variable exposure
+    if {![info exists exposure] || $exposure eq {}} {
+        return {}
+    }
+    set resolution $rl::timing::resolution
+    set error [rl::config::get estimate_error]
+    set noise [rl::config::noise]
+    set bounds [dict get $exposure bounds]
+    set worst {}
+    foreach view [rl::config::views] {
+        foreach analysis {max min} {
+            set entries [dict get $bounds $view $analysis]
+            set pins {}
+            foreach endpoint [dict get $moved reach] {
+                if {[dict exists $entries $endpoint]} {
+                    set pin [sta::find_pin $endpoint]
+                    if {$pin ne "NULL"} {
+                        lappend pins $pin
+                    }
+                }
+            }
+            if {[llength $pins] == 0} continue
+            set margin [expr {[dict get $noise $view $analysis endpoint]
+                              + min([dict get $error $analysis], [dict get $change $analysis])}]
+            dict for {endpoint slack} [below $view $analysis 1e30 $pins] {
+                if {![dict exists $entries $endpoint]} continue
+                set short [expr {$slack - [lindex [dict get $entries $endpoint] 0] - $margin}]
+                if {$short < -$resolution && ($worst eq {} || $short < [lindex $worst 0])} {
+                    set worst [list $short $view $slack $endpoint]
+                }
+            }
+        }
+    }
+    if {$worst eq {}} {
+        return {}
+    }
+    lassign $worst short view slack endpoint
+    return [list batch_margin $view [format %.2f $slack] estimate_margin $endpoint]
+}
+
+# Moves kept out by a rule wait in the queue. The note of the last decision becomes the move's row
+# only when phase 1 ends, because a later kept round can lift the exposure.
+proc rl::phase1::note_waiting {candidate problem} {
+    variable waiting
+    dict set waiting [list [dict get $candidate instance] [dict get $candidate move]] $problem
+}
+
+proc rl::phase1::forget_waiting {candidate} {
+    variable waiting
+    if {[info exists waiting]} {
+        dict unset waiting [list [dict get $candidate instance] [dict get $candidate move]]
+    }
+}
+
+# A move that rules 1 to 3 keep out goes to the queue untried, with its reason noted
+proc rl::phase1::exclude {candidate queue_name done_name} {
+    upvar 1 $queue_name queue $done_name done
+    set problem [exposed $candidate]
+    if {$problem eq {}} {
+        return 0
+    }
+    note_waiting $candidate $problem
+    lappend queue $candidate
+    dict set done [dict get $candidate instance] 1
+    return 1
+}
+
+proc rl::phase1::write_waiting {path} {
+    variable waiting
+    set handle [open $path.tmp w]
+    puts $handle [join {instance move reason view slack_ps rule endpoint} \t]
+    if {[info exists waiting]} {
+        dict for {key problem} $waiting {
+            puts $handle [join [concat $key $problem] \t]
+        }
+    }
+    close $handle
+    file rename -force $path.tmp $path
+}
+
+proc rl::phase1::read_waiting {path} {
+    variable waiting {}
+    if {![file exists $path]} {
+        return $waiting
+    }
+    set handle [open $path r]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne [join {instance move reason view slack_ps rule endpoint} \t]} {
+        rl::internal_error "$path has an unknown header"
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            rl::internal_error "$path: cannot read '$line'"
+        }
+        dict set waiting [lrange $fields 0 1] [lrange $fields 2 end]
+    }
+    return $waiting
+}
+
+# Rows of the moves still waiting when phase 1 ends: a noted exclusion gives its own row, any
+# other move the reason given
+proc rl::phase1::final_rows {queue reason} {
+    variable waiting
+    set rows {}
+    foreach candidate $queue {
+        set key [list [dict get $candidate instance] [dict get $candidate move]]
+        if {[info exists waiting] && [dict exists $waiting $key]} {
+            lassign [dict get $waiting $key] why view slack
+            lappend rows [row $candidate [dict get $candidate target] rejected $why $view $slack]
+        } else {
+            lappend rows [row $candidate [dict get $candidate target] rejected $reason]
+        }
+    }
+    return $rows
+}
+
+# Exclusions by rule among the moves that have a note
+proc rl::phase1::waiting_counts {} {
+    variable waiting
+    set counts {}
+    if {[info exists waiting]} {
+        dict for {key problem} $waiting {
+            dict incr counts [lindex $problem 3]
+        }
+    }
+    return $counts
+}
+
+# Phase 1 time budget. A round starts only if its expected cost, the Vt phase and the final step
+# still fit in total_minutes. The expected cost is the last round's measured time, or for the first
+# round the specification's full-size figure.
+namespace eval rl::phase1 {
+    variable first_round_minutes 29
+    variable vt_minutes 23
+    variable final_minutes 7
+}
+
+proc rl::phase1::read_steps {path} {
+    set steps {}
+    if {![file exists $path]} {
+        return $steps
+    }
+    set handle [open $path r]
+    foreach line [split [string trimright [read $handle] \n] \n] {
+        if {$line eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+            rl::internal_error "$path: cannot read '$line'"
+        }
+        lappend steps [lrange $fields 0 1]
+    }
+    close $handle
+    return $steps
+}
+
+proc rl::phase1::round_budget {steps round running} {
+    variable first_round_minutes
+    variable vt_minutes
+    variable final_minutes
+    set elapsed $running
+    set last 0.0
+    foreach step $steps {
+        lassign $step name seconds
+        set elapsed [expr {$elapsed + $seconds}]
+        if {[string match "round[expr {$round - 1}]/*" $name]} {
+            set last [expr {$last + $seconds}]
+        }
+    }
+    set expected [expr {$round > 1 && $last > 0 ? $last : 60.0 * $first_round_minutes}]
+    set needed [expr {$elapsed + $expected + 60.0 * ($vt_minutes + $final_minutes)}]
+    set total [expr {60.0 * [rl::config::get total_minutes]}]
+    return [dict create elapsed $elapsed expected $expected needed $needed total $total \
+                fits [expr {$needed <= $total}]]
 }
 
 # Queue file
@@ -855,4 +1313,43 @@ proc rl::phase1::read_queue {path} {
                            targets [list [list $target $saving]] saving $saving score $score]
     }
     return $queue
+}
+
+# Waiting moves that rule 4 would keep out with the configured estimate error in full, judged
+# without a trial from the batch bounds of the endpoints that they reach
+proc rl::phase1::flat_margin_count {queue} {
+    variable exposure
+    if {![info exists exposure] || $exposure eq {}} {
+        return 0
+    }
+    set error [rl::config::get estimate_error]
+    set noise [rl::config::noise]
+    set count 0
+    foreach candidate $queue {
+        set reach [dict get [disturbs $candidate] reach]
+        set short 0
+        dict for {view analyses} [dict get $exposure bounds] {
+            dict for {analysis entries} $analyses {
+                set margin [expr {[dict get $noise $view $analysis endpoint] + [dict get $error $analysis]}]
+                foreach endpoint $reach {
+                    if {[dict exists $entries $endpoint]
+                        && [lindex [dict get $entries $endpoint] 1] < $margin - $rl::timing::resolution} {
+                        set short 1
+                        break
+                    }
+                }
+                if {$short} break
+            }
+            if {$short} break
+        }
+        incr count $short
+    }
+    return $count
+}
+
+proc rl::phase1::find_clock_nets {} {
+    variable clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [rl::load::plain [$net getName]] 1
+    }
 }

@@ -495,3 +495,74 @@ proc rl::timing::electrical_ok {start current} {
     }
     return [dict create accepted [expr {[llength $failures] == 0}] failures $failures]
 }
+
+# Batch bound b(e): the highest of the limits that the batch rule puts on an endpoint after a
+# reroute (endpoint, met, WNS and TNS), and its room above that bound. The room is taken from the
+# lower of the kept slack and any slack that a failed round observed since.
+proc rl::timing::batch_bounds {start kept {observed {}}} {
+    set noise [rl::config::noise]
+    set error [rl::config::get estimate_error]
+    set summary [view_summary $start]
+    set bounds {}
+    foreach view [rl::config::views] {
+        foreach analysis {max min} {
+            set shifts [dict get $noise $view $analysis]
+            set n [dict get $shifts endpoint]
+            set w0 [dict get $summary $view $analysis wns]
+            set floor [expr {max($w0 eq {} ? 0.0 : $w0, 0.0) + $n + [dict get $error $analysis]}]
+            set kept_slacks {}
+            if {[dict exists $kept $view $analysis]} {
+                set kept_slacks [dict get $kept $view $analysis]
+            }
+            set seen {}
+            if {[dict exists $observed $view $analysis]} {
+                set seen [dict get $observed $view $analysis]
+            }
+            set found {}
+            dict for {endpoint s0} [dict get $start $view $analysis] {
+                set sk [expr {[dict exists $kept_slacks $endpoint] ? [dict get $kept_slacks $endpoint] : $s0}]
+                if {$analysis eq "min" && [is_sram_endpoint $endpoint]} {
+                    set bound [expr {min($s0, $sk) - $n}]
+                } else {
+                    set bound [expr {min($s0, $floor) - $n}]
+                }
+                if {$s0 >= 0} {
+                    set bound [expr {max($bound, 0.0)}]
+                } else {
+                    set bound [expr {max($bound, $s0 - [dict get $shifts tns])}]
+                }
+                if {$w0 ne {}} {
+                    set bound [expr {max($bound, $w0 - [dict get $shifts wns])}]
+                }
+                set slack $sk
+                if {[dict exists $seen $endpoint]} {
+                    set slack [expr {min($slack, [dict get $seen $endpoint])}]
+                }
+                dict set found $endpoint [list $bound [expr {$slack - $bound}] $slack]
+            }
+            dict set bounds $view $analysis $found
+        }
+    }
+    return $bounds
+}
+
+# Endpoints whose room is less than the view's endpoint noise, so that a reroute of their own
+# paths alone can fail the batch. The tables' resolution is allowed, because below the floor the
+# room equals the noise by construction.
+proc rl::timing::noise_exposed {bounds} {
+    variable resolution
+    set noise [rl::config::noise]
+    set found {}
+    dict for {view analyses} $bounds {
+        dict for {analysis entries} $analyses {
+            set n [dict get $noise $view $analysis endpoint]
+            dict for {endpoint entry} $entries {
+                lassign $entry bound room slack
+                if {$room < $n - $resolution} {
+                    lappend found [list $view $analysis $endpoint $slack $room]
+                }
+            }
+        }
+    }
+    return $found
+}

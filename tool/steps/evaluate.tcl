@@ -17,7 +17,23 @@ rl::step::run {
     set kept_table [rl::timing::read_slacks [file join $kept slacks.tsv]]
     rl::phase1::setup $start_table $kept_table
     rl::judge::write_electrical [file join $out electrical_before.tsv] $rl::phase1::electrical
+    rl::judge::write_picks [file join $out picks_kept.tsv]
     rl::eco::record $out load_seconds [expr {([clock milliseconds] - $started) / 1000.0}] evaluate_result.tcl
+
+    # Exposure to the batch rule
+    set started [clock milliseconds]
+    set waiting_path [file join $work waiting.tsv]
+    rl::phase1::read_waiting $waiting_path
+    set kept_round [expr {[file tail $kept] eq "start" ? 0 : [rl::judge::round_number $kept]}]
+    lassign [rl::judge::observed_slacks [rl::judge::read_observed [file join $work observed.tsv]] $kept_round] \
+        observed sensitive
+    set exposure [rl::phase1::exposure $start_table $kept_table $observed $sensitive]
+    rl::eco::record $out exposed_noise [dict get $exposure noise] evaluate_result.tcl
+    rl::eco::record $out exposed_noise_nets [dict size [dict get $exposure noise_nets]] evaluate_result.tcl
+    rl::eco::record $out exposed_sram [dict size [dict get $exposure sram]] evaluate_result.tcl
+    rl::eco::record $out exposed_sensitive [dict get $exposure sensitive] evaluate_result.tcl
+    rl::eco::record $out exposed_regions [llength [dict get $exposure regions]] evaluate_result.tcl
+    rl::eco::record $out exposure_seconds [expr {([clock milliseconds] - $started) / 1000.0}] evaluate_result.tcl
 
     # Screening on the first round, the waiting queue after it
     set started [clock milliseconds]
@@ -42,11 +58,44 @@ rl::step::run {
     }
     rl::eco::record $out screen_seconds [expr {([clock milliseconds] - $started) / 1000.0}] evaluate_result.tcl
 
+    # Batch size: after a failed round, the retry limit that the judge left
+    set size [expr {int(ceil([rl::config::get batch_fraction] * $queue_start))}]
+    set retry_path [file join $work retry.tcl]
+    if {[file exists $retry_path]} {
+        set size [expr {min($size, [dict get [rl::eco::read_record $work retry.tcl] batch_limit])}]
+    }
+
+    # Time budget
+    set budget [rl::phase1::round_budget [rl::phase1::read_steps [file join $work steps.tsv]] $round \
+                    [expr {([clock milliseconds] - $rl::step::started) / 1000.0}]]
+    dict for {key value} $budget {
+        rl::eco::record $out budget_$key [expr {[string is double -strict $value] ? round($value) : $value}] \
+            evaluate_result.tcl
+    }
+
     # Batch, spread over the die and tried together
     set started [clock milliseconds]
-    set size [expr {int(ceil([rl::config::get batch_fraction] * $queue_start))}]
-    lassign [rl::phase1::choose $queue $size] batch commands rest rows
+    rl::eco::record $out estimate_margin_flat [rl::phase1::flat_margin_count $queue] evaluate_result.tcl
+    rl::eco::record $out queue_examined [llength $queue] evaluate_result.tcl
+    if {[dict get $budget fits]} {
+        lassign [rl::phase1::choose $queue $size] batch commands rest rows
+    } else {
+        puts "evaluate: no round $round, since [format %.0f [dict get $budget needed]] s would be needed\
+            of [format %.0f [dict get $budget total]] s"
+        lassign [list {} {} $queue {}] batch commands rest rows
+    }
     rl::report::append_candidates $candidates_path $rows
+    dict for {rule count} [rl::phase1::waiting_counts] {
+        rl::eco::record $out excluded_$rule $count evaluate_result.tcl
+    }
+
+    # Phase 1 ends here when no batch is left: waiting moves get their rows now
+    if {[llength $batch] == 0} {
+        set reason [expr {[dict get $budget fits] ? "round_limit" : "time_budget"}]
+        rl::report::append_candidates $candidates_path [rl::phase1::final_rows $rest $reason]
+        set rest {}
+    }
+    rl::phase1::write_waiting $waiting_path
     rl::eco::write_batch [file join $out batch.tcl] $round $commands
     rl::judge::write_batch_table [file join $out batch.tsv] $batch
     rl::phase1::write_queue $queue_path $rest

@@ -19,6 +19,9 @@ rl::step::run {
     set blamed {}
     set places {}
     set verdict fail
+    set explanations {}
+    set unexplained {}
+    set explained {}
 
     if {![dict get $route routed]} {
         # The batch never reached a routed database
@@ -84,11 +87,34 @@ rl::step::run {
             lappend failures [list placement $message]
         }
 
-        # Blame
+        # Blame, and an explanation for every failing endpoint
         set reach [rl::judge::downstream $moves]
-        set endpoints [rl::judge::failing_endpoints [dict get $timing failures] $current $start_table]
+        set entries [rl::judge::resolve_failures [dict get $timing failures] $current $start_table]
+        set endpoints [lsort -unique [lmap entry $entries {lindex $entry 0}]]
         set blamed [rl::judge::blame $moves $reach $endpoints $markers $electrical_nets]
-        foreach endpoint [concat $endpoints $electrical_pins] {
+        rl::phase1::find_clock_nets
+        set halo [expr {int(round([rl::config::get reroute_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+        set changed [rl::judge::changed_nets $out]
+        rl::step::set_status changed_nets [expr {$changed eq {} ? "unknown" : [dict size [dict get $changed nets]]}]
+        rl::judge::write_picks [file join $out picks.tsv]
+        set moved_picks [rl::judge::moved_picks [rl::judge::read_picks [file join $out picks_kept.tsv]] \
+                             [rl::judge::read_picks [file join $out picks.tsv]]]
+        set explained [rl::judge::explain $entries $moves $reach [rl::judge::move_zones $moves $halo] \
+                           $changed $moved_picks]
+        dict for {index reason} [rl::judge::explained_moves $explained] {
+            if {![dict exists $blamed $index]} {
+                dict set blamed $index $reason
+            }
+        }
+        set unexplained {}
+        foreach result $explained {
+            dict incr explanations [lindex $result 6]
+            if {[lindex $result 6] in {unexplained reference_pick}} {
+                lappend unexplained [lindex $result 0]
+            }
+        }
+        rl::judge::write_explained [file join $out explained.tsv] $explained
+        foreach endpoint [concat $unexplained $electrical_pins] {
             set place [rl::judge::pin_place $endpoint]
             if {$place ne {}} {
                 lappend places $place
@@ -114,6 +140,7 @@ rl::step::run {
     set rows {}
     set back {}
     set tail {}
+    set retry_limit {}
     if {$verdict eq "pass"} {
         rl::judge::set_kept $work $out
         foreach candidate $batch {
@@ -130,7 +157,8 @@ rl::step::run {
             }
             incr index
         }
-        if {[dict size $blamed] == 0 && [dict size $waiting] > 1} {
+        # Survivors: alone when every failure was explained, else split around what was not
+        if {([llength $unexplained] || [dict size $blamed] == 0) && [dict size $waiting] > 1} {
             set positions {}
             if {[info exists moves]} {
                 set positions [dict filter $moves key {*}[dict keys $waiting]]
@@ -142,15 +170,29 @@ rl::step::run {
             } else {
                 set back [dict values $waiting]
             }
-        } else {
+            set retry_limit [expr {max(1, int(ceil([llength $batch] / 2.0)))}]
+        } elseif {[dict size $waiting]} {
             set back [dict values $waiting]
+            if {[dict get $route routed]} {
+                set retry_limit [llength $back]
+            }
+        }
+        if {[llength $explained]} {
+            rl::step::set_status observed_added \
+                [rl::judge::add_observed [file join $work observed.tsv] $explained $round]
         }
     }
     set queue [concat $back $queue $tail]
+    set retry_path [file join $work retry.tcl]
+    file delete -force $retry_path
+    if {$verdict ne "pass" && $retry_limit ne {}} {
+        set handle [open $retry_path w]
+        puts $handle [list set batch_limit $retry_limit]
+        close $handle
+    }
     if {$last} {
-        foreach candidate $queue {
-            lappend rows [rl::phase1::row $candidate [dict get $candidate target] rejected round_limit]
-        }
+        rl::phase1::read_waiting [file join $work waiting.tsv]
+        lappend rows {*}[rl::phase1::final_rows $queue round_limit]
         set queue {}
     }
     rl::report::append_candidates $candidates_path $rows
@@ -163,9 +205,12 @@ rl::step::run {
     puts $handle [list set blamed $blamed]
     puts $handle [list set requeued [expr {[llength $back] + [llength $tail]}]]
     puts $handle [list set electrical_noise $electrical_noise]
+    puts $handle [list set explanations $explanations]
+    puts $handle [list set first_explained [lrange $explained 0 19]]
     close $handle
     rl::step::set_status verdict $verdict
     rl::step::set_status failures [llength $failures]
     rl::step::set_status blamed [dict size $blamed]
     rl::step::set_status queue_left [llength $queue]
+    rl::step::set_status explanations $explanations
 }
