@@ -147,6 +147,11 @@ environment. A missing key is bad input.
      - the share of the phase 1 queue tried in one round, normally 0.25
    * - ``screening_minutes``
      - optional, 10 if not given: the most minutes that phase 1 screening spends on its trials
+   * - ``total_minutes``
+     - optional, 120 if not given: the run time that phase 1 plans its rounds for (see `Batch loop`_)
+   * - ``reroute_halo``
+     - optional, 1.0 if not given: the um by which a rerouted net's pin box is grown to find the path
+       branches that its new wires can couple to
    * - ``sram_masters``
      - optional. Empty means every macro (LEF class BLOCK) whose Liberty is the same file in every
        corner.
@@ -337,7 +342,10 @@ The floor sits a guard band above the start's worst slack so that the estimate a
 reroute noise together cannot take an endpoint below ``W0``. At screening an endpoint may reach
 ``F = max(W0, 0) + n + estimate_error``. After the reroute it can come out up to ``estimate_error``
 lower because the estimate was wrong, and up to ``n`` lower through noise. That leaves it at or above
-``max(W0, 0)``, so a view that meets keeps meeting and its worst slack stays within the noise.
+``max(W0, 0)``, so a view that meets keeps meeting and its worst slack stays within the noise. This
+holds for the met and WNS limits only. The batch rule's endpoint limit is ``F - n``, so an estimate
+error beyond the noise left unused fails the batch, and below the floor the batch rule allows only
+``n`` while the estimate can still be off. Batch choice covers both (see `Batch choice`_).
 ``estimate_error`` is a configuration value. On the first phase 1 round of the reduced router (26
 moves, 435 endpoints in their reach) the estimate was at most 13.46 ps optimistic for setup and 3.46 ps
 for hold. The worst setup errors came from removing or downsizing repair buffers on nets with about
@@ -459,19 +467,147 @@ Phase 1 works in reroute rounds.
 When ``detailed_route`` stops with DRT-1231 on nets that were not edited, the wires of those nets are
 destroyed too and the router runs once more. A second stop fails the batch.
 
-Blame for a failed batch goes to every move whose destroyed nets lie upstream of a failing endpoint,
-including the sibling loads of every rerouted net, and to every move within 5 um of a new DRC marker
-(measured from the moved cell's origin to the marker's box). Blamed
-moves are dropped with the reason ``backed_out`` (or ``drc``), and the rest go back to the queue. If no
-move is blamed, the batch is split by region around the failing endpoints.
-
 Screening tries the candidates one by one, best score first, and stops when ``screening_minutes``
 have passed since its first trial. Each move left then is rejected with the reason
 ``screening_budget``. On the full router a trial on detailed parasitics in all
 eight views takes more than a second, so the budget, not the candidate count, bounds the step.
 
+Batch bound
+~~~~~~~~~~~
+
+Screening judges a move by the incremental rule, but the batch is judged after the reroute by the
+batch rule, which puts four lower limits on an endpoint. The highest of them is its batch bound
+``b(e)``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Limit
+     - Lower limit on ``s(e)``
+   * - endpoint
+     - ``min(s0, F) - n``, or ``min(s0, sk) - n`` at an SRAM hold endpoint
+   * - met
+     - ``0`` when ``s0 >= 0``
+   * - WNS
+     - ``W0`` less the view's WNS noise, because an endpoint below it is the new worst slack
+   * - TNS
+     - ``s0`` less the view's TNS noise, at an endpoint that fails at the start
+
+The room of an endpoint is ``s(e) - b(e)``, where ``s(e)`` is its kept slack, or the slack that a
+failed round observed there if that is lower and no round has been kept since. The WNS noise is often
+0.00 ps, so every endpoint within the endpoint noise of its view's worst slack has less room than the
+noise of a reroute of its own nets. On the full router start of ``runs/recover-full.md``,
+``bringup/fast min`` has ``W0 = 0.48``, ``n = 1.45`` and no WNS noise. An endpoint at 0.90 ps there has ``b = max(0.90 - 1.45, 0, 0.48) = 0.48`` and a room of 0.42 ps.
+
+Three sets of endpoints follow. ``N`` holds those whose room is less than ``n`` (by more than the
+tables' 0.005 ps), ``S`` the SRAM hold endpoints, and ``O`` the endpoints whose failure a failed round
+left unexplained. The path nets of an endpoint are the nets of every path to it (up to ten) whose
+slack lies within a window of its worst, back to the launching clock leaf, together with the
+capturing clock leaf. Each contributes a branch box, the box of its driving and its loading instance
+on that path.
+
+Batch choice
+~~~~~~~~~~~~
+
+For a move ``m``, ``D(m)`` is the set of nets whose wires the route step destroys, ``R(m)`` the
+endpoints behind them with sibling loads included, and ``Z(m)`` the pin box of each net of ``D(m)``
+grown by ``reroute_halo``. Four rules keep a move out of a batch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Rule
+     - The move is kept out when
+     - Reason
+   * - 1. SRAM cone
+     - ``R(m)`` holds an endpoint of ``S``
+     - ``sram_path``
+   * - 2. Noise path
+     - ``D(m)`` holds a path net of an endpoint of ``N``, with a window of ``n + estimate_error``
+     - ``batch_margin``
+   * - 3. Observed region
+     - a box of ``Z(m)`` overlaps a branch box of a path net of an endpoint of ``O`` (window ``n``) for
+       a net that the move does not reroute
+     - ``batch_margin``
+   * - 4. Estimate margin
+     - after its trial, an endpoint of ``R(m)`` keeps less than ``n + e(m)`` above ``b(e)``, whichever
+       way its estimate moved
+     - ``batch_margin``
+
+Rules 1 to 3 need no trial. Screening checks them before each trial, so that a move they keep out
+costs no screening time, and batch choice checks them again before each trial, because ``N`` and
+``O`` change from round to round. Rule 4 is checked after a trial has passed the incremental rule.
+A move that it keeps out alone on the kept database is noted with the endpoint that decided. With
+other moves already in the batch, the move just waits for a later batch, as after a failed trial.
+
+In rule 4, ``e(m)`` is the estimate error allowed for the move. It is the largest change of arrival
+time that the trial made at the loads of the nets in ``D(m)``, capped at ``estimate_error``. The
+estimate cannot be further off than the change that it estimates, and the reroute of the same wires
+is covered by ``n``. With the whole ``estimate_error`` instead, rule 4 would keep out every move that
+reaches an endpoint with less than ``n + estimate_error`` of room, which is most of the queue on the
+router. Evaluate counts those moves as ``estimate_margin_flat`` in its result file.
+
+A move kept out by a rule stays in the queue and is checked again in the next round, because a kept
+round can raise an endpoint out of ``N``. The note of the last decision becomes its row
+(``batch_margin`` or ``sram_path``, with the deciding endpoint's view and slack) only when phase 1
+ends. A move that waited without a note ends as ``round_limit`` or ``time_budget``.
+
+Blame
+~~~~~
+
+A WNS failure is resolved to every endpoint below the failed bound, even when they all still meet, and
+a TNS failure to every negative endpoint that lost one table step (0.01 ps) or more, largest loss
+first. Each failing endpoint is then explained by the first of these that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Explanation
+     - Condition
+   * - ``cone``
+     - the endpoint is in ``R(m)``
+   * - ``path``
+     - a net of ``D(m)`` is a path net of the endpoint in the routed database (window
+       ``n + estimate_error``)
+   * - ``region``
+     - a box of ``Z(m)`` overlaps a branch box of one of those path nets
+   * - ``changed``
+     - one of those nets was changed by the router although no move destroyed it, and lies within a
+       move's ``Z(m)``. The route step lists such nets in ``changed_nets.txt``. Without that file
+       the changed nets are unknown, and this explanation is not used.
+   * - ``reference_pick``
+     - the endpoint is on a path from or to a port, and the reference register of some port budget of
+       its scene differs between the kept and the routed database. The old and new picks are logged.
+   * - ``unexplained``
+     - none of the above
+
+The moves that an explanation names are dropped as ``backed_out``, as are moves behind a new limit
+violation (``electrical``) and moves within 5 um of a new DRC marker (``drc``, measured from the
+moved cell's origin to the marker's box). An unexplained endpoint joins ``O`` with its slack
+(``observed.tsv`` in the work folder). A port budget that moved is no place to fence, so a
+``reference_pick`` endpoint does not.
+
+The survivors go back to the front of the queue. If every failing endpoint was explained, the next
+round holds the survivors alone, so that a pass keeps them all. Otherwise, or if no move was blamed,
+they are split by region around the unexplained endpoints: the half farther away goes to the front,
+the nearer half to the back, and the next batch holds at most half as many moves as the failed one.
+``explained.tsv`` in the round's folder lists every failing endpoint with its rule and explanation.
+
+Rounds and run time
+~~~~~~~~~~~~~~~~~~~
+
 Phase 1 has at most ``rounds`` reroute rounds (3 on the router), retries included. Moves still waiting
 after the last round are dropped with the reason ``round_limit``.
+
+A round starts only if the run time so far, the round's expected cost, the Vt phase and the final
+step still fit in ``total_minutes``. The expected cost is the measured time of the last round, and
+for the first round the 29 minutes of a full-size round in `Run time`_. The Vt phase and the final
+step are taken as 23 and 7 minutes, from the same table. If the round does not fit, phase 1 ends and
+the waiting moves are rejected with the reason ``time_budget``. On the full router this allows two
+rounds (10 + 15 + 29 + 5 + 29 + 23 + 7 = 118 minutes), not three.
 
 Processes
 ---------
@@ -605,7 +741,14 @@ least once.
      - an incremental or screening check failed
    * - rejected
      - ``sram_path``
-     - the move would lower hold slack on an SRAM path or remove a cell that guards one
+     - the move would lower hold slack on an SRAM path, remove a cell that guards one, or reroute a net
+       that reaches an SRAM hold endpoint
+   * - rejected
+     - ``batch_margin``
+     - the move would reroute a net on a path to an endpoint that has less room under the batch bound
+       than the reroute noise, or a net near the path of an endpoint that a failed round left
+       unexplained, or its estimate leaves an endpoint less than the noise and the estimate error
+       above its batch bound (see `Batch choice`_)
    * - rejected
      - ``electrical``
      - a transition, capacitance or fanout limit
@@ -615,6 +758,9 @@ least once.
    * - rejected
      - ``round_limit``
      - still waiting after the last reroute round
+   * - rejected
+     - ``time_budget``
+     - still waiting when the next round no longer fitted in ``total_minutes``
    * - rejected
      - ``screening_budget``
      - not screened, because the screening budget (``screening_minutes``) ran out first
