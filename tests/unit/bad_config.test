@@ -45,3 +45,19 @@ test bad-screening-minutes {a screening budget of zero minutes stops the run} -b
     dict set broken screening_minutes 0
     unit::bad_verdict [unit::bad_run screening_minutes $broken -threads 2] {screening_minutes}
 } -result ok
+
+test bad-reroute-halo {a negative or non-numeric reroute_halo stops the run} -body {
+    set results {}
+    foreach {name value} {negative -1 word x} {
+        set broken $values
+        dict set broken reroute_halo $value
+        lappend results [unit::bad_verdict [unit::bad_run reroute_halo_$name $broken -threads 2] {reroute_halo}]
+    }
+    set results
+} -result {ok ok}
+
+test bad-total-minutes {a total_minutes of zero stops the run} -body {
+    set broken $values
+    dict set broken total_minutes 0
+    unit::bad_verdict [unit::bad_run total_minutes $broken -threads 2] {total_minutes}
+} -result ok

@@ -57,3 +57,23 @@ test screening-budget-each-once {each move left by the budget has one row, and n
 test screening-within-budget {the shared run, screened within its ten minutes, has no screening_budget row} -body {
     dict exists [reasons [file join [dict get $run work] candidates.tsv]] screening_budget
 } -result 0
+
+# Phase 1 time budget: with a total far below one round's cost, evaluate starts no round and the
+# screened moves end as time_budget, or with the rule that kept them out
+set budget_values [dict get $run values]
+dict set budget_values total_minutes 0.01
+set budget_folder [unit::fresh screening_time_budget]
+set budget_work [file join $budget_folder work]
+file mkdir $budget_work
+file copy [file join [dict get $run work] start] [file join $budget_work start]
+unit::spit [file join $budget_work kept] "start\n"
+set budget_config [unit::write_config [file join $budget_folder block.cfg] $budget_values]
+set budget_status [unit::step evaluate $budget_config $budget_work "" [file join $budget_work round1] 1]
+
+test budget-evaluate-no-round {a round that does not fit the total is not started, and no move is left waiting} -body {
+    set counts [reasons [file join $budget_work candidates.tsv]]
+    set queued [llength [lindex [unit::read_tsv [file join $budget_work queue.tsv]] 1]]
+    list [dict get $budget_status budget_fits] [dict get $budget_status batch_size] $queued \
+        [expr {[dict exists $counts time_budget] && [dict get $counts time_budget] > 0}] \
+        [dict exists $counts round_limit]
+} -result {0 0 0 1 0}

@@ -61,8 +61,14 @@ rl::step::run {
     # Batch size: after a failed round, the retry limit that the judge left
     set size [expr {int(ceil([rl::config::get batch_fraction] * $queue_start))}]
     set retry_path [file join $work retry.tcl]
+    set later {}
     if {[file exists $retry_path]} {
-        set size [expr {min($size, [dict get [rl::eco::read_record $work retry.tcl] batch_limit])}]
+        set retry [rl::eco::read_record $work retry.tcl]
+        set size [expr {min($size, [dict get $retry batch_limit])}]
+        if {[dict get $retry survivors_only]} {
+            set later [lrange $queue $size end]
+            set queue [lrange $queue 0 $size-1]
+        }
     }
 
     # Time budget
@@ -79,10 +85,11 @@ rl::step::run {
     rl::eco::record $out queue_examined [llength $queue] evaluate_result.tcl
     if {[dict get $budget fits]} {
         lassign [rl::phase1::choose $queue $size] batch commands rest rows
+        set rest [concat $rest $later]
     } else {
         puts "evaluate: no round $round, since [format %.0f [dict get $budget needed]] s would be needed\
             of [format %.0f [dict get $budget total]] s"
-        lassign [list {} {} $queue {}] batch commands rest rows
+        lassign [list {} {} [concat $queue $later] {}] batch commands rest rows
     }
     rl::report::append_candidates $candidates_path $rows
     dict for {rule count} [rl::phase1::waiting_counts] {

@@ -171,10 +171,12 @@ rl::step::run {
                 set back [dict values $waiting]
             }
             set retry_limit [expr {max(1, int(ceil([llength $batch] / 2.0)))}]
+            set survivors_only 0
         } elseif {[dict size $waiting]} {
             set back [dict values $waiting]
             if {[dict get $route routed]} {
                 set retry_limit [llength $back]
+                set survivors_only 1
             }
         }
         if {[llength $explained]} {
@@ -188,6 +190,7 @@ rl::step::run {
     if {$verdict ne "pass" && $retry_limit ne {}} {
         set handle [open $retry_path w]
         puts $handle [list set batch_limit $retry_limit]
+        puts $handle [list set survivors_only $survivors_only]
         close $handle
     }
     if {$last} {
