@@ -768,6 +768,7 @@ proc rl::phase1::boxes_overlap {a b} {
 # Pass 2: the batch, tried together in queue order. Rules 1 to 3 are checked again before each
 # trial and rule 4 after it, and a move that they keep out waits with its reason noted.
 proc rl::phase1::choose {queue size} {
+    variable margin_waits 0
     set block [ord::get_db_block]
     set pitch [expr {[$block micronsToDbu 10.0]}]
     set used {}
@@ -831,6 +832,7 @@ proc rl::phase1::choose {queue size} {
         set problem [estimate_margin $moved $change]
         if {$problem ne {}} {
             undo [lindex $result 1]
+            incr margin_waits
             if {[llength $batch] == 0} {
                 note_waiting $candidate $problem
             }
@@ -901,7 +903,6 @@ proc rl::phase1::exposure {start kept observed sensitive} {
         }
     }
 
-    set block [ord::get_db_block]
     set halo [expr {int(round([rl::config::get reroute_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
     set exposure [dict create bounds $bounds noise [llength $exposed] noise_nets $noise_nets sram $sram \
                       sensitive [llength $sensitive] regions $regions halo $halo]

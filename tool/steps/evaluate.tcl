@@ -92,6 +92,9 @@ rl::step::run {
         lassign [list {} {} [concat $queue $later] {}] batch commands rest rows
     }
     rl::report::append_candidates $candidates_path $rows
+    if {[info exists rl::phase1::margin_waits]} {
+        rl::eco::record $out estimate_margin_waits $rl::phase1::margin_waits evaluate_result.tcl
+    }
     dict for {rule count} [rl::phase1::waiting_counts] {
         rl::eco::record $out excluded_$rule $count evaluate_result.tcl
     }
