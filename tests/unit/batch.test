@@ -285,3 +285,16 @@ test budget-longer-total {a total of 140 minutes lets round 2 start} -body {
 } -cleanup {
     dict set rl::config::values total_minutes 120
 } -result 1
+
+# B3: picks are compared by clock, since the constraints' own reference register is a pick too
+test blame-moved-picks {a new reference name with the same pick is no move, a new pick is} -body {
+    set folder [unit::fresh batch_picks]
+    set header [join {scene reference clock edge side pick arrival} \t]
+    unit::spit [file join $folder kept.tsv] "$header\n[join {func_fast r2/CLK net_clk rise max r3/CLK 1e-10} \t]\n"
+    unit::spit [file join $folder same.tsv] "$header\n[join {func_fast r3/CLK net_clk rise max r3/CLK 1e-10} \t]\n"
+    unit::spit [file join $folder moved.tsv] "$header\n[join {func_fast r3/CLK net_clk rise max r7/CLK 1e-10} \t]\n"
+    set kept [rl::judge::read_picks [file join $folder kept.tsv]]
+    list [dict get [rl::judge::moved_picks $kept [rl::judge::read_picks [file join $folder same.tsv]]] moved] \
+        [dict get [rl::judge::moved_picks $kept [rl::judge::read_picks [file join $folder moved.tsv]]] moved] \
+        [rl::judge::moved_picks $kept [rl::judge::read_picks [file join $folder missing.tsv]]]
+} -result {{} {func_fast {{net_clk r3/CLK r7/CLK}}} {}}

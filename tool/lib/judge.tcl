@@ -275,20 +275,25 @@ proc rl::judge::write_picks {path} {
     file rename -force $path.tmp $path
 }
 
-# Picks by scene: {scene {{reference clock edge side} pick}}, or {} if the file is missing
+# Picks by scene, clock, edge and side, or {} if the file is missing. The router's constraints name
+# a reference register that is itself a pick of the moment, so the pick is keyed by clock alone.
 proc rl::judge::read_picks {path} {
     if {![file exists $path]} {
         return {}
     }
     set found [dict create]
     foreach line [lrange [rl::load::read_lines $path] 1 end] {
-        if {$line eq ""} continue
         set fields [split $line \t]
         if {[llength $fields] != 7} {
             rl::internal_error "$path: cannot read '$line'"
         }
         lassign $fields scene reference clock edge side pick
-        dict set found $scene [list $reference $clock $edge $side] $pick
+        set key [list $clock $edge $side]
+        set picks {}
+        if {[dict exists $found $scene $key]} {
+            set picks [dict get $found $scene $key]
+        }
+        dict set found $scene $key [lsort -unique [concat $picks [list $pick]]]
     }
     return [dict create known 1 picks $found]
 }
@@ -300,13 +305,13 @@ proc rl::judge::moved_picks {old new} {
     }
     set moved [dict create]
     dict for {scene entries} [dict get $new picks] {
-        dict for {key pick} $entries {
+        dict for {key picks} $entries {
             set before -
             if {[dict exists $old picks $scene $key]} {
                 set before [dict get $old picks $scene $key]
             }
-            if {$before ne $pick} {
-                dict lappend moved $scene [list [lindex $key 1] $before $pick]
+            if {$before ne $picks} {
+                dict lappend moved $scene [list [lindex $key 0] [join $before ,] [join $picks ,]]
             }
         }
     }
