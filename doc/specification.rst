@@ -536,7 +536,8 @@ grown by ``reroute_halo``. Four rules keep a move out of a batch:
        way its estimate moved
      - ``batch_margin``
 
-Rules 1 to 3 need no trial. Screening checks them before each trial, so that a move they keep out
+Rule 3 keeps out at most half of the queue in one round, and evaluate records how many moves it
+fenced. Rules 1 to 3 need no trial. Screening checks them before each trial, so that a move they keep out
 costs no screening time, and batch choice checks them again before each trial, because ``N`` and
 ``O`` change from round to round. Rule 4 is checked after a trial has passed the incremental rule.
 A move that it keeps out alone on the kept database is noted with the endpoint that decided. With

@@ -298,3 +298,17 @@ test blame-moved-picks {a new reference name with the same pick is no move, a ne
         [dict get [rl::judge::moved_picks $kept [rl::judge::read_picks [file join $folder moved.tsv]]] moved] \
         [rl::judge::moved_picks $kept [rl::judge::read_picks [file join $folder missing.tsv]]]
 } -result {{} {func_fast {{net_clk r3/CLK r7/CLK}}} {}}
+
+# B4: rule 3 keeps out at most half of the queue in one round
+test batch-rule3-fence-limit {with a queue of four, two moves near an observed path are fenced and the third is not} -body {
+    set start [tables func/slow max other_cap/D 40.00]
+    set region [exposure $start $start {} {{func/slow max other_cap/D 39.00}}]
+    rl::phase1::limit_fence 4
+    set zone [lindex [dict get $region regions] 0 0]
+    set results {}
+    foreach name {first second third} {
+        lappend results [lindex [rl::phase1::exposed [fake_move fence_$name {far_net} {} [list $zone]]] 3]
+    }
+    lappend results [lindex [rl::phase1::exposed [fake_move fence_first {far_net} {} [list $zone]]] 3]
+    list $results [dict size $rl::phase1::fenced]
+} -result {{observed_region observed_region {} observed_region} 2}

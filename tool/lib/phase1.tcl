@@ -904,6 +904,7 @@ proc rl::phase1::exposure {start kept observed sensitive} {
     }
 
     set halo [expr {int(round([rl::config::get reroute_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+    limit_fence 1000000000
     set exposure [dict create bounds $bounds noise [llength $exposed] noise_nets $noise_nets sram $sram \
                       sensitive [llength $sensitive] regions $regions halo $halo]
     return $exposure
@@ -1057,17 +1058,31 @@ proc rl::phase1::exposed {candidate} {
         }
     }
 
-    # 3. Observed region
+    # 3. Observed region, on at most the fence limit's count of moves in one round
+    variable fenced
+    variable fence_limit
+    set name [dict get $candidate instance]
+    if {![dict exists $fenced $name] && [dict size $fenced] >= $fence_limit} {
+        return {}
+    }
     foreach region [dict get $exposure regions] {
         lassign $region box net endpoint view slack
         if {$net in [dict get $moved nets]} continue
         foreach zone [dict get $moved boxes] {
             if {[boxes_overlap $zone $box]} {
+                dict set fenced $name 1
                 return [list batch_margin $view [format %.2f $slack] observed_region $endpoint]
             }
         }
     }
     return {}
+}
+
+# Rule 3 may keep out at most half of the queue in one round, so that a failed round cannot fence
+# most of what is left
+proc rl::phase1::limit_fence {queue_length} {
+    variable fenced {}
+    variable fence_limit [expr {$queue_length / 2}]
 }
 
 # Worst arrival of each analysis at the loads of a move's nets, in ps

@@ -84,7 +84,10 @@ rl::step::run {
     rl::eco::record $out estimate_margin_flat [rl::phase1::flat_margin_count $queue] evaluate_result.tcl
     rl::eco::record $out queue_examined [llength $queue] evaluate_result.tcl
     if {[dict get $budget fits]} {
+        rl::phase1::limit_fence [llength $queue]
         lassign [rl::phase1::choose $queue $size] batch commands rest rows
+        rl::eco::record $out fenced [dict size $rl::phase1::fenced] evaluate_result.tcl
+        rl::eco::record $out fence_limit $rl::phase1::fence_limit evaluate_result.tcl
         set rest [concat $rest $later]
     } else {
         puts "evaluate: no round $round, since [format %.0f [dict get $budget needed]] s would be needed\
