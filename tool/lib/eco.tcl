@@ -262,6 +262,112 @@ proc rl::eco::legalize {changed} {
     return $moved
 }
 
+# Wire geometry of a net independent of path order: merged spans per layer and
+# track, then vias and patches at their points
+proc rl::eco::wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    variable decoder
+    if {![info exists decoder]} {
+        set decoder [odb::dbWireDecoder]
+    }
+    $decoder begin $wire
+    set spans {}
+    set others {}
+    set layer ""
+    set last {}
+    while 1 {
+        set opcode [$decoder next]
+        switch -- $opcode {
+            0 - 1 - 2 - 3 {
+                set layer [[$decoder getLayer] getName]
+                set last {}
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $last] && $point ne $last} {
+                    lassign $last x1 y1
+                    lassign $point x2 y2
+                    if {$x1 == $x2} {
+                        dict lappend spans [list $layer V $x1] [lsort -integer [list $y1 $y2]]
+                    } else {
+                        dict lappend spans [list $layer H $y1] [lsort -integer [list $x1 $x2]]
+                    }
+                }
+                set last $point
+            }
+            6 {
+                lappend others [list via [[$decoder getVia] getName] $last]
+                set layer [[$decoder getLayer] getName]
+            }
+            7 {
+                lappend others [list via [[$decoder getTechVia] getName] $last]
+                set layer [[$decoder getLayer] getName]
+            }
+            8 {
+                lappend others [list patch $layer $last]
+            }
+            12 {
+                break
+            }
+        }
+    }
+    set merged {}
+    foreach key [lsort [dict keys $spans]] {
+        set joined {}
+        foreach span [lsort -integer -index 0 [dict get $spans $key]] {
+            lassign $span low high
+            if {[llength $joined] && $low <= [lindex $joined end 1]} {
+                lset joined end 1 [expr {max([lindex $joined end 1], $high)}]
+            } else {
+                lappend joined [list $low $high]
+            }
+        }
+        lappend merged $key $joined
+    }
+    return [list $merged [lsort $others]]
+}
+
+proc rl::eco::wire_table {} {
+    set table {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set table [$net getName] [wire_shapes $net]
+    }
+    return $table
+}
+
+proc rl::eco::wire_length {shapes} {
+    set length 0
+    foreach {key spans} [lindex $shapes 0] {
+        foreach span $spans {
+            incr length [expr {[lindex $span 1] - [lindex $span 0]}]
+        }
+    }
+    return [expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Nets whose wires differ from the table taken before the batch, removed nets aside
+proc rl::eco::changed_nets {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name shapes} $before {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set now [wire_shapes $net]
+        if {$now ne $shapes} {
+            lappend changed [list $name [wire_length $shapes] [wire_length $now]]
+        }
+    }
+    return $changed
+}
+
 proc rl::eco::destroy_wires {net_names} {
     set block [ord::get_db_block]
     set count 0
@@ -307,6 +413,12 @@ proc rl::eco::access_failures {text} {
     return [lsort -unique $nets]
 }
 
+# The router's passes 0 to 2 route only nets without wires. Its later repair
+# passes rip up any net near a marker, and it sees markers on the kept layout
+# that check_drc does not (spacing on the NDR clock nets), so they would reroute
+# untouched clock nets all over the die.
+set rl::eco::last_iteration 2
+
 # Detailed route; one retry after a stop on pin access
 proc rl::eco::detailed_route {folder} {
     set stops 0
@@ -317,7 +429,7 @@ proc rl::eco::detailed_route {folder} {
         set report [file join $folder drc_$attempt.rpt]
         utl::teeStringBegin
         set failed [catch {
-            ::detailed_route -output_drc $report -verbose 1
+            ::detailed_route -output_drc $report -verbose 1 -droute_end_iter $rl::eco::last_iteration
         } message]
         set text [utl::teeStringEnd]
         if {!$failed} {
@@ -395,6 +507,7 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     file mkdir $folder
     set times {}
     set started [clock milliseconds]
+    set wires_before [wire_table]
     set fillers [filler_masters]
     remove_fillers
     ::global_route -start_incremental
@@ -425,7 +538,9 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     dict for {index entry} $applied {
         lappend nets {*}[dict get $entry nets]
     }
-    dict set result destroyed [destroy_wires [lsort -unique $nets]]
+    set nets [lsort -unique $nets]
+    dict set result destroyed_nets $nets
+    dict set result destroyed [destroy_wires $nets]
     ::global_route -end_incremental
     lappend times global_route [clock milliseconds]
 
@@ -446,6 +561,8 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
         return [dict merge $result [dict create failure placement message $message]]
     }
     lappend times fill [clock milliseconds]
+    dict set result changed_nets [changed_nets $wires_before]
+    lappend times compare [clock milliseconds]
     dict set result ok 1
     dict set result message ""
     set previous $started

@@ -44,5 +44,22 @@ rl::step::run {
     rl::eco::record $out check_drc_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     rl::eco::record $out moves [llength $moves]
     rl::eco::record $out destroyed_wires [dict get $result destroyed]
+
+    # Nets whose wires changed, and those of them that the batch did not destroy
+    set destroyed [dict get $result destroyed_nets]
+    set others 0
+    set handle [open [file join $out changed_nets.tsv] w]
+    puts $handle [join {net destroyed length_before_um length_after_um} \t]
+    foreach entry [dict get $result changed_nets] {
+        lassign $entry name before after
+        set own [expr {$name in $destroyed || $name in [dict get $result retry_nets]}]
+        if {!$own} {
+            incr others
+        }
+        puts $handle [join [list [string map {\\ {}} $name] $own [format %.3f $before] [format %.3f $after]] \t]
+    }
+    close $handle
+    rl::eco::record $out changed_nets [llength [dict get $result changed_nets]]
+    rl::eco::record $out changed_nets_not_destroyed $others
     rl::eco::record $out routed 1
 }
