@@ -1,5 +1,6 @@
 # ECO route on the small block: only the batch's own nets may be rerouted
 
+unit::load_tool
 set values [unit::need_small_block]
 set folder [unit::fresh eco]
 
@@ -45,12 +46,17 @@ proc route {name odb moves_script} {
     file mkdir $out
     set script [list read_db $odb]\n$moves_script\n
     append script [list set out $out] \n {
-        set result [rl::eco::legalize_and_route $moves $out]
+        set reference [file join $out reference.rpt]
+        rl::eco::check_drc $reference
+        set result [rl::eco::legalize_and_route $moves $out $reference]
         set handle [open [file join $out result.tcl] w]
         puts $handle [list set ok [dict get $result ok]]
         puts $handle [list set moves [llength $moves]]
         puts $handle [list set destroyed [lmap net [dict get $result destroyed_nets] {string map {\\ {}} $net}]]
         puts $handle [list set changed [lmap entry [dict get $result changed_nets] {string map {\\ {}} [lindex $entry 0]}]]
+        puts $handle [list set runs [dict get $result runs]]
+        puts $handle [list set repair [dict get $result repair_nets]]
+        puts $handle [list set new_markers [llength [rl::eco::new_markers [dict get $result drc_report] $reference]]]
         close $handle
     }
     set run [unit::openroad eco.$name $script]
@@ -62,7 +68,7 @@ proc route {name odb moves_script} {
     set reader [interp create -safe]
     $reader eval [unit::slurp $path]
     set found {}
-    foreach key {ok moves destroyed changed} {
+    foreach key {ok moves destroyed changed runs repair new_markers} {
         dict set found $key [$reader eval [list set $key]]
     }
     interp delete $reader
@@ -89,3 +95,42 @@ test eco-destroyed-nets-routed {the destroyed nets that remain are routed again}
 test eco-empty-batch {a route with no move changes no net} -body {
     list [dict get $empty ok] [dict get $empty changed]
 } -result {1 {}}
+
+# Pin access and the passes of the router's first run, passes 0 to 2 at most
+test eco-pass-times {the route records pin access and the seconds of each pass} -body {
+    set run [lindex [dict get $batch runs] 0]
+    list [string is integer -strict [dict get $run pin_access]] [llength [dict get $run passes]] \
+        [expr {[lindex [dict get $run passes] end 0] <= 2}]
+} -result {1 3 1}
+
+# A repair runs only for new markers on the batch's own nets, and what is left is recorded
+test eco-repair-named-nets {nets repaired are destroyed nets, and the marker count against the reference is recorded} -body {
+    set stray [lmap net [dict get $batch repair] {expr {$net in [dict get $batch destroyed] ? [continue] : $net}}]
+    list $stray [string is integer -strict [dict get $batch new_markers]] [dict get $empty repair]
+} -result {{} 1 {}}
+
+# The route step's records, from the tool's own run on the small block
+set shared [unit::shared_run]
+set round_folders [glob -nocomplain -directory [dict get $shared work] round*]
+
+test eco-record-keys {the route step records every per-round key and writes the net lists} -body {
+    if {[llength $round_folders] == 0} {
+        error "the shared run left no round folder"
+    }
+    set folder [lindex [lsort $round_folders] 0]
+    set record [rl::eco::read_record $folder]
+    set missing {}
+    foreach key {moves destroyed_nets retry_nets changed_nets changed_nets_not_destroyed pin_access_seconds
+                 router_passes detailed_route_seconds route_seconds router_drc router_drc_kept new_markers
+                 repair_nets} {
+        if {![dict exists $record $key]} {
+            lappend missing $key
+        }
+    }
+    foreach name {changed_nets.txt changed_nets.tsv destroyed_nets.txt retry_nets.txt} {
+        if {![file exists [file join $folder $name]]} {
+            lappend missing $name
+        }
+    }
+    list $missing [dict get $record changed_nets_not_destroyed]
+} -result {{} 0}

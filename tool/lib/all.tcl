@@ -5,7 +5,7 @@ namespace eval rl {
     variable tool_dir [file dirname $lib_dir]
 }
 
-foreach name {config load timing leakage families untouched changes phase1 eco judge phase2 report} {
+foreach name {config load timing leakage families untouched changes phase1 eco reach judge phase2 report} {
     set path [file join $rl::lib_dir $name.tcl]
     if {![file readable $path]} {
         error "recover_leakage: the tool is incomplete, $path is missing"

@@ -263,21 +263,45 @@ proc rl::eco::legalize {changed} {
 }
 
 # Wire geometry of a net independent of path order: merged spans per layer and
-# track, then vias and patches at their points
+# track, then vias, patches, extensions, terminals and rules at their points
 proc rl::eco::wire_shapes {net} {
+    set rule ""
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set rule [[$net getNonDefaultRule] getName]
+    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return {}
+        return [expr {$rule eq "" ? {} : [list {} [list [list net_rule $rule]]]}]
     }
     variable decoder
     if {![info exists decoder]} {
         set decoder [odb::dbWireDecoder]
     }
+
+    # The decoder cannot hand a patch's rectangle to Tcl, so the raw words of
+    # each patch are taken from the wire in the order the decoder meets them
+    # (raw opcode 14 is a rectangle, 11 an operand of it).
+    set patches {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        set words [list [$wire getData $index]]
+        while {$index + 1 < $count && ([$wire getOpcode [expr {$index + 1}]] & 0x1f) == 11} {
+            incr index
+            lappend words [$wire getData $index]
+        }
+        lappend patches $words
+    }
+
     $decoder begin $wire
     set spans {}
     set others {}
+    if {$rule ne ""} {
+        lappend others [list net_rule $rule]
+    }
     set layer ""
     set last {}
+    set patch 0
     while 1 {
         set opcode [$decoder next]
         switch -- $opcode {
@@ -287,6 +311,9 @@ proc rl::eco::wire_shapes {net} {
             }
             4 - 5 {
                 set point [lrange [$decoder getPoint] 0 1]
+                if {$opcode == 5} {
+                    lappend others [list extension $layer {*}[$decoder getPoint_ext]]
+                }
                 if {[llength $last] && $point ne $last} {
                     lassign $last x1 y1
                     lassign $point x2 y2
@@ -307,7 +334,23 @@ proc rl::eco::wire_shapes {net} {
                 set layer [[$decoder getLayer] getName]
             }
             8 {
-                lappend others [list patch $layer $last]
+                lappend others [list patch $layer $last [lindex $patches $patch]]
+                incr patch
+            }
+            9 {
+                set iterm [$decoder getITerm]
+                lappend others [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName] $last]
+            }
+            10 {
+                lappend others [list bterm [[$decoder getBTerm] getName] $last]
+            }
+            11 {
+                set layer_rule [$decoder getRule]
+                set name [[$layer_rule getLayer] getName]
+                if {[$layer_rule getNonDefaultRule] ne "NULL"} {
+                    append name " " [[$layer_rule getNonDefaultRule] getName]
+                }
+                lappend others [list rule $layer $name]
             }
             12 {
                 break
@@ -351,13 +394,22 @@ proc rl::eco::wire_length {shapes} {
     return [expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-# Nets whose wires differ from the table taken before the batch, removed nets aside
-proc rl::eco::changed_nets {before} {
+# Nets whose wires differ from the table taken before the batch. Only a net
+# that the batch removed may be missing.
+proc rl::eco::changed_nets {before {removed {}}} {
     set block [ord::get_db_block]
     set changed {}
+    set missing {}
+    set gone {}
+    foreach name $removed {
+        dict set gone [string map {\\ {}} $name] 1
+    }
     dict for {name shapes} $before {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
+            if {![dict exists $gone [string map {\\ {}} $name]]} {
+                lappend missing $name
+            }
             continue
         }
         set now [wire_shapes $net]
@@ -365,7 +417,22 @@ proc rl::eco::changed_nets {before} {
             lappend changed [list $name [wire_length $shapes] [wire_length $now]]
         }
     }
-    return $changed
+    return [list $changed $missing]
+}
+
+# Rerouted nets with two or more pins that carry no wire
+proc rl::eco::unrouted_nets {names} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach name $names {
+        set net [find_net $block $name]
+        if {$net eq "NULL"} continue
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2 && [$net getWire] eq "NULL"} {
+            lappend open $name
+        }
+    }
+    return $open
 }
 
 proc rl::eco::destroy_wires {net_names} {
@@ -396,21 +463,89 @@ proc rl::eco::filler_masters {} {
     return [lsort [dict keys $masters]]
 }
 
+# Pins named by DRT-1231 stops, with their nets
 proc rl::eco::access_failures {text} {
     set block [ord::get_db_block]
-    set nets {}
+    set found {}
     foreach {match pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have} $text] {
         set slash [string last "/" $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set inst [find_inst $block [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
             continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
+            lappend found [list $pin [[$iterm getNet] getName] $inst]
         }
     }
-    return [lsort -unique $nets]
+    return [lsort -unique $found]
+}
+
+# The move whose cell lies nearest an instance
+proc rl::eco::nearest_move {applied inst} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set distance 1e30
+    dict for {index entry} $applied {
+        set here [expr {hypot(double([dict get $entry x]) - $x, double([dict get $entry y]) - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best $index
+        }
+    }
+    return $best
+}
+
+# Seconds of pin access and of each pass, from the router's log
+proc rl::eco::router_times {text} {
+    set pin_access ""
+    set passes {}
+    set pass ""
+    set violations ""
+    set waiting ""
+    foreach line [split $text \n] {
+        if {[string match {*DRT-0166]*Complete pin access*} $line]} {
+            set waiting pin_access
+        } elseif {[regexp {DRT-0195\]\s+Start (\d+)\w* optimization iteration} $line -> pass]} {
+            set violations ""
+        } elseif {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> violations]} {
+            set waiting pass
+        } elseif {$waiting ne "" && [regexp {DRT-0267\].*elapsed time = (\d+):(\d+):(\d+)} $line -> hours minutes seconds]} {
+            set elapsed [expr {[scan $hours %d] * 3600 + [scan $minutes %d] * 60 + [scan $seconds %d]}]
+            if {$waiting eq "pin_access"} {
+                set pin_access $elapsed
+            } else {
+                lappend passes [list $pass $elapsed $violations]
+            }
+            set waiting ""
+        }
+    }
+    return [dict create pin_access $pin_access passes $passes]
+}
+
+# Retry nets of a pin access stop, each given to the move nearest its pin.
+# A clock net is blamed on that move instead.
+proc rl::eco::retry_plan {failures applied clock_nets} {
+    set nets {}
+    set owners {}
+    set blamed {}
+    set clocks {}
+    foreach failure $failures {
+        lassign $failure pin net inst
+        set owner [nearest_move $applied $inst]
+        if {[dict exists $clock_nets [string map {\\ {}} $net]]} {
+            lappend clocks "$pin on clock net $net"
+            if {$owner ne ""} {
+                dict set blamed $owner backed_out
+            }
+            continue
+        }
+        lappend nets $net
+        if {$owner ne ""} {
+            dict lappend owners $owner $net
+        }
+    }
+    return [dict create nets [lsort -unique $nets] owners $owners blamed $blamed clocks $clocks]
 }
 
 # The router's passes 0 to 2 route only nets without wires. Its later repair
@@ -419,34 +554,51 @@ proc rl::eco::access_failures {text} {
 # untouched clock nets all over the die.
 set rl::eco::last_iteration 2
 
-# Detailed route; one retry after a stop on pin access
-proc rl::eco::detailed_route {folder} {
+# Detailed route with one retry after a stop on pin access. A clock net is
+# never rerouted for it, because every register on it would see its clock move.
+proc rl::eco::detailed_route {folder {applied {}} {clock_nets {}} {label ""}} {
     set stops 0
     set retry_nets {}
+    set owners {}
+    set runs {}
     set attempt 0
     while 1 {
         incr attempt
-        set report [file join $folder drc_$attempt.rpt]
+        set report [file join $folder drc_$label$attempt.rpt]
         utl::teeStringBegin
         set failed [catch {
             ::detailed_route -output_drc $report -verbose 1 -droute_end_iter $rl::eco::last_iteration
         } message]
         set text [utl::teeStringEnd]
+        lappend runs [dict merge [dict create run $label$attempt] [router_times $text]]
+        set result [dict create ok 1 stops $stops retry_nets $retry_nets owners $owners \
+                        message "" report $report runs $runs blamed {}]
         if {!$failed} {
-            break
+            return $result
         }
         incr stops
-        set nets [rl::eco::access_failures "$text\n$message"]
-        if {$attempt > 1 || [llength $nets] == 0} {
-            return [dict create ok 0 stops $stops retry_nets $retry_nets \
-                        message "detailed_route stopped: [string trim $message]" report $report]
+        dict set result stops $stops
+        dict set result ok 0
+        dict set result message "detailed_route stopped: [string trim $message]"
+        set failures [access_failures "$text\n$message"]
+        if {$attempt > 1 || [llength $failures] == 0} {
+            return $result
         }
+        set plan [retry_plan $failures $applied $clock_nets]
+        set owners [dict merge $owners [dict get $plan owners]]
+        dict set result owners $owners
+        dict set result blamed [dict get $plan blamed]
+        if {[llength [dict get $plan clocks]]} {
+            dict set result message "detailed_route stopped on pin access of a clock net: [join [dict get $plan clocks] {, }]"
+            return $result
+        }
+        set nets [dict get $plan nets]
+        set nets [lsort -unique $nets]
         lappend retry_nets {*}$nets
         ::global_route -start_incremental
         rl::eco::destroy_wires $nets
         ::global_route -end_incremental
     }
-    return [dict create ok 1 stops $stops retry_nets $retry_nets message "" report $report]
 }
 
 proc rl::eco::count_markers {report} {
@@ -462,19 +614,25 @@ proc rl::eco::count_markers {report} {
 # Marker boxes of a check_drc report, less those that the reference report
 # holds with the same type, box and layer
 proc rl::eco::marker_boxes {report {reference ""}} {
+    return [lmap marker [new_markers $report $reference] {lrange $marker 1 4}]
+}
+
+# Markers of a report that the reference report does not hold with the same
+# type, layer and box, each as {type x1 y1 x2 y2 layer source_nets}
+proc rl::eco::new_markers {report {reference ""}} {
     set old {}
     if {$reference ne ""} {
         foreach marker [markers $reference] {
-            dict set old $marker 1
+            dict set old [lrange $marker 0 5] 1
         }
     }
-    set boxes {}
+    set found {}
     foreach marker [markers $report] {
-        if {![dict exists $old $marker]} {
-            lappend boxes [lrange $marker 1 4]
+        if {![dict exists $old [lrange $marker 0 5]]} {
+            lappend found $marker
         }
     }
-    return $boxes
+    return $found
 }
 
 proc rl::eco::markers {report} {
@@ -486,19 +644,55 @@ proc rl::eco::markers {report} {
     close $channel
     set found {}
     set type ""
+    set sources {}
     foreach line $lines {
         if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line -> type]} {
+            set sources {}
+            continue
+        }
+        if {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+            foreach word [regexp -all -inline {\S+} $names] {
+                if {[string match net:* $word]} {
+                    lappend sources [string map {\\ {}} [string range $word 4 end]]
+                }
+            }
             continue
         }
         if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)(?:\s*on Layer\s*(\S+))?} $line -> x1 y1 x2 y2 layer]} {
-            lappend found [list $type $x1 $y1 $x2 $y2 $layer]
+            lappend found [list $type $x1 $y1 $x2 $y2 $layer $sources]
         }
     }
     return $found
 }
 
-# One batch from fill removal to fill: apply, legalize, ECO route, fill, global_connect
-proc rl::eco::legalize_and_route {moves {folder ""}} {
+proc rl::eco::check_drc {report} {
+    drt::check_drc -output_file $report -marker_name recover_leakage
+}
+
+proc rl::eco::fill_and_connect {fillers} {
+    if {[llength $fillers]} {
+        filler_placement $fillers
+    }
+    global_connect
+}
+
+proc rl::eco::add_router_result {result routed} {
+    dict set result stops [expr {[dict get $result stops] + [dict get $routed stops]}]
+    dict set result retry_nets [lsort -unique [concat [dict get $result retry_nets] [dict get $routed retry_nets]]]
+    dict set result report [dict get $routed report]
+    dict lappend result runs {*}[dict get $routed runs]
+    dict for {index nets} [dict get $routed owners] {
+        set entry [dict get $result applied $index]
+        dict set result applied $index nets [lsort -unique [concat [dict get $entry nets] $nets]]
+    }
+    dict set result blamed [dict merge [dict get $result blamed] [dict get $routed blamed]]
+    return $result
+}
+
+# One batch from fill removal to fill: apply, legalize, ECO route, fill,
+# global_connect. With a reference report, the layout is checked against it
+# and the batch nets named by new markers are routed once more.
+proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {}}} {
     if {$folder eq "" && [info exists ::env(RL_STEP_OUT)]} {
         set folder $::env(RL_STEP_OUT)
     } elseif {$folder eq ""} {
@@ -513,14 +707,19 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     ::global_route -start_incremental
     set applied [apply $moves]
     set changed {}
+    set removed {}
     dict for {index entry} $applied {
-        if {[lindex [dict get $entry move] 0] eq "replace_master"} {
+        set move [dict get $entry move]
+        if {[lindex $move 0] eq "replace_master"} {
             dict set changed [dict get $entry instance] $index
+        } else {
+            lappend removed [lindex $move 4]
         }
     }
-    set result [dict create ok 0 applied $applied stops 0 retry_nets {} times {}]
+    set result [dict create ok 0 applied $applied stops 0 retry_nets {} times {} runs {} blamed {} \
+                    destroyed_nets {} removed_nets $removed repair_nets {}]
     if {[catch {legalize $changed} moved]} {
-        return [dict merge $result [dict create failure placement message $moved]]
+        return [timed [dict merge $result [dict create failure placement message $moved]] $started $times]
     }
     foreach name $moved {
         set index [dict get $changed $name]
@@ -529,7 +728,7 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     }
     dict set result applied $applied
     if {[catch {check_placement -verbose} message]} {
-        return [dict merge $result [dict create failure placement message $message]]
+        return [timed [dict merge $result [dict create failure placement message $message]] $started $times]
     }
     lappend times legalize [clock milliseconds]
 
@@ -544,31 +743,91 @@ proc rl::eco::legalize_and_route {moves {folder ""}} {
     ::global_route -end_incremental
     lappend times global_route [clock milliseconds]
 
-    set routed [detailed_route $folder]
+    set routed [detailed_route $folder $applied $clock_nets]
+    set result [add_router_result $result $routed]
     lappend times detailed_route [clock milliseconds]
-    dict set result stops [dict get $routed stops]
-    dict set result retry_nets [dict get $routed retry_nets]
-    dict set result report [dict get $routed report]
     if {![dict get $routed ok]} {
-        return [dict merge $result [dict create failure router message [dict get $routed message]]]
+        return [timed [dict merge $result [dict create failure router message [dict get $routed message]]] $started $times]
     }
 
-    if {[llength $fillers]} {
-        filler_placement $fillers
-    }
-    global_connect
+    fill_and_connect $fillers
     if {[catch {check_placement} message]} {
-        return [dict merge $result [dict create failure placement message $message]]
+        return [timed [dict merge $result [dict create failure placement message $message]] $started $times]
     }
     lappend times fill [clock milliseconds]
-    dict set result changed_nets [changed_nets $wires_before]
+
+    # One repair of the batch nets that new markers name
+    if {$reference ne ""} {
+        set report [file join $folder drc.rpt]
+        check_drc $report
+        set own {}
+        foreach name [concat [dict get $result destroyed_nets] [dict get $result retry_nets]] {
+            dict set own [string map {\\ {}} $name] $name
+        }
+        set repair {}
+        foreach marker [new_markers $report $reference] {
+            foreach source [lindex $marker 6] {
+                if {[dict exists $own $source]} {
+                    lappend repair [dict get $own $source]
+                }
+            }
+        }
+        set repair [lsort -unique $repair]
+        dict set result repair_nets $repair
+        dict set result drc_before_repair [llength [markers $report]]
+        lappend times check_drc [clock milliseconds]
+        if {[llength $repair]} {
+            file rename -force $report [file join $folder drc_before_repair.rpt]
+            remove_fillers
+            ::global_route -start_incremental
+            destroy_wires $repair
+            ::global_route -end_incremental
+            set routed [detailed_route $folder [dict get $result applied] $clock_nets repair_]
+            set result [add_router_result $result $routed]
+            if {![dict get $routed ok]} {
+                return [timed [dict merge $result [dict create failure router message [dict get $routed message]]] $started $times]
+            }
+            fill_and_connect $fillers
+            if {[catch {check_placement} message]} {
+                return [timed [dict merge $result [dict create failure placement message $message]] $started $times]
+            }
+            check_drc $report
+        }
+        dict set result drc_report $report
+        lappend times repair [clock milliseconds]
+    }
+
+    # Every rerouted net with two or more pins must carry a wire
+    set rerouted [concat [dict get $result destroyed_nets] [dict get $result retry_nets]]
+    set open [unrouted_nets $rerouted]
+    if {[llength $open]} {
+        dict for {index entry} [dict get $result applied] {
+            foreach net [dict get $entry nets] {
+                if {$net in $open} {
+                    dict set result blamed $index backed_out
+                }
+            }
+        }
+        return [timed [dict merge $result [dict create failure unrouted message "rerouted nets left without a wire: [join $open {, }]"]] $started $times]
+    }
+
+    lassign [changed_nets $wires_before $removed] changed_nets missing
+    dict set result changed_nets $changed_nets
     lappend times compare [clock milliseconds]
+    if {[llength $missing]} {
+        return [timed [dict merge $result [dict create failure wires message "nets gone that no move removed: [join $missing {, }]"]] $started $times]
+    }
     dict set result ok 1
     dict set result message ""
+    return [timed $result $started $times]
+}
+
+proc rl::eco::timed {result started times} {
     set previous $started
     foreach {name stamp} $times {
         dict set result times ${name}_seconds [expr {($stamp - $previous) / 1000.0}]
         set previous $stamp
     }
+    dict set result times route_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     return $result
 }

@@ -32,6 +32,9 @@ rl::step::run {
                 dict set blamed $index placement
             }
         }
+
+        # Route step's own blame: a clock retry net or a rerouted net left open
+        set blamed [dict merge $blamed [rl::reach::route_blame $route]]
     } else {
         set database [file join $out routed.odb]
         rl::load::design $database
@@ -76,9 +79,12 @@ rl::step::run {
         }
         set drc [dict get $route router_drc]
         set markers {}
-        if {$drc > [dict get $start_status router_drc]} {
-            lappend failures [list drc $drc [dict get $start_status router_drc]]
-            set markers [rl::eco::marker_boxes [file join $out drc.rpt] [file join $kept drc.rpt]]
+
+        # Any marker that the kept database's report lacks fails the batch
+        set new_markers [rl::eco::new_markers [file join $out drc.rpt] [file join $kept drc.rpt]]
+        if {$drc > [dict get $start_status router_drc] || [llength $new_markers]} {
+            lappend failures [list drc $drc [dict get $start_status router_drc] [llength $new_markers]]
+            set markers [lmap marker $new_markers {lrange $marker 1 4}]
         }
         if {[catch {check_placement} message]} {
             lappend failures [list placement $message]
@@ -87,7 +93,11 @@ rl::step::run {
         # Blame
         set reach [rl::judge::downstream $moves]
         set endpoints [rl::judge::failing_endpoints [dict get $timing failures] $current $start_table]
-        set blamed [rl::judge::blame $moves $reach $endpoints $markers $electrical_nets]
+
+        # Reach by coupling, and markers blamed by the nets they name
+        set reach [rl::reach::extend $reach $moves $kept $out]
+        set blamed [rl::judge::blame $moves $reach $endpoints {} $electrical_nets]
+        set blamed [dict merge [rl::reach::marker_blame $moves $new_markers] $blamed]
         foreach endpoint [concat $endpoints $electrical_pins] {
             set place [rl::judge::pin_place $endpoint]
             if {$place ne {}} {
