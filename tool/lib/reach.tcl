@@ -274,3 +274,35 @@ proc rl::reach::changed_nets {folder} {
     }
     return [list $stray $retry]
 }
+
+# Endpoints outside every move's reach that lost more than the view's endpoint
+# noise against the kept database, written to a table; returns their count
+proc rl::reach::unreached_beyond_noise {current kept reach path} {
+    set reached {}
+    dict for {index endpoints} $reach {
+        foreach endpoint $endpoints {
+            dict set reached $endpoint 1
+        }
+    }
+    set noise [rl::config::noise]
+    set handle [open $path.tmp w]
+    puts $handle [join {view analysis endpoint loss_ps noise_ps} \t]
+    set count 0
+    foreach view [rl::config::views] {
+        foreach analysis {max min} {
+            set allowed [dict get $noise $view $analysis endpoint]
+            set before [dict get $kept $view $analysis]
+            dict for {endpoint slack} [dict get $current $view $analysis] {
+                if {[dict exists $reached $endpoint] || ![dict exists $before $endpoint]} continue
+                set loss [expr {[dict get $before $endpoint] - $slack}]
+                if {$loss > $allowed} {
+                    puts $handle [join [list $view $analysis $endpoint [format %.2f $loss] $allowed] \t]
+                    incr count
+                }
+            }
+        }
+    }
+    close $handle
+    file rename -force $path.tmp $path
+    return $count
+}

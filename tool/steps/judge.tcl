@@ -98,6 +98,8 @@ rl::step::run {
         set reach [rl::reach::extend $reach $moves $kept $out]
         set blamed [rl::judge::blame $moves $reach $endpoints {} $electrical_nets]
         set blamed [dict merge [rl::reach::marker_blame $moves $new_markers] $blamed]
+        rl::step::set_status unreached_beyond_noise \
+            [rl::reach::unreached_beyond_noise $current $kept_table $reach [file join $out unreached.tsv]]
         foreach endpoint [concat $endpoints $electrical_pins] {
             set place [rl::judge::pin_place $endpoint]
             if {$place ne {}} {
