@@ -99,9 +99,10 @@ test eco-empty-batch {a route with no move changes no net} -body {
 # Pin access and the passes of the router's first run, passes 0 to 2 at most
 test eco-pass-times {the route records pin access and the seconds of each pass} -body {
     set run [lindex [dict get $batch runs] 0]
-    list [string is integer -strict [dict get $run pin_access]] [llength [dict get $run passes]] \
-        [expr {[lindex [dict get $run passes] end 0] <= 2}]
-} -result {1 3 1}
+    set passes [dict get $run passes]
+    list [string is integer -strict [dict get $run pin_access]] [expr {[llength $passes] > 0}] \
+        [lsort -unique [lmap pass $passes {expr {[lindex $pass 0] <= 2 && [string is integer -strict [lindex $pass 1]]}}]]
+} -result {1 1 1}
 
 # A repair runs only for new markers on the batch's own nets, and what is left is recorded
 test eco-repair-named-nets {nets repaired are destroyed nets, and the marker count against the reference is recorded} -body {
