@@ -392,7 +392,8 @@ Electrical limits, placement and DRC
 
 No net gains a max-transition, max-capacitance or max-fanout violation at any corner, by Liberty's
 limit or the SDC's, whichever is tighter. A net that violates at the start gets no worse. After each
-batch, ``check_placement`` must be clean and the router's DRC count must not exceed the start's.
+batch, ``check_placement`` must be clean, the router's DRC count must not exceed the start's, and
+no marker may be new against the kept database (see `ECO route`_).
 
 Noise allowance
 ---------------
@@ -478,21 +479,13 @@ Phase 1 works in reroute rounds.
    the die.
 2. Route applies the batch (``swapMaster`` and net reconnection), removes fill and legalizes with every
    unchanged cell locked, then runs ``check_placement``. It opens an incremental global route, destroys
-   the wires of every net whose pins changed or moved, closes it, runs ``detailed_route``, fill and
-   ``global_connect``, and writes the database and DEF before any extraction.
+   the wires of every net whose pins changed or moved, closes it, runs ``detailed_route`` with its
+   incremental passes only, fill and ``global_connect``, and checks the layout with ``check_drc``
+   against the kept database's own report. It writes the database and DEF before any extraction.
 3. Extract writes a SPEF for every corner in a process of its own, whose database is thrown away.
 4. Judge retimes every scene with the new SPEF and applies the batch rule, the electrical limits, the
-   DRC count and placement. A batch that passes becomes the kept database. A batch that fails is simply
-   not kept.
-
-When ``detailed_route`` stops with DRT-1231 on nets that were not edited, the wires of those nets are
-destroyed too and the router runs once more. A second stop fails the batch.
-
-Blame for a failed batch goes to every move whose destroyed nets lie upstream of a failing endpoint,
-including the sibling loads of every rerouted net, and to every move within 5 um of a new DRC marker
-(measured from the moved cell's origin to the marker's box). Blamed
-moves are dropped with the reason ``backed_out`` (or ``drc``), and the rest go back to the queue. If no
-move is blamed, the batch is split by region around the failing endpoints.
+   router markers and placement. A batch that passes becomes the kept database. A batch that fails is
+   simply not kept.
 
 Screening tries the candidates one by one, best score first, and stops when ``screening_minutes``
 have passed since its first trial. Each move left then is rejected with the reason
@@ -501,6 +494,97 @@ eight views takes more than a second, so the budget, not the candidate count, bo
 
 Phase 1 has at most ``rounds`` reroute rounds (3 on the router), retries included. Moves still waiting
 after the last round are dropped with the reason ``round_limit``.
+
+ECO route
+~~~~~~~~~
+
+The route step rewires exactly the nets that the batch destroyed. ``detailed_route`` runs with
+``-droute_end_iter 2``, because its passes 0 to 2 route only nets without wires and never rip up a
+routed one, while its later repair passes rip up any net near a marker anywhere on the die. The
+router also sees spacing markers on the kept clock nets (they carry the flow's non-default rule) that
+``check_drc`` does not, so with its default schedule a batch can reroute clock trunks that no move
+touched. The step compares every signal and clock net's wires before and after the batch, as merged
+spans per layer and track together with vias, patches, end extensions, pin connections and rules. Any
+net that changed without being destroyed is recorded and joins the reach of blame of every move. A
+net may be missing afterwards only if the batch removed it, and every rerouted net with two or more
+pins must carry a wire, or the batch fails.
+
+Note that the router writes the non-default rule onto the M1 and M2 paths of the clock nets that carry
+one, without moving any shape, when it writes back a route that started from the flow's layout. On the
+reduced router's first batch at commit 509b4cb the six clock roots changed in that way only, so they
+count as changed and not destroyed and join every move's reach. Their extracted capacitance moved by
+0.003 fF at most.
+
+When ``detailed_route`` stops with DRT-1231, each net named in the stop is given to the move whose cell
+lies nearest the pin that lost access. Its wires are destroyed, it joins that move's nets, and the
+router runs once more. A second stop fails the batch. A net of the untouched clock network is never
+rerouted this way, because every register behind it would see its clock move. The batch fails
+instead and the nearest move is dropped as ``backed_out``.
+
+After fill the step runs ``check_drc`` and compares its markers with the kept database's report (the
+start's, or the report of the last kept round). Two markers are the same when their rule, layer and
+box agree. If a new marker names a net of the batch, those nets are destroyed and routed again once,
+with the same pass limit, and the layout is checked again. That repair is all the router gets. On the
+reduced router's first batch at commit 509b4cb it rerouted the merged net of one removed buffer, which
+carried all nine new markers, and left the same nine. It took 427 s, because the router again
+visited every pin and the whole die. A batch whose final report holds any marker that the kept report
+lacks fails, even at an unchanged count, and so does one whose count is above the start's.
+
+Blame
+~~~~~
+
+Blame for a failed batch goes to every move whose nets lie upstream of a failing endpoint. A move's
+nets are the nets it destroyed, its retry nets and the sibling loads of each. Its reach also holds the
+endpoints behind every untouched net whose coupling capacitance to one of its rerouted or removed nets
+changed by more than 0.02 fF between the kept and the new SPEF, in any corner. That threshold is the
+largest change that extraction of an unchanged layout gives. Only the sections of the batch's own nets
+are read from the two SPEF files. On the reduced router's first batch at commit 509b4cb (15 moves)
+194 nets joined the reach that way, in 2.6 s for three corners. A new router marker is blamed on the
+moves whose nets it names as its sources, and only when it names none on every move within 5 um of it
+(measured from the moved cell's origin to the marker's box). Blamed moves are dropped with the reason
+``backed_out`` (or ``drc``), and the rest go back to the queue. If no move is blamed, the batch is split
+by region around the failing endpoints.
+
+Round records
+~~~~~~~~~~~~~
+
+The route step leaves these in its round folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Record
+     - Content
+   * - ``destroyed_nets``
+     - nets whose wires the batch destroyed (names in ``destroyed_nets.txt``)
+   * - ``retry_nets``
+     - nets destroyed after a DRT-1231 stop (names in ``retry_nets.txt``)
+   * - ``changed_nets``
+     - nets whose wires differ from the kept database (names in ``changed_nets.txt``, one per line,
+       and with the destroyed flag and wire length before and after in ``changed_nets.tsv``)
+   * - ``changed_nets_not_destroyed``
+     - changed nets that are neither destroyed nor retry nets, which must be 0
+   * - ``repair_nets``
+     - batch nets routed again because a new marker named them
+   * - ``pin_access_seconds``, ``router_passes``
+     - pin access of each router run, and ``{run pass seconds violations}`` for each of its passes, from
+       the router's log
+   * - ``legalize_seconds``, ``global_route_seconds``, ``detailed_route_seconds``, ``fill_seconds``,
+       ``check_drc_seconds``, ``repair_seconds``, ``compare_seconds``, ``route_seconds``
+     - time of each part, and of the whole ECO route
+   * - ``router_drc``, ``router_drc_kept``, ``new_markers``
+     - ``check_drc`` markers on the written layout, the kept database's count, and the markers that the
+       kept report lacks
+   * - ``router_stops``, ``blamed``
+     - DRT-1231 stops, and the moves that the step itself blamed
+
+The two-hour aim leaves 682 s per ECO detailed route at full size. Three rounds come to 5,153 s before
+any detailed route, by the step times of the full router's run at commit 3b202cb. That run's one
+detailed route took 1,330 s, so the aim is not met. The pass limit is not expected to bring it
+there, because pin access and passes 0 and 1 visit the whole die whatever the batch. On the reduced
+router's first batch at commit 509b4cb they took 73, 156 and 141 s of the 395 s detailed route (94%),
+and pass 2 took 21 s. The limit has not been measured at full size.
 
 Processes
 ---------
