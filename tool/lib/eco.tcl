@@ -665,6 +665,55 @@ proc rl::eco::markers {report} {
     return $found
 }
 
+# Unattached copies of the wires of every net with a non-default rule
+proc rl::eco::rule_wires {} {
+    set block [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        dict set copies [$net getName] $copy
+    }
+    return $copies
+}
+
+# The router writes a net's non-default rule onto every path it writes back,
+# also onto the paths that the flow left at default width (TAPER in DEF), and
+# so widens wires of untouched clock nets. Such a net gets its kept wire back
+# when nothing but those rules changed.
+proc rl::eco::restore_rule_wires {copies before own} {
+    set block [ord::get_db_block]
+    set restored {}
+    dict for {name copy} $copies {
+        if {[dict exists $own $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set now [wire_shapes $net]
+        set was [dict get $before $name]
+        if {$now eq $was} continue
+        if {[without_rules $now] ne [without_rules $was]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set fresh [odb::dbWire_create $block]
+        $fresh append $copy
+        $fresh attach $net
+        lappend restored $name
+    }
+    return $restored
+}
+
+proc rl::eco::without_rules {shapes} {
+    list [lindex $shapes 0] [lsearch -all -inline -not -index 0 [lindex $shapes 1] rule]
+}
+
+proc rl::eco::drop_wires {copies} {
+    dict for {name copy} $copies {
+        odb::dbWire_destroy $copy
+    }
+}
+
 proc rl::eco::check_drc {report} {
     drt::check_drc -output_file $report -marker_name recover_leakage
 }
@@ -693,6 +742,17 @@ proc rl::eco::add_router_result {result routed} {
 # global_connect. With a reference report, the layout is checked against it
 # and the batch nets named by new markers are routed once more.
 proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {}}} {
+    variable rule_copies {}
+    try {
+        return [route_batch $moves $folder $reference $clock_nets]
+    } finally {
+        drop_wires $rule_copies
+        set rule_copies {}
+    }
+}
+
+proc rl::eco::route_batch {moves folder reference clock_nets} {
+    variable rule_copies
     if {$folder eq "" && [info exists ::env(RL_STEP_OUT)]} {
         set folder $::env(RL_STEP_OUT)
     } elseif {$folder eq ""} {
@@ -702,6 +762,7 @@ proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {
     set times {}
     set started [clock milliseconds]
     set wires_before [wire_table]
+    set rule_copies [rule_wires]
     set fillers [filler_masters]
     remove_fillers
     ::global_route -start_incremental
@@ -717,7 +778,7 @@ proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {
         }
     }
     set result [dict create ok 0 applied $applied stops 0 retry_nets {} times {} runs {} blamed {} \
-                    destroyed_nets {} removed_nets $removed repair_nets {}]
+                    destroyed_nets {} removed_nets $removed repair_nets {} restored_nets {}]
     if {[catch {legalize $changed} moved]} {
         return [timed [dict merge $result [dict create failure placement message $moved]] $started $times]
     }
@@ -749,6 +810,7 @@ proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {
     if {![dict get $routed ok]} {
         return [timed [dict merge $result [dict create failure router message [dict get $routed message]]] $started $times]
     }
+    dict set result restored_nets [restore_rule_wires $rule_copies $wires_before [own_nets $result]]
 
     fill_and_connect $fillers
     if {[catch {check_placement} message]} {
@@ -787,6 +849,8 @@ proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {
             if {![dict get $routed ok]} {
                 return [timed [dict merge $result [dict create failure router message [dict get $routed message]]] $started $times]
             }
+            set again [restore_rule_wires $rule_copies $wires_before [own_nets $result]]
+            dict set result restored_nets [lsort -unique [concat [dict get $result restored_nets] $again]]
             fill_and_connect $fillers
             if {[catch {check_placement} message]} {
                 return [timed [dict merge $result [dict create failure placement message $message]] $started $times]
@@ -820,6 +884,14 @@ proc rl::eco::legalize_and_route {moves {folder ""} {reference ""} {clock_nets {
     dict set result ok 1
     dict set result message ""
     return [timed $result $started $times]
+}
+
+proc rl::eco::own_nets {result} {
+    set own {}
+    foreach name [concat [dict get $result destroyed_nets] [dict get $result retry_nets]] {
+        dict set own $name 1
+    }
+    return $own
 }
 
 proc rl::eco::timed {result started times} {
