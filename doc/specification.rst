@@ -509,11 +509,12 @@ net that changed without being destroyed is recorded and joins the reach of blam
 net may be missing afterwards only if the batch removed it, and every rerouted net with two or more
 pins must carry a wire, or the batch fails.
 
-Note that the router writes the non-default rule onto the M1 and M2 paths of the clock nets that carry
-one, without moving any shape, when it writes back a route that started from the flow's layout. On the
-reduced router's first batch at commit 509b4cb the six clock roots changed in that way only, so they
-count as changed and not destroyed and join every move's reach. Their extracted capacitance moved by
-0.003 fF at most.
+Note that the router writes a net's non-default rule onto every path it writes back, also onto the M1
+and M2 paths that the flow left at default width (``TAPER`` in DEF), and so widens those wires of
+clock nets that no move touched. On the reduced router's first batch at commit 509b4cb the six clock
+roots changed in that way only, and on the small block nine clock nets, with an empty batch too. The
+step therefore copies the wires of every net with a non-default rule before the route, and gives an
+untouched net its kept wire back when nothing but those rules changed.
 
 When ``detailed_route`` stops with DRT-1231, each net named in the stop is given to the move whose cell
 lies nearest the pin that lost access. Its wires are destroyed, it joins that move's nets, and the
@@ -576,6 +577,8 @@ The route step leaves these in its round folder:
    * - ``router_drc``, ``router_drc_kept``, ``new_markers``
      - ``check_drc`` markers on the written layout, the kept database's count, and the markers that the
        kept report lacks
+   * - ``restored_nets``
+     - untouched nets with a non-default rule that got their kept wires back
    * - ``router_stops``, ``blamed``
      - DRT-1231 stops, and the moves that the step itself blamed
 

@@ -34,6 +34,7 @@ rl::step::run {
     rl::eco::record $out retry_nets [llength [dict get $result retry_nets]]
     rl::eco::record $out destroyed_nets [llength [dict get $result destroyed_nets]]
     rl::eco::record $out repair_nets [llength [dict get $result repair_nets]]
+    rl::eco::record $out restored_nets [llength [dict get $result restored_nets]]
     rl::eco::record $out blamed [dict get $result blamed]
     dict for {name seconds} [dict get $result times] {
         rl::eco::record $out $name $seconds
