@@ -514,7 +514,8 @@ and M2 paths that the flow left at default width (``TAPER`` in DEF), and so wide
 clock nets that no move touched. On the reduced router's first batch at commit 509b4cb the six clock
 roots changed in that way only, and on the small block nine clock nets, with an empty batch too. The
 step therefore copies the wires of every net with a non-default rule before the route, and gives an
-untouched net its kept wire back when nothing but those rules changed.
+untouched net its kept wire back when nothing but those rules changed. With that, the same batch at
+commit 9a8343c changed its 26 destroyed nets and no other.
 
 When ``detailed_route`` stops with DRT-1231, each net named in the stop is given to the move whose cell
 lies nearest the pin that lost access. Its wires are destroyed, it joins that move's nets, and the
