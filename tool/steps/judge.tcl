@@ -35,6 +35,9 @@ rl::step::run {
                 dict set blamed $index placement
             }
         }
+
+        # Route step's own blame: a clock retry net or a rerouted net left open
+        set blamed [dict merge $blamed [rl::reach::route_blame $route]]
     } else {
         set database [file join $out routed.odb]
         rl::load::design $database
@@ -79,9 +82,12 @@ rl::step::run {
         }
         set drc [dict get $route router_drc]
         set markers {}
-        if {$drc > [dict get $start_status router_drc]} {
-            lappend failures [list drc $drc [dict get $start_status router_drc]]
-            set markers [rl::eco::marker_boxes [file join $out drc.rpt] [file join $kept drc.rpt]]
+
+        # Any marker that the kept database's report lacks fails the batch
+        set new_markers [rl::eco::new_markers [file join $out drc.rpt] [file join $kept drc.rpt]]
+        if {$drc > [dict get $start_status router_drc] || [llength $new_markers]} {
+            lappend failures [list drc $drc [dict get $start_status router_drc] [llength $new_markers]]
+            set markers [lmap marker $new_markers {lrange $marker 1 4}]
         }
         if {[catch {check_placement} message]} {
             lappend failures [list placement $message]
@@ -91,7 +97,13 @@ rl::step::run {
         set reach [rl::judge::downstream $moves]
         set entries [rl::judge::resolve_failures [dict get $timing failures] $current $start_table]
         set endpoints [lsort -unique [lmap entry $entries {lindex $entry 0}]]
-        set blamed [rl::judge::blame $moves $reach $endpoints $markers $electrical_nets]
+
+        # Reach by coupling to the batch's new wires, and markers blamed by the nets they name
+        set reach [rl::reach::extend $reach $moves $kept $out]
+        set blamed [rl::judge::blame $moves $reach $endpoints {} $electrical_nets]
+        set blamed [dict merge [rl::reach::marker_blame $moves $new_markers] $blamed]
+        rl::step::set_status unreached_beyond_noise \
+            [rl::reach::unreached_beyond_noise $current $kept_table $reach [file join $out unreached.tsv]]
         rl::phase1::find_clock_nets
         set halo [expr {int(round([rl::config::get reroute_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
         set changed [rl::judge::changed_nets $out]
