@@ -227,7 +227,7 @@ proc rl::config::check {path} {
     if {[llength [dict get $values lef_files]] == 0} {
         rl::input_error "$path: 'lef_files' is empty"
     }
-    set activity [dict get $values activity]
+    set activity [absolute [dict get $values activity]]
     if {$activity ne "" && ![file readable $activity]} {
         rl::input_error "$path: the activity file $activity cannot be read"
     }
