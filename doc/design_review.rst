@@ -4,7 +4,10 @@ Design review
 The architecture of ``recover_leakage`` was reviewed before any design work by working concrete
 inputs through it, and each fault that could be shown was fixed in the plan. A second review of the
 fixed plan found four more cases (S1 to S4), and a run of the tool found one more (P1), which was
-fixed the same way. Each row gives the failing case, its severity, the fix
+fixed the same way. The full-size run then showed four faults (F1 to F4). The changed plans for the
+ECO route, batch choice and port budgets were reviewed by working concrete cases through them before
+their code was written, and the faults that the reviews could show are rows B1 to B7, Q1 to Q4 and
+E1 to E7. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Unit tests are named by file in
 ``tests/unit`` and test name. Where a test or run does not exist yet, the row says so.
 
@@ -179,3 +182,162 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - ``ports.test`` (written with the code) and ``ports_spec.test`` (written apart from it, from the
        specification), and the reduced router's run in CI
 
+   * - F1
+     - Screening on the full router took about 2 s a trial, so its 10-minute budget timed 306 of 3,638
+       moves. Each trial counted slew and capacitance violations over the whole block, in every scene.
+     - serious
+     - Violating pins are kept per net from the kept database's report, and a trial recounts only the
+       nets that it can change, falling back to a whole-block count where a net's report cannot show
+       the change. The timer's incremental update of the move's fan-out cone is then nearly all of a
+       trial (260 to 380 ms on the reduced router), and that is not reduced, so the full router is
+       still not screened within the budget.
+     - ``screening.test``: ``screening-counts-local``, ``screening-counts-missing-violation``. Decisions
+       on the reduced router identical before and after. The full-size screening count is in the
+       full-size run record.
+   * - F2
+     - 27 moves took 1,330 s of detailed routing, and endpoints that no move reached lost up to 2.33 ps.
+       The router's repair passes rip up any net near a marker anywhere on the die, and it sees spacing
+       markers on the kept clock nets that ``check_drc`` does not, so every batch rerouted clock nets.
+     - serious
+     - ``detailed_route -droute_end_iter 2``, whose passes route only nets without wires. The route step
+       compares every net's wires before and after, and any net that changed without being destroyed
+       is recorded and reaches blame. A kept net whose only change is the router's rewrite of its
+       non-default rule gets its kept wire back.
+     - ``eco.test``: ``eco-only-destroyed-nets``, ``eco-empty-batch``, ``eco-record-keys``. On the reduced
+       router's batch the untouched nets that changed went from 10 to 0. Pin access and passes 0 and 1
+       still visit the whole die (94% of the reduced route), so route time does not follow batch size.
+   * - F3
+     - The start has hold endpoints within the noise of their view's worst slack (bringup/fast at
+       0.48 ps on the first full start), and the batch rule allows a view's worst slack no loss beyond
+       its WNS shift (0.00 to 0.09 ps). A batch whose moves reach such an endpoint fails on noise
+       alone. Blame also resolved a worst-slack failure that stays positive to no endpoint.
+     - serious
+     - Batch bounds per endpoint. Moves whose rerouted nets reach an SRAM hold endpoint, or lie on a
+       path to an endpoint with less room than the noise, are kept out of batches (``sram_path``,
+       ``batch_margin``). A trial must leave its own estimate error above the bound. A worst-slack
+       failure resolves to every endpoint below its bound, and every failing endpoint is explained.
+     - ``batch.test`` (23 tests, among them ``blame-wns-positive``, ``batch-rule2-path-margin``,
+       ``batch-rule4-estimate-margin``). On the reduced router three rounds passed and kept 19 moves.
+   * - F4
+     - On the full router 6,188 clocked candidates kept their start Vt and 1,808 register swaps were
+       taken back, because a change of the port budgets' reference pick made repair take back every
+       clocked swap.
+     - serious
+     - An exact model of sign-off's pick, updated on the leaves that a swap touches and verified at
+       each batch's end. Every check sets the port delays that the predicted pick gives, and a budget
+       failure is mended by steering: the clock's swaps are taken back one at a time until every moved
+       budget passes. The block-wide take-back stays only as a last resort.
+     - ``ports.test``: ``ports-model-matches-helper``, ``ports-model-verify-fails``,
+       ``ports-steering-repair``, ``ports-round-limit-take-back``, ``ports-trial-sees-budget``.
+       ``ports_pick_spec.test``, written apart from the code from the specification. On the reduced
+       router 360 register swaps were kept and the cut by sign-off was 41.05% with every bar met.
+   * - B1
+     - The estimate-margin rule protected only endpoints above the floor. An endpoint at 3.00 ps
+       with a bound of 1.55 ps could be estimated unchanged and come out 1.74 ps lower.
+     - serious
+     - The rule applies whichever way the estimate moved, with a per-move bound.
+     - ``batch.test``: ``batch-rule4-estimate-margin``
+   * - B2
+     - The noise-path rule looked only at paths within the noise of an endpoint's worst, so a side
+       path 1.55 ps above it could be taken below the endpoint's bound.
+     - serious
+     - The path window is the noise plus the estimate error.
+     - ``batch.test``: ``batch-rule2-path-margin``
+   * - B3
+     - A reroute that moves the port budgets' reference pick fails port paths that no move reaches.
+     - serious
+     - Such a failure is explained as ``reference_pick`` with the old and new pick, blames no move and
+       fences no region.
+     - ``batch.test``: ``blame-reference-pick``, ``blame-moved-picks``
+   * - B4
+     - Fencing the region of every endpoint that lost room after a failed round would exclude about
+       three quarters of the queue.
+     - serious
+     - Only unexplained failing endpoints are fenced, and never more than half the queue in a round.
+     - ``batch.test``: ``batch-rule3-fence-limit``, ``blame-observed-unexplained``
+   * - B5
+     - Three full-size rounds come to about 152 minutes at the measured rates.
+     - serious
+     - A round starts only if it, the Vt phase and the final step fit in ``total_minutes`` (120).
+       Waiting moves are then rejected as ``time_budget``.
+     - ``batch.test``: ``budget-no-round``, ``budget-first-round``. ``screening.test``:
+       ``budget-evaluate-no-round``
+   * - B6
+     - An exclusion made early stays even after a kept round raised the endpoint's slack.
+     - minor
+     - Exclusions are checked again at every evaluate, and their rows are written when phase 1 ends.
+     - ``batch.test``: ``batch-rule2-lifted``, ``batch-rows-at-end``
+   * - B7
+     - A TNS failure spread as 0.01 ps losses over many endpoints resolved to none of them.
+     - minor
+     - A TNS failure resolves to every negative endpoint that lost one table step or more.
+     - ``batch.test``: ``blame-tns-spread``
+   * - Q1
+     - Steering stopped once the failures already seen would pass, and predicted only the failing
+       mode, so a new pick could mend input hold and break input setup or move bringup's pick.
+     - serious
+     - Steering predicts every scene that the undone swaps' clocks reach and stops only when every
+       moved budget passes, and a last-resort take-back keeps a result.
+     - ``ports.test``: ``ports-steering-repair``, ``ports-round-limit-take-back``
+   * - Q2
+     - Reordering hold blame had no effect, because repair undoes the whole blamed set at once.
+     - minor
+     - A port-path hold failure that a moved budget shares keeps the swaps on the capture register's
+       clock net out of blame.
+     - ``blame.test``: ``blame-hold-capture-leaf-kept``
+   * - Q3
+     - The model's cost was given for the reduced block only.
+     - minor
+     - Measured on the reduced router (verification 3.6 s, steering 0.44 s an undo) and scaled in the
+       specification. The full-size figure comes from the full-size run.
+     - the full-size run record
+   * - Q4
+     - A cell that samples a clock as data changes its leaf's load without marking the leaf.
+     - minor
+     - Every input pin that carries a clock marks its net.
+     - ``ports.test``: ``ports-model-clock-as-data``
+   * - E1
+     - The judge compared only marker counts, so a batch that removed five old markers and added
+       nine new ones (``place690`` on the reduced router) passed with new DRC violations.
+     - serious
+     - A batch fails on any marker that the kept database's report lacks.
+     - ``reach.test``: ``reach-e1-swapped-marker``, ``reach-e1-same-markers``
+   * - E2
+     - Nets rerouted after a DRT-1231 stop belonged to no move, and a leaf clock net could be among
+       them.
+     - serious
+     - Each retry net goes to the move nearest the pin that lost access. A retry net on the clock
+       network fails the batch and blames that move.
+     - ``reach.test``: ``reach-e2-clock-pin``, ``reach-e2-data-pin``. No real DRT-1231 stop has been seen.
+   * - E3
+     - 174 untouched nets changed coupling to the batch's new wires, and their endpoints were outside
+       every move's reach.
+     - serious
+     - Untouched nets whose coupling to a move's rerouted nets changed by more than 0.02 fF join that
+       move's reach, and the judge lists unreached endpoints that lost more than the noise.
+     - ``reach.test``: ``reach-e3-coupling-victim``, ``reach-e3-coupling-values``
+   * - E4
+     - The pass limit does not bring three rounds within two hours, which leave 682 s per full-size
+       ECO detailed route.
+     - serious
+     - Pin access and every pass are timed and recorded per round, and the specification states the
+       limit. It is listed as not met.
+     - ``reach.test``: ``reach-e4-router-times``, and the full-size run record
+   * - E5
+     - The wire comparison ignored patches, extensions, pin connections and rules.
+     - minor
+     - All are compared, a missing net is accepted only if the batch removed it, and every rerouted net
+       with two or more pins must end with a wire.
+     - ``reach.test``: ``reach-e5-patch-only``, ``reach-e5-extension``, ``reach-e5-rule``,
+       ``reach-e5-missing-net``, ``reach-e5-unrouted``
+   * - E6
+     - DRC blame looked only within 5 um of a moved cell, and a merged net can run 30 um.
+     - minor
+     - A marker is blamed first on the moves whose nets it names, then by distance.
+     - ``reach.test``: ``reach-e6-blame-by-source``, ``reach-e6-distance-fallback``
+   * - E7
+     - Nothing repaired markers on a rerouted net.
+     - minor
+     - The nets named by new markers are rerouted once with the same pass limit. On the reduced router
+       the repair did not clear the nine markers of its one case.
+     - ``eco.test``: ``eco-repair-named-nets``
