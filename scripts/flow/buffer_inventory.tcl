@@ -264,6 +264,8 @@ proc add {key leakage after} {
     dict set totals $key [list [incr count] [expr {$sum + $leakage}] $sum_after]
 }
 set totals {}
+# The loops above leave these set, and dict with below only sets the keys that a buffer has
+unset -nocomplain kind master leakage after outcome now reason prefix
 dict for {name buffer} $buffers {
     dict with buffer {
         set after [expr {[info exists after] ? $after : "-"}]
