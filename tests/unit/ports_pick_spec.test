@@ -12,6 +12,7 @@ set resolution 0.005
 # read the same file, so both see the exact tie of the twin leaves.
 set build [string map [list @LEFS@ [list [dict get [unit::config_values [file join $logic pick.cfg]] lef_files]] \
     @VERILOG@ [list [file join $logic pick.v]] @FOLDER@ [list $folder]] {
+    set_thread_count 2
     foreach lef @LEFS@ {
         read_lef $lef
     }
@@ -115,7 +116,7 @@ proc recover_case {name keep} {
 # registers, and the slack of every constrained endpoint.
 proc fresh_load {database corner {swaps {}}} {
     global logic spef
-    set libraries [dict get [rl_corner_liberty] $corner]
+    set libraries [dict get [signoff_liberty] $corner]
     set script "suppress_message STA 1212\n"
     foreach path $libraries {
         append script [list read_liberty $path] \n
@@ -125,7 +126,7 @@ proc fresh_load {database corner {swaps {}}} {
         append script "replace_cell \[get_cells [list $name]\] $master\n"
     }
     append script [list source /opt/signoff/sdc.tcl] \n
-    append script [list set sdc [file join $logic pick.sdc]] \n
+    append script [list set sdc [file join $logic pick.sdc]] \n [list set spef $spef] \n
     append script {
         set ::clock_tree_built 1
         read_sdc $sdc
@@ -133,6 +134,7 @@ proc fresh_load {database corner {swaps {}}} {
         sta::set_analysis_type_cmd on_chip_variation
         sta::set_recovery_removal_checks_enabled 1
         sta::set_gated_clk_checks_enabled 1
+        read_spef $spef
         foreach key [array names ::clock_arrival::chosen] {
             puts "PICK [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
         }
@@ -171,7 +173,7 @@ proc fresh_load {database corner {swaps {}}} {
 }
 
 # Liberty files of each sign-off corner, as the case's configuration lists them
-proc rl_corner_liberty {} {
+proc signoff_liberty {} {
     global values corners
     set found {}
     dict for {corner signoff} $corners {
