@@ -88,10 +88,11 @@ set corners {slow SS fast FF}
 # routed wires, which the given parasitics leave out, so its verdict may fail
 # and the exit code is then 1 with every output written. An internal failure
 # leaves error.txt instead.
-proc recover_case {name keep} {
-    global folder values
+proc recover_case {name keep {sdc pick.sdc}} {
+    global folder values logic
     set values_here $values
     dict set values_here keep_instances $keep
+    dict set values_here modes [list func [list sdc [list [file join $logic $sdc]]]]
     set config [unit::write_config [file join $folder $name.cfg] $values_here]
     set out [file join $folder $name]
     set result [unit::recover -config $config -out $out -rounds 0 -phases {2 3} -threads 2 -keep_work]
@@ -114,7 +115,7 @@ proc recover_case {name keep} {
 # built, the SDC, propagated clocks and on-chip variation. Swaps are made
 # before the SDC is read. Returns each clock's pick, the masters of the
 # registers, and the slack of every constrained endpoint.
-proc fresh_load {database corner {swaps {}}} {
+proc fresh_load {database corner {swaps {}} {sdc pick.sdc}} {
     global logic spef
     set libraries [dict get [signoff_liberty] $corner]
     set script "suppress_message STA 1212\n"
@@ -126,7 +127,7 @@ proc fresh_load {database corner {swaps {}}} {
         append script "replace_cell \[get_cells [list $name]\] $master\n"
     }
     append script [list source /opt/signoff/sdc.tcl] \n
-    append script [list set sdc [file join $logic pick.sdc]] \n [list set spef $spef] \n
+    append script [list set sdc [file join $logic $sdc]] \n [list set spef $spef] \n
     append script {
         set ::clock_tree_built 1
         read_sdc $sdc
@@ -293,22 +294,41 @@ foreach {corner signoff} $corners {
 }
 
 # The start's own slack table holds the acceptance rule's s0, so its port
-# paths must carry the budgets of sign-off's pick, at two decimals
-test ports_pick_spec-start-budgets {the start's slacks of the clk_a port paths equal a fresh load's} -body {
-    lassign [unit::read_tsv [file join [dict get $steer out] work start slacks.tsv]] header rows
+# paths must carry the budgets of sign-off's pick, at two decimals. Sign-off
+# takes the reference arrival when it times, so an SDC that sets the input
+# transition of its clock ports after the budgets must give the same slacks.
+proc start_budget_problems {run sdc} {
+    global folder corners resolution
+    lassign [unit::read_tsv [file join [dict get $run out] work start slacks.tsv]] header rows
+    set fresh {}
+    foreach {corner signoff} $corners {
+        dict set fresh func/$corner [fresh_load [file join $folder pick.odb] $signoff {} $sdc]
+    }
     set problems {}
+    set compared 0
     foreach row $rows {
         set endpoint [dict get $row endpoint]
         if {$endpoint ni {capture/D dout_a}} continue
-        set fresh [dict get $start_load [dict get $row view] slack [dict get $row analysis] $endpoint]
-        if {abs($fresh - [dict get $row slack_ps]) > 0.005 + $resolution} {
-            lappend problems "[dict get $row view] [dict get $row analysis] $endpoint [dict get $row slack_ps], fresh [format %.4f $fresh]"
+        incr compared
+        set expected [dict get $fresh [dict get $row view] slack [dict get $row analysis] $endpoint]
+        if {abs($expected - [dict get $row slack_ps]) > 0.005 + $resolution} {
+            lappend problems "[dict get $row view] [dict get $row analysis] $endpoint [dict get $row slack_ps], fresh [format %.4f $expected]"
         }
     }
-    if {[llength $rows] == 0} {
-        lappend problems "the start's slack table is empty"
+    if {$compared != 8} {
+        lappend problems "the start's slack table has $compared rows of din_a and dout_a, not 8"
     }
-    set problems
+    return $problems
+}
+
+test ports_pick_spec-start-budgets {the start's slacks of the clk_a port paths equal a fresh load's} -body {
+    start_budget_problems $steer pick.sdc
+} -result {}
+
+set late [recover_case late {late_*} pick_late.sdc]
+
+test ports_pick_spec-start-budgets-late {with the clock ports' transition set after the budgets, the start's port slacks still equal a fresh load's} -body {
+    start_budget_problems $late pick_late.sdc
 } -result {}
 
 test ports_pick_spec-met-still-meet {with the fresh load's own pick, every endpoint keeps its reference slack} -body {

@@ -6,6 +6,10 @@ create_clock -name clk_a -period 500 [get_ports clk_a]
 create_clock -name clk_b -period 500 [get_ports clk_b]
 set_clock_groups -asynchronous -group clk_a -group clk_b
 
+# environment
+set_input_transition 10 [all_inputs]
+set_load 2 [all_outputs]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -23,7 +27,3 @@ set_input_delay {*}$outside_b -max 60 [get_ports din_b]
 set_input_delay {*}$outside_b -min 30 [get_ports din_b]
 set_output_delay {*}$outside_b -max 50 [get_ports dout_b]
 set_output_delay {*}$outside_b -min -20 [get_ports dout_b]
-
-# environment
-set_input_transition 10 [all_inputs]
-set_load 2 [all_outputs]
