@@ -88,11 +88,15 @@ set corners {slow SS fast FF}
 # routed wires, which the given parasitics leave out, so its verdict may fail
 # and the exit code is then 1 with every output written. An internal failure
 # leaves error.txt instead.
-proc recover_case {name keep {sdc pick.sdc}} {
+proc recover_case {name keep {sdcs {func pick.sdc}}} {
     global folder values logic
     set values_here $values
     dict set values_here keep_instances $keep
-    dict set values_here modes [list func [list sdc [list [file join $logic $sdc]]]]
+    set modes {}
+    dict for {mode sdc} $sdcs {
+        dict set modes $mode [list sdc [list [file join $logic $sdc]]]
+    }
+    dict set values_here modes $modes
     set config [unit::write_config [file join $folder $name.cfg] $values_here]
     set out [file join $folder $name]
     set result [unit::recover -config $config -out $out -rounds 0 -phases {2 3} -threads 2 -keep_work]
@@ -325,7 +329,7 @@ test ports_pick_spec-start-budgets {the start's slacks of the clk_a port paths e
     start_budget_problems $steer pick.sdc
 } -result {}
 
-set late [recover_case late {late_*} pick_late.sdc]
+set late [recover_case late {late_*} {func pick_late.sdc}]
 
 test ports_pick_spec-start-budgets-late {with the clock ports' transition set after the budgets, the start's port slacks still equal a fresh load's} -body {
     start_budget_problems $late pick_late.sdc
@@ -431,3 +435,18 @@ test ports_pick_spec-capture-leaf-kept {swaps on din_a's capture leaf and on clk
         list $name [verdict [dict get $open rows] $name]
     }
 } -result {{late_1 {vt kept applied}} {late_2 {vt kept applied}} {late_3 {vt kept applied}} {late_4 {vt kept applied}} {side_0 {vt kept applied}} {side_1 {vt kept applied}}}
+
+# A second mode in which one clock reaches both domains and every port counts
+# from its pick. Repair in func must leave bringup's budgets passing too.
+test ports_pick_spec-two-modes {with a mode whose clock reaches both domains, every endpoint of both modes keeps its reference slack} -body {
+    set both [recover_case both {late_*} {func pick.sdc bringup pick_bringup.sdc}]
+    set problems {}
+    foreach {mode sdc} {func pick.sdc bringup pick_bringup.sdc} {
+        foreach {corner signoff} $corners {
+            set start [fresh_load [file join $folder pick.odb] $signoff {} $sdc]
+            set result [fresh_load [file join [dict get $both out] final.odb] $signoff {} $sdc]
+            lappend problems {*}[judge $start $result $mode/$corner]
+        }
+    }
+    set problems
+} -result {}
