@@ -289,8 +289,8 @@ test ports_pick_spec-case {sign-off's pick on the case, and what a twin_b or an 
     set problems
 } -result {}
 
-# Run with the late leaf kept, so that no capture clock of din_a moves and a
-# twin_b swap can only cost din_a its hold slack
+# Run with the late leaf kept, so that neither din_a's capture clock nor
+# dout_a's launch clock moves and a twin_b swap only costs the clk_a ports
 set steer [recover_case steer {late_*}]
 set steer_load [dict create]
 foreach {corner signoff} $corners {
