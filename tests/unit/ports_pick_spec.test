@@ -171,7 +171,7 @@ proc fresh_load {database corner {swaps {}} {sdc pick.sdc}} {
             set loaded 1
         }
     }
-    if {[dict get $result status] != 0 || !$loaded || [dict size [dict get $fresh pick]] != 2} {
+    if {[dict get $result status] != 0 || !$loaded || [dict size [dict get $fresh pick]] == 0} {
         error "the fresh load of $database at $corner failed:\n[string range [dict get $result output] end-1500 end]"
     }
     return $fresh
@@ -442,6 +442,36 @@ test ports_pick_spec-two-modes {with a mode whose clock reaches both domains, ev
     set both [recover_case both {late_*} {func pick.sdc bringup pick_bringup.sdc}]
     set problems {}
     foreach {mode sdc} {func pick.sdc bringup pick_bringup.sdc} {
+        foreach {corner signoff} $corners {
+            set start [fresh_load [file join $folder pick.odb] $signoff {} $sdc]
+            set result [fresh_load [file join [dict get $both out] final.odb] $signoff {} $sdc]
+            lappend problems {*}[judge $start $result $mode/$corner]
+        }
+    }
+    set problems
+} -result {}
+
+# The same with a clock mux, as a block with a bringup mode has it: clk_a
+# reaches both domains through the mux while sel is high
+test ports_pick_spec-two-modes-mux {with a mode in which the mux passes clk_a to both domains, every endpoint of both modes keeps its reference slack} -body {
+    set both [recover_case mux {late_*} {func pick.sdc bringup pick_mux.sdc}]
+    set problems {}
+    foreach {mode sdc} {func pick.sdc bringup pick_mux.sdc} {
+        foreach {corner signoff} $corners {
+            set start [fresh_load [file join $folder pick.odb] $signoff {} $sdc]
+            set result [fresh_load [file join [dict get $both out] final.odb] $signoff {} $sdc]
+            lappend problems {*}[judge $start $result $mode/$corner]
+        }
+    }
+    set problems
+} -result {}
+
+# The same again with clk_b defined in bringup too, although the mux passes
+# it nowhere, so that both modes name the same clocks
+test ports_pick_spec-two-modes-named {with both clocks named in bringup, every endpoint of both modes keeps its reference slack} -body {
+    set both [recover_case named {late_*} {func pick.sdc bringup pick_mux_named.sdc}]
+    set problems {}
+    foreach {mode sdc} {func pick.sdc bringup pick_mux_named.sdc} {
         foreach {corner signoff} $corners {
             set start [fresh_load [file join $folder pick.odb] $signoff {} $sdc]
             set result [fresh_load [file join [dict get $both out] final.odb] $signoff {} $sdc]

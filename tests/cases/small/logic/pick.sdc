@@ -5,6 +5,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_a -period 500 [get_ports clk_a]
 create_clock -name clk_b -period 500 [get_ports clk_b]
 set_clock_groups -asynchronous -group clk_a -group clk_b
+set_case_analysis 0 [get_ports sel]
 
 # environment
 set_input_transition 10 [all_inputs]

@@ -1,9 +1,9 @@
 // Two clocks whose port budgets count from the register nearest the mean arrival
-module pick_case (clk_a, clk_b, din_a, dout_a, din_b, dout_b);
-  input  clk_a, clk_b, din_a, din_b;
+module pick_case (clk_a, clk_b, sel, din_a, dout_a, din_b, dout_b);
+  input  clk_a, clk_b, sel, din_a, din_b;
   output dout_a, dout_b;
   wire   a_trunk, a_early_0, a_early_1, a_early_2, a_early_3, a_twin_b, a_twin_a, a_late;
-  wire   b_trunk, b_main, b_side;
+  wire   sel_n, b_source, b_trunk, b_main, b_side;
   wire   din_a_buffered, din_b_buffered, twin_a_sampled, twin_b_sampled;
   wire   capture_q, late_1_q, late_2_q, late_3_q, late_4_q, launch_q;
   wire   early_0_q, early_1_q, early_2_q, early_3_q, early_4_q, early_5_q, early_6_q, early_7_q;
@@ -20,8 +20,10 @@ module pick_case (clk_a, clk_b, din_a, dout_a, din_b, dout_b);
   BUFx2_ASAP7_75t_L a_leaf_twin_a (.A(a_trunk), .Y(a_twin_a));
   BUFx2_ASAP7_75t_L a_leaf_late (.A(a_trunk), .Y(a_late));
 
-  // clk_b tree
-  BUFx4_ASAP7_75t_L b_root (.A(clk_b), .Y(b_trunk));
+  // clk_b tree, which takes clk_a instead while sel is high
+  INVx1_ASAP7_75t_L sel_inv (.A(sel), .Y(sel_n));
+  AO22x1_ASAP7_75t_L b_mux (.A1(clk_a), .A2(sel), .B1(clk_b), .B2(sel_n), .Y(b_source));
+  BUFx4_ASAP7_75t_L b_root (.A(b_source), .Y(b_trunk));
   BUFx2_ASAP7_75t_L b_leaf_main (.A(b_trunk), .Y(b_main));
   BUFx4_ASAP7_75t_L b_leaf_side (.A(b_trunk), .Y(b_side));
 
