@@ -220,6 +220,15 @@ noise file then serves both (see `Noise file`_).
      - the time that phase 1 screening may spend on its trials
      - 10
      - above 0
+   * - ``total_minutes``
+     - the run time that phase 1 plans against: a reroute round starts only if it, the Vt phase and
+       the final step still fit
+     - 120
+     - above 0
+   * - ``reroute_halo``
+     - um by which a rerouted net's pin box is grown to find the paths that its reroute can disturb
+     - 1.0
+     - zero or more
 
 Patterns are matched with Tcl's ``string match`` on names without escapes, so a literal bracket in a
 pattern must be written ``\[``. Any command other than ``set`` and ``file join``, a missing required
@@ -819,9 +828,20 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
      -
    * - rejected
      - ``port_reference``
-     - a Vt swap of a clocked cell, taken back because port delays moved and repair found nothing else
-       to undo
-     - nothing yet (see `What the tool does not do`_)
+     - a Vt swap of a clocked cell that moved the register from which sign-off sets the port budgets,
+       so that a port path failed. Repair takes such swaps back one at a time, the moved clock's
+       first, until every moved budget passes, and a one-at-a-time trial is refused for the same cause.
+     - nothing
+   * - rejected
+     - ``batch_margin``
+     - the move would reroute a net on a path to an endpoint with less room under the batch rule than
+       the reroute noise and the estimate error, or near the path of an endpoint that a failed round
+       showed sensitive, or its estimate leaves an endpoint too close to its batch bound
+     - nothing. A start with more slack at its near-critical endpoints leaves more moves.
+   * - rejected
+     - ``time_budget``
+     - the next reroute round did not fit in ``total_minutes`` with the Vt phase and the final step
+     - raise ``total_minutes``
 
 The ``saving_nw`` of a row is the difference between the two masters' leakage for a lone instance
 with every input at a duty of 0.5, which is the figure that ranks the moves. The summary's leakage is
@@ -893,13 +913,13 @@ SRAM output.
 
 The known issues in the README add these limits:
 
-* Phase 1 has kept no move on either test block. On the full router its one batch failed on hold,
-  because the reroute alone cost up to 2.33 ps at endpoints that no move reached, against a start
-  hold WNS of 0.48 ps in bringup/fast (run at commit 3b202cb). The whole saving so far comes from Vt
-  swaps.
-* Where the SDC sets port delays from a reference register, register Vt swaps move those delays and
-  are mostly taken back as ``port_reference``. On the full router 6,188 clocked candidates stayed at
-  their start Vt in the run at commit 3b202cb.
+* Phase 1 keeps few moves. Moves whose rerouted nets reach an SRAM hold endpoint, or a path to an
+  endpoint within the reroute noise of its bound, are kept out of batches, and on the reduced router
+  three rounds kept 19 moves. Each full-size round costs about half an hour of detailed routing
+  whatever its size, because the router's pin access and first passes visit the whole die.
+* The block's reroute noise is measured by rerouting every net of the start. On a block where that
+  reroute rebuilds exactly the same wires, as on the small test block, the noise is zero and no batch
+  can be kept.
 * Only the slow and fast corners are guarded. The typical corner is timed by sign-off but not by the
   tool.
 * The tool's timing of port paths differs from sign-off's, by up to 5.6 ps on the reduced router's
