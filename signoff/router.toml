@@ -20,9 +20,9 @@ workload = "+test=traffic +seed=1 +core_ns=1.3"
 # FIFO words read under the synchronized write pointer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ni.u_eject_fifo.rd_binary[2]", "u_ni.u_eject_fifo.rd_gray", "u_ni.u_eject_fifo.wr_binary[2]",
-        "u_ni.u_eject_fifo.wr_gray", "u_ni.u_inject_fifo.rd_binary[2]", "u_ni.u_inject_fifo.rd_gray",
-        "u_ni.u_inject_fifo.wr_binary[2]", "u_ni.u_inject_fifo.wr_gray"]
+from = ["u_ni.u_eject_fifo.rd_gray", "u_ni.u_eject_fifo.wr_binary[3]", "u_ni.u_eject_fifo.wr_gray",
+        "u_ni.u_inject_fifo.rd_binary[3]", "u_ni.u_inject_fifo.rd_gray", "u_ni.u_inject_fifo.wr_binary[3]",
+        "u_ni.u_inject_fifo.wr_gray"]
 reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
 
 [[crossing]]

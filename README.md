@@ -40,18 +40,26 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 
 ## Tests
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs, in this order:
+The test command is `make test`, which CI runs through `.ci/run` with `make -k -j 8`. Each step waits only for the steps whose products it reads, and CI prints each step's start, end and time:
 
-1. the bar comparison's self-test (`make bars-selftest`),
-2. the check that the router block's frozen sources, constraints, flow settings and limits are unchanged (`make check-frozen`),
-3. the reduced router through the stock flow (`make router-reduced-start`) and its sign-off (`make router-reduced-start-signoff`),
-4. the tool on the reduced router with one reroute round, sign-off of the result in a fresh process (timing, layout and the equivalence proof against the synthesized netlist) and the release bars (`make router-reduced-recover`),
-5. the planted faults (`make faults`),
-6. the unit tests, after building the small block (`make unit`). A failure fails the run unless it is a listed miss.
+| Step | Waits for | Content |
+|---|---|---|
+| `bars-selftest` | | the bar comparison's self-test |
+| `check-frozen` | | the router block's frozen sources, constraints, flow settings and limits are unchanged |
+| `router-reduced-start` | | the reduced router through the stock flow |
+| `router-reduced-start-signoff` | `router-reduced-start` | its sign-off in a fresh process |
+| `router-reduced-recover` | `router-reduced-start-signoff` | the tool with one reroute round, sign-off of the result (timing, layout and the equivalence proof against the synthesized netlist) and the release bars |
+| `faults` | `router-reduced-start` | the planted faults, one of which sign-off's SDC check catches on the reduced start |
+| `small-block` | | the small block through the stock flow, with cut-down Liberty for the unit tests |
+| `unit` | `small-block` | the unit tests. A failure fails the run unless it is a listed miss |
+
+The reduced router's chain gets two thirds of the cores and the rest share the others.
 
 ## Full-size runs
 
-These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`.
+These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure.
+
+The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
