@@ -63,36 +63,37 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-The figures here come from the runs recorded in `runs/`: the reduced router's tool runs at commits 72b735f and b685bb2, the full-size start at commit 7b0be35, whose files are unchanged since, its noise run at commit 43c71a3, and the tool's end-to-end run on it at commit 3b202cb.
+Release 1.0 is not made yet: `make release` exists but has not run from a clean checkout. The figures here come from the runs recorded in `runs/`: the second full-size start built at commit 6a4784b (`runs/router-start.md`), its noise run (`runs/router-noise.md`), the tool's three-round run on it at commit 4b5c227 (`runs/recover-full.md`), and a clean-clone run of `.ci/run` at commit 0692e9e, whose tool and flow files are those of the README's commit.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | leakage 27.2% below the start, no endpoint worse than allowed, no new limit violation or router marker, same area, netlist proved equal (`runs/recover-reduced.md`) |
-| Full-size router (37,074 placed cells, twelve SRAMs, 64.3%) | 4.3% setup slack at 1.3 ns, 68,026.6 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | leakage 21.5% below the start (68,026.6 to 53,407.6 nW), no endpoint worse than allowed, slew violations fewer and no new router marker, same area, netlist proved equal; Vt swaps only, since phase 1's one batch failed on hold (`runs/recover-full.md`) |
+| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | in the clean-clone CI run at commit 0692e9e, with one reroute round: leakage 39.01% below the start (8,197.7 to 4,999.6 nW), 11 buffers removed in phase 1 and 3,055 Vt swaps, no endpoint worse than allowed, no new limit violation or router marker, area 0.14% smaller, netlist proved equal |
+| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | phase 1 kept one round of 63 moves (51 hold cells removed) out of three; the Vt phase was still running when this README was written (item 1) |
 
-Met: the release target. On the full-size router start the tool ran end to end with one reroute round in 84 minutes (commit 3b202cb), and sign-off in a fresh process measured a cut of 21.49% with all four bars met and the netlist proved equal (`runs/recover-full.md`). On the reduced router all four bars were met in hand runs (25.2% and 27.2%) and in clean-clone runs of `.ci/run` at commits 72b735f (26.5%, 81 minutes), b685bb2 (27.1%, 76 minutes) and 3b202cb (86 minutes on a machine shared with the full-size run). Open: the items below, chiefly phase 1, which has kept no move on either block, and the register swaps lost to moving port budgets.
+Met: the start inside the requirements' slack window; phase 1 screening of every candidate on the full router (3,640 in 608 s) and kept moves on both blocks (63 on the full router, 51 of them hold cells); register swaps kept (360 on the reduced router in a hand run, 41.05% there by sign-off); the tool's leakage sums equal to sign-off's within 0.03% once given sign-off's workload activity. Open: the items below.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The full-size result rests on one end-to-end run with one reroute round (commit 3b202cb), not the three rounds that `make router-recover` runs by default; a three-round run has not been made. Two earlier full-size runs stopped, one in screening without a time budget and one on an internal error in limit blame, and both faults were fixed before this run (`runs/recover-full.md`).
-2. The full-size start's worst setup slack is 4.3% of the period in func and 4.7% in bringup, under the requirements' window of 5 to 10%. Narrowing the core from 120 to 111 um to reach about 65% utilization cost 27 ps, and detailed routing lost 15 ps against global route where the reduced block had gained. A longer period would need the whole flow again (about three hours), and the period was chosen once.
-3. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 88 to 102 pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`). Sign-off fails the full-size result on the same two checks: 76, 52 and 99 slew pins at SS, TT and FF (88, 71 and 102 at the start, same worst pin) and the same port skew (`runs/recover-full.md`).
-4. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. Its flow takes about 35 minutes, and a clean-clone CI run takes 74 to 86 minutes against the twenty aimed at (well inside the 180-minute limit).
-5. One unit test fails and stays in as a listed miss (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use). `bad-netlist-with-physical-cells` failed until the netlist check learned to accept taps, fill and decap, and passes now.
-6. The unit suite took 12 minutes (17 on a more loaded machine) against an aim of about two, mostly in the tool runs on the small block (each step reloads 33 Liberty files, and an ECO detailed route took 150 to 420 s).
-7. Phase 1 is slow. A full-size screening trial takes about 2 s, so its 10-minute budget timed 306 of 3,638 candidate moves and rejected 3,219 as `screening_budget`. The one full-size reroute round took 29 minutes, 22 of them in detailed routing of 27 moves. On the reduced router, screening took 66 to 463 s and each reroute round 7 to 11 minutes.
-8. Phase 1 kept no move on either block. On the full router its one batch of 27 moves failed on hold: a bringup/fast endpoint that met at the start fell to -0.04 ps (WNS 0.48 ps at the start), SRAM write-data pins lost 0.1 to 0.3 ps of hold slack, and endpoints that no move reached lost up to 2.33 ps through the reroute alone (`runs/recover-full.md`). On the reduced router: Its one round failed on worst slack, by 0.31 ps in func/slow setup on the first start and by 0.01 ps in func/fast hold on the 65% start, where the measured WNS shift is 0.00 ps, and on the 65% start also on nine new router markers. CI allows no retry. The whole saving there came from Vt swaps.
-9. Register Vt swaps are mostly lost. On the full router 6,188 candidates on clocked cells stayed at their start Vt as `port_reference`, and LVT cells still hold 79% of the result's leakage. Sign-off sets the router's port budgets from the register nearest each clock's mean arrival, and register swaps move that pick, so the Vt phase sets the port delays again and, when repair cannot settle the moved budgets, takes back every register swap (specification, section Operation). On the reduced router this happened in the first batch, and the sign-off cut fell from 58.4% (with bar 2 failed by 0.01 ps beyond the noise) to 27.2% with every bar met (`runs/recover-reduced.md`). Registers hold 42% of that start's leakage. A better fix would keep the pick in place or judge port paths against the moved budgets, and neither is built.
-10. `tests/unit/ports.test` was written together with the port budget code. `tests/unit/ports_spec.test` was written apart from it, from the specification, and found two faults that were then fixed: output budgets took the reference arrival on the wrong edges, and budgets were measured before the derates. Neither file covers a change of reference pick or the take-back of register swaps, which rest on phase 2's state.
-11. The Vt phase took 23 minutes on the full start, against 20 estimated, after a fix: it had asked after every swap whether the cell was clocked, which brought the clock arrivals up to date each time and took 50 minutes before the first repair round (`runs/recover-full.md`). On the reduced router it took 16 minutes, mostly in one-at-a-time trials of about 0.3 s and in setting the port delays again. On the full start no one-at-a-time trial ran, because the phase's 15-minute budget for them had passed before the batches ended.
-12. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band was raised to 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
-13. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
-14. The tool's own timing of port paths still differs from sign-off's. On the reduced start its table agrees with sign-off's within 0.005 ps at every internal endpoint, and at the ports within 5.6 ps, where it was 34.6 ps pessimistic at outputs before the edge fix. The largest differences are at the fast corner's outputs, pessimistic for hold and optimistic for setup (where slack is over 800 ps), and we have not found their cause. The flow helper `endpoint_slacks.tcl`, which picks each port budget's reference register over every scene of its session, strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
-15. OpenSTA's `max_fanout_violation_count` crashes, so the fanout limit is checked on the nets that a move touches only.
-16. The DRT-1231 retry of the ECO route has been exercised only in a simulated case, never in a real run.
-17. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
-18. The small block's noise figures are test inputs made up for the unit tests, not measured.
-19. Sign-off's function and logic checks (coverage, mutants, gate simulation, crossings, structure) and the decks (DRC, LVS) have not been run on the router block; routine runs use `--only timing,layout`.
-20. The tool's own leakage figures differ from sign-off's on the full router: 64,777.2 to 50,362.0 nW (22.25%) against sign-off's 68,026.6 to 53,407.6 nW (21.49%). The cause has not been looked into; item 5 is a different and smaller gap, in the family table's figures for ICG cells. The bars use sign-off's figures.
+1. The full-size three-round run has no judged result yet. Its phase 1 finished (rounds of 101, 63 and 29 moves; the second passed and was kept), and its Vt phase had spent over half an hour in steering the port budgets' reference pick after its first repair round when this was written. Each steering step takes back one swap and then brings the pick model up to date, which asks the timer for the worst slack of the whole design (`sta::worst_slack_cmd`) and so updates timing everywhere, and at full size that costs far more than the 0.44 s per step measured on the reduced router (`runs/recover-full.md`). The last full-size result judged by sign-off is therefore the first start's (21.49%, every bar met, Vt swaps only, commit 3b202cb).
+2. The two-hour aim for a full pass is not met by the ECO route. Each full-size round's detailed route took 418 to 442 s, and the first round's repair of two new markers another 491 s, against the 682 s per route that three rounds in two hours leave. The router's pin access and its first two passes visit the whole die whatever the batch's size (passes 0 and 1 took about 150 s each for 29 to 101 moves), so route time does not follow batch size (`runs/recover-full.md`).
+3. Rounds fail on worst-slack losses that no bar would notice. The noise run measured no WNS shift in any view, because the rerouted start got better, so the batch rule allows a view's worst slack no loss at all. The full router's third round failed on func/fast setup WNS at 434.22 ps against 434.29 ps, and its first on the same and on bringup/slow setup by 0.01 ps. On the small test block the noise run rebuilt exactly the start's wires and measured zero in every view, so no batch can be kept there.
+4. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 87, 65 and 80 pins over the 320 ps slew limit at SS, TT and FF after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`). Its whole run on the start (every check, no `--only`) also failed `record`, because `runs/signoff.csv` holds no row for the router, and `crossings`, on three FIFO pointer bits that the configuration then listed (a rerun of `crossings` alone passed). Every other check passed, the DRC and LVS decks included (DRC on 36 of the die's 180 windows, which is sign-off's sampling). The whole sign-off of the tool's result has not run, since the run has no result yet.
+5. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI now runs its independent steps side by side, and the clean-clone run at commit 0692e9e took 2,631 s (44 minutes) on the shared machine, against the twenty aimed at (well inside the 180-minute limit). The reduced router's flow took 1,089 s and the tool on it 1,390 s, and that chain is the whole run.
+6. Five unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use); `sram-s1-hold-slack`, because a kept batch's reroute lowers hold slack at SRAM output endpoints of the small block by 0.01 to 0.02 ps, which the batch rule allows as noise and the test does not; and three tests of `ports_pick_spec.test`, written apart from the code from the specification, which found two faults that are not fixed: the start step measures port budgets before the SDC's later commands (2.65 to 2.92 ps off a fresh load when the clock ports' transition comes after the budgets; the router's SDCs set it first), and a two-mode session cannot read a mode whose SDC names fewer clocks than another's.
+7. Screening is not yet fast per trial. All 3,640 full-size candidates were decided within the budget because the batch rules keep most moves out before their trial, but a trial still costs 260 to 380 ms on the reduced router, nearly all of it the timer's incremental update of the move's fan-out cone. A removal trial's undo also does not restore the merged nets' parasitics exactly (4.27 fF, 601.5 ohm, 19.95 fF became 3.63 fF, 618.4 ohm, 19.44 fF in one case), so later trials in the same screening see slightly different parasitics.
+8. Phase 1 saves little. The full router's kept round removed 51 hold cells, 3 input buffers and one placement buffer and downsized 8 cells, about 56 nW by the tool's ranking figure, because hold cells are already RVT (0.13% of the start's leakage). 569 moves were kept out of batches for reaching SRAM hold endpoints and 89 for lying on paths within the noise of their bound.
+9. The one repair of new router markers (rerouting the nets they name with the same pass limit) did not clear them in either real case: on the reduced router nine markers on one merged net stayed, and on the full router's first round the repair took 491 s.
+10. Register Vt swaps rest on an exact model of sign-off's port-budget reference pick. It was verified against a fresh measurement at every batch end on the reduced router, where 360 register swaps were kept in a hand run. At full size the steering that keeps them is too slow (item 1), and no full-size figure of kept register swaps exists.
+11. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band is 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
+12. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
+13. The tool's own timing of port paths still differs from sign-off's, by up to 5.6 ps on the reduced start. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.
+14. OpenSTA's `max_fanout_violation_count` crashes, so screening checks the fanout limit on the nets that a move touches only.
+15. The DRT-1231 retry of the ECO route, with its clock-net rule, has been exercised only on written log lines, never in a real run.
+16. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
+17. The small block's noise figures are test inputs made up for the unit tests, not measured, and its measured noise is zero (item 3).
+18. The tool's leakage sums equal sign-off's only when the configuration names sign-off's workload activity (`activity`). Without it they are 5.0% under on the reduced start and were 4.8% under on the first full start, because sign-off weighs each Liberty leakage state at the workload's pin duties (specification, section Leakage figures). Phase 1 still ranks moves by a lone instance's figure at duties of 0.5.
+19. The start's TNS in the tool's tables is summed from two-decimal endpoint slacks and compared with an unrounded TNS, in the batch rule and in phase 3, so a run that keeps no move can fail phase 3 by 0.01 ps on a block with zero noise.
+20. `-phases 1` alone, and `-phases 2` without phase 3, stop with "vt holds no database" after their work is done.
+21. `make release` has not run from a clean checkout. Its parts ran one by one in this session (start, sign-off, noise, tool, the whole sign-off of the start), not as one target.

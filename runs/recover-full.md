@@ -1,8 +1,44 @@
 # Tool on the full router start
 
-The start is the one of `runs/router-start.md` (37,074 cells, 68,026.6 nW of cell leakage by sign-off), and its reroute noise is in `tests/cases/router/noise.tsv` (`runs/router-noise.md`), committed before any tool run on it.
+The runs below are on two starts. The first sections are on the second full start (`runs/router-start.md`, 37,075 cells, 68,319.8 nW of cell leakage by sign-off), whose reroute noise was committed before any tool run on it. The later sections are on the first start, whose database is lost.
 
-## End-to-end run, stopped in screening
+## Three-round run on the second start, commit 4b5c227
+
+`make router-recover RECOVER_FLAGS=-keep_work NUM_CORES=12`, with its default three rounds, started on 2026-12-22 at 18:21 on a machine shared with a clean-clone CI run and a whole sign-off of the start. The configuration now names sign-off's workload activity of the start, so the tool counts leakage as sign-off does.
+
+### Phase 1
+
+Screening decided every one of the 3,640 candidates in 608 s, with none left as `screening_budget` (the first start's run timed 306 of 3,638). The batch rules kept 569 moves out for reaching SRAM hold endpoints and 89 for lying on paths to the 111 endpoints that sit within the noise of their batch bound, before any trial. 1,846 moves passed screening.
+
+| Round | Moves | Nets destroyed | Nets changed, not destroyed | Pin access, passes 0 / 1 / 2 (s) | Detailed route (s) | Repair (s) | New markers | Verdict |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 101 | 124 | 0 | 77; 148 / 154 / 17 | 409 | 491 | 2 | fail |
+| 2 | 63 | 71 | 0 | 84; 171 / 157 / 18 | 442 | 0 | 0 | pass |
+| 3 | 29 | 43 | 0 | 81; 155 / 154 / 15 | 418 | 0 | 0 | fail |
+
+The ECO route now changes only the nets that a batch destroys: in every round no other net's wires changed. No endpoint that no move reached lost more than its view's noise in any round (`unreached.tsv` empty). The router stopped with DRT-1231 in no round. Route time does not follow batch size, because pin access and passes 0 and 1 visit the whole die.
+
+Round 1 failed on worst slack and on two new router markers:
+
+```
+set first_failures {{timing func/fast max - wns 434.22 434.29} {timing bringup/slow max - wns 106.83 106.84} {drc 376 378 2}}
+```
+
+The first two are losses of 0.07 and 0.01 ps at endpoints with 434 and 107 ps of slack, which fail because the noise run measured no WNS shift in any view. Blame explained both by cone and backed out 37 moves, and the 63 survivors were rerouted alone in round 2, which passed and was kept: 51 hold cells (BUFx2 in RVT), 3 input buffers and one placement buffer (BUFx6f in SLVT) removed, and 8 cells downsized, about 56 nW by the tool's ranking figure. Round 3 took 29 new moves and failed on func/fast setup WNS again (434.22 against 434.29 ps), and its moves were backed out.
+
+### Vt phase
+
+VTRESULT
+
+### Step times
+
+STEPTIMES
+
+## Runs on the first start
+
+The first start had 37,074 cells and 68,026.6 nW of cell leakage by sign-off, and its own noise figures.
+
+### End-to-end run, stopped in screening
 
 We started `make router-recover ROUTER_ROUNDS=1 RECOVER_FLAGS=-keep_work` at commit 5b82889 on 2026-12-22 at 03:04. The start step took 437 s (its own extraction 139 s, timing of six scenes 233 s) and found 49,189 untouched instances, 133 of them `port_reference`. It timed the start's worst setup slack at 55.57 ps in func/slow, as sign-off does, and counted 310 router markers of its own check and 103 slew violations.
 
@@ -10,7 +46,7 @@ The evaluate step loaded the database in 202 s and then screened phase 1's candi
 
 Phase 1 screening has no time budget of its own, which the run-time budget of the specification assumes. That is the first thing to fix before the full block can run end to end.
 
-## Run without phase 1, stopped by an internal error
+### Run without phase 1, stopped by an internal error
 
 To reach a judged full-size result within the session we then ran the tool without phase 1 (`tool/recover_leakage -config tests/cases/router/recover.cfg -out DIR -phases '2 3' -threads 15 -keep_work`) at commit b685bb2, started at 04:04 on a machine shared with a clean-clone CI run. The start step took 490 s. The Vt phase found 26,650 candidates and needed 47 minutes before its first repair round, for the estimates of every candidate and a first batch of 14,218 swaps with three times their estimated cost to spare. It then stopped with exit code 1 after 3,677 s:
 
@@ -33,13 +69,13 @@ Limit blame now walks up through the driver's input nets, up to four levels and 
 | start | 490 |
 | vt, up to the stop | 3,677 |
 
-## Vt phase profile, and the fix that followed
+### Vt phase profile, and the fix that followed
 
 Before rerunning, we profiled the Vt phase on the full start (the start step's database from the run above, loaded as the Vt step loads it, timed by a throwaway script). Per candidate, the estimate took 0.17 ms once timing was up to date, `replace_cell` 0.04 ms, and asking whether a swapped cell's pins carry a clock 17.6 ms. The swap loop asked that after every swap, and each such query brought the clock arrivals up to date. Whether a cell is clocked is now found for every candidate before any swap (commit 3b202cb).
 
 A run of the Vt phase alone at commit b5d2967 (before that fix; `-phases '2 3'`, started at 06:59 on a machine shared with the runs below) showed the cost: its first batch line came 50 minutes after the candidate count, and its first repair round 2.3 minutes after that. It finished without error (exit 0) after about 98 minutes. Its result was not signed off, since the end-to-end run below finished soon after it.
 
-## End-to-end run at commit 3b202cb
+### End-to-end run at commit 3b202cb
 
 `make router-recover ROUTER_ROUNDS=1 RECOVER_FLAGS=-keep_work NUM_CORES=15`, started on 2026-12-22 at 07:27 on a machine shared with the Vt-only run above and a clean-clone CI run. Phase 1 screening now stops after its budget of 10 minutes. The tool ran end to end in 5,050 s and exited 0; sign-off of the result in a fresh process (`--only timing,layout,equiv`) and the bar comparison followed.
 
