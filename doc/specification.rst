@@ -1082,3 +1082,11 @@ machine shared with other runs. The estimates that they replace are in the last 
      - about 130
 
 A router stop with DRT-1231 adds about 10 minutes to its round.
+
+The three-round run on the second full start at commit 4b5c227 (``runs/recover-full.md``, 12 threads,
+on a machine shared with a CI run) measured 4.4 minutes for the start step, 14.0 for the first
+evaluate (screening of every candidate 10.1, batch choice 2.1), and 19.2, 11.8 and 10.8 minutes for
+its three rounds with their evaluates. Each round's detailed route took 7 minutes whatever the batch
+(29 to 101 moves), and the first round's repair of two new markers 8 more. Its Vt phase had not
+finished after 30 minutes, because steering brings the timer up to date over the whole design for
+every swap that it takes back.
