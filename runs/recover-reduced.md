@@ -100,3 +100,28 @@ A test file written from the specification (`tests/unit/ports_spec.test`) showed
 | 4. Standard-cell area | 869.61 um2 | 869.61 um2 | PASS |
 
 The register swaps were taken back in the first batch again, and 2,557 swaps were kept. The one-at-a-time trials stop at a time budget, so their count follows the machine's load, and the cut moved between 25.2% and 27.2% over the runs of this section (26.5% in the clean-clone run of commit 72b735f). A clean-clone run of `.ci/run` at commit b685bb2 passed in 76 minutes with a 27.1% cut and every bar met.
+
+## Clean-clone CI run at commit 0692e9e
+
+`.ci/run` in a fresh clone with an empty HOME, on 2026-12-22 from 18:46, at `nice 10` on a machine also running the full-size tool run and a whole sign-off. CI now runs its steps side by side under `make -k -j 8`, and the tool on the reduced router has the merged phase 1 batch rules, the pass-limited ECO route, the port budget pick model and the workload activity. It passed in 2,631 s.
+
+```
+ci: step                           start     end  seconds
+ci: bars-selftest                      0       2        2
+ci: check-frozen                       0       0        0
+ci: router-reduced-start               0    1089     1089
+ci: small-block                        0     249      249
+ci: unit                             249     632      383
+ci: faults                          1089    1239      150
+ci: router-reduced-start-signoff    1089    1241      152
+ci: router-reduced-recover          1241    2631     1390
+```
+
+```
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 4999.5550 nW, 39.01% below the start (at least 15%)
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 868.41 um2 (-0.14%)
+```
+
+The tool's one round kept 11 buffer removals, the first phase 1 moves kept on this block, and the Vt phase made 3,055 swaps. The tool counted 8,195.1 to 4,999.2 nW with sign-off's activity, against sign-off's 8,197.7 to 4,999.6 nW. Sign-off proved the result's netlist equal to the synthesized one. The tool took 1,338 s, 935 of them in the Vt phase.
