@@ -17,7 +17,7 @@ The FIFO crossings were then listed in the sign-off configuration (the Gray poin
 
 ## Full start
 
-`signoff run signoff/router.toml -j 4 --out build/router/signoff-start-full`, 848 s, at commit c46d397's configuration before its crossing fix, on the second full start. 23 checks passed, DRC and LVS among them (DRC on 36 of the die's 180 windows, which is sign-off's own sampling; 13,154 markers in 16 rules that stock blocks break too). Four failed: electrical and clocks as in the start's routine sign-off (`runs/router-start.md`), `record` as above, and `crossings`:
+`signoff run signoff/router.toml -j 4 --out build/router/signoff-start-full`, 848 s, with the sign-off configuration of commit 0692e9e, on the second full start. 23 checks passed, DRC and LVS among them (DRC on 36 of the die's 180 windows, which is sign-off's own sampling; 13,154 markers in 16 rules that stock blocks break too). Four failed: electrical and clocks as in the start's routine sign-off (`runs/router-start.md`), `record` as above, and `crossings`:
 
 ```
 fail unlisted/func: 3 crossings with no [[crossing]] entry: u_ni.u_eject_fifo.wr_binary[3] (net_clk) to u_ni.u_eject_fifo.wr_gray_sync_ff1[3] (core_clk), ...
