@@ -1088,5 +1088,5 @@ on a machine shared with a CI run) measured 4.4 minutes for the start step, 14.0
 evaluate (screening of every candidate 10.1, batch choice 2.1), and 19.2, 11.8 and 10.8 minutes for
 its three rounds with their evaluates. Each round's detailed route took 7 minutes whatever the batch
 (29 to 101 moves), and the first round's repair of two new markers 8 more. Its Vt phase had not
-finished after 30 minutes, because steering brings the timer up to date over the whole design for
-every swap that it takes back.
+finished after 30 minutes. Steering brings the timer up to date over the whole design for every
+swap that it takes back (read from the code, not profiled), which is the likely cause.
