@@ -661,7 +661,6 @@ proc rl::load::update_pick_model {} {
     set synced 0
     set previous_scene [sta::cmd_scene]
     set previous_mode [sta::cmd_mode_name]
-    sta::worst_slack_cmd max
     set touched {}
     set names {}
     set count 0
@@ -673,6 +672,11 @@ proc rl::load::update_pick_model {} {
             set_mode [dict get $table mode]
             sta::set_cmd_scene [sta::find_scene $scene]
             set vertex [lindex [$pin vertices] 0]
+
+            # Asking the pin's arrival brings arrivals up to date only to its level. The worst
+            # slack, asked here before, walked every endpoint after each swap that steering
+            # took back, which kept the full router's Vt phase in steering for over half an hour.
+            get_property $pin arrival_max_rise
             set now [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
             if {![dict exists $now $name $scene]} {
                 rl::internal_error "the clock $name no longer reaches [dict get $table names $pin] in $scene"
