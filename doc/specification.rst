@@ -1088,5 +1088,7 @@ on a machine shared with a CI run) measured 4.4 minutes for the start step, 14.0
 evaluate (screening of every candidate 10.1, batch choice 2.1), and 19.2, 11.8 and 10.8 minutes for
 its three rounds with their evaluates. Each round's detailed route took 7 minutes whatever the batch
 (29 to 101 moves), and the first round's repair of two new markers 8 more. Its Vt phase had not
-finished after 30 minutes. Steering brings the timer up to date over the whole design for every
-swap that it takes back (read from the code, not profiled), which is the likely cause.
+finished after 30 minutes. Steering asked the timer for the worst slack of the whole design after
+every swap that it took back, and stack samples of the process were all inside that query. The
+pick model now brings arrivals up to date only to the levels of the clock pins that it measures, which
+has not yet run at full size.
