@@ -28,11 +28,24 @@ The first two are losses of 0.07 and 0.01 ps at endpoints with 434 and 107 ps of
 
 ### Vt phase
 
-VTRESULT
+The Vt phase found 26,677 candidates, swapped a first batch of 13,424 and found 1,221 endpoint and 310 limit failures in its first repair round, 233 s in. Steering then took back 24 of 4,660 swaps on net_clk in func/slow (the pick's mean moved by 0.0005 ps) and printed nothing more for over half an hour. Six stack samples of the process, taken with gdb at 20:05, were all in OpenSTA's worst-slack query:
+
+```
+#2  sta::Search::findArrivals1(int) ()
+#4  sta::Search::wnsTnsPreamble() ()
+```
+
+The pick model asked for the worst slack of the whole design after every swap that steering took back, to bring the clock arrivals up to date, and that query walks every endpoint. On the reduced router a steering step took 0.44 s. The model now asks each remeasured clock pin's own arrival, which updates arrivals only to that pin's level (commit 8ed9014). That change has not run at full size.
 
 ### Step times
 
-STEPTIMES
+| Step | Seconds |
+|---|---|
+| start | 264 |
+| round 1: evaluate, route, extract, judge | 842, 988, 12, 150 |
+| round 2 | 120, 552, 16, 151 |
+| round 3 | 227, 494, 12, 142 |
+| vt | still running at 20:20, after 53 minutes |
 
 ## Runs on the first start
 
