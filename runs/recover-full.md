@@ -35,7 +35,7 @@ The Vt phase found 26,677 candidates, swapped a first batch of 13,424 and found 
 #4  sta::Search::wnsTnsPreamble() ()
 ```
 
-The pick model asked for the worst slack of the whole design after every swap that steering took back, to bring the clock arrivals up to date, and that query walks every endpoint. On the reduced router a steering step took 0.44 s. The model now asks each remeasured clock pin's own arrival, which updates arrivals only to that pin's level (commit 8ed9014). That change has not run at full size.
+The pick model asked for the worst slack of the whole design after every swap that steering took back, to bring the clock arrivals up to date, and that query walks every endpoint. On the reduced router a steering step took 0.44 s. The model now asks each remeasured clock pin's own arrival, which updates arrivals only to that pin's level (commit 8ed9014). That change has not run at full size. We stopped the run at 20:30, 63 minutes into the Vt phase, so that the clean-clone CI run of the change had the machine, and no result of this run exists.
 
 ### Step times
 
@@ -45,7 +45,7 @@ The pick model asked for the worst slack of the whole design after every swap th
 | round 1: evaluate, route, extract, judge | 842, 988, 12, 150 |
 | round 2 | 120, 552, 16, 151 |
 | round 3 | 227, 494, 12, 142 |
-| vt | still running at 20:20, after 53 minutes |
+| vt | stopped by hand at 20:30 after 63 minutes, still in its first steering |
 
 ## Runs on the first start
 
