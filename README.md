@@ -63,11 +63,11 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Release 1.0 is not made yet: `make release` exists but has not run from a clean checkout. The figures here come from the runs recorded in `runs/`: the second full-size start built at commit 6a4784b (`runs/router-start.md`), its noise run (`runs/router-noise.md`), the tool's three-round run on it at commit 4b5c227 (`runs/recover-full.md`), and a clean-clone run of `.ci/run` at commit 0692e9e, whose tool and flow files are those of the README's commit.
+Release 1.0 is not made yet: `make release` exists but has not run from a clean checkout. The figures here come from the runs recorded in `runs/`: the second full-size start built at commit 6a4784b (`runs/router-start.md`), its noise run (`runs/router-noise.md`), the tool's three-round run on it at commit 4b5c227 (`runs/recover-full.md`), and clean-clone runs of `.ci/run` at commits 0692e9e and 8ed9014; the later one's tool and flow files are those of the README's commit.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | in the clean-clone CI run at commit 0692e9e, with one reroute round: leakage 39.01% below the start (8,197.7 to 4,999.6 nW), 11 buffers removed in phase 1 and 3,055 Vt swaps, no endpoint worse than allowed, no new limit violation or router marker, area 0.14% smaller, netlist proved equal |
+| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | in the clean-clone CI run at commit 8ed9014, with one reroute round: leakage 39.16% below the start (8,197.7 to 4,987.6 nW), 11 buffers removed in phase 1 and 3,086 Vt swaps (39.01% at commit 0692e9e), no endpoint worse than allowed, no new limit violation or router marker, area 0.14% smaller, netlist proved equal |
 | Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | phase 1 kept one round of 63 moves (51 hold cells removed) out of three; the Vt phase was still running when this README was written (item 1) |
 
 Met: the start inside the requirements' slack window; phase 1 screening of every candidate on the full router (3,640 in 608 s) and kept moves on both blocks (63 on the full router, 51 of them hold cells); register swaps kept (360 on the reduced router in a hand run, 41.05% there by sign-off); the tool's leakage sums equal to sign-off's within 0.03% once given sign-off's workload activity. Open: the items below.
@@ -80,7 +80,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 2. The two-hour aim for a full pass is not met by the ECO route. Each full-size round's detailed route took 418 to 442 s, and the first round's repair of two new markers another 491 s, against the 682 s per route that three rounds in two hours leave. The router's pin access and its first two passes visit the whole die whatever the batch's size (passes 0 and 1 took about 150 s each for 29 to 101 moves), so route time does not follow batch size (`runs/recover-full.md`).
 3. Rounds fail on worst-slack losses that no bar would notice. The noise run measured no WNS shift in any view, because the rerouted start got better, so the batch rule allows a view's worst slack no loss at all. The full router's third round failed on func/fast setup WNS at 434.22 ps against 434.29 ps, and its first on the same and on bringup/slow setup by 0.01 ps. On the small test block the noise run rebuilt exactly the start's wires and measured zero in every view, so no batch can be kept there.
 4. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 87, 65 and 80 pins over the 320 ps slew limit at SS, TT and FF after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`). Its whole run on the start (every check, no `--only`) also failed `record`, because `runs/signoff.csv` holds no row for the router, and `crossings`, on three FIFO pointer bits that the configuration then listed (a rerun of `crossings` alone passed). Every other check passed, the DRC and LVS decks included (DRC on 36 of the die's 180 windows, which is sign-off's sampling). The whole sign-off of the tool's result has not run, since the run has no result yet.
-5. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI now runs its independent steps side by side, and the clean-clone run at commit 0692e9e took 2,631 s (44 minutes) on the shared machine, against the twenty aimed at (well inside the 180-minute limit). The reduced router's flow took 1,089 s and the tool on it 1,390 s, and that chain is the whole run.
+5. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI now runs its independent steps side by side. The clean-clone run at commit 8ed9014 took 1,843 s (31 minutes) on a machine that also ran a full-size probe, and the one at commit 0692e9e 2,631 s (44 minutes) on a more loaded one, against the twenty aimed at (well inside the 180-minute limit). The reduced router's chain is the whole run: its flow took 713 s and the tool on it 1,037 s, 649 of them in the Vt phase.
 6. Five unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use); `sram-s1-hold-slack`, because a kept batch's reroute lowers hold slack at SRAM output endpoints of the small block by 0.01 to 0.02 ps, which the batch rule allows as noise and the test does not; and three tests of `ports_pick_spec.test`, written apart from the code from the specification, which found two faults that are not fixed: the start step measures port budgets before the SDC's later commands (2.65 to 2.92 ps off a fresh load when the clock ports' transition comes after the budgets; the router's SDCs set it first), and a two-mode session cannot read a mode whose SDC names fewer clocks than another's.
 7. Screening is not yet fast per trial. All 3,640 full-size candidates were decided within the budget because the batch rules keep most moves out before their trial, but a trial still costs 260 to 380 ms on the reduced router, nearly all of it the timer's incremental update of the move's fan-out cone. A removal trial's undo also does not restore the merged nets' parasitics exactly (4.27 fF, 601.5 ohm, 19.95 fF became 3.63 fF, 618.4 ohm, 19.44 fF in one case), so later trials in the same screening see slightly different parasitics.
 8. Phase 1 saves little. The full router's kept round removed 51 hold cells, 3 input buffers and one placement buffer and downsized 8 cells, about 56 nW by the tool's ranking figure, because hold cells are already RVT (0.13% of the start's leakage). 569 moves were kept out of batches for reaching SRAM hold endpoints and 89 for lying on paths within the noise of their bound.

@@ -125,3 +125,7 @@ bar 4 area       PASS  standard-cell area 869.61 -> 868.41 um2 (-0.14%)
 ```
 
 The tool's one round kept 11 buffer removals, the first phase 1 moves kept on this block, and the Vt phase made 3,055 swaps. The tool counted 8,195.1 to 4,999.2 nW with sign-off's activity, against sign-off's 8,197.7 to 4,999.6 nW. Sign-off proved the result's netlist equal to the synthesized one. The tool took 1,338 s, 935 of them in the Vt phase.
+
+## Clean-clone CI run at commit 8ed9014
+
+The same run after the pick model's level-bounded arrival update, on 2026-12-22 from 20:16, on a machine that also ran a full-size Vt probe. It passed in 1,843 s: reduced flow 713 s, start sign-off 92 s, tool and result sign-off 1,037 s, unit tests 206 s beside them. The tool's Vt phase took 649 s (935 s at commit 0692e9e on a more loaded machine) and made 3,086 swaps after the same 11 removals. Sign-off measured 8,197.7 to 4,987.6 nW (39.16%), and every bar passed with the area 0.14% smaller.
