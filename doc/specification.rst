@@ -1091,4 +1091,5 @@ its three rounds with their evaluates. Each round's detailed route took 7 minute
 finished after 30 minutes. Steering asked the timer for the worst slack of the whole design after
 every swap that it took back, and stack samples of the process were all inside that query. The
 pick model now brings arrivals up to date only to the levels of the clock pins that it measures, which
-has not yet run at full size.
+did not yet make full-size steering fast: a probe then spent its time copying the model's tables in
+Tcl, which is the next cost to remove.

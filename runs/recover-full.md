@@ -35,7 +35,9 @@ The Vt phase found 26,677 candidates, swapped a first batch of 13,424 and found 
 #4  sta::Search::wnsTnsPreamble() ()
 ```
 
-The pick model asked for the worst slack of the whole design after every swap that steering took back, to bring the clock arrivals up to date, and that query walks every endpoint. On the reduced router a steering step took 0.44 s. The model now asks each remeasured clock pin's own arrival, which updates arrivals only to that pin's level (commit 8ed9014). That change has not run at full size. We stopped the run at 20:30, 63 minutes into the Vt phase, so that the clean-clone CI run of the change had the machine, and no result of this run exists.
+The pick model asked for the worst slack of the whole design after every swap that steering took back, to bring the clock arrivals up to date, and that query walks every endpoint. On the reduced router a steering step took 0.44 s. The model now asks each remeasured clock pin's own arrival, which updates arrivals only to that pin's level (commit 8ed9014). We stopped the run at 20:30, 63 minutes into the Vt phase, so that the clean-clone CI run of the change had the machine, and no result of this run exists.
+
+A Vt-only probe at commit 8ed9014 (`tool/recover_leakage -config tests/cases/router/recover.cfg -phases '2 3' -threads 4`, from 20:30) reached its first repair round after 242 s of the phase (1,223 endpoint and 304 limit failures) and had printed no steering line 17 minutes later. Four stack samples then showed no timer work, but Tcl copying dictionaries (`Tcl_DuplicateObj` under `Tcl_DictObjPutKeyList`): `update_pick_model` keeps the clock's table in a variable while it writes each remeasured latency into the model, so every write copies a table of several thousand registers. The probe was stopped without a result.
 
 ### Step times
 
