@@ -63,12 +63,12 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Release 1.0 is not made yet: `make release` exists but has not run from a clean checkout. The figures here come from the runs recorded in `runs/`: the second full-size start built at commit 6a4784b (`runs/router-start.md`), its noise run (`runs/router-noise.md`), the tool's three-round run on it at commit 4b5c227 (`runs/recover-full.md`), and clean-clone runs of `.ci/run` at commits 0692e9e and 8ed9014; the later one's tool and flow files are those of the README's commit.
+Release 1.0 is not made yet: `make release` exists but has not run from a clean checkout, and the full router has no judged result on its second start. The figures here come from the runs recorded in `runs/`: the second full-size start built at commit 6a4784b (`runs/router-start.md`), its noise run (`runs/router-noise.md`), the tool's three-round run on it at commit 4b5c227 (`runs/recover-full.md`), and clean-clone runs of `.ci/run` at commits 0692e9e and 8ed9014; the later one's tool and flow files are those of the README's commit.
 
 | Block | Start | Tool result, judged by sign-off in a fresh process |
 |---|---|---|
 | Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) | in the clean-clone CI run at commit 8ed9014, with one reroute round: leakage 39.16% below the start (8,197.7 to 4,987.6 nW), 11 buffers removed in phase 1 and 3,086 Vt swaps (39.01% at commit 0692e9e), no endpoint worse than allowed, no new limit violation or router marker, area 0.14% smaller, netlist proved equal |
-| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | phase 1 kept one round of 63 moves (51 hold cells removed) out of three; the Vt phase was still running when this README was written (item 1) |
+| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`) | no judged result: phase 1 kept one round of 63 moves (51 hold cells removed) out of three, and the Vt phase was stopped after an hour in steering (item 1). The last judged full-size result is the first start's, 21.49% with every bar met (commit 3b202cb) |
 
 Met: the start inside the requirements' slack window; phase 1 screening of every candidate on the full router (3,640 in 608 s) and kept moves on both blocks (63 on the full router, 51 of them hold cells); register swaps kept (360 on the reduced router in a hand run, 41.05% there by sign-off); the tool's leakage sums equal to sign-off's within 0.03% once given sign-off's workload activity. Open: the items below.
 
@@ -76,7 +76,7 @@ Met: the start inside the requirements' slack window; phase 1 screening of every
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. The full-size three-round run has no judged result yet. Its phase 1 finished (rounds of 101, 63 and 29 moves; the second passed and was kept), and its Vt phase had spent over half an hour in steering the port budgets' reference pick after its first repair round when this was written. Each steering step takes back one swap and then brings the pick model up to date, which asked the timer for the worst slack of the whole design (`sta::worst_slack_cmd`). Six stack samples of the stuck process, taken with gdb, were all inside that query, which walks every endpoint. The model now asks each remeasured clock pin's own arrival, which brings arrivals up to date only to that pin's level. The port budget tests give the same results with the change. A Vt-only probe of that commit on the full start (`-phases '2 3'`, 4 threads, stopped without a result) had again printed no steering line 17 minutes after its first repair round. Its stack samples were then in Tcl's dict copying: `update_pick_model` holds the clock's whole table in a variable while it writes each remeasured latency into it, so each write copies a table of several thousand registers. That is the next cost to remove, and full-size steering stays unproven. (`runs/recover-full.md`) The last full-size result judged by sign-off is therefore the first start's (21.49%, every bar met, Vt swaps only, commit 3b202cb).
+1. The full-size three-round run (commit 4b5c227) has no judged result. Its phase 1 finished (rounds of 101, 63 and 29 moves; the second passed and was kept), and its Vt phase spent an hour in steering the port budgets' reference pick after its first repair round, until we stopped it. Each steering step takes back one swap and then brings the pick model up to date, which asked the timer for the worst slack of the whole design (`sta::worst_slack_cmd`). Six stack samples of the stuck process, taken with gdb, were all inside that query, which walks every endpoint. The model now asks each remeasured clock pin's own arrival, which brings arrivals up to date only to that pin's level. The port budget tests give the same results with the change. A Vt-only probe of that commit on the full start (`-phases '2 3'`, 4 threads, stopped without a result) had again printed no steering line 17 minutes after its first repair round. Its stack samples were then in Tcl's dict copying: `update_pick_model` holds the clock's whole table in a variable while it writes each remeasured latency into it, so each write copies a table of several thousand registers. That is the next cost to remove, and full-size steering stays unproven (`runs/recover-full.md`). The last full-size result judged by sign-off is therefore the first start's (21.49%, every bar met, Vt swaps only, commit 3b202cb).
 2. The two-hour aim for a full pass is not met by the ECO route. Each full-size round's detailed route took 418 to 442 s, and the first round's repair of two new markers another 491 s, against the 682 s per route that three rounds in two hours leave. The router's pin access and its first two passes visit the whole die whatever the batch's size (passes 0 and 1 took about 150 s each for 29 to 101 moves), so route time does not follow batch size (`runs/recover-full.md`).
 3. Rounds fail on worst-slack losses that no bar would notice. The noise run measured no WNS shift in any view, because the rerouted start got better, so the batch rule allows a view's worst slack no loss at all. The full router's third round failed on func/fast setup WNS at 434.22 ps against 434.29 ps, and its first on the same and on bringup/slow setup by 0.01 ps. On the small test block the noise run rebuilt exactly the start's wires and measured zero in every view, so no batch can be kept there.
 4. Sign-off fails the full-size start on two checks that the tool carries over unchanged: 87, 65 and 80 pins over the 320 ps slew limit at SS, TT and FF after detailed routing, which the stock flow does not repair, and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`). Its whole run on the start (every check, no `--only`) also failed `record`, because `runs/signoff.csv` holds no row for the router, and `crossings`, on three FIFO pointer bits that the configuration then listed (a rerun of `crossings` alone passed). Every other check passed, the DRC and LVS decks included (DRC on 36 of the die's 180 windows, which is sign-off's sampling). The whole sign-off of the tool's result has not run, since the run has no result yet.
