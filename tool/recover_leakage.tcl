@@ -210,7 +210,7 @@ proc rl::driver::run {words} {
 
     # Earlier results in DIR would be mistaken for this run's
     file mkdir $out
-    foreach name {final.odb final.def final.v parasitics candidates.tsv summary.txt changes.tcl error.txt work} {
+    foreach name {final.odb final.def final.v parasitics candidates.tsv summary.txt changes.tcl error.txt logs work} {
         file delete -force [file join $out $name]
     }
 
@@ -281,6 +281,12 @@ proc rl::driver::run {words} {
         dict set figures steps [dict get $context steps]
         dict set figures total_seconds [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]]
         rl::report::write_summary [file join $out summary.txt] $figures
+    }
+    # Step logs and status files outlive the work folder
+    file mkdir [file join $out logs]
+    foreach path [glob -nocomplain -directory $work -type f */*.log */status.tcl steps.tsv] {
+        set name [string map {/ .} [string range $path [string length $work]+1 end]]
+        file copy -force $path [file join $out logs $name]
     }
     if {![dict get $options -keep_work]} {
         file delete -force $work

@@ -17,8 +17,11 @@ namespace eval rl::phase2 {
     variable hold_guard 0.5
     # Safety factor on the estimated delay added by a Vt step
     variable estimate_factor 1.5
-    # Seconds for the whole phase after which swaps undone in repair are not tried again
+    # Seconds from the phase's start that the one-at-a-time pass always gets. It runs on until the
+    # deadline that the Vt step sets from total_minutes, if that is later.
     variable budget_seconds 900
+    variable deadline 0
+    variable repair_minutes 5
     # Repair rounds that undo by worst path before whole fan-in cones are taken back
     variable path_rounds 8
     # Repair rounds after which every swap of a clocked cell is taken back
@@ -486,6 +489,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     variable batch_members
     variable estimate_factor
     variable budget_seconds
+    variable deadline
     variable batch_room
     rl::timing::set_electrical_start $electrical
     setup_margins $table
@@ -601,8 +605,10 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set batch_members {}
     set rl::phase2::snapshot [rl::load::port_snapshot]
     set picks [picks_now]
+    set until [expr {max($started + $budget_seconds, $deadline)}]
+    puts "vt: [llength $waiting] swaps to try one at a time, [expr {max(0, $until - [clock seconds])}] s left"
     foreach item $waiting {
-        if {[clock seconds] - $started > $budget_seconds} break
+        if {[clock seconds] > $until} break
         set name [lindex $item 0]
         set candidate [dict get $candidates $name]
         set variants [dict get $candidate variants]
@@ -627,6 +633,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
                 [expr {[clock seconds] - $started}] s"
         }
     }
+    puts "vt: $retried of [llength $waiting] tried one at a time, $recovered kept,\
+        [expr {[clock seconds] - $started}] s"
     lassign [repair $started] more again
     incr rounds $more
     incr undone $again
@@ -674,7 +682,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         }
     }
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
-        kept $kept repair_rounds $rounds undone $undone retried $retried recovered $recovered untried $untried \
+        kept $kept repair_rounds $rounds undone $undone waiting [llength $waiting] retried $retried \
+        recovered $recovered untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \
         picks_changed $rl::phase2::picks_changed steering_undone $rl::phase2::steering_undone \
         fallbacks $rl::phase2::fallbacks clocked_taken_back $rl::phase2::clocked_taken_back clocked_kept $clocked_kept \

@@ -8,6 +8,15 @@ rl::step::run {
     rl::config::read [rl::step::folder RL_CONFIG]
     set start [file join $work start]
 
+    # The one-at-a-time swaps may use what is left of total_minutes after the final step and a
+    # last repair round
+    set elapsed 0.0
+    foreach step [rl::phase1::read_steps [file join $work steps.tsv]] {
+        set elapsed [expr {$elapsed + [lindex $step 1]}]
+    }
+    set rl::phase2::deadline [expr {[clock seconds] + round(60.0 * [rl::config::get total_minutes] - $elapsed \
+        - 60.0 * ($rl::phase1::final_minutes + $rl::phase2::repair_minutes))}]
+
     # Kept database, timed without the typical scene, which only leakage needs
     set started [clock milliseconds]
     rl::load::design [rl::judge::database $in]
