@@ -44,6 +44,7 @@ namespace eval rl::phase2 {
     variable model_seconds 0.0
     variable verify_seconds 0.0
     variable steering_seconds 0.0
+    variable pin_clocks {}
 }
 
 proc rl::phase2::sta_instance {name} {
@@ -105,10 +106,12 @@ proc rl::phase2::cone {name} {
         $iterator finish
     }
     set clocked {}
+    is_clocked $name
+    set clock_nets [dict get $rl::phase2::clock_inputs $name]
     foreach pin [pins_of $inst input] {
         set net [$pin net]
         if {$net eq "NULL"} continue
-        if {[llength [get_property $pin clocks]]} {
+        if {[get_full_name $net] in $clock_nets} {
             foreach endpoint [clock_cone $net] {
                 dict set clocked $endpoint 1
             }
@@ -142,6 +145,28 @@ proc rl::phase2::cone {name} {
     return $result
 }
 
+# Whether a pin carries a clock, which no swap changes. Asked after a swap, the timer first searches
+# every arrival again, which takes minutes at full size, so the answers are gathered before any swap.
+proc rl::phase2::carries_clock {pin} {
+    variable pin_clocks
+    set key [get_full_name $pin]
+    if {![dict exists $pin_clocks $key]} {
+        dict set pin_clocks $key [expr {[llength [get_property $pin clocks]] > 0}]
+    }
+    return [dict get $pin_clocks $key]
+}
+
+proc rl::phase2::gather_clock_pins {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![rl::load::has_signal_pins [$inst getMaster]]} continue
+        set sta [sta_instance [rl::load::plain [$inst getName]]]
+        if {$sta eq "NULL" || $sta eq ""} continue
+        foreach pin [concat [pins_of $sta input] [pins_of $sta output]] {
+            carries_clock $pin
+        }
+    }
+}
+
 # A clocked cell has an input that carries a clock, a register's clock pin or a clock used as data.
 # The nets of all such inputs are kept, because a swap changes the load there and so moves the clock
 # of every register on them.
@@ -152,7 +177,7 @@ proc rl::phase2::is_clocked {name} {
         set nets {}
         foreach pin [pins_of [sta_instance $name] input] {
             set net [$pin net]
-            if {$net ne "NULL" && [llength [get_property $pin clocks]]} {
+            if {$net ne "NULL" && [carries_clock $pin]} {
                 lappend nets [get_full_name $net]
             }
         }
@@ -182,7 +207,7 @@ proc rl::phase2::clock_cone {net} {
             set onward 0
             foreach output [pins_of $inst output] {
                 set next [$output net]
-                if {$next ne "NULL" && [llength [get_property $output clocks]]} {
+                if {$next ne "NULL" && [carries_clock $output]} {
                     set onward 1
                     if {![dict exists $seen [get_full_name $next]]} {
                         dict set seen [get_full_name $next] 1
@@ -503,6 +528,8 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         }
     }
 
+    gather_clock_pins
+
     # Candidates: variants, estimated delay cost and priority
     set block [ord::get_db_block]
     set candidates {}
@@ -592,7 +619,9 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     setup_margins [rl::timing::table]
 
     # One at a time, cheapest first, within the budget. A swap that steering took back is tried again
-    # here, because a trial is judged with the budget that it causes itself.
+    # here, because a trial is judged with the budget that it causes itself. Clocked cells come last:
+    # a trial of one moves the clock of every register on its net and retimes all that they launch,
+    # which at full size costs far more than a trial of a data cell.
     set retried 0
     set recovered 0
     set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
@@ -602,6 +631,16 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             && [dict get $candidate verdict reason] eq "port_reference"} continue
         list $name [dict get $candidate priority]
     }]]
+    set data_cells {}
+    set clocked_cells {}
+    foreach item $waiting {
+        if {[is_clocked [lindex $item 0]]} {
+            lappend clocked_cells $item
+        } else {
+            lappend data_cells $item
+        }
+    }
+    set waiting [concat $data_cells $clocked_cells]
     set batch_members {}
     set rl::phase2::snapshot [rl::load::port_snapshot]
     set picks [picks_now]
@@ -1423,7 +1462,7 @@ proc rl::phase2::is_register {inst} {
     }
     set clocked 0
     foreach input [pins_of $inst input] {
-        if {[llength [get_property $input clocks]]} {
+        if {[carries_clock $input]} {
             set clocked 1
             break
         }
@@ -1431,7 +1470,7 @@ proc rl::phase2::is_register {inst} {
     set carries 0
     if {$clocked} {
         foreach output [pins_of $inst output] {
-            if {[llength [get_property $output clocks]]} {
+            if {[carries_clock $output]} {
                 set carries 1
                 break
             }
@@ -1449,7 +1488,7 @@ proc rl::phase2::clock_nets {inst} {
     }
     set nets {}
     foreach input [pins_of $inst input] {
-        if {[llength [get_property $input clocks]]} {
+        if {[carries_clock $input]} {
             lappend nets [$input net]
         }
     }
@@ -1507,7 +1546,7 @@ proc rl::phase2::blame_limit {failure} {
                 set other [$iterator next]
                 if {![$other is_driver] || [$other is_top_level_port]} continue
                 foreach input [pins_of [$other instance] input] {
-                    if {![llength [get_property $input clocks]]} {
+                    if {![carries_clock $input]} {
                         lappend upstream [$input net]
                     }
                 }
@@ -1533,7 +1572,7 @@ proc rl::phase2::limit_cone {pin changed} {
             dict set nets [get_full_name $net] $net
         }
         if {![$other is_top_level_port] && [get_property $other direction] eq "input"
-            && [llength [get_property $other clocks]]} {
+            && [carries_clock $other]} {
             lappend queue $other
         }
     }
@@ -1551,7 +1590,7 @@ proc rl::phase2::limit_cone {pin changed} {
             set other [$iterator next]
             if {![$other is_driver] || [$other is_top_level_port]} continue
             foreach input [pins_of [$other instance] input] {
-                if {[llength [get_property $input clocks]]} {
+                if {[carries_clock $input]} {
                     lappend queue $input
                 }
             }
