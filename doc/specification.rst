@@ -119,6 +119,21 @@ blamed on every swap on the nets of its whole fan-in cone, clock network and sib
 because the slew can also come through a register's clock pin or from further upstream. The full
 router start has 103 slew violations, and there a violating pin must not get worse either.
 
+After the batches, every candidate that is not at its least leaky variant is tried once more on its
+own, in order of priority, the data cells first and the clocked cells after them, and a swap that
+repair undid comes back one variant at a time. A clocked trial moves the clock of every register on
+its net, so the timer retimes all that they launch, which at full size costs far more than a data
+cell's trial. Whether a pin carries a clock is asked once for every pin before the first swap,
+because no swap changes it and, asked after one, OpenSTA first searches every arrival again. In the
+first full-size probe of this pass that search took over 15 minutes for its first trial. This pass
+runs until the time so far reaches ``total_minutes`` less the final step's 7 minutes and 5 minutes
+for its closing repair round, and never stops earlier than 15 minutes after the phase began. A
+candidate still waiting then keeps the verdict of its batch. On the full router the batches alone
+take about 15 minutes, so with the 15 minutes from the phase's start that the pass had at first, it
+never ran there (``retried 0``). The log's line
+``vt: N swaps to try one at a time, S s left`` gives the budget, and the Vt step's ``status.tcl`` counts
+``waiting``, ``retried`` and ``recovered``.
+
 Invocation
 ----------
 

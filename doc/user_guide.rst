@@ -221,8 +221,8 @@ noise file then serves both (see `Noise file`_).
      - 10
      - above 0
    * - ``total_minutes``
-     - the run time that phase 1 plans against: a reroute round starts only if it, the Vt phase and
-       the final step still fit
+     - the run time that the tool plans against: a reroute round starts only if it, the Vt phase and
+       the final step still fit, and the Vt phase's one-at-a-time swaps use what is left
      - 120
      - above 0
    * - ``reroute_halo``
@@ -519,7 +519,9 @@ and its exit code as each step ends. Each step writes its OpenROAD output to ``w
 ``work/start/start.log``, then ``evaluate.log``, ``route.log``, ``extract.log`` and ``judge.log`` in
 ``work/round1`` and on, ``work/vt/vt.log`` and ``work/final/final.log``. The evaluate step prints how many
 candidates it found and screened, and the vt step prints each batch and repair round, so ``tail -f`` on
-the newest log shows where a step stands. A step's ``status.tcl`` appears when it ends.
+the newest log shows where a step stands. A step's ``status.tcl`` appears when it ends. At the end of a
+run, every step's log and ``status.tcl`` and ``steps.tsv`` are copied to ``DIR/logs`` as
+``FOLDER.NAME`` (``round1.route.log``, ``vt.status.tcl``), so they outlive the work folder.
 
 A finished run leaves these files in ``DIR``:
 
@@ -539,6 +541,8 @@ A finished run leaves these files in ``DIR``:
      - every candidate with its move, outcome and reason
    * - ``summary.txt``
      - the before-and-after figures and the time of every step
+   * - ``logs/``
+     - every step's log and ``status.tcl``, and ``steps.tsv``
 
 The tool's own phase 3 check is not the release judgement. The result is signed off in a fresh process
 and compared with the start's sign-off run, with the noise file as the only tolerance (specification,

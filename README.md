@@ -18,6 +18,7 @@ The block configuration is a Tcl file of `set` commands: the routed database and
 | `parasitics/CORNER.spef` | the last extraction |
 | `candidates.tsv` | every candidate with its move, outcome and reason, and the view and slack that decided |
 | `summary.txt` | leakage, area, WNS and TNS per view, limit violations, router DRC count, rounds, back-outs and step times |
+| `logs/` | each step's log and status file |
 
 Bad or unsupported input stops the run with one message and exit code 2 before anything is written.
 
