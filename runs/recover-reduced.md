@@ -129,3 +129,14 @@ The tool's one round kept 11 buffer removals, the first phase 1 moves kept on th
 ## Clean-clone CI run at commit 8ed9014
 
 The same run after the pick model's level-bounded arrival update, on 2026-12-22 from 20:16, on a machine that also ran a full-size Vt probe. It passed in 1,843 s: reduced flow 713 s, start sign-off 92 s, tool and result sign-off 1,037 s, unit tests 206 s beside them. The tool's Vt phase took 649 s (935 s at commit 0692e9e on a more loaded machine) and made 3,086 swaps after the same 11 removals. Sign-off measured 8,197.7 to 4,987.6 nW (39.16%), and every bar passed with the area 0.14% smaller.
+
+## Clean-clone CI run at commit 2f8d02e
+
+The first CI run with the Vt phase's one-at-a-time pass on its own time budget, and with data cells tried before clocked ones, on 2026-12-23 from 04:36. The run was started at `nice 15` on a machine whose release run was in its full-size Vt phase. It passed in 1,535 s: reduced flow 694 s, start sign-off 71 s, tool and result sign-off 769 s, unit tests 217 s beside them (209 passed, the 5 listed misses failed). The tool took 727 s with one reroute round, which kept no move. Its Vt phase took 454 s and tried all 1,770 candidates that the batches had left one at a time, keeping 1,018 of them, so it made 3,206 swaps, 371 of them on clocked cells.
+
+```
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 4558.7470 nW, 44.39% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
+```
