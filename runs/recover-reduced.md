@@ -132,7 +132,7 @@ The same run after the pick model's level-bounded arrival update, on 2026-12-22 
 
 ## Clean-clone CI run at commit 2f8d02e
 
-The first CI run with the Vt phase's one-at-a-time pass on its own time budget, and with data cells tried before clocked ones, on 2026-12-23 from 04:36. The run was started at `nice 15` on a machine whose release run was in its full-size Vt phase. It passed in 1,535 s: reduced flow 694 s, start sign-off 71 s, tool and result sign-off 769 s, unit tests 217 s beside them (209 passed, the 5 listed misses failed). The tool took 727 s with one reroute round, which kept no move. Its Vt phase took 454 s and tried all 1,770 candidates that the batches had left one at a time, keeping 1,018 of them, so it made 3,206 swaps, 371 of them on clocked cells.
+The first CI run with the Vt phase's one-at-a-time pass on its own time budget, and with data cells tried before clocked ones, on 2026-12-23 from 04:36. The run was started at `nice 15` on a machine whose release run was in its full-size Vt phase. It passed in 1,535 s: reduced flow 694 s, start sign-off 71 s, tool and result sign-off 769 s, unit tests 217 s beside them (209 passed, the 5 listed misses failed). The tool took 727 s with one reroute round, whose one move was backed out. Its Vt phase took 454 s and tried all 1,770 candidates that the batches had left one at a time, keeping 1,018 of them, so it made 3,206 swaps, 371 of them on clocked cells.
 
 ```
 bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 4558.7470 nW, 44.39% below the start (at least 15%), ...
