@@ -627,8 +627,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
         set candidate [dict get $candidates $name]
         if {[dict get $candidate level] == 0} continue
-        if {$rl::phase2::clocked_taken_back && [dict get $candidate verdict] ne {}
-            && [dict get $candidate verdict reason] eq "port_reference"} continue
+        if {$rl::phase2::clocked_taken_back && [is_clocked $name]} continue
         list $name [dict get $candidate priority]
     }]]
     set data_cells {}
@@ -647,7 +646,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set until [expr {max($started + $budget_seconds, $deadline)}]
     puts "vt: [llength $waiting] swaps to try one at a time, [expr {max(0, $until - [clock seconds])}] s left"
     foreach item $waiting {
-        if {[clock seconds] > $until} break
+        if {[clock seconds] >= $until} break
         set name [lindex $item 0]
         set candidate [dict get $candidates $name]
         set variants [dict get $candidate variants]
