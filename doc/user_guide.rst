@@ -520,7 +520,7 @@ and its exit code as each step ends. Each step writes its OpenROAD output to ``w
 ``work/round1`` and on, ``work/vt/vt.log`` and ``work/final/final.log``. The evaluate step prints how many
 candidates it found and screened, and the vt step prints each batch and repair round, so ``tail -f`` on
 the newest log shows where a step stands. A step's ``status.tcl`` appears when it ends. At the end of a
-run, every step's log and ``status.tcl`` and ``steps.tsv`` are copied to ``DIR/logs`` as
+run, every step's log, ``status.tcl``, result file and verdict and ``steps.tsv`` are copied to ``DIR/logs`` as
 ``FOLDER.NAME`` (``round1.route.log``, ``vt.status.tcl``), so they outlive the work folder.
 
 A finished run leaves these files in ``DIR``:

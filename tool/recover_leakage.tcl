@@ -284,7 +284,8 @@ proc rl::driver::run {words} {
     }
     # Step logs and status files outlive the work folder
     file mkdir [file join $out logs]
-    foreach path [glob -nocomplain -directory $work -type f */*.log */status.tcl steps.tsv] {
+    foreach path [glob -nocomplain -directory $work -type f */*.log */status.tcl */*_result.tcl */verdict.tcl \
+            steps.tsv] {
         set name [string map {/ .} [string range $path [string length $work]+1 end]]
         file copy -force $path [file join $out logs $name]
     }
