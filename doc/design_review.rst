@@ -4,7 +4,7 @@ Design review
 The architecture of ``recover_leakage`` was reviewed before any design work by working concrete
 inputs through it, and each fault that could be shown was fixed in the plan. A second review of the
 fixed plan found four more cases (S1 to S4), and a run of the tool found one more (P1), which was
-fixed the same way. Full-size runs then showed eight faults (F1 to F8). The changed plans for the
+fixed the same way. Full-size runs then showed nine faults (F1 to F9). The changed plans for the
 ECO route, batch choice and port budgets were reviewed by working concrete cases through them before
 their code was written, and the faults that the reviews could show are rows B1 to B7, Q1 to Q4 and
 E1 to E7. Each row gives the failing case, its severity, the fix
@@ -281,7 +281,24 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        because the bars judge individual endpoints only by their sign.
      - ``resolution.test``, written apart from the code from the specification. In the release run's
        third attempt (commit 4158859) bar 2 passed, but the cut fell to 14.68%, under bar 1
-       (``runs/release.md``).
+       (``runs/release.md``). The 18 unexplained losses were most likely below OpenSTA's own
+       resolution: its times are single-precision floats, whose spacing near 1 ns is 0.00011 ps,
+       more than the 0.00005 ps checked, so a swap anywhere upstream can move a slack by one step.
+       This was worked out, not measured.
+   * - F9
+     - The Vt phase's one-at-a-time pass, which tries again every swap that batch repair undid, had
+       900 s from the phase's start. On the full router the batches alone took that long, so it never
+       ran (``retried 0`` in the Vt-only probe) and 18,262 candidates kept their batch verdicts. Once it
+       ran, its first trial took over 15 minutes, because a pin's clocks asked after a swap make
+       OpenSTA search every arrival again.
+     - serious
+     - The pass runs until the time left in ``total_minutes``, less the final step and a closing
+       repair round. Which pins carry a clock is gathered before the first swap, and data cells are
+       tried before clocked ones.
+     - ``vt_pass.test``, written apart from the code from the specification, which found two more
+       faults (the stop a second late, clocked cells tried after the last resort), both fixed. Release
+       run's fourth attempt (commits 6966070 and 9b1892b): 7,303 trials, 4,217 kept, all four bars
+       met at 27.97% (``runs/release.md``).
    * - B1
      - The estimate-margin rule protected only endpoints above the floor. An endpoint at 3.00 ps
        with a bound of 1.55 ps could be estimated unchanged and come out 1.74 ps lower.

@@ -66,10 +66,46 @@ bar 4 area       PASS  standard-cell area 5430.79 -> 5426.62 um2 (-0.08%)
 
 Holding the WNS-near endpoints to the fine resolution cost 245 Vt swaps against the first attempt, and the cut fell from 15.68% to 14.68%. The session ended before a fourth attempt, so the whole sign-off of a full-size result (`release-full-signoff`) has not run and `runs/signoff.csv` was not written.
 
-| Step (s) | Attempt 1 | Attempt 3 |
+| Step (s) | Attempt 1 | Attempt 3 | Attempt 4 |
+|---|---|---|---|
+| start | 223 | 230 | 257 |
+| rounds 1, 2, 3 with their evaluates | 749, 711, 732 | 761, 769, 658 | 935, 793, 730 |
+| Vt phase | 1,167 | 1,015 | 3,800 |
+| final | 219 | 213 | 226 |
+| whole tool pass | 3,801 | 3,646 | 6,741 |
+
+## Fourth attempt, commits 6966070 and 9b1892b
+
+The tool's step logs had gone with its work folder, so the third attempt's Vt phase could not be read. A Vt-only probe on the same start (`retried 0` in its `status.tcl`) showed the cause of the low cut: the batches used up the phase's 900 s, and the one-at-a-time pass, which tries again every swap that the batches' repair undid, never ran. At full size 18,262 candidates waited for it, 13,572 of them rejected on a batch verdict alone. The pass now runs until the time left in `total_minutes` (commit 6966070), and every step's log is kept in `DIR/logs`.
+
+`make release NUM_CORES=12 REDUCED_CORES=3` from 03:51 on 2026-12-23 at commit 6966070. A second probe of the pass, begun beside it, spent over 15 minutes in the first trial: the trial's cone asked which pins carry a clock, and after a swap OpenSTA answers that only after searching every arrival again. Commit 9b1892b gathers those answers before the first swap and tries data cells before clocked ones. It changes only `tool/lib/phase2.tcl`, which no step before the Vt phase calls, and the release checkout was fast-forwarded to it during the third reroute round, so the Vt and final steps ran at 9b1892b and the earlier steps at 6966070.
+
+The reduced chain, already past its Vt step at 6966070, passed every bar with 43.73% by sign-off. The full router's three rounds kept 56 moves again, and the Vt phase's pass tried 7,303 of its 18,262 candidates one at a time in 2,750 s and kept 4,217. The tool took 6,741 s, inside the two-hour aim, and sign-off met all four bars:
+
+```
+bar 1 leakage    PASS  standard-cell leakage 68319.8280 -> 49207.4737 nW, 27.97% below the start (at least 15%), macros 1546799.9037 -> 1546799.9037 nW left out, from sign-off's power table at corner TT
+bar 2 timing     PASS  8 views and analyses, 64640 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 464 -> 416, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 5430.79 -> 5426.62 um2 (-0.08%)
+```
+
+| Flavour | Cells, start | Leakage at start (nW) | Cells, result | Leakage in result (nW) |
+|---|---|---|---|---|
+| LVT | 27,926 | 51,716.8 | 15,905 | 39,268.0 |
+| RVT | 8,285 | 867.4 | 20,655 | 2,233.2 |
+| SLVT | 864 | 15,735.6 | 462 | 7,706.3 |
+| total | 37,075 | 68,319.8 | 37,022 | 49,207.5 |
+
+(sign-off's typical-corner power table, by `scripts/flow/leakage_summary.tcl`)
+
+| Phase and move | Kept | Left, by reason |
 |---|---|---|
-| start | 223 | 230 |
-| rounds 1, 2, 3 with their evaluates | 749, 711, 732 | 761, 769, 658 |
-| Vt phase | 1,167 | 1,015 |
-| final | 219 | 213 |
-| whole tool pass | 3,801 | 3,646 |
+| 1, removal | 53 (49 hold cells, 4 input buffers) | 1,227 `batch_margin`, 522 `sram_path`, 117 `timing`, 13 `round_limit` |
+| 1, downsizing | 3 | 681 `batch_margin`, 47 `sram_path`, 1 `timing` |
+| 2, Vt swap | 12,666 (12,264 LVT to RVT, 155 SLVT to RVT, 247 SLVT to LVT), 410 of them on clocked cells | 9,497 `timing`, 3,986 `port_reference`, 420 `sram_path`, 120 `electrical` |
+
+By `candidates.tsv`'s own figures (a lone cell at pin duties of 0.5), the Vt swaps saved 14,449.6 nW and phase 1 8.4 nW, and the 410 clocked swaps 1,822.2 nW (`clocked_saving_nw`). The Vt phase's batches and repair took 901 s, with 31 repair rounds, 3,986 swaps taken back by steering and no fallback or last resort. Three picks changed for good, each raising its hold budget (bringup/fast by 0.0264 ps). 10,959 candidates were still waiting when the pass stopped, and they keep their batch verdicts.
+
+The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
+
+![release result placement](release-placement.png)
