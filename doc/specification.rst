@@ -1138,3 +1138,9 @@ reduced router's chain running beside it, ``runs/release.md``) took 63 minutes f
 3.7 for the start step, 12.5, 11.9 and 12.2 for its three rounds with their evaluates (each detailed
 route 7.5 to 8.1 minutes, for 48, 7 and 1 moves), 19.4 for the Vt phase and 3.7 for the final step.
 That is inside the two-hour aim, though each round's route still costs the same whatever its size.
+
+Since the one-at-a-time pass gets what is left of ``total_minutes``, the Vt phase takes up the rest
+of the two hours. In the release run's fourth attempt (``runs/release.md``) the whole pass took
+112 minutes: 4.3 for the start step, 15.6, 13.2 and 12.2 for the rounds, 63.3 for the Vt phase
+(1.5 to load, 15 for the batches and their repair, 46 for 7,303 trials one at a time, the first
+hundreds at about 0.8 s each and the later ones at 0.3 to 0.5 s) and 3.8 for the final step.

@@ -576,9 +576,9 @@ Cost
 ~~~~
 
 The table gives the time of every step in two recorded runs, each on a machine shared with other runs.
-The full router (37,074 cells) ran end to end at commit 3b202cb with one reroute round and 15 threads
-(``make router-recover ROUTER_ROUNDS=1 RECOVER_FLAGS=-keep_work NUM_CORES=15``,
-``runs/recover-full.md``). The reduced router ran at commit 97e2ebc with ``-rounds 1 -threads 6``
+The full router (37,075 cells) ran with its default three reroute rounds and 12 threads in the
+release run's fourth attempt (``runs/release.md``), beside the reduced router's chain. The reduced
+router ran with ``-rounds 1 -threads 10`` in the clean-clone CI run at commit 2f8d02e
 (``runs/recover-reduced.md``).
 
 .. list-table::
@@ -589,40 +589,42 @@ The full router (37,074 cells) ran end to end at commit 3b202cb with one reroute
      - Full router (s)
      - Reduced router (s)
    * - start: load, checks, own extraction, every scene timed
-     - 580
-     - 140
-   * - evaluate: reload, candidates, screening, batch choice
-     - 919
-     - 204
-   * - route
-     - 1,507
-     - 491
-   * - extract
-     - 24
-     - 2
-   * - judge
-     - 216
-     - 76
+     - 257
+     - 59
+   * - evaluate: reload, candidates, screening, batch choice, per round
+     - 159, 150, 143
+     - 38
+   * - route, per round
+     - 610, 507, 474
+     - 103
+   * - extract, per round
+     - 14, 13, 11
+     - 1
+   * - judge, per round
+     - 152, 123, 101
+     - 28
    * - vt
-     - 1,362
-     - 972
+     - 3,800
+     - 454
    * - final
-     - 441
-     - 142
+     - 226
+     - 43
    * - total
-     - 5,050
-     - 2,027
+     - 6,741
+     - 727
 
-In the full-size run, evaluate spent 233 s loading, 25 s finding 3,638 candidate moves, 627 s
-screening and 59 s choosing the batch, and route spent 1,330 s in detailed routing of 27 moves and 159 s
-in its DRC check. A screening trial there takes about 2 s, so the 10-minute budget timed 306 moves and
-left 3,219 as ``screening_budget``. Three rounds at the same rate would take about 152 minutes, over
-the two-hour aim (specification, section Run time). The Vt phase tries the candidates that its
-batches left one at a time only within 15 minutes of its start, so its result varies with the
-machine's load. On the reduced router the cut measured by sign-off moved between 25.2% and 27.2% over
-the runs recorded in ``runs/recover-reduced.md``.
+A round's route costs about the same whatever the batch's size (48, 7 and 1 moves in the full
+router's three rounds), because the router's pin access and first passes visit the whole die. The
+Vt phase's one-at-a-time pass runs until the time left in ``total_minutes``, so on a large block the
+Vt phase takes up the rest of that time and the whole pass ends near it. Its result therefore
+follows the machine's speed and load: at full size the pass tried 7,303 of 18,262 waiting swaps in
+its 46 minutes and kept 4,217. A smaller block's pass can end early, when every waiting swap has
+been tried (all 1,770 on the reduced router). Raise ``total_minutes`` to give the pass more time.
 
-No recorded run has measured the tool's memory.
+The tool's start step and each route step peak at about 36 GB on the full router, while the router
+checks the whole die for DRC, and the Vt step at about 3 GB (the machine's memory during the release run's
+attempts, sampled every 30 s). Two full-size runs at once do not fit in 47 GB.
+
 
 Reading the results
 -------------------
@@ -789,8 +791,11 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
    * - rejected
      - ``timing``
      - an endpoint would fall below its reference slack, or one that met at the start would fail. In
-       phase 2 also a candidate left for want of slack through it before any trial.
-     - nothing directly. An endpoint may fall only to the floor, which lies ``estimate_error`` plus the
+       phase 2 also a candidate left for want of slack through it before any trial, and one whose
+       batch swap repair undid and which the one-at-a-time pass did not reach before its time ran
+       out. Its view and slack are then the batch's.
+     - nothing directly, though a larger ``total_minutes`` lets the one-at-a-time pass reach more
+       of the waiting swaps. An endpoint may fall only to the floor, which lies ``estimate_error`` plus the
        endpoint noise above the start's worst slack, so an ``estimate_error`` larger than measured
        costs moves.
    * - rejected

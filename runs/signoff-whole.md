@@ -1,4 +1,4 @@
-# Whole sign-off of the router starts
+# Whole sign-off of the router starts and the release result
 
 Sign-off 1.6d with every check (no `--only`), in a fresh process. Routine runs use `--only timing,layout`, so the function and logic checks and the DRC and LVS decks had not run on the router before.
 
@@ -13,7 +13,7 @@ ERROR record       0 of 1 items passed
         error run: runs/signoff.csv has no row for router-reduced: run once with --record, and commit it
 ```
 
-The FIFO crossings were then listed in the sign-off configuration (the Gray pointers as synchronizers, the FIFO words as qualified by them), and `--only crossings` passed, 7 of 7. `record` stays failing: the project keeps no `runs/signoff.csv`, and one row per configuration would not serve both a start and a tool result judged with the same configuration.
+The FIFO crossings were then listed in the sign-off configuration (the Gray pointers as synchronizers, the FIFO words as qualified by them), and `--only crossings` passed, 7 of 7. `record` failed there because the project kept no `runs/signoff.csv`. Runs are now named by layout (`router-reduced-start`, `router-reduced-result`), and the file holds rows for the full router only, so a whole run of the reduced router would still fail `record`.
 
 ## Full start
 
@@ -26,6 +26,19 @@ fail synchroniser/u_ni.u_eject_fifo.rd_binary[2]: ... matches no crossing that a
 
 The full block's FIFO pointers are one bit wider, so its configuration now names bit 3, and `--only crossings` then passed, 7 of 7.
 
-## Not run
+## Full start and tool result in the release run
 
-The whole sign-off of a tool result on the full router has not run, because the three-round run has no result yet (`runs/recover-full.md`). `scripts/flow/signoff_diff.tcl` compares two whole runs check by check and the DRC markers rule by rule, and was seen to fail on a result with one extra M1.S.2 marker.
+`make release-full-signoff` in the release run's fourth attempt (`runs/release.md`): `signoff run signoff/router.toml -j 12 --record` on the start and on the tool's result, whose GDS `scripts/flow/stream_gds.sh` streamed from `final.def` as the flow streams the start's. The two runs took 788 s together, and `--record` wrote both rows of `runs/signoff.csv` (`router-start`, `router-result`). Each passed 24 checks, crossings, DRC and LVS among them, and `record` was not applicable because the runs were recording. Both failed the same two checks, which are the start's own misses:
+
+| Check | Start | Result |
+|---|---|---|
+| clocks, port skew of core_clk in bringup at SS | 85.814 ps (at most 65) | 85.811 ps |
+| electrical, pins over the 320 ps slew limit at SS, TT, FF in each mode | 87, 65, 80 | 81, 53, 74 |
+
+`scripts/flow/signoff_diff.tcl` found the DRC deck's markers equal rule by rule (16 rules, from 1 marker of M1.S.4-5 to 4,082 of V4.M5.AUX.2, all in rules that stock blocks break too), so the tool added no DRC marker. LVS passed on both, with the caveat that sign-off prints: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted.
+
+```
+result clocks fail port_skew/bringup/SS/core_clk: 0.085811 ns (at most 0.065), u_ni.u_inject_buffer.queue_count[1]$_DFF_PN0_/CLK at 0.2062, mean 0.292; 23 of 4395 port registers over
+result electrical fail slew/func/SS: 81 pins over; worst _44593_/A1 0.3499 ns (at most 0.32), _44595_/A1 0.3498 ns (at most 0.32)
+verdict: start FAIL, result FAIL
+```
