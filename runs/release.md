@@ -66,13 +66,13 @@ bar 4 area       PASS  standard-cell area 5430.79 -> 5426.62 um2 (-0.08%)
 
 Holding the WNS-near endpoints to the fine resolution cost 245 Vt swaps against the first attempt, and the cut fell from 15.68% to 14.68%. The session ended before a fourth attempt, so the whole sign-off of a full-size result (`release-full-signoff`) has not run and `runs/signoff.csv` was not written.
 
-| Step (s) | Attempt 1 | Attempt 3 | Attempt 4 |
-|---|---|---|---|
-| start | 223 | 230 | 257 |
-| rounds 1, 2, 3 with their evaluates | 749, 711, 732 | 761, 769, 658 | 935, 793, 730 |
-| Vt phase | 1,167 | 1,015 | 3,800 |
-| final | 219 | 213 | 226 |
-| whole tool pass | 3,801 | 3,646 | 6,741 |
+| Step (s) | Attempt 1 | Attempt 3 | Attempt 4 | Attempt 5 |
+|---|---|---|---|---|
+| start | 223 | 230 | 257 | 270 |
+| rounds 1, 2, 3 with their evaluates | 749, 711, 732 | 761, 769, 658 | 935, 793, 730 | 907, 704, 720 |
+| Vt phase | 1,167 | 1,015 | 3,800 | 3,911 |
+| final | 219 | 213 | 226 | 198 |
+| whole tool pass | 3,801 | 3,646 | 6,741 | 6,711 |
 
 ## Fourth attempt, commits 6966070 and 9b1892b
 
@@ -105,6 +105,50 @@ bar 4 area       PASS  standard-cell area 5430.79 -> 5426.62 um2 (-0.08%)
 | 2, Vt swap | 12,666 (12,264 LVT to RVT, 155 SLVT to RVT, 247 SLVT to LVT), 410 of them on clocked cells | 9,497 `timing`, 3,986 `port_reference`, 420 `sram_path`, 120 `electrical` |
 
 By `candidates.tsv`'s own figures (a lone cell at pin duties of 0.5), the Vt swaps saved 14,449.6 nW and phase 1 8.4 nW, and the 410 clocked swaps 1,822.2 nW (`clocked_saving_nw`). The Vt phase's batches and repair took 901 s, with 31 repair rounds, 3,986 swaps taken back by steering and no fallback or last resort. Three picks changed for good, each raising its hold budget (bringup/fast by 0.0264 ps). 10,959 candidates were still waiting when the pass stopped, and they keep their batch verdicts.
+
+## Fifth attempt, the release at commit 1f5ce3b
+
+The fourth attempt did not stand at one commit, so the release ran again with no change during the run. Since the fourth attempt, the one-at-a-time pass stops at its limit's second, not after it, and tries no clocked cell after the last resort (both found by `vt_pass.test`), and the rounds' route and judge results are kept in `DIR/logs`. `make release NUM_CORES=12 REDUCED_CORES=3` ran from 06:04 on 2026-12-23 at commit 1f5ce3b, in the same checkout, whose start, sign-off and noise steps were current by their content stamps. Both blocks met all four bars:
+
+```
+full router
+bar 1 leakage    PASS  standard-cell leakage 68319.8280 -> 49301.1125 nW, 27.84% below the start (at least 15%), macros 1546799.9037 -> 1546799.9037 nW left out, from sign-off's power table at corner TT
+bar 2 timing     PASS  8 views and analyses, 64640 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 464 -> 416, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 5430.79 -> 5426.62 um2 (-0.08%)
+reduced router
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 4558.6781 nW, 44.39% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 869.54 um2 (-0.01%)
+```
+
+The full router's tool pass took 6,711 s. Its three rounds kept the same 56 moves as every attempt, and the Vt phase's batches took 1,055 s, leaving 2,704 s for the pass, which tried 7,079 of the 18,262 waiting swaps and kept 4,084. It made 12,533 Vt swaps (12,131 LVT to RVT, 155 SLVT to RVT, 247 SLVT to LVT), 410 of them on clocked cells (1,822.2 nW by the tool's figures), with the same 3,986 swaps taken back by steering, no fallback and no last resort. The reduced router's tool took 1,881 s with three rounds.
+
+Each round's route changed the wires of the nets that its batch destroyed and of no other net, and the endpoints that no move reached lost little (the largest setup and hold losses from each round's `status.tcl`):
+
+| Round | Moves | Nets destroyed | Nets whose wires changed | Route (s), detailed route and its DRC check | Largest loss at endpoints no move reached (ps), setup and hold |
+|---|---|---|---|---|---|
+| 1 | 48 | 51 | 51 | 591, 500 and 71 | 0.195, 0.058 |
+| 2 | 7 | 7 | 7 | 453, 386 and 51 | 0.016, 0.084 |
+| 3 | 1 | 1 | 1 | 459, 384 and 59 | 0.009, 0.011 |
+
+| Flavour | Cells, start | Leakage at start (nW) | Cells, result | Leakage in result (nW) |
+|---|---|---|---|---|
+| LVT | 27,926 | 51,716.8 | 16,038 | 39,372.5 |
+| RVT | 8,285 | 867.4 | 20,522 | 2,222.4 |
+| SLVT | 864 | 15,735.6 | 462 | 7,706.3 |
+| total | 37,075 | 68,319.8 | 37,022 | 49,301.1 |
+
+(sign-off's typical-corner power table, by `scripts/flow/leakage_summary.tcl`)
+
+| Phase and move | Kept | Left, by reason |
+|---|---|---|
+| 1, removal | 53 (49 hold cells, 4 input buffers) | 1,227 `batch_margin`, 522 `sram_path`, 117 `timing`, 13 `round_limit` |
+| 1, downsizing | 3 | 681 `batch_margin`, 47 `sram_path`, 1 `timing` |
+| 2, Vt swap | 12,533, 410 of them on clocked cells | 9,624 `timing`, 3,986 `port_reference`, 426 `sram_path`, 120 `electrical` |
+
+By `candidates.tsv`'s own figures (a lone cell at pin duties of 0.5), the Vt swaps saved 14,366.2 nW and phase 1 8.4 nW.
 
 The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
 
