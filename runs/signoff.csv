@@ -7,7 +7,7 @@ router-result,exceptions,10
 router-result,hold_slack_ns,0.000714
 router-result,max_delays_ns,1.3
 router-result,period_ns,1.3
-router-result,power_mw,40.4185
+router-result,power_mw,40.419
 router-result,setup_slack_ns,0.101428
 router-result,synth_cells,36211
 router-result,timed_endpoints,16174

@@ -64,22 +64,22 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-The release run (`make release` in a clean checkout, `runs/release.md`) met all four bars on both router blocks in its fourth attempt, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.97% and the reduced router's by 43.73%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. That attempt ran its Vt and final steps at commit 9b1892b and its earlier steps at commit 6966070, which differ only in the Vt phase's file, so it does not stand at one commit. Release 1.0 is therefore not stated until a release run at one commit repeats it. The figures here come from the runs recorded in `runs/`: the release run, the full-size starts and their noise (`runs/router-start.md`, `runs/router-noise.md`), the tool's full-size runs and probes (`runs/recover-full.md`), the whole sign-off runs (`runs/signoff-whole.md`) and clean-clone CI runs (`runs/recover-reduced.md`).
+Release 1.0 is made at commit 1f5ce3b. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. The figures here come from the runs recorded in `runs/`: the release run, the full-size starts and their noise (`runs/router-start.md`, `runs/router-noise.md`), the tool's full-size runs and probes (`runs/recover-full.md`), the whole sign-off runs (`runs/signoff-whole.md`) and clean-clone CI runs (`runs/recover-reduced.md`).
 
-| Block | Start | Tool result, judged by sign-off in a fresh process |
+| Block | Start | Tool result at commit 1f5ce3b, judged by sign-off in a fresh process |
 |---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) and reproduced exactly in the release run | release run, fourth attempt (commit 6966070), three reroute rounds: 43.73% less leakage (8,197.7 to 4,612.6 nW), one buffer removed and 3,190 Vt swaps, every bar met. Clean-clone CI at commit 2f8d02e, one round: 44.39% |
-| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`); the release run rebuilt both from committed files to the last printed digit | release run, fourth attempt: 27.97% less leakage (68,319.8 to 49,207.5 nW), 53 buffers and hold cells removed, 3 downsized and 12,666 Vt swaps (410 of them on clocked cells), every reroute round kept, all four bars met, tool pass 6,741 s. The whole sign-off of start and result failed only the start's own two misses (item 5) |
+| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) and reproduced exactly in the release run | three reroute rounds: 44.39% less leakage (8,197.7 to 4,558.7 nW), every bar met, tool pass 1,881 s. Clean-clone CI at commit 2f8d02e, one round: 44.39% |
+| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`); the release run rebuilt both from committed files to the last printed digit | 27.84% less leakage (68,319.8 to 49,301.1 nW), 53 buffers and hold cells removed, 3 downsized and 12,533 Vt swaps (410 of them on clocked cells), every reroute round kept, all four bars met, tool pass 6,711 s |
 
-Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off; the whole sign-off of the full router's start and result; clean-clone CI passing (1,535 s at commit 2f8d02e). Open: the items below.
+Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); ECO routes that change only the nets their batch destroyed; the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off at the release commit; the whole sign-off of the full router's start and result; clean-clone CI passing (1,535 s at commit 2f8d02e). Open: the items below.
 
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
 
-1. Release 1.0 is not stated at one commit. The release run's fourth attempt met every bar, but its checkout was fast-forwarded from commit 6966070 to 9b1892b during the full router's third reroute round (`runs/release.md`). Its three earlier attempts missed: bar 2 by 0.002 ps of hold WNS (commit b388d84, two-decimal tables), a stop in the Vt phase (commit 0b124c0, item 4) and bar 1 at 14.68% (commit 4158859, the one-at-a-time pass never ran).
-2. The Vt phase's result follows the machine's speed and load, because its one-at-a-time pass runs until the time left in `total_minutes`. At full size it tried 7,303 of 18,262 waiting swaps in 46 minutes and kept 4,217, so 10,959 kept their batch verdicts (`timing` or `port_reference`). Data cells go first, so no clocked cell got a trial of its own there, and register swaps come only from the batches.
-3. Route time does not follow batch size. The release run's reroute rounds of 48, 7 and 1 moves each took 474 to 610 s of routing in the fourth attempt, because the router's pin access and its first passes visit the whole die.
+1. The release took five attempts (`runs/release.md`). The first missed bar 2 by 0.002 ps of hold WNS (commit b388d84, two-decimal tables), the second stopped in the Vt phase (commit 0b124c0, item 4), the third missed bar 1 at 14.68% (commit 4158859, the one-at-a-time pass never ran), and the fourth met every bar at 27.97% but ran at two commits (6966070 and 9b1892b). The fifth, at commit 1f5ce3b, is the release.
+2. The Vt phase's result follows the machine's speed and load, because its one-at-a-time pass runs until the time left in `total_minutes`. In the release run it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084, so 11,183 kept their batch verdicts (`timing` or `port_reference`). Data cells go first, so no clocked cell got a trial of its own there, and register swaps come only from the batches.
+3. Route time does not follow batch size. The release run's reroute rounds of 48, 7 and 1 moves took 591, 453 and 459 s of routing (500, 386 and 384 s of it detailed routing), because the router's pin access and its first passes visit the whole die. Each round changed the wires of its destroyed nets only.
 4. With every check at 0.00005 ps, the release run's second attempt stopped in the Vt phase on 18 SRAM address endpoints whose losses no swap on their worst paths explained. The likely cause was worked out but not measured: OpenSTA keeps times as single-precision floats, whose spacing near 1 ns is 0.00011 ps, more than that resolution, so a swap anywhere upstream can move a slack by one step. Only the endpoints near a view's WNS bound, with the WNS and TNS rules, are now held to 0.00005 ps, and near a WNS bound at 1 ns the same one-step changes could still refuse a swap.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.
 6. Batches survive the zero WNS noise only because rule 2 now also fences the reroute region of every noise-exposed path (`noise_region`). It kept out 1,760 to 1,785 of the full router's screened moves in the release attempts, and every round passed. The other cause of the earlier failures is not covered: a reroute that changes coupling to clock leaf wires can move a port budget's reference pick (0.064 ps in round 3 of the run at commit 4b5c227), and no local fence stops that.
@@ -88,7 +88,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 9. Screening is not yet fast per trial. Every full-size candidate is decided within the budget because the batch rules keep most moves out before their trial, but a trial still costs 260 to 380 ms on the reduced router, nearly all of it the timer's incremental update of the move's fan-out cone. A removal trial's undo also does not restore the merged nets' parasitics exactly (4.27 fF, 601.5 ohm, 19.95 fF became 3.63 fF, 618.4 ohm, 19.44 fF in one case), so later trials in the same screening see slightly different parasitics.
 10. Phase 1 saves little, because the hold cells are already RVT (1,202 of them, 0.13% of the start's leakage). The release run's first attempt removed 42 hold cells in its first round, 6 in its second and one in its third, with 4 input buffers, and downsized 3 buffers; the other 2,608 removal and downsizing rows of `candidates.tsv` stayed, 1,910 of them for the batch rules (`batch_margin`), 569 for reaching SRAM hold endpoints (`sram_path`), 118 for timing and 11 for the round limit.
 11. The one repair of new router markers (rerouting the nets they name with the same pass limit) did not clear them in either real case: on the reduced router nine markers on one merged net stayed, and on the full router's first round at commit 4b5c227 the repair took 491 s. No release round made a new marker.
-12. Register Vt swaps rest on an exact model of sign-off's port-budget reference pick, verified against a fresh measurement at every batch end. In the release run's fourth attempt the signed-off result kept 410 swaps of clocked cells (1,822.2 nW by the tool's figures) after steering took back 3,986, whose reason is `port_reference`, so LVT cells still hold 79.8% of the result's leakage.
+12. Register Vt swaps rest on an exact model of sign-off's port-budget reference pick, verified against a fresh measurement at every batch end. In the release run the signed-off result kept 410 swaps of clocked cells (1,822.2 nW by the tool's figures) after steering took back 3,986, whose reason is `port_reference`, so LVT cells still hold 79.9% of the result's leakage.
 13. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band is 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 14. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
 15. The tool's own timing of port paths still differs from sign-off's, by up to 5.6 ps on the reduced start. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks.

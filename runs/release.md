@@ -150,6 +150,14 @@ Each round's route changed the wires of the nets that its batch destroyed and of
 
 By `candidates.tsv`'s own figures (a lone cell at pin duties of 0.5), the Vt swaps saved 14,366.2 nW and phase 1 8.4 nW.
 
+`release-full-signoff` then ran every sign-off check on the start and the result in 648 s, and its comparison came out line for line as in the fourth attempt (`runs/signoff-whole.md`): both fail only the start's own port skew and slew misses, with fewer slew violations in the result, and the DRC deck's markers are equal rule by rule. The release's steps took 7,572 s from first to last, the two chains side by side.
+
+| Step | Full router (s) | Reduced router (s) |
+|---|---|---|
+| start, sign-off and noise (current by their stamps) | 2 | 2 |
+| tool, result sign-off and bars | 6,922 | 1,980 |
+| whole sign-off of start and result | 648 | |
+
 The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
 
 ![release result placement](release-placement.png)

@@ -28,7 +28,7 @@ The full block's FIFO pointers are one bit wider, so its configuration now names
 
 ## Full start and tool result in the release run
 
-`make release-full-signoff` in the release run's fourth attempt (`runs/release.md`): `signoff run signoff/router.toml -j 12 --record` on the start and on the tool's result, whose GDS `scripts/flow/stream_gds.sh` streamed from `final.def` as the flow streams the start's. The two runs took 788 s together, and `--record` wrote both rows of `runs/signoff.csv` (`router-start`, `router-result`). Each passed 24 checks, crossings, DRC and LVS among them, and `record` was not applicable because the runs were recording. Both failed the same two checks, which are the start's own misses:
+`make release-full-signoff` in the release run's fourth and fifth attempts (`runs/release.md`), the fifth at the release commit 1f5ce3b, whose comparison came out line for line the same: `signoff run signoff/router.toml -j 12 --record` on the start and on the tool's result, whose GDS `scripts/flow/stream_gds.sh` streamed from `final.def` as the flow streams the start's. The two runs took 788 s together in the fourth attempt and 648 s in the fifth, and `--record` wrote both rows of `runs/signoff.csv` (`router-start`, `router-result`). Each passed 24 checks, crossings, DRC and LVS among them, and `record` was not applicable because the runs were recording. Both failed the same two checks, which are the start's own misses:
 
 | Check | Start | Result |
 |---|---|---|
