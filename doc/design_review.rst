@@ -297,8 +297,8 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        tried before clocked ones.
      - ``vt_pass.test``, written apart from the code from the specification, which found two more
        faults (the stop a second late, clocked cells tried after the last resort), both fixed. Release
-       run's fourth attempt (commits 6966070 and 9b1892b): 7,303 trials, 4,217 kept, all four bars
-       met at 27.97% (``runs/release.md``).
+       run at commit 1f5ce3b: 7,079 trials, 4,084 kept, all four bars met at 27.84%
+       (``runs/release.md``).
    * - B1
      - The estimate-margin rule protected only endpoints above the floor. An endpoint at 3.00 ps
        with a bound of 1.55 ps could be estimated unchanged and come out 1.74 ps lower.
