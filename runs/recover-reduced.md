@@ -140,3 +140,7 @@ bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start an
 bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
 bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
 ```
+
+## Clean-clone CI run at commit 3319d3b
+
+The release commit's documents with the same tool, on 2026-12-23 from 08:15, on a machine that ran nothing else. It passed in 1,434 s: reduced flow 641 s, start sign-off 70 s, tool and result sign-off 722 s (the tool 678 s), small block 124 s and unit tests 200 s beside them (225 passed, the 5 listed misses failed). Sign-off measured 8,197.7 to 4,558.7 nW (44.39%), and every bar passed.
