@@ -58,7 +58,10 @@ between the two registers' early or late arrivals. Two registers equally near th
 paths of different spread, so that move can be far larger than the mean's own. OpenSTA keeps the
 delays that were set at load, so without further care the timer would differ from a fresh load.
 
-Phase 2 therefore keeps a model of the pick. For every timed scene and every clock that a port delay
+Phase 2 therefore keeps a model of the pick. A generated clock is a clock of its own there: its
+reference set and mean arrival are those of the registers that it clocks, never its master's. A
+divided clock with few registers moves its mean further with each swap among them, so the model is
+what keeps its budgets. For every timed scene and every clock that a port delay
 references, it holds the latency of each register as sign-off's helper measures it, in the helper's
 order, and it ranks the registers with the helper's own arithmetic and name order. A swap of a clocked
 cell marks the nets of its inputs that carry a clock. That covers a clock used as data as well as a
@@ -125,14 +128,37 @@ repair undid comes back one variant at a time. A clocked trial moves the clock o
 its net, so the timer retimes all that they launch, which at full size costs far more than a data
 cell's trial. Whether a pin carries a clock is asked once for every pin before the first swap,
 because no swap changes it and, asked after one, OpenSTA first searches every arrival again. In the
-first full-size probe of this pass that search took over 15 minutes for its first trial. This pass
-runs until the time so far reaches ``total_minutes`` less the final step's 7 minutes and 5 minutes
-for its closing repair round, and never stops earlier than 15 minutes after the phase began. A
-candidate still waiting then keeps the verdict of its batch. On the full router the batches alone
-take about 15 minutes, so with the 15 minutes from the phase's start that the pass had at first, it
-never ran there (``retried 0``). The log's line
-``vt: N swaps to try one at a time, S s left`` gives the budget, and the Vt step's ``status.tcl`` counts
-``waiting``, ``retried`` and ``recovered``.
+first full-size probe of this pass that search took over 15 minutes for its first trial.
+
+The pass is budgeted in trials, so that its result depends on the block and the settings and not on
+the machine's load. Before a swap is tried, its estimated delay cost at the worst corner, times the
+estimate factor 1.5, is held against its room. The room of a swap in view ``v`` is the smallest
+``s(e,v) - min(s0(e,v), F(v))`` over the endpoints ``e`` that its cell reaches, where ``s`` is the
+slack now, ``s0`` the start's slack and ``F(v)`` the view's floor of the acceptance rule. A swap whose
+cost exceeds its room in some view is refused without a trial, with the reason ``timing_estimate``.
+Slack alone is not enough: an endpoint at 70 ps with a floor of 66 ps has 4 ps of room, and a swap
+that costs 5 ps there would only fail its trial. Refused swaps cost no trial, and the refusal is
+always safe because the swap is left at its batch verdict.
+
+Every other swap is a trial, and the pass stops after ``vt_trials`` of them (see `Inputs`_). The
+default is set from the measured cost of a trial, which grows with the block. On the full router
+(37,075 cells) a trial took 0.38 s in the release run, about 10.3 us per standard cell, and the rest
+of the run took about 4,000 s, so 3,000 s are left for the pass within the two hours. The default is
+therefore ``floor(3000 / (10.3e-6 * N))`` trials, where ``N`` counts the standard cells with signal
+pins, which gives 7,856 on the full router. A candidate still waiting when the budget is spent keeps
+the verdict of its batch and, if that verdict is a rejection, the reason ``trial_budget``.
+
+A wall-clock limit stays only as a guard against a machine far slower than the one that the cost was
+measured on. It stops the pass when the time so far reaches ``total_minutes`` less the final step's 7
+minutes and 5 minutes for its closing repair round, and never earlier than 15 minutes after the phase
+began. Reaching it writes the warning ``vt: time guard reached after N of M trials`` to the log, and
+each candidate that was still waiting gets the reason ``time_guard``. With the guard unused, two runs
+from the same start database at the same commit write the same change list.
+
+The log's line ``vt: N swaps to try one at a time, R refused by estimate, budget B trials`` opens the
+pass, and the Vt step's ``status.tcl`` counts ``waiting``, ``refused_estimate``, ``retried``,
+``recovered``, ``budget_left`` and ``guard_left``. ``summary.txt`` carries the same counts on its
+``vt_pass`` line.
 
 Invocation
 ----------
@@ -208,7 +234,11 @@ environment. A missing required key is bad input, and a key marked optional take
    * - ``screening_minutes``
      - optional, 10 if not given: the most minutes that phase 1 screening spends on its trials
    * - ``total_minutes``
-     - optional, 120 if not given: the run time that phase 1 plans its rounds for (see `Batch loop`_)
+     - optional, 120 if not given: the run time that phase 1 plans its rounds for (see `Batch loop`_),
+       and the base of the Vt pass's time guard
+   * - ``vt_trials``
+     - optional: the most one-at-a-time trials of the Vt pass. If not given it is set from the block's
+       size (see `Operation`_).
    * - ``reroute_halo``
      - optional, 1.0 if not given: the um by which a rerouted net's pin box is grown to find the path
        branches that its new wires can couple to
@@ -224,7 +254,10 @@ environment. A missing required key is bad input, and a key marked optional take
        counted at the workload's pin duties, as sign-off counts it (see `Leakage figures`_).
 
 Every mode needs a slow and a fast corner, and every mode is timed at every slow and fast corner. The
-typical corner is used for leakage only.
+typical corner is used for leakage only. Each mode is read with its own SDC and its own clocks, so a
+mode can define fewer clocks than another (a test mode that bypasses a divider defines one clock where
+the functional mode defines two). Port budgets are measured only after the whole SDC of a mode has been
+read, because a later command of the SDC (a latency, an uncertainty, a case analysis) moves them.
 
 The run stops with one clear message, before anything is written, if any of these holds:
 
@@ -233,6 +266,8 @@ The run stops with one clear message, before anything is written, if any of thes
 * a given SPEF leaves loaded nets unannotated,
 * an SDC fails to read,
 * a mode has no slow or no fast corner,
+* a ``keep_instances`` or ``keep_nets`` pattern matches nothing in the database (after a netlist drop,
+  a pattern that named a synthesized instance would otherwise keep nothing without a word),
 * an instance with signal pins has no Liberty view in some corner,
 * the noise file lacks a row for some view and analysis.
 
@@ -296,7 +331,10 @@ Untouched instances
 -------------------
 
 These sets are found once, on the start, in every mode. Each of their instances still appears in
-``candidates.tsv`` with move ``none`` and its reason.
+``candidates.tsv`` with move ``none`` and its reason. Two clocks are asynchronous in a mode when the
+SDC declares them so (``set_clock_groups -asynchronous``) or when they come from unrelated sources. A
+clock and the clocks generated from it are synchronous, and the paths between them are timed, so a
+register between ``clk`` and a divided ``clk_div2`` is no synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +344,13 @@ These sets are found once, on the start, in every mode. Each of their instances 
      - Instances
    * - ``clock_network``
      - every cell on a path from a clock source to register clock pins, traced in each mode with case
-       analysis lifted, so that a clock mux and both of its branches count
+       analysis lifted, so that a clock mux and both of its branches count. A generated clock's path
+       counts from its master: a register that drives a clock (a divider) and every cell between it
+       and the generated clock's source are clock network, because a swap there moves the clock of
+       every register behind it.
    * - ``synchronizer``
-     - each flip-flop that captures data launched by another clock or an asynchronous input in some
-       mode, each flip-flop whose asynchronous set or reset is reached from an input port or from
+     - each flip-flop that captures data launched by an asynchronous clock or an asynchronous input
+       in some mode, each flip-flop whose asynchronous set or reset is reached from an input port or from
        another clock (a reset synchronizer, whose first D is often a tie), every flip-flop of the chain
        behind either, and any cell between its stages
    * - ``dont_touch``
@@ -351,8 +392,9 @@ a pi model with Elmore delays to each load. The estimate must pass every view wi
 limit. Because every mode is timed, a hold cell that is idle in ``func`` but needed in ``bringup`` is
 kept.
 
-A downsize goes to a smaller drive of the same family and Vt. A Vt swap goes to the least leaky variant
-that passes.
+A downsize goes to a smaller drive of the same family and Vt. A register (any sequential cell) gets
+no drive change, because its new pins would reroute its clock leaf net, whose coupling the reroute
+noise never measured. A Vt swap goes to the least leaky variant that passes.
 
 Acceptance rule
 ---------------
