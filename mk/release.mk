@@ -4,11 +4,13 @@
 # without --only, on the full router's start and result. A failed step stops the release, and
 # scripts/release_summary.tcl fails on any missing figure. A start's sign-off fails on the start's
 # own misses, which are listed, so its recorded verdict 1 does not stop the release. A step
-# whose inputs have not changed since it last ran is not run again (see mk/router.mk).
+# whose inputs have not changed since it last ran is not run again (see mk/router.mk). A rebuilt
+# start whose sign-off figures or reroute noise differ from the committed ones stops the release.
 
 RELEASE_OUT := build/release
-RELEASE_FULL := router-start router-start-signoff router-noise router-recover release-full-signoff
-RELEASE_REDUCED := router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-recover
+RELEASE_FULL := router-start router-start-signoff router-noise router-start-check router-recover release-full-signoff
+RELEASE_REDUCED := router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-start-check \
+    router-reduced-recover
 REDUCED_CORES ?= 4
 
 # $(1) steps, $(2) cores

@@ -86,6 +86,20 @@ router-noise:
 router-reduced-noise:
 	$(call router_noise,build/router-reduced,signoff/router-reduced.toml,the reduced router start (runs/router-noise.md))
 
+# A rebuilt start must be the layout whose figures and reroute noise are committed, because the
+# bars take the committed noise as the tolerance of that layout alone.
+# $(1) build folder, $(2) committed figures, $(3) committed noise
+define start_check
+	tclsh scripts/flow/start_figures.tcl check $(2) $(1)/signoff-start/report.json $(3) $(1)/noise/noise.tsv
+endef
+
+.PHONY: router-start-check router-reduced-start-check
+router-start-check:
+	$(call start_check,build/router,tests/cases/router/start-figures.tsv,tests/cases/router/noise.tsv)
+
+router-reduced-start-check:
+	$(call start_check,build/router-reduced,tests/cases/router/start-figures-reduced.tsv,tests/cases/router/noise-reduced.tsv)
+
 # The block's sources, constraints, flow settings and limits, fixed once the start was chosen
 ROUTER_FROZEN = $(sort $(wildcard tests/cases/router/rtl/*.sv)) tests/cases/router/design.json \
     tests/cases/router/design-reduced.json $(sort $(wildcard $(ROUTER_FLOW)/*)) signoff/router.limits.toml
