@@ -387,8 +387,8 @@ Reroute noise
 
 A rerouted batch moves wires that no move touched, so the tool allows every endpoint of such a batch
 to lose up to the block's reroute noise, and the release bars allow the same figures. We measure them
-once per block, on its start and before the tool is tuned on the block, so that they cannot grow with
-what the tool does (specification, section Noise allowance). The measurement routes every
+once per start, on the start's own layout and before the tool is tuned on it, so that they cannot grow
+with what the tool does (specification, section Noise allowance). The measurement routes every
 signal and clock net of the start again with no cell change, and compares sign-off's timing of that
 layout with sign-off's timing of the start. For the router these are the steps of ``make
 router-noise`` in ``mk/router.mk``:
@@ -882,8 +882,18 @@ the tool's and the result must be signed off again.
 A netlist drop changes the start, so its fingerprint changes too, and the old change list is refused
 with a message that names both fingerprints and, where there is one, the first command that no
 longer fits. A change list
-therefore serves only the database that it was made on. After a drop the tool is run again on the new
-start. The noise figures stay those of the block's noise run.
+therefore serves only the database that it was made on.
+
+After a drop the block owner starts again from the new layout, in three steps:
+
+1. Build the new start with the frozen flow, sign it off in a fresh process, and record its figures
+   (``scripts/flow/start_figures.tcl write``).
+2. Measure the new start's reroute noise and write a noise file of its own. The old noise file was
+   measured on another layout, and a rebuilt placement and routing can couple differently, so the
+   old figures are no tolerance for the new start.
+3. Run the tool on the new start with the block's configuration, with only its paths changed, and
+   check every ``keep_instances`` and ``keep_nets`` pattern against the new netlist first. Resynthesis
+   renames most instances, and a pattern that matches nothing stops the run (exit code 2).
 
 Exit codes
 ----------
