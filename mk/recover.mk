@@ -29,3 +29,11 @@ router-recover:
 
 router-reduced-recover:
 	$(call router_recover,build/router-reduced,$(ROUTER_CASE)/recover-reduced.cfg,signoff/router-reduced.toml,$(ROUTER_CASE)/noise-reduced.tsv,$(REDUCED_ROUNDS))
+
+# The second release's full-size blocks, each with its own start, noise and configuration
+.PHONY: router-drop-recover scratchpad-recover
+router-drop-recover:
+	$(call router_recover,build/router-drop,tests/cases/router-drop/recover.cfg,signoff/router-drop.toml,tests/cases/router-drop/noise.tsv,$(ROUTER_ROUNDS))
+
+scratchpad-recover:
+	$(call router_recover,build/scratchpad,tests/cases/scratchpad/recover.cfg,signoff/scratchpad.toml,tests/cases/scratchpad/noise.tsv,$(ROUTER_ROUNDS))

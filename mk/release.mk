@@ -1,4 +1,4 @@
-# Release: both router blocks from committed files and an empty build folder. Each block's start
+# Release: every test block from committed files and an empty build folder. Each block's start
 # goes through the stock flow and sign-off, its reroute noise is measured, the tool runs with its
 # default settings and sign-off judges the result with the four bars. Sign-off then runs whole,
 # without --only, on the full router's start and result. A failed step stops the release, and
@@ -8,10 +8,17 @@
 # start whose sign-off figures or reroute noise differ from the committed ones stops the release.
 
 RELEASE_OUT := build/release
-RELEASE_FULL := router-start router-start-signoff router-noise router-start-check router-recover release-full-signoff
 RELEASE_REDUCED := router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-start-check \
     router-reduced-recover
+RELEASE_FULL_START := router-start router-start-signoff router-noise router-start-check
+RELEASE_DROP_START := router-drop-start router-drop-start-signoff router-drop-noise router-drop-start-check
+RELEASE_SCRATCHPAD_START := scratchpad-start scratchpad-start-signoff scratchpad-noise scratchpad-start-check
+
+# Each start is rebuilt with the cores it was frozen with
 REDUCED_CORES ?= 4
+ROUTER_CORES ?= 12
+DROP_CORES ?= 8
+SCRATCHPAD_CORES ?= 6
 
 # $(1) steps, $(2) cores
 define release_chain
@@ -25,18 +32,35 @@ define release_chain
 	done
 endef
 
-# The two blocks' chains run side by side
-.PHONY: release release-full-signoff
+# The starts and the reduced router's whole chain run side by side. The full-size tool passes
+# come after every start, one at a time, because each detailed route uses every core and the
+# ECO route steps need more memory than a stock flow.
+.PHONY: release release-full-signoff router-drop-start-check scratchpad-start-check
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
 	git rev-parse HEAD > $(RELEASE_OUT)/commit
 	git status --porcelain --untracked-files=no > $(RELEASE_OUT)/changes
-	began=$$SECONDS; ( $(call release_chain,$(RELEASE_REDUCED),$(REDUCED_CORES)) ) & reduced=$$!; \
-	full=0; ( $(call release_chain,$(RELEASE_FULL),$(NUM_CORES)) ) || full=1; \
-	other=0; wait $$reduced || other=1; echo $$((SECONDS - began)) > $(RELEASE_OUT)/wall; \
-	[ $$full -eq 0 ] && [ $$other -eq 0 ]
+	began=$$SECONDS; \
+	( $(call release_chain,$(RELEASE_REDUCED),$(REDUCED_CORES)) ) & reduced=$$!; \
+	( $(call release_chain,$(RELEASE_FULL_START),$(ROUTER_CORES)) ) & full=$$!; \
+	( $(call release_chain,$(RELEASE_DROP_START),$(DROP_CORES)) ) & drop=$$!; \
+	( $(call release_chain,$(RELEASE_SCRATCHPAD_START),$(SCRATCHPAD_CORES)) ) & scratchpad=$$!; \
+	failed=0; for chain in $$full $$drop $$scratchpad; do wait $$chain || failed=1; done; \
+	if [ $$failed -eq 0 ]; then \
+	    ( $(call release_chain,router-recover release-full-signoff,$(NUM_CORES)) ) || failed=1; \
+	    ( $(call release_chain,router-drop-recover,$(NUM_CORES)) ) || failed=1; \
+	    ( $(call release_chain,scratchpad-recover,$(NUM_CORES)) ) || failed=1; \
+	fi; \
+	wait $$reduced || failed=1; echo $$((SECONDS - began)) > $(RELEASE_OUT)/wall; \
+	[ $$failed -eq 0 ]
 	tclsh scripts/release_summary.tcl $(RELEASE_OUT) $(RELEASE_OUT)/summary.md
 	cat $(RELEASE_OUT)/summary.md
+
+router-drop-start-check:
+	$(call start_check,build/router-drop,tests/cases/router-drop/start-figures.tsv,tests/cases/router-drop/noise.tsv)
+
+scratchpad-start-check:
+	$(call start_check,build/scratchpad,tests/cases/scratchpad/start-figures.tsv,tests/cases/scratchpad/noise.tsv)
 
 # Every sign-off check on the full router's start and result. The decks read a GDS, so the
 # result's is streamed from the tool's final DEF as the flow streams the start's. Sign-off's

@@ -19,8 +19,11 @@ proc read_file {path} {
 }
 
 # Step times
-set steps {router-start router-start-signoff router-noise router-recover release-full-signoff
-           router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-recover}
+set steps {router-start router-start-signoff router-noise router-start-check
+           router-drop-start router-drop-start-signoff router-drop-noise router-drop-start-check
+           scratchpad-start scratchpad-start-signoff scratchpad-noise scratchpad-start-check
+           router-reduced-start router-reduced-start-signoff router-reduced-noise router-reduced-start-check
+           router-reduced-recover router-recover release-full-signoff router-drop-recover scratchpad-recover}
 set times [dict create]
 if {[catch {read_file [file join $out times.tsv]} text]} {
     lappend problems $text
@@ -59,11 +62,12 @@ foreach step $steps {
 }
 lappend lines "| sum of steps | $total | |" ""
 if {![catch {string trim [read_file [file join $out wall]]} wall]} {
-    lappend lines "The two blocks' chains ran side by side, $wall s from first step to last." ""
+    lappend lines "The starts ran side by side and the full-size tool passes one after another, $wall s from first step to last." ""
 }
 
 # Bar lines of each block
-foreach {block step} {"Full router" router-recover "Reduced router" router-reduced-recover} {
+foreach {block step} {"Full router" router-recover "Router after the netlist drop" router-drop-recover
+                      "Scratchpad" scratchpad-recover "Reduced router" router-reduced-recover} {
     lappend lines "## $block" "" "```"
     if {[catch {read_file [file join $out $step.log]} text]} {
         lappend problems $text
@@ -98,6 +102,8 @@ proc noise_table {path} {
 }
 foreach {block measured committed} {
     "Full router" build/router/noise/noise.tsv tests/cases/router/noise.tsv
+    "Router after the netlist drop" build/router-drop/noise/noise.tsv tests/cases/router-drop/noise.tsv
+    "Scratchpad" build/scratchpad/noise/noise.tsv tests/cases/scratchpad/noise.tsv
     "Reduced router" build/router-reduced/noise/noise.tsv tests/cases/router/noise-reduced.tsv
 } {
     if {[catch {list [noise_table $measured] [noise_table $committed]} tables]} {
