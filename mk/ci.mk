@@ -5,7 +5,7 @@
 # sign-off's SDC check on it.
 
 CI_STEPS := bars-selftest check-frozen router-reduced-start router-reduced-start-signoff \
-            router-reduced-recover small-block unit faults
+            router-reduced-start-figures router-reduced-recover small-block unit faults
 
 # The tools inside the steps (the stock flow's make, sign-off's simulation build) would
 # join this make's job server through MAKEFLAGS and run their own goals out of order, so
@@ -19,6 +19,7 @@ ci-begin-$(1): $(2)
 endef
 
 $(eval $(call ci_after,router-reduced-start-signoff,router-reduced-start))
+$(eval $(call ci_after,router-reduced-start-figures,router-reduced-start-signoff))
 $(eval $(call ci_after,router-reduced-recover,router-reduced-start-signoff))
 $(eval $(call ci_after,unit,small-block))
 $(eval $(call ci_after,faults,router-reduced-start))

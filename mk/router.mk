@@ -93,7 +93,12 @@ define start_check
 	tclsh scripts/flow/start_figures.tcl check $(2) $(1)/signoff-start/report.json $(3) $(1)/noise/noise.tsv
 endef
 
-.PHONY: router-start-check router-reduced-start-check
+# CI rebuilds the reduced start without measuring its noise again, so it holds the figures alone
+.PHONY: router-start-check router-reduced-start-check router-reduced-start-figures
+router-reduced-start-figures:
+	tclsh scripts/flow/start_figures.tcl figures tests/cases/router/start-figures-reduced.tsv \
+	    build/router-reduced/signoff-start/report.json
+
 router-start-check:
 	$(call start_check,build/router,tests/cases/router/start-figures.tsv,tests/cases/router/noise.tsv)
 

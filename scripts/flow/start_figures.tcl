@@ -3,10 +3,12 @@
 #
 #   start_figures.tcl write REPORT_JSON OUT NOTE
 #   start_figures.tcl check FIGURES REPORT_JSON NOISE MEASURED_NOISE
+#   start_figures.tcl figures FIGURES REPORT_JSON
 #
 # The reroute noise is a property of one layout, so the bars may use the committed noise table only
 # when the rebuilt start is the layout it was measured on. check exits 1 on any difference in a
 # sign-off figure, the verdict or a noise row, and 2 when a file is missing or a line can't be read.
+# figures compares the sign-off figures alone, for a start whose noise is not measured again.
 
 package require json
 
@@ -80,6 +82,35 @@ proc noise_rows {path} {
     return $rows
 }
 
+# Differences between committed and rebuilt figures
+proc figure_differences {expected rebuilt} {
+    set differences {}
+    foreach name [lsort [dict keys $expected]] {
+        if {![dict exists $rebuilt $name]} {
+            lappend differences "$name: [dict get $expected $name] committed, none in the rebuilt start"
+        } elseif {[dict get $rebuilt $name] ne [dict get $expected $name]} {
+            lappend differences "$name: [dict get $expected $name] committed, [dict get $rebuilt $name] rebuilt"
+        }
+    }
+    foreach name [lsort [dict keys $rebuilt]] {
+        if {![dict exists $expected $name]} {
+            lappend differences "$name: not committed, [dict get $rebuilt $name] rebuilt"
+        }
+    }
+    return $differences
+}
+
+proc report_differences {differences} {
+    if {[llength $differences] == 0} {
+        return
+    }
+    puts "start_figures: the rebuilt start differs from the committed one in [llength $differences] figure(s)"
+    foreach line $differences {
+        puts "  $line"
+    }
+    exit 1
+}
+
 lassign $argv command
 switch -- $command {
     write {
@@ -102,20 +133,7 @@ switch -- $command {
         }
         lassign $argv - committed report noise measured
         set expected [read_figures $committed]
-        set rebuilt [report_figures $report]
-        set differences {}
-        foreach name [lsort [dict keys $expected]] {
-            if {![dict exists $rebuilt $name]} {
-                lappend differences "$name: [dict get $expected $name] committed, none in the rebuilt start"
-            } elseif {[dict get $rebuilt $name] ne [dict get $expected $name]} {
-                lappend differences "$name: [dict get $expected $name] committed, [dict get $rebuilt $name] rebuilt"
-            }
-        }
-        foreach name [lsort [dict keys $rebuilt]] {
-            if {![dict exists $expected $name]} {
-                lappend differences "$name: not committed, [dict get $rebuilt $name] rebuilt"
-            }
-        }
+        set differences [figure_differences $expected [report_figures $report]]
 
         set noise_expected [noise_rows $noise]
         set noise_measured [noise_rows $measured]
@@ -128,14 +146,17 @@ switch -- $command {
             }
         }
 
-        if {[llength $differences] > 0} {
-            puts "start_figures: the rebuilt start differs from the committed one in [llength $differences] figure(s)"
-            foreach line $differences {
-                puts "  $line"
-            }
-            exit 1
-        }
+        report_differences $differences
         puts "start_figures: [dict size $expected] sign-off figures and [expr {[llength $noise_expected] - 1}] noise rows equal the committed ones"
+    }
+    figures {
+        if {[llength $argv] != 3} {
+            fail "usage: start_figures.tcl figures FIGURES REPORT_JSON"
+        }
+        lassign $argv - committed report
+        set expected [read_figures $committed]
+        report_differences [figure_differences $expected [report_figures $report]]
+        puts "start_figures: [dict size $expected] sign-off figures equal the committed ones"
     }
     default {
         fail "unknown command '$command'"

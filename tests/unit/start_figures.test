@@ -63,3 +63,22 @@ test start-figures-unparsed-noise {a noise line that can't be read is an error} 
     list $status [regexp {cannot read 'func/slow max 3.87'} $output]
 } -result {2 1}
 
+
+test start-figures-alone-equal {the figures alone pass on the same report} -body {
+    set status 0
+    catch {exec tclsh $script figures $figures $report 2>@1} output options
+    if {[dict exists $options -errorcode] && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
+        set status [lindex [dict get $options -errorcode] end]
+    }
+    list $status [regexp {5 sign-off figures equal} $output]
+} -result {0 1}
+
+test start-figures-alone-changed {the figures alone fail on another cell area} -body {
+    set other [unit::spit [file join $folder area.json] [string map {5430.78756 5430.79} [unit::slurp $report]]]
+    set status 0
+    catch {exec tclsh $script figures $figures $other 2>@1} output options
+    if {[dict exists $options -errorcode] && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
+        set status [lindex [dict get $options -errorcode] end]
+    }
+    list $status [regexp {cell_area_um2: 5430.78756 committed, 5430.79 rebuilt} $output]
+} -result {1 1}
