@@ -7,17 +7,28 @@ set -euo pipefail
 config=$(realpath "$1")
 work_home=$(realpath -m "$2")
 last_stage=${3:-finish}
-flow_dir=$(dirname "$config")
-flow_mk=$flow_dir/flow.mk
-rtl_dir=$(realpath "$flow_dir/../rtl")
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 NUM_CORES=${NUM_CORES:-$(nproc)}
+
+# A configuration may include another block's, as a netlist drop includes the router's, so the
+# flow folder, the settings files and the RTL are taken from make's own reading of it
+config_value() {
+    printf 'include %s\nprint:\n\t@echo $(%s)\n' "$config" "$1" |
+        make -s --no-print-directory -f - print
+}
+flow_dir=$(config_value ROUTER_FLOW)
+[ -n "$flow_dir" ] && [ -f "$flow_dir/flow.mk" ] || { echo "run_flow: $config gives no flow folder" >&2; exit 1; }
+# innermost first, so that flow.mk leads and the given configuration comes last (make lists
+# its standard input as a temporary file ahead of them)
+settings=$(config_value MAKEFILE_LIST | tr ' ' '\n' | grep . | tail -n +2 | tac | xargs realpath)
+rtl_files=$(config_value VERILOG_FILES | tr ' ' '\n' | grep . | sort | tr '\n' ' ')
+[ -n "$rtl_files" ] || { echo "run_flow: $config names no RTL" >&2; exit 1; }
 
 stages=(synth floorplan place cts grt route finish)
 declare -A section=([synth]=synthesis [floorplan]=floorplan [place]=placement [cts]="clock tree"
                     [grt]="global route" [route]="detailed route" [finish]=finishing)
 declare -A files=(
-    [synth]="$flow_dir/func.sdc $flow_dir/libraries.tcl $flow_dir/modes.tcl $(ls "$rtl_dir"/*.sv | sort | tr '\n' ' ')"
+    [synth]="$flow_dir/func.sdc $flow_dir/libraries.tcl $flow_dir/modes.tcl $rtl_files"
     [floorplan]="$flow_dir/macro_place.tcl"
     [place]=""
     [cts]="$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $flow_dir/bringup.sdc"
@@ -35,10 +46,10 @@ declare -A targets=(
 declare -A product=([synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb [cts]=4_cts.odb
                     [grt]=5_1_grt.odb [route]=5_route.odb [finish]=6_final.gds)
 
-# The lines of flow.mk and the configuration under one stage heading, or with "" those
-# before the first heading
+# The lines of the settings files under one stage heading, or with "" those before the
+# first heading
 flow_section() {
-    for file in "$flow_mk" "$config"; do
+    for file in $settings; do
         awk -v want="$1" '
             /^# (synthesis|floorplan|placement|clock tree|global route|detailed route|finishing)$/ { current = substr($0, 3); next }
             current == want { print }

@@ -1,0 +1,36 @@
+# The router after a netlist drop: its start through the router's frozen flow, the start's
+# sign-off figures and its own reroute noise
+
+ROUTER_DROP_CASE := tests/cases/router-drop
+
+# The drop's design, RTL, bench, flow and sign-off configuration join the router's in
+# every stamp of its steps
+ROUTER_DROP_INPUTS = signoff/router-drop.toml $(shell find $(ROUTER_DROP_CASE)/design.json $(ROUTER_DROP_CASE)/rtl \
+    $(ROUTER_DROP_CASE)/tb $(ROUTER_DROP_CASE)/flow -type f | sort)
+
+.PHONY: router-drop-start router-drop-start-signoff router-drop-noise router-drop-freeze check-frozen-drop
+
+router-drop-start:
+	scripts/flow/run_flow.sh $(ROUTER_DROP_CASE)/flow/config.mk build/router-drop
+	$(call router_start_files,build/router-drop)
+
+router-drop-start-signoff: SIGNOFF_INPUTS += $(ROUTER_DROP_INPUTS)
+router-drop-start-signoff:
+	$(call router_signoff,build/router-drop,signoff/router-drop.toml)
+
+router-drop-noise: SIGNOFF_INPUTS += $(ROUTER_DROP_INPUTS)
+router-drop-noise:
+	$(call router_noise,build/router-drop,signoff/router-drop.toml,the dropped router start (runs/router-drop-start.md))
+
+# The drop's own sources, design file and flow settings, fixed once its start was built. The
+# router's frozen files that it shares stay under the router's own check.
+ROUTER_DROP_FROZEN = $(sort $(wildcard $(ROUTER_DROP_CASE)/rtl/*.sv)) $(ROUTER_DROP_CASE)/design.json \
+    $(sort $(wildcard $(ROUTER_DROP_CASE)/flow/*))
+
+router-drop-freeze:
+	{ echo "# sha256 of the dropped router's frozen files, written by make router-drop-freeze"; \
+	  sha256sum $(ROUTER_DROP_FROZEN); } > $(ROUTER_DROP_CASE)/frozen.sha256
+
+check-frozen: check-frozen-drop
+check-frozen-drop:
+	set -o pipefail; grep -v '^#' $(ROUTER_DROP_CASE)/frozen.sha256 | sha256sum --check --strict --quiet -
