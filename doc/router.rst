@@ -442,3 +442,57 @@ reorder buffer. A local output left open during the NI's reset failed only one o
 The bench does not model metastability, so a synchronizer always takes exactly two edges. It does
 not check the fairness of arbitration, the throughput figures above, or the four-state behaviour of
 the RTL. Line and branch coverage, mutants and gate-level runs have not been measured yet.
+
+Netlist drop
+------------
+
+The second revision of the RTL, in ``tests/cases/router-drop``, changes how each output of the
+switch chooses among the input ports that request it. Its ``rtl`` folder holds only the changed
+switch (``noc_switch.sv``) and the new arbiter (``noc_matrix_arbiter.sv``), and its ``design.json``
+takes every other module from the first revision. Ports, SRAMs, floorplan, periods and flow settings
+are those of the first revision, and only the full configuration is built from it.
+
+Each output has a matrix arbiter in place of its round-robin arbiter. The arbiter holds one bit for
+each pair of input ports, which says which of the two ranks ahead. In a cycle the output grants the
+requesting port that no other requesting port ranks ahead of, and the winner then drops behind the
+other four. So an output always grants the requesting port that it granted least recently. After a
+network reset the ports rank in port order (north, east, south, west, local), the same order in
+which the round-robin arbiter started. An output holds 10 state bits where the round-robin pointer
+held 5, so the block has 25 more flip-flops with an asynchronous reset.
+
+A requester sees the same bound as before: a port that keeps requesting an output is granted
+within four grants of that output, and the grant still takes one cycle. The order differs when the
+set of requesters changes. For example, take an output that since reset has granted north and then
+west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Requests that follow those two grants
+     - Round-robin (first revision)
+     - Least recently granted (drop)
+   * - north and east, one flit each
+     - north, then east (the first port after west)
+     - east (never granted), then north
+   * - west and south, one flit each
+     - south, then west
+     - south, then west
+
+In the drop, the first row of the table in "Where requests meet" therefore reads: the input port
+that this output granted least recently wins, and ports not granted since the network reset rank in
+port order ahead of all others. The choice among the VCs of one input port stays round-robin, and
+the NI is unchanged.
+
+No pin changes, because the arbiter's state is internal to each output and its request and grant
+signals are those of the round-robin arbiter.
+
+The drop's bench (``tests/cases/router-drop/tb/noc_router_tb.sv``) is the first revision's with one
+more test. In the run ``+test=arbitration +seed=8`` the four neighbour models send rounds of packets
+to the east output, each link input on its own VC (north on VC 0, east on VC 1, south on VC 2 and
+west on VC 3), with every head of a round offered on the same edge. A model of the least recently
+granted order follows every flit that the east output sends after the reset, and each flit of a
+round must come from the input that the model expects. The first three rounds are the example
+above (north, then west, then north against east), and 197 random rounds of two to four flits from
+up to four inputs follow. The first revision fails this run in its third round. The test needs a
+VC for each link input, so it stops with an error on the reduced configuration.

@@ -8,7 +8,8 @@ ROUTER_DROP_CASE := tests/cases/router-drop
 ROUTER_DROP_INPUTS = signoff/router-drop.toml $(shell find $(ROUTER_DROP_CASE)/design.json $(ROUTER_DROP_CASE)/rtl \
     $(ROUTER_DROP_CASE)/tb $(ROUTER_DROP_CASE)/flow -type f | sort)
 
-.PHONY: router-drop-start router-drop-start-signoff router-drop-noise router-drop-freeze check-frozen-drop
+.PHONY: router-drop-start router-drop-start-signoff router-drop-noise router-drop-pins router-drop-freeze \
+        check-frozen-drop
 
 router-drop-start:
 	scripts/flow/run_flow.sh $(ROUTER_DROP_CASE)/flow/config.mk build/router-drop
@@ -21,6 +22,15 @@ router-drop-start-signoff:
 router-drop-noise: SIGNOFF_INPUTS += $(ROUTER_DROP_INPUTS)
 router-drop-noise:
 	$(call router_noise,build/router-drop,signoff/router-drop.toml,the dropped router start (runs/router-drop-start.md))
+
+# The dropped start keeps the first start's die and pins: each pin's name, net, direction,
+# layers, shapes and place, read from both DEFs
+ROUTER_FIRST_DEF ?= build/router/start/6_final.def
+router-drop-pins:
+	scripts/flow/def_pins.sh $(ROUTER_FIRST_DEF) > build/router-drop/pins-first.txt
+	scripts/flow/def_pins.sh build/router-drop/start/6_final.def > build/router-drop/pins-drop.txt
+	diff build/router-drop/pins-first.txt build/router-drop/pins-drop.txt
+	@echo "router-drop-pins: the same die and $$(sed -n 's/^PINS \([0-9]*\).*/\1/p' build/router-drop/pins-drop.txt) pins as $(ROUTER_FIRST_DEF)"
 
 # The drop's own sources, design file and flow settings, fixed once its start was built. The
 # router's frozen files that it shares stay under the router's own check.
