@@ -105,6 +105,8 @@ module scratchpad_tb;
   logic [63:0] expect_data    [0:PORTS-1][0:RING-1];
   logic [7:0]  expect_known   [0:PORTS-1][0:RING-1];
   int unsigned expect_visible [0:PORTS-1][0:RING-1];
+  int unsigned expect_taken   [0:PORTS-1][0:RING-1];
+  int unsigned head_taken     [0:PORTS-1];
   int          expect_first   [0:PORTS-1];
   int          expect_size    [0:PORTS-1];
 
@@ -160,6 +162,18 @@ module scratchpad_tb;
   int host_errors;
   int port_conflicts;
   int first_accepts;
+  int host_meets;
+  int address_meets;
+  int partial_writes;
+  int write_back_waits;
+  int full_ports;
+  int disabled_offers;
+  int reset_losses;
+  int bank_resets;
+  int host_resets;
+  int verbose;
+  int unsigned request_latency;
+  int unsigned host_latency;
 
   function automatic void fail(string message);
     errors = errors + 1;
@@ -319,6 +333,14 @@ module scratchpad_tb;
         want = '0;
         for (int p = 0; p < PORTS; p++)
           want[p] = head_valid[p] && owed[p] < DEPTH && (head_addr[p] % 8) == b;
+        if (want != '0 && host_issue[b])
+          host_meets = host_meets + 1;
+        if (want != '0 && bank_hold[b])
+          write_back_waits = write_back_waits + 1;
+        for (int p = 0; p < PORTS; p++)
+          for (int q = p + 1; q < PORTS; q++)
+            if (want[p] && want[q] && head_addr[p] == head_addr[q])
+              address_meets = address_meets + 1;
         winner = -1;
         if (!bank_hold[b] && !host_issue[b])
           winner = round_robin(b, want);
@@ -335,6 +357,10 @@ module scratchpad_tb;
 
       // the outputs of that cycle
       for (int p = 0; p < PORTS; p++) begin
+        if (head_valid[p] && owed[p] == DEPTH)
+          full_ports = full_ports + 1;
+        if (req_valid[p] && !port_enable[p])
+          disabled_offers = disabled_offers + 1;
         ready_expected = port_enable[p] && (!head_valid[p] || granted[p]);
         if (req_ready[p] !== ready_expected)
           fail($sformatf("port %0d req_ready %b, expected %b", p, req_ready[p], ready_expected));
@@ -353,12 +379,15 @@ module scratchpad_tb;
           expect_write[p][slot]   = head_write[p];
           expect_tag[p][slot]     = head_tag[p];
           expect_visible[p][slot] = edge_count + 2;
+          expect_taken[p][slot]   = head_taken[p];
           if (head_write[p]) begin
             write_memory(word, head_wdata[p], head_be[p]);
             expect_data[p][slot]  = '0;
             expect_known[p][slot] = '0;
-            if (head_be[p] != 8'hff)
+            if (head_be[p] != 8'hff) begin
               next_hold[word % 8] = 1'b1;
+              partial_writes = partial_writes + 1;
+            end
           end else begin
             expect_data[p][slot]  = memory_data[word];
             expect_known[p][slot] = memory_known[word];
@@ -382,6 +411,8 @@ module scratchpad_tb;
                            expect_tag[p][slot], resp_rdata[p*64 +: 64], expect_data[p][slot], expect_known[p][slot]));
           if (!expect_write[p][slot] && expect_known[p][slot] != '0)
             reads_checked = reads_checked + 1;
+          if (edge_count - expect_taken[p][slot] < request_latency)
+            request_latency = edge_count - expect_taken[p][slot];
           responses       = responses + 1;
           expect_first[p] = (slot + 1) % RING;
           expect_size[p]  = expect_size[p] - 1;
@@ -399,6 +430,7 @@ module scratchpad_tb;
           head_wdata[p] = req_wdata[p*64 +: 64];
           head_be[p]    = req_be[p*8 +: 8];
           head_tag[p]   = req_tag[p*TAG_W +: TAG_W];
+          head_taken[p] = edge_count;
         end
       end
 
@@ -457,6 +489,8 @@ module scratchpad_tb;
           fail($sformatf("host access to %h answered but never run", host_addr));
         end else if (((host_resp_rdata ^ host_expect_data) & host_expect_known) != '0) begin
           fail($sformatf("host read of %h gave %h, expected %h", host_addr, host_resp_rdata, host_expect_data));
+        end else if (!host_addr[11] && edge_count - host_accept_edge < host_latency) begin
+          host_latency = edge_count - host_accept_edge;
         end
         host_expect = 1'b0;
       end
@@ -606,7 +640,9 @@ module scratchpad_tb;
     int unsigned assert_edge;
     int          word;
     #(($urandom % 1000) * 0.001 * period);
-    $display("bank reset at %0t (edge %0d), %0d responses so far", $realtime, edge_count, responses);
+    if (verbose)
+      $display("bank reset at %0t (edge %0d), %0d responses so far", $realtime, edge_count, responses);
+    bank_resets = bank_resets + 1;
     rst_n         = 1'b0;
     bank_in_reset = 1'b1;
     assert_edge   = edge_count;
@@ -619,6 +655,8 @@ module scratchpad_tb;
         memory_known[word] = memory_known[word] & ~log_bytes[i];
       end
     end
+    for (int p = 0; p < PORTS; p++)
+      reset_losses = reset_losses + expect_size[p] + int'(head_valid[p]);
     reset_banks_model();
     if (host_side_state == HOST_WAITING)
       host_side_state = HOST_NONE;
@@ -647,7 +685,9 @@ module scratchpad_tb;
 
   task automatic host_reset(int host_cycles);
     #(($urandom % 1000) * 0.001 * period);
-    $display("host reset at %0t (edge %0d), %0d host accesses so far", $realtime, edge_count, host_accesses);
+    if (verbose)
+      $display("host reset at %0t (edge %0d), %0d host accesses so far", $realtime, edge_count, host_accesses);
+    host_resets = host_resets + 1;
     host_rst_n    = 1'b0;
     host_in_reset = 1'b1;
     // the bank side starts a waiting access only up to the next edge
@@ -731,11 +771,14 @@ module scratchpad_tb;
     if (!$value$plusargs("test_mode=%d", test_mode_arg)) test_mode_arg = 0;
     if (!$value$plusargs("cycles=%d", traffic_cycles)) traffic_cycles = 12000;
     if (!$value$plusargs("period_ns=%f", period))     period = 1.0;
+    if (!$value$plusargs("verbose=%d", verbose))      verbose = 0;
     void'($urandom(seed));
     $display("test %s seed %0d test_mode %0d period %0.3f ns", test_name, seed, test_mode_arg, period);
 
     errors = 0;
     edge_count = 0;
+    request_latency = 32'hffffffff;
+    host_latency    = 32'hffffffff;
     log_next = 0;
     for (int i = 0; i < LOG; i++)
       log_edge[i] = 0;
@@ -773,25 +816,32 @@ module scratchpad_tb;
     offer_all  = 1'b0;
     host_probe = 1'b0;
 
+    // In the resets test, rounds of traffic each end with one reset alone,
+    // of random length, and every fourth round drains the block first.
     if (test_name == "resets") begin
-      run_traffic(traffic_cycles / 6);
-      bank_reset(2 + $urandom % 8);
-      run_traffic(traffic_cycles / 6);
-      host_reset(2 + $urandom % 8);
-      run_traffic(traffic_cycles / 6);
-      drain();
-      run_traffic(traffic_cycles / 6);
-      host_reset(2);
-      run_traffic(traffic_cycles / 6);
-      bank_reset(2);
-      run_traffic(traffic_cycles / 6);
+      for (int round = 0; round * 1500 < traffic_cycles; round++) begin
+        run_traffic(500 + $urandom % 2000);
+        if (round % 4 == 3)
+          drain();
+        if ($urandom % 2)
+          bank_reset(2 + $urandom % 8);
+        else
+          host_reset(2 + $urandom % 8);
+      end
+      run_traffic(1000);
     end else begin
       run_traffic(traffic_cycles);
     end
     drain();
 
-    $display("responses %0d, reads checked %0d, host accesses %0d (%0d errors), lost arbitrations %0d, conflicts register %0d, first-cycle accesses %0d, errors %0d",
-             responses, reads_checked, host_accesses, host_errors, port_conflicts, conflicts, first_accepts, errors);
+    $display("bank resets %0d, host resets %0d, shortest request to response %0d clk cycles, shortest window access %0d clk cycles",
+             bank_resets, host_resets, request_latency, host_latency);
+    $display("responses %0d, reads of known data %0d, host accesses %0d (%0d errors), requests dropped by bank resets %0d",
+             responses, reads_checked, host_accesses, host_errors, reset_losses);
+    $display("lost arbitrations %0d, same-address meetings %0d, host meetings %0d, partial writes %0d, write-back waits %0d",
+             port_conflicts, address_meets, host_meets, partial_writes, write_back_waits);
+    $display("port-cycles with every response slot owed %0d, offers to disabled ports %0d, first-cycle accesses %0d, errors %0d",
+             full_ports, disabled_offers, first_accepts, errors);
     $display("FIGURE cycles %0d", edge_count);
     if (reads_checked < responses / 8)
       fail("too few reads of known data were checked");
