@@ -11,7 +11,7 @@ SPM_BENCH_RUNS := "+test=traffic +seed=1" \
                   "+test=resets +seed=3" \
                   "+test=resets +seed=4 +test_mode=1"
 SPM_PERIOD_NS ?= 1.0
-SPM_CYCLES ?= 12000
+SPM_CYCLES ?= 3000000
 
 .PHONY: scratchpad-bench
 
