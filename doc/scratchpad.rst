@@ -473,11 +473,26 @@ idle edge, so that the design must take read data in the cycle after the read.
 
 Each run prints its counts of responses, reads of known data, lost arbitrations, same-word and
 host meetings, partial writes, resets and first-cycle accesses. ``+cycles=N`` sets the length of
-traffic (12,000 cycles by default).
+traffic, 12,000 cycles by default and 3,000,000 in the make target (``SPM_CYCLES``). At commit
+61f4403 the target took 67 s from an empty build folder, and all four runs passed. Each run of
+3,000,000 cycles checked over 5.4 million responses, about half of them reads of known data, with
+over 950,000 same-word meetings and 47,000 host meetings, and each ``resets`` run had about 980 resets
+of each side. A further 160 runs of 200,000 cycles (seeds 100 to 139, both tests, both modes)
+passed as well.
+
+Sign-off's function checks were run on these files at commit 61f4403, with the four runs at
+12,000 cycles and a configuration of their own that is not kept in the repository. The design and
+bench checks passed. Coverage reached 100% of the RTL's lines (201) and 99 of its 100 branches,
+where the one missed is the saturation of ``CONFLICTS``. The runs caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic. The four survivors change nothing at the ports. Two are in
+the response crossbar (a host answer, which carries port 0, taken for port 4, and a tag bit of a
+second bank answering port 7 in the same cycle, which never happens). Two remove the reset of a
+register (``done_valid`` of a bank and ``u_bridge.request_q``) that the first ``clk`` edge of any
+reset rewrites while the logic behind it is still held in reset.
 
 The bench does not model metastability, so a synchronizer always takes exactly two edges. It
 cannot see the rule that ``done`` and ``idle`` change only on quiet edges: a copy of the RTL that
 changed them on any edge passed every run, because in simulation the host side then only sees
 them earlier. It does not check read data that is undefined (write acknowledges and bytes never
 written), that a write cut short by a reset is whole or absent, or ``CONFLICTS`` at its saturation
-value, which no run reaches. Gate-level runs, line coverage and mutants have not been measured.
+value, which no run reaches. Gate-level runs have not been made.

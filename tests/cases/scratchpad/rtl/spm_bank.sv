@@ -3,7 +3,7 @@
 // fewer than eight byte enables reads the word first and writes the merged
 // word in the next cycle, while the access register holds it.
 module spm_bank #(
-  parameter TAG_W = 8
+  parameter TAG_W = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,

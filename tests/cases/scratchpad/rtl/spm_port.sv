@@ -1,10 +1,10 @@
 // One requester port: a request register, the count of responses owed, and
-// the in-order response queue. A request enters arbitration only
-// while the queue has room for every response owed, so a stalled response
-// channel holds requests back and never drops a response.
+// the in-order response queue. A request enters arbitration only while the
+// queue has room for every response owed, so a stalled response channel
+// holds requests back and never drops a response.
 module spm_port #(
   parameter ADDR_W = 10,
-  parameter TAG_W  = 8,
+  parameter TAG_W  = 4,
   parameter DEPTH  = 4
 ) (
   input  logic              clk,

@@ -78,9 +78,7 @@ module scratchpad_tb;
 
   assign test_mode = test_mode_arg[0];
 
-  // ---------------------------------------------------------------------
   // reference model
-  // ---------------------------------------------------------------------
 
   bit          started = 1'b0;
   int unsigned edge_count;
@@ -521,9 +519,7 @@ module scratchpad_tb;
     if (started)
       clk_edge();
 
-  // ---------------------------------------------------------------------
   // stimulus
-  // ---------------------------------------------------------------------
 
   bit traffic_on;
   bit offer_all;
@@ -621,9 +617,7 @@ module scratchpad_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // resets
-  // ---------------------------------------------------------------------
 
   task automatic wait_open();
     do @(posedge clk); while (!(bank_was_open && host_was_open));
@@ -748,9 +742,7 @@ module scratchpad_tb;
       fail("responses still owed after 3000 cycles with every channel open");
   endtask
 
-  // ---------------------------------------------------------------------
   // clock, watchdog and test sequence
-  // ---------------------------------------------------------------------
 
   initial begin
     wait (period > 0);
