@@ -495,4 +495,9 @@ cannot see the rule that ``done`` and ``idle`` change only on quiet edges: a cop
 changed them on any edge passed every run, because in simulation the host side then only sees
 them earlier. It does not check read data that is undefined (write acknowledges and bytes never
 written), that a write cut short by a reset is whole or absent, or ``CONFLICTS`` at its saturation
-value, which no run reaches. Gate-level runs have not been made.
+value, which no run reaches.
+
+The four runs, at 30,000 cycles, also passed on a netlist from the quick synthesis above mapped to
+the kit's RVT cells at commit 151db75, simulated without delays, with the kit's Verilog models of
+the logic cells and plain models of the two flip-flop cells (the kit's use UDP tables, which
+Verilator does not read). The flow's netlist has not been simulated.
