@@ -171,27 +171,31 @@ proc unit::absolute {folder name} {
     return [file normalize [file join $folder $name]]
 }
 
-# The small block's configuration with every path made absolute
-proc unit::small_values {} {
-    variable cases
-    set values [config_values [file join $cases block.cfg]]
+# A case's configuration with every path made absolute
+proc unit::case_values {folder} {
+    set values [config_values [file join $folder block.cfg]]
     foreach key {odb verilog extraction_rules noise} {
-        dict set values $key [absolute $cases [dict get $values $key]]
+        dict set values $key [absolute $folder [dict get $values $key]]
     }
-    dict set values lef_files [lmap name [dict get $values lef_files] {absolute $cases $name}]
+    dict set values lef_files [lmap name [dict get $values lef_files] {absolute $folder $name}]
     set modes {}
     dict for {mode body} [dict get $values modes] {
-        dict set body sdc [lmap name [dict get $body sdc] {absolute $cases $name}]
+        dict set body sdc [lmap name [dict get $body sdc] {absolute $folder $name}]
         dict set modes $mode $body
     }
     dict set values modes $modes
     set corners {}
     dict for {corner body} [dict get $values corners] {
-        dict set body liberty [lmap name [dict get $body liberty] {absolute $cases $name}]
+        dict set body liberty [lmap name [dict get $body liberty] {absolute $folder $name}]
         dict set corners $corner $body
     }
     dict set values corners $corners
     return $values
+}
+
+proc unit::small_values {} {
+    variable cases
+    return [case_values $cases]
 }
 
 proc unit::write_config {path values} {
@@ -207,6 +211,50 @@ proc unit::need_small_block {} {
     set values [small_values]
     need [dict get $values odb] [dict get $values verilog]
     return $values
+}
+
+# The divided-clock case, placed and routed by its own script into
+# build/divclk when the netlist, the script or OpenROAD has changed. Test
+# files run side by side, so the first to come builds it under a lock.
+proc unit::divclk_values {} {
+    variable root
+    set case [file join $root tests cases divclk]
+    set out [file join $root build divclk]
+    set build [file join $case build.tcl]
+    set stamp [lindex [exec sha256sum << "[slurp [file join $case divclk_block.v]][slurp $build][exec openroad -version]"] 0]
+    file mkdir $out
+    set lock [file join $out build.lock]
+    set waited 0
+    while {[catch {open $lock {WRONLY CREAT EXCL}} handle]} {
+        if {![catch {string trim [slurp $lock]} owner] && [string is integer -strict $owner]
+            && ![file exists /proc/$owner]} {
+            file delete $lock
+            continue
+        }
+        after 1000
+        if {[incr waited] > 600} {
+            error "waited 10 minutes for the divclk case's lock $lock"
+        }
+    }
+    puts $handle [pid]
+    close $handle
+    try {
+        set stamp_path [file join $out stamp]
+        if {![file exists $stamp_path] || [string trim [slurp $stamp_path]] ne $stamp} {
+            file delete [file join $out stamp]
+            set ::env(OUT) $out
+            set result [run openroad -no_splash -no_init -exit -threads 2 $build]
+            unset ::env(OUT)
+            spit [file join $out build.log] [dict get $result output]
+            if {[dict get $result status] != 0 || ![file exists [file join $out divclk_block.odb]]} {
+                error "the divclk case did not build:\n[string range [dict get $result output] end-1500 end]"
+            }
+            spit $stamp_path $stamp\n
+        }
+    } finally {
+        file delete $lock
+    }
+    return [case_values $case]
 }
 
 # Outcome of a run that must stop on bad input: the exit code, the message
