@@ -5,23 +5,22 @@
 module divclk_block (clk, test_mode, din_a, din_b, dout_a, dout_b);
   input  clk, test_mode, din_a, din_b;
   output dout_a, dout_b;
-  wire   clk_trunk, clk_branch_out, clk_0, clk_1, clk_divider;
+  wire   clk_trunk, clk_branch_out, clk_0, clk_1;
   wire   div_qn, div_out, test_sel, test_sel_n, div_source, div_trunk, div_leaf_out;
   wire   din_a_buffered, din_b_buffered;
-  wire   a_capture_qn, a_mid_qn, a_mix, a_mix_qn, a_launch_qn;
+  wire   a_capture_qn, a_mid_qn, a_mix, a_mix_qn, a_mix_delayed, a_launch_qn;
   wire   b_capture_qn, b_mid_qn, b_launch_qn, b_mix;
   wire   cross_0, cross_1, cross_2, cross_3, cross_4, cross_5;
 
-  // clk tree. The a registers sit one buffer deeper than the divider, which
-  // brings them nearer the divided clock's registers.
+  // clk tree. The divider shares its leaf with a_mix_reg, and the other a
+  // registers sit one buffer deeper, nearer the divided clock's registers.
   BUFx4_ASAP7_75t_L clk_root (.A(clk), .Y(clk_trunk));
   BUFx4_ASAP7_75t_L clk_branch (.A(clk_trunk), .Y(clk_branch_out));
   BUFx2_ASAP7_75t_L clk_leaf_0 (.A(clk_branch_out), .Y(clk_0));
-  BUFx2_ASAP7_75t_L clk_leaf_1 (.A(clk_branch_out), .Y(clk_1));
-  BUFx2_ASAP7_75t_L clk_leaf_div (.A(clk_trunk), .Y(clk_divider));
+  BUFx2_ASAP7_75t_L clk_leaf_1 (.A(clk_trunk), .Y(clk_1));
 
   // divider, whose clock is taken at the buffer after it
-  DFFHQNx1_ASAP7_75t_L div_reg (.CLK(clk_divider), .D(div_qn), .QN(div_qn));
+  DFFHQNx1_ASAP7_75t_L div_reg (.CLK(clk_1), .D(div_qn), .QN(div_qn));
   BUFx2_ASAP7_75t_L div_buf (.A(div_qn), .Y(div_out));
 
   // clock mux, passing clk while test_mode is high
@@ -39,12 +38,14 @@ module divclk_block (clk, test_mode, din_a, din_b, dout_a, dout_b);
   BUFx2_ASAP7_75t_L din_b_buf (.A(din_b), .Y(din_b_buffered));
   BUFx2_ASAP7_75t_L dout_b_buf (.A(b_launch_qn), .Y(dout_b));
 
-  // a registers on clk, joined by b_mid's output
+  // a registers on clk, joined by b_mid's output. a_mix_reg is clocked a
+  // buffer earlier than a_launch, so a hold buffer lies between them.
   DFFHQNx1_ASAP7_75t_L a_capture (.CLK(clk_0), .D(din_a_buffered), .QN(a_capture_qn));
   DFFHQNx2_ASAP7_75t_L a_mid (.CLK(clk_0), .D(a_capture_qn), .QN(a_mid_qn));
   NAND2x1_ASAP7_75t_L a_join (.A(a_mid_qn), .B(b_mid_qn), .Y(a_mix));
-  DFFHQNx1_ASAP7_75t_L a_mix_reg (.CLK(clk_1), .D(a_mix), .QN(a_mix_qn));
-  DFFHQNx2_ASAP7_75t_L a_launch (.CLK(clk_1), .D(a_mix_qn), .QN(a_launch_qn));
+  DFFHQNx2_ASAP7_75t_L a_mix_reg (.CLK(clk_1), .D(a_mix), .QN(a_mix_qn));
+  BUFx2_ASAP7_75t_L mix_hold (.A(a_mix_qn), .Y(a_mix_delayed));
+  DFFHQNx2_ASAP7_75t_L a_launch (.CLK(clk_0), .D(a_mix_delayed), .QN(a_launch_qn));
 
   // b registers on the divided clock, joined by a_mid's output through hold
   // buffers, because the divided clock comes later than clk
