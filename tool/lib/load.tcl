@@ -366,6 +366,38 @@ proc rl::load::watch_helper {args} {
     if {[lsearch -exact [trace info execution ::clock_arrival::latencies] {leave rl::load::keep_latencies}] < 0} {
         trace add execution ::clock_arrival::latencies leave rl::load::keep_latencies
     }
+    keep_helper_to_mode
+}
+
+# The helper reads the arrivals of every scene at a register, and this session holds every mode. Its
+# reader is made to pass over the scenes of other modes, which a sign-off session of one mode never
+# holds, because a clock that only another mode defines cannot be looked up in this one.
+proc rl::load::keep_helper_to_mode {} {
+    set body [info body ::clock_arrival::edges]
+    if {[string first rl::load::in_mode $body] >= 0} return
+    set line "-> corner clock mark\]\} continue"
+    set at [string first $line $body]
+    if {$at < 0 || [string first $line $body [expr {$at + 1}]] >= 0} {
+        rl::internal_error "the sign-off helper's ::clock_arrival::edges reads arrivals otherwise than this tool\
+            expects, so they cannot be kept to one mode"
+    }
+    set at [expr {$at + [string length $line]}]
+    set body "[string range $body 0 $at-1]\n            if {!\[rl::load::in_mode \$corner\]} continue[string range $body $at end]"
+    set arguments {}
+    foreach name [info args ::clock_arrival::edges] {
+        if {[info default ::clock_arrival::edges $name value]} {
+            lappend arguments [list $name $value]
+        } else {
+            lappend arguments $name
+        }
+    }
+    proc ::clock_arrival::edges $arguments $body
+}
+
+proc rl::load::in_mode {scene} {
+    variable mode_scenes
+    set mode [sta::cmd_mode_name]
+    return [expr {![dict exists $mode_scenes $mode] || [dict get $mode_scenes $mode] eq $scene}]
 }
 
 proc rl::load::keep_latencies {command code result operation} {
