@@ -575,8 +575,8 @@ proc rl::load::reference_clock_loads {} {
 }
 
 # Sets every reference-pin port delay again from the clock arrivals and picks of now, as a fresh load
-# would set it. Returns those that moved, with their shift in ps.
-proc rl::load::refresh_port_delays {} {
+# would set it, or only those of one mode. Returns those that moved, with their shift in ps.
+proc rl::load::refresh_port_delays {{only ""}} {
     variable port_delays
     variable reference_arrivals
     variable reference_choices
@@ -589,6 +589,10 @@ proc rl::load::refresh_port_delays {} {
     set refreshed {}
     foreach entry $port_delays {
         lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
+        if {$only ne "" && $mode ne $only} {
+            lappend refreshed $entry
+            continue
+        }
         set_mode $mode
         sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
         set arrival [reference_arrival $reference $clock $clock_edge $arrival_side]
@@ -1170,6 +1174,11 @@ proc rl::load::read_constraints {view} {
     }
     sta::set_analysis_type_cmd on_chip_variation
     apply_derates $own
+
+    # The budgets were measured as the SDC set them. A later command of the SDC (a transition, a
+    # latency, a case analysis) moves the clock arrivals that sign-off takes when it times, so they
+    # are measured again now that the whole SDC is read.
+    refresh_port_delays $own
 }
 
 proc rl::load::scene {view} {
