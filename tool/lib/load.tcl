@@ -14,6 +14,7 @@ namespace eval rl::load {
     variable pick_model {}
     variable leaf_pins {}
     variable dirty_nets {}
+    variable triggers {}
     variable synced 0
     # Registers this close to the nearest one (seconds) count as tied with it
     variable tie_margin 1e-18
@@ -621,10 +622,12 @@ proc rl::load::build_pick_model {} {
     variable leaf_pins
     variable dirty_nets
     variable synced
+    variable triggers
     set pick_model {}
     set stale_tables {}
     set leaf_pins {}
     set dirty_nets {}
+    set triggers {}
     set synced 0
     set wanted {}
     foreach entry $port_delays {
@@ -654,10 +657,67 @@ proc rl::load::build_pick_model {} {
                 }
             }
             dict set pick_model $scene $name [rank $table]
+            generated_triggers $scene $name
         }
     }
     sta::set_cmd_scene $previous_scene
     set_mode $previous_mode
+
+    # A net that moves a generated clock holds its registers too, and through them those of any clock
+    # generated from it in turn
+    variable triggers
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {key nets} $triggers {
+            lassign $key scene name
+            set items {}
+            foreach pin [dict get $pick_model $scene $name pins] {
+                lappend items {*}[dict get $leaf_pins [dict get $pick_model $scene $name nets $pin]]
+            }
+            foreach net $nets {
+                set known [expr {[dict exists $leaf_pins $net] ? [dict get $leaf_pins $net] : {}}]
+                foreach item $items {
+                    if {$item ni $known} {
+                        lappend known $item
+                        set changed 1
+                    }
+                }
+                dict set leaf_pins $net $known
+            }
+        }
+    }
+}
+
+# The nets whose loads move a generated clock of the model: the clock nets of its dividers and the
+# clock nets that its path starts from
+proc rl::load::generated_triggers {scene name} {
+    variable triggers
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL" || $clock eq "" || ![$clock is_generated]} {
+        return
+    }
+    set nets [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
+    if {[llength $nets]} {
+        dict set triggers [list $scene $name] $nets
+    }
+}
+
+# The nets whose loads move a modelled clock, each with the number of its registers that move
+proc rl::load::clock_leaves {scene name} {
+    variable pick_model
+    variable triggers
+    set leaves {}
+    set table [predicted_pick $scene $name]
+    foreach pin [dict get $table pins] {
+        dict incr leaves [dict get $table nets $pin]
+    }
+    if {[dict exists $triggers [list $scene $name]]} {
+        foreach net [dict get $triggers [list $scene $name]] {
+            dict set leaves $net [llength [dict get $table pins]]
+        }
+    }
+    return $leaves
 }
 
 # Mean and pick as the helper makes them. The helper ranks every register by name, then stably by

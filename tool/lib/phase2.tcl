@@ -1179,10 +1179,7 @@ proc rl::phase2::steer {budget others} {
 proc rl::phase2::steering_order {scene name failures} {
     variable candidates
     set table [rl::load::predicted_pick $scene $name]
-    set leaves {}
-    foreach pin [dict get $table pins] {
-        dict incr leaves [dict get $table nets $pin]
-    }
+    set leaves [rl::load::clock_leaves $scene $name]
     set pick_leaf {}
     if {[llength [dict get $table tied]]} {
         set pick_leaf [dict get $table nets [lindex [dict get $table tied] 0]]

@@ -7,7 +7,45 @@ namespace eval rl::untouched {
     variable launch {}
     variable domains {}
     variable reasons {macro physical dont_touch keep_list clock_network synchronizer port_buffer port_reference}
+    # As each mode's SDC declares them: the source pin and master clock of each generated clock, and
+    # the groups of each set_clock_groups -asynchronous
+    variable generated_sources {}
+    variable asynchronous_groups {}
+    variable open_groups {}
 }
+
+# The timer keeps no master of a generated clock and tells asynchronous groups from exclusive ones
+# nowhere that Tcl can ask, so both are noted as the SDC is read
+proc rl::untouched::install_clock_hooks {} {
+    if {[info commands ::rl::untouched::real_make_generated_clock] ne ""} return
+    rename ::sta::make_generated_clock ::rl::untouched::real_make_generated_clock
+    proc ::sta::make_generated_clock {name pins add source_pin master_clock args} {
+        set clock [rl::untouched::real_make_generated_clock $name $pins $add $source_pin $master_clock {*}$args]
+        set master [expr {$master_clock in {NULL ""} ? "" : [get_name $master_clock]}]
+        dict set rl::untouched::generated_sources [sta::cmd_mode_name] $name [list $source_pin $master]
+        return $clock
+    }
+    rename ::sta::make_clock_groups ::rl::untouched::real_make_clock_groups
+    proc ::sta::make_clock_groups {name logically physically asynchronous args} {
+        set groups [rl::untouched::real_make_clock_groups $name $logically $physically $asynchronous {*}$args]
+        dict set rl::untouched::open_groups $groups [expr {$asynchronous ? [sta::cmd_mode_name] : ""}]
+        if {$asynchronous} {
+            dict set rl::untouched::asynchronous_groups [sta::cmd_mode_name] $groups {}
+        }
+        return $groups
+    }
+    rename ::sta::clock_groups_make_group ::rl::untouched::real_clock_groups_make_group
+    proc ::sta::clock_groups_make_group {groups clocks} {
+        rl::untouched::real_clock_groups_make_group $groups $clocks
+        set mode [expr {[dict exists $rl::untouched::open_groups $groups] ? [dict get $rl::untouched::open_groups $groups] : ""}]
+        if {$mode ne ""} {
+            set known [dict get $rl::untouched::asynchronous_groups $mode $groups]
+            lappend known [lmap clock $clocks {get_name $clock}]
+            dict set rl::untouched::asynchronous_groups $mode $groups $known
+        }
+    }
+}
+rl::untouched::install_clock_hooks
 
 # Liberty classes of a master
 
@@ -227,6 +265,7 @@ proc rl::untouched::clock_sources {mode_scenes} {
 }
 
 proc rl::untouched::clock_network {mode_scenes} {
+    variable loads
     set queue {}
     set members {}
     foreach pin [clock_sources $mode_scenes] {
@@ -297,6 +336,27 @@ proc rl::untouched::clock_network {mode_scenes} {
             }
         }
     }
+
+    # Generated clocks' paths from their masters, with every load of the nets between, because a
+    # change there moves the clock of every register behind the generated clock
+    dict for {mode scene} $mode_scenes {
+        enter_mode $mode $scene
+        foreach clock [all_clocks] {
+            if {![$clock is_generated]} continue
+            set path [generated_path $clock]
+            foreach inst [dict keys [dict get $path cells]] {
+                dict set members $inst 1
+            }
+            foreach net [dict values [dict get $path nets]] {
+                net_pins $net
+                foreach load [dict get $loads $net] {
+                    if {![$load is_top_level_port]} {
+                        dict set members [$load instance] 1
+                    }
+                }
+            }
+        }
+    }
     return [dict keys $members]
 }
 
@@ -329,9 +389,120 @@ proc rl::untouched::reaches_sink {driver next_name sink_name reaches_name} {
     }
 }
 
-# Clock domains of a mode. A generated clock belongs to the clocks at its
-# source cell's inputs, and a virtual clock to a real one of the same waveform.
+# A generated clock's path back from its source, through the source cell and single-input cells, to
+# the registers that drive it (dividers) or to a pin that carries a clock. Returns the cells on it,
+# the nets between them that carry no clock, the dividers, the clocks met, and the nets where they
+# were met, whose loads move the generated clock.
+proc rl::untouched::generated_path {clock} {
+    set name [get_name $clock]
+    set found [dict create cells {} nets {} registers {} masters {} triggers {}]
+    foreach source [$clock sources] {
+        if {[$source is_top_level_port]} continue
+        set inst [$source instance]
+        set class [instance_class $inst]
+        if {![$source is_driver]} {
+            walk_back $source {} $name found
+        } elseif {[dict get $class kind] eq "sequential"} {
+            divider $inst {} found
+        } else {
+            set port [[$source liberty_port] name]
+            dict for {input outputs} [dict get $class through] {
+                if {$port in $outputs} {
+                    walk_back [find_pin $inst $input] [list $inst] $name found
+                }
+            }
+        }
+    }
+    return $found
+}
 
+proc rl::untouched::walk_back {start chain name found_name} {
+    upvar 1 $found_name found
+    set queue [list [list $start $chain]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item pin chain
+        if {$pin eq "NULL" || $pin eq "" || [is_constant $pin]} continue
+        set clocks [lmap clock [get_property $pin clocks] {
+            if {[get_name $clock] eq $name} continue
+            get_name $clock
+        }]
+        if {[llength $clocks]} {
+            path_cells $chain found
+            foreach clock $clocks {
+                dict set found masters $clock 1
+            }
+            dict set found triggers [get_full_name [pin_net $pin]] 1
+            continue
+        }
+        foreach driver [drivers_of $pin] {
+            if {[$driver is_top_level_port] || [is_constant $driver]} continue
+            set inst [$driver instance]
+            if {[dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            set class [instance_class $inst]
+            if {[dict get $class kind] eq "sequential"} {
+                divider $inst $chain found
+            } elseif {[dict get $class kind] eq "combinational" && [llength [dict get $class inputs]] == 1} {
+                lappend queue [list [find_pin $inst [lindex [dict get $class inputs] 0]] [concat [list $inst] $chain]]
+            }
+        }
+    }
+}
+
+proc rl::untouched::divider {inst chain found_name} {
+    upvar 1 $found_name found
+    path_cells [concat [list $inst] $chain] found
+    dict set found registers $inst 1
+    foreach port [dict get [instance_class $inst] clock_pins] {
+        set pin [find_pin $inst $port]
+        if {$pin eq "NULL" || $pin eq "" || [is_constant $pin]} continue
+        foreach clock [get_property $pin clocks] {
+            dict set found masters [get_name $clock] 1
+        }
+        set net [pin_net $pin]
+        if {$net ne "NULL" && $net ne ""} {
+            dict set found triggers [get_full_name $net] 1
+        }
+    }
+}
+
+proc rl::untouched::path_cells {cells found_name} {
+    upvar 1 $found_name found
+    foreach inst $cells {
+        dict set found cells $inst 1
+        foreach output [dict get [instance_class $inst] outputs] {
+            set pin [find_pin $inst $output]
+            if {$pin eq "NULL" || $pin eq "" || [llength [get_property $pin clocks]]} continue
+            set net [pin_net $pin]
+            if {$net ne "NULL" && $net ne ""} {
+                dict set found nets [get_full_name $net] $net
+            }
+        }
+    }
+}
+
+# Master clocks of a generated clock in the current mode, as its SDC gave them, or else from its path
+proc rl::untouched::generated_masters {clock} {
+    variable generated_sources
+    set name [get_name $clock]
+    set mode [sta::cmd_mode_name]
+    if {[dict exists $generated_sources $mode $name]} {
+        lassign [dict get $generated_sources $mode $name] source master
+        if {$master ne ""} {
+            return [list $master]
+        }
+        return [lsort -unique [lmap found [get_property $source clocks] {
+            if {[get_name $found] eq $name} continue
+            get_name $found
+        }]]
+    }
+    return [dict keys [dict get [generated_path $clock] masters]]
+}
+
+# Clock domains of a mode. A generated clock belongs to its master's, and a virtual clock to a real
+# one of the same waveform.
 proc rl::untouched::clock_domain {clock} {
     variable domains
     set name [get_name $clock]
@@ -348,44 +519,93 @@ proc rl::untouched::clock_domain {clock} {
             }
         }
     } elseif {[$clock is_generated]} {
-        set masters {}
-        foreach pin [$clock sources] {
-            if {[$pin is_top_level_port]} continue
-            set inst [$pin instance]
-            set class [instance_class $inst]
-            foreach input [dict get $class inputs] {
-                set input_pin [find_pin $inst $input]
-                if {$input_pin eq "NULL" || $input_pin eq ""} continue
-                foreach master [get_property $input_pin clocks] {
-                    if {[get_name $master] ne $name} {
-                        lappend masters [clock_domain $master]
-                    }
-                }
+        set roots {}
+        foreach master [generated_masters $clock] {
+            set found [sta::find_clock $master]
+            if {$found ne "NULL" && $found ne ""} {
+                lappend roots [clock_domain $found]
             }
         }
-        set masters [lsort -unique $masters]
-        if {[llength $masters] == 1} {
-            dict set domains $name [lindex $masters 0]
+        set roots [lsort -unique $roots]
+        if {[llength $roots] == 1} {
+            dict set domains $name [lindex $roots 0]
         }
     }
     return [dict get $domains $name]
 }
 
-proc rl::untouched::pin_domains {pin} {
+proc rl::untouched::domain_of {name} {
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL" || $clock eq ""} {
+        return $name
+    }
+    return [clock_domain $clock]
+}
+
+# Two clocks are asynchronous in the current mode if they come from unrelated sources or the SDC
+# declares them so. A clock and the clocks generated from it are synchronous.
+proc rl::untouched::asynchronous {first second} {
+    variable asynchronous_groups
+    if {$first eq $second} {
+        return 0
+    }
+    if {[domain_of $first] ne [domain_of $second]} {
+        return 1
+    }
+    set mode [sta::cmd_mode_name]
+    if {![dict exists $asynchronous_groups $mode]} {
+        return 0
+    }
+    foreach groups [dict values [dict get $asynchronous_groups $mode]] {
+        set at_first -1
+        set at_second -1
+        set index 0
+        foreach group $groups {
+            if {$first in $group} {
+                set at_first $index
+            }
+            if {$second in $group} {
+                set at_second $index
+            }
+            incr index
+        }
+        # One group alone is asynchronous to every other clock
+        if {[llength $groups] == 1 && ($at_first < 0) != ($at_second < 0)} {
+            return 1
+        }
+        if {$at_first >= 0 && $at_second >= 0 && $at_first != $at_second} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether a launch ({flop CLOCK}, {port CLOCK} or {port async}) is synchronous with some clock of a
+# register
+proc rl::untouched::synchronous_with {element own} {
+    lassign $element kind clock
+    if {$kind eq "port" && $clock eq "async"} {
+        return 0
+    }
+    foreach capture $own {
+        if {![asynchronous $clock $capture]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rl::untouched::pin_clocks {pin} {
     if {$pin eq "NULL" || $pin eq "" || [is_constant $pin]} {
         return {}
     }
-    set found {}
-    foreach clock [get_property $pin clocks] {
-        lappend found [clock_domain $clock]
-    }
-    return [lsort -unique $found]
+    return [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-proc rl::untouched::instance_domains {inst} {
+proc rl::untouched::instance_clocks {inst} {
     set found {}
     foreach port [dict get [instance_class $inst] clock_pins] {
-        lappend found {*}[pin_domains [find_pin $inst $port]]
+        lappend found {*}[pin_clocks [find_pin $inst $port]]
     }
     return [lsort -unique $found]
 }
@@ -418,7 +638,7 @@ proc rl::untouched::port_launches {pin scenes} {
     }
     set elements {}
     foreach clock [lsort -unique $clocks] {
-        lappend elements [list port [clock_domain [get_clocks $clock]]]
+        lappend elements [list port $clock]
     }
     if {$unclocked || ![llength $elements]} {
         lappend elements {port async}
@@ -426,8 +646,8 @@ proc rl::untouched::port_launches {pin scenes} {
     return $elements
 }
 
-# What launches the data on a pin's net in the current mode: {flop DOMAIN},
-# {port DOMAIN} or {port async}, through combinational cells
+# What launches the data on a pin's net in the current mode: {flop CLOCK},
+# {port CLOCK} or {port async}, through combinational cells
 proc rl::untouched::launches {pin scenes} {
     variable launch
     set net [pin_net $pin]
@@ -449,8 +669,8 @@ proc rl::untouched::launches {pin scenes} {
         set class [instance_class $inst]
         switch -- [dict get $class kind] {
             sequential - macro {
-                foreach domain [instance_domains $inst] {
-                    lappend found [list flop $domain]
+                foreach clock [instance_clocks $inst] {
+                    lappend found [list flop $clock]
                 }
             }
             combinational {
@@ -473,7 +693,7 @@ proc rl::untouched::launches {pin scenes} {
 proc rl::untouched::first_stages {sequentials scenes} {
     set stages {}
     foreach inst $sequentials {
-        set own [instance_domains $inst]
+        set own [instance_clocks $inst]
         if {![llength $own]} continue
         set class [instance_class $inst]
         set crossing 0
@@ -481,7 +701,7 @@ proc rl::untouched::first_stages {sequentials scenes} {
             set pin [find_pin $inst $port]
             if {$pin eq "NULL" || $pin eq ""} continue
             foreach element [launches $pin $scenes] {
-                if {[lindex $element 1] ni $own} {
+                if {![synchronous_with $element $own]} {
                     set crossing 1
                 }
             }
@@ -490,7 +710,7 @@ proc rl::untouched::first_stages {sequentials scenes} {
             set pin [find_pin $inst $port]
             if {$pin eq "NULL" || $pin eq ""} continue
             foreach element [launches $pin $scenes] {
-                if {[lindex $element 0] eq "port" || [lindex $element 1] ni $own} {
+                if {[lindex $element 0] eq "port" || ![synchronous_with $element $own]} {
                     set crossing 1
                 }
             }
