@@ -803,8 +803,14 @@ proc rl::phase1::candidates {untouched} {
                                loaded $loaded driver_through $driver_through]
         }
 
+        # A register keeps its drive, because new pins would reroute its clock leaf net, whose
+        # coupling the reroute noise never measured
         set targets {}
-        foreach target [rl::families::smaller_drives $master] {
+        set drives [rl::families::smaller_drives $master]
+        if {[dict get [rl::untouched::master_class [$db_inst getMaster]] kind] eq "sequential"} {
+            set drives {}
+        }
+        foreach target $drives {
             if {[dont_use $target]} continue
             set saving [expr {$leakage - [rl::leakage::master $target]}]
             if {$saving > 0} {
