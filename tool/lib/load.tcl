@@ -136,6 +136,7 @@ proc rl::load::design {{odb ""}} {
     check_liberty
     if {$start} {
         check_netlist [rl::config::get verilog]
+        check_keep_patterns
     }
     find_single_view_masters
     return $block
@@ -178,6 +179,36 @@ proc rl::load::check_liberty {} {
         set first [lindex [dict keys $missing] 0]
         set more [expr {[dict size $missing] > 1 ? ", and [expr {[dict size $missing] - 1}] more cells lack one" : ""}]
         rl::input_error "no Liberty view of $first at the corner [dict get $missing $first]$more"
+    }
+}
+
+# A keep pattern that matches nothing would keep nothing without a word, as after a netlist drop
+# that renamed the instances it named
+proc rl::load::check_keep_patterns {} {
+    set block [ord::get_db_block]
+    set stale {}
+    foreach {key objects} [list keep_instances [$block getInsts] keep_nets [$block getNets]] {
+        set patterns [rl::config::get $key]
+        if {![llength $patterns]} continue
+        set names [lmap object $objects {plain [$object getName]}]
+        foreach pattern $patterns {
+            set matched 0
+            foreach name $names {
+                if {[string match $pattern $name]} {
+                    set matched 1
+                    break
+                }
+            }
+            if {!$matched} {
+                lappend stale [list $key $pattern]
+            }
+        }
+    }
+    if {[llength $stale]} {
+        lassign [lindex $stale 0] key pattern
+        set kind [expr {$key eq "keep_nets" ? "net" : "instance"}]
+        set more [expr {[llength $stale] > 1 ? ", and [expr {[llength $stale] - 1}] more keep patterns match nothing" : ""}]
+        rl::input_error "the $key pattern '$pattern' matches no $kind in the database$more"
     }
 }
 
