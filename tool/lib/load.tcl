@@ -728,9 +728,45 @@ proc rl::load::generated_triggers {scene name} {
     if {$clock eq "NULL" || $clock eq "" || ![$clock is_generated]} {
         return
     }
-    set nets [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
-    if {[llength $nets]} {
-        dict set triggers [list $scene $name] $nets
+    dict set triggers [list $scene $name] [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
+}
+
+# A swap of a cell on a constant net, such as a clock mux's select, makes the timer find the generated
+# clocks' source latencies again, and they can come out a few 1e-5 ps apart from before. The registers
+# of every generated clock are then measured again.
+proc rl::load::note_swap {inst} {
+    variable triggers
+    variable pick_model
+    variable constant_cells
+    if {![dict size $triggers]} {
+        return
+    }
+    set name [get_full_name $inst]
+    if {![info exists constant_cells]} {
+        set constant_cells {}
+    }
+    if {![dict exists $constant_cells $name]} {
+        set previous_mode [sta::cmd_mode_name]
+        set constant 0
+        foreach mode [lsort -unique [lmap key [dict keys $triggers] {dict get $pick_model {*}$key mode}]] {
+            set_mode $mode
+            set iterator [$inst pin_iterator]
+            while {[$iterator has_next]} {
+                if {[sta::pin_sim_logic_value [$iterator next]] in {0 1}} {
+                    set constant 1
+                }
+            }
+            $iterator finish
+        }
+        set_mode $previous_mode
+        dict set constant_cells $name $constant
+    }
+    if {[dict get $constant_cells $name]} {
+        foreach key [dict keys $triggers] {
+            dict for {pin net} [dict get $pick_model {*}$key nets] {
+                mark_dirty $net
+            }
+        }
     }
 }
 

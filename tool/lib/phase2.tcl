@@ -287,6 +287,7 @@ proc rl::phase2::swap {name master} {
             rl::load::mark_dirty $net
         }
     }
+    rl::load::note_swap [sta_instance $name]
 }
 
 # Reference slacks by endpoint pin, and each endpoint's margin over them (the least over views)
