@@ -61,7 +61,9 @@ delays that were set at load, so without further care the timer would differ fro
 Phase 2 therefore keeps a model of the pick. A generated clock is a clock of its own there: its
 reference set and mean arrival are those of the registers that it clocks, never its master's. A
 divided clock with few registers moves its mean further with each swap among them, so the model is
-what keeps its budgets. For every timed scene and every clock that a port delay
+what keeps its budgets. A swap on the clock net of the divider, or on the clock net that a generated
+clock's path starts from, moves every register of the generated clock, so those registers are measured
+again after it, and steering counts that net as a leaf of the generated clock. For every timed scene and every clock that a port delay
 references, it holds the latency of each register as sign-off's helper measures it, in the helper's
 order, and it ranks the registers with the helper's own arithmetic and name order. A swap of a clocked
 cell marks the nets of its inputs that carry a clock. That covers a clock used as data as well as a
@@ -257,7 +259,8 @@ Every mode needs a slow and a fast corner, and every mode is timed at every slow
 typical corner is used for leakage only. Each mode is read with its own SDC and its own clocks, so a
 mode can define fewer clocks than another (a test mode that bypasses a divider defines one clock where
 the functional mode defines two). Port budgets are measured only after the whole SDC of a mode has been
-read, because a later command of the SDC (a latency, an uncertainty, a case analysis) moves them.
+read, because a later command of the SDC (a latency, an uncertainty, a case analysis) moves them. The
+reference register is picked at that point too, where sign-off picks it as ``at_mean_arrival`` runs.
 
 The run stops with one clear message, before anything is written, if any of these holds:
 
@@ -345,9 +348,11 @@ register between ``clk`` and a divided ``clk_div2`` is no synchronizer.
    * - ``clock_network``
      - every cell on a path from a clock source to register clock pins, traced in each mode with case
        analysis lifted, so that a clock mux and both of its branches count. A generated clock's path
-       counts from its master: a register that drives a clock (a divider) and every cell between it
-       and the generated clock's source are clock network, because a swap there moves the clock of
-       every register behind it.
+       counts from its master: a register that drives a clock (a divider), every cell between it
+       and the generated clock's source, and every cell that loads a net between them are clock
+       network, because a swap there moves the clock of every register behind it. The path is
+       traced back from the source through the source cell and single-input cells to a register or
+       to a pin that carries a clock.
    * - ``synchronizer``
      - each flip-flop that captures data launched by an asynchronous clock or an asynchronous input
        in some mode, each flip-flop whose asynchronous set or reset is reached from an input port or from

@@ -56,7 +56,7 @@ What the tool needs from the block
        same master. Taps, fill and decap may be listed or left out.
    * - Constraints
      - one SDC per mode (a mode may have several files). Each must read cleanly at every corner and
-       define at least one clock.
+       define at least one clock. Modes may define different clocks.
    * - Liberty
      - a set for each of the slow, fast and typical corners, holding every Vt flavour that the tool
        may choose and each macro's single Liberty file
@@ -84,6 +84,20 @@ Each SDC is read once for every view, with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` 
 set as global variables and in the environment. Every real clock is propagated. The tool ignores
 ``set_clock_latency`` on a pin, as sign-off does, and takes any SDC derate that is weaker than the
 configuration's up to it.
+
+Each mode is read with its own clocks, so a mode may define fewer clocks than another. A block whose
+``test`` mode bypasses a clock divider through a mux under case analysis defines ``clk`` alone there,
+and ``clk`` and ``clk_div2`` in ``func``. Port budgets set from a reference register (sign-off's
+``at_mean_arrival``) are measured again once the whole SDC of a mode has been read, as sign-off measures
+them when it times, so the SDC may set its environment before or after them.
+
+A generated clock is a clock of its own. The registers that it clocks are its reference set for port
+budgets, and their mean arrival is its mean, never its master's. Its divider register, the cells
+between the divider and the generated clock's source, and the loads of the nets between them are left
+alone as clock network, because a change there moves every register behind the clock. A swap on the
+divider's own leaf still moves the divided clock, and the tool follows that in its model of the port
+budgets. Paths between ``clk`` and ``clk_div2`` are ordinary timed paths, and their registers are no
+synchronizers unless the SDC declares the two clocks asynchronous.
 
 The tool needs ``openroad`` and ``tclsh`` on the path, and ``FLOW_HOME`` and ``PDK_ROOT`` in the
 environment when the configuration names them.
@@ -150,7 +164,8 @@ noise file then serves both (see `Noise file`_).
      - each mode as ``NAME {sdc FILES}``, for example ``func {sdc flow/func.sdc}``
      - required
      - at least one mode, plain names, every SDC readable. At load each SDC must read at every
-       corner and define a clock, and it must not change while the tool runs.
+       corner and define a clock, and it must not change while the tool runs. Each mode keeps its
+       own clocks, so a test mode may define fewer than ``func``.
    * - ``corners``
      - each corner as ``NAME {role ROLE liberty FILES}``, the role being ``slow``, ``fast`` or
        ``typical``
@@ -186,11 +201,11 @@ noise file then serves both (see `Noise file`_).
    * - ``keep_instances``
      - glob patterns of instance names to leave alone
      - empty
-     - none
+     - every pattern matches some instance of the database
    * - ``keep_nets``
      - glob patterns of net names whose every connected cell is left alone
      - empty
-     - none
+     - every pattern matches some net of the database
    * - ``sram_masters``
      - masters that the SRAM hold rule covers and that get the single-view derate
      - empty, meaning every macro (LEF class BLOCK) with one Liberty file for all corners
@@ -743,13 +758,17 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
    * - untouched
      - ``clock_network``
      - the cell lies on a path from a clock source to a register or macro clock pin in some mode, with
-       case analysis lifted, or is a dummy load on a clock net
+       case analysis lifted, or is a dummy load on a clock net. A generated clock adds its divider
+       register, the cells between the divider and the clock's source, and every load of the nets
+       between them.
      - nothing. Check the SDC's clock sources if a data cell shows up here.
    * - untouched
      - ``synchronizer``
-     - a flop that captures data from another clock or an unclocked input port, or whose asynchronous
-       set or reset comes from an input port or another clock, every flop chained behind it through
-       single-input cells, and the cells between them
+     - a flop that captures data from an asynchronous clock or an unclocked input port, or whose
+       asynchronous set or reset comes from an input port or an asynchronous clock, every flop chained
+       behind it through single-input cells, and the cells between them. Clocks are asynchronous when
+       the SDC says so (``set_clock_groups -asynchronous``) or when they come from different sources.
+       A clock and the clocks generated from it are synchronous.
      - give every synchronous input port an input delay on the capturing clock (or on a virtual
        clock of the same period and waveform), since a port without one counts as asynchronous. A
        flop whose set or reset is driven from an input port, through any logic, is always kept.
@@ -915,8 +934,8 @@ What the tool does not do
 The tool never upsizes and never adds a cell with signal pins. It leaves alone the clock network,
 synchronizers, dont_touch and keep-list objects, port buffers, the cells on the clock nets of port
 reference registers, tie cells, taps, fill, decap and macros (specification, section Untouched
-instances). Phase 1 also leaves every cell with a pin on a clock net to the Vt phase, so registers can
-change Vt but are never downsized. The tool does not repair anything. An endpoint, limit violation or
+instances). Phase 1 also leaves every cell with a pin on a clock net to the Vt phase, and gives no
+register (any sequential cell) a drive change, so registers can change Vt but are never downsized. The tool does not repair anything. An endpoint, limit violation or
 router marker that fails at the start is carried over and may get no worse, and no setup, hold, slew or
 capacitance violation is fixed. No trial may lower hold slack at an SRAM input pin or on a path from an
 SRAM output.
