@@ -56,7 +56,7 @@ What the tool needs from the block
        same master. Taps, fill and decap may be listed or left out.
    * - Constraints
      - one SDC per mode (a mode may have several files). Each must read cleanly at every corner and
-       define at least one clock. Modes may define different clocks.
+       define at least one clock.
    * - Liberty
      - a set for each of the slow, fast and typical corners, holding every Vt flavour that the tool
        may choose and each macro's single Liberty file
@@ -935,10 +935,10 @@ The tool never upsizes and never adds a cell with signal pins. It leaves alone t
 synchronizers, dont_touch and keep-list objects, port buffers, the cells on the clock nets of port
 reference registers, tie cells, taps, fill, decap and macros (specification, section Untouched
 instances). Phase 1 also leaves every cell with a pin on a clock net to the Vt phase, and gives no
-register (any sequential cell) a drive change, so registers can change Vt but are never downsized. The tool does not repair anything. An endpoint, limit violation or
-router marker that fails at the start is carried over and may get no worse, and no setup, hold, slew or
-capacitance violation is fixed. No trial may lower hold slack at an SRAM input pin or on a path from an
-SRAM output.
+register (any sequential cell) a drive change, so registers can change Vt but are never downsized. The
+tool does not repair anything. An endpoint, limit violation or router marker that fails at the start is
+carried over and may get no worse, and no setup, hold, slew or capacitance violation is fixed. No trial
+may lower hold slack at an SRAM input pin or on a path from an SRAM output.
 
 The known issues in the README add these limits:
 
