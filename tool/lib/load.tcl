@@ -371,7 +371,7 @@ proc rl::load::install_hooks {} {
             foreach one [expr {$side eq "min_max" ? {min max} : [list $side]}] {
                 set arrival_side [expr {$one eq "max" ? "%3$s" : ("%3$s" eq "max" ? "min" : "max")}]
                 set arrival [rl::load::reference_arrival $reference $clock $clock_edge $arrival_side]
-                rl::load::real_%1$s $pin $edge $clock $clock_edge NULL 0 0 $one $add [expr {$delay + %2$s * $arrival}]
+                rl::load::apply_port_delay %1$s $pin $edge $clock $clock_edge $one $add $delay $arrival
                 lappend ::rl::load::port_delays [list %1$s %2$s [sta::cmd_mode_name] $pin $edge $clock $clock_edge \
                     $reference $arrival_side $one $add $delay $arrival]
             }
@@ -391,6 +391,26 @@ proc rl::load::install_hooks {} {
             }
         } $command]
     }
+}
+
+# A port delay in place of one with a reference pin, in the current mode. An input's data starts at
+# the reference arrival, which holds the clock's source latency (a generated clock's insertion) at the
+# same side, so the delay is set as including it. An output's capture takes the timer's own source
+# latency, early for setup and late for hold, with the rest of the reference arrival, as OpenSTA times
+# an output delay with a reference pin, so the source latency of the arrival's own side comes off.
+proc rl::load::apply_port_delay {command pin edge clock clock_edge side add delay arrival} {
+    if {$command eq "input_delay_cmd"} {
+        real_$command $pin $edge $clock $clock_edge NULL 1 0 $side $add [expr {$delay + $arrival}]
+        return
+    }
+    variable mode_scenes
+    set insertion 0.0
+    set sources [$clock sources]
+    if {[llength $sources]} {
+        set scene [dict get $mode_scenes [sta::cmd_mode_name]]
+        set insertion [pin_arrival $scene [lindex $sources 0] $clock $clock_edge $side 1]
+    }
+    real_$command $pin $edge $clock $clock_edge NULL 0 0 $side $add [expr {$delay - ($arrival - $insertion)}]
 }
 
 proc rl::load::watch_helper {args} {
@@ -509,12 +529,12 @@ proc rl::load::measure_reference {scene pin clock clock_edge side} {
 
 # Clock arrival at one register clock pin, from the clock edge, in a scene (seconds). Upright arrivals
 # win over inverted ones, as OpenSTA takes them for a reference pin.
-proc rl::load::pin_arrival {scene pin clock clock_edge side} {
+proc rl::load::pin_arrival {scene pin clock clock_edge side {fresh 0}} {
     variable reference_arrivals
     set name [get_name $clock]
     set pin_name [get_full_name $pin]
     set key [list $scene $name $clock_edge $side]
-    if {[info exists reference_arrivals] && [dict exists $reference_arrivals $pin_name $key]} {
+    if {!$fresh && [info exists reference_arrivals] && [dict exists $reference_arrivals $pin_name $key]} {
         return [dict get $reference_arrivals $pin_name $key]
     }
     set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
@@ -629,7 +649,7 @@ proc rl::load::refresh_port_delays {{only ""}} {
         sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
         set arrival [reference_arrival $reference $clock $clock_edge $arrival_side]
         if {abs($arrival - $applied) > 1e-16} {
-            real_$command $pin $edge $clock $clock_edge NULL 0 0 $side $add [expr {$delay + $sign * $arrival}]
+            apply_port_delay $command $pin $edge $clock $clock_edge $side $add $delay $arrival
             lappend moved [dict create port [get_full_name $pin] mode $mode clock [get_name $clock] side $side \
                 shift_ps [expr {($arrival - $applied) * 1e12}]]
         }
@@ -978,7 +998,7 @@ proc rl::load::sync_port_delays {} {
         if {$arrival != $applied} {
             set_mode $mode
             sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
-            real_$command $pin $edge $clock $clock_edge NULL 0 0 $side $add [expr {$delay + $sign * $arrival}]
+            apply_port_delay $command $pin $edge $clock $clock_edge $side $add $delay $arrival
             lappend moved [dict create index $index port [get_full_name $pin] mode $mode clock [get_name $clock] \
                 side $side shift_ps [expr {($arrival - $applied) * 1e12}]]
             set entry [lreplace $entry end end $arrival]
