@@ -260,7 +260,10 @@ typical corner is used for leakage only. Each mode is read with its own SDC and 
 mode can define fewer clocks than another (a test mode that bypasses a divider defines one clock where
 the functional mode defines two). Port budgets are measured only after the whole SDC of a mode has been
 read, because a later command of the SDC (a latency, an uncertainty, a case analysis) moves them. The
-reference register is picked at that point too, where sign-off picks it as ``at_mean_arrival`` runs.
+reference register is picked at that point too, where sign-off picks it as ``at_mean_arrival`` runs. A
+generated clock's arrival at the reference register holds its source latency. An input's budget takes
+that arrival whole, and an output's takes the clock's early source latency for setup and its late one
+for hold, as OpenSTA times a port delay with a reference pin.
 
 The run stops with one clear message, before anything is written, if any of these holds:
 
