@@ -287,6 +287,7 @@ proc rl::phase2::swap {name master} {
             rl::load::mark_dirty $net
         }
     }
+    rl::load::note_swap [sta_instance $name]
 }
 
 # Reference slacks by endpoint pin, and each endpoint's margin over them (the least over views)
@@ -1179,10 +1180,7 @@ proc rl::phase2::steer {budget others} {
 proc rl::phase2::steering_order {scene name failures} {
     variable candidates
     set table [rl::load::predicted_pick $scene $name]
-    set leaves {}
-    foreach pin [dict get $table pins] {
-        dict incr leaves [dict get $table nets $pin]
-    }
+    set leaves [rl::load::clock_leaves $scene $name]
     set pick_leaf {}
     if {[llength [dict get $table tied]]} {
         set pick_leaf [dict get $table nets [lindex [dict get $table tied] 0]]
