@@ -853,7 +853,8 @@ one message.
 
 The work folder ``DIR/work`` holds one folder per step (``start``, ``round1`` and on, ``vt``,
 ``final``), the file ``kept`` naming the folder of the last kept database, the waiting queue
-``queue.tsv``, the running ``candidates.tsv`` and ``steps.tsv`` with each step's time and exit code.
+``queue.tsv``, the running ``candidates.tsv`` and ``steps.tsv`` with each step's time, exit code and
+peak memory in MB (``-`` when the step left no status).
 It is removed at the end unless ``-keep_work`` is given.
 
 Outputs
@@ -1015,7 +1016,9 @@ per view and analysis (``wns_start_ps``, ``wns_final_ps``, ``tns_start_ps``, ``t
 ``failing_start``, ``failing_final``), ``max_transition_start``, ``max_capacitance_start``,
 ``max_fanout_start``, ``router_drc_start`` (each with its ``final`` count), ``check_placement``,
 ``moves``, ``rounds`` with ``backed_out`` and ``router_stops``, one ``step`` line per step with its
-seconds, and ``total_seconds``.
+seconds and ``peak_mb``, a ``peak_mb`` line with the largest of them, and ``total_seconds``. A step's
+``peak_mb`` is its process's peak resident memory (``VmHWM``) in MB, which the step reads as it ends
+and writes to its ``status.tcl``. A step without that figure stops the summary.
 
 Replay
 ------

@@ -514,8 +514,8 @@ rounds, and CI runs one. Every round that a full-size run adds costs about 34 mi
 the run below (specification, section Run time).
 
 The tool prints nothing while it runs, and ``DIR/work`` is where a run can be followed, since it exists
-until the end of every run. ``work/steps.tsv`` gains a line with the step's folder and name, its seconds
-and its exit code as each step ends. Each step writes its OpenROAD output to ``work/FOLDER/STEP.log``:
+until the end of every run. ``work/steps.tsv`` gains a line with the step's folder and name, its seconds,
+its exit code and its peak resident memory in MB as each step ends. Each step writes its OpenROAD output to ``work/FOLDER/STEP.log``:
 ``work/start/start.log``, then ``evaluate.log``, ``route.log``, ``extract.log`` and ``judge.log`` in
 ``work/round1`` and on, ``work/vt/vt.log`` and ``work/final/final.log``. The evaluate step prints how many
 candidates it found and screened, and the vt step prints each batch and repair round, so ``tail -f`` on
@@ -664,8 +664,10 @@ phase 3 rule ends in ``FAIL``, and the run then exits with code 1.
    * - ``rounds N  backed_out N  router_stops N``
      - reroute rounds run, moves dropped as ``backed_out``, and router stops with DRT-1231. A failed
        batch on which no move was blamed adds nothing to ``backed_out`` (see below).
-   * - ``step NAME SECONDS``
-     - one line per step process, in order
+   * - ``step NAME SECONDS peak_mb N``
+     - one line per step process, in order, with the process's peak resident memory in MB
+   * - ``peak_mb N``
+     - the largest step peak, which is what the run needs of the machine
    * - ``total_seconds``
      - the whole run
    * - ``note TEXT``

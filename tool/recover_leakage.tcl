@@ -88,14 +88,19 @@ proc rl::driver::step {name in out} {
             set exit [lindex $errorcode 2]
         }
     }
-    set handle [open [file join [dict get $context work] steps.tsv] a]
-    puts $handle [format "%s\t%.1f\t%d" [file tail $out]/$name $seconds $exit]
-    close $handle
-    dict lappend context steps $name $seconds
-
     if {[catch {record $out status.tcl} status]} {
         set status {}
     }
+
+    # The step reports its own peak resident memory; a step that left no status has none
+    set peak -
+    if {[dict exists $status peak_mb] && [string is integer -strict [dict get $status peak_mb]]} {
+        set peak [dict get $status peak_mb]
+    }
+    set handle [open [file join [dict get $context work] steps.tsv] a]
+    puts $handle [format "%s\t%.1f\t%d\t%s" [file tail $out]/$name $seconds $exit $peak]
+    close $handle
+    dict lappend context steps $name [list $seconds $peak]
     if {$exit != 0 || ![dict exists $status status] || [dict get $status status] ne "ok"} {
         set message "recover_leakage: the $name step failed (exit $exit); see $log"
         if {[dict exists $status message]} {

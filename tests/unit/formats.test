@@ -102,7 +102,8 @@ proc summary_problems {path} {
         check_placement {^check_placement (clean|\d+)(\s+FAIL)?$} \
         moves {^moves vt \d+ downsize \d+ remove \d+$} \
         rounds {^rounds \d+\s+backed_out \d+\s+router_stops \d+$} \
-        step {^step \S+ \d+(\.\d+)?$} \
+        step {^step \S+ \d+(\.\d+)? peak_mb \d+$} \
+        peak_mb {^peak_mb \d+$} \
         total_seconds {^total_seconds \d+(\.\d+)?$}] {
         if {![regexp -line -- $pattern $text]} {
             lappend problems "no line for $label"

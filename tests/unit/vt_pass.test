@@ -142,7 +142,7 @@ proc vt_step {name total_minutes elapsed {settings {}} {at_deadline 0}} {
     foreach item [list start $kept kept] {
         file copy [file join $shared_work $item] [file join $work $item]
     }
-    unit::spit [file join $work steps.tsv] "start/start\t$elapsed\t0\n"
+    unit::spit [file join $work steps.tsv] "start/start\t$elapsed\t0\t1000\n"
 
     # Rows up to the Vt step
     set text ""

@@ -25,6 +25,28 @@ proc rl::step::set_status {key value} {
     dict set status $key $value
 }
 
+# Resident memory of this process in MB, as {now peak}
+proc rl::step::memory {} {
+    set now 0
+    set peak 0
+    set handle [open /proc/self/status r]
+    foreach line [split [read $handle] "\n"] {
+        regexp {^VmRSS:\s*(\d+)\s*kB} $line -> now
+        regexp {^VmHWM:\s*(\d+)\s*kB} $line -> peak
+    }
+    close $handle
+    return [list [expr {$now / 1024}] [expr {$peak / 1024}]]
+}
+
+# A line in the step's log with the memory at that point
+proc rl::step::mark {label} {
+    variable started
+    lassign [memory] now peak
+    puts [format "memory: %-28s rss_mb %6d peak_mb %6d at %.1f s" $label $now $peak \
+              [expr {([clock milliseconds] - $started) / 1000.0}]]
+    flush stdout
+}
+
 proc rl::step::folder {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         rl::internal_error "the step was started without $name"
@@ -71,6 +93,8 @@ proc rl::step::run {body} {
     set out [folder RL_STEP_OUT]
     file mkdir $out
     set code [catch {uplevel #0 $body} message options]
+    mark end
+    set_status peak_mb [lindex [memory] 1]
     if {$code == 0 || $code == 2} {
         write_status [file join $out status.tcl] ok ""
         exit 0

@@ -1533,7 +1533,7 @@ proc rl::phase1::read_steps {path} {
     foreach line [split [string trimright [read $handle] \n] \n] {
         if {$line eq ""} continue
         set fields [split $line \t]
-        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]} {
             rl::internal_error "$path: cannot read '$line'"
         }
         lappend steps [lrange $fields 0 1]

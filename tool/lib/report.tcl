@@ -74,6 +74,22 @@ proc rl::report::read_candidates {path} {
     return $rows
 }
 
+# Step lines of the summary, from {name {seconds peak_mb} ...}
+proc rl::report::step_lines {steps} {
+    set lines {}
+    set largest 0
+    foreach {step figures} $steps {
+        lassign $figures seconds peak
+        if {![string is integer -strict $peak] || $peak <= 0} {
+            rl::internal_error "step $step reported no peak memory"
+        }
+        lappend lines "step $step $seconds peak_mb $peak"
+        set largest [expr {max($largest, $peak)}]
+    }
+    lappend lines "peak_mb $largest"
+    return $lines
+}
+
 # summary.txt
 proc rl::report::write_summary {path figures} {
     set lines {}
@@ -103,9 +119,7 @@ proc rl::report::write_summary {path figures} {
     lappend lines "moves vt $vt downsize $downsize remove $remove"
     lassign [dict get $figures rounds] rounds backed_out stops
     lappend lines "rounds $rounds  backed_out $backed_out  router_stops $stops"
-    foreach {step seconds} [dict get $figures steps] {
-        lappend lines "step $step $seconds"
-    }
+    lappend lines {*}[step_lines [dict get $figures steps]]
     lappend lines "total_seconds [dict get $figures total_seconds]"
     foreach note [dict get $figures notes] {
         lappend lines "note $note"
