@@ -718,6 +718,13 @@ proc rl::eco::check_drc {report} {
     drt::check_drc -output_file $report -marker_name recover_leakage
 }
 
+# Memory mark in the step's log, skipped when the unit tests run this library on its own
+proc rl::eco::memory_mark {label} {
+    if {[llength [info commands ::rl::step::mark]]} {
+        rl::step::mark $label
+    }
+}
+
 proc rl::eco::fill_and_connect {fillers} {
     if {[llength $fillers]} {
         filler_placement $fillers
@@ -804,7 +811,9 @@ proc rl::eco::route_batch {moves folder reference clock_nets} {
     ::global_route -end_incremental
     lappend times global_route [clock milliseconds]
 
+    memory_mark "before detailed_route"
     set routed [detailed_route $folder $applied $clock_nets]
+    memory_mark "after detailed_route"
     set result [add_router_result $result $routed]
     lappend times detailed_route [clock milliseconds]
     if {![dict get $routed ok]} {
@@ -821,7 +830,9 @@ proc rl::eco::route_batch {moves folder reference clock_nets} {
     # One repair of the batch nets that new markers name
     if {$reference ne ""} {
         set report [file join $folder drc.rpt]
+        memory_mark "before check_drc"
         check_drc $report
+        memory_mark "after check_drc"
         set own {}
         foreach name [concat [dict get $result destroyed_nets] [dict get $result retry_nets]] {
             dict set own [string map {\\ {}} $name] $name
@@ -845,6 +856,7 @@ proc rl::eco::route_batch {moves folder reference clock_nets} {
             destroy_wires $repair
             ::global_route -end_incremental
             set routed [detailed_route $folder [dict get $result applied] $clock_nets repair_]
+            memory_mark "after repair route"
             set result [add_router_result $result $routed]
             if {![dict get $routed ok]} {
                 return [timed [dict merge $result [dict create failure router message [dict get $routed message]]] $started $times]
@@ -856,6 +868,7 @@ proc rl::eco::route_batch {moves folder reference clock_nets} {
                 return [timed [dict merge $result [dict create failure placement message $message]] $started $times]
             }
             check_drc $report
+            memory_mark "after repair check_drc"
         }
         dict set result drc_report $report
         lappend times repair [clock milliseconds]

@@ -13,6 +13,7 @@ rl::step::run {
     }
     set database [file join $in final.odb]
     rl::load::design $database
+    rl::step::mark "after read_db"
 
     # The written netlist must be the database's
     if {[catch {rl::load::check_netlist [file join $in final.v]} message]} {
@@ -23,7 +24,9 @@ rl::step::run {
 
     # Router DRC and placement, before extraction reorders the wires
     set report [file join $out drc.rpt]
+    rl::step::mark "before check_drc"
     drt::check_drc -output_file $report -marker_name recover_leakage
+    rl::step::mark "after check_drc"
     set drc [rl::eco::count_markers $report]
     set drc_start [dict get $start_status router_drc]
     dict set figures router_drc [list $drc_start $drc [expr {$drc > $drc_start ? "FAIL" : ""}]]
@@ -47,7 +50,9 @@ rl::step::run {
     # Own extraction and a full retime of every view
     set spef [file join $out spef]
     rl::load::extract $spef
+    rl::step::mark "after extraction"
     rl::load::scenes $spef
+    rl::step::mark "after read_spef"
     rl::load::check_annotation
     set start_table [rl::timing::read_slacks [file join $start slacks.tsv]]
     set table [rl::timing::write_slacks [file join $out slacks.tsv]]

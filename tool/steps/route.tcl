@@ -21,6 +21,7 @@ rl::step::run {
     if {[catch {read_db [rl::judge::database $kept]} message]} {
         rl::internal_error "cannot read the kept database: $message"
     }
+    rl::step::mark "after read_db"
     rl::eco::record $out load_seconds [expr {([clock milliseconds] - $rl::step::started) / 1000.0}]
 
     # Clock nets are never rerouted for a pin access stop
@@ -60,6 +61,8 @@ rl::step::run {
         rl::eco::record $out routed 0
         return
     }
+
+    rl::step::mark "after route_batch"
 
     # Database and DEF before any extraction
     set started [clock milliseconds]

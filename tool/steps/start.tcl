@@ -8,7 +8,9 @@ rl::step::run {
 
     # Inputs, checked before anything is written
     rl::load::check_inputs
+    rl::step::mark "before read_db"
     set block [rl::load::design]
+    rl::step::mark "after read_db"
     set started [clock milliseconds]
 
     rl::load::record_inputs [file join $out inputs.sha256]
@@ -25,7 +27,9 @@ rl::step::run {
 
     # Router DRC count, before extraction reorders the wires
     set report [file join $out drc.rpt]
+    rl::step::mark "before check_drc"
     drt::check_drc -output_file $report -marker_name recover_leakage
+    rl::step::mark "after check_drc"
     rl::step::set_status router_drc [rl::eco::count_markers $report]
 
     # Parasitics: the given SPEF, or our own extraction
@@ -36,15 +40,19 @@ rl::step::run {
             file copy -force $path [file join $spef $corner.spef]
         }
     } else {
+        rl::step::mark "before extraction"
         rl::load::extract $spef
+        rl::step::mark "after extraction"
     }
     rl::step::set_status extract_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
     # Views and the start's own figures
     set started [clock milliseconds]
     rl::load::scenes $spef
+    rl::step::mark "after read_spef"
     rl::load::check_annotation
     set table [rl::timing::write_slacks [file join $out slacks.tsv]]
+    rl::step::mark "after timing update"
     set electrical [rl::timing::electrical_snapshot]
     rl::timing::write_electrical [file join $out electrical.tsv] $electrical
     foreach kind {max_transition max_capacitance max_fanout} {
@@ -54,6 +62,8 @@ rl::step::run {
     rl::load::write_lines [file join $out sram_endpoints.txt] $sram
     rl::step::set_status leakage_nw [rl::leakage::total [file join $out leakage.tsv]]
     rl::step::set_status timing_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+    rl::step::mark "after leakage"
 
     # Cell families and untouched instances
     rl::families::build -out [file join $out families.tsv]
