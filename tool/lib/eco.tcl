@@ -714,8 +714,134 @@ proc rl::eco::drop_wires {copies} {
     }
 }
 
+# The router's check makes a checker for every 7 by 7 gcells of its box and
+# keeps them all until the box is done, about 0.7 MB a gcell, so a whole-die
+# check of the full router needs over 30 GB. We check the block in parts of at
+# most drc_part_gcells on a side instead, with edges on checker edges. Each
+# part is checked with a margin of one checker on every side, because a
+# checker also reports markers just past its own edge, and keeps the markers
+# whose lower left corner lies in it.
+set rl::eco::drc_checker_gcells 7
+set rl::eco::drc_part_gcells 56
+
+# Edges of the parts along one axis, as gcell line indices on checker edges
+proc rl::eco::part_edges {count} {
+    variable drc_checker_gcells
+    variable drc_part_gcells
+    set parts [expr {max(1, ($count + $drc_part_gcells - 1) / $drc_part_gcells)}]
+    set edges 0
+    for {set part 1} {$part < $parts} {incr part} {
+        set edge [expr {round(double($count) * $part / $parts / $drc_checker_gcells) * $drc_checker_gcells}]
+        if {$edge > [lindex $edges end] && $edge < $count} {
+            lappend edges $edge
+        }
+    }
+    lappend edges $count
+    return $edges
+}
+
+# Parts of the block's bounding box, each as {part box, checked box} in DBU
+proc rl::eco::drc_parts {} {
+    variable drc_checker_gcells
+    set block [ord::get_db_block]
+    set bbox [$block getBBox]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        set whole [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        return [list [list $whole $whole]]
+    }
+    set axes {}
+    foreach {lines low high} [list [$grid getGridX] [$bbox xMin] [$bbox xMax] [$grid getGridY] [$bbox yMin] [$bbox yMax]] {
+        set count [llength $lines]
+        set spans {}
+        set edges [part_edges $count]
+        for {set index 1} {$index < [llength $edges]} {incr index} {
+            set first [lindex $edges $index-1]
+            set last [lindex $edges $index]
+            set span {}
+            foreach line [list $first $last [expr {$first - $drc_checker_gcells}] [expr {$last + $drc_checker_gcells}]] {
+                lappend span [expr {$line <= 0 ? $low : ($line >= $count ? $high : [lindex $lines $line])}]
+            }
+            lappend spans $span
+        }
+        lappend axes $spans
+    }
+    set parts {}
+    foreach x [lindex $axes 0] {
+        foreach y [lindex $axes 1] {
+            lassign $x x1 x2 cx1 cx2
+            lassign $y y1 y2 cy1 cy2
+            lappend parts [list [list $x1 $y1 $x2 $y2] [list $cx1 $cy1 $cx2 $cy2]]
+        }
+    }
+    return $parts
+}
+
+# Marker entries of a router report, each its lines from "violation type" on
+proc rl::eco::report_entries {path} {
+    set channel [open $path r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set entries {}
+    set entry {}
+    foreach line $lines {
+        if {[regexp {^\s*violation type:} $line] && [llength $entry]} {
+            lappend entries [join $entry \n]
+            set entry {}
+        }
+        if {[string trim $line] ne ""} {
+            lappend entry $line
+        }
+    }
+    if {[llength $entry]} {
+        lappend entries [join $entry \n]
+    }
+    return $entries
+}
+
+# Whole-block check, part by part. The block's marker category is made again
+# from the joined report, as one whole-block check would leave it.
 proc rl::eco::check_drc {report} {
-    drt::check_drc -output_file $report -marker_name recover_leakage
+    set parts [drc_parts]
+    if {[llength $parts] == 1} {
+        drt::check_drc -output_file $report -marker_name recover_leakage
+        return
+    }
+    set block [ord::get_db_block]
+    set bbox [$block getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set checked $report.part
+    set seen {}
+    set entries {}
+    foreach part $parts {
+        lassign $part box margin
+        lassign $box x1 y1 x2 y2
+        drt::check_drc -box $margin -output_file $checked -marker_name recover_leakage
+        foreach entry [report_entries $checked] {
+            if {![regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x y]} {
+                rl::internal_error "router DRC report $checked has a marker without a box: $entry"
+            }
+            set x [expr {round($x * $units)}]
+            set y [expr {round($y * $units)}]
+            # Half-open parts, open past the block's own edges
+            if {($x < $x1 && $x1 > [$bbox xMin]) || ($x >= $x2 && $x2 < [$bbox xMax])
+                || ($y < $y1 && $y1 > [$bbox yMin]) || ($y >= $y2 && $y2 < [$bbox yMax])} continue
+            if {![dict exists $seen $entry]} {
+                dict set seen $entry 1
+                lappend entries $entry
+            }
+        }
+    }
+    file delete $checked
+    set handle [open $report w]
+    if {[llength $entries]} {
+        puts $handle [join $entries \n]
+    }
+    close $handle
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] recover_leakage $report]
+    foreach kind [concat [list $category] [$category getMarkerCategories]] {
+        $kind setSource DRT
+    }
 }
 
 # Memory mark in the step's log, skipped when the unit tests run this library on its own

@@ -28,7 +28,7 @@ rl::step::run {
     # Router DRC count, before extraction reorders the wires
     set report [file join $out drc.rpt]
     rl::step::mark "before check_drc"
-    drt::check_drc -output_file $report -marker_name recover_leakage
+    rl::eco::check_drc $report
     rl::step::mark "after check_drc"
     rl::step::set_status router_drc [rl::eco::count_markers $report]
 
