@@ -740,7 +740,7 @@ router runs once more. A second stop fails the batch. A net of the untouched clo
 rerouted this way, because every register behind it would see its clock move. The batch fails
 instead and the nearest move is dropped as ``backed_out``.
 
-After fill the step runs ``check_drc`` and compares its markers with the kept database's report (the
+After fill the step runs ``check_drc`` over the whole block, part by part (section Memory), and compares its markers with the kept database's report (the
 start's, or the report of the last kept round). Two markers are the same when their rule, layer and
 box agree. If a new marker names a net of the batch, those nets are destroyed and routed again once,
 with the same pass limit, and the layout is checked again. That repair is all the router gets. On the
@@ -1019,6 +1019,49 @@ per view and analysis (``wns_start_ps``, ``wns_final_ps``, ``tns_start_ps``, ``t
 seconds and ``peak_mb``, a ``peak_mb`` line with the largest of them, and ``total_seconds``. A step's
 ``peak_mb`` is its process's peak resident memory (``VmHWM``) in MB, which the step reads as it ends
 and writes to its ``status.tcl``. A step without that figure stops the summary.
+
+Memory
+------
+
+No step should need more memory than the flow's own detailed route of the same block, which peaks at
+14.9 GB on the full router (12 threads). The router's DRC check keeps a checker for every 7 by 7
+gcells of its box until the box is done, about 0.7 MB a gcell, so one check of the whole die took the
+full router's start step to 36.3 GB. The tool therefore checks the block in parts of at most 56 gcells
+a side, with edges on checker edges. Each part is checked with a margin of one checker on every side,
+because a checker also reports markers just past its own edge, and keeps the markers whose lower left
+corner lies in it. The joined report rebuilds the block's ``recover_leakage`` marker category. On the
+reduced router and the small block it held exactly the markers of one whole-die check.
+
+The figures below are each step's ``peak_mb`` on the reduced router with one round, before and after
+that change (``runs/tool-memory.md``, 4 threads). The two runs gave the same change list and candidate
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Before (MB)
+     - After (MB)
+   * - start
+     - 6,372
+     - 4,132
+   * - route
+     - 5,633
+     - 3,414
+   * - final
+     - 6,346
+     - 4,005
+   * - evaluate, extract, judge, vt
+     - 128 to 1,356
+     - 129 to 1,356
+
+On the full router before the change, the start step alone peaked at 36,336 MB (same record, 4
+threads), and the release run's attempts showed 35.7 to 36.4 GB in the start and route steps and
+about 3 GB in the Vt step (the machine's memory sampled every 30 s). The full router after the change
+was not measured. By the check's scaling its start and final steps should need 6 to 9 GB, and a route
+step is bounded by its own ``detailed_route``, which peaked at 15.0 to 15.1 GB in the release run's
+rounds (12 threads). The parts make the check about 2.5 times slower.
 
 Replay
 ------

@@ -621,9 +621,13 @@ follows the machine's speed and load: at full size the pass tried 7,303 of 18,26
 its 46 minutes and kept 4,217. A smaller block's pass can end early, when every waiting swap has
 been tried (all 1,770 on the reduced router). Raise ``total_minutes`` to give the pass more time.
 
-The tool's start step and each route step peak at about 36 GB on the full router, while the router
-checks the whole die for DRC, and the Vt step at about 3 GB (the machine's memory during the release run's
-attempts, sampled every 30 s). Two full-size runs at once do not fit in 47 GB.
+Each step's peak memory is on its line of ``summary.txt`` and in ``work/steps.tsv``. On the reduced
+router with one round the start and final steps need about 4.1 GB, a route step 3.4 GB and the other
+steps 1.4 GB at most (``runs/tool-memory.md``, 4 threads). The router's DRC check is run in parts of
+the die, because one check of the whole full router took 36 GB. At full size a route step is then
+bounded by its own detailed route, about 15 GB with 12 threads as in the flow, and the start and final
+steps should need 6 to 9 GB, an estimate that no full-size run has confirmed yet. The Vt step needed
+about 3 GB there in the release run.
 
 
 Reading the results

@@ -99,6 +99,6 @@ This is the one list of what is unmet, failing, skipped or weak.
 20. The tool's leakage sums equal sign-off's only when the configuration names sign-off's workload activity (`activity`). Without it they are 5.0% under on the reduced start and were 4.8% under on the first full start, because sign-off weighs each Liberty leakage state at the workload's pin duties (specification, section Leakage figures). Phase 1 still ranks moves by a lone instance's figure at duties of 0.5.
 21. The start's TNS in the tool's tables is summed from four-decimal endpoint slacks and compared with an unrounded TNS at 0.00005 ps, in the batch rule and in phase 3. On a block with negative endpoints and no TNS noise the rounding of many slacks can exceed that, so a run that keeps no move could fail phase 3; the router has no negative endpoint, and this was not tried on the small block since the change.
 22. `-phases 1` alone, and `-phases 2` without phase 3, stop with "vt holds no database" after their work is done.
-23. The tool's start step and each ECO route step peak at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB. The memory rises before the start step's extraction, while the router checks the whole die for DRC (`drt::check_drc`); the step was not profiled further. Two full-size tool runs cannot share the 47 GB machine: two start steps at once were killed by the kernel's out-of-memory killer.
+23. The tool's start step and each ECO route step peaked at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB. The router's whole-die DRC check took the start step from 1.3 to 35.8 GB (`runs/tool-memory.md`). The tool now checks the die in parts, which on the reduced router lowered the start step's peak from 6,372 to 4,132 MB and a route step's from 5,633 to 3,414 MB with the same change list. At full size that gives an estimated 6 to 9 GB for the start and final steps, and a route step stays at its own detailed route's 15.0 to 15.1 GB (12 threads), 1 to 1.5% above the flow's. Neither figure was measured at full size after the change, and the check takes about 2.5 times as long as before.
 24. The batch rule's own endpoint limit, `min(s0, F) - n`, is always checked at 0.005 ps, even where that limit lies within 0.01 ps of the view's WNS bound: in a probe of `resolution.test`'s case an endpoint whose limit was 10.004 ps fell to 10.001 ps and the batch was kept. The WNS rule, at 0.00005 ps, still holds the bound, so the bars are not at risk, but the specification does not say which of the two the endpoint limit should follow.
 25. A limit failure that the upstream search cannot place now takes back every swap in the failing pin's fan-in cone, clock network included. How much leakage that costs on the full router has not been measured.
