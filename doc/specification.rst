@@ -740,8 +740,9 @@ router runs once more. A second stop fails the batch. A net of the untouched clo
 rerouted this way, because every register behind it would see its clock move. The batch fails
 instead and the nearest move is dropped as ``backed_out``.
 
-After fill the step runs ``check_drc`` over the whole block, part by part (section Memory), and compares its markers with the kept database's report (the
-start's, or the report of the last kept round). Two markers are the same when their rule, layer and
+After fill the step runs ``check_drc`` over the whole block, part by part (section Memory), and
+compares its markers with the kept database's report (the start's, or the report of the last kept
+round). Two markers are the same when their rule, layer and
 box agree. If a new marker names a net of the batch, those nets are destroyed and routed again once,
 with the same pass limit, and the layout is checked again. That repair is all the router gets. On the
 reduced router's first batch at commit 509b4cb it rerouted the merged net of one removed buffer, which
