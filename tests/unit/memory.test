@@ -65,8 +65,8 @@ test memory-checker-fails {the check finds a zero, a missing and a wrong peak} -
         [peak_problems [unit::spit [file join $folder zero.txt] $zero] [file join $out logs steps.tsv]] \
         [peak_problems [unit::spit [file join $folder missing.txt] $missing] [file join $out logs steps.tsv]] \
         [llength [peak_problems [file join $out summary.txt] [unit::spit [file join $folder steps.tsv] $short]]] \
-        [string match "summary: peak_mb 1, *" [peak_problems [unit::spit [file join $folder wrong.txt] $wrong] \
-            [file join $out logs steps.tsv]]]
+        [string match "summary: peak_mb 1, *" [lindex [peak_problems [unit::spit [file join $folder wrong.txt] $wrong] \
+            [file join $out logs steps.tsv]] 0]]
 } -match glob -result {{{summary: no peak in 'step start * peak_mb 0'}} {{summary: no peak_mb line}} 1 1}
 
 test memory-summary-refuses-missing-peak {the summary is not written for a step without a peak} -body {
