@@ -70,6 +70,8 @@ One checker in the middle of the reduced router, with its eight neighbours that 
 
 `changes.tcl` and `candidates.tsv` of the two runs are identical, and so is every figure of `summary.txt` but the times. The start's, the round's and the final reports hold the same 54 markers, compared by rule, box, layer and nets. The check itself became slower: 19 to 51 s in the start step and 17.8 to 42.8 s in the route step, because the margins and the router's own neighbours make each part check about twice the checkers it keeps.
 
+The small block is one part, so its check is unchanged. In the unit tests' run of the tool on it at commit 75c2b57 (1 thread) the start and final steps peaked at 543 MB and the route step, at its own detailed route, at 758 MB.
+
 ## Full router, by scaling
 
 The fixed check was not run at full size (the machine allowed one full-size step, and it went to the measurement before the fix). The full router splits into 4 by 5 parts. The largest checks about 10 by 9 checkers with its margin, about 130 with the router's neighbours, so at the full router's average of 33 MB a checker its check adds about 4.4 GB, and about 8 GB if every checker were as full as the reduced router's densest. With the 1.3 GB loaded before the check, the start and final steps should need 6 to 9 GB.
