@@ -529,8 +529,8 @@ rounds, and CI runs one. Every round that a full-size run adds costs about 34 mi
 the run below (specification, section Run time).
 
 The tool prints nothing while it runs, and ``DIR/work`` is where a run can be followed, since it exists
-until the end of every run. ``work/steps.tsv`` gains a line with the step's folder and name, its seconds
-and its exit code as each step ends. Each step writes its OpenROAD output to ``work/FOLDER/STEP.log``:
+until the end of every run. ``work/steps.tsv`` gains a line with the step's folder and name, its seconds,
+its exit code and its peak resident memory in MB as each step ends. Each step writes its OpenROAD output to ``work/FOLDER/STEP.log``:
 ``work/start/start.log``, then ``evaluate.log``, ``route.log``, ``extract.log`` and ``judge.log`` in
 ``work/round1`` and on, ``work/vt/vt.log`` and ``work/final/final.log``. The evaluate step prints how many
 candidates it found and screened, and the vt step prints each batch and repair round, so ``tail -f`` on
@@ -636,9 +636,13 @@ follows the machine's speed and load: at full size the pass tried 7,303 of 18,26
 its 46 minutes and kept 4,217. A smaller block's pass can end early, when every waiting swap has
 been tried (all 1,770 on the reduced router). Raise ``total_minutes`` to give the pass more time.
 
-The tool's start step and each route step peak at about 36 GB on the full router, while the router
-checks the whole die for DRC, and the Vt step at about 3 GB (the machine's memory during the release run's
-attempts, sampled every 30 s). Two full-size runs at once do not fit in 47 GB.
+Each step's peak memory is on its line of ``summary.txt`` and in ``work/steps.tsv``. On the reduced
+router with one round the start and final steps need about 4.1 GB, a route step 3.4 GB and the other
+steps 1.4 GB at most (``runs/tool-memory.md``, 4 threads). The router's DRC check is run in parts of
+the die, because one check of the whole full router took 36 GB. At full size a route step is then
+bounded by its own detailed route, about 15 GB with 12 threads as in the flow, and the start and final
+steps should need 6 to 9 GB, an estimate that no full-size run has confirmed yet. The Vt step needed
+about 3 GB there in the release run.
 
 
 Reading the results
@@ -679,8 +683,10 @@ phase 3 rule ends in ``FAIL``, and the run then exits with code 1.
    * - ``rounds N  backed_out N  router_stops N``
      - reroute rounds run, moves dropped as ``backed_out``, and router stops with DRT-1231. A failed
        batch on which no move was blamed adds nothing to ``backed_out`` (see below).
-   * - ``step NAME SECONDS``
-     - one line per step process, in order
+   * - ``step NAME SECONDS peak_mb N``
+     - one line per step process, in order, with the process's peak resident memory in MB
+   * - ``peak_mb N``
+     - the largest step peak, which is what the run needs of the machine
    * - ``total_seconds``
      - the whole run
    * - ``note TEXT``
