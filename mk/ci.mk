@@ -1,10 +1,11 @@
 # What CI runs. Each step waits only for the steps whose products it reads, so make -j runs
 # the reduced router's chain (flow, its sign-off, the tool and the result's sign-off with the
-# bars) beside the bar self-test, the frozen-file check, the small block and the unit tests.
+# bars) beside the bar and DRC comparison self-tests, the frozen-file check, the small block and
+# the unit tests.
 # The planted faults wait for the reduced start, because the constraint fault is caught by
 # sign-off's SDC check on it.
 
-CI_STEPS := bars-selftest check-frozen router-reduced-start router-reduced-start-signoff \
+CI_STEPS := bars-selftest drc-compare-selftest check-frozen router-reduced-start router-reduced-start-signoff \
             router-reduced-recover small-block unit faults
 
 # The tools inside the steps (the stock flow's make, sign-off's simulation build) would

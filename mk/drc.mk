@@ -52,7 +52,6 @@ router-drc-whole:
 # and a marker moved to a new place fail with 1, and a table with a wrong head fails with 2.
 DRC_CASES := tests/cases/drc
 .PHONY: drc-compare-selftest
-test: drc-compare-selftest
 
 drc-compare-selftest:
 	@mkdir -p build/drc

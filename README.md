@@ -46,6 +46,7 @@ The test command is `make test`, which CI runs through `.ci/run` with `make -k -
 | Step | Waits for | Content |
 |---|---|---|
 | `bars-selftest` | | the bar comparison's self-test |
+| `drc-compare-selftest` | | the whole-die DRC comparison on written tables |
 | `check-frozen` | | the router block's frozen sources, constraints, flow settings and limits are unchanged |
 | `router-reduced-start` | | the reduced router through the stock flow |
 | `router-reduced-start-signoff` | `router-reduced-start` | its sign-off in a fresh process |
@@ -58,7 +59,7 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 
 ## Full-size runs
 
-These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, the two blocks' chains side by side, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure. A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
+These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, the two blocks' chains side by side, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
