@@ -355,3 +355,110 @@ proc unit::step {name config work in out {rounds 1}} {
     }
     return $status
 }
+
+# A hand-written netlist placed and routed in a small die, with parasitics
+# that carry no capacitance or resistance for every net, so that its timing
+# does not depend on where the cells landed. Returns the folder that holds
+# NAME.odb, NAME.v and NAME.spef.
+proc unit::build_case {name verilog top lef_files} {
+    set folder [fresh $name]
+    set script [string map [list @LEFS@ [list $lef_files] @VERILOG@ [list $verilog] @TOP@ $top \
+        @ODB@ [list [file join $folder $name.odb]] @NETLIST@ [list [file join $folder $name.v]] \
+        @SPEF@ [list [file join $folder $name.spef]]] {
+        set_thread_count 2
+        foreach lef @LEFS@ {
+            read_lef $lef
+        }
+        read_verilog @VERILOG@
+        link_design @TOP@
+        initialize_floorplan -die_area {0 0 24 24} -core_area {2.16 2.16 21.84 21.6} -site asap7sc7p5t
+        source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+        place_pins -hor_layers M4 -ver_layers M5
+        global_placement -skip_io -density 0.5
+        detailed_placement
+        check_placement
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        global_route
+        detailed_route -droute_end_iter 10 -verbose 0
+        write_db @ODB@
+        write_verilog @NETLIST@
+
+        set handle [open @SPEF@ w]
+        puts $handle "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"@TOP@\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\""
+        puts $handle "*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n*PORTS"
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+            puts $handle "[$bterm getName] [expr {[$bterm getIoType] eq "INPUT" ? "I" : "O"}]"
+        }
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+            puts $handle "\n*D_NET [$net getName] 0\n*CONN"
+            set driver ""
+            set loads {}
+            foreach bterm [$net getBTerms] {
+                puts $handle "*P [$bterm getName] [expr {[$bterm getIoType] eq "INPUT" ? "I" : "O"}]"
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set driver [$bterm getName]
+                } else {
+                    lappend loads [$bterm getName]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set node [[$iterm getInst] getName]:[[$iterm getMTerm] getName]
+                set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+                puts $handle "*I $node [expr {$input ? "I" : "O"}]"
+                if {$input} {
+                    lappend loads $node
+                } else {
+                    set driver $node
+                }
+            }
+            puts $handle "*CAP\n1 $driver 0\n*RES"
+            set number 0
+            foreach load $loads {
+                puts $handle "[incr number] $driver $load 0"
+            }
+            puts $handle "*END"
+        }
+        close $handle
+    }]
+    set built [openroad $name.build $script 0]
+    if {[dict get $built status] != 0 || ![file exists [file join $folder $name.spef]]} {
+        error "the case $name did not build:\n[string range [dict get $built output] end-1500 end]"
+    }
+    return $folder
+}
+
+# The Vt step of every tool run started while this is in force loads hooks
+# first. A shim named openroad ahead of the real one on PATH swaps the step's
+# script for one that sources the hooks and then the step. Returns the old PATH.
+proc unit::hook_vt_step {name hooks} {
+    variable root
+    set folder [fresh $name.shim]
+    set real [lindex [auto_execok openroad] 0]
+    if {$real eq ""} {
+        error "openroad is not on PATH"
+    }
+    set step [file join $root tool steps vt.tcl]
+    spit [file join $folder hooked_vt.tcl] "$hooks\nsource [list $step]\n"
+    spit [file join $folder openroad] [string map [list @REAL@ $real @STEP@ $step \
+        @HOOKED@ [file join $folder hooked_vt.tcl]] {#!/bin/sh
+last=""
+for argument in "$@"; do last="$argument"; done
+if [ "$last" = "@STEP@" ]; then
+    count=$#
+    index=0
+    for argument in "$@"; do
+        index=$((index + 1))
+        if [ $index -lt $count ]; then set -- "$@" "$argument"; fi
+    done
+    shift $count
+    exec @REAL@ "$@" "@HOOKED@"
+fi
+exec @REAL@ "$@"
+}]
+    file attributes [file join $folder openroad] -permissions 0755
+    set before $::env(PATH)
+    set ::env(PATH) "$folder:$before"
+    return $before
+}
