@@ -132,33 +132,45 @@ first full-size probe of this pass that search took over 15 minutes for its firs
 
 The pass is budgeted in trials, so that its result depends on the block and the settings and not on
 the machine's load. Before a swap is tried, its estimated delay cost at the worst corner, times the
-estimate factor 1.5, is held against its room. The room of a swap in view ``v`` is the smallest
+estimate factor 1.5, is held against its room. The cost is a quarter of the cell's delay for each Vt
+step, and at least 1 ps. The room of a swap in view ``v`` is the smallest
 ``s(e,v) - min(s0(e,v), F(v))`` over the endpoints ``e`` that its cell reaches, where ``s`` is the
-slack now, ``s0`` the start's slack and ``F(v)`` the view's floor of the acceptance rule. A swap whose
-cost exceeds its room in some view is refused without a trial, with the reason ``timing_estimate``.
-Slack alone is not enough: an endpoint at 70 ps with a floor of 66 ps has 4 ps of room, and a swap
-that costs 5 ps there would only fail its trial. Refused swaps cost no trial, and the refusal is
-always safe because the swap is left at its batch verdict.
+slack now, ``s0`` the start's slack and ``F(v)`` the view's floor of the acceptance rule. The endpoints
+reached are the cell's own checks and the fan-out of its outputs, and the slacks are those of the
+setup side (``max``), because a slower cell only adds hold slack on its own paths. A swap whose cost
+exceeds its room in some view is refused without a trial, with the reason ``timing_estimate``. A cell
+with two less leaky variants is tried only at those whose cost fits. Slack alone is not enough: an
+endpoint at 70 ps with a floor of 66 ps has 4 ps of room, and a swap that costs 5 ps there would only
+fail its trial. Every refusal is decided on the slacks with which the pass begins, before its first
+trial. Refused swaps cost no trial, and the refusal is always safe because the swap is left at its
+batch verdict.
 
 Every other swap is a trial, and the pass stops after ``vt_trials`` of them (see `Inputs`_). The
 default is set from the measured cost of a trial, which grows with the block. On the full router
 (37,075 cells) a trial took 0.38 s in the release run, about 10.3 us per standard cell, and the rest
 of the run took about 4,000 s, so 3,000 s are left for the pass within the two hours. The default is
-therefore ``floor(3000 / (10.3e-6 * N))`` trials, where ``N`` counts the standard cells with signal
-pins, which gives 7,856 on the full router. A candidate still waiting when the budget is spent keeps
-the verdict of its batch and, if that verdict is a rejection, the reason ``trial_budget``.
+therefore ``floor(3000 / (10.3e-6 * N))`` trials, where ``N`` counts the start's standard cells with
+signal pins, which gives 7,856 on the full router. The release run's Vt log bears the cost out: 7,079
+trials in the 2,704 s that the pass had, 0.382 s each. A candidate still waiting when the budget is
+spent keeps the verdict of its batch and, if that verdict is a rejection, the reason
+``trial_budget`` with the view and slack of the batch verdict. Trials go by priority, data cells
+first and ties by instance name.
 
 A wall-clock limit stays only as a guard against a machine far slower than the one that the cost was
 measured on. It stops the pass when the time so far reaches ``total_minutes`` less the final step's 7
 minutes and 5 minutes for its closing repair round, and never earlier than 15 minutes after the phase
-began. Reaching it writes the warning ``vt: time guard reached after N of M trials`` to the log, and
-each candidate that was still waiting gets the reason ``time_guard``. With the guard unused, two runs
-from the same start database at the same commit write the same change list.
+began. Reaching it writes the warning ``vt: time guard reached after N of M trials`` to the log, where
+``M`` is the number of trials that the pass would have made, and each candidate that was still waiting
+with a rejection as its batch verdict gets the reason ``time_guard``. ``summary.txt`` then has a note
+line too. With the guard unused, two runs from the same start database at the same commit write the
+same change list.
 
 The log's line ``vt: N swaps to try one at a time, R refused by estimate, budget B trials`` opens the
-pass, and the Vt step's ``status.tcl`` counts ``waiting``, ``refused_estimate``, ``retried``,
-``recovered``, ``budget_left`` and ``guard_left``. ``summary.txt`` carries the same counts on its
-``vt_pass`` line.
+pass. ``N`` counts the swaps that the pass will try, and the ``R`` refused ones are not among them.
+The Vt step's ``status.tcl`` counts ``waiting`` (``N``), ``refused_estimate`` (``R``), ``retried``
+(the trials made), ``recovered`` (the trials kept), ``budget_left`` and ``guard_left`` (the swaps left
+at the budget and at the guard), so that ``waiting`` equals ``retried + budget_left + guard_left``.
+``summary.txt`` carries them on its ``vt_pass`` line.
 
 Invocation
 ----------
@@ -237,8 +249,8 @@ environment. A missing required key is bad input, and a key marked optional take
      - optional, 120 if not given: the run time that phase 1 plans its rounds for (see `Batch loop`_),
        and the base of the Vt pass's time guard
    * - ``vt_trials``
-     - optional: the most one-at-a-time trials of the Vt pass. If not given it is set from the block's
-       size (see `Operation`_).
+     - optional: the most one-at-a-time trials of the Vt pass, a whole number. If not given it is set
+       from the block's size (see `Operation`_).
    * - ``reroute_halo``
      - optional, 1.0 if not given: the um by which a rerouted net's pin box is grown to find the path
        branches that its new wires can couple to
@@ -1025,6 +1037,18 @@ least once.
      - ``port_reference``
      - a Vt swap of a clocked cell, refused in its trial or taken back in repair because it moved a
        port budget through the reference pick (see `Operation`_)
+   * - rejected
+     - ``timing_estimate``
+     - a Vt swap refused by estimate before the one-at-a-time pass, because its estimated cost exceeds
+       its room in the view given, at the endpoint slack given
+   * - rejected
+     - ``trial_budget``
+     - a Vt swap still waiting when the one-at-a-time pass had made ``vt_trials`` trials, with its
+       batch verdict's view and slack
+   * - rejected
+     - ``time_guard``
+     - a Vt swap still waiting when the one-at-a-time pass reached its time guard, with its batch
+       verdict's view and slack
 
 Change list
 ~~~~~~~~~~~
@@ -1181,8 +1205,8 @@ reduced router's chain running beside it, ``runs/release.md``) took 63 minutes f
 route 7.5 to 8.1 minutes, for 48, 7 and 1 moves), 19.4 for the Vt phase and 3.7 for the final step.
 That is inside the two-hour aim, though each round's route still costs the same whatever its size.
 
-Since the one-at-a-time pass gets what is left of ``total_minutes``, the Vt phase takes up the rest
-of the two hours. In the release run's fourth attempt (``runs/release.md``) the whole pass took
+Before the one-at-a-time pass was budgeted in trials, it got what was left of ``total_minutes``, so
+the Vt phase took up the rest of the two hours. In the release run's fourth attempt (``runs/release.md``) the whole pass took
 112 minutes: 4.3 for the start step, 15.6, 13.2 and 12.2 for the rounds, 63.3 for the Vt phase
 (1.5 to load, 15 for the batches and their repair, 46 for 7,303 trials one at a time, the first
 hundreds at about 0.8 s each and the later ones at 0.3 to 0.5 s) and 3.8 for the final step.

@@ -222,9 +222,13 @@ noise file then serves both (see `Noise file`_).
      - above 0
    * - ``total_minutes``
      - the run time that the tool plans against: a reroute round starts only if it, the Vt phase and
-       the final step still fit, and the Vt phase's one-at-a-time swaps use what is left
+       the final step still fit, and the Vt phase's one-at-a-time swaps stop at a time guard set from it
      - 120
      - above 0
+   * - ``vt_trials``
+     - the most trials of the Vt phase's one-at-a-time pass
+     - ``floor(3000 / (10.3e-6 * N))`` for ``N`` standard cells with signal pins at the start
+     - zero or more
    * - ``reroute_halo``
      - um by which a rerouted net's pin box is grown to find the paths that its reroute can disturb
      - 1.0
@@ -615,11 +619,12 @@ router ran with ``-rounds 1 -threads 10`` in the clean-clone CI run at commit 2f
 
 A round's route costs about the same whatever the batch's size (48, 7 and 1 moves in the full
 router's three rounds), because the router's pin access and first passes visit the whole die. The
-Vt phase's one-at-a-time pass runs until the time left in ``total_minutes``, so on a large block the
-Vt phase takes up the rest of that time and the whole pass ends near it. Its result therefore
-follows the machine's speed and load: at full size the pass tried 7,303 of 18,262 waiting swaps in
-its 46 minutes and kept 4,217. A smaller block's pass can end early, when every waiting swap has
-been tried (all 1,770 on the reduced router). Raise ``total_minutes`` to give the pass more time.
+Vt phase's one-at-a-time pass makes at most ``vt_trials`` trials, by default as many as fit in
+3,000 s at the trial cost measured on the full router, so its result does not follow the machine's
+speed and load. In the release run, before the pass had that budget, it ran until the time left in
+``total_minutes`` and tried 7,303 of 18,262 waiting swaps in its 46 minutes, keeping 4,217. On the
+full router the default budget is 7,856 trials. A smaller block's budget is larger than its waiting
+swaps (the reduced router's pass tried all 1,770). Raise ``vt_trials`` to let the pass try more.
 
 The tool's start step and each route step peak at about 36 GB on the full router, while the router
 checks the whole die for DRC, and the Vt step at about 3 GB (the machine's memory during the release run's
@@ -791,11 +796,8 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
    * - rejected
      - ``timing``
      - an endpoint would fall below its reference slack, or one that met at the start would fail. In
-       phase 2 also a candidate left for want of slack through it before any trial, and one whose
-       batch swap repair undid and which the one-at-a-time pass did not reach before its time ran
-       out. Its view and slack are then the batch's.
-     - nothing directly, though a larger ``total_minutes`` lets the one-at-a-time pass reach more
-       of the waiting swaps. An endpoint may fall only to the floor, which lies ``estimate_error`` plus the
+       phase 2 also a candidate left for want of slack through it before any trial.
+     - nothing directly. An endpoint may fall only to the floor, which lies ``estimate_error`` plus the
        endpoint noise above the start's worst slack, so an ``estimate_error`` larger than measured
        costs moves.
    * - rejected
@@ -852,6 +854,22 @@ so a buffer can have a rejected ``remove`` row and a kept ``vt`` row.
      - ``time_budget``
      - the next reroute round did not fit in ``total_minutes`` with the Vt phase and the final step
      - raise ``total_minutes``
+   * - rejected
+     - ``timing_estimate``
+     - a Vt swap that the one-at-a-time pass refused without a trial, because its estimated delay cost
+       times 1.5 exceeds the room above the floor at an endpoint that the cell reaches. The view and
+       slack are that endpoint's.
+     - nothing. The room follows the floor, as for ``timing``.
+   * - rejected
+     - ``trial_budget``
+     - a Vt swap still waiting when the one-at-a-time pass had made ``vt_trials`` trials. The view
+       and slack are those of its batch verdict.
+     - raise ``vt_trials``, which adds run time at about 10 us per trial and standard cell
+   * - rejected
+     - ``time_guard``
+     - a Vt swap still waiting when the one-at-a-time pass reached its time guard, which happens only on
+       a machine far slower than expected. The log has a warning and the summary a note.
+     - raise ``total_minutes`` or run on a less loaded machine
 
 The ``saving_nw`` of a row is the difference between the two masters' leakage for a lone instance
 with every input at a duty of 0.5, which is the figure that ranks the moves. The summary's leakage is

@@ -27,7 +27,8 @@ set moves {vt downsize remove none}
 set reasons {
     kept {applied}
     untouched {clock_network synchronizer dont_touch keep_list port_buffer port_reference physical macro no_variant not_buffer}
-    rejected {timing sram_path batch_margin electrical backed_out round_limit time_budget screening_budget placement drc superseded port_reference}
+    rejected {timing sram_path batch_margin electrical backed_out round_limit time_budget screening_budget placement drc superseded port_reference
+        timing_estimate trial_budget time_guard}
 }
 
 # Problems of a candidate table against the start's instances

@@ -5,7 +5,8 @@ set shared_work [dict get $shared work]
 
 # Hooks loaded ahead of the Vt step. They write one Tcl list per event to VT_PASS_TRACE: every
 # swap with the count of clock queries so far, the pass's log line with the candidates as they
-# stand then, and at exit whether asking about clocks after the swaps reaches the timer again.
+# stand then, its time guard warning, and at exit whether asking about clocks after the swaps
+# reaches the timer again.
 set hooks {
     set ::vt_trace [open $::env(VT_PASS_TRACE) w]
     proc ::vt_note {args} {
@@ -66,7 +67,12 @@ set hooks {
     rename ::puts ::vt_puts
     proc ::puts {args} {
         set text [lindex $args end]
-        if {[llength $args] == 1 && [regexp {^vt: (\d+) swaps to try one at a time, (-?\d+) s left} $text -> count left]} {
+        if {[llength $args] == 1
+            && [regexp {^vt: time guard reached after (\d+) of (\d+) trials$} $text -> done planned]} {
+            vt_note guard $done $planned
+        }
+        if {[llength $args] == 1 && [regexp {^vt: (\d+) swaps to try one at a time, (\d+) refused by estimate,\
+                budget (\d+) trials$} $text -> count refused budget]} {
             set leakage {}
             dict for {name candidate} $::rl::phase2::candidates {
                 foreach master [concat [dict get $candidate original] [dict get $candidate variants] \
@@ -74,7 +80,8 @@ set hooks {
                     dict set leakage $master [dict get $::rl::families::table $master leakage_nw]
                 }
             }
-            vt_note pass $count $left $::rl::phase2::candidates $::rl::phase2::current_masters $leakage
+            vt_note pass $count $refused $::rl::phase2::candidates $::rl::phase2::current_masters $leakage \
+                $budget
         }
         return [uplevel 1 [list ::vt_puts {*}$args]]
     }
@@ -202,8 +209,11 @@ proc vt_step {name total_minutes elapsed {settings {}} {at_deadline 0}} {
             dict set vt_rows [dict get $row instance] $row
         }
     }
-    set lines [regexp -all -inline -line {^vt: \d+ swaps to try one at a time, -?\d+ s left$} [dict get $result output]]
-    return [dict create status $status events $events rows $vt_rows log_lines $lines folder $folder]
+    set lines [regexp -all -inline -line {^vt: \d+ swaps to try one at a time, \d+ refused by estimate, budget \d+ trials$} \
+        [dict get $result output]]
+    set guard_lines [regexp -all -inline -line {^vt: time guard reached after \d+ of \d+ trials$} [dict get $result output]]
+    return [dict create status $status events $events rows $vt_rows log_lines $lines guard_lines $guard_lines \
+        folder $folder]
 }
 
 # The events of one kind
@@ -259,16 +269,16 @@ proc trials {run} {
     return $tried
 }
 
+# The log line's swaps to try and swaps refused by estimate
 proc pass_line {run} {
-    lassign [one_event $run pass] time - count left
-    return [list $count $left]
+    lassign [one_event $run pass] time - count refused
+    return [list $count $refused]
 }
 
-# Seconds from the Vt step's setting of the deadline to the pass's log line
-proc seconds_to_pass {run} {
-    set begin [lindex [one_event $run deadline] 0]
-    set pass [lindex [one_event $run pass] 0]
-    return [expr {($pass - $begin) / 1000.0}]
+# Seconds from the Vt step's setting of the deadline to the deadline itself
+proc guard_seconds {run} {
+    lassign [one_event $run deadline] time - deadline
+    return [expr {$deadline - $time / 1000.0}]
 }
 
 # The final step's 7 minutes and the closing repair round's 5 come off total_minutes
@@ -278,20 +288,24 @@ set reserve [expr {60 * (7 + 5)}]
 set unbounded [vt_step unbounded 600 600.0 {budget_seconds 0}]
 
 # Past total_minutes with the floor a minute before the phase's start, which leaves the deadline
-# alone to decide, and the deadline reached just as the pass begins
+# alone to decide
 set stopped [vt_step stopped 120 7200.0 {budget_seconds -60}]
-set reached [vt_step reached 600 600.0 {budget_seconds -60} 1]
 
-# Past total_minutes with the 15 minutes from the phase's start left as they are
-set floor [vt_step floor 120 7200.0]
-
-# 60 s short of the reserve, and 60 s beyond it
-set short [vt_step short 20 [expr {1200.0 - $reserve + 60}] {budget_seconds -60}]
-set inside [vt_step inside 20 [expr {1200.0 - $reserve - 60}] {budget_seconds -60}]
-
-# Repair that takes back whole fan-in cones from its first round undoes swaps that pass on their own
+# Repair that takes back whole fan-in cones from its first round undoes swaps that pass on their own.
+# With the normal repair every swap that the small block leaves to the pass is refused by estimate,
+# so the time guard is shown with this repair, which leaves the pass swaps to try.
 set coarse [vt_step coarse 600 600.0 {budget_seconds 0 path_rounds 0}]
 set coarse_stopped [vt_step coarse_stopped 120 7200.0 {budget_seconds -60 path_rounds 0}]
+
+# The deadline reached just as the pass begins
+set reached [vt_step reached 600 600.0 {budget_seconds -60 path_rounds 0} 1]
+
+# Past total_minutes with the 15 minutes from the phase's start left as they are
+set floor [vt_step floor 120 7200.0 {path_rounds 0}]
+
+# 60 s short of the reserve, and 60 s beyond it
+set short [vt_step short 20 [expr {1200.0 - $reserve + 60}] {budget_seconds -60 path_rounds 0}]
+set inside [vt_step inside 20 [expr {1200.0 - $reserve - 60}] {budget_seconds -60 path_rounds 0}]
 
 proc clocked_of {run} {
     lindex [one_event $run first_swap] 4
@@ -303,14 +317,16 @@ test vt_pass-case-has-both-kinds {the small block leaves data and clocked cells 
 } -result {1 {0 1} 1}
 
 # What is tried, and in which order
-test vt_pass-tries-every-waiting-once {every candidate not at its least leaky variant is tried once, no other} -body {
+test vt_pass-tries-every-waiting-once {with time and trials to spare, every candidate not at its least leaky variant and not refused by estimate is tried once, no other} -body {
     lmap run [list $unbounded $coarse] {
         set tried [trials $run]
         set waiting [waiting_set $run]
-        list [expr {[lsort $tried] eq [lsort $waiting]}] [expr {[llength $tried] == [llength [lsort -unique $tried]]}] \
-            [expr {[llength $waiting] == [lindex [pass_line $run] 0]}]
+        lassign [pass_line $run] count refused
+        set outside [lmap name $tried {if {$name in $waiting} continue; set name}]
+        list [llength $outside] [expr {[llength $tried] == [llength [lsort -unique $tried]]}] \
+            [expr {[llength $tried] == $count}] [expr {$count + $refused == [llength $waiting]}]
     }
-} -result {{1 1 1} {1 1 1}}
+} -result {{0 1 1 1} {0 1 1 1}}
 
 test vt_pass-data-before-clocked {every data cell is tried before every clocked cell} -body {
     lmap run [list $unbounded $coarse] {
@@ -355,38 +371,43 @@ test vt_pass-priority-is-saving-per-ps {a waiting candidate's priority is its le
     }
 } -result {{} {}}
 
-# Time limit
-test vt_pass-unbounded-left {far ahead, the log gives total_minutes less the run so far, the reserve and the step's own time} -body {
-    lassign [pass_line $unbounded] count left
-    set expected [expr {600 * 60 - 600.0 - $reserve - [seconds_to_pass $unbounded]}]
-    expr {abs($left - $expected) <= 2 ? "ok" : "$left s left, $expected expected"}
-} -result ok
+# Time guard
+test vt_pass-unbounded-left {far ahead, the time guard lies at total_minutes less the run so far and the reserve} -body {
+    set expected [expr {600 * 60 - 600.0 - $reserve}]
+    set seconds [guard_seconds $unbounded]
+    list [expr {abs($seconds - $expected) <= 2 ? "ok" : "guard $seconds s ahead, $expected expected"}] \
+        [llength [dict get $unbounded guard_lines]] [dict get $unbounded status guard_left]
+} -result {ok 0 0}
 
-test vt_pass-none-at-deadline {with the deadline reached as the pass begins, no trial begins} -body {
-    lassign [pass_line $reached] count left
-    list [expr {$count == [llength [waiting_set $reached]]}] $left [llength [trials $reached]] \
-        [dict get $reached status retried]
-} -result {1 0 0 0}
+test vt_pass-none-at-deadline {with the guard reached as the pass begins, no trial begins, and the warning says so} -body {
+    lassign [pass_line $reached] count refused
+    set status [dict get $reached status]
+    list [expr {$count + $refused == [llength [waiting_set $reached]] && $count > 0}] [llength [trials $reached]] \
+        [dict get $status retried] [expr {[dict get $status guard_left] == $count}] \
+        [expr {[dict get $reached guard_lines] eq [list "vt: time guard reached after 0 of $count trials"]}]
+} -result {1 0 0 1 1}
 
 test vt_pass-stopped-when-past {past total_minutes and past the floor, nothing is tried} -body {
-    lassign [pass_line $stopped] count left
-    list [expr {$count == [llength [waiting_set $stopped]]}] $left [llength [trials $stopped]]
-} -result {1 0 0}
+    lmap run [list $stopped $coarse_stopped] {
+        lassign [pass_line $run] count refused
+        list [expr {$count + $refused == [llength [waiting_set $run]]}] [llength [trials $run]] \
+            [expr {[dict get $run status guard_left] == $count}] [llength [dict get $run guard_lines]]
+    }
+} -result {{1 0 1 0} {1 0 1 1}}
 
-test vt_pass-reserve-seven-and-five {60 s short of the reserve nothing is tried, 60 s beyond it every candidate is} -body {
-    list [lindex [pass_line $short] 1] [llength [trials $short]] \
-        [expr {[llength [trials $inside]] == [llength [waiting_set $inside]]}] \
-        [expr {[lindex [pass_line $inside] 1] > 0 && [lindex [pass_line $inside] 1] <= 60}]
-} -result {0 0 1 1}
+test vt_pass-reserve-seven-and-five {60 s short of the reserve nothing is tried, 60 s beyond it every swap that the estimate allows is} -body {
+    set seconds [guard_seconds $inside]
+    list [llength [trials $short]] [llength [dict get $short guard_lines]] \
+        [expr {[llength [trials $inside]] == [lindex [pass_line $inside] 0]}] [llength [dict get $inside guard_lines]] \
+        [expr {$seconds > 0 && $seconds <= 61}]
+} -result {0 1 1 0 1}
 
 test vt_pass-floor {past total_minutes, the pass still has 15 minutes from the phase's start} -body {
-    lassign [pass_line $floor] count left
-    set lowest [expr {900 - [seconds_to_pass $floor] - 2}]
-    list [expr {$left >= $lowest && $left <= 900 ? "ok" : "$left s left, from $lowest to 900 expected"}] \
-        [expr {[llength [trials $floor]] == [llength [waiting_set $floor]]}]
-} -result {ok 1}
+    list [expr {[llength [trials $floor]] == [lindex [pass_line $floor] 0]}] [llength [dict get $floor guard_lines]] \
+        [dict get $floor status guard_left]
+} -result {1 0 0}
 
-test vt_pass-waiting-keeps-batch-verdict {a candidate still waiting at the stop keeps its batch verdict in candidates.tsv} -body {
+test vt_pass-waiting-keeps-batch-verdict {a candidate still waiting at the guard keeps its batch verdict's view and slack in candidates.tsv, with the reason time_guard, and one refused by estimate has the reason timing_estimate} -body {
     lmap run [list $stopped $coarse_stopped] {
         lassign [one_event $run pass] - - - - candidates
         set rows [dict get $run rows]
@@ -398,8 +419,12 @@ test vt_pass-waiting-keeps-batch-verdict {a candidate still waiting at the stop 
                 continue
             }
             set row [dict get $rows $name]
+            set reason time_guard
+            if {$verdict ne {} && [dict get $verdict reason] eq "timing_estimate"} {
+                set reason timing_estimate
+            }
             if {[dict get $row outcome] ne "rejected" || $verdict eq {}
-                || [dict get $row reason] ne [dict get $verdict reason] || [dict get $row view] ne [dict get $verdict view]
+                || [dict get $row reason] ne $reason || [dict get $row view] ne [dict get $verdict view]
                 || ![string is double -strict [dict get $row slack_ps]]
                 || abs([dict get $row slack_ps] - [dict get $verdict slack_ps]) > 0.006} {
                 lappend problems "$name: [dict get $row outcome] [dict get $row reason] [dict get $row view]\
@@ -427,7 +452,7 @@ test vt_pass-clocks-same-after-swaps {asked after the swaps, every pin gives its
 # Status counts
 proc counts {run} {
     set status [dict get $run status]
-    lmap key {waiting retried recovered} {expr {[dict exists $status $key] ? [dict get $status $key] : "missing"}}
+    lmap key {waiting retried recovered refused_estimate budget_left guard_left} {expr {[dict exists $status $key] ? [dict get $status $key] : "missing"}}
 }
 
 proc kept_rows {run} {
@@ -438,25 +463,27 @@ proc kept_rows {run} {
     return $count
 }
 
-test vt_pass-status-tried {waiting is the log's N, every one is retried, and recovered counts the trials kept} -body {
+test vt_pass-status-tried {waiting and refused_estimate are the log's N and R, every one waiting is retried, none is left, and recovered counts the trials kept} -body {
     lmap {run without} [list $unbounded $stopped $coarse $coarse_stopped] {
-        lassign [counts $run] waiting retried recovered
+        lassign [counts $run] waiting retried recovered refused budget_left guard_left
         set kept_tried 0
         foreach name [trials $run] {
             incr kept_tried [expr {[dict get $run rows $name outcome] eq "kept"}]
         }
         list [expr {$waiting == [lindex [pass_line $run] 0]}] [expr {$retried == [llength [trials $run]]}] \
             [expr {$retried == $waiting}] [expr {$recovered == $kept_tried}] \
-            [expr {[kept_rows $run] == [kept_rows $without] + $recovered}]
+            [expr {[kept_rows $run] == [kept_rows $without] + $recovered}] \
+            [expr {$refused == [lindex [pass_line $run] 1]}] $budget_left $guard_left
     }
-} -result {{1 1 1 1 1} {1 1 1 1 1}}
+} -result {{1 1 1 1 1 1 0 0} {1 1 1 1 1 1 0 0}}
 
-test vt_pass-status-stopped {with no time the log's N still waits, none retried, none recovered} -body {
-    lmap run [list $stopped $coarse_stopped] {
-        lassign [counts $run] waiting retried recovered
-        list [expr {$waiting == [lindex [pass_line $run] 0] && $waiting > 0}] $retried $recovered
+test vt_pass-status-stopped {with no time the log's N still waits, none retried, none recovered, every one left at the guard} -body {
+    lmap run [list $coarse_stopped $reached] {
+        lassign [counts $run] waiting retried recovered refused budget_left guard_left
+        list [expr {$waiting == [lindex [pass_line $run] 0] && $waiting > 0}] $retried $recovered $budget_left \
+            [expr {$guard_left == $waiting}]
     }
-} -result {{1 0 0} {1 0 0}}
+} -result {{1 0 0 0 1} {1 0 0 0 1}}
 
 test vt_pass-log-line-once {the Vt step logs the pass's line exactly once} -body {
     lmap run [list $unbounded $reached $stopped $floor $coarse] {llength [dict get $run log_lines]}

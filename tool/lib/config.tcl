@@ -7,7 +7,7 @@ namespace eval rl::config {
     variable required {design verilog modes corners extraction_rules lef_files dont_use noise estimate_error}
     variable defaults {
         spef {} keep_instances {} keep_nets {} rounds 3 batch_fraction 0.25 screening_minutes 10 total_minutes 120 reroute_halo 1.0
-        sram_masters {}
+        sram_masters {} vt_trials {}
         derate {cell 0.05 net 0.05 single_view 0.10}
         odb {} def {} via_resistance {} activity {}
     }
@@ -207,6 +207,10 @@ proc rl::config::check {path} {
     set minutes [dict get $values total_minutes]
     if {![string is double -strict $minutes] || $minutes <= 0} {
         rl::input_error "$path: 'total_minutes' must be a number of minutes above zero"
+    }
+    set trials [dict get $values vt_trials]
+    if {$trials ne "" && (![string is integer -strict $trials] || $trials < 0)} {
+        rl::input_error "$path: 'vt_trials' must be a whole number of trials, zero or more"
     }
     set halo [dict get $values reroute_halo]
     if {![string is double -strict $halo] || $halo < 0} {

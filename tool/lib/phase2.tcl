@@ -17,10 +17,17 @@ namespace eval rl::phase2 {
     variable hold_guard 0.5
     # Safety factor on the estimated delay added by a Vt step
     variable estimate_factor 1.5
-    # Seconds from the phase's start that the one-at-a-time pass always gets. It runs on until the
-    # deadline that the Vt step sets from total_minutes, if that is later.
+    # Trials of the one-at-a-time pass when vt_trials is not given: the seconds that the two hours
+    # leave it on the full router, over the seconds that a trial cost there per standard cell
+    variable pass_seconds 3000.0
+    variable trial_seconds_per_cell 10.3e-6
+    # Time guard of the pass: 15 minutes from the phase's start at least, else the deadline that the
+    # Vt step sets from total_minutes
     variable budget_seconds 900
     variable deadline 0
+    # Set by the Vt step: the start's slack table and its count of standard cells with signal pins
+    variable start_table {}
+    variable standard_cells 0
     variable repair_minutes 5
     # Repair rounds that undo by worst path before whole fan-in cones are taken back
     variable path_rounds 8
@@ -375,9 +382,11 @@ proc rl::phase2::failures {selected} {
             }
         }
     }
-    set ordered [lmap item [lsort -real -decreasing -index 1 [lmap failure $found {
-        list $failure [dict get $failure short]
-    }]] {lindex $item 0}]
+    # Worst first, ties by view, analysis and endpoint name
+    set ordered [lmap item [lsort -real -decreasing -index 1 [lsort -index 2 [lmap failure $found {
+        list $failure [dict get $failure short] [list [dict get $failure view] [dict get $failure analysis] \
+            [rl::timing::name [dict get $failure pin]]]
+    }]]] {lindex $item 0}]
     return [list $ordered $fresh]
 }
 
@@ -503,11 +512,68 @@ proc rl::phase2::try_group {group} {
         failed [concat [dict get $first failed] [dict get $second failed]]]
 }
 
+# Most trials of the one-at-a-time pass, for a block of the given number of standard cells
+proc rl::phase2::trial_budget {cells} {
+    variable pass_seconds
+    variable trial_seconds_per_cell
+    set given [rl::config::get vt_trials]
+    if {$given ne ""} {
+        return $given
+    }
+    return [expr {int(floor($pass_seconds / ($trial_seconds_per_cell * max($cells, 1))))}]
+}
+
+# Estimated delay cost in ps of a candidate's swap to one of its variants, a quarter more delay at the
+# slow corner for each Vt step from its original master
+proc rl::phase2::variant_cost {name index} {
+    variable candidates
+    set candidate [dict get $candidates $name]
+    set steps [expr {[llength [dict get $candidate variants]] - $index}]
+    return [expr {max(1.0, [dict get $candidate delay] * (pow(1.25, $steps) - 1.0))}]
+}
+
+# Endpoints on the paths through a cell: its own checks and the fan-out of its outputs
+proc rl::phase2::reached {name} {
+    set inst [sta_instance $name]
+    set pins [pins_of $inst input]
+    set outputs [pins_of $inst output]
+    if {[llength $outputs]} {
+        lappend pins {*}[sta::find_fanout_pins $outputs 1 1 0 0 1 1]
+    }
+    set names {}
+    foreach pin $pins {
+        dict set names [rl::timing::name $pin] 1
+    }
+    return [lsort [dict keys $names]]
+}
+
+# Setup room of a cell, the least s(e,v) - min(s0(e,v), F(v)) over the endpoints that it reaches and
+# every view: {room view slack endpoint}, with a room of 1e30 when no reached endpoint is timed
+proc rl::phase2::room {name table} {
+    variable start_table
+    set least [list 1e30 - - -]
+    foreach endpoint [reached $name] {
+        foreach view [rl::config::views] {
+            if {![dict exists $table $view max $endpoint]} continue
+            set slack [dict get $table $view max $endpoint]
+            set floor [rl::timing::floor $view max]
+            if {[dict exists $start_table $view max $endpoint]} {
+                set floor [expr {min([dict get $start_table $view max $endpoint], $floor)}]
+            }
+            set room [expr {$slack - $floor}]
+            if {$room < [lindex $least 0]} {
+                set least [list $room $view $slack $endpoint]
+            }
+        }
+    }
+    return $least
+}
+
 # Runs the phase; returns {changes ROWS rows ROWS statistics DICT}. Candidates whose outputs have slack
 # to spare over the floor go to their least leaky variant together, first those with the most room.
 # After each batch the whole design is retimed, and on the worst path to each failing endpoint the
 # swaps that saved least per ps are undone until every view passes; an undone swap comes back at its
-# next, leakier variant. What is left is tried one at a time, cone by cone, within the time budget.
+# next, leakier variant. What is left is tried one at a time, cone by cone, within the trial budget.
 proc rl::phase2::run {untouched start_masters electrical table} {
     variable current_masters
     variable candidates
@@ -515,6 +581,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     variable estimate_factor
     variable budget_seconds
     variable deadline
+    variable standard_cells
     variable batch_room
     rl::timing::set_electrical_start $electrical
     setup_margins $table
@@ -559,7 +626,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         set consumed [expr {max(1.0, $delay * (pow(1.25, [llength $variants]) - 1.0))}]
         dict set candidates $name [dict create original [$master getName] variants $variants level -1 tried 0 \
             priority [expr {$saving / $consumed}] consumed $consumed delta [expr {$estimate_factor * $consumed}] \
-            verdict {} slack $slack]
+            verdict {} slack $slack delay $delay]
     }
     puts "vt: [dict size $candidates] candidates"
 
@@ -616,20 +683,19 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         report_picks $picks
         verify_model
     }
-    setup_margins [rl::timing::table]
+    set table_now [rl::timing::table]
+    setup_margins $table_now
 
-    # One at a time, cheapest first, within the budget. A swap that steering took back is tried again
-    # here, because a trial is judged with the budget that it causes itself. Clocked cells come last:
-    # a trial of one moves the clock of every register on its net and retimes all that they launch,
-    # which at full size costs far more than a trial of a data cell.
-    set retried 0
-    set recovered 0
-    set waiting [lsort -real -decreasing -index 1 [lmap name [dict keys $candidates] {
+    # One at a time, best priority first and ties by name. A swap that steering took back is tried
+    # again here, because a trial is judged with the budget that it causes itself. Clocked cells come
+    # last: a trial of one moves the clock of every register on its net and retimes all that they
+    # launch, which at full size costs far more than a trial of a data cell.
+    set waiting [lsort -real -decreasing -index 1 [lsort -index 0 [lmap name [dict keys $candidates] {
         set candidate [dict get $candidates $name]
         if {[dict get $candidate level] == 0} continue
         if {$rl::phase2::clocked_taken_back && [is_clocked $name]} continue
         list $name [dict get $candidate priority]
-    }]]
+    }]]]
     set data_cells {}
     set clocked_cells {}
     foreach item $waiting {
@@ -639,22 +705,77 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             lappend data_cells $item
         }
     }
-    set waiting [concat $data_cells $clocked_cells]
+
+    # Refusal by estimate, on the slacks with which the pass begins: each variant whose estimated cost
+    # with the estimate factor exceeds the cell's room is left out, and a swap with none left costs no
+    # trial
+    set refused 0
+    set queue {}
+    foreach item [concat $data_cells $clocked_cells] {
+        set name [lindex $item 0]
+        set candidate [dict get $candidates $name]
+        set level [dict get $candidate level]
+        set last [expr {$level < 0 ? [llength [dict get $candidate variants]] : $level}]
+        lassign [room $name $table_now] room view slack endpoint
+        set tries {}
+        for {set try 0} {$try < $last} {incr try} {
+            if {$estimate_factor * [variant_cost $name $try] <= $room} {
+                lappend tries $try
+            }
+        }
+        if {[llength $tries]} {
+            lappend queue [list $name $tries]
+            continue
+        }
+        incr refused
+        if {$level < 0} {
+            dict set candidates $name verdict [dict create accepted 0 reason timing_estimate view $view \
+                slack_ps $slack endpoint $endpoint]
+        }
+    }
+
     set batch_members {}
     set rl::phase2::snapshot [rl::load::port_snapshot]
     set picks [picks_now]
+    set budget [trial_budget $standard_cells]
     set until [expr {max($started + $budget_seconds, $deadline)}]
-    puts "vt: [llength $waiting] swaps to try one at a time, [expr {max(0, $until - [clock seconds])}] s left"
-    foreach item $waiting {
-        if {[clock seconds] >= $until} break
-        set name [lindex $item 0]
+    set planned [expr {min($budget, [llength $queue])}]
+    puts "vt: [llength $queue] swaps to try one at a time, $refused refused by estimate, budget $budget trials"
+    set retried 0
+    set recovered 0
+    set budget_left 0
+    set guard_left 0
+    foreach item $queue {
+        lassign $item name tries
+
+        # Swaps left at the budget or the guard keep their batch verdict, a rejection with its own reason
+        set left {}
+        if {$guard_left} {
+            set left time_guard
+        } elseif {$retried >= $budget} {
+            set left trial_budget
+        } elseif {[clock seconds] >= $until} {
+            puts "vt: time guard reached after $retried of $planned trials"
+            set left time_guard
+        }
+        if {$left ne {}} {
+            if {$left eq "time_guard"} {
+                incr guard_left
+            } else {
+                incr budget_left
+            }
+            if {[dict get $candidates $name level] < 0} {
+                set verdict [dict merge [dict create accepted 0 view - slack_ps -] [dict get $candidates $name verdict]]
+                dict set candidates $name verdict [dict replace $verdict reason $left]
+            }
+            continue
+        }
+
         set candidate [dict get $candidates $name]
         set variants [dict get $candidate variants]
-        set level [dict get $candidate level]
-        set last [expr {$level < 0 ? [llength $variants] : $level}]
         incr retried
         dict set candidates $name tried 1
-        for {set try 0} {$try < $last} {incr try} {
+        foreach try $tries {
             set result [try_group [list [list $name [lindex $variants $try] [dict get $candidate delta]]]]
             if {[llength [dict get $result kept]]} {
                 dict set candidates $name level $try
@@ -667,11 +788,11 @@ proc rl::phase2::run {untouched start_masters electrical table} {
             }
         }
         if {$retried % 200 == 0} {
-            puts "vt: $retried of [llength $waiting] tried one at a time, $recovered kept,\
+            puts "vt: $retried of $planned tried one at a time, $recovered kept,\
                 [expr {[clock seconds] - $started}] s"
         }
     }
-    puts "vt: $retried of [llength $waiting] tried one at a time, $recovered kept,\
+    puts "vt: $retried of $planned tried one at a time, $recovered kept,\
         [expr {[clock seconds] - $started}] s"
     lassign [repair $started] more again
     incr rounds $more
@@ -720,8 +841,9 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         }
     }
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
-        kept $kept repair_rounds $rounds undone $undone waiting [llength $waiting] retried $retried \
-        recovered $recovered untried $untried \
+        kept $kept repair_rounds $rounds undone $undone waiting [llength $queue] refused_estimate $refused \
+        retried $retried recovered $recovered budget_left $budget_left guard_left $guard_left vt_trials $budget \
+        untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \
         picks_changed $rl::phase2::picks_changed steering_undone $rl::phase2::steering_undone \
         fallbacks $rl::phase2::fallbacks clocked_taken_back $rl::phase2::clocked_taken_back clocked_kept $clocked_kept \
@@ -1219,7 +1341,7 @@ proc rl::phase2::steering_order {scene name failures} {
             lappend middle [list $candidate [expr {$saving / $size}]]
         }
     }
-    return [concat $first [lmap item [lsort -real -index 1 $middle] {lindex $item 0}] $last]
+    return [concat $first [lmap item [lsort -real -index 1 [lsort -index 0 $middle]] {lindex $item 0}] $last]
 }
 
 # After the round limit, every swap of a clocked cell in the phase is taken back. That restores the
@@ -1417,7 +1539,7 @@ proc rl::phase2::blame {failure whole} {
     if {[dict size $on_path]} {
         set chosen {}
         set covered 0.0
-        foreach item [lsort -real -index 1 [lmap {name priority} $on_path {list $name $priority}]] {
+        foreach item [lsort -real -index 1 [lsort -index 0 [lmap {name priority} $on_path {list $name $priority}]]] {
             set name [lindex $item 0]
             lappend chosen $name
             set covered [expr {$covered + [dict get $candidates $name delta]}]

@@ -8,8 +8,8 @@ rl::step::run {
     rl::config::read [rl::step::folder RL_CONFIG]
     set start [file join $work start]
 
-    # The one-at-a-time swaps may use what is left of total_minutes after the final step and a
-    # last repair round
+    # The time guard of the one-at-a-time swaps: what is left of total_minutes after the final step and
+    # a last repair round
     set elapsed 0.0
     foreach step [rl::phase1::read_steps [file join $work steps.tsv]] {
         set elapsed [expr {$elapsed + [lindex $step 1]}]
@@ -24,11 +24,17 @@ rl::step::run {
     rl::families::read [file join $start families.tsv]
     set untouched [rl::untouched::read [file join $start untouched.tsv]]
     set start_masters {}
+    set rl::phase2::standard_cells 0
     foreach line [lrange [rl::load::read_lines [file join $start leakage.tsv]] 1 end] {
-        dict set start_masters [lindex [split $line \t] 0] [lindex [split $line \t] 1]
+        lassign [split $line \t] name master leakage macro
+        dict set start_masters $name $master
+        if {!$macro} {
+            incr rl::phase2::standard_cells
+        }
     }
     rl::timing::set_sram_endpoints [rl::load::read_lines [file join $start sram_endpoints.txt]]
     set start_table [rl::timing::read_slacks [file join $start slacks.tsv]]
+    set rl::phase2::start_table $start_table
     set kept_table [rl::timing::table]
     rl::timing::set_reference $start_table $kept_table
     set electrical [rl::timing::read_electrical [file join $start electrical.tsv]]
