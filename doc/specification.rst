@@ -1080,8 +1080,9 @@ Summary
 per view and analysis (``wns_start_ps``, ``wns_final_ps``, ``tns_start_ps``, ``tns_final_ps``,
 ``failing_start``, ``failing_final``), ``max_transition_start``, ``max_capacitance_start``,
 ``max_fanout_start``, ``router_drc_start`` (each with its ``final`` count), ``check_placement``,
-``moves``, ``rounds`` with ``backed_out`` and ``router_stops``, one ``step`` line per step with its
-seconds, and ``total_seconds``.
+``moves``, ``rounds`` with ``backed_out`` and ``router_stops``, ``vt_pass`` with the one-at-a-time
+pass's counts (``vt_pass tried N kept N refused_estimate N budget_left N guard_left N``), one ``step``
+line per step with its seconds, ``total_seconds``, and any ``note`` lines.
 
 Replay
 ------

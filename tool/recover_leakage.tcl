@@ -278,6 +278,16 @@ proc rl::driver::run {words} {
         }
         dict set figures moves [list [dict get $moves vt] [dict get $moves downsize] [dict get $moves remove]]
         dict set figures rounds [list [dict get $context rounds_run] $backed_out [dict get $context router_stops]]
+        set vt_status [record $vt status.tcl]
+        set pass {}
+        foreach {key name} {tried retried kept recovered refused_estimate refused_estimate budget_left budget_left
+                guard_left guard_left} {
+            dict set pass $key [expr {[dict exists $vt_status $name] ? [dict get $vt_status $name] : 0}]
+        }
+        dict set figures vt_pass $pass
+        if {[dict get $pass guard_left]} {
+            dict lappend figures notes "the Vt pass reached its time guard with [dict get $pass guard_left] swaps left"
+        }
         dict set figures steps [dict get $context steps]
         dict set figures total_seconds [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]]
         rl::report::write_summary [file join $out summary.txt] $figures

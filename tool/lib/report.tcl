@@ -104,6 +104,8 @@ proc rl::report::write_summary {path figures} {
     lappend lines "moves vt $vt downsize $downsize remove $remove"
     lassign [dict get $figures rounds] rounds backed_out stops
     lappend lines "rounds $rounds  backed_out $backed_out  router_stops $stops"
+    set pass [dict get $figures vt_pass]
+    lappend lines "vt_pass [join [lmap key {tried kept refused_estimate budget_left guard_left} {list $key [dict get $pass $key]}]]"
     foreach {step seconds} [dict get $figures steps] {
         lappend lines "step $step $seconds"
     }
