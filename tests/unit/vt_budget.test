@@ -233,11 +233,13 @@ test vt_budget-default {without vt_trials, the log gives the default budget from
 } -result ok
 
 # Counts in the log, status.tcl, summary.txt and candidates.tsv
+set count_keys {waiting refused_estimate retried recovered budget_left guard_left}
+
 proc count_problems {run trials} {
+    global count_keys
     set status [dict get $run status]
     set problems {}
-    set keys {waiting refused_estimate retried recovered budget_left guard_left}
-    foreach key $keys {
+    foreach key $count_keys {
         if {![dict exists $status $key]} {
             lappend problems "status.tcl has no $key"
             dict set status $key -1
@@ -255,16 +257,6 @@ proc count_problems {run trials} {
         }
         if {$trials ne {} && $logged != $trials} {
             lappend problems "the log gives a budget of $logged trials, not $trials"
-        }
-    }
-    if {![regexp -line {^vt_pass\s+(.*)$} [dict get $run summary] -> line]} {
-        lappend problems "summary.txt has no vt_pass line"
-    } else {
-        foreach key $keys {
-            set index [lsearch -exact $line $key]
-            if {$index < 0 || [lindex $line $index+1] ne [dict get $status $key]} {
-                lappend problems "the vt_pass line '$line' does not give $key [dict get $status $key]"
-            }
         }
     }
     set counted {}
@@ -288,20 +280,39 @@ proc count_problems {run trials} {
     if {$kept != [dict get $status recovered]} {
         lappend problems "$kept trials kept, status.tcl recovered [dict get $status recovered]"
     }
-    set sum [expr {[dict get $status refused_estimate] + [dict get $status retried]
-        + [dict get $status budget_left] + [dict get $status guard_left]}]
-    if {$sum != [dict get $status waiting]} {
-        lappend problems "refused, retried and left add up to $sum, not the [dict get $status waiting] waiting"
-    }
     return $problems
 }
 
-test vt_budget-counts-agree {the log, status.tcl, the summary's vt_pass line and candidates.tsv give the same counts} -body {
+test vt_budget-counts-agree {the log, status.tcl, candidates.tsv and the trials made give the same counts} -body {
     list [count_problems $open {}] [count_problems $budget 1]
 } -result {{} {}}
 
+test vt_budget-summary-line {the summary's vt_pass line carries every count of status.tcl under its name} -body {
+    lmap run [list $open $budget] {
+        if {![regexp -line {^vt_pass\s+(.*)$} [dict get $run summary] -> line]} {
+            list "summary.txt has no vt_pass line"
+        } else {
+            lmap key $count_keys {
+                set index [lsearch -exact $line $key]
+                expr {$index >= 0 && [lindex $line $index+1] eq [status_of $run $key] ? [continue]
+                    : "'$line' does not give $key [status_of $run $key]"}
+            }
+        }
+    }
+} -result {{} {}}
+
+# Every candidate not at its least leaky variant when the pass begins is waiting, and each is refused,
+# tried or left at the budget or the guard, once
+test vt_budget-waiting-accounted {refused, tried and left add up to the swaps waiting, the refused among them} -body {
+    lmap run [list $open $budget] {
+        set sum [expr {[status_of $run refused_estimate] + [status_of $run retried]
+            + [status_of $run budget_left] + [status_of $run guard_left]}]
+        list [status_of $run waiting] $sum
+    }
+} -result {{3 3} {3 3}}
+
 test vt_budget-counts {the pass's counts on the case, without a budget and with vt_trials 1} -body {
     lmap run [list $open $budget] {
-        lmap key {waiting refused_estimate retried recovered budget_left guard_left} {status_of $run $key}
+        lmap key {refused_estimate retried recovered budget_left guard_left} {status_of $run $key}
     }
-} -result {{3 1 2 0 0 0} {3 1 1 0 1 0}}
+} -result {{1 2 0 0 0} {1 1 0 1 0}}
