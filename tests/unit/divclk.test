@@ -183,17 +183,26 @@ test divclk-case {the case has registers on both sides of paths between the cloc
         [expr {[llength [dict get $facts SOURCE_CONE]] > 1}]
 } -result {1 1 1}
 
-test divclk-divider-clock-network {the divider register and the cells between it and clk_div2's source are clock_network} -body {
-    lmap name [dict get $facts SOURCE_CONE] {
-        expr {[reason_of $full $name] eq "clock_network" ? [continue] : "$name [reason_of $full $name]"}
+proc not_clock_network {run names} {
+    lmap name $names {
+        expr {[reason_of $run $name] eq "clock_network" ? [continue] : "$name [reason_of $run $name]"}
     }
+}
+
+test divclk-divider-clock-network {the divider register and the cells between it and clk_div2's source are clock_network} -body {
+    not_clock_network $full [dict get $facts SOURCE_CONE]
 } -result {}
 
 test divclk-tree-clock-network {every cell from a clock source to register clock pins, the mux's both branches included, is clock_network} -body {
-    lmap name [dict get $facts TREE] {
-        expr {[reason_of $full $name] eq "clock_network" ? [continue] : "$name [reason_of $full $name]"}
-    }
+    not_clock_network $full [dict get $facts TREE]
 } -result {}
+
+test divclk-clock-network-bad-input {the clock network check finds a tree cell and the divider left as candidates in a planted table} -body {
+    set planted [lmap row [rows_of $full] {
+        expr {[dict get $row instance] in {div_root div_reg} ? [continue] : $row}
+    }]
+    not_clock_network [dict create rows $planted] [concat [dict get $facts SOURCE_CONE] [dict get $facts TREE]]
+} -result {{div_reg candidate} {div_root candidate}}
 
 # Synchronizers only between asynchronous clocks
 test divclk-no-synchronizer {no register between clk and clk_div2 has the reason synchronizer} -body {
