@@ -14,6 +14,7 @@ namespace eval rl::load {
     variable pick_model {}
     variable leaf_pins {}
     variable dirty_nets {}
+    variable triggers {}
     variable synced 0
     # Registers this close to the nearest one (seconds) count as tied with it
     variable tie_margin 1e-18
@@ -135,6 +136,7 @@ proc rl::load::design {{odb ""}} {
     check_liberty
     if {$start} {
         check_netlist [rl::config::get verilog]
+        check_keep_patterns
     }
     find_single_view_masters
     return $block
@@ -177,6 +179,36 @@ proc rl::load::check_liberty {} {
         set first [lindex [dict keys $missing] 0]
         set more [expr {[dict size $missing] > 1 ? ", and [expr {[dict size $missing] - 1}] more cells lack one" : ""}]
         rl::input_error "no Liberty view of $first at the corner [dict get $missing $first]$more"
+    }
+}
+
+# A keep pattern that matches nothing would keep nothing without a word, as after a netlist drop
+# that renamed the instances it named
+proc rl::load::check_keep_patterns {} {
+    set block [ord::get_db_block]
+    set stale {}
+    foreach {key objects} [list keep_instances [$block getInsts] keep_nets [$block getNets]] {
+        set patterns [rl::config::get $key]
+        if {![llength $patterns]} continue
+        set names [lmap object $objects {plain [$object getName]}]
+        foreach pattern $patterns {
+            set matched 0
+            foreach name $names {
+                if {[string match $pattern $name]} {
+                    set matched 1
+                    break
+                }
+            }
+            if {!$matched} {
+                lappend stale [list $key $pattern]
+            }
+        }
+    }
+    if {[llength $stale]} {
+        lassign [lindex $stale 0] key pattern
+        set kind [expr {$key eq "keep_nets" ? "net" : "instance"}]
+        set more [expr {[llength $stale] > 1 ? ", and [expr {[llength $stale] - 1}] more keep patterns match nothing" : ""}]
+        rl::input_error "the $key pattern '$pattern' matches no $kind in the database$more"
     }
 }
 
@@ -366,6 +398,38 @@ proc rl::load::watch_helper {args} {
     if {[lsearch -exact [trace info execution ::clock_arrival::latencies] {leave rl::load::keep_latencies}] < 0} {
         trace add execution ::clock_arrival::latencies leave rl::load::keep_latencies
     }
+    keep_helper_to_mode
+}
+
+# The helper reads the arrivals of every scene at a register, and this session holds every mode. Its
+# reader is made to pass over the scenes of other modes, which a sign-off session of one mode never
+# holds, because a clock that only another mode defines cannot be looked up in this one.
+proc rl::load::keep_helper_to_mode {} {
+    set body [info body ::clock_arrival::edges]
+    if {[string first rl::load::in_mode $body] >= 0} return
+    set line "-> corner clock mark\]\} continue"
+    set at [string first $line $body]
+    if {$at < 0 || [string first $line $body [expr {$at + 1}]] >= 0} {
+        rl::internal_error "the sign-off helper's ::clock_arrival::edges reads arrivals otherwise than this tool\
+            expects, so they cannot be kept to one mode"
+    }
+    set at [expr {$at + [string length $line]}]
+    set body "[string range $body 0 $at-1]\n            if {!\[rl::load::in_mode \$corner\]} continue[string range $body $at end]"
+    set arguments {}
+    foreach name [info args ::clock_arrival::edges] {
+        if {[info default ::clock_arrival::edges $name value]} {
+            lappend arguments [list $name $value]
+        } else {
+            lappend arguments $name
+        }
+    }
+    proc ::clock_arrival::edges $arguments $body
+}
+
+proc rl::load::in_mode {scene} {
+    variable mode_scenes
+    set mode [sta::cmd_mode_name]
+    return [expr {![dict exists $mode_scenes $mode] || [dict get $mode_scenes $mode] eq $scene}]
 }
 
 proc rl::load::keep_latencies {command code result operation} {
@@ -543,8 +607,8 @@ proc rl::load::reference_clock_loads {} {
 }
 
 # Sets every reference-pin port delay again from the clock arrivals and picks of now, as a fresh load
-# would set it. Returns those that moved, with their shift in ps.
-proc rl::load::refresh_port_delays {} {
+# would set it, or only those of one mode. Returns those that moved, with their shift in ps.
+proc rl::load::refresh_port_delays {{only ""}} {
     variable port_delays
     variable reference_arrivals
     variable reference_choices
@@ -557,6 +621,10 @@ proc rl::load::refresh_port_delays {} {
     set refreshed {}
     foreach entry $port_delays {
         lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
+        if {$only ne "" && $mode ne $only} {
+            lappend refreshed $entry
+            continue
+        }
         set_mode $mode
         sta::set_cmd_scene [sta::find_scene [dict get $mode_scenes $mode]]
         set arrival [reference_arrival $reference $clock $clock_edge $arrival_side]
@@ -585,10 +653,12 @@ proc rl::load::build_pick_model {} {
     variable leaf_pins
     variable dirty_nets
     variable synced
+    variable triggers
     set pick_model {}
     set stale_tables {}
     set leaf_pins {}
     set dirty_nets {}
+    set triggers {}
     set synced 0
     set wanted {}
     foreach entry $port_delays {
@@ -618,10 +688,103 @@ proc rl::load::build_pick_model {} {
                 }
             }
             dict set pick_model $scene $name [rank $table]
+            generated_triggers $scene $name
         }
     }
     sta::set_cmd_scene $previous_scene
     set_mode $previous_mode
+
+    # A net that moves a generated clock holds its registers too, and through them those of any clock
+    # generated from it in turn
+    variable triggers
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {key nets} $triggers {
+            lassign $key scene name
+            set items {}
+            foreach pin [dict get $pick_model $scene $name pins] {
+                lappend items {*}[dict get $leaf_pins [dict get $pick_model $scene $name nets $pin]]
+            }
+            foreach net $nets {
+                set known [expr {[dict exists $leaf_pins $net] ? [dict get $leaf_pins $net] : {}}]
+                foreach item $items {
+                    if {$item ni $known} {
+                        lappend known $item
+                        set changed 1
+                    }
+                }
+                dict set leaf_pins $net $known
+            }
+        }
+    }
+}
+
+# The nets whose loads move a generated clock of the model: the clock nets of its dividers and the
+# clock nets that its path starts from
+proc rl::load::generated_triggers {scene name} {
+    variable triggers
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL" || $clock eq "" || ![$clock is_generated]} {
+        return
+    }
+    dict set triggers [list $scene $name] [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
+}
+
+# A swap of a cell on a constant net, such as a clock mux's select, makes the timer find the generated
+# clocks' source latencies again, and they can come out a few 1e-5 ps apart from before. The registers
+# of every generated clock are then measured again.
+proc rl::load::note_swap {inst} {
+    variable triggers
+    variable pick_model
+    variable constant_cells
+    if {![dict size $triggers]} {
+        return
+    }
+    set name [get_full_name $inst]
+    if {![info exists constant_cells]} {
+        set constant_cells {}
+    }
+    if {![dict exists $constant_cells $name]} {
+        set previous_mode [sta::cmd_mode_name]
+        set constant 0
+        foreach mode [lsort -unique [lmap key [dict keys $triggers] {dict get $pick_model {*}$key mode}]] {
+            set_mode $mode
+            set iterator [$inst pin_iterator]
+            while {[$iterator has_next]} {
+                if {[sta::pin_sim_logic_value [$iterator next]] in {0 1}} {
+                    set constant 1
+                }
+            }
+            $iterator finish
+        }
+        set_mode $previous_mode
+        dict set constant_cells $name $constant
+    }
+    if {[dict get $constant_cells $name]} {
+        foreach key [dict keys $triggers] {
+            dict for {pin net} [dict get $pick_model {*}$key nets] {
+                mark_dirty $net
+            }
+        }
+    }
+}
+
+# The nets whose loads move a modelled clock, each with the number of its registers that move
+proc rl::load::clock_leaves {scene name} {
+    variable pick_model
+    variable triggers
+    set leaves {}
+    set table [predicted_pick $scene $name]
+    foreach pin [dict get $table pins] {
+        dict incr leaves [dict get $table nets $pin]
+    }
+    if {[dict exists $triggers [list $scene $name]]} {
+        foreach net [dict get $triggers [list $scene $name]] {
+            dict set leaves $net [llength [dict get $table pins]]
+        }
+    }
+    return $leaves
 }
 
 # Mean and pick as the helper makes them. The helper ranks every register by name, then stably by
@@ -1138,6 +1301,11 @@ proc rl::load::read_constraints {view} {
     }
     sta::set_analysis_type_cmd on_chip_variation
     apply_derates $own
+
+    # The budgets were measured as the SDC set them. A later command of the SDC (a transition, a
+    # latency, a case analysis) moves the clock arrivals that sign-off takes when it times, so they
+    # are measured again now that the whole SDC is read.
+    refresh_port_delays $own
 }
 
 proc rl::load::scene {view} {
