@@ -144,17 +144,30 @@ set facts_script [string map [list @LIBERTY@ [list [dict get $values corners slo
         }
     }
     puts "TREE [list [lsort [dict keys $tree]]]"
+
+    # Registers on the clock net of sign-off's pick for clk_div2
+    set leaf {}
+    foreach key [array names ::clock_arrival::chosen] {
+        lassign [split $key ,] clock pin
+        if {$clock ne "clk_div2"} continue
+        foreach other [get_pins -of_objects [[get_pins $pin] net]] {
+            if {![$other is_top_level_port] && [get_full_name [$other instance]] in $registers} {
+                lappend leaf [get_full_name [$other instance]]
+            }
+        }
+    }
+    puts "PICK_LEAF [list [lsort -unique $leaf]]"
 }]
 set facts_run [unit::openroad divclk/facts $facts_script 0]
 set facts {}
 foreach line [split [dict get $facts_run output] \n] {
-    if {[regexp {^(REGISTERS|SOURCES|SOURCE_CONE|TREE) (.*)$} $line -> key value]} {
+    if {[regexp {^(REGISTERS|SOURCES|SOURCE_CONE|TREE|PICK_LEAF) (.*)$} $line -> key value]} {
         dict set facts $key [lindex $value 0]
     } elseif {[regexp {^CROSS (\S+) (\S+) (.*)$} $line -> from to value]} {
         dict set facts cross $from $to $value
     }
 }
-if {[dict size $facts] != 5} {
+if {[dict size $facts] != 6} {
     error "the facts session failed:\n[string range [dict get $facts_run output] end-1500 end]"
 }
 
@@ -203,6 +216,14 @@ test divclk-clock-network-bad-input {the clock network check finds a tree cell a
     }]
     not_clock_network [dict create rows $planted] [concat [dict get $facts SOURCE_CONE] [dict get $facts TREE]]
 } -result {{div_reg candidate} {div_root candidate}}
+
+# The generated clock's own registers are its reference set, so the leaf of sign-off's pick for
+# clk_div2 holds clk_div2 registers, and the tool leaves them alone
+test divclk-generated-pick-leaf {the registers on the clock net of sign-off's clk_div2 pick are clk_div2's own and port_reference} -body {
+    list [dict get $facts PICK_LEAF] [lmap name [dict get $facts PICK_LEAF] {
+        expr {[reason_of $full $name] eq "port_reference" ? [continue] : "$name [reason_of $full $name]"}
+    }]
+} -result {{b_capture b_launch b_mid} {}}
 
 # Synchronizers only between asynchronous clocks
 test divclk-no-synchronizer {no register between clk and clk_div2 has the reason synchronizer} -body {
