@@ -408,3 +408,60 @@ test divclk-pick-model {after swaps on clk_div2's leaf and the divider's, the mo
     }
     set problems
 } -result {}
+
+# The start's own slack table holds the acceptance rule's s0, so its port paths must carry the
+# budgets of sign-off's pick. A fresh load of sign-off's kind reads the start step's own parasitics.
+proc start_port_problems {run modes endpoints} {
+    global values port_ends
+    set start [file join [dict get $run out] work start]
+    lassign [unit::read_tsv [file join $start slacks.tsv]] header rows
+    set tool {}
+    foreach row $rows {
+        dict set tool "[dict get $row view] [dict get $row analysis] [dict get $row endpoint]" [dict get $row slack_ps]
+    }
+    set problems {}
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            set script "suppress_message STA 1212\n"
+            foreach path [dict get $values corners $corner liberty] {
+                append script [list read_liberty $path] \n
+            }
+            append script [list read_db [dict get $values odb]] \n [list read_spef [file join $start spef $corner.spef]] \n
+            append script [list set scene $mode/$corner] \n [list set sdc [lindex [dict get $values modes $mode sdc] 0]] \n
+            append script {
+                source /opt/signoff/sdc.tcl
+                set ::clock_tree_built 1
+                read_sdc $sdc
+                foreach clock [all_clocks] { set_propagated_clock $clock }
+                sta::set_analysis_type_cmd on_chip_variation
+                sta::set_recovery_removal_checks_enabled 1
+                sta::set_gated_clk_checks_enabled 1
+            }
+            append script [port_slack_lines {}]
+            set fresh_run [unit::openroad divclk/start_${mode}_$corner $script 0]
+            set fresh [slack_lines [dict get $fresh_run output]]
+            if {[dict size $fresh] == 0} {
+                error "the fresh load of the start in $mode at $corner failed:\n[string range [dict get $fresh_run output] end-1500 end]"
+            }
+            dict for {key slack} $fresh {
+                lassign $key view endpoint side
+                if {$endpoint ni $endpoints} continue
+                set name "$view $side $endpoint"
+                if {![dict exists $tool $name]} {
+                    lappend problems "$name has no row in the start's slack table"
+                } elseif {abs([dict get $tool $name] - $slack) > 0.01} {
+                    lappend problems "$name: start [dict get $tool $name], fresh load [format %.4f $slack]"
+                }
+            }
+        }
+    }
+    return $problems
+}
+
+test divclk-start-budgets-generated {the start's slacks of clk_div2's port paths in func equal a fresh sign-off load's} -body {
+    start_port_problems $full func {b_capture/D dout_b}
+} -result {}
+
+test divclk-start-budgets-other {the start's slacks of clk's port paths in func, and of every port path in test, equal a fresh sign-off load's} -body {
+    concat [start_port_problems $full func {a_capture/D dout_a}] [start_port_problems $full test $port_ends]
+} -result {}
