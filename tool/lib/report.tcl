@@ -6,7 +6,8 @@ namespace eval rl::report {
     variable reasons {
         kept {applied}
         untouched {clock_network synchronizer dont_touch keep_list port_buffer port_reference physical macro no_variant not_buffer}
-        rejected {timing sram_path batch_margin electrical backed_out round_limit time_budget screening_budget placement drc superseded port_reference}
+        rejected {timing sram_path batch_margin electrical backed_out round_limit time_budget screening_budget placement drc superseded port_reference
+            timing_estimate trial_budget time_guard}
     }
 }
 
@@ -119,6 +120,8 @@ proc rl::report::write_summary {path figures} {
     lappend lines "moves vt $vt downsize $downsize remove $remove"
     lassign [dict get $figures rounds] rounds backed_out stops
     lappend lines "rounds $rounds  backed_out $backed_out  router_stops $stops"
+    set pass [dict get $figures vt_pass]
+    lappend lines "vt_pass [join [lmap key {tried kept refused_estimate budget_left guard_left} {list $key [dict get $pass $key]}]]"
     lappend lines {*}[step_lines [dict get $figures steps]]
     lappend lines "total_seconds [dict get $figures total_seconds]"
     foreach note [dict get $figures notes] {
