@@ -525,6 +525,16 @@ limit or the SDC's, whichever is tighter. A net that violates at the start gets 
 batch, ``check_placement`` must be clean, the router's DRC count must not exceed the start's, and
 no marker may be new against the kept database (see `ECO route`_).
 
+The router's checker judges the die in tiles of 7 by 7 gcells (3.99 um on the router) and reports
+false markers where a tile edge parts a wire from the via or patch beside it. The full router's start
+has 378 of them (end-of-line keep-out, metal spacing, corner spacing, end-of-line spacing and minimum
+width on M2 to M4 signal wires, each within 0.05 um of a tile line). They vanish when the gcell grid is
+shifted and are no violations of the start (``runs/drc-whole.md``). Unchanged wiring keeps them, so
+they cancel between start and result, but a rerouted net that crosses a tile line can gain one, which
+the batch rule counts as new. The layout itself is judged by the kit's DRC deck, and
+``make router-drc-whole`` compares the deck's markers on every window of the die, start against
+result, failing on any rule above the start's count or any marker at a new place.
+
 Noise allowance
 ---------------
 
