@@ -168,11 +168,12 @@ line too. With the guard unused, two runs from the same start database at the sa
 same change list.
 
 The log's line ``vt: N swaps to try one at a time, R refused by estimate, budget B trials`` opens the
-pass. ``N`` counts the swaps that the pass will try, and the ``R`` refused ones are not among them.
-The Vt step's ``status.tcl`` counts ``waiting`` (``N``), ``refused_estimate`` (``R``), ``retried``
-(the trials made), ``recovered`` (the trials kept), ``budget_left`` and ``guard_left`` (the swaps left
-at the budget and at the guard), so that ``waiting`` equals ``retried + budget_left + guard_left``.
-``summary.txt`` carries them on its ``vt_pass`` line.
+pass. ``N`` counts every swap waiting for the pass, the ``R`` refused by estimate among them.
+The Vt step's ``status.tcl`` counts ``waiting`` (every candidate not at its least leaky variant when
+the pass begins, ``N``), ``refused_estimate`` (``R``), ``retried`` (the trials made),
+``recovered`` (the trials kept), ``budget_left`` and ``guard_left`` (the swaps left at the budget and
+at the guard), so that ``waiting`` equals ``refused_estimate + retried + budget_left + guard_left``.
+``summary.txt`` carries the same counts under the same names on its ``vt_pass`` line.
 
 Invocation
 ----------
@@ -1101,7 +1102,8 @@ per view and analysis (``wns_start_ps``, ``wns_final_ps``, ``tns_start_ps``, ``t
 ``failing_start``, ``failing_final``), ``max_transition_start``, ``max_capacitance_start``,
 ``max_fanout_start``, ``router_drc_start`` (each with its ``final`` count), ``check_placement``,
 ``moves``, ``rounds`` with ``backed_out`` and ``router_stops``, ``vt_pass`` with the one-at-a-time
-pass's counts (``vt_pass tried N kept N refused_estimate N budget_left N guard_left N``), one ``step``
+pass's counts under the names of the Vt step's ``status.tcl`` (``vt_pass waiting N refused_estimate N
+retried N recovered N budget_left N guard_left N``), one ``step``
 line per step with its seconds and ``peak_mb``, a ``peak_mb`` line with the largest of them,
 ``total_seconds``, and any ``note`` lines. A step's
 ``peak_mb`` is its process's peak resident memory (``VmHWM``) in MB, which the step reads as it ends

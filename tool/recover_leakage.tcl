@@ -285,9 +285,8 @@ proc rl::driver::run {words} {
         dict set figures rounds [list [dict get $context rounds_run] $backed_out [dict get $context router_stops]]
         set vt_status [record $vt status.tcl]
         set pass {}
-        foreach {key name} {tried retried kept recovered refused_estimate refused_estimate budget_left budget_left
-                guard_left guard_left} {
-            dict set pass $key [expr {[dict exists $vt_status $name] ? [dict get $vt_status $name] : 0}]
+        foreach key {waiting refused_estimate retried recovered budget_left guard_left} {
+            dict set pass $key [expr {[dict exists $vt_status $key] ? [dict get $vt_status $key] : 0}]
         }
         dict set figures vt_pass $pass
         if {[dict get $pass guard_left]} {

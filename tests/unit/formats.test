@@ -103,7 +103,7 @@ proc summary_problems {path} {
         check_placement {^check_placement (clean|\d+)(\s+FAIL)?$} \
         moves {^moves vt \d+ downsize \d+ remove \d+$} \
         rounds {^rounds \d+\s+backed_out \d+\s+router_stops \d+$} \
-        vt_pass {^vt_pass tried \d+ kept \d+ refused_estimate \d+ budget_left \d+ guard_left \d+$} \
+        vt_pass {^vt_pass waiting \d+ refused_estimate \d+ retried \d+ recovered \d+ budget_left \d+ guard_left \d+$} \
         step {^step \S+ \d+(\.\d+)? peak_mb \d+$} \
         peak_mb {^peak_mb \d+$} \
         total_seconds {^total_seconds \d+(\.\d+)?$}] {

@@ -269,10 +269,11 @@ proc trials {run} {
     return $tried
 }
 
-# The log line's swaps to try and swaps refused by estimate
+# The log line's swaps to try and swaps refused by estimate. The line's N counts every waiting swap,
+# the refused ones among them.
 proc pass_line {run} {
     lassign [one_event $run pass] time - count refused
-    return [list $count $refused]
+    return [list [expr {$count - $refused}] $refused]
 }
 
 # Seconds from the Vt step's setting of the deadline to the deadline itself
@@ -463,15 +464,15 @@ proc kept_rows {run} {
     return $count
 }
 
-test vt_pass-status-tried {waiting and refused_estimate are the log's N and R, every one waiting is retried, none is left, and recovered counts the trials kept} -body {
+test vt_pass-status-tried {waiting and refused_estimate are the log's N and R, every one waiting and not refused is retried, none is left, and recovered counts the trials kept} -body {
     lmap {run without} [list $unbounded $stopped $coarse $coarse_stopped] {
         lassign [counts $run] waiting retried recovered refused budget_left guard_left
         set kept_tried 0
         foreach name [trials $run] {
             incr kept_tried [expr {[dict get $run rows $name outcome] eq "kept"}]
         }
-        list [expr {$waiting == [lindex [pass_line $run] 0]}] [expr {$retried == [llength [trials $run]]}] \
-            [expr {$retried == $waiting}] [expr {$recovered == $kept_tried}] \
+        list [expr {$waiting == [lindex [pass_line $run] 0] + $refused}] [expr {$retried == [llength [trials $run]]}] \
+            [expr {$retried == $waiting - $refused}] [expr {$recovered == $kept_tried}] \
             [expr {[kept_rows $run] == [kept_rows $without] + $recovered}] \
             [expr {$refused == [lindex [pass_line $run] 1]}] $budget_left $guard_left
     }
@@ -480,8 +481,8 @@ test vt_pass-status-tried {waiting and refused_estimate are the log's N and R, e
 test vt_pass-status-stopped {with no time the log's N still waits, none retried, none recovered, every one left at the guard} -body {
     lmap run [list $coarse_stopped $reached] {
         lassign [counts $run] waiting retried recovered refused budget_left guard_left
-        list [expr {$waiting == [lindex [pass_line $run] 0] && $waiting > 0}] $retried $recovered $budget_left \
-            [expr {$guard_left == $waiting}]
+        list [expr {$waiting == [lindex [pass_line $run] 0] + $refused && $waiting > $refused}] $retried \
+            $recovered $budget_left [expr {$guard_left == $waiting - $refused}]
     }
 } -result {{1 0 0 0 1} {1 0 0 0 1}}
 

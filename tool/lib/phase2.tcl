@@ -741,7 +741,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
     set budget [trial_budget $standard_cells]
     set until [expr {max($started + $budget_seconds, $deadline)}]
     set planned [expr {min($budget, [llength $queue])}]
-    puts "vt: [llength $queue] swaps to try one at a time, $refused refused by estimate, budget $budget trials"
+    puts "vt: [llength $waiting] swaps to try one at a time, $refused refused by estimate, budget $budget trials"
     set retried 0
     set recovered 0
     set budget_left 0
@@ -842,7 +842,7 @@ proc rl::phase2::run {untouched start_masters electrical table} {
         }
     }
     return [dict create changes $changes rows $rows statistics [dict create considered [dict size $candidates] \
-        kept $kept repair_rounds $rounds undone $undone waiting [llength $queue] refused_estimate $refused \
+        kept $kept repair_rounds $rounds undone $undone waiting [llength $waiting] refused_estimate $refused \
         retried $retried recovered $recovered budget_left $budget_left guard_left $guard_left vt_trials $budget \
         untried $untried \
         trials $rl::phase2::trials checks $rl::phase2::checks port_delays_moved $rl::phase2::ports_moved \

@@ -121,7 +121,7 @@ proc rl::report::write_summary {path figures} {
     lassign [dict get $figures rounds] rounds backed_out stops
     lappend lines "rounds $rounds  backed_out $backed_out  router_stops $stops"
     set pass [dict get $figures vt_pass]
-    lappend lines "vt_pass [join [lmap key {tried kept refused_estimate budget_left guard_left} {list $key [dict get $pass $key]}]]"
+    lappend lines "vt_pass [join [lmap key {waiting refused_estimate retried recovered budget_left guard_left} {list $key [dict get $pass $key]}]]"
     lappend lines {*}[step_lines [dict get $figures steps]]
     lappend lines "total_seconds [dict get $figures total_seconds]"
     foreach note [dict get $figures notes] {
