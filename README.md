@@ -78,7 +78,7 @@ Met: the start inside the requirements' slack window, rebuilt exactly from commi
 This is the one list of what is unmet, failing, skipped or weak.
 
 1. The release took five attempts (`runs/release.md`). The first missed bar 2 by 0.002 ps of hold WNS (commit b388d84, two-decimal tables), the second stopped in the Vt phase (commit 0b124c0, item 4), the third missed bar 1 at 14.68% (commit 4158859, the one-at-a-time pass never ran), and the fourth met every bar at 27.97% but ran at two commits (6966070 and 9b1892b). The fifth, at commit 1f5ce3b, is the release.
-2. The Vt phase's result follows the machine's speed and load, because its one-at-a-time pass runs until the time left in `total_minutes`. In the release run it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084, so 11,183 kept their batch verdicts (`timing` or `port_reference`). Data cells go first, so no clocked cell got a trial of its own there, and register swaps come only from the batches.
+2. The Vt phase's one-at-a-time pass is budgeted in trials (`vt_trials`, by default 7,856 on the full router), with the wall-clock limit kept only as a guard, but the full router has not been run with the budget, so its run time and leakage there are not measured. In the release run, where the pass ran until the time left in `total_minutes`, it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084. On the reduced router two runs at 4 threads and two at 2 threads from one start database wrote the same change list and candidate table (`runs/vt-reproducible.md`), but there the phase 1 batch was backed out, so the kept database was the start itself. Phase 1 still depends on wall time through its screening budget (`screening_minutes`) and its round planning (`total_minutes`), which bound neither run.
 3. Route time does not follow batch size. The release run's reroute rounds of 48, 7 and 1 moves took 591, 453 and 459 s of routing (500, 386 and 384 s of it detailed routing), because the router's pin access and its first passes visit the whole die. Each round changed the wires of its destroyed nets only.
 4. With every check at 0.00005 ps, the release run's second attempt stopped in the Vt phase on 18 SRAM address endpoints whose losses no swap on their worst paths explained. The likely cause was worked out but not measured: OpenSTA keeps times as single-precision floats, whose spacing near 1 ns is 0.00011 ps, more than that resolution, so a swap anywhere upstream can move a slack by one step. Only the endpoints near a view's WNS bound, with the WNS and TNS rules, are now held to 0.00005 ps, and near a WNS bound at 1 ns the same one-step changes could still refuse a swap.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.
@@ -102,3 +102,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 23. The tool's start step and each ECO route step peak at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB. The memory rises before the start step's extraction, while the router checks the whole die for DRC (`drt::check_drc`); the step was not profiled further. Two full-size tool runs cannot share the 47 GB machine: two start steps at once were killed by the kernel's out-of-memory killer.
 24. The batch rule's own endpoint limit, `min(s0, F) - n`, is always checked at 0.005 ps, even where that limit lies within 0.01 ps of the view's WNS bound: in a probe of `resolution.test`'s case an endpoint whose limit was 10.004 ps fell to 10.001 ps and the batch was kept. The WNS rule, at 0.00005 ps, still holds the bound, so the bars are not at risk, but the specification does not say which of the two the endpoint limit should follow.
 25. A limit failure that the upstream search cannot place now takes back every swap in the failing pin's fan-in cone, clock network included. How much leakage that costs on the full router has not been measured.
+26. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell.
