@@ -80,7 +80,7 @@ Met: the start inside the requirements' slack window, rebuilt exactly from commi
 This is the one list of what is unmet, failing, skipped or weak.
 
 1. The release took five attempts (`runs/release.md`). The first missed bar 2 by 0.002 ps of hold WNS (commit b388d84, two-decimal tables), the second stopped in the Vt phase (commit 0b124c0, item 4), the third missed bar 1 at 14.68% (commit 4158859, the one-at-a-time pass never ran), and the fourth met every bar at 27.97% but ran at two commits (6966070 and 9b1892b). The fifth, at commit 1f5ce3b, is the release.
-2. The Vt phase's result follows the machine's speed and load, because its one-at-a-time pass runs until the time left in `total_minutes`. In the release run it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084, so 11,183 kept their batch verdicts (`timing` or `port_reference`). Data cells go first, so no clocked cell got a trial of its own there, and register swaps come only from the batches.
+2. The Vt phase's one-at-a-time pass is budgeted in trials (`vt_trials`, by default 7,856 on the full router), with the wall-clock limit kept only as a guard, but the full router has not been run with the budget, so its run time and leakage there are not measured. In the release run, where the pass ran until the time left in `total_minutes`, it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084. On the reduced router two runs at 4 threads and two at 2 threads from one start database wrote the same change list and candidate table (`runs/vt-reproducible.md`), but there the phase 1 batch was backed out, so the kept database was the start itself. Phase 1 still depends on wall time through its screening budget (`screening_minutes`) and its round planning (`total_minutes`), which bound neither run.
 3. Route time does not follow batch size. The release run's reroute rounds of 48, 7 and 1 moves took 591, 453 and 459 s of routing (500, 386 and 384 s of it detailed routing), because the router's pin access and its first passes visit the whole die. Each round changed the wires of its destroyed nets only.
 4. With every check at 0.00005 ps, the release run's second attempt stopped in the Vt phase on 18 SRAM address endpoints whose losses no swap on their worst paths explained. The likely cause was worked out but not measured: OpenSTA keeps times as single-precision floats, whose spacing near 1 ns is 0.00011 ps, more than that resolution, so a swap anywhere upstream can move a slack by one step. Only the endpoints near a view's WNS bound, with the WNS and TNS rules, are now held to 0.00005 ps, and near a WNS bound at 1 ns the same one-step changes could still refuse a swap.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.
@@ -107,3 +107,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 26. Port budgets are measured, and their reference registers picked, once the whole SDC of a mode has been read. Sign-off measures the budgets at that point too, but picks the register as `at_mean_arrival` runs, so an SDC command after the budgets that changes which register lies nearest the mean would make the two picks differ. No test covers that case.
 27. A generated clock's path is traced back from its source through the source cell and single-input cells only. A divider behind other logic is not found, so it stays a candidate and its generated clock keeps the domain of its declared master alone. Generated clocks and asynchronous clock groups are noted as the SDC creates them; `delete_generated_clock` and `unset_clock_groups` are not followed.
 28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA find the generated clocks' source latencies again, and on the divided-clock case they came out 4e-5 ps later than at load. The pick model measures them again, so its check passes, but the tool's port budgets of a generated clock can then differ from a fresh load's by that much.
+29. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell. A refusal that also counted the slack through the cell (the larger of it and the endpoint's slack) would still be safe; it was not tried, because it departs from the architecture's definition of room.
