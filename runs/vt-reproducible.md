@@ -21,7 +21,7 @@ with `FLOW_HOME=/opt/orfs/flow`, as `make router-reduced-recover` runs it with o
 | t4a | 4 | 686 | 291 | 38.14% |
 | t4b | 4 | 867 | 398 | 38.14% |
 
-Every run logged `vt: 803 swaps to try one at a time, 967 refused by estimate, budget 46468 trials` and wrote `vt_pass tried 803 kept 475 refused_estimate 967 budget_left 0 guard_left 0`. The default budget is `floor(3000 / (10.3e-6 * 6268))` for the start's 6,268 standard cells with signal pins, far above the 1,770 swaps waiting, so no swap was left at the budget and the guard was never reached. The tool's leakage fell from 8,195.1 to 5,069.1 nW by its own figures at sign-off's activity. Of the Vt rows of `candidates.tsv`, 2,665 are kept, 961 `timing_estimate`, 129 `port_reference`, 108 `timing` and 91 `sram_path` (6 of the 967 refused swaps had a leakier variant kept from their batch).
+Every run logged `vt: 803 swaps to try one at a time, 967 refused by estimate, budget 46468 trials` and wrote `vt_pass tried 803 kept 475 refused_estimate 967 budget_left 0 guard_left 0`. The default budget is `floor(3000 / (10.3e-6 * 6268))` for the start's 6,268 standard cells with signal pins, far above the 1,770 swaps waiting, so no swap was left at the budget and the guard was never reached. The tool's leakage fell from 8,195.1 to 5,069.1 nW by its own figures at sign-off's activity. Of the Vt rows of `candidates.tsv`, 2,665 are kept, 961 `timing_estimate`, 129 `port_reference`, 108 `timing` and 91 `sram_path` (6 of the 967 refused swaps had a leakier variant kept from their batch). These two lines are in the formats of commit 4541fba. From commit c76bf05 on, the log's first figure counts every waiting swap, the refused ones among them (here 1,770), and the summary's line carries the status counts under their own names (`vt_pass waiting 1770 refused_estimate 967 retried 803 recovered 475 budget_left 0 guard_left 0`); the pass itself is unchanged.
 
 The trial cost behind the default budget was checked against the release run's Vt log of the full router (`runs/release.md`): its pass had 2,704 s and made 7,079 trials, 0.382 s each, which is 10.30 us per standard cell for 37,075 cells.
 
