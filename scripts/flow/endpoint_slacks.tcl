@@ -1,12 +1,16 @@
 # Slack of every constrained endpoint in every view, as a TSV (view, analysis, endpoint, slack_ps).
 # Run as: ODB=... SPEF=... FUNC_SDC=... BRINGUP_SDC=... OUT=... openroad -exit endpoint_slacks.tcl
-# The SDCs carry the derates (5% on cells and nets, 10% on the SRAMs). ASAP7 has one set of
-# RC rules, so one SPEF serves both corners.
+# Another block names its modes and SRAM masters in MODES and MACROS, and each mode's SDC in
+# MODE_SDC (TEST_SDC for test). The SDCs carry the derates (5% on cells and nets, 10% on the
+# SRAMs). ASAP7 has one set of RC rules, so one SPEF serves both corners.
 
-foreach name {ODB SPEF FUNC_SDC BRINGUP_SDC OUT} {
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func bringup}}]
+set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : {fakeram7_256x32}}]
+set sdcs [lmap mode $modes { string cat [string toupper $mode] _SDC }]
+foreach name [list ODB SPEF {*}$sdcs OUT] {
     if {![info exists ::env($name)]} { error "endpoint_slacks: $name is not set" }
 }
-foreach name {ODB SPEF FUNC_SDC BRINGUP_SDC} {
+foreach name [list ODB SPEF {*}$sdcs] {
     if {![file readable $::env($name)]} { error "endpoint_slacks: $::env($name) cannot be read" }
     set ::env($name) [file normalize $::env($name)]
 }
@@ -14,14 +18,15 @@ foreach name {ODB SPEF FUNC_SDC BRINGUP_SDC} {
 # Libraries, as sign-off names them
 set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 proc corner_libraries {corner} {
-    global folder
+    global folder macros
     set files {}
     foreach flavour {LVT RVT SLVT} {
         foreach {part date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
             lappend files $folder/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$date
         }
     }
-    lappend files $folder/fakeram7_256x32.lib
+    foreach macro $macros { lappend files $folder/$macro.lib }
+    return $files
 }
 set corners [dict create slow [corner_libraries SS] fast [corner_libraries FF]]
 suppress_message STA 1212
@@ -42,11 +47,10 @@ foreach instance [[ord::get_db_block] getInsts] {
 # One scene per mode and corner
 # read_sdc -mode fills the command scene's mode, so both modes are made empty before the
 # scenes, and each SDC is read once the parasitics are in and a scene of its mode is current.
-read_sdc -mode func /dev/null
-read_sdc -mode bringup /dev/null
+foreach mode $modes { read_sdc -mode $mode /dev/null }
 set divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 sta::set_path_divider $divider
-foreach mode {func bringup} {
+foreach mode $modes {
     dict for {corner libraries} $corners {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries
         read_spef -corner ${mode}_$corner $::env(SPEF)
@@ -57,7 +61,7 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 # The sign-off helper keeps one table of referenced port delays for the session, though each
 # mode has its own constraints, so it is cleared before each mode's SDC.
-foreach mode {func bringup} {
+foreach mode $modes {
     sta::set_cmd_scene [sta::find_scene ${mode}_slow]
     if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
     read_sdc -mode $mode $::env([string toupper $mode]_SDC)
@@ -70,7 +74,7 @@ sta::set_gated_clk_checks_enabled 1
 # Worst slack of each endpoint, over its path groups
 set out [open $::env(OUT).tmp w]
 puts $out "view\tanalysis\tendpoint\tslack_ps"
-foreach mode {func bringup} {
+foreach mode $modes {
     foreach corner {slow fast} {
         foreach analysis {max min} {
             set worst [dict create]

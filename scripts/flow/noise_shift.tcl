@@ -9,7 +9,9 @@ if {[llength $argv] != 4} {
     exit 2
 }
 lassign $argv start_out reroute_out result run_name
-set views {func/slow func/SS func/fast func/FF bringup/slow bringup/SS bringup/fast bringup/FF}
+# MODES names another block's modes, in the order of the table
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func bringup}}]
+set views [concat {*}[lmap mode $modes { list $mode/slow $mode/SS $mode/fast $mode/FF }]]
 
 # {endpoint slack_ps} of one analysis, worst over path groups, from sign-off's sta.tsv
 proc slacks {out view analysis} {

@@ -10,6 +10,10 @@ last_stage=${3:-finish}
 flow_dir=$(dirname "$config")
 flow_mk=$flow_dir/flow.mk
 rtl_dir=$(realpath "$flow_dir/../rtl")
+design=$(sed -n 's/^export DESIGN_NAME *= *//p' "$flow_mk")
+[ -n "$design" ] || { echo "run_flow: $flow_mk sets no DESIGN_NAME" >&2; exit 1; }
+# func.sdc is the flow's own; every other mode's SDC is first read on the built tree
+later_sdcs=$(ls "$flow_dir"/*.sdc | grep -v '/func\.sdc$' | sort | tr '\n' ' ')
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 NUM_CORES=${NUM_CORES:-$(nproc)}
 
@@ -20,7 +24,7 @@ declare -A files=(
     [synth]="$flow_dir/func.sdc $flow_dir/libraries.tcl $flow_dir/modes.tcl $(ls "$rtl_dir"/*.sv | sort | tr '\n' ' ')"
     [floorplan]="$flow_dir/macro_place.tcl"
     [place]=""
-    [cts]="$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $flow_dir/bringup.sdc"
+    [cts]="$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $later_sdcs"
     [grt]="$flow_dir/pre_grt.tcl $flow_dir/post_grt.tcl"
     [route]=""
     [finish]="")
@@ -46,7 +50,7 @@ flow_section() {
     done
 }
 
-results=$work_home/results/asap7/noc_router/base
+results=$work_home/results/asap7/$design/base
 mkdir -p "$work_home/stamps"
 previous=""
 for stage in "${stages[@]}"; do

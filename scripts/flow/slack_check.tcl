@@ -50,9 +50,13 @@ proc summary {slacks} {
     return [list [dict size $slacks] $worst $total]
 }
 
+# MODES names another block's modes
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func bringup}}]
+set views [concat {*}[lmap mode $modes { list $mode/slow $mode/SS $mode/fast $mode/FF }]]
+
 set status 0
 puts [format "%-13s %-4s %7s %7s %9s %9s %10s %10s %9s" view analysis count signoff wns wns_signoff tns tns_signoff max_diff]
-foreach {view corner} {func/slow func/SS func/fast func/FF bringup/slow bringup/SS bringup/fast bringup/FF} {
+foreach {view corner} $views {
     foreach analysis {max min} {
         set theirs [signoff_slacks [file join $signoff_out timing $corner sta.tsv] $analysis]
         set mine [dict get $ours "$view $analysis"]
