@@ -1,0 +1,43 @@
+# scratchpad: the specification's limits for the block
+kind = "block"
+kit = "asap7"
+cells = 25000
+
+[timing]
+max_delay_ns = 1.3
+
+[[timing.clock]]
+name = "*"
+period_ns = 1.3
+uncertainty_ns = [0.010, 0.025]
+
+# The host port's clock in func, clk divided by two
+[[timing.clock]]
+name = "clk_div2"
+modes = ["func"]
+period_ns = 2.6
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 20]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/cases/scratchpad/rtl/fakeram7_128x64_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/scratchpad/flow/func.sdc"]
+
+[[mode]]
+name = "test"
+sdc = ["tests/cases/scratchpad/flow/test.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+reason = "each domain's reset port is asserted asynchronously and released through a two-flop synchronizer"
