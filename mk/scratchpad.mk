@@ -69,3 +69,8 @@ SCRATCHPAD_FROZEN = $(sort $(wildcard tests/cases/scratchpad/rtl/*.sv)) tests/ca
 scratchpad-freeze:
 	{ echo "# sha256 of the scratchpad block's frozen files, written by make scratchpad-freeze"; \
 	  sha256sum $(SCRATCHPAD_FROZEN); } > tests/cases/scratchpad/frozen.sha256
+
+scratchpad-check-frozen:
+	set -o pipefail; grep -v '^#' tests/cases/scratchpad/frozen.sha256 | sha256sum --check --strict --quiet -
+
+check-frozen: scratchpad-check-frozen
