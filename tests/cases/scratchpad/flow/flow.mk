@@ -76,3 +76,4 @@ export RECOVER_POWER = 100
 # detailed route
 
 # finishing
+export POST_FINAL_REPORT_TCL = $(SCRATCHPAD_FLOW)/final_report.tcl
