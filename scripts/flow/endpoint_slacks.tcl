@@ -59,6 +59,22 @@ foreach mode $modes {
 sta::set_path_divider /
 
 set ::clock_tree_built 1
+# The sign-off helper looks up the clock of every arrival at a register in the command scene's
+# mode, and the arrivals of an earlier mode can name a clock that a later mode lacks (the
+# scratchpad's test mode has no clk_div2). Such a clock is found in the mode that has it.
+rename ::sta::find_clock ::endpoint_slacks_find_clock
+proc ::sta::find_clock {name} {
+    set clock [::endpoint_slacks_find_clock $name]
+    if {$clock ne "NULL"} { return $clock }
+    set scene [sta::cmd_scene]
+    foreach mode $::modes {
+        sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+        set clock [::endpoint_slacks_find_clock $name]
+        if {$clock ne "NULL"} break
+    }
+    sta::set_cmd_scene $scene
+    return $clock
+}
 # The sign-off helper keeps one table of referenced port delays for the session, though each
 # mode has its own constraints, so it is cleared before each mode's SDC.
 foreach mode $modes {
