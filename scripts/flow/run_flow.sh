@@ -16,8 +16,12 @@ config_value() {
     printf 'include %s\nprint:\n\t@echo $(%s)\n' "$config" "$1" |
         make -s --no-print-directory -f - print
 }
-flow_dir=$(config_value ROUTER_FLOW)
-[ -n "$flow_dir" ] && [ -f "$flow_dir/flow.mk" ] || { echo "run_flow: $config gives no flow folder" >&2; exit 1; }
+flow_dir=$(config_value MAKEFILE_LIST | tr ' ' '\n' | grep '/flow\.mk$' | head -1 | xargs -r dirname)
+[ -n "$flow_dir" ] && [ -f "$flow_dir/flow.mk" ] || { echo "run_flow: $config includes no flow.mk" >&2; exit 1; }
+design=$(config_value DESIGN_NAME)
+[ -n "$design" ] || { echo "run_flow: $config sets no DESIGN_NAME" >&2; exit 1; }
+# func.sdc is the flow's own; every other mode's SDC is first read on the built tree
+later_sdcs=$(ls "$flow_dir"/*.sdc | grep -v '/func\.sdc$' | sort | tr '\n' ' ')
 # innermost first, so that flow.mk leads and the given configuration comes last (make lists
 # its standard input as a temporary file ahead of them)
 settings=$(config_value MAKEFILE_LIST | tr ' ' '\n' | grep . | tail -n +2 | tac | xargs realpath)
@@ -31,10 +35,10 @@ declare -A files=(
     [synth]="$flow_dir/func.sdc $flow_dir/libraries.tcl $flow_dir/modes.tcl $rtl_files"
     [floorplan]="$flow_dir/macro_place.tcl"
     [place]=""
-    [cts]="$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $flow_dir/bringup.sdc"
+    [cts]="$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $later_sdcs"
     [grt]="$flow_dir/pre_grt.tcl $flow_dir/post_grt.tcl"
     [route]=""
-    [finish]="")
+    [finish]="$(ls "$flow_dir"/final_report.tcl 2>/dev/null || true)")
 declare -A targets=(
     [synth]="do-yosys-canonicalize do-yosys do-1_synth"
     [floorplan]=do-floorplan
@@ -57,7 +61,7 @@ flow_section() {
     done
 }
 
-results=$work_home/results/asap7/noc_router/base
+results=$work_home/results/asap7/$design/base
 mkdir -p "$work_home/stamps"
 previous=""
 for stage in "${stages[@]}"; do
