@@ -125,7 +125,33 @@ clocks     fail port_skew/test/SS/clk: 0.089031 ns (at most 0.065), u_host_rst_s
 
 The slew misses appear after detailed routing, as on the router, where the flow's last slew repair runs on global-route parasitics. The hold misses are below a picosecond, at requester inputs whose budgets sign-off measures from a register picked per corner. The port skew is test mode's: there the host registers run on `clk` through the mux, and they are clocked up to 89 ps after the mean. The hang of the divider and the mux input in `post_cts.tcl` was judged on placement parasitics at the tree step, and it targeted the mux input at the divided clock's arrival at the mux output without taking off the 34 ps that the divider's own hang had left. The routed clock wires then added about 90 ps more. The tool's bar 3 and bar 2 compare with the start's own figures, so these misses are the start's and are carried as they are.
 
+## Reroute noise
+
+`make scratchpad-noise` routed every signal and clock net of the start again with no cell change (`scripts/flow/noise_reroute.tcl`, 6 threads, beside the whole sign-off) and had sign-off time the result with `--only timing,routing` (`build/scratchpad/signoff-noise`). The step took 42 minutes from 17:50, most of it in detailed routing, which went from 15,367 violations after its first pass to none after the sixth. It never stopped with DRT-1231, and the instance count did not change. Sign-off's routing check passed on the rerouted layout, and its electrical, slack and clocks checks failed as on the start (245, 85 and 151 slew pins, hold at func/fast -1.03 ps on 3 endpoints, the same test-mode port skew).
+
+| View | Analysis | Endpoint shift (ps) | WNS shift (ps) | TNS shift (ps) |
+|---|---|---|---|---|
+| func/slow | max | 13.23 | 9.17 | 0.00 |
+| func/slow | min | 2.59 | 0.71 | 0.00 |
+| func/fast | max | 15.01 | 0.00 | 0.00 |
+| func/fast | min | 2.72 | 0.25 | 0.83 |
+| test/slow | max | 13.27 | 0.00 | 0.00 |
+| test/slow | min | 2.76 | 0.88 | 0.00 |
+| test/fast | max | 15.00 | 0.00 | 0.00 |
+| test/fast | min | 2.72 | 0.00 | 0.00 |
+
+func/slow setup went from 90.66 to 81.49 ps, still 6.3% of the period, and test/slow from 100.53 to 101.84 ps. The only TNS shift is at func/fast hold, where the start already missed by 1.08 ps in all and the reroute by 1.91 ps. The figures are committed as `tests/cases/scratchpad/noise.tsv`, before any tool run on this start. Unlike the router's, the scratchpad's setup WNS moves by 9 ps on a reroute with no edit, so the tolerance that the bars allow it is wider.
+
+## Whole sign-off
+
+`signoff run signoff/scratchpad.toml -j 2 --out build/scratchpad/signoff-start-full`, every check in a fresh process, took 1,754 s beside the reroute-noise run. 23 checks passed, among them design, bench, coverage, mutants (three survivors noted, within the bar), gate simulation, equivalence, the RTL check, structure, crossings (5 of 5, with no entry for the paths between `clk` and `clk_div2`), DRC (on 36 of the die's 121 windows; 17,023 markers in 14 rules that stock blocks break too, which sign-off does not judge) and LVS (the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins). Electrical, slack and clocks failed as above. `record` failed because `runs/signoff.csv` has no row for `scratchpad-start` yet:
+
+```
+ERROR record  error run: runs/signoff.csv has no row for scratchpad-start: run once with --record, and commit it
+```
+
 ## Failed or unchecked
 
 - Sign-off's electrical, slack (hold below 1 ps) and clocks (test-mode port skew) checks fail on the start, as above.
-- The function, logic and deck checks ran only in the whole sign-off (below).
+- No run with `--record` has been made, so `runs/signoff.csv` has no scratchpad row and the whole sign-off's `record` check fails.
+- The paths between `clk` and `clk_div2` carry no exception, so none needs a proof. The flow's own hold repair on paths into the host side worked against corner-mixed latencies (above), which costs hold buffers that sign-off does not ask for.
