@@ -108,3 +108,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 27. A generated clock's path is traced back from its source through the source cell and single-input cells only. A divider behind other logic is not found, so it stays a candidate and its generated clock keeps the domain of its declared master alone. Generated clocks and asynchronous clock groups are noted as the SDC creates them; `delete_generated_clock` and `unset_clock_groups` are not followed.
 28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA find the generated clocks' source latencies again, and on the divided-clock case they came out 4e-5 ps later than at load. The pick model measures them again, so its check passes, but the tool's port budgets of a generated clock can then differ from a fresh load's by that much.
 29. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell. A refusal that also counted the slack through the cell (the larger of it and the endpoint's slack) would still be safe; it was not tried, because it departs from the architecture's definition of room.
+30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
