@@ -347,8 +347,51 @@ samples ``request`` with one, because a reset of the other side changes them asy
 Clock periods
 -------------
 
-The period of ``clk`` in each mode, and the arithmetic behind it, are given here once the flow
-has chosen them.
+``clk`` runs at 1.3 ns in both modes, so ``clk_div2`` runs at 2.6 ns in ``func``. The start's worst
+setup slack at the slow corner must lie between 5 and 10% of the period in each mode, which is
+65 to 130 ps.
+
+We chose the period from a quick run of the flow's own synthesis and placement at 1.5 ns, on the
+RTL of commit da5b972 (``build/estimate``), timed at the slow corner with ideal clocks and
+placement parasitics. Synthesis gave 26,833 cells, 2,723 of them ABC's buffers, with 3,704.5 um2
+of standard cells and 2,751.9 um2 of SRAMs. Two kinds of path came out worst in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Path
+     - Logic (ps)
+     - Zero slack at
+   * - a bank's ``access_valid`` through the arbiter to ``req_ready[4]``
+     - 790.6
+     - (790.6 + 25) / 0.7 = 1,165 ps, since the output has 30% of the period outside
+   * - the host's ``request_addr[1]`` to the bridge's ``CONFLICTS`` count (``clk_div2`` to ``clk``)
+     - 1,154.9
+     - 1,154.9 + 25 + 7.5 = 1,187 ps, with the uncertainty and the register's setup time
+
+The second path runs from the host side to the bank side in one ``clk`` period, as every path
+between the clocks does, and in ``test`` it is an ordinary ``clk`` path, so both modes share the
+limit and the period.
+
+The flow repairs setup to a margin of 140 ps (``SETUP_SLACK_MARGIN``), power recovery then spends
+about half of it, and a last repair brings setup back to 100 ps
+(``SCRATCHPAD_POST_RECOVERY_SETUP_MARGIN``). On the router these steps went from 141 to 71 and
+back to 100 ps, and detailed routing moved the result by less than 1 ps on its second start and by
+-15 ps on its first. 100 ps is 7.7% of 1.3 ns and stays inside the window either way.
+
+The period must leave the repair a reachable margin and must not leave so much slack that power
+recovery ends above the window. At 1.3 ns the placement gives 94.4 ps on the first path and
+112.6 ps on the second, so the repair has to gain about 46 ps to reach its margin, where the
+router's repair gained 82 ps on its first full-size start. At 1.2 ns it would have to gain about
+120 ps, more than the router's repair ever did. Power recovery leaves about half of what it finds,
+so the start would land above 10% only if placement left more than 20% of the period, which
+happens from about 1.48 ns on the second path.
+
+The start built at commit eb70e33 met the window. The repair after power recovery ended at
+107.96 ps, detailed routing took 17.3 ps from it, and sign-off measured 90.66 ps in ``func``
+(7.0%) and 100.53 ps in ``test`` (7.7%). The worst paths were the host's request address into a
+bank's access register in ``func`` and a requester's ``req_ready`` in ``test``.
 
 Resets
 ------

@@ -64,7 +64,7 @@ scratchpad-noise:
 
 # The block's sources, constraints, flow settings and limits, fixed once the periods were chosen
 SCRATCHPAD_FROZEN = $(sort $(wildcard tests/cases/scratchpad/rtl/*.sv)) tests/cases/scratchpad/design.json \
-    $(sort $(filter-out %.rst-fragment,$(wildcard $(SCRATCHPAD_FLOW)/*))) signoff/scratchpad.limits.toml
+    $(sort $(wildcard $(SCRATCHPAD_FLOW)/*)) signoff/scratchpad.limits.toml
 
 scratchpad-freeze:
 	{ echo "# sha256 of the scratchpad block's frozen files, written by make scratchpad-freeze"; \

@@ -24,7 +24,7 @@ Each SDC names the host port's reference pin only once the tree is built, becaus
 
 ## Choosing the period
 
-`clk` runs at 1.3 ns in both modes. The choice and its arithmetic are in the specification's section on clock periods (`tests/cases/scratchpad/flow/PERIOD.rst-fragment` until it is merged). In short, the flow's own synthesis and placement at 1.5 ns put the worst paths at 790.6 ps of logic into `req_ready` (zero slack at 1,165 ps) and 1,154.9 ps from the host's request address into the bridge (zero slack at 1,187 ps). At 1.3 ns the repair needs about 46 ps to reach the 140 ps setup margin, and the last repair after power recovery aims at 100 ps, the middle of the 65 to 130 ps window.
+`clk` runs at 1.3 ns in both modes. The choice and its arithmetic are in the section Clock periods of the scratchpad specification. In short, the flow's own synthesis and placement at 1.5 ns put the worst paths at 790.6 ps of logic into `req_ready` (zero slack at 1,165 ps) and 1,154.9 ps from the host's request address into the bridge (zero slack at 1,187 ps). At 1.3 ns the repair needs about 46 ps to reach the 140 ps setup margin, and the last repair after power recovery aims at 100 ps, the middle of the 65 to 130 ps window.
 
 ## Stage figures
 
