@@ -23,14 +23,17 @@ router-drop-noise: SIGNOFF_INPUTS += $(ROUTER_DROP_INPUTS)
 router-drop-noise:
 	$(call router_noise,build/router-drop,signoff/router-drop.toml,the dropped router start (runs/router-drop-start.md))
 
-# The dropped start keeps the first start's die and pins: each pin's name, net, direction,
-# layers, shapes and place, read from both DEFs
+# The dropped start keeps the first start's die and ports (each pin's name, net, direction and
+# use), and then its pins' layers, shapes and places, read from both DEFs
 ROUTER_FIRST_DEF ?= build/router/start/6_final.def
 router-drop-pins:
 	scripts/flow/def_pins.sh $(ROUTER_FIRST_DEF) > build/router-drop/pins-first.txt
 	scripts/flow/def_pins.sh build/router-drop/start/6_final.def > build/router-drop/pins-drop.txt
-	diff build/router-drop/pins-first.txt build/router-drop/pins-drop.txt
-	@echo "router-drop-pins: the same die and $$(sed -n 's/^PINS \([0-9]*\).*/\1/p' build/router-drop/pins-drop.txt) pins as $(ROUTER_FIRST_DEF)"
+	diff <(sed 's/ + PORT .*//' build/router-drop/pins-first.txt) <(sed 's/ + PORT .*//' build/router-drop/pins-drop.txt)
+	@echo "router-drop-pins: the same die and $$(sed -n 's/^PINS \([0-9]*\).*/\1/p' build/router-drop/pins-drop.txt) ports as $(ROUTER_FIRST_DEF)"
+	@diff build/router-drop/pins-first.txt build/router-drop/pins-drop.txt > build/router-drop/pins-moved.txt || \
+	    { echo "router-drop-pins: $$(grep -c '^>' build/router-drop/pins-moved.txt) pins have other layers, shapes or places (build/router-drop/pins-moved.txt)"; exit 1; }
+	@echo "router-drop-pins: every pin on the same layers, shapes and places"
 
 # The drop's own sources, design file and flow settings, fixed once its start was built. The
 # router's frozen files that it shares stay under the router's own check.

@@ -567,10 +567,10 @@ module noc_router_tb;
     if (!arbitration_on)
       return;
     if (observed_count >= expected_count)
-      fail($sformatf("east output sent a flit from port %0d beyond round %0d", source, arbitration_rounds));
+      fail($sformatf("east output sent a flit from port %0d beyond round %0d", source, arbitration_rounds + 1));
     else if (source != expected_source[observed_count])
       fail($sformatf("round %0d flit %0d: east output granted port %0d, least recently granted is port %0d",
-                     arbitration_rounds, observed_count, source, expected_source[observed_count]));
+                     arbitration_rounds + 1, observed_count + 1, source, expected_source[observed_count]));
     observed_count = observed_count + 1;
     arbitration_flits = arbitration_flits + 1;
   endfunction
@@ -598,7 +598,7 @@ module noc_router_tb;
     end
     if (observed_count < expected_count)
       fail($sformatf("round %0d: %0d of %0d flits left the east output",
-                     arbitration_rounds, observed_count, expected_count));
+                     arbitration_rounds + 1, observed_count, expected_count));
     // credits back before the next round
     repeat (8) @(posedge net_side_clk);
     arbitration_rounds = arbitration_rounds + 1;
