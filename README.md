@@ -30,6 +30,7 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 | `tests/unit/` | tcltest files, run inside OpenROAD by `tests/unit/run.tcl` |
 | `tests/cases/small/` | the small two-clock block and hand-written netlists for the unit tests |
 | `tests/cases/router/` | the router test block: RTL, bench, flow settings, SDCs, tool configurations, noise figures |
+| `tests/cases/router-drop/` | the router after a netlist drop: its changed RTL, bench, design file and flow configuration, noise figures |
 | `tests/cases/bars/` | inputs of the bar comparison's self-test |
 | `signoff/` | sign-off configurations and limits of the router block |
 | `scripts/` | the bar comparison, flow helpers and the planted-fault scripts |
@@ -59,6 +60,8 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 ## Full-size runs
 
 These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, the two blocks' chains side by side, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure. A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
+
+The router after a netlist drop has its own targets: `make router-drop-start`, `make router-drop-start-signoff`, `make router-drop-noise`, `make router-drop-pins` (its die and pins against the first start's) and `make router-drop-freeze`. Its start is built by the router's frozen flow from the drop's RTL (`runs/router-drop-start.md`). `make release` does not run them yet.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
@@ -102,3 +105,5 @@ This is the one list of what is unmet, failing, skipped or weak.
 23. The tool's start step and each ECO route step peak at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB. The memory rises before the start step's extraction, while the router checks the whole die for DRC (`drt::check_drc`); the step was not profiled further. Two full-size tool runs cannot share the 47 GB machine: two start steps at once were killed by the kernel's out-of-memory killer.
 24. The batch rule's own endpoint limit, `min(s0, F) - n`, is always checked at 0.005 ps, even where that limit lies within 0.01 ps of the view's WNS bound: in a probe of `resolution.test`'s case an endpoint whose limit was 10.004 ps fell to 10.001 ps and the batch was kept. The WNS rule, at 0.00005 ps, still holds the bound, so the bars are not at risk, but the specification does not say which of the two the endpoint limit should follow.
 25. A limit failure that the upstream search cannot place now takes back every swap in the failing pin's fan-in cone, clock network included. How much leakage that costs on the full router has not been measured.
+26. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
+27. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet.
