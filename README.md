@@ -31,6 +31,7 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 | `tests/cases/small/` | the small two-clock block and hand-written netlists for the unit tests |
 | `tests/cases/divclk/` | a hand-written block with a clock divided by two and a test mode that bypasses the divider, placed and routed by its own script |
 | `tests/cases/router/` | the router test block: RTL, bench, flow settings, SDCs, tool configurations, noise figures |
+| `tests/cases/router-drop/` | the router after a netlist drop: its changed RTL, bench, design file and flow configuration, noise figures |
 | `tests/cases/bars/` | inputs of the bar comparison's self-test |
 | `signoff/` | sign-off configurations and limits of the router block |
 | `scripts/` | the bar comparison, flow helpers and the planted-fault scripts |
@@ -61,6 +62,8 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 ## Full-size runs
 
 These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, the two blocks' chains side by side, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
+
+The router after a netlist drop has its own targets: `make router-drop-start`, `make router-drop-start-signoff`, `make router-drop-noise`, `make router-drop-pins` (its die and pins against the first start's) and `make router-drop-freeze`. Its start is built by the router's frozen flow from the drop's RTL (`runs/router-drop-start.md`). `make release` does not run them yet.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
@@ -109,3 +112,5 @@ This is the one list of what is unmet, failing, skipped or weak.
 28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA find the generated clocks' source latencies again, and on the divided-clock case they came out 4e-5 ps later than at load. The pick model measures them again, so its check passes, but the tool's port budgets of a generated clock can then differ from a fresh load's by that much.
 29. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell. A refusal that also counted the slack through the cell (the larger of it and the endpoint's slack) would still be safe; it was not tried, because it departs from the architecture's definition of room.
 30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
+31. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
+32. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet.
