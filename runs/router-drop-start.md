@@ -174,3 +174,20 @@ The step ran a second time at commit 93da98a, after the crossing list's change h
 - The arbitration test checks the order at the east output only, with the four link inputs as requesters. The other four outputs use the same arbiter module, and their order is not checked. The local input takes part in no directed round.
 - Only the full configuration is built from the drop, and its arbitration test stops with an error on the reduced configuration, which has two VCs for four link inputs.
 - `make release` does not build or judge the dropped router yet, and the tool has not run on it.
+
+## The first start's change list on the dropped start
+
+The release run's change list of the first start (release 1.0, commit 1f5ce3b) was replayed on the dropped start with the drop's configuration at commit 3bd569f merged into main:
+
+```
+tool/replay_changes -config tests/cases/router-drop/recover.cfg \
+    -changes build/router/result/changes.tcl -out build/replay-drop -threads 2
+```
+
+It stopped with exit code 2 after 33 s, wrote only `error.txt` and left the database untouched:
+
+```
+recover_leakage: the change list was made on another database: its fingerprint is sha256:da399057662b3c8ab88a25caf4bea0830578409d62b209fa320e791bd41539ec, the database's is sha256:5e30e902f47c60037655f2482ba39b15bcb1c8318b6ff6aac7bf3d65c24a21e9, and it first differs at batch 1, remove_buffer input970: the instance sits between net6931 and net969, the list names net5562 and net969
+```
+
+The instance `input970` exists in both netlists, since the flow names port buffers after their ports, but resynthesis moved the net behind it, which the removal's check of both nets catches.
