@@ -7,7 +7,9 @@ fixed plan found four more cases (S1 to S4), and a run of the tool found one mor
 fixed the same way. Full-size runs then showed nine faults (F1 to F9). The changed plans for the
 ECO route, batch choice and port budgets were reviewed by working concrete cases through them before
 their code was written, and the faults that the reviews could show are rows B1 to B7, Q1 to Q4 and
-E1 to E7. Each row gives the failing case, its severity, the fix
+E1 to E7. The plan for the second release, with the scratchpad, the router after a netlist drop and
+a reproducible Vt pass, was reviewed in the same way (N1 to N5), and the new blocks and tests showed
+four more faults (D1 to D4). Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Unit tests are named by file in
 ``tests/unit`` and test name. Where a test or run does not exist yet, the row says so.
 
@@ -409,3 +411,87 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - The nets named by new markers are rerouted once with the same pass limit. On the reduced router
        the repair did not clear the nine markers of its one case.
      - ``eco.test``: ``eco-repair-named-nets``
+   * - N1
+     - On the scratchpad ``clk_div2`` clocks only the host port's registers, so each swap among them
+       moves that clock's mean arrival, and with it sign-off's reference pick, more than on the router. A
+       phase 1 drive change of a register would reroute its clock leaf net, which the noise run never
+       measured.
+     - serious
+     - The pick model follows a generated clock with its own registers as the reference set, a divider
+       and the cells up to the generated clock's source are clock network, and phase 1 gives no register
+       a drive change.
+     - ``divclk.test`` (written apart from the code): ``divclk-pick-model``,
+       ``divclk-divider-clock-network``, ``divclk-generated-pick-leaf``, ``divclk-no-register-downsize``,
+       ``divclk-small-no-register-downsize``. The scratchpad's host port budgets count from the
+       ``host_clk`` port, so there the requester ports alone use the pick model. No tool result of the
+       scratchpad has been judged by sign-off yet.
+   * - N2
+     - ``make release`` rebuilds each start, and a start that came out different would be judged with
+       the noise of another layout.
+     - serious
+     - A rebuilt start must equal its committed sign-off figures and noise table, and the release stops
+       otherwise. CI holds the rebuilt reduced start to its committed figures.
+     - ``start_figures.test``: ``start-figures-noise-changed`` and the other cases; the router and
+       reduced router builds of the release 1.0 run and CI's reduced build at 10 threads equal the
+       committed figures. Two reduced router runs from one start database wrote the same change list
+       (``runs/vt-reproducible.md``). The four-block release has not run.
+   * - N3
+     - An estimate filter held against slack would let almost every waiting swap through to a failing
+       trial, and trying all 18,262 of the full router's at 0.38 s would take the pass to three hours.
+     - serious
+     - The pass refuses by estimate against room, ``s - min(s0, F)``, and is budgeted in trials from the
+       measured cost, with the wall clock as a guard only.
+     - ``vt_budget.test`` (written apart from the code): ``vt_budget-refused-by-room``,
+       ``vt_budget-room-tried``, ``vt_budget-stops-at-count``. Four reduced router runs at 2 and 4
+       threads wrote the same change list. The rule refuses swaps that would pass (523 of 961 on the
+       reduced router), and the full router has not run with it.
+   * - N4
+     - A synchronizer rule that counted any other launching clock would hold the scratchpad's host and
+       arbiter registers at LVT with the reason ``synchronizer``.
+     - minor
+     - A flip-flop is a synchronizer only between clocks that are asynchronous in that mode; a clock
+       and its generated clocks are synchronous.
+     - ``divclk.test``: ``divclk-no-synchronizer``, with ``divclk-async-synchronizer`` as its bad input.
+       The scratchpad's own ``candidates.tsv`` has not been made yet.
+   * - N5
+     - After a drop a keep pattern that named a synthesized instance matches nothing, and the run went
+       ahead.
+     - minor
+     - A keep pattern that matches nothing stops the run with exit code 2 and one message.
+     - ``bad_keep.test``: ``bad-keep-instances-stale``, ``bad-keep-nets-stale``,
+       ``bad-keep-exact-name``. The dropped router keeps the first start's ports, though 575 of its 631
+       signal pins are placed elsewhere (``runs/router-drop-start.md``).
+   * - D1
+     - With ``-reference_pin``, a generated clock's source latency from its master was counted twice in
+       the start's port budgets: on the divided-clock case an input path's setup slack was 131.95 ps off
+       a fresh sign-off load, and an output's hold -60.49 ps against 54.95 ps.
+     - serious
+     - Inputs take the reference arrival whole, outputs the timer's own early and late source latency.
+     - ``generated_model.test``: ``generated_model-start-port-slacks``; ``divclk.test``:
+       ``divclk-pick-model``. The fast-corner output paths remain 1.1 to 1.7 ps off on both clocks
+       (listed misses).
+   * - D2
+     - A session whose modes define different clock sets stopped with exit 2 in sign-off's helper
+       (``invalid command name "NULL"``), and port budgets set before the SDC's later commands were
+       2.65 to 2.92 ps off a fresh load.
+     - serious
+     - Each mode is read with its own scene's clocks, and each mode's reference-pin delays are set again
+       once its whole SDC has been read.
+     - ``ports_pick_spec.test``: ``ports_pick_spec-two-modes``, ``ports_pick_spec-two-modes-mux``,
+       ``ports_pick_spec-start-budgets-late``, each a listed miss until the fix
+   * - D3
+     - The router's whole-die DRC check kept a checker for every 7 by 7 gcells until the die was done,
+       and took the full router's start step to 36.3 GB against 14.9 GB for the flow's detailed route.
+     - serious
+     - The die is checked in parts with a margin of one checker, and each step records its peak memory.
+     - ``drc_parts.test``, ``memory.test``. On the reduced router the start step fell from 6,372 to
+       4,132 MB with the same change list; the full router after the fix has not been measured
+       (``runs/tool-memory.md``).
+   * - D4
+     - The tool counted 378 router markers on the full router's start, where sign-off's routing check
+       counts none.
+     - minor
+     - None in the tool. They are false markers at the router checker's 3.99 um tile edges, and the
+       kit's deck on every window of the die judges the layout.
+     - ``runs/drc-whole.md``: the start and the release result on all 180 windows (49,385 and 49,384
+       markers, none at a new place), and ``make drc-compare-selftest``
