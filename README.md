@@ -31,9 +31,10 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 | `tests/cases/small/` | the small two-clock block and hand-written netlists for the unit tests |
 | `tests/cases/divclk/` | a hand-written block with a clock divided by two and a test mode that bypasses the divider, placed and routed by its own script |
 | `tests/cases/router/` | the router test block: RTL, bench, flow settings, SDCs, tool configurations, noise figures |
-| `tests/cases/router-drop/` | the router after a netlist drop: its changed RTL, bench, design file and flow configuration, noise figures |
+| `tests/cases/router-drop/` | the router after a netlist drop: its changed RTL, bench, design file and flow configuration, tool configuration, start figures and noise |
+| `tests/cases/scratchpad/` | the scratchpad test block: RTL, bench, flow settings, SDCs, tool configuration, start figures and noise |
 | `tests/cases/bars/` | inputs of the bar comparison's self-test |
-| `signoff/` | sign-off configurations and limits of the router block |
+| `signoff/` | sign-off configurations and limits of the test blocks |
 | `scripts/` | the bar comparison, flow helpers and the planted-fault scripts |
 | `faults/` | the planted-fault table |
 | `runs/` | records of the runs that decided something |
@@ -49,9 +50,11 @@ The test command is `make test`, which CI runs through `.ci/run` with `make -k -
 |---|---|---|
 | `bars-selftest` | | the bar comparison's self-test |
 | `drc-compare-selftest` | | the whole-die DRC comparison on written tables |
-| `check-frozen` | | the router block's frozen sources, constraints, flow settings and limits are unchanged |
+| `check-frozen` | | the frozen sources, constraints, flow settings and limits of the router, the dropped router and the scratchpad are unchanged |
+| `scratchpad-bench` | | the scratchpad's testbench, four Verilator smoke runs (traffic and resets, divider on and bypassed), about a minute |
 | `router-reduced-start` | | the reduced router through the stock flow |
 | `router-reduced-start-signoff` | `router-reduced-start` | its sign-off in a fresh process |
+| `router-reduced-start-figures` | `router-reduced-start-signoff` | the rebuilt start's sign-off figures equal the committed ones, since its committed noise belongs to that layout alone |
 | `router-reduced-recover` | `router-reduced-start-signoff` | the tool with one reroute round, sign-off of the result (timing, layout and the equivalence proof against the synthesized netlist) and the release bars |
 | `faults` | `router-reduced-start` | the planted faults, one of which sign-off's SDC check catches on the reduced start |
 | `small-block` | | the small block through the stock flow, with cut-down Liberty for the unit tests |
@@ -61,9 +64,7 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 
 ## Full-size runs
 
-These are make targets run outside CI. `make router-start` rebuilds the full-size router start from committed files, `make router-start-signoff` signs it off, `make router-noise` measures its reroute noise, and `make router-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. `make release` runs all of these for both router blocks from an empty build folder, the two blocks' chains side by side, then every sign-off check on the full router's start and result (`make release-full-signoff`), and writes `build/release/summary.md`, failing on any missing step, bar line or figure. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
-
-The router after a netlist drop has its own targets: `make router-drop-start`, `make router-drop-start-signoff`, `make router-drop-noise`, `make router-drop-pins` (its die and pins against the first start's) and `make router-drop-freeze`. Its start is built by the router's frozen flow from the drop's RTL (`runs/router-drop-start.md`). `make release` does not run them yet.
+These are make targets run outside CI. Each full-size block has the same chain of targets: `-start` rebuilds its start from committed files through the stock flow, `-start-signoff` signs it off in a fresh process, `-noise` measures its reroute noise, `-start-check` holds the rebuilt start's sign-off figures and noise to the committed ones, and `-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. The blocks are the router (`make router-start` and so on), the router after a netlist drop (`make router-drop-start` and so on, with `make router-drop-pins` comparing its die and pins with the first start's, `runs/router-drop-start.md`) and the scratchpad (`make scratchpad-start` and so on, `runs/scratchpad-start.md`). `make release` runs every chain from an empty build folder: the four starts side by side, each with the cores it was frozen with, the reduced router's whole chain beside them, and then the full-size tool passes one at a time, with every sign-off check on the full router's start and result (`make release-full-signoff`). It writes `build/release/summary.md` and fails on any missing step, bar line or figure, or on a rebuilt start that differs from its committed figures. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
