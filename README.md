@@ -79,6 +79,15 @@ Release 1.0 is made at commit 1f5ce3b. Its release run (`make release` in a clea
 
 Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); ECO routes that change only the nets their batch destroyed; the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off at the release commit; the whole sign-off of the full router's start and result; clean-clone CI passing (1,434 s at commit 3319d3b). Open: the items below.
 
+The second release is under way and has not been made: `make release` with its four blocks has not run, and the tool has not been judged on the scratchpad or the dropped router. What stands at commit SECOND_COMMIT:
+
+| Block | Start | Tool result |
+|---|---|---|
+| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`) | SCRATCHPAD_RESULT |
+| Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); the first start's change list is refused on it by its fingerprint | not run |
+
+Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `vt_budget.test`, `bad_keep.test`); the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts (reduced router start step 6,372 to 4,132 MB, `runs/tool-memory.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise. Open: the items below, from item 29 on for the second release.
+
 ## Known issues
 
 This is the one list of what is unmet, failing, skipped or weak.
@@ -115,3 +124,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
 31. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
 32. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet.
+33. The second release's run has not been made. `make release` now builds and judges four blocks, but it has not run, and no full-size tool run has been made with the second release's code: the full router and the dropped router have no result with the trial-budgeted Vt pass, the refusal by estimate, the DRC check in parts or the new clock handling, so their leakage cut, run time and peak memory under that code are not measured, and two full router runs from one start database have not been compared.
+34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
+35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
+36. The scratchpad's reroute noise is wide: a reroute with no cell change moved func's slow-corner setup WNS by 9.17 ps and endpoints by up to 15 ps, where the router's WNS moved by 0 to 0.31 ps. The bars allow the scratchpad's result the same, as measured on its own layout.
