@@ -68,8 +68,11 @@ What the tool needs from the block
        database holds only the libraries that the flow read, so a flavour whose LEF is not listed
        cannot be chosen.
    * - Don't-use list
-     - the flow's own list of cell patterns. ASAP7 Liberty marks no cell dont_use, and without the
-       list INVx1 would go to INVxp33.
+     - the flow's own list of cell patterns, whole. ASAP7 Liberty marks no cell dont_use, and without
+       the list INVx1 would go to INVxp33. The router's file leaves out the four RVT XOR2 and XNOR2
+       cells that its flow also bans; the tool never chooses them anyway, because their fast-corner arcs
+       differ from the slow corner's, but a copied list is the safer habit (the scratchpad's file has
+       them).
    * - Keep list
      - optional patterns of instances and nets to leave alone, in addition to dont_touch
    * - Noise figures
