@@ -144,3 +144,18 @@ bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
 ## Clean-clone CI run at commit 3319d3b
 
 The release commit's documents with the same tool, on 2026-12-23 from 08:15, on a machine that ran nothing else. It passed in 1,434 s: reduced flow 641 s, start sign-off 70 s, tool and result sign-off 722 s (the tool 678 s), small block 124 s and unit tests 200 s beside them (225 passed, the 5 listed misses failed). Sign-off measured 8,197.7 to 4,558.7 nW (44.39%), and every bar passed.
+
+## Clean-clone CI run at commit d4f7ddd
+
+The first CI run with the second release's tool changes (the Vt pass budgeted in trials with refusal by estimate, modes with their own clocks, the DRC check in parts, peak memory per step) and the new steps (`scratchpad-bench`, `router-reduced-start-figures`, `drc-compare-selftest`), on 2026-12-23 from 18:27, on a machine that also ran the scratchpad's noise run, the dropped router's sign-off and a unit suite (load 12 to 13 at the start). It passed in 2,422 s: reduced flow 1,424 s (641 s on an idle machine at commit 3319d3b), start sign-off 127 s, tool and result sign-off 869 s (the tool 821 s), and beside them the small block 228 s, unit tests 609 s (273 passed, the 5 listed misses failed) and the scratchpad bench 76 s. The rebuilt reduced start's 75 sign-off figures equalled the committed ones.
+
+The tool's one round was backed out, so every swap came from the Vt phase: 2,655 swaps. Its pass found 1,752 swaps waiting, refused 964 by estimate, tried 788 and kept 443, with none left at the budget or the guard. Sign-off measured 8,197.7 to 5,109.7 nW (37.67%), every bar passed, and the largest step peak was 4,662 MB (the route step).
+
+```
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 5109.7499 nW, 37.67% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
+```
+
+The cut is 6.7 points below the 44.39% of the earlier runs because of the refusal by estimate (README known issues). The pass's counts differ slightly from the run record of the reproducible Vt pass (1,770 waiting, 803 tried), which was made at commit 4541fba before the clock-handling changes were merged.
