@@ -74,12 +74,12 @@ Release 1.0 is made at commit 1f5ce3b. Its release run (`make release` in a clea
 
 | Block | Start | Tool result at commit 1f5ce3b, judged by sign-off in a fresh process |
 |---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) and reproduced exactly in the release run | three reroute rounds: 44.39% less leakage (8,197.7 to 4,558.7 nW), every bar met, tool pass 1,881 s. Clean-clone CI at commit 3319d3b, one round: 44.39% |
+| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) and reproduced exactly in the release run | three reroute rounds: 44.39% less leakage (8,197.7 to 4,558.7 nW), every bar met, tool pass 1,881 s. Clean-clone CI at commit 3319d3b, one round: 44.39%; at commit d4f7ddd, with the second release's Vt pass: 37.67% |
 | Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`); the release run rebuilt both from committed files to the last printed digit | 27.84% less leakage (68,319.8 to 49,301.1 nW), 53 buffers and hold cells removed, 3 downsized and 12,533 Vt swaps (410 of them on clocked cells), every reroute round kept, all four bars met, tool pass 6,711 s |
 
 Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); ECO routes that change only the nets their batch destroyed; the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off at the release commit; the whole sign-off of the full router's start and result; clean-clone CI passing (1,434 s at commit 3319d3b). Open: the items below.
 
-The second release is under way and has not been made: `make release` with its four blocks has not run, and the tool has not been judged on the scratchpad or the dropped router. What stands at commit SECOND_COMMIT:
+The second release is under way and has not been made: `make release` with its four blocks has not run, and the tool has not been judged on the scratchpad or the dropped router. What stands, each figure with the run that made it:
 
 | Block | Start | Tool result |
 |---|---|---|
