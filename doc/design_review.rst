@@ -495,3 +495,12 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        kit's deck on every window of the die judges the layout.
      - ``runs/drc-whole.md``: the start and the release result on all 180 windows (49,385 and 49,384
        markers, none at a new place), and ``make drc-compare-selftest``
+   * - D5
+     - On the scratchpad the tool's start slacks at the host port, whose budgets count from the
+       ``host_clk`` output port, differ from sign-off's by up to 97.7 ps in test mode (setup, the tool
+       higher) and 45.8 ps (hold, the tool lower), so the tool takes met endpoints for failing and
+       sees setup room that sign-off does not.
+     - serious
+     - None yet; the cause is not found.
+     - The start step of the scratchpad's first tool run against the start's sign-off slacks. No test
+       covers it.

@@ -128,3 +128,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
 36. The scratchpad's reroute noise is wide: a reroute with no cell change moved func's slow-corner setup WNS by 9.17 ps and endpoints by up to 15 ps, where the router's WNS moved by 0 to 0.31 ps. The bars allow the scratchpad's result the same, as measured on its own layout.
+37. On the scratchpad the tool's own start slacks differ from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), on 115 to 403 endpoints a view, and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd, against `build/scratchpad/start/signoff_slacks.tsv`). The tool thus counts 48 hold endpoints of test/fast as failing at the start (worst -31.38 ps) where sign-off has them met (+14.41 ps at `u_host.request_wdata[4]`), and on setup it sees room that sign-off does not. The cause, how a port reference pin reached through the clock mux is timed in the tool's session, is not found, and nothing in the tool yet compares its start table with sign-off's.
