@@ -83,7 +83,7 @@ The second release is under way and has not been made: `make release` with its f
 
 | Block | Start | Tool result |
 |---|---|---|
-| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`) | SCRATCHPAD_RESULT |
+| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`) | a first run with the default settings was stopped unfinished in its Vt pass by the session's end at 20:11 (4,200 of 7,733 trials made), after all three reroute rounds failed on the tool's own mistimed host-port slacks in test mode; no result is judged (`runs/scratchpad-recover.md`) |
 | Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); the first start's change list is refused on it by its fingerprint | not run |
 
 Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `vt_budget.test`, `bad_keep.test`); the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts (reduced router start step 6,372 to 4,132 MB, `runs/tool-memory.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise. Open: the items below, from item 29 on for the second release.
