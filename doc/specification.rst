@@ -278,6 +278,14 @@ generated clock's arrival at the reference register holds its source latency. An
 that arrival whole, and an output's takes the clock's early source latency for setup and its late one
 for hold, as OpenSTA times a port delay with a reference pin.
 
+Only a reference register that ``at_mean_arrival`` picked is picked again in each view. A reference pin
+that the SDC names itself, such as a clock output port that the logic outside the block is clocked from
+(``-reference_pin [get_ports host_clk]``), stays the pin that the SDC names: its budgets count from the
+clock's arrival at that pin in the view being timed, as a session of sign-off that holds one mode counts
+them, and no change of the mean arrival moves them. The cells of the clock nets that lead to a reference
+pin, and the other loads of those nets, are left alone with the reason ``port_reference``, whether the
+pin was picked or named.
+
 The run stops with one clear message, before anything is written, if any of these holds:
 
 * a file is missing or unreadable,

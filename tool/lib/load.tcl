@@ -514,10 +514,19 @@ proc rl::load::reference_arrival {pin clock clock_edge side} {
     return $found
 }
 
+# Whether the sign-off helper's at_mean_arrival picked this reference pin for the clock. A pin that the
+# SDC names itself, such as a clock output port that the outside logic runs on, is kept as named.
+proc rl::load::picked_reference {name pin} {
+    if {![namespace exists ::clock_arrival]} {
+        return 0
+    }
+    return [info exists ::clock_arrival::chosen($name,[get_full_name $pin])]
+}
+
 # The reference pin that sign-off would take, and the clock arrival there
 proc rl::load::measure_reference {scene pin clock clock_edge side} {
     set name [get_name $clock]
-    if {[namespace exists ::clock_arrival]} {
+    if {[picked_reference $name $pin]} {
         set choice [reference_choice $scene $name]
         if {$choice ne {}} {
             set pin $choice
@@ -682,6 +691,7 @@ proc rl::load::build_pick_model {} {
     set synced 0
     set wanted {}
     foreach entry $port_delays {
+        if {![picked_reference [get_name [lindex $entry 5]] [lindex $entry 7]]} continue
         dict set wanted [lindex $entry 2] [get_name [lindex $entry 5]] 1
     }
     set previous_scene [sta::cmd_scene]
@@ -953,7 +963,10 @@ proc rl::load::predicted_arrival {entry} {
     variable mode_scenes
     lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side
     set scene [dict get $mode_scenes $mode]
-    set table [predicted_pick $scene [get_name $clock]]
+    set table {}
+    if {[picked_reference [get_name $clock] $reference]} {
+        set table [predicted_pick $scene [get_name $clock]]
+    }
     if {$table eq {}} {
         return [lindex [measure_reference $scene $reference $clock $clock_edge $arrival_side] 1]
     }
@@ -1071,11 +1084,16 @@ proc rl::load::verify_pick_model {} {
     foreach entry $port_delays {
         lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side add delay applied
         set scene [dict get $mode_scenes $mode]
-        set table [predicted_pick $scene [get_name $clock]]
-        if {$table eq {} || [llength [dict get $table tied]] != 1} continue
+        if {[picked_reference [get_name $clock] $reference]} {
+            set table [predicted_pick $scene [get_name $clock]]
+            if {$table eq {} || [llength [dict get $table tied]] != 1} continue
+            set at [lindex [dict get $table tied] 0]
+        } else {
+            set at $reference
+        }
         set_mode $mode
         sta::set_cmd_scene [sta::find_scene $scene]
-        set fresh [pin_arrival $scene [lindex [dict get $table tied] 0] $clock $clock_edge $arrival_side]
+        set fresh [pin_arrival $scene $at $clock $clock_edge $arrival_side]
         if {$fresh != $applied} {
             lappend problems "$side delay of [get_full_name $pin] in $mode"
         }
@@ -1274,6 +1292,16 @@ proc rl::load::scenes {{spef_dir ""} {typical 1}} {
     }
     foreach view $views {
         read_constraints $view
+    }
+    # The first timing update, which the port budgets of the first view make, reduces the parasitics
+    # of every scene, those of a mode whose SDC is not read yet too. OpenSTA keeps a reduced net as it
+    # was then, so an output port's net would miss the load that a later SDC sets on the port. The
+    # parasitics are read again now that every port has its load, and the budgets measured again.
+    if {$spef_dir ne ""} {
+        foreach corner [dict keys $spef_name] {
+            read_parasitics $corner [file join $spef_dir $corner.spef]
+        }
+        refresh_port_delays
     }
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
