@@ -33,8 +33,10 @@ define release_chain
 endef
 
 # The starts and the reduced router's whole chain run side by side. The full-size tool passes
-# come after every start, one at a time, because each detailed route uses every core and the
-# ECO route steps need more memory than a stock flow.
+# come after every start, side by side with a third of the cores each. Their route steps hold
+# the most memory, so at most ROUTE_SLOTS of them route at once (RL_ROUTE_LOCK).
+TOOL_CORES ?= 5
+ROUTE_SLOTS ?= 2
 .PHONY: release release-full-signoff router-drop-start-check scratchpad-start-check
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
@@ -47,9 +49,12 @@ release:
 	( $(call release_chain,$(RELEASE_SCRATCHPAD_START),$(SCRATCHPAD_CORES)) ) & scratchpad=$$!; \
 	failed=0; for chain in $$full $$drop $$scratchpad; do wait $$chain || failed=1; done; \
 	if [ $$failed -eq 0 ]; then \
-	    ( $(call release_chain,router-recover release-full-signoff,$(NUM_CORES)) ) || failed=1; \
-	    ( $(call release_chain,router-drop-recover,$(NUM_CORES)) ) || failed=1; \
-	    ( $(call release_chain,scratchpad-recover,$(NUM_CORES)) ) || failed=1; \
+	    mkdir -p $(RELEASE_OUT)/route-slots; \
+	    export RL_ROUTE_LOCK="$$(seq -f '$(CURDIR)/$(RELEASE_OUT)/route-slots/%g' $(ROUTE_SLOTS) | tr '\n' ' ')"; \
+	    ( $(call release_chain,router-recover release-full-signoff,$(TOOL_CORES)) ) & full=$$!; \
+	    ( $(call release_chain,router-drop-recover,$(TOOL_CORES)) ) & drop=$$!; \
+	    ( $(call release_chain,scratchpad-recover,$(TOOL_CORES)) ) & scratchpad=$$!; \
+	    for chain in $$full $$drop $$scratchpad; do wait $$chain || failed=1; done; \
 	fi; \
 	wait $$reduced || failed=1; echo $$((SECONDS - began)) > $(RELEASE_OUT)/wall; \
 	[ $$failed -eq 0 ]

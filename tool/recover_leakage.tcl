@@ -67,12 +67,39 @@ proc rl::driver::step {name in out} {
         set ::env($key) $value
     }
     set log [file join $out $name.log]
+    set command [list openroad -no_splash -no_init -exit -threads [dict get $context threads] \
+        [file join $tool steps $name.tcl]]
+
+    # Side-by-side runs that name the same lock files route at most one per file at a time, since a
+    # detailed route takes the most memory of any step. Exit status 75 means a slot is busy.
+    set locked [expr {$name eq "route" && [info exists ::env(RL_ROUTE_LOCK)] && [llength $::env(RL_ROUTE_LOCK)]}]
+    if {$locked} {
+        set command [list sh -c {
+            while :; do
+                for slot in $RL_ROUTE_LOCK; do
+                    flock -n -E 75 "$slot" sh -c 'echo "lock: held from $(date +%s%3N) on $0"; exec "$@"' "$slot" "$@"
+                    status=$?
+                    [ $status -ne 75 ] && exit $status
+                done
+                sleep 5
+            done
+        } route {*}$command]
+    }
     set started [clock milliseconds]
     set code [catch {
-        exec openroad -no_splash -no_init -exit -threads [dict get $context threads] \
-            [file join $tool steps $name.tcl] >& $log
+        exec {*}$command >& $log
     } result options]
     set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    if {$locked} {
+        set handle [open $log r]
+        set first [gets $handle]
+        close $handle
+        if {[regexp {^lock: held from (\d+) on (.*)$} $first -> held slot]} {
+            set waited [expr {($held - $started) / 1000.0}]
+            set seconds [expr {$seconds - $waited}]
+            puts "recover_leakage: the route step in [file tail $out] waited [format %.0f $waited] s for $slot"
+        }
+    }
     dict for {key value} $environment {
         if {[dict exists $saved $key]} {
             set ::env($key) [dict get $saved $key]

@@ -16,6 +16,9 @@ namespace eval rl::load {
     variable dirty_nets {}
     variable triggers {}
     variable synced 0
+    # Reference pins that an SDC names itself, and whether a swap may have moved their arrivals
+    variable fixed_references {}
+    variable fixed_stale 0
     # Registers this close to the nearest one (seconds) count as tied with it
     variable tie_margin 1e-18
 }
@@ -368,6 +371,9 @@ proc rl::load::install_hooks {} {
             if {$reference eq "NULL"} {
                 return [rl::load::real_%1$s $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
             }
+            if {![rl::load::picked_reference [get_name $clock] $reference]} {
+                dict set ::rl::load::fixed_references [get_full_name $reference] 1
+            }
             foreach one [expr {$side eq "min_max" ? {min max} : [list $side]}] {
                 set arrival_side [expr {$one eq "max" ? "%3$s" : ("%3$s" eq "max" ? "min" : "max")}]
                 set arrival [rl::load::reference_arrival $reference $clock $clock_edge $arrival_side]
@@ -607,7 +613,12 @@ proc rl::load::reference_clock_loads {} {
     set queue [dict values [reference_pins]]
     while {[llength $queue]} {
         set queue [lassign $queue pin]
-        set net [$pin net]
+        # A reference pin that is an output port reaches its net through the port's term
+        if {[$pin is_top_level_port]} {
+            set net [[$pin term] net]
+        } else {
+            set net [$pin net]
+        }
         if {$net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
         dict set seen [get_full_name $net] 1
         set iterator [$net connected_pin_iterator]
@@ -768,7 +779,11 @@ proc rl::load::note_swap {inst} {
     variable triggers
     variable pick_model
     variable constant_cells
-    if {![dict size $triggers]} {
+    variable fixed_references
+    variable fixed_stale
+    variable synced
+    variable mode_scenes
+    if {![dict size $triggers] && ![dict size $fixed_references]} {
         return
     }
     set name [get_full_name $inst]
@@ -778,7 +793,11 @@ proc rl::load::note_swap {inst} {
     if {![dict exists $constant_cells $name]} {
         set previous_mode [sta::cmd_mode_name]
         set constant 0
-        foreach mode [lsort -unique [lmap key [dict keys $triggers] {dict get $pick_model {*}$key mode}]] {
+        set modes [lmap key [dict keys $triggers] {dict get $pick_model {*}$key mode}]
+        if {[dict size $fixed_references]} {
+            lappend modes {*}[dict keys $mode_scenes]
+        }
+        foreach mode [lsort -unique $modes] {
             set_mode $mode
             set iterator [$inst pin_iterator]
             while {[$iterator has_next]} {
@@ -796,6 +815,10 @@ proc rl::load::note_swap {inst} {
             dict for {pin net} [dict get $pick_model {*}$key nets] {
                 mark_dirty $net
             }
+        }
+        if {[dict size $fixed_references]} {
+            set fixed_stale 1
+            set synced 0
         }
     }
 }
@@ -997,9 +1020,18 @@ proc rl::load::sync_port_delays {} {
     variable port_delays
     variable mode_scenes
     variable synced
+    variable fixed_stale
+    variable fixed_references
+    variable reference_arrivals
     if {$synced} {
         return {}
     }
+    if {$fixed_stale && [info exists reference_arrivals]} {
+        foreach name [dict keys $fixed_references] {
+            dict unset reference_arrivals $name
+        }
+    }
+    set fixed_stale 0
     set previous_scene [sta::cmd_scene]
     set previous_mode [sta::cmd_mode_name]
     set moved {}

@@ -1375,14 +1375,17 @@ proc rl::phase2::take_back_clocked {} {
     return 1
 }
 
-# Port delay entries by mode, port and side
+# Port delay entries by mode, port and side. Only budgets from a picked register follow the pick, so
+# a delay on a reference pin that the SDC names is left to blame as any other path.
 proc rl::phase2::index_entries {} {
     variable entries
     set entries {}
     set index 0
     foreach entry $rl::load::port_delays {
         lassign $entry command sign mode pin edge clock clock_edge reference arrival_side side
-        dict lappend entries [list $mode [get_full_name $pin] $side] $index
+        if {[rl::load::picked_reference [get_name $clock] $reference]} {
+            dict lappend entries [list $mode [get_full_name $pin] $side] $index
+        }
         incr index
     }
 }
