@@ -501,6 +501,13 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        higher) and 45.8 ps (hold, the tool lower), so the tool takes met endpoints for failing and
        sees setup room that sign-off does not.
      - serious
-     - None yet; the cause is not found.
-     - The start step of the scratchpad's first tool run against the start's sign-off slacks. No test
-       covers it.
+     - Two causes, both fixed. The tool replaced every reference pin with the register that
+       ``at_mean_arrival`` would pick, so the host budgets counted from a bank register in place of
+       ``host_clk``; a pin that the SDC names now stays, and the clock buffers that lead to it are left
+       alone. The first timing update also reduced the fast corner's parasitics before that mode's SDC
+       set the output loads, which put output port paths 1 to 12 ps off; the parasitics are read again
+       once every SDC is in.
+     - On a small block with a clock output port the start's port slacks equal single-mode loads' to
+       0.0001 ps in all four views, where before they were 1.8 to 59 ps off; the three listed misses
+       of the divided-clock case's fast output slacks pass (``divclk.test``,
+       ``generated_model.test``). The scratchpad's tool run at full size.
