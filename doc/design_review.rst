@@ -508,6 +508,6 @@ or the reason for none, and the test or run that covers it. Unit tests are named
        set the output loads, which put output port paths 1 to 12 ps off; the parasitics are read again
        once every SDC is in.
      - On a small block with a clock output port the start's port slacks equal single-mode loads' to
-       0.0001 ps in all four views, where before they were 1.8 to 59 ps off; the three listed misses
+       0.0001 ps in all four views, where before they were 28 to 61 ps off; the three listed misses
        of the divided-clock case's fast output slacks pass (``divclk.test``,
        ``generated_model.test``). The scratchpad's tool run at full size.
