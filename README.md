@@ -64,7 +64,7 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 
 ## Full-size runs
 
-These are make targets run outside CI. Each full-size block has the same chain of targets: `-start` rebuilds its start from committed files through the stock flow, `-start-signoff` signs it off in a fresh process, `-noise` measures its reroute noise, `-start-check` holds the rebuilt start's sign-off figures and noise to the committed ones, and `-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. The blocks are the router (`make router-start` and so on), the router after a netlist drop (`make router-drop-start` and so on, with `make router-drop-pins` comparing its die and pins with the first start's, `runs/router-drop-start.md`) and the scratchpad (`make scratchpad-start` and so on, `runs/scratchpad-start.md`). `make release` runs every chain from an empty build folder: the four starts side by side, each with the cores it was frozen with, the reduced router's whole chain beside them, and then the full-size tool passes one at a time, with every sign-off check on the full router's start and result (`make release-full-signoff`). It writes `build/release/summary.md` and fails on any missing step, bar line or figure, or on a rebuilt start that differs from its committed figures. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
+These are make targets run outside CI. Each full-size block has the same chain of targets: `-start` rebuilds its start from committed files through the stock flow, `-start-signoff` signs it off in a fresh process, `-noise` measures its reroute noise, `-start-check` holds the rebuilt start's sign-off figures and noise to the committed ones, and `-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. The blocks are the router (`make router-start` and so on), the router after a netlist drop (`make router-drop-start` and so on, with `make router-drop-pins` comparing its die and pins with the first start's, `runs/router-drop-start.md`) and the scratchpad (`make scratchpad-start` and so on, `runs/scratchpad-start.md`). `make release` runs every chain from an empty build folder: the four starts side by side, each with the cores it was frozen with, the reduced router's whole chain beside them, and then the three full-size tool passes side by side with five cores each, at most two of them routing at once (`RL_ROUTE_LOCK`, user guide), with every sign-off check on the full router's start and result (`make release-full-signoff`). It writes `build/release/summary.md` and fails on any missing step, bar line or figure, or on a rebuilt start that differs from its committed figures. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
@@ -99,14 +99,14 @@ This is the one list of what is unmet, failing, skipped or weak.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.
 6. Batches survive the zero WNS noise only because rule 2 now also fences the reroute region of every noise-exposed path (`noise_region`). It kept out 1,760 to 1,785 of the full router's screened moves in the release attempts, and every round passed. The other cause of the earlier failures is not covered: a reroute that changes coupling to clock leaf wires can move a port budget's reference pick (0.064 ps in round 3 of the run at commit 4b5c227), and no local fence stops that.
 7. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI runs its independent steps side by side. The clean-clone run at commit 3319d3b, on an otherwise idle machine, took 1,434 s (24 minutes) against the twenty aimed at (well inside the 180-minute limit). The reduced router's chain is the whole run: its flow took 641 s, its sign-off 70 s and the tool with the result's sign-off 722 s, while the small block and the unit tests (200 s) ran beside them. In the tool's 678 s, the one round's route took 103 s (item 3) and the Vt phase tried every one of its waiting swaps. The latest clean-clone run, at commit d4f7ddd with the second release's tool changes and the scratchpad bench, passed in 2,422 s on a machine loaded by full-size sign-off and noise runs, its reduced flow taking 1,424 s against 641 s idle; it was not repeated on an idle machine.
-8. Five unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use); `sram-s1-hold-slack`, because a kept batch's reroute lowers hold slack at SRAM output endpoints of the small block by 0.01 to 0.02 ps, which the batch rule allows as noise and the test does not; and three tests of the divided-clock case, `generated_model-start-output-slacks-fast`, `divclk-start-budgets-generated` and `divclk-start-budgets-other`, in which the start's fast-corner slacks of output port paths are 1.1 to 1.7 ps off a fresh sign-off load on both clocks (item 15). The two `divclk` tests were written apart from the code, from the specification, as were the other tests of the divided-clock case (`divclk.test`), the Vt pass's budget (`vt_budget.test`) and stale keep patterns (`bad_keep.test`), which pass; `generated_model.test` was written with the code.
+8. Two unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use), and `sram-s1-hold-slack`, because a kept batch's reroute lowers hold slack at SRAM output endpoints of the small block by 0.01 to 0.02 ps, which the batch rule allows as noise and the test does not. Three tests of the divided-clock case that were listed (`generated_model-start-output-slacks-fast`, `divclk-start-budgets-generated` and `divclk-start-budgets-other`) pass since the parasitics are read again after the SDCs (item 15). The `divclk` tests were written apart from the code, from the specification, as were the tests of the Vt pass's budget (`vt_budget.test`) and stale keep patterns (`bad_keep.test`); `generated_model.test` was written with the code.
 9. Screening is not yet fast per trial. Every full-size candidate is decided within the budget because the batch rules keep most moves out before their trial, but a trial still costs 260 to 380 ms on the reduced router, nearly all of it the timer's incremental update of the move's fan-out cone. A removal trial's undo also does not restore the merged nets' parasitics exactly (4.27 fF, 601.5 ohm, 19.95 fF became 3.63 fF, 618.4 ohm, 19.44 fF in one case), so later trials in the same screening see slightly different parasitics.
 10. Phase 1 saves little, because the hold cells are already RVT (1,202 of them, 0.13% of the start's leakage). The release run's first attempt removed 42 hold cells in its first round, 6 in its second and one in its third, with 4 input buffers, and downsized 3 buffers; the other 2,608 removal and downsizing rows of `candidates.tsv` stayed, 1,910 of them for the batch rules (`batch_margin`), 569 for reaching SRAM hold endpoints (`sram_path`), 118 for timing and 11 for the round limit.
 11. The one repair of new router markers (rerouting the nets they name with the same pass limit) did not clear them in either real case: on the reduced router nine markers on one merged net stayed, and on the full router's first round at commit 4b5c227 the repair took 491 s. No release round made a new marker.
 12. Register Vt swaps rest on an exact model of sign-off's port-budget reference pick, verified against a fresh measurement at every batch end. In the release run the signed-off result kept 410 swaps of clocked cells (1,822.2 nW by the tool's figures) after steering took back 3,986, whose reason is `port_reference`, so LVT cells still hold 79.9% of the result's leakage.
 13. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band is 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 14. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
-15. The tool's own timing of port paths still differs from sign-off's, by up to 5.6 ps on the reduced start. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks. On the divided-clock case the start's output port slacks at the fast corner are 1.1 to 1.7 ps off a fresh load, while its input port slacks and every slow-corner port slack equal it (`generated_model.test`). Reading the SPEF again after the SDCs made the fast outputs equal too in a probe, so the likely cause is that the output nets' parasitics are reduced before the SDC sets the port loads. Reading the SPEF again in every step was not made, because its time and memory at full size were not measured.
+15. The tool's own timing of port paths still differs from sign-off's, by up to 5.6 ps on the reduced start. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks. On the divided-clock case the start's output port slacks at the fast corner were 1.1 to 1.7 ps off a fresh load, because the first timing update, made while the first mode's budgets are measured, reduced every scene's parasitics before the other modes' SDCs set their output loads, and OpenSTA kept the reduced nets. Every step now reads the parasitics again once all SDCs are read, and those slacks equal a fresh load's. The second read's time and memory at full size are in the scratchpad's and the routers' tool records.
 16. OpenSTA's `max_fanout_violation_count` crashes, so screening checks the fanout limit on the nets that a move touches only.
 17. The DRT-1231 retry of the ECO route, with its clock-net rule, has been exercised only on written log lines, never in a real run.
 18. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
@@ -128,4 +128,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
 36. The scratchpad's reroute noise is wide: a reroute with no cell change moved func's slow-corner setup WNS by 9.17 ps and endpoints by up to 15 ps, where the router's WNS moved by 0 to 0.31 ps. The bars allow the scratchpad's result the same, as measured on its own layout.
-37. On the scratchpad the tool's own start slacks differ from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), on 115 to 403 endpoints a view, and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd, against `build/scratchpad/start/signoff_slacks.tsv`). The tool thus counts 48 hold endpoints of test/fast as failing at the start (worst -31.38 ps) where sign-off has them met (+14.41 ps at `u_host.request_wdata[4]`), and on setup it sees room that sign-off does not. The cause, how a port reference pin reached through the clock mux is timed in the tool's session, is not found, and nothing in the tool yet compares its start table with sign-off's.
+37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view. Nothing in the tool compares its start table with sign-off's at full size.
