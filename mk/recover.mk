@@ -18,6 +18,9 @@ define router_recover
 	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ]
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-start $(1)/start/signoff_slacks.tsv
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-result $(1)/result/signoff_slacks.tsv
+	if [ -f $(1)/result/work/start/slacks.tsv ]; then \
+	    tclsh scripts/flow/start_table_compare.tcl $(1)/result/work/start/slacks.tsv $(1)/start/signoff_slacks.tsv \
+	        > $(1)/result/start_table.txt && cat $(1)/result/start_table.txt; fi
 	$(MAKE) --no-print-directory bars BARS_START_RUN=$(1)/signoff-start BARS_RESULT_RUN=$(1)/signoff-result \
 	    BARS_START_SLACKS=$(1)/start/signoff_slacks.tsv BARS_RESULT_SLACKS=$(1)/result/signoff_slacks.tsv \
 	    BARS_START_LEAKAGE=$(1)/start/leakage.tsv BARS_RESULT_LEAKAGE=$(1)/result/leakage.tsv BARS_NOISE=$(4)

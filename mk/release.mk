@@ -50,6 +50,7 @@ release:
 	failed=0; for chain in $$full $$drop $$scratchpad; do wait $$chain || failed=1; done; \
 	if [ $$failed -eq 0 ]; then \
 	    mkdir -p $(RELEASE_OUT)/route-slots; \
+	    export RECOVER_FLAGS=-keep_work; \
 	    export RL_ROUTE_LOCK="$$(seq -f '$(CURDIR)/$(RELEASE_OUT)/route-slots/%g' $(ROUTE_SLOTS) | tr '\n' ' ')"; \
 	    ( $(call release_chain,router-recover release-full-signoff,$(TOOL_CORES)) ) & full=$$!; \
 	    ( $(call release_chain,router-drop-recover,$(TOOL_CORES)) ) & drop=$$!; \
