@@ -530,12 +530,13 @@ Running the tool
        Without it the folder is removed at the end of a finished run. It stays after an internal
        failure and is removed after bad input.
 
-Several runs can share a machine. A route step holds the most memory of any step (about 15 GB on the
-full router at 12 threads), so runs side by side should name the same lock files in the environment
-variable ``RL_ROUTE_LOCK``, a list of paths. Each route step then waits for a free file and holds it while
-it routes, so no more route steps run at once than the list has files. The wait is printed, and it is
-left out of the step's seconds in ``steps.tsv``. ``make release`` runs its three full-size passes this way
-with two files.
+Several runs can share a machine. The start and final steps check the whole die's routing and the
+route step routes, and these three hold the most memory (a route step about 15 GB on the full router at
+12 threads). Runs side by side should therefore name the same lock files in the environment variable
+``RL_STEP_SLOTS``, a list of paths. Each of those steps then waits for a free file and holds it while it
+runs, so no more of them run at once than the list has files. The wait is printed, and it is left out of
+the step's seconds in ``steps.tsv``. ``make release`` runs its three full-size passes this way with two
+files.
 
 Phase 1 stops early when no batch can be formed or the queue runs empty. Each round after the first
 takes its batch from the queue without screening again. The router's configuration allows three

@@ -33,10 +33,10 @@ define release_chain
 endef
 
 # The starts and the reduced router's whole chain run side by side. The full-size tool passes
-# come after every start, side by side with a third of the cores each. Their route steps hold
-# the most memory, so at most ROUTE_SLOTS of them route at once (RL_ROUTE_LOCK).
+# come after every start, side by side with a third of the cores each. Their start, route and
+# final steps hold the most memory, so at most STEP_SLOTS of those run at once (RL_STEP_SLOTS).
 TOOL_CORES ?= 5
-ROUTE_SLOTS ?= 2
+STEP_SLOTS ?= 2
 .PHONY: release release-full-signoff router-drop-start-check scratchpad-start-check
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
@@ -49,9 +49,9 @@ release:
 	( $(call release_chain,$(RELEASE_SCRATCHPAD_START),$(SCRATCHPAD_CORES)) ) & scratchpad=$$!; \
 	failed=0; for chain in $$full $$drop $$scratchpad; do wait $$chain || failed=1; done; \
 	if [ $$failed -eq 0 ]; then \
-	    mkdir -p $(RELEASE_OUT)/route-slots; \
+	    mkdir -p $(RELEASE_OUT)/step-slots; \
 	    export RECOVER_FLAGS=-keep_work; \
-	    export RL_ROUTE_LOCK="$$(seq -f '$(CURDIR)/$(RELEASE_OUT)/route-slots/%g' $(ROUTE_SLOTS) | tr '\n' ' ')"; \
+	    export RL_STEP_SLOTS="$$(seq -f '$(CURDIR)/$(RELEASE_OUT)/step-slots/%g' $(STEP_SLOTS) | tr '\n' ' ')"; \
 	    ( $(call release_chain,router-recover release-full-signoff,$(TOOL_CORES)) ) & full=$$!; \
 	    ( $(call release_chain,router-drop-recover,$(TOOL_CORES)) ) & drop=$$!; \
 	    ( $(call release_chain,scratchpad-recover,$(TOOL_CORES)) ) & scratchpad=$$!; \

@@ -70,13 +70,15 @@ proc rl::driver::step {name in out} {
     set command [list openroad -no_splash -no_init -exit -threads [dict get $context threads] \
         [file join $tool steps $name.tcl]]
 
-    # Side-by-side runs that name the same lock files route at most one per file at a time, since a
-    # detailed route takes the most memory of any step. Exit status 75 means a slot is busy.
-    set locked [expr {$name eq "route" && [info exists ::env(RL_ROUTE_LOCK)] && [llength $::env(RL_ROUTE_LOCK)]}]
+    # Side-by-side runs that name the same lock files run at most one heavy step per file at a time.
+    # The start and final steps check the routing and the route step routes, and they take the most
+    # memory. Exit status 75 means a slot is busy.
+    set locked [expr {$name in {start route final} && [info exists ::env(RL_STEP_SLOTS)]
+        && [llength $::env(RL_STEP_SLOTS)]}]
     if {$locked} {
         set command [list sh -c {
             while :; do
-                for slot in $RL_ROUTE_LOCK; do
+                for slot in $RL_STEP_SLOTS; do
                     flock -n -E 75 "$slot" sh -c 'echo "lock: held from $(date +%s%3N) on $0"; exec "$@"' "$slot" "$@"
                     status=$?
                     [ $status -ne 75 ] && exit $status
@@ -97,7 +99,7 @@ proc rl::driver::step {name in out} {
         if {[regexp {^lock: held from (\d+) on (.*)$} $first -> held slot]} {
             set waited [expr {($held - $started) / 1000.0}]
             set seconds [expr {$seconds - $waited}]
-            puts "recover_leakage: the route step in [file tail $out] waited [format %.0f $waited] s for $slot"
+            puts "recover_leakage: the $name step in [file tail $out] waited [format %.0f $waited] s for $slot"
         }
     }
     dict for {key value} $environment {
