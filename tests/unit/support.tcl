@@ -213,15 +213,15 @@ proc unit::need_small_block {} {
     return $values
 }
 
-# The divided-clock case, placed and routed by its own script into
-# build/divclk when the netlist, the script or OpenROAD has changed. Test
+# A hand-written case of tests/cases, placed and routed by its own build.tcl
+# into build/NAME when the netlist, the script or OpenROAD has changed. Test
 # files run side by side, so the first to come builds it under a lock.
-proc unit::divclk_values {} {
+proc unit::routed_case_values {name design} {
     variable root
-    set case [file join $root tests cases divclk]
-    set out [file join $root build divclk]
+    set case [file join $root tests cases $name]
+    set out [file join $root build $name]
     set build [file join $case build.tcl]
-    set stamp [lindex [exec sha256sum << "[slurp [file join $case divclk_block.v]][slurp $build][exec openroad -version]"] 0]
+    set stamp [lindex [exec sha256sum << "[slurp [file join $case $design.v]][slurp $build][exec openroad -version]"] 0]
     file mkdir $out
     set lock [file join $out build.lock]
     set waited 0
@@ -233,7 +233,7 @@ proc unit::divclk_values {} {
         }
         after 1000
         if {[incr waited] > 600} {
-            error "waited 10 minutes for the divclk case's lock $lock"
+            error "waited 10 minutes for the $name case's lock $lock"
         }
     }
     puts $handle [pid]
@@ -246,8 +246,8 @@ proc unit::divclk_values {} {
             set result [run openroad -no_splash -no_init -exit -threads 2 $build]
             unset ::env(OUT)
             spit [file join $out build.log] [dict get $result output]
-            if {[dict get $result status] != 0 || ![file exists [file join $out divclk_block.odb]]} {
-                error "the divclk case did not build:\n[string range [dict get $result output] end-1500 end]"
+            if {[dict get $result status] != 0 || ![file exists [file join $out $design.odb]]} {
+                error "the $name case did not build:\n[string range [dict get $result output] end-1500 end]"
             }
             spit $stamp_path $stamp\n
         }
@@ -255,6 +255,16 @@ proc unit::divclk_values {} {
         file delete $lock
     }
     return [case_values $case]
+}
+
+# The divided-clock case
+proc unit::divclk_values {} {
+    return [routed_case_values divclk divclk_block]
+}
+
+# The case with a clock output port as a named reference pin
+proc unit::refpin_values {} {
+    return [routed_case_values refpin refpin_block]
 }
 
 # Outcome of a run that must stop on bad input: the exit code, the message

@@ -30,6 +30,7 @@ Bad or unsupported input stops the run with one message and exit code 2 before a
 | `tests/unit/` | tcltest files, run inside OpenROAD by `tests/unit/run.tcl` |
 | `tests/cases/small/` | the small two-clock block and hand-written netlists for the unit tests |
 | `tests/cases/divclk/` | a hand-written block with a clock divided by two and a test mode that bypasses the divider, placed and routed by its own script |
+| `tests/cases/refpin/` | a hand-written block that sends its divided or bypassed clock out through a port, which its SDCs name as the host port budgets' reference pin, placed and routed by its own script |
 | `tests/cases/router/` | the router test block: RTL, bench, flow settings, SDCs, tool configurations, noise figures |
 | `tests/cases/router-drop/` | the router after a netlist drop: its changed RTL, bench, design file and flow configuration, tool configuration, start figures and noise |
 | `tests/cases/scratchpad/` | the scratchpad test block: RTL, bench, flow settings, SDCs, tool configuration, start figures and noise |
