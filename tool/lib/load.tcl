@@ -772,18 +772,17 @@ proc rl::load::generated_triggers {scene name} {
     dict set triggers [list $scene $name] [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
 }
 
-# A swap of a cell on a constant net, such as a clock mux's select, makes the timer find the generated
-# clocks' source latencies again, and they can come out a few 1e-5 ps apart from before. The registers
-# of every generated clock are then measured again.
+# A swap of a cell on a constant net, such as a clock mux's select, makes the timer propagate the
+# clocks behind it again, and their latencies can come out a few 1e-4 ps apart from before. Every
+# register of the model is then measured again, and the arrivals at named reference pins too.
 proc rl::load::note_swap {inst} {
-    variable triggers
     variable pick_model
     variable constant_cells
     variable fixed_references
     variable fixed_stale
     variable synced
     variable mode_scenes
-    if {![dict size $triggers] && ![dict size $fixed_references]} {
+    if {![dict size $pick_model] && ![dict size $fixed_references]} {
         return
     }
     set name [get_full_name $inst]
@@ -793,11 +792,7 @@ proc rl::load::note_swap {inst} {
     if {![dict exists $constant_cells $name]} {
         set previous_mode [sta::cmd_mode_name]
         set constant 0
-        set modes [lmap key [dict keys $triggers] {dict get $pick_model {*}$key mode}]
-        if {[dict size $fixed_references]} {
-            lappend modes {*}[dict keys $mode_scenes]
-        }
-        foreach mode [lsort -unique $modes] {
+        foreach mode [dict keys $mode_scenes] {
             set_mode $mode
             set iterator [$inst pin_iterator]
             while {[$iterator has_next]} {
@@ -811,9 +806,11 @@ proc rl::load::note_swap {inst} {
         dict set constant_cells $name $constant
     }
     if {[dict get $constant_cells $name]} {
-        foreach key [dict keys $triggers] {
-            dict for {pin net} [dict get $pick_model {*}$key nets] {
-                mark_dirty $net
+        dict for {scene clocks} $pick_model {
+            dict for {clock table} $clocks {
+                dict for {pin net} [dict get $table nets] {
+                    mark_dirty $net
+                }
             }
         }
         if {[dict size $fixed_references]} {
