@@ -92,7 +92,10 @@ Each mode is read with its own clocks, so a mode may define fewer clocks than an
 ``test`` mode bypasses a clock divider through a mux under case analysis defines ``clk`` alone there,
 and ``clk`` and ``clk_div2`` in ``func``. Port budgets set from a reference register (sign-off's
 ``at_mean_arrival``) are measured again once the whole SDC of a mode has been read, as sign-off measures
-them when it times, so the SDC may set its environment before or after them.
+them when it times, so the SDC may set its environment before or after them. A reference pin that the
+SDC names itself stays that pin. The scratchpad's host port, for instance, counts its budgets from the
+clock's arrival at its own ``host_clk`` output (``-reference_pin [get_ports host_clk]``), and the tool
+times them from there in every view and leaves the buffers between the clock tree and that port alone.
 
 A generated clock is a clock of its own. The registers that it clocks are its reference set for port
 budgets, and their mean arrival is its mean, never its master's. Its divider register, the cells
