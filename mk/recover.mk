@@ -9,13 +9,23 @@ REDUCED_ROUNDS ?= 1
 RECOVER_FLAGS ?=
 
 # $(1) build folder, $(2) tool configuration, $(3) sign-off configuration, $(4) noise file, $(5) reroute rounds
+# The tool run and the result's sign-off are skipped when neither the start, its sign-off, the tool,
+# the configuration, the noise, the rounds nor sign-off's version has changed since they last ran;
+# the comparison and the bars always run.
+recover_stamp = $$( { cat $(1)/stamps/finish.sha256 $(1)/stamps/signoff.sha256; signoff --version 2>&1; \
+    echo "$(5) $(RECOVER_FLAGS)"; for file in $$(find tool -type f | sort) $(2) $(3) $(4); do echo "$$file"; cat "$$file"; done; } \
+    | sha256sum | cut -d' ' -f1)
 define router_recover
 	test -f $(1)/signoff-start/report.json || { echo "recover: run the start's sign-off first"; exit 1; }
-	rm -rf $(1)/result $(1)/signoff-result
+	stamp=$(call recover_stamp,$(1),$(2),$(3),$(4),$(5)); \
+	if [ -f $(1)/stamps/recover.sha256 ] && [ "$$(cat $(1)/stamps/recover.sha256)" = "$$stamp" ] \
+	    && [ -f $(1)/signoff-result/report.json ]; then echo "recover: $(1)/result is up to date"; exit 0; fi; \
+	rm -rf $(1)/result $(1)/signoff-result $(1)/stamps/recover.sha256; \
 	start=$$SECONDS; tool/recover_leakage -config $(2) -out $(1)/result -rounds $(5) -threads $(RECOVER_THREADS) $(RECOVER_FLAGS); \
-	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ]
+	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ] || exit 1; \
 	status=0; signoff run $(3) -j $(NUM_CORES) -D final=$(1)/result/final -D layout=result --only timing,layout,equiv \
-	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ]
+	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ] || exit 1; \
+	mkdir -p $(1)/stamps && echo $$stamp > $(1)/stamps/recover.sha256
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-start $(1)/start/signoff_slacks.tsv
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-result $(1)/result/signoff_slacks.tsv
 	if [ -f $(1)/result/work/start/slacks.tsv ]; then \

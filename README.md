@@ -65,7 +65,7 @@ The reduced router's chain gets two thirds of the cores and the rest share the o
 
 ## Full-size runs
 
-These are make targets run outside CI. Each full-size block has the same chain of targets: `-start` rebuilds its start from committed files through the stock flow, `-start-signoff` signs it off in a fresh process, `-noise` measures its reroute noise, `-start-check` holds the rebuilt start's sign-off figures and noise to the committed ones, and `-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. The blocks are the router (`make router-start` and so on), the router after a netlist drop (`make router-drop-start` and so on, with `make router-drop-pins` comparing its die and pins with the first start's, `runs/router-drop-start.md`) and the scratchpad (`make scratchpad-start` and so on, `runs/scratchpad-start.md`). `make release` runs every chain from an empty build folder: the four starts side by side, each with the cores it was frozen with, the reduced router's whole chain beside them, and then the three full-size tool passes side by side with five cores each, at most two of them at once in a step that routes or checks the routing (`RL_STEP_SLOTS`, user guide), with every sign-off check on the full router's start and result (`make release-full-signoff`). It writes `build/release/summary.md` and fails on any missing step, bar line or figure, or on a rebuilt start that differs from its committed figures. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them.
+These are make targets run outside CI. Each full-size block has the same chain of targets: `-start` rebuilds its start from committed files through the stock flow, `-start-signoff` signs it off in a fresh process, `-noise` measures its reroute noise, `-start-check` holds the rebuilt start's sign-off figures and noise to the committed ones, and `-recover` runs the tool on it and judges the result against the start with `scripts/compare_bars.tcl`. The blocks are the router (`make router-start` and so on), the router after a netlist drop (`make router-drop-start` and so on, with `make router-drop-pins` comparing its die and pins with the first start's, `runs/router-drop-start.md`) and the scratchpad (`make scratchpad-start` and so on, `runs/scratchpad-start.md`). `make release` runs every chain from an empty build folder: the four starts side by side, each with the cores it was frozen with, the reduced router's whole chain beside them, and then the three full-size tool passes side by side with five cores each, at most two of them at once in a step that routes or checks the routing (`RL_STEP_SLOTS`, user guide), with every sign-off check on the full router's start and result (`make release-full-signoff`). It writes `build/release/summary.md` and fails on any missing step, bar line or figure, or on a rebuilt start that differs from its committed figures. `make router-drc-whole` runs the flow's DRC deck on every window of the full router's start and result (sign-off samples a fifth of them) and fails if the result has a rule with more markers than the start or a marker where the start has none (`runs/drc-whole.md`). A start's sign-off and noise steps run again only when the content of what they read changes (the start's own stamp, the sign-off configurations and scripts, the block's RTL, bench, design files and flow settings, and sign-off's version), so a release after a tool change reuses them. A `-recover` target likewise skips the tool run and the result's sign-off when the start, its sign-off, the tool's files, the configuration, the noise table, the rounds and sign-off's version are unchanged since they last ran, and always compares and judges again.
 
 The user guide for a block owner is `doc/user_guide.rst`.
 
