@@ -43,3 +43,23 @@ vt: 8448 swaps to try one at a time, 715 refused by estimate, budget 9920 trials
 ```
 
 so every one of the 7,733 swaps left after refusal fitted in the default budget. At 20:11 it had made 4,200 trials and kept 2,578 (`vt: 4200 of 7733 tried one at a time, 2578 kept, 1613 s`), at about 10 trials a second for data cells and slower since. The run could not finish before the session's end, so it was stopped with it: the scratchpad has no tool result, no sign-off of one and no bar lines, and its `candidates.tsv` has not been read for the synchronizer and clock-network checks that the plan asks of it. The next run should first have the host port's timing fault fixed (README known issues), since with it phase 1 cannot keep a round on this block.
+
+## The host port's timing after the fix
+
+Two faults made the tool's host-port slacks differ from sign-off's. It timed every port budget with a reference pin from the register that `at_mean_arrival` would pick, so the host port counted from a bank register instead of `host_clk`. And the first timing update, made while the first view's budgets are measured, reduced the parasitics of every scene before the later modes' SDCs had set the output loads, so OpenSTA kept the fast corner's output nets without them. Commits f832ac8, 88c8d23 and 8d9a117 keep a reference pin that the SDC names, read the parasitics again after every SDC, leave the buffers in front of `host_clk` alone, and measure the pick model again after a swap on a constant net. The clock-port case (`tests/cases/refpin`, `refpin.test`) covers them on a small block.
+
+At full size we then loaded the rebuilt scratchpad start (the release checkout at 8b58daa, whose start equals the frozen one: 90.66 ps, 39,435.5 nW) as the start step loads it, with its own extraction and every view, but without the DRC check, and wrote its slack table with the tool at commit 8d9a117 (2.3 GB peak, 223 s for the views with both reads of the parasitics, on 2026-12-23 at 22:50). `scripts/flow/start_table_compare.tcl` against sign-off's table of the same start:
+
+```
+view         ana   compared   missing   max_diff  over_1ps  disagree  worst
+func/fast    max       5449         0      0.001         0         0  host_resp_rdata[23] (tool 1718.370, sign-off 1718.369)
+func/fast    min       5443         0      0.001         0         0  bank[0].u_arbiter.priority_mask[2]$_DFFE_PN1P_/SETN (tool 134.677, sign-off 134.676)
+func/slow    max       5449         0      0.001         0         0  resp_tag[26] (tool 513.849, sign-off 513.848)
+func/slow    min       5443         0      0.001         0         0  bank[1].u_arbiter.priority_mask[2]$_DFFE_PN1P_/SETN (tool 338.432, sign-off 338.431)
+test/fast    max       5449         0      0.001         0         0  resp_rdata[296] (tool 565.628, sign-off 565.627)
+test/fast    min       5443         0      0.001         0         0  bank[0].u_arbiter.priority_mask[2]$_DFFE_PN1P_/SETN (tool 134.677, sign-off 134.676)
+test/slow    max       5449         0     -0.001         0         0  port[4].u_port.response_count[1]$_DFF_PN0_/RESETN (tool 586.045, sign-off 586.046)
+test/slow    min       5443         0      0.001         0         0  bank[1].u_arbiter.priority_mask[2]$_DFFE_PN1P_/SETN (tool 338.432, sign-off 338.431)
+```
+
+Every one of the 43,568 endpoint slacks now equals sign-off's to the third decimal, where the first run's differed by up to 97.7 ps, and no endpoint is met in one table and failing in the other.
