@@ -129,5 +129,5 @@ This is the one list of what is unmet, failing, skipped or weak.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
 36. The scratchpad's reroute noise is wide: a reroute with no cell change moved func's slow-corner setup WNS by 9.17 ps and endpoints by up to 15 ps, where the router's WNS moved by 0 to 0.31 ps. The bars allow the scratchpad's result the same, as measured on its own layout.
-37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view. Nothing in the tool compares its start table with sign-off's at full size.
+37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view, and on the scratchpad's rebuilt start the tool's start table equals sign-off's at all 43,568 endpoints to 0.001 ps (`runs/scratchpad-recover.md`). Every `-recover` target run with `-keep_work` now prints that comparison (`scripts/flow/start_table_compare.tcl`); it reports and does not fail the target.
 38. After a run with `-phases 3` alone, `candidates.tsv` has no row for instances that no phase looked at (`host_out_0` and `host_mid` of the clock-port case), where the specification gives every instance with signal pins a row. Whether a default run leaves any instance out was not checked.
