@@ -19,13 +19,15 @@ define router_recover
 	test -f $(1)/signoff-start/report.json || { echo "recover: run the start's sign-off first"; exit 1; }
 	stamp=$(call recover_stamp,$(1),$(2),$(3),$(4),$(5)); \
 	if [ -f $(1)/stamps/recover.sha256 ] && [ "$$(cat $(1)/stamps/recover.sha256)" = "$$stamp" ] \
-	    && [ -f $(1)/signoff-result/report.json ]; then echo "recover: $(1)/result is up to date"; exit 0; fi; \
-	rm -rf $(1)/result $(1)/signoff-result $(1)/stamps/recover.sha256; \
+	    && [ -f $(1)/signoff-result/report.json ]; then echo "recover: $(1)/result is up to date"; \
+	    cat $(1)/stamps/recover.txt; exit 0; fi; \
+	rm -rf $(1)/result $(1)/signoff-result $(1)/stamps/recover.sha256 $(1)/stamps/recover.txt; mkdir -p $(1)/stamps; \
 	start=$$SECONDS; tool/recover_leakage -config $(2) -out $(1)/result -rounds $(5) -threads $(RECOVER_THREADS) $(RECOVER_FLAGS); \
-	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status"; [ $$status -le 1 ] || exit 1; \
+	    status=$$?; echo "recover: tool took $$((SECONDS - start)) s, exit $$status, from $$(date '+%F %T')" \
+	    | tee $(1)/stamps/recover.txt; [ $$status -le 1 ] || exit 1; \
 	status=0; signoff run $(3) -j $(NUM_CORES) -D final=$(1)/result/final -D layout=result --only timing,layout,equiv \
 	    --out $(1)/signoff-result || status=$$?; [ $$status -le 1 ] || exit 1; \
-	mkdir -p $(1)/stamps && echo $$stamp > $(1)/stamps/recover.sha256
+	echo $$stamp > $(1)/stamps/recover.sha256
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-start $(1)/start/signoff_slacks.tsv
 	tclsh scripts/flow/signoff_slacks.tcl $(1)/signoff-result $(1)/result/signoff_slacks.tsv
 	if [ -f $(1)/result/work/start/slacks.tsv ]; then \

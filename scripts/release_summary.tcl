@@ -62,7 +62,7 @@ foreach step $steps {
 }
 lappend lines "| sum of steps | $total | |" ""
 if {![catch {string trim [read_file [file join $out wall]]} wall]} {
-    lappend lines "The starts ran side by side and the full-size tool passes one after another, $wall s from first step to last." ""
+    lappend lines "The starts ran side by side, and then the full-size tool passes side by side, $wall s from first step to last." ""
 }
 
 # Bar lines of each block
