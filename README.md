@@ -107,7 +107,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 12. Register Vt swaps rest on an exact model of sign-off's port-budget reference pick, verified against a fresh measurement at every batch end. In the release run the signed-off result kept 410 swaps of clocked cells (1,822.2 nW by the tool's figures) after steering took back 3,986, whose reason is `port_reference`, so LVT cells still hold 79.9% of the result's leakage.
 13. The screening estimate was up to 13.46 ps optimistic for setup on the reduced router, where the plan assumed a few ps. The guard band is 14.0 ps for setup and 3.5 ps for hold, which also lifts the floor of the Vt phase.
 14. The tool guards the slow and fast corners only. Sign-off also times the typical corner, and the bar comparison prints its slacks without judging them.
-15. The tool's own timing of port paths still differs from sign-off's, by up to 5.6 ps on the reduced start. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks. On the divided-clock case the start's output port slacks at the fast corner were 1.1 to 1.7 ps off a fresh load, because the first timing update, made while the first mode's budgets are measured, reduced every scene's parasitics before the other modes' SDCs set their output loads, and OpenSTA kept the reduced nets. Every step now reads the parasitics again once all SDCs are read, and those slacks equal a fresh load's. The second read's time and memory at full size are in the scratchpad's and the routers' tool records.
+15. The tool's own timing of port paths differed from sign-off's by up to 5.6 ps on the reduced start. Since the fixes of item 37, the start tables of the full router and the scratchpad, rebuilt in the release checkout, equal sign-off's at all 64,640 and 43,568 endpoints to 0.001 ps (their tool passes' start steps at commit 805f157); the reduced start was not compared. The flow helper `endpoint_slacks.tcl` strays in both directions at bringup's ports (`runs/router-start.md`). The bars use sign-off's own endpoint slacks. On the divided-clock case the start's output port slacks at the fast corner were 1.1 to 1.7 ps off a fresh load, because the first timing update, made while the first mode's budgets are measured, reduced every scene's parasitics before the other modes' SDCs set their output loads, and OpenSTA kept the reduced nets. Every step now reads the parasitics again once all SDCs are read, and those slacks equal a fresh load's. The second read's time and memory at full size are in the scratchpad's and the routers' tool records.
 16. OpenSTA's `max_fanout_violation_count` crashes, so screening checks the fanout limit on the nets that a move touches only.
 17. The DRT-1231 retry of the ECO route, with its clock-net rule, has been exercised only on written log lines, never in a real run.
 18. The synchronizer rule protects more than it must: read-side FIFO flops that capture the other domain's data through logic (84 on the reduced router) and flops reached through single-input cells after a synchronizer.
