@@ -37,7 +37,7 @@ endef
 # final steps hold the most memory, so at most STEP_SLOTS of those run at once (RL_STEP_SLOTS).
 TOOL_CORES ?= 5
 STEP_SLOTS ?= 2
-.PHONY: release release-full-signoff router-drop-start-check scratchpad-start-check
+.PHONY: release release-full-signoff release-full-signoff-start router-drop-start-check scratchpad-start-check
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
 	git rev-parse HEAD > $(RELEASE_OUT)/commit
@@ -71,15 +71,32 @@ scratchpad-start-check:
 # Every sign-off check on the full router's start and result. The decks read a GDS, so the
 # result's is streamed from the tool's final DEF as the flow streams the start's. Sign-off's
 # verdict (exit 1) does not stop the step, since the start's own misses are listed, but a
-# configuration error (exit 2) or a missing report does.
-release-full-signoff:
-	test -f build/router/result/final.def || { echo "release-full-signoff: run router-recover first"; exit 1; }
-	scripts/flow/stream_gds.sh $(ROUTER_FLOW)/config.mk build/router build/router/result/final.def \
-	    build/router/result/final.gds
+# configuration error (exit 2) or a missing report does. Each of the two runs is skipped when its
+# layout's stamp (the start's, or the tool run's) and sign-off's version and configuration are
+# unchanged since it last ran.
+full_signoff_stamp = $$( { cat $(1); signoff --version 2>&1; cat signoff/router.toml signoff/router.limits.toml; } \
+    | sha256sum | cut -d' ' -f1)
+release-full-signoff-start:
+	stamp=$(call full_signoff_stamp,build/router/stamps/finish.sha256 build/router/stamps/signoff.sha256); \
+	if [ -f build/router/stamps/signoff-full.sha256 ] && [ "$$(cat build/router/stamps/signoff-full.sha256)" = "$$stamp" ] \
+	    && [ -f build/router/signoff-start-full/report.json ]; then echo "release-full-signoff: the start's run is up to date"; exit 0; fi; \
+	rm -f build/router/stamps/signoff-full.sha256; \
 	status=0; signoff run signoff/router.toml -j $(NUM_CORES) --record --out build/router/signoff-start-full \
-	    || status=$$?; [ $$status -le 1 ]
-	status=0; signoff run signoff/router.toml -j $(NUM_CORES) --record -D final=build/router/result/final -D layout=result \
-	    --out build/router/signoff-result-full || status=$$?; [ $$status -le 1 ]
+	    || status=$$?; [ $$status -le 1 ] || exit 1; echo $$stamp > build/router/stamps/signoff-full.sha256
+
+release-full-signoff: release-full-signoff-start
+	test -f build/router/result/final.def || { echo "release-full-signoff: run router-recover first"; exit 1; }
+	stamp=$(call full_signoff_stamp,build/router/stamps/recover.sha256); \
+	if [ -f build/router/stamps/signoff-result-full.sha256 ] && [ "$$(cat build/router/stamps/signoff-result-full.sha256)" = "$$stamp" ] \
+	    && [ -f build/router/signoff-result-full/report.json ]; then echo "release-full-signoff: the result's run is up to date"; \
+	else \
+	    rm -f build/router/stamps/signoff-result-full.sha256; \
+	    scripts/flow/stream_gds.sh $(ROUTER_FLOW)/config.mk build/router build/router/result/final.def \
+	        build/router/result/final.gds || exit 1; \
+	    status=0; signoff run signoff/router.toml -j $(NUM_CORES) --record -D final=build/router/result/final -D layout=result \
+	        --out build/router/signoff-result-full || status=$$?; [ $$status -le 1 ] || exit 1; \
+	    echo $$stamp > build/router/stamps/signoff-result-full.sha256; \
+	fi
 	tclsh scripts/flow/signoff_diff.tcl build/router/signoff-start-full build/router/signoff-result-full \
 	    > build/router/signoff-full-diff.txt
 	cat build/router/signoff-full-diff.txt
