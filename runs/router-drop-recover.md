@@ -3,7 +3,7 @@
 The dropped router's start was rebuilt from committed files in the release checkout (a clean clone of main, `build/` a link to an empty folder) from 21:18 on 2026-12-23, side by side with the router's and the scratchpad's starts, with its frozen 8 threads. Its sign-off figures came out as frozen (setup 114.24 ps in func and 115.90 ps in bringup at SS, the bringup hold miss of -0.52 ps at FF), and its measured reroute noise equalled the committed table row for row:
 
 ```
-router-drop-start-check: start_figures: ... sign-off figures and 8 noise rows equal the committed ones
+start_figures: 75 sign-off figures and 8 noise rows equal the committed ones
 ```
 
 ## The tool run
