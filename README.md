@@ -99,7 +99,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 4. With every check at 0.00005 ps, the release run's second attempt stopped in the Vt phase on 18 SRAM address endpoints whose losses no swap on their worst paths explained. The likely cause was worked out but not measured: OpenSTA keeps times as single-precision floats, whose spacing near 1 ns is 0.00011 ps, more than that resolution, so a swap anywhere upstream can move a slack by one step. Only the endpoints near a view's WNS bound, with the WNS and TNS rules, are now held to 0.00005 ps, and near a WNS bound at 1 ns the same one-step changes could still refuse a swap.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.
 6. Batches survive the zero WNS noise only because rule 2 now also fences the reroute region of every noise-exposed path (`noise_region`). It kept out 1,760 to 1,785 of the full router's screened moves in the release attempts, and every round passed. The other cause of the earlier failures is not covered: a reroute that changes coupling to clock leaf wires can move a port budget's reference pick (0.064 ps in round 3 of the run at commit 4b5c227), and no local fence stops that.
-7. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI runs its independent steps side by side. The clean-clone run at commit 3319d3b, on an otherwise idle machine, took 1,434 s (24 minutes) against the twenty aimed at (well inside the 180-minute limit). The reduced router's chain is the whole run: its flow took 641 s, its sign-off 70 s and the tool with the result's sign-off 722 s, while the small block and the unit tests (200 s) ran beside them. In the tool's 678 s, the one round's route took 103 s (item 3) and the Vt phase tried every one of its waiting swaps. The latest clean-clone run, at commit d4f7ddd with the second release's tool changes and the scratchpad bench, passed in 2,422 s on a machine loaded by full-size sign-off and noise runs, its reduced flow taking 1,424 s against 641 s idle; it was not repeated on an idle machine.
+7. The reduced router synthesizes to 5,590 cells, 2.8 times the planned 2,000, because a five-port router with its network interface and two crossings needs about 950 flip-flops even at 16-bit flits. CI runs its independent steps side by side. The clean-clone run at commit 3319d3b, on an otherwise idle machine, took 1,434 s (24 minutes) against the twenty aimed at (well inside the 180-minute limit). The reduced router's chain is the whole run: its flow took 641 s, its sign-off 70 s and the tool with the result's sign-off 722 s, while the small block and the unit tests (200 s) ran beside them. In the tool's 678 s, the one round's route took 103 s (item 3) and the Vt phase tried every one of its waiting swaps. The latest clean-clone run, at commit d4f7ddd with the second release's tool changes and the scratchpad bench, passed in 2,422 s on a machine loaded by full-size sign-off and noise runs, its reduced flow taking 1,424 s against 641 s idle. The run at commit 89af26c passed in 2,256 s at the lowest priority beside two full-size tool passes (reduced flow 1,192 s, `runs/recover-reduced.md`). Neither was repeated on an idle machine.
 8. Two unit tests fail and stay in as listed misses (`tests/unit/known_misses.tsv`, which the runner prints with each run): `families-leakage-as-signoff`, because the family table gives the ICG cells 13 to 15% less leakage than OpenSTA (all of them are don't-use), and `sram-s1-hold-slack`, because a kept batch's reroute lowers hold slack at SRAM output endpoints of the small block by 0.01 to 0.02 ps, which the batch rule allows as noise and the test does not. Three tests of the divided-clock case that were listed (`generated_model-start-output-slacks-fast`, `divclk-start-budgets-generated` and `divclk-start-budgets-other`) pass since the parasitics are read again after the SDCs (item 15). The `divclk` tests were written apart from the code, from the specification, as were the tests of the Vt pass's budget (`vt_budget.test`) and stale keep patterns (`bad_keep.test`); `generated_model.test` was written with the code.
 9. Screening is not yet fast per trial. Every full-size candidate is decided within the budget because the batch rules keep most moves out before their trial, but a trial still costs 260 to 380 ms on the reduced router, nearly all of it the timer's incremental update of the move's fan-out cone. A removal trial's undo also does not restore the merged nets' parasitics exactly (4.27 fF, 601.5 ohm, 19.95 fF became 3.63 fF, 618.4 ohm, 19.44 fF in one case), so later trials in the same screening see slightly different parasitics.
 10. Phase 1 saves little, because the hold cells are already RVT (1,202 of them, 0.13% of the start's leakage). The release run's first attempt removed 42 hold cells in its first round, 6 in its second and one in its third, with 4 input buffers, and downsized 3 buffers; the other 2,608 removal and downsizing rows of `candidates.tsv` stayed, 1,910 of them for the batch rules (`batch_margin`), 569 for reaching SRAM hold endpoints (`sram_path`), 118 for timing and 11 for the round limit.

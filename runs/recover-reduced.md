@@ -159,3 +159,29 @@ bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
 ```
 
 The cut is 6.7 points below the 44.39% of the earlier runs because of the refusal by estimate (README known issues). The pass's counts differ slightly from the run record of the reproducible Vt pass (1,770 waiting, 803 tried), which was made at commit 4541fba before the clock-handling changes were merged.
+
+## Clean-clone CI run at commit 89af26c
+
+The CI run after the port-budget fixes (a reference pin that the SDC names stays that pin, the parasitics read again after every SDC, constant-net swaps measuring the pick model again), the step slots, and the new unit tests `refpin.test` and `start_table.test`. It ran on 2026-12-24 from 00:47 with `nice -n 19`, on a machine busy with two full-size tool passes and a whole sign-off of the router's start, so its times are long.
+
+| Step | Seconds |
+|---|---|
+| `router-reduced-start` | 1,192 |
+| `router-reduced-start-signoff` | 86 |
+| `router-reduced-recover` | 978 |
+| `small-block` | 470 |
+| `unit` | 389 (288 passed, the two listed misses failed) |
+| `scratchpad-bench` | 199 |
+| `faults` | 89 |
+| whole run | 2,256 |
+
+The reduced router's tool run with one round came out as at commit d4f7ddd, with every bar met:
+
+```
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 5109.7499 nW, 37.67% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
+```
+
+The release checkout's run of the same chain with three rounds (commit 36d61c5, the same tool) also gave 37.67% (8,197.7 to 5,109.7 nW), every bar met, in a tool pass of 1,896 s.
