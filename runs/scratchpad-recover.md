@@ -63,3 +63,87 @@ test/slow    min       5443         0      0.001         0         0  bank[1].u_
 ```
 
 Every one of the 43,568 endpoint slacks now equals sign-off's to the third decimal, where the first run's differed by up to 97.7 ps, and no endpoint is met in one table and failing in the other.
+
+## Second run, with the fix
+
+The start was rebuilt from committed files in the release checkout (a clean clone of main, `build/` a link to an empty folder) from 21:18 on 2026-12-23 with its frozen 6 threads, side by side with the two router starts. It came out as frozen: `scratchpad-start-check` found its 74 sign-off figures and its 8 noise rows equal to the committed ones. `make scratchpad-recover NUM_CORES=5 RECOVER_FLAGS=-keep_work` then ran the tool with its default settings and the configuration written from the user guide, from 23:35 at commit 805f157 (the tool as at 8d9a117), beside the full router's pass and, until 00:47, the dropped router's. The passes shared two step slots (`RL_STEP_SLOTS`), so at most two of their start, route and final steps ran at once. Sign-off judged the result in a fresh process:
+
+```
+recover: tool took 7359 s, exit 0, from 2026-12-24 01:38:16
+bar 1 leakage    PASS  standard-cell leakage 39435.5169 -> 24633.4327 nW, 37.53% below the start (at least 15%), macros 1031199.9358 -> 1031199.9358 nW left out, from sign-off's power table at corner TT
+bar 2 timing     PASS  8 views and analyses, 43565 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest func/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 1328 -> 960, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 4028.86 -> 4028.86 um2 (+0.00%)
+```
+
+The start step's slack table equalled sign-off's at every endpoint to 0.001 ps, as in the probe above (`result/start_table.txt`).
+
+### Steps
+
+| Step | Seconds | Peak memory (MB) |
+|---|---|---|
+| start | 561 | 8,933 |
+| round 1: evaluate, route, extract, judge | 294, 999, 14, 243 | 2,347, 11,232, 259, 2,421 |
+| round 2: evaluate, route, extract, judge | 232, 1,051, 16, 241 | 2,262, 11,400, 259, 2,426 |
+| round 3: evaluate | 237 | 2,232 |
+| vt | 2,620 | 2,641 |
+| final | 473 | 9,102 |
+| whole pass | 7,359 | 11,400 |
+
+The whole pass took 7,359 s, 2 h 3 min, against the two-hour aim. 376 s of it was waiting for a step slot (356 s before round 1's route), so the steps themselves took 6,983 s. The route steps ran at 5 threads and took 17 minutes each, where the earlier run's took 11 to 14 at 8.
+
+### Phase 1
+
+Round 1 tried 24 moves and round 2 tried 12, and both were backed out. Round 1 failed on the WNS of three fast-corner views, whose values did not move at two decimals (`test/fast max - wns 448.03 448.03`, `func/fast max - wns 453.52 453.52`, `test/fast min - wns -0.14 -0.14`), and on one pin newly over the slew limit at the slow corner in both modes (`_28924_/B1`, as in the first run). Round 2 failed on test/fast's hold WNS and TNS and its setup WNS, again unchanged at two decimals. The measured noise of those views' WNS is 0.00 ps, and the tool holds a view's WNS at 0.00005 ps, so a reroute's coupling alone fails them. Round 3 formed no batch. Phase 1 thus kept nothing on the scratchpad, and every saving came from the Vt phase.
+
+### Vt phase
+
+The batches kept 9,785 swaps in their first batch after seven repair rounds (rounds 4 and 5 took 778 and 287 s, most of it steering `clk`'s port budgets), and the one-at-a-time pass then began with
+
+```
+vt: 8413 swaps to try one at a time, 614 refused by estimate, budget 9920 trials
+vt: time guard reached after 4300 of 7799 trials
+```
+
+so the wall-clock guard, not the trial budget, ended the pass: 3,499 swaps were left untried with the reason `time_guard`, and the pass kept 2,627 of the 4,300 it tried. The guard is the time left in the pass's two hours, and phase 1 had used 55 minutes of them at 5 threads with the slot waits. This result therefore depends on the machine's load through the guard, which is what the trial budget was meant to remove (README known issues).
+
+| Figure | Start | Result |
+|---|---|---|
+| LVT cells, leakage | 23,238, 37,711.7 nW (95.6%) | 6,969, 21,551.0 nW (87.5%) |
+| RVT cells, leakage | 6,037, 605.6 nW (1.5%) | 22,331, 2,304.2 nW (9.4%) |
+| SLVT cells, leakage | 85, 1,118.2 nW (2.8%) | 60, 778.2 nW (3.2%) |
+| standard-cell leakage, sign-off | 39,435.5 nW | 24,633.4 nW (-37.53%) |
+| kept moves | | 16,312 Vt swaps, no removal or downsize |
+
+The flavour figures are sign-off's power table at TT (`scripts/flow/leakage_summary.tcl`). By the tool's own figures the saving was 36.95%, all of it in the Vt phase.
+
+### Candidates
+
+| Outcome and reason | Rows |
+|---|---|
+| kept, Vt swap | 16,312 |
+| rejected, `time_guard` | 3,499 |
+| untouched, `no_variant` | 3,010 |
+| rejected, `batch_margin` (removals 1,847, downsizes 147) | 1,994 |
+| rejected, `sram_path` (Vt 860, removals 830, downsizes 127) | 1,817 |
+| untouched, `port_buffer` | 1,367 |
+| rejected, `timing` (Vt 621, removals 159, downsize 1) | 781 |
+| rejected, `timing_estimate` | 596 |
+| untouched, `clock_network` | 407 |
+| untouched, `physical` | 236 |
+| rejected, `electrical` | 172 |
+| rejected, `time_budget` | 163 |
+| untouched, `port_reference` | 83 |
+| rejected, `port_reference` | 33 |
+| untouched, `synchronizer` | 9 |
+| untouched, `macro` | 8 |
+
+The divider register `u_clocks.div_q$_DFF_P_` and the clock mux `u_clocks.u_clk_mux` are untouched with the reason `clock_network`, and none of the 407 clock-network instances has a kept move. The 9 rows with the reason `synchronizer` are the three reset synchronizers' flip-flops (`u_bank_rst_sync`, `u_host_bank_rst_sync`, `u_host_rst_sync`) and three inverters in them; no register between `clk` and `clk_div2` has that reason.
+
+The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
+
+![Scratchpad result](scratchpad-recover-placement.png)
+
+### Not checked
+
+The whole sign-off (every check, not only timing, layout and equivalence) was not run on the result, and the tool's run was not repeated, so whether a run with the trial budget alone binding keeps the same change list on this block is not known.
