@@ -138,7 +138,7 @@ The flavour figures are sign-off's power table at TT (`scripts/flow/leakage_summ
 | untouched, `synchronizer` | 9 |
 | untouched, `macro` | 8 |
 
-The divider register `u_clocks.div_q$_DFF_P_` and the clock mux `u_clocks.u_clk_mux` are untouched with the reason `clock_network`, and none of the 407 clock-network instances has a kept move. The 9 rows with the reason `synchronizer` are the three reset synchronizers' flip-flops (`u_bank_rst_sync`, `u_host_bank_rst_sync`, `u_host_rst_sync`) and three inverters in them; no register between `clk` and `clk_div2` has that reason.
+The divider register `u_clocks.div_q$_DFF_P_` and the clock mux `u_clocks.u_clk_mux` are untouched with the reason `clock_network`, and none of the 407 clock-network instances has a kept move. The 9 rows with the reason `synchronizer` are the three reset synchronizers' flip-flops (`u_bank_rst_sync`, `u_host_bank_rst_sync`, `u_host_rst_sync`) and the inverter that drives each one's `rst_sync_ff1` net from its first flip-flop; no register between `clk` and `clk_div2` has that reason.
 
 The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
 
