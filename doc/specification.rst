@@ -67,7 +67,11 @@ again after it, and steering counts that net as a leaf of the generated clock. F
 references, it holds the latency of each register as sign-off's helper measures it, in the helper's
 order, and it ranks the registers with the helper's own arithmetic and name order. A swap of a clocked
 cell marks the nets of its inputs that carry a clock. That covers a clock used as data as well as a
-register's clock pin. Before every timing check the registers on marked nets are measured again, and
+register's clock pin. A swap of a cell with a pin held constant by case analysis makes OpenSTA find
+the clocks behind the constants again, and their latencies can come out up to 1e-4 ps apart. Such a
+swap marks the registers of every generated clock, and when a constant output of the cell reaches a
+cell with a clock on an input (a clock mux's select), the registers of every clock. Before every
+timing check the registers on marked nets are measured again, and
 the port delays whose predicted arrival has moved are set again. Registers within 1e-6 ps of the
 nearest one count as tied with it, and each delay is then set from the tied register that leaves its
 port path the least slack, so that either break of the tie passes. After each batch and before the

@@ -772,10 +772,13 @@ proc rl::load::generated_triggers {scene name} {
     dict set triggers [list $scene $name] [dict keys [dict get [rl::untouched::generated_path $clock] triggers]]
 }
 
-# A swap of a cell on a constant net, such as a clock mux's select, makes the timer propagate the
-# clocks behind it again, and their latencies can come out a few 1e-4 ps apart from before. Every
-# register of the model is then measured again, and the arrivals at named reference pins too.
+# A swap of a cell on a constant net makes the timer find the generated clocks' source latencies again,
+# and they can come out a few 1e-5 ps apart from before, so the registers of every generated clock are
+# measured again, and the arrivals at named reference pins too. A cell whose constant output feeds a
+# cell that carries a clock, such as a clock mux's select, moves the latencies of every clock behind
+# that cell by up to 1e-4 ps, so then every register of the model is measured again.
 proc rl::load::note_swap {inst} {
+    variable triggers
     variable pick_model
     variable constant_cells
     variable fixed_references
@@ -790,22 +793,10 @@ proc rl::load::note_swap {inst} {
         set constant_cells {}
     }
     if {![dict exists $constant_cells $name]} {
-        set previous_mode [sta::cmd_mode_name]
-        set constant 0
-        foreach mode [dict keys $mode_scenes] {
-            set_mode $mode
-            set iterator [$inst pin_iterator]
-            while {[$iterator has_next]} {
-                if {[sta::pin_sim_logic_value [$iterator next]] in {0 1}} {
-                    set constant 1
-                }
-            }
-            $iterator finish
-        }
-        set_mode $previous_mode
-        dict set constant_cells $name $constant
+        dict set constant_cells $name [constant_kind $inst]
     }
-    if {[dict get $constant_cells $name]} {
+    set kind [dict get $constant_cells $name]
+    if {$kind eq "clock"} {
         dict for {scene clocks} $pick_model {
             dict for {clock table} $clocks {
                 dict for {pin net} [dict get $table nets] {
@@ -813,11 +804,67 @@ proc rl::load::note_swap {inst} {
                 }
             }
         }
-        if {[dict size $fixed_references]} {
-            set fixed_stale 1
-            set synced 0
+    } elseif {$kind eq "data"} {
+        foreach key [dict keys $triggers] {
+            dict for {pin net} [dict get $pick_model {*}$key nets] {
+                mark_dirty $net
+            }
         }
     }
+    if {$kind ne "none" && [dict size $fixed_references]} {
+        set fixed_stale 1
+        set synced 0
+    }
+}
+
+# none: no pin of the cell is constant in any mode. clock: a constant output of the cell reaches a
+# cell with a clock on one of its inputs. data: otherwise.
+proc rl::load::constant_kind {inst} {
+    variable mode_scenes
+    set previous_mode [sta::cmd_mode_name]
+    set kind none
+    foreach mode [dict keys $mode_scenes] {
+        set_mode $mode
+        set outputs {}
+        set constant 0
+        set iterator [$inst pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                set constant 1
+                if {[$pin is_driver]} {
+                    lappend outputs $pin
+                }
+            }
+        }
+        $iterator finish
+        if {!$constant} continue
+        if {$kind eq "none"} {
+            set kind data
+        }
+        foreach output $outputs {
+            set net [$output net]
+            if {$net eq "NULL"} continue
+            set loads [$net connected_pin_iterator]
+            while {[$loads has_next]} {
+                set load [$loads next]
+                if {[$load is_top_level_port] || ![$load is_load]} continue
+                set inputs [[$load instance] pin_iterator]
+                while {[$inputs has_next]} {
+                    set input [$inputs next]
+                    if {[$input is_pwr_gnd] || [get_property $input direction] ne "input"} continue
+                    if {[llength [get_property $input clocks]]} {
+                        set kind clock
+                    }
+                }
+                $inputs finish
+            }
+            $loads finish
+        }
+        if {$kind eq "clock"} break
+    }
+    set_mode $previous_mode
+    return $kind
 }
 
 # The nets whose loads move a modelled clock, each with the number of its registers that move

@@ -120,7 +120,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 25. A limit failure that the upstream search cannot place now takes back every swap in the failing pin's fan-in cone, clock network included. How much leakage that costs on the full router has not been measured.
 26. Port budgets are measured, and their reference registers picked, once the whole SDC of a mode has been read. Sign-off measures the budgets at that point too, but picks the register as `at_mean_arrival` runs, so an SDC command after the budgets that changes which register lies nearest the mean would make the two picks differ. No test covers that case.
 27. A generated clock's path is traced back from its source through the source cell and single-input cells only. A divider behind other logic is not found, so it stays a candidate and its generated clock keeps the domain of its declared master alone. Generated clocks and asynchronous clock groups are noted as the SDC creates them; `delete_generated_clock` and `unset_clock_groups` are not followed.
-28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA propagate the clocks behind it again, and their latencies come out up to 0.000125 ps apart from before (4e-5 ps on the divided-clock case, 0.000125 ps on the clock-port case). The pick model then measures every register again, and the arrivals at named reference pins, so its check passes, but the tool's port budgets can then differ from a fresh load's by that much.
+28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA propagate the clocks behind it again, and their latencies come out up to 0.000125 ps apart from before (4e-5 ps on the divided-clock case, 0.000125 ps on the clock-port case). The pick model measures the affected registers again, and the arrivals at named reference pins, so its check passes, but the tool's port budgets can then differ from a fresh load's by that much. For a short time (commits 8d9a117 to 89af26c) every swap of any cell with a constant pin measured every register of the model again. On the full router, whose bringup mode holds much logic constant, that kept the Vt phase's first repair in Tcl for over half an hour after its steering (the release checkout's router pass, `runs/recover-full.md`), and it slowed the scratchpad's repair rounds too. Now only a cell whose constant output reaches a cell with a clock on an input does that; no test checks that targeting on its own.
 29. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell. A refusal that also counted the slack through the cell (the larger of it and the endpoint's slack) would still be safe; it was not tried, because it departs from the architecture's definition of room.
 30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
 31. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
