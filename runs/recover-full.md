@@ -2,6 +2,21 @@
 
 The runs below are on two starts. The first sections are on the second full start (`runs/router-start.md`, 37,075 cells, 68,319.8 nW of cell leakage by sign-off), whose reroute noise was committed before any tool run on it. The later sections are on the first start, whose database is lost.
 
+## Release checkout run with the second release's code, commit 805f157
+
+The start was rebuilt in the release checkout (a clean clone of main, `build/` a link to an empty folder) from 21:18 on 2026-12-23 with its frozen 12 threads, beside the dropped router's and the scratchpad's starts. `router-start-check` found its 75 sign-off figures and its 8 noise rows equal to the committed ones (setup 100.73 ps in func and 106.84 ps in bringup, 68,319.8280 nW). `make router-recover NUM_CORES=5 RECOVER_FLAGS=-keep_work` then started at 23:33 at commit 805f157 (the tool as at 8d9a117), beside the scratchpad's pass and the dropped router's, the three sharing two step slots (`RL_STEP_SLOTS`).
+
+| Step | Seconds | Peak memory (MB) |
+|---|---|---|
+| start | 626 | 7,207 |
+| round 1: evaluate, route, extract, judge | 333, 1,237, 14, 237 | 2,759, 13,051, 272, 2,661 |
+| round 2: evaluate, route, extract, judge | 302, 1,279, 13, 194 | 2,675, 13,160, 272, 2,659 |
+| round 3: evaluate | 228 | 2,625 |
+
+The start step, with the DRC check in parts, peaked at 7,207 MB, where it had peaked at 36.3 GB before that change (`runs/tool-memory.md`); the route steps at 5 threads peaked at 13.1 GB, under the flow's own detailed route at 12 threads (14.9 GB). The start's slack table equals sign-off's at all 64,640 endpoints to 0.001 ps. Round 1 kept 48 moves and round 2 kept 7, both passing every rule, and round 3 formed no batch. Round 2's route waited 1,141 s for a slot.
+
+The Vt phase began at 01:07 with 26,647 candidates and a first batch of 13,390. Its first repair round found 1,216 endpoint and 304 limit failures, steering took back 561 of 688 swaps on `core_clk` in func_fast in 434 s and one on `net_clk`, and then the step printed nothing more for over 40 minutes. Stack samples of the process (gdb) showed it in Tcl's regular-expression code every time, the helper's reader of path tags. Since commit 8d9a117 a swap of any cell with a constant pin had measured every register of the pick model again, and in bringup much of the router's logic is constant, so each take-back of such a cell re-read every register's clock arrival. Commit 42ab3a7 limits that to a cell whose constant output reaches a cell with a clock on an input (README known issues). The run was left going, but at that rate its Vt phase could not end before the session had to land, so the full router has no result with the second release's code.
+
 ## Three-round run on the second start, commit 4b5c227
 
 `make router-recover RECOVER_FLAGS=-keep_work NUM_CORES=12`, with its default three rounds, started on 2026-12-22 at 18:21 on a machine shared with a clean-clone CI run and a whole sign-off of the start. The configuration now names sign-off's workload activity of the start, so the tool counts leakage as sign-off does.
