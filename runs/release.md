@@ -161,3 +161,45 @@ By `candidates.tsv`'s own figures (a lone cell at pin duties of 0.5), the Vt swa
 The picture shows the result's placement with LVT cells red, RVT green, SLVT blue and the SRAMs grey, drawn from `final.def` by `scripts/flow/vt_picture.py`.
 
 ![release result placement](release-placement.png)
+
+## Second release, a first run of the four blocks, commits 8b58daa to 805f157
+
+The second release's run has not been completed. What ran, in one clean checkout with `build/` a link to an empty folder, on 2026-12-23 and 24:
+
+The four starts were rebuilt side by side as `make release` rebuilds them, each with the cores it was frozen with, from 21:18 at commit 8b58daa. The checkout was then fast-forwarded to commits that changed no flow input, and every later step ran there. Each rebuilt start's sign-off figures and measured reroute noise equal the committed ones (`-start-check`, the release's check of requirement N2):
+
+| Chain | Start (s) | Sign-off (s) | Noise (s) | Check |
+|---|---|---|---|---|
+| full router, 12 threads | 6,340 | 403 | 1,387 | 75 sign-off figures and 8 noise rows equal |
+| dropped router, 8 threads | 7,227 | 505 | 1,950 | 75 sign-off figures and 8 noise rows equal |
+| scratchpad, 6 threads | 4,847 | 378 | 3,011 | 74 sign-off figures and 8 noise rows equal |
+| reduced router, 4 threads | 1,150 | 100 | 457 | equal |
+
+With the three full-size flows side by side the machine's used memory peaked at 38.0 GB of 47 (23:00, the three detailed routes together), sampled once a minute.
+
+The tool passes then ran side by side at 5 threads each from 23:33 (commit 805f157, the tool as at 8d9a117), sharing two step slots (`RL_STEP_SLOTS`), with the reduced router's chain beside them:
+
+| Block | Tool pass | Result |
+|---|---|---|
+| reduced router, three rounds | 1,896 s | every bar met, 37.67% (8,197.7 to 5,109.7 nW) |
+| scratchpad | 7,359 s, 376 s of it waiting for a slot | every bar met, 37.53% (39,435.5 to 24,633.4 nW), `runs/scratchpad-recover.md` |
+| full router | stalled in its Vt phase's first repair (`runs/recover-full.md`) | none |
+| dropped router | stopped before its first route, for lack of time (`runs/router-drop-recover.md`) | none |
+
+Scratchpad and reduced router, sign-off's bar lines:
+
+```
+bar 1 leakage    PASS  standard-cell leakage 39435.5169 -> 24633.4327 nW, 37.53% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 43565 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest func/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 1328 -> 960, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 4028.86 -> 4028.86 um2 (+0.00%)
+
+bar 1 leakage    PASS  standard-cell leakage 8197.6550 -> 5109.6810 nW, 37.67% below the start (at least 15%), ...
+bar 2 timing     PASS  8 views and analyses, 11400 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max TNS 0.00 -> 0.00 ps, noise 0.00
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 869.61 -> 869.54 um2 (-0.01%)
+```
+
+The whole sign-off of the full router's start (`make release-full-signoff-start`) ran in 1,178 s at 3 threads beside the passes; it failed only electrical and clocks, the start's own misses, as in release 1.0.
+
+Three passes at 5 threads with two slots were slower than planned. A route step took 17 to 21 minutes at 5 threads, and the full router's second route waited 1,141 s for a slot. The full router's pass then stalled in its Vt phase on a fault of commit 8d9a117 (each take-back of a constant cell re-measured the whole pick model), fixed in commit 42ab3a7, and there was no time left for its pass, the dropped router's, a second full router run, or `make release` itself, whose summary needs all four. The next run should give each full-size pass its own hours: the full router and the dropped router side by side with one slot each, after the fix.
