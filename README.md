@@ -80,14 +80,16 @@ Release 1.0 is made at commit 1f5ce3b. Its release run (`make release` in a clea
 
 Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); ECO routes that change only the nets their batch destroyed; the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off at the release commit; the whole sign-off of the full router's start and result; clean-clone CI passing (1,434 s at commit 3319d3b). Open: the items below.
 
-The second release is under way and has not been made: `make release` with its four blocks has not run, and the tool has not been judged on the scratchpad or the dropped router. What stands, each figure with the run that made it:
+The second release is under way and has not been made: `make release` with its four blocks has not completed, and the tool has no result with the second release's code on the full router or the dropped router. A first run of all four blocks in one clean checkout (`runs/release.md`, second release) rebuilt every start equal to its committed sign-off figures and reroute noise, and judged two blocks. What stands, each figure with the run that made it:
 
-| Block | Start | Tool result |
+| Block | Start | Tool result with the second release's code, judged by sign-off in a fresh process |
 |---|---|---|
-| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`) | a first run with the default settings was stopped unfinished in its Vt pass by the session's end at 20:11 (4,200 of 7,733 trials made), after all three reroute rounds failed on the tool's own mistimed host-port slacks in test mode; no result is judged (`runs/scratchpad-recover.md`) |
-| Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); the first start's change list is refused on it by its fingerprint | not run |
+| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`); rebuilt equal in the release checkout | default settings, commit 805f157 (tool as at 8d9a117): 37.53% less leakage (39,435.5 to 24,633.4 nW), every bar met, 16,312 Vt swaps, phase 1 keeping nothing, tool pass 7,359 s of which 376 s waiting for a step slot (`runs/scratchpad-recover.md`) |
+| Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); rebuilt equal in the release checkout; the first start's change list is refused on it by its fingerprint | none: its pass was stopped before its first route for lack of time (`runs/router-drop-recover.md`) |
+| Full-size router | as in release 1.0, rebuilt equal in the release checkout | none: the pass kept both of its reroute rounds (48 and 7 moves) and then stalled in its Vt phase on a fault since fixed (`runs/recover-full.md`) |
+| Reduced router | as in release 1.0, rebuilt equal | three rounds: 37.67%, every bar met (`runs/release.md`); clean-clone CI at commit 89af26c, one round: 37.67% (`runs/recover-reduced.md`) |
 
-Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `vt_budget.test`, `bad_keep.test`); the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts (reduced router start step 6,372 to 4,132 MB, `runs/tool-memory.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise. Open: the items below, from item 29 on for the second release.
+Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run, and the tool's default run on the scratchpad meeting all four bars; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, a reference pin that the SDC names (the scratchpad's `host_clk`), the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `refpin.test`, `vt_budget.test`, `bad_keep.test`); the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the full router, the dropped router and the scratchpad; the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts, with the full router's start step at 7,207 MB (36.3 GB before) and its route steps at 13.1 GB, under the flow's 14.9 GB (`runs/recover-full.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise, which passed on all four starts. Open: the items below, from item 29 on for the second release.
 
 ## Known issues
 
