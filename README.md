@@ -117,7 +117,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 20. The tool's leakage sums equal sign-off's only when the configuration names sign-off's workload activity (`activity`). Without it they are 5.0% under on the reduced start and were 4.8% under on the first full start, because sign-off weighs each Liberty leakage state at the workload's pin duties (specification, section Leakage figures). Phase 1 still ranks moves by a lone instance's figure at duties of 0.5.
 21. The start's TNS in the tool's tables is summed from four-decimal endpoint slacks and compared with an unrounded TNS at 0.00005 ps, in the batch rule and in phase 3. On a block with negative endpoints and no TNS noise the rounding of many slacks can exceed that, so a run that keeps no move could fail phase 3; the router has no negative endpoint, and this was not tried on the small block since the change.
 22. `-phases 1` alone, and `-phases 2` without phase 3, stop with "vt holds no database" after their work is done.
-23. The tool's start step and each ECO route step peaked at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB. The router's whole-die DRC check took the start step from 1.3 to 35.8 GB (`runs/tool-memory.md`). The tool now checks the die in parts, which on the reduced router lowered the start step's peak from 6,372 to 4,132 MB and a route step's from 5,633 to 3,414 MB with the same change list. At full size that gives an estimated 6 to 9 GB for the start and final steps, and a route step stays at its own detailed route's 15.0 to 15.1 GB (12 threads), 1 to 1.5% above the flow's. Neither figure was measured at full size after the change, and the check takes about 2.5 times as long as before.
+23. The tool's start step and each ECO route step peaked at 35.7 to 36.4 GB on the full router, where the flow's own detailed route peaks at 14.9 GB; the router's whole-die DRC check took the start step from 1.3 to 35.8 GB (`runs/tool-memory.md`). The tool now checks the die in parts. In the release checkout's pass at 5 threads the full router's start step peaked at 7,207 MB, the dropped router's at 7,017 MB and the scratchpad's at 8,933 MB, and the full router's route steps at 13,051 and 13,160 MB, under the flow's own detailed route (`runs/recover-full.md`). The final step of the full router was not reached there (the scratchpad's peaked at 9,102 MB), and no route step was measured at 12 threads after the change. The check takes about 2.5 times as long as before.
 24. The batch rule's own endpoint limit, `min(s0, F) - n`, is always checked at 0.005 ps, even where that limit lies within 0.01 ps of the view's WNS bound: in a probe of `resolution.test`'s case an endpoint whose limit was 10.004 ps fell to 10.001 ps and the batch was kept. The WNS rule, at 0.00005 ps, still holds the bound, so the bars are not at risk, but the specification does not say which of the two the endpoint limit should follow.
 25. A limit failure that the upstream search cannot place now takes back every swap in the failing pin's fan-in cone, clock network included. How much leakage that costs on the full router has not been measured.
 26. Port budgets are measured, and their reference registers picked, once the whole SDC of a mode has been read. Sign-off measures the budgets at that point too, but picks the register as `at_mean_arrival` runs, so an SDC command after the budgets that changes which register lies nearest the mean would make the two picks differ. No test covers that case.
@@ -127,9 +127,12 @@ This is the one list of what is unmet, failing, skipped or weak.
 30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
 31. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
 32. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet.
-33. The second release's run has not been made. `make release` now builds and judges four blocks, but it has not run, and no full-size tool run has been made with the second release's code: the full router and the dropped router have no result with the trial-budgeted Vt pass, the refusal by estimate, the DRC check in parts or the new clock handling, so their leakage cut, run time and peak memory under that code are not measured, and two full router runs from one start database have not been compared.
+33. The second release's run has not been made. Its first run (`runs/release.md`, second release) rebuilt the four starts equal to their committed figures and noise and judged the scratchpad and the reduced router, but three full-size passes side by side at 5 threads with two step slots were slower than planned, the full router's pass stalled in its Vt phase on a fault since fixed (item 28), and the dropped router's pass was stopped before its first route. So the full router and the dropped router have no result with the second release's code, their leakage cut and run time under it are not measured, two full router runs from one start database have not been compared, and `make release` has not written its summary.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
 36. The scratchpad's reroute noise is wide: a reroute with no cell change moved func's slow-corner setup WNS by 9.17 ps and endpoints by up to 15 ps, where the router's WNS moved by 0 to 0.31 ps. The bars allow the scratchpad's result the same, as measured on its own layout.
 37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view, and on the scratchpad's rebuilt start the tool's start table equals sign-off's at all 43,568 endpoints to 0.001 ps (`runs/scratchpad-recover.md`). Every `-recover` target run with `-keep_work` now prints that comparison (`scripts/flow/start_table_compare.tcl`); it reports and does not fail the target.
 38. After a run with `-phases 3` alone, `candidates.tsv` has no row for instances that no phase looked at (`host_out_0` and `host_mid` of the clock-port case), where the specification gives every instance with signal pins a row. Whether a default run leaves any instance out was not checked.
+39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.
+40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
+41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
