@@ -86,7 +86,7 @@ The second release is under way and has not been made: `make release` with its f
 |---|---|---|
 | Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`); rebuilt equal in the release checkout | default settings, commit 805f157 (tool as at 8d9a117): 37.53% less leakage (39,435.5 to 24,633.4 nW), every bar met, 16,312 Vt swaps, phase 1 keeping nothing, tool pass 7,359 s of which 376 s waiting for a step slot (`runs/scratchpad-recover.md`) |
 | Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); rebuilt equal in the release checkout; the first start's change list is refused on it by its fingerprint | none: its pass was stopped before its first route for lack of time (`runs/router-drop-recover.md`) |
-| Full-size router | as in release 1.0, rebuilt equal in the release checkout | none: the pass kept both of its reroute rounds (48 and 7 moves) and then stalled in its Vt phase on a fault since fixed (`runs/recover-full.md`) |
+| Full-size router | as in release 1.0, rebuilt equal in the release checkout | no whole pass: it kept both of its reroute rounds (48 and 7 moves) and then stalled in its Vt phase on a fault since fixed. Its Vt and final steps run again with the fix from its work folder gave 14.40% by sign-off, bar 1 missed and the other three met, with 13,389 of 18,312 waiting swaps refused by estimate and the pass ended by its time guard (`runs/recover-full.md`) |
 | Reduced router | as in release 1.0, rebuilt equal | three rounds: 37.67%, every bar met (`runs/release.md`); clean-clone CI at commit 89af26c, one round: 37.67% (`runs/recover-reduced.md`) |
 
 Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run, and the tool's default run on the scratchpad meeting all four bars; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, a reference pin that the SDC names (the scratchpad's `host_clk`), the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `refpin.test`, `vt_budget.test`, `bad_keep.test`); the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the full router, the dropped router and the scratchpad; the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts, with the full router's start step at 7,207 MB (36.3 GB before) and its route steps at 13.1 GB, under the flow's 14.9 GB (`runs/recover-full.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise, which passed on all four starts. Open: the items below, from item 29 on for the second release.
@@ -136,3 +136,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.
 40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
 41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
+42. With the second release's Vt pass the full router misses bar 1: its Vt and final steps, run again from the stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. Refusal by estimate took 13,389 of the 18,312 swaps waiting for the one-at-a-time pass (item 29), and the time guard ended the pass after 1,766 of the other 4,923 (item 39). No whole pass was made, so this is one attempt, not three; which of the two causes weighs more was not measured.

@@ -17,6 +17,21 @@ The start step, with the DRC check in parts, peaked at 7,207 MB, where it had pe
 
 The Vt phase began at 01:07 with 26,647 candidates and a first batch of 13,390. Its first repair round found 1,216 endpoint and 304 limit failures, steering took back 561 of 688 swaps on `core_clk` in func_fast in 434 s and one on `net_clk`, and then the step printed nothing more for over 40 minutes. Stack samples of the process (gdb) showed it in Tcl's regular-expression code every time, the helper's reader of path tags. Since commit 8d9a117 a swap of any cell with a constant pin had measured every register of the pick model again, and in bringup much of the router's logic is constant, so each take-back of such a cell re-read every register's clock arrival. Commit 42ab3a7 limits that to a cell whose constant output reaches a cell with a clock on an input (README known issues). The run was left going, but at that rate its Vt phase could not end before the session had to land, so the full router has no result with the second release's code.
 
+### The Vt and final steps again, with the fix
+
+To see the second release's Vt phase on the full router within the session, the stalled pass's work folder was copied and its Vt step run again from the kept database of round 2 with the tool at commit 42ab3a7 (4 threads, 01:59 to 02:34), then its final step (12 threads, 382 s), and sign-off judged the result in a fresh process (`--only timing,layout,equiv`, 12 threads). This is not a whole pass: phase 1 is the stalled pass's, and the time guard counted its step times. The same steering that had stalled took 87 s for its first 250 take-backs, against 415 s before, with the same decisions (561 of 688 on `core_clk` in func_fast).
+
+```
+vt: 18312 swaps to try one at a time, 13389 refused by estimate, budget 7856 trials
+vt: time guard reached after 1766 of 4923 trials
+bar 1 leakage    FAIL  standard-cell leakage 68319.8280 -> 58481.2757 nW, 14.40% below the start (at least 15%), macros 1546799.9037 -> 1546799.9037 nW left out, from sign-off's power table at corner TT
+bar 2 timing     PASS  8 views and analyses, 64640 endpoints met at the start and none of them fails now; WNS and TNS within the noise, closest bringup/fast max WNS 435.58 -> 435.58 ps, noise 0.00
+bar 3 electrical PASS  max-transition 464 -> 442, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 5430.79 -> 5426.69 um2 (-0.08%)
+```
+
+The batches kept 8,730 Vt swaps after 35 repair rounds and 4,524 take-backs by steering. Of the 18,312 swaps then waiting, refusal by estimate took 13,389, and the wall-clock guard ended the pass after 1,766 of the other 4,923, of which 1,489 were kept (3,157 left with `time_guard`). The cut, 14.40% by sign-off, misses bar 1, where release 1.0's pass, with no refusal and a 45-minute pass, reached 27.84%. Two causes are measured here: refusal by estimate, which on the reduced router refused more swaps that pass than it saved (README known issues), and the guard, which this step inherited from a phase 1 slowed by slot waits. Which one costs the full router more was not measured: a run without refusal, or with the trial budget alone binding, was not made.
+
 ## Three-round run on the second start, commit 4b5c227
 
 `make router-recover RECOVER_FLAGS=-keep_work NUM_CORES=12`, with its default three rounds, started on 2026-12-22 at 18:21 on a machine shared with a clean-clone CI run and a whole sign-off of the start. The configuration now names sign-off's workload activity of the start, so the tool counts leakage as sign-off does.
