@@ -96,7 +96,7 @@ Met for the second release: the scratchpad's specification, RTL and bench (passi
 This is the one list of what is unmet, failing, skipped or weak.
 
 1. The release took five attempts (`runs/release.md`). The first missed bar 2 by 0.002 ps of hold WNS (commit b388d84, two-decimal tables), the second stopped in the Vt phase (commit 0b124c0, item 4), the third missed bar 1 at 14.68% (commit 4158859, the one-at-a-time pass never ran), and the fourth met every bar at 27.97% but ran at two commits (6966070 and 9b1892b). The fifth, at commit 1f5ce3b, is the release.
-2. The Vt phase's one-at-a-time pass is budgeted in trials (`vt_trials`, by default 7,856 on the full router), with the wall-clock limit kept only as a guard, but the full router has not been run with the budget, so its run time and leakage there are not measured. In the release run, where the pass ran until the time left in `total_minutes`, it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084. On the reduced router two runs at 4 threads and two at 2 threads from one start database wrote the same change list and candidate table (`runs/vt-reproducible.md`), but there the phase 1 batch was backed out, so the kept database was the start itself. Phase 1 still depends on wall time through its screening budget (`screening_minutes`) and its round planning (`total_minutes`), which bound neither run.
+2. The Vt phase's one-at-a-time pass is budgeted in trials (`vt_trials`, by default 7,856 on the full router), with the wall-clock limit kept only as a guard. On the full router and the scratchpad the guard, not the budget, ended the pass (items 39 and 42), so no full-size result yet shows the reproducible pass. In release 1.0's run, where the pass ran until the time left in `total_minutes`, it tried 7,079 of 18,262 waiting swaps in 45 minutes and kept 4,084. On the reduced router two runs at 4 threads and two at 2 threads from one start database wrote the same change list and candidate table (`runs/vt-reproducible.md`), but there the phase 1 batch was backed out, so the kept database was the start itself. Phase 1 still depends on wall time through its screening budget (`screening_minutes`) and its round planning (`total_minutes`).
 3. Route time does not follow batch size. The release run's reroute rounds of 48, 7 and 1 moves took 591, 453 and 459 s of routing (500, 386 and 384 s of it detailed routing), because the router's pin access and its first passes visit the whole die. Each round changed the wires of its destroyed nets only.
 4. With every check at 0.00005 ps, the release run's second attempt stopped in the Vt phase on 18 SRAM address endpoints whose losses no swap on their worst paths explained. The likely cause was worked out but not measured: OpenSTA keeps times as single-precision floats, whose spacing near 1 ns is 0.00011 ps, more than that resolution, so a swap anywhere upstream can move a slack by one step. Only the endpoints near a view's WNS bound, with the WNS and TNS rules, are now held to 0.00005 ps, and near a WNS bound at 1 ns the same one-step changes could still refuse a swap.
 5. Sign-off fails the full-size start, and the tool's result, on two checks that the tool carries over: pins over the 320 ps slew limit after detailed routing, which the stock flow does not repair (87, 65 and 80 at SS, TT and FF at the start, 81, 53 and 74 in the result), and a core_clk port skew of 86 ps against 65 ps in bringup (`runs/router-start.md`, `runs/signoff-whole.md`). Every other check of the whole sign-off passed on both, DRC (markers equal rule by rule, on 36 of the die's 180 windows, which is sign-off's sampling) and LVS (metal traced to the cells' pins, since the kit has no LVS deck) among them. `runs/signoff.csv` holds rows for the full router only, so a whole sign-off of the reduced router would fail `record`.

@@ -183,7 +183,7 @@ The tool passes then ran side by side at 5 threads each from 23:33 (commit 805f1
 |---|---|---|
 | reduced router, three rounds | 1,896 s | every bar met, 37.67% (8,197.7 to 5,109.7 nW) |
 | scratchpad | 7,359 s, 376 s of it waiting for a slot | every bar met, 37.53% (39,435.5 to 24,633.4 nW), `runs/scratchpad-recover.md` |
-| full router | stalled in its Vt phase's first repair (`runs/recover-full.md`) | none |
+| full router | stalled in its Vt phase's first repair (`runs/recover-full.md`) | none; its Vt and final steps run again with the fix gave 14.40%, bar 1 missed, the other bars met |
 | dropped router | stopped before its first route, for lack of time (`runs/router-drop-recover.md`) | none |
 
 Scratchpad and reduced router, sign-off's bar lines:
