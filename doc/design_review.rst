@@ -510,4 +510,14 @@ or the reason for none, and the test or run that covers it. Unit tests are named
      - On a small block with a clock output port the start's port slacks equal single-mode loads' to
        0.0001 ps in all four views, where before they were 28 to 61 ps off; the three listed misses
        of the divided-clock case's fast output slacks pass (``divclk.test``,
-       ``generated_model.test``). The scratchpad's tool run at full size.
+       ``generated_model.test``). On the rebuilt scratchpad start the tool's start table equals
+       sign-off's at all 43,568 endpoints to 0.001 ps, and its default run met all four bars
+       (``runs/scratchpad-recover.md``).
+   * - D6
+     - A swap of any cell with a constant pin re-measured every register of the port-budget pick model,
+       which kept the full router's Vt repair in Tcl for over half an hour.
+     - serious
+     - Only a cell whose constant output reaches a cell with a clock on an input re-measures every
+       clock; other constant cells re-measure the generated clocks' registers.
+     - The full router's Vt step run again with the fix (``runs/recover-full.md``), and ``refpin.test``
+       for the mux select. No test checks the targeting on its own.
