@@ -244,7 +244,9 @@ Host port
 
 The host port takes one access at a time. ``host_req_ready`` is high when the host side and the
 bank side are both out of reset, no access is in progress, its response has been taken, and the
-bank side has finished with the last access. Host word address ``h`` selects:
+bank side has finished with the last access. Outside a reset, ``host_req_ready`` is high again no
+later than the second ``clk`` edge after the ``host_clk`` edge that takes the response (the next
+host edge in ``func``, the second in ``test``). Host word address ``h`` selects:
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,8 @@ bank side has finished with the last access. Host word address ``h`` selects:
      - read, write
      - 0
      - count of bank cycles in which a port was held (see Where requests meet), saturating at
-       ``0xFFFFFFFF``; a write clears it, and the cycle of the write is not counted
+       ``0xFFFFFFFF``; a write clears it on the ``clk`` edge on which it takes effect, and the cycle
+       that ends on that edge is not counted
 
 The registers live on the bank side, so they follow ``rst_n``. Bits 31 to 8 of ``PORT_ENABLE``
 read as 0.
@@ -296,7 +299,10 @@ its bank is writing back a partial write. A register read returns the value of t
 that edge, and a register write takes effect on it, so a port disabled by a write has
 ``req_ready`` low from then on, which is before the write's response. The shortest time from
 the edge that takes a window access to the edge that takes its response is 10 ``clk`` cycles in
-``func`` and 8 in ``test`` (bench runs of commit 8866933).
+``func`` and 8 in ``test`` (bench runs of commit 8866933). A window access that no partial write
+delays, and whose response is taken at once, takes exactly this long. On the same measure a
+register access takes 8 ``clk`` cycles in ``func`` and 6 in ``test``, and an unmapped access one
+``host_clk`` cycle.
 
 The host side hands each access to the bank side with a four-phase handshake. The host raises
 ``request`` with the access. The bank side runs it and raises ``done``, the host takes the result
@@ -329,8 +335,10 @@ by case analysis in either mode.
      - A1 = ``div_q``, A2 = ``test_mode_n``, B1 = ``clk``, B2 = ``test_mode``, Y = ``host_clk``
 
 In ``func`` (``test_mode`` = 0) ``host_clk`` is ``clk`` divided by two, rising on the ``clk`` edges
-after which ``div_q`` is 1. In ``test`` (``test_mode`` = 1) it is ``clk``. ``test_mode`` must not
-change while ``clk`` runs. The divider has no reset, so that ``host_clk`` keeps running through a
+after which ``div_q`` is 1. In ``test`` (``test_mode`` = 1) it is ``clk``. ``test_mode`` may change
+only while ``clk`` is stopped, and both resets must then be pulsed before traffic resumes, because a
+change can make an edge on ``host_clk`` at the mux even with ``clk`` stopped. The divider has no
+reset, so that ``host_clk`` keeps running through a
 reset of the bank side. Its phase after power-up is free. A four-state simulator must start it
 from a known value, because ``~div_q`` of an unknown value stays unknown.
 
@@ -431,14 +439,16 @@ answered may or may not have taken effect. It takes effect whole or not at all, 
 are written in one macro cycle. ``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the
 arbiters to port 0 first. The host port is closed as well, from the fall of ``rst_n`` to
 ``host_clk`` edge 2, and takes its first access on edge 3. A host access in progress ends with
-``host_resp_error``, unless its response was already made. A window write in progress may or may
+``host_resp_error``, unless ``host_resp_valid`` was already high when ``rst_n`` fell. A window
+write in progress may or may
 not have taken effect.
 
 Host side reset alone (``host_rst_n``). ``host_req_ready`` and ``host_resp_valid`` are low from the
 fall of ``host_rst_n``, and the host port takes its first access on ``host_clk`` edge 4, one edge
 after its synchronizer releases, because the host side first samples the bank side's ``idle``. An
-access in progress gets no response. If the bank side had already started it, it completes there,
-so a window write or a register write may take effect. Otherwise it is dropped. Requester traffic,
+access in progress gets no response. If ``host_rst_n`` falls after the ``clk`` edge before the one
+on which the bank side starts the access, the access completes there, so a window write or a
+register write may take effect. Otherwise it is dropped. Requester traffic,
 the banks and the registers are not touched.
 
 Instance names
