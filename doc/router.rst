@@ -134,11 +134,12 @@ the full block and 1 in the reduced one).
    * - ``ej_valid``, ``ej_ready``
      - out, in
      - 1, 1
-     - ejection handshake in the core domain
+     - ejection handshake in the core domain; a flit moves on each rising ``core_clk`` edge where
+       both are high
    * - ``ej_flit``
      - out
      - ``FLIT_W``
-     - ejected flit
+     - ejected flit, held while ``ej_valid`` is high and ``ej_ready`` low
 
 Every output is driven from a flip-flop except ``inj_ready``, which is decoded from the injection
 buffer's state, and ``ej_flit`` and ``ej_valid``, which come from the reorder buffer's output queue.
@@ -167,8 +168,10 @@ MUX2, so that the constraints of both modes can name its pins.
 
 In ``func`` (``bringup`` = 0) the router and the NI's network side run on ``net_clk``, and the two
 FIFO crossings are asynchronous. In ``bringup`` (``bringup`` = 1) they run on ``core_clk``, so the
-crossings become synchronous paths that are timed, hold included. The RTL is the same in both modes,
-and ``bringup`` must not change while either clock runs.
+crossings become synchronous paths that are timed, hold included. The RTL is the same in both modes.
+``bringup`` may change only while both clocks are stopped, and both resets must then be pulsed before
+traffic resumes, because a change can make an edge on the network clock at the mux even with the
+clocks stopped.
 
 Flits and packets
 -----------------
@@ -219,11 +222,11 @@ greater ``dest_y``, south for a smaller one, and local for the same row. Body an
 the route of their head. A router does not check that a route is sensible, so a head that arrives from
 the east with a destination further east is sent back east.
 
-A packet keeps its VC from input to output. The head takes the output VC, and no other head can use
-that output VC until the tail (or a cut tail) has passed. Each output keeps one credit counter per
-VC. It starts at ``DEPTH`` for a link port and at 2 for the local port (the ejection FIFO's 8
-entries shared by 4 VCs, or 4 by 2 in the reduced block). A flit is sent only on a credit, and each
-``out_credit`` pulse gives one back.
+A packet keeps its VC from input to output. The head takes the output VC when it is granted, and
+the VC is free for another head in the cycle after the grant of the tail (or a cut tail). Each
+output keeps one credit counter per VC. It starts at ``DEPTH`` for a link port and at 2 for the
+local port (the ejection FIFO's 8 entries shared by 4 VCs, or 4 by 2 in the reduced block). A flit
+is sent only on a credit, and each ``out_credit`` pulse gives one back.
 
 Switch allocation takes one cycle and is separable, input first. Each input port picks one of its
 eligible VCs round-robin. A VC is eligible when it holds a flit, its output has a credit for the VC,
@@ -255,10 +258,14 @@ whose VC has no credit holds up the flits behind it.
 Ejection. Flits from the router's local output enter the ejection FIFO with their VC. For each
 entry that the core side frees, the network side pulses the local output's credit for that entry's
 VC, one entry a cycle. The core side writes each flit into its VC's region of the reorder buffer. A
-packet becomes complete when its tail is stored, and the read side then sends complete packets to
-the core, whole, choosing among the VCs that hold one round-robin. A body or tail flit whose VC has no
-open packet (the rest of a packet whose head a core reset removed) is dropped. Reads and writes on
-one bank follow the same rule as in the injection buffer.
+flit whose VC's region is full waits at the head of the ejection FIFO and holds up the flits behind
+it. A packet becomes complete when its tail is stored. The read side sends complete packets to the
+core whole, and its reads run one cycle ahead into a two-entry output queue. It picks the next
+packet in the cycle after the last flit of the previous one comes out of the SRAM, or in the cycle
+after a tail is stored while it is idle, round-robin among the VCs that then hold a complete packet,
+whether or not the core is taking flits. A body or tail flit whose VC has no open packet (the rest
+of a packet whose head a core reset removed) is dropped. Reads and writes on one bank follow the
+same rule as in the injection buffer.
 
 At equal clock rates an ejection credit comes back about nine cycles after it was spent (two
 synchronizer stages each way, the FIFO write and read, and the credit pulse), so the 8 entries carry
@@ -337,7 +344,8 @@ Where requests meet
      - round-robin over the input ports (north, east, south, west, local), starting after the last
        port that this output granted
    * - Two VCs of one input port are eligible
-     - round-robin over the VCs, starting after the last VC that this port sent
+     - round-robin over the VCs, starting after the last VC that this port sent (VC 0 first after a
+       network reset)
    * - Two heads want the same free output VC
      - only one can win the output in that cycle; it holds the VC until its tail and the other waits
    * - A cut tail and a FIFO flit are both ready at the NI
