@@ -5,7 +5,7 @@
 # The planted faults wait for the reduced start, because the constraint fault is caught by
 # sign-off's SDC check on it.
 
-CI_STEPS := bars-selftest drc-compare-selftest check-frozen router-reduced-start router-reduced-start-signoff \
+CI_STEPS := bars-selftest drc-compare-selftest check-frozen reset-check router-reduced-start router-reduced-start-signoff \
             router-reduced-start-figures router-reduced-recover small-block unit faults scratchpad-bench
 
 # The tools inside the steps (the stock flow's make, sign-off's simulation build) would
