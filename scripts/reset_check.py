@@ -160,7 +160,7 @@ def elaborate(design, yosys, out):
     cell_libs, macro_libs = kit_libraries(design["macros"])
     netlist = os.path.join(out, "netlist.json")
     log = os.path.join(out, "yosys.log")
-    slang = ["-D", "SYNTHESIS", "--compat=vcs", "--ignore-assertions"]
+    slang = ["--threads", "1", "-D", "SYNTHESIS", "--compat=vcs", "--ignore-assertions"]
     for define in design["defines"]:
         slang += ["-D", str(define)]
     for folder in design["includes"]:
