@@ -8,11 +8,19 @@ module noc_router_tb;
   localparam NUM_VC = 2;
   localparam VC_W   = 1;
   localparam DEPTH  = 2;
+  localparam REGION = 128;
+  localparam INJECT_BANKS     = 1;
+  localparam SUSTAINED_FLITS  = 16;
+  localparam SUSTAINED_CYCLES = 44;
 `else
   localparam FLIT_W = 56;
   localparam NUM_VC = 4;
   localparam VC_W   = 2;
   localparam DEPTH  = 4;
+  localparam REGION = 256;
+  localparam INJECT_BANKS     = 2;
+  localparam SUSTAINED_FLITS  = 32;
+  localparam SUSTAINED_CYCLES = 38;
 `endif
 
   localparam LOCAL       = 4;
@@ -41,6 +49,10 @@ module noc_router_tb;
   real   net_period;
   real   core_period;
   int    traffic_cycles;
+  bit    rate_run;
+  int    rate_edges;
+  int    next_link_output;
+  int    eject_length;
   logic [2:0] here_x;
   logic [2:0] here_y;
 
@@ -197,6 +209,41 @@ module noc_router_tb;
     return 1'b0;
   endfunction
 
+  // a destination that XY routing sends to this output
+  function automatic void aim(int id, int output_port);
+    int unsigned x;
+    int unsigned y;
+    x = here_x;
+    y = here_y;
+    case (output_port)
+      0:       y = here_y + 1 + $urandom % (7 - here_y);
+      1:       x = here_x + 1 + $urandom % (7 - here_x);
+      2:       y = $urandom % here_y;
+      3:       x = $urandom % here_x;
+      default: ;
+    endcase
+    packet_dest_x[id] = x;
+    packet_dest_y[id] = y;
+    packet_output[id] = output_port;
+  endfunction
+
+  // In the rate runs the core sends packets of 2 to 4 flits to the four link
+  // outputs in turn, and the link inputs send to the core once eject_length
+  // is set. Link packets before that (the reset probes) go straight across.
+  function automatic void rate_destination(int id, int source);
+    if (source == LOCAL) begin
+      aim(id, next_link_output);
+      next_link_output = (next_link_output + 1) % 4;
+      packet_length[id] = 2 + $urandom % 3;
+    end else if (eject_length > 0) begin
+      aim(id, LOCAL);
+      packet_length[id] = eject_length;
+    end else begin
+      aim(id, (source + 2) % 4);
+      packet_length[id] = 2 + $urandom % 3;
+    end
+  endfunction
+
   function automatic int new_packet(int source);
     int id;
     int unsigned roll;
@@ -211,22 +258,28 @@ module noc_router_tb;
     packet_source[id] = source;
     packet_seq[id]    = next_seq[source];
     next_seq[source]  = next_seq[source] + 1;
-    // a quarter of the packets end here, the rest anywhere in an 8 x 8 mesh
-    if (roll < 25) begin
-      packet_dest_x[id] = here_x;
-      packet_dest_y[id] = here_y;
+    if (rate_run) begin
+      rate_destination(id, source);
     end else begin
-      packet_dest_x[id] = $urandom % 8;
-      packet_dest_y[id] = $urandom % 8;
+      // a quarter of the packets end here, the rest anywhere in an 8 x 8 mesh
+      if (roll < 25) begin
+        packet_dest_x[id] = here_x;
+        packet_dest_y[id] = here_y;
+      end else begin
+        packet_dest_x[id] = $urandom % 8;
+        packet_dest_y[id] = $urandom % 8;
+      end
+      packet_output[id] = route_of(packet_dest_x[id], packet_dest_y[id]);
+      packet_length[id] = ($urandom % 8 == 0) ? 2 + $urandom % 14 : 2 + $urandom % 4;
     end
-    packet_output[id] = route_of(packet_dest_x[id], packet_dest_y[id]);
-    packet_length[id] = ($urandom % 8 == 0) ? 2 + $urandom % 14 : 2 + $urandom % 4;
     packet_state[id]  = CREATED;
     // Narrow heads repeat their tag, so skip tags whose head is still
     // expected on this source and output, and draw another destination
     // once every tag is taken.
     for (int tries = 1; head_expected(id); tries = tries + 1) begin
-      if (tries % (1 << SEQ_W) == 0) begin
+      if (tries % (1 << SEQ_W) == 0 && rate_run) begin
+        aim(id, packet_output[id]);
+      end else if (tries % (1 << SEQ_W) == 0) begin
         packet_dest_x[id] = $urandom % 8;
         packet_dest_y[id] = $urandom % 8;
         packet_output[id] = route_of(packet_dest_x[id], packet_dest_y[id]);
@@ -630,6 +683,21 @@ module noc_router_tb;
     $display("arbitration rounds %0d, east output flits checked %0d", arbitration_rounds, arbitration_flits);
   endtask
 
+  // rate measurements
+  bit    eject_feed;
+  int    core_edge_count;
+  bit    inject_window;
+  int    inject_edges;
+  int    inject_low;
+  int    inject_taken;
+  int    inject_sent;
+  string inject_trace;
+  bit    eject_window;
+  int    eject_flits;
+  int    eject_first;
+  int    eject_last;
+  string eject_trace;
+
   // network side: neighbour routers on the four link ports
   int  sender_credits [0:3][0:NUM_VC-1];
   int  sender_packet  [0:3][0:NUM_VC-1];
@@ -686,6 +754,8 @@ module noc_router_tb;
         if (receiver_fill[port][vc] >= DEPTH)
           fail($sformatf("output %0d VC %0d sent without credit", port, vc));
         receiver_fill[port][vc] = receiver_fill[port][vc] + 1;
+        if (inject_window)
+          inject_sent = inject_sent + 1;
         if (test_name == "arbitration" && port == EAST)
           arbitration_observe(out_flit[port][FLIT_W-1 -: 2] == KIND_HEAD ? head_source(out_flit[port])
                               : output_packet[port][vc] >= 0 ? int'(packet_source[output_packet[port][vc]]) : -1);
@@ -710,6 +780,18 @@ module noc_router_tb;
       out_credit[port] <= credit_bits[NUM_VC-1:0];
     end
 
+    // link packets to the core, one at a time on each link input
+    if (eject_feed)
+      for (int port = 0; port < 4; port = port + 1) begin
+        vc = port % NUM_VC;
+        if (sender_packet[port][vc] < 0) begin
+          id = new_packet(port);
+          enqueue(id, vc);
+          sender_packet[port][vc] = id;
+          sender_index[port][vc]  = 0;
+        end
+      end
+
     // flits into the block, sampled on the next edge
     for (int port = 0; port < 4; port = port + 1) begin
       in_valid[port] <= 1'b0;
@@ -733,7 +815,7 @@ module noc_router_tb;
         for (int step = 0; step < NUM_VC; step = step + 1) begin
           vc = (start + step) % NUM_VC;
           if (sender_credits[port][vc] > 0 &&
-              (sender_packet[port][vc] >= 0 || generate_on)) begin
+              (sender_packet[port][vc] >= 0 || (generate_on && !rate_run))) begin
             if (sender_packet[port][vc] < 0) begin
               id = new_packet(port);
               enqueue(id, vc);
@@ -780,6 +862,36 @@ module noc_router_tb;
       core_release_edges = core_release_edges + 1;
     in_reset = core_probe_state == 1 || (core_probe_state == 2 && core_release_edges <= 2);
     taken = inj_valid && inj_ready;
+    core_edge_count = core_edge_count + 1;
+
+    // injection rate from edge 3 after the resets, with inj_valid held high
+    if (rate_run && test_name == "inject_rate" && core_probe_state == 2 && core_release_edges == 3)
+      inject_window = 1'b1;
+    if (inject_window) begin
+      if (!inj_valid)
+        fail("inj_valid low in the injection rate window");
+      if (inj_valid && !inj_ready)
+        inject_low = inject_low + 1;
+      if (taken)
+        inject_taken = inject_taken + 1;
+      if (inject_edges < 30)
+        inject_trace = {inject_trace, inj_ready ? "1" : "0"};
+      inject_edges = inject_edges + 1;
+      if (inject_edges == rate_edges)
+        inject_window = 1'b0;
+    end
+
+    // ejection rate from the first flit taken
+    if (eject_window) begin
+      if (ej_valid && ej_ready) begin
+        if (eject_flits == 0)
+          eject_first = core_edge_count;
+        eject_flits = eject_flits + 1;
+        eject_last  = core_edge_count;
+      end
+      if (eject_flits > 0 && eject_trace.len() < 30)
+        eject_trace = {eject_trace, ej_valid ? "1" : "0"};
+    end
 
     // ejection
     if (in_reset && ej_valid)
@@ -888,6 +1000,108 @@ module noc_router_tb;
     end
   endtask
 
+  // Injection rate. The core has held inj_valid high from edge 3 after the
+  // resets, and the link partners return every credit in the next cycle.
+  task automatic run_inject_rate();
+    int allowed;
+    wait (inject_edges == rate_edges);
+    generate_on = 1'b0;
+    // one lost cycle with two banks, and with one bank a flit every other edge
+    allowed = (INJECT_BANKS == 2) ? 1 : rate_edges / 2 + 1;
+    $display("injection: inj_ready low on %0d of %0d core edges from edge 3 (allowed %0d), %0d flits taken, %0.3f a cycle",
+             inject_low, inject_edges, allowed, inject_taken, real'(inject_taken) / inject_edges);
+    $display("injection: link outputs sent %0d flits in the same time, inj_ready on edges 3 to 32: %s",
+             inject_sent, inject_trace);
+    if (inject_low > allowed)
+      fail($sformatf("inj_ready low on %0d core edges, more than %0d", inject_low, allowed));
+  endtask
+
+  // Wait for the link senders to send every flit, with a time-out
+  task automatic wait_senders(input int cycles);
+    bit busy;
+    busy = 1'b1;
+    while (busy && cycles > 0) begin
+      @(posedge core_clk);
+      cycles = cycles - 1;
+      busy = 1'b0;
+      for (int port = 0; port < 4; port = port + 1)
+        for (int vc = 0; vc < NUM_VC; vc = vc + 1)
+          if (sender_packet[port][vc] >= 0 || sender_credits[port][vc] != DEPTH)
+            busy = 1'b1;
+    end
+    if (busy)
+      fail("link packets to the core were not sent");
+  endtask
+
+  // Ejection rate. First one long packet on each VC, each from its own link
+  // input, is stored while ej_ready is low and then ejected with ej_ready
+  // high. Then packets of 8 flits arrive on every VC from the four link
+  // inputs with ej_ready high.
+  task automatic run_eject_rate();
+    int packets;
+    int flits;
+    int cycles;
+    int waited;
+    int sustained_cycles;
+
+    // stored packets
+    eject_percent = 0;
+    repeat (4) @(posedge core_clk);
+    @(negedge net_side_clk);
+    packets = (NUM_VC < 4) ? NUM_VC : 4;
+    eject_length = (REGION < 200) ? REGION : 200;
+    for (int port = 0; port < packets; port = port + 1) begin
+      int id;
+      id = new_packet(port);
+      enqueue(id, port);
+      sender_packet[port][port] = id;
+      sender_index[port][port]  = 0;
+    end
+    wait_senders(20 * packets * eject_length);
+    repeat (100) @(posedge core_clk);
+    flits = packets * eject_length;
+    eject_flits  = 0;
+    eject_trace  = "";
+    eject_window = 1'b1;
+    eject_percent = 100;
+    waited = 0;
+    while (eject_flits < flits && waited < 4 * flits) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    eject_window = 1'b0;
+    cycles = eject_last - eject_first + 1;
+    // the read side loses one cycle between packets, to choose the next
+    $display("ejection, stored packets: %0d flits of %0d packets in %0d cycles (allowed %0d), %0.4f a cycle, ej_valid from the first flit: %s",
+             eject_flits, packets, cycles, flits + packets - 1, real'(eject_flits) / cycles, eject_trace);
+    if (eject_flits < flits)
+      fail($sformatf("ejection: %0d of %0d stored flits came out", eject_flits, flits));
+    else if (cycles > flits + packets - 1)
+      fail($sformatf("ejection: %0d stored flits took %0d cycles, more than %0d", flits, cycles, flits + packets - 1));
+
+    // sustained
+    wait_senders(10000);
+    repeat (100) @(posedge core_clk);
+    sustained_cycles = 9000;
+    eject_length = 8;
+    eject_flits  = 0;
+    eject_trace  = "";
+    @(negedge net_side_clk);
+    eject_feed   = 1'b1;
+    eject_window = 1'b1;
+    repeat (sustained_cycles) @(posedge core_clk);
+    eject_window = 1'b0;
+    eject_feed   = 1'b0;
+    cycles = core_edge_count - eject_first + 1;
+    $display("ejection, sustained: %0d flits in %0d cycles (at least %0d in %0d), %0.4f a cycle, ej_valid from the first flit: %s",
+             eject_flits, cycles, SUSTAINED_FLITS, SUSTAINED_CYCLES, real'(eject_flits) / cycles, eject_trace);
+    if (eject_flits == 0)
+      fail("ejection: no flit in the sustained run");
+    else if (eject_flits * SUSTAINED_CYCLES < cycles * SUSTAINED_FLITS)
+      fail($sformatf("ejection: %0d flits in %0d cycles, fewer than %0d in %0d",
+                     eject_flits, cycles, SUSTAINED_FLITS, SUSTAINED_CYCLES));
+  endtask
+
   // Stop new packets and wait until every packet that must arrive has.
   task automatic drain();
     int idle;
@@ -951,6 +1165,12 @@ module noc_router_tb;
     node   = $urandom;
     here_x = 3'(1 + node % 6);
     here_y = 3'(1 + (node >> 8) % 6);
+    if (!$value$plusargs("rate_edges=%d", rate_edges)) rate_edges = 1000;
+    rate_run = test_name == "inject_rate" || test_name == "eject_rate";
+    if (rate_run) begin
+      here_x = 3'd3;
+      here_y = 3'd3;
+    end
     $display("test %s seed %0d bringup %0d net %0.3f ns core %0.3f ns node (%0d,%0d)",
              test_name, seed, bringup_mode, net_period, core_period, here_x, here_y);
 
@@ -971,6 +1191,19 @@ module noc_router_tb;
         output_packet[port][vc] = -1;
     eject_packet   = -1;
     inject_packet  = -1;
+    next_link_output = 0;
+    eject_length     = 0;
+    eject_feed       = 1'b0;
+    core_edge_count  = 0;
+    inject_window    = 1'b0;
+    inject_edges     = 0;
+    inject_low       = 0;
+    inject_taken     = 0;
+    inject_sent      = 0;
+    inject_trace     = "";
+    eject_window     = 1'b0;
+    eject_flits      = 0;
+    eject_trace      = "";
     arbitration_model_reset();
     inject_next_vc = 0;
     generate_on    = 1'b0;
@@ -978,6 +1211,13 @@ module noc_router_tb;
     core_probe_state = 0;
     reset_links();
     new_phase(1'b0);
+    if (rate_run) begin
+      open_all();
+      for (int port = 0; port < 4; port = port + 1)
+        send_percent[port] = 100;
+      inject_percent = 100;
+      generate_on    = test_name == "inject_rate";
+    end
     for (int port = 0; port < 4; port = port + 1) begin
       in_valid[port]   = 1'b0;
       in_vc[port]      = '0;
@@ -1027,6 +1267,11 @@ module noc_router_tb;
     end else if (test_name == "arbitration") begin
       drain();
       run_arbitration(200);
+    end else if (test_name == "inject_rate") begin
+      run_inject_rate();
+    end else if (test_name == "eject_rate") begin
+      drain();
+      run_eject_rate();
     end else begin
       run_traffic(traffic_cycles);
     end
