@@ -240,11 +240,14 @@ Network interface
 -----------------
 
 Injection. Flits from the core are written into the injection buffer, a FIFO in SRAM banks whose
-consecutive entries lie in consecutive banks. A read runs one cycle ahead into a two-entry output
-queue. Each bank has one port, so a write and a read that fall on the same bank in one cycle cannot
-both proceed. The read goes first, and ``inj_ready`` is low for that cycle. With two banks this
-settles after one lost cycle into writes and reads on opposite banks. The reduced block's single
-bank takes at most one write or read a cycle.
+consecutive entries lie in consecutive banks. A read runs one cycle ahead into a three-entry output
+queue, and it is issued whenever the queue and the read in flight leave an entry free. So the reads
+keep pace with a consumer that takes a flit every cycle, and that cycle's pop never reaches the SRAM
+enables. Each bank has one port, so a write and a read that fall on the same bank in one cycle cannot
+both proceed. The read goes first, and ``inj_ready`` is low for that cycle. With two banks the writes
+and reads fall on opposite banks, and each time the read has waited for room in the queue, one cycle
+is lost when it resumes. The reduced block's single bank takes at most one write or read a cycle, so
+there every flit costs two cycles.
 
 Each packet then gets a VC in turn (0, 1, 2, 3, 0 and so on, restarting at 0 after either reset), and
 its flits enter the injection FIFO with that VC. A body or tail flit that comes with no head before
@@ -258,11 +261,43 @@ VC, one entry a cycle. The core side writes each flit into its VC's region of th
 packet becomes complete when its tail is stored, and the read side then sends complete packets to
 the core, whole, choosing among the VCs that hold one round-robin. A body or tail flit whose VC has no
 open packet (the rest of a packet whose head a core reset removed) is dropped. Reads and writes on
-one bank follow the same rule as in the injection buffer.
+one bank follow the same rule as in the injection buffer, and the reads run ahead into a three-entry
+output queue in the same way. The read side chooses the next packet only after the tail has come
+back from the SRAM, so a packet of L flits leaves in L + 1 cycles.
 
 At equal clock rates an ejection credit comes back about nine cycles after it was spent (two
-synchronizer stages each way, the FIFO write and read, and the credit pulse), so the 8 entries carry
-nearly one flit a cycle spread over the VCs but only two flits in nine cycles on one VC.
+synchronizer stages each way, the FIFO write and read, and the credit pulse), so one VC alone carries
+only two flits in nine cycles, and a high rate needs packets on several VCs. When packets arrive on
+every VC while others are being read, the writes that wait for a read on their bank set the pace.
+In the full block the four VCs' write offsets then advance together, so the writes come in groups of
+four on one bank, and 6 of every 32 writes wait a cycle. In the reduced block no write can go while a
+packet is read, so the ejection FIFO fills and the local output runs out of credits while each packet
+leaves.
+
+These are the rates at equal clock rates, with the link partners returning every credit in the next
+cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Traffic
+     - Full
+     - ``NOC_REDUCED``
+   * - ``inj_valid`` held high from edge 3 after the resets
+     - ``inj_ready`` low on at most one edge
+     - ``inj_ready`` high on every other edge, and low on at most one more
+   * - Complete packets waiting, ``ej_ready`` high
+     - L flits in L + 1 cycles for each packet
+     - L flits in L + 1 cycles for each packet
+   * - 8-flit packets arriving on every VC from the four link inputs, ``ej_ready`` high
+     - 32 flits in 38 cycles (0.842 a cycle)
+     - 16 flits in 44 cycles (0.364 a cycle)
+
+The injection figures hold in ``bringup`` and with the network clock up to four times faster. The runs
+``+test=inject_rate`` and ``+test=eject_rate`` of the testbench check every row. The last row is the
+steady state that ``+test=eject_rate +seed=12 +core_ns=1.3`` reached on both revisions and on the
+reduced block (Verilator 5.046, 9,000 cycles).
 
 Resets
 ------

@@ -42,6 +42,12 @@ module noc_reorder_buffer #(
     bank_of = address & (BANKS - 1);
   endfunction
 
+  function automatic [1:0] slot_after(input [1:0] slot, input [1:0] steps);
+    logic [2:0] sum;
+    sum = slot + steps;
+    slot_after = (sum >= 3'd3) ? sum - 3'd3 : sum;
+  endfunction
+
   logic [REGION_W:0]   write_offset [0:NUM_VC-1];
   logic [REGION_W:0]   commit_offset [0:NUM_VC-1];
   logic [REGION_W:0]   read_offset [0:NUM_VC-1];
@@ -85,8 +91,8 @@ module noc_reorder_buffer #(
   logic [FLIT_W-1:0]   bank_read_data [0:BANKS-1];
   logic [FLIT_W-1:0]   returned_flit;
 
-  logic [FLIT_W-1:0]   queue [0:1];
-  logic                queue_head;
+  logic [FLIT_W-1:0]   queue [0:2];
+  logic [1:0]          queue_head;
   logic [1:0]          queue_count;
   logic                queue_pop;
 
@@ -112,13 +118,15 @@ module noc_reorder_buffer #(
   );
 
   // A read is issued only while the flit returning this cycle is not the
-  // packet's last, so no read ever passes the end of a packet.
+  // packet's last, so no read ever passes the end of a packet. The output
+  // queue has three entries, so reads keep pace with a pop every cycle
+  // without ej_ready in the SRAM enables.
   assign returned_flit = bank_read_data[in_flight_bank];
   assign returned_end  = in_flight && (returned_flit[FLIT_W-1 -: 2] == KIND_TAIL ||
                                        returned_flit[FLIT_W-1 -: 2] == KIND_CUT);
   assign start    = !active && start_grant != '0;
   assign read_vc  = active ? active_vc : start_vc;
-  assign do_read  = (start || (active && !returned_end)) && (queue_count + in_flight) < 2'd2;
+  assign do_read  = (start || (active && !returned_end)) && ({1'b0, queue_count} + in_flight) < 3'd3;
   assign read_address = {read_vc, read_offset[read_vc][REGION_W-1:0]};
 
   // a write that meets a read on the same bank waits
@@ -196,18 +204,18 @@ module noc_reorder_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head  <= 1'b0;
+      queue_head  <= '0;
       queue_count <= '0;
     end else begin
       if (queue_pop)
-        queue_head <= ~queue_head;
+        queue_head <= slot_after(queue_head, 2'd1);
       queue_count <= queue_count + in_flight - queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_flight)
-      queue[queue_head ^ queue_count[0]] <= returned_flit;
+      queue[slot_after(queue_head, queue_count)] <= returned_flit;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Flit FIFO in single-port SRAM banks, 256 flits a bank. Consecutive flits
 // go to banks in turn, so a write and a read proceed together unless they
 // fall on the same bank, in which case the read goes first and the write
-// waits a cycle. Reads run one cycle ahead into a two-entry output queue.
+// waits a cycle. Reads run one cycle ahead into a three-entry output queue.
 module noc_sram_fifo #(
   parameter FLIT_W = 96,
   parameter BANKS  = 2
@@ -32,13 +32,19 @@ module noc_sram_fifo #(
     bank_of = (BANKS == 1) ? 1'b0 : entry[0];
   endfunction
 
+  function automatic [1:0] slot_after(input [1:0] slot, input [1:0] steps);
+    logic [2:0] sum;
+    sum = slot + steps;
+    slot_after = (sum >= 3'd3) ? sum - 3'd3 : sum;
+  endfunction
+
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] stored;
 
   // output queue
-  logic [FLIT_W-1:0] queue [0:1];
-  logic              queue_head;
+  logic [FLIT_W-1:0] queue [0:2];
+  logic [1:0]        queue_head;
   logic [1:0]        queue_count;
   logic              in_flight;
   logic [1:0]        in_flight_bank;
@@ -51,8 +57,11 @@ module noc_sram_fifo #(
   logic [FLIT_W-1:0] bank_read_data [0:BANKS-1];
   logic [FLIT_W-1:0] returned_flit;
 
+  // A read goes out while the queue and the read in flight leave an entry
+  // free. The third entry keeps one read a cycle going while the consumer
+  // pops every cycle, without pop_ready in the SRAM enables.
   assign stored   = write_pointer - read_pointer;
-  assign do_read  = stored != '0 && (queue_count + in_flight) < 2'd2;
+  assign do_read  = stored != '0 && ({1'b0, queue_count} + in_flight) < 3'd3;
   assign conflict = do_read && (BANKS == 1 || bank_of(write_pointer) == bank_of(read_pointer));
 
   assign push_ready = rst_n && stored != FULL && !conflict;
@@ -90,7 +99,7 @@ module noc_sram_fifo #(
       read_pointer   <= '0;
       in_flight      <= 1'b0;
       in_flight_bank <= '0;
-      queue_head     <= 1'b0;
+      queue_head     <= '0;
       queue_count    <= '0;
     end else begin
       if (do_write)
@@ -100,14 +109,14 @@ module noc_sram_fifo #(
       in_flight      <= do_read;
       in_flight_bank <= bank_of(read_pointer);
       if (queue_pop)
-        queue_head <= ~queue_head;
+        queue_head <= slot_after(queue_head, 2'd1);
       queue_count <= queue_count + queue_push - queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push)
-      queue[queue_head ^ queue_count[0]] <= returned_flit;
+      queue[slot_after(queue_head, queue_count)] <= returned_flit;
   end
 
 endmodule
