@@ -6,7 +6,7 @@
 # sign-off's SDC check on it.
 
 CI_STEPS := bars-selftest drc-compare-selftest check-frozen router-reduced-start router-reduced-start-signoff \
-            router-reduced-start-figures router-reduced-recover small-block unit faults scratchpad-bench
+            router-reduced-start-figures router-reduced-recover small-block unit faults scratchpad-bench router-bench
 
 # The tools inside the steps (the stock flow's make, sign-off's simulation build) would
 # join this make's job server through MAKEFLAGS and run their own goals out of order, so
