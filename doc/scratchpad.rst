@@ -63,7 +63,7 @@ vectors, for example ``req_addr[p*10 +: 10]`` and ``req_wdata[p*64 +: 64]``.
    * - ``rst_n``
      - in
      - 1
-     - reset of the bank side, active low, asserted asynchronously
+     - reset of the bank side, active low, asynchronous to ``clk`` (see Resets)
    * - ``host_rst_n``
      - in
      - 1
@@ -396,43 +396,52 @@ bank's access register in ``func`` and a requester's ``req_ready`` in ``test``.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer. A reset must
-be held low for at least two ``host_clk`` cycles.
+The bank side's reset is sampled by a two-flop synchronizer on ``clk``, so it is both asserted and
+released on a ``clk`` edge, and the registers in front of the macros never change between edges.
+The host side's reset is asserted asynchronously and released through a two-flop synchronizer. A
+reset must be held low for at least two ``host_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 20 32
+   :widths: 24 12 12 20 32
 
    * - Synchronizer
      - Clock
-     - Cleared by
+     - Input
+     - Asserted
      - Resets
    * - ``u_bank_rst_sync``
      - ``clk``
      - ``rst_n``
+     - on edge 2
      - ports, arbiters, banks' control, bridge, registers
    * - ``u_host_rst_sync``
      - ``host_clk``
      - ``host_rst_n``
+     - at once
      - host side
    * - ``u_host_bank_rst_sync``
      - ``host_clk``
      - ``rst_n``
+     - at once
      - none; it tells the host side that the bank side is in reset
 
-Each edge count below starts at the first rising edge after the reset input rises (an edge within a
-setup time of the release may or may not count).
+Every synchronizer is released on edge 2. Each edge count below starts at the first rising edge of
+the named clock after the reset input falls or rises (an edge within a setup time of the change may
+or may not count).
 
-Bank side reset alone (``rst_n``). ``req_ready`` and ``resp_valid`` are low from the fall of
-``rst_n``, and a request offered in the first cycle that a port can take one is taken on ``clk``
-edge 3. Every request in a request register, every access in flight and every response in a queue
-is lost and never answered. The banks keep their contents, except that a write that had not been
-answered may or may not have taken effect. It takes effect whole or not at all, because its bytes
-are written in one macro cycle. ``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the
-arbiters to port 0 first. The host port is closed as well, from the fall of ``rst_n`` to
-``host_clk`` edge 2, and takes its first access on edge 3. A host access in progress ends with
-``host_resp_error``, unless its response was already made. A window write in progress may or may
-not have taken effect.
+Bank side reset alone (``rst_n``). The bank side runs as usual up to ``clk`` edge 2 after ``rst_n``
+falls, and enters reset on that edge. From then on ``req_ready`` and ``resp_valid`` are low, and
+every request in a request register, every access in flight and every response in a queue is lost
+and never answered, including requests taken on edges 1 and 2. The banks keep their contents,
+except for the writes that had not reached their macro cycle. A write whose macro cycle is on edge
+2 or earlier takes effect, and a later one does not, so a write takes effect whole or not at all.
+For example, a partial write that reads its word on edge 2 is not written. After ``rst_n`` rises, a
+request offered in the first cycle that a port can take one is taken on ``clk`` edge 3.
+``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the arbiters to port 0 first. The host
+port is closed as well, from the fall of ``rst_n`` to ``host_clk`` edge 2 after it rises, and takes
+its first access on edge 3. A host access in progress ends with ``host_resp_error``, unless its
+response was already made. A window write in progress may or may not have taken effect.
 
 Host side reset alone (``host_rst_n``). ``host_req_ready`` and ``host_resp_valid`` are low from the
 fall of ``host_rst_n``, and the host port takes its first access on ``host_clk`` edge 4, one edge

@@ -56,7 +56,11 @@ module scratchpad #(
   logic host_side_rst_n;
   logic host_bank_up;
 
-  spm_reset_sync u_bank_rst_sync (
+  // The bank side's reset is sampled, so that it clears the access registers
+  // on a clk edge and a macro's controls never change between edges.
+  spm_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_bank_rst_sync (
     .clk    (clk),
     .arst_n (rst_n),
     .rst_n  (bank_rst_n)

@@ -114,7 +114,8 @@ module scratchpad_tb;
   logic [31:0] conflicts;
   logic [7:0]  port_enable;
 
-  // writes of the last cycles, made uncertain by a bank reset
+  // writes of the last cycles, by the edge of their macro cycle, which a
+  // bank reset may cancel
   localparam LOG = 64;
   int unsigned log_edge  [0:LOG-1];
   int          log_word  [0:LOG-1];
@@ -140,10 +141,15 @@ module scratchpad_tb;
   logic [31:0] host_expect_data;
   logic [31:0] host_expect_known;
 
-  // Reset windows. The bank side opens on the third clk edge after rst_n
-  // rises; the host port on the fourth host clock edge after host_rst_n
-  // rises, and not before the third after rst_n rises.
+  // Reset windows. The bank side enters reset on the second clk edge after
+  // rst_n falls and opens on the third clk edge after rst_n rises. The host
+  // port opens on the fourth host clock edge after host_rst_n rises, and not
+  // before the third after rst_n rises.
+  bit          bank_falling;
+  int          bank_fall_edges;
   bit          bank_in_reset;
+  bit          host_bank_down;
+  bit          host_bank_cut;
   int unsigned bank_open_edge;
   bit          bank_was_open;
   bit          host_in_reset;
@@ -189,12 +195,12 @@ module scratchpad_tb;
     return mask;
   endfunction
 
-  function automatic void write_memory(int word, logic [63:0] data, logic [7:0] bytes);
+  function automatic void write_memory(int word, logic [63:0] data, logic [7:0] bytes, int unsigned macro_edge);
     logic [63:0] mask;
     mask = byte_mask(bytes);
     memory_data[word]  = (memory_data[word] & ~mask) | (data & mask);
     memory_known[word] = memory_known[word] | bytes;
-    log_edge[log_next]  = edge_count;
+    log_edge[log_next]  = macro_edge;
     log_word[log_next]  = word;
     log_bytes[log_next] = bytes;
     log_next = (log_next + 1) % LOG;
@@ -213,6 +219,25 @@ module scratchpad_tb;
     end
     conflicts   = '0;
     port_enable = '1;
+  endfunction
+
+  // Writes whose macro cycle had not come are cancelled, and every request,
+  // access and response is dropped.
+  function automatic void enter_bank_reset();
+    int word;
+    for (int i = 0; i < LOG; i++) begin
+      if (log_edge[i] > edge_count) begin
+        word = log_word[i];
+        memory_known[word] = memory_known[word] & ~log_bytes[i];
+        log_edge[i] = 0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      reset_losses = reset_losses + expect_size[p] + int'(head_valid[p]);
+    reset_banks_model();
+    if (host_side_state == HOST_WAITING)
+      host_side_state = HOST_NONE;
+    bank_in_reset = 1'b1;
   endfunction
 
   // the next port after the last one granted, among those that want the bank
@@ -311,7 +336,7 @@ module scratchpad_tb;
             host_issue[bank] = 1'b1;
             word = int'(host_addr[10:1]);
             if (host_write) begin
-              write_memory(word, {host_wdata, host_wdata}, host_addr[0] ? 8'hf0 : 8'h0f);
+              write_memory(word, {host_wdata, host_wdata}, host_addr[0] ? 8'hf0 : 8'h0f, edge_count + 2);
               next_hold[bank]   = 1'b1;
               host_expect_data  = 32'd0;
               host_expect_known = 32'd0;
@@ -379,7 +404,7 @@ module scratchpad_tb;
           expect_visible[p][slot] = edge_count + 2;
           expect_taken[p][slot]   = head_taken[p];
           if (head_write[p]) begin
-            write_memory(word, head_wdata[p], head_be[p]);
+            write_memory(word, head_wdata[p], head_be[p], edge_count + (head_be[p] == 8'hff ? 1 : 2));
             expect_data[p][slot]  = '0;
             expect_known[p][slot] = '0;
             if (head_be[p] != 8'hff) begin
@@ -455,13 +480,30 @@ module scratchpad_tb;
     end
     bank_was_open = bank_open;
 
+    // the bank side enters reset on the second edge after rst_n falls
+    if (bank_falling) begin
+      bank_fall_edges = bank_fall_edges + 1;
+      if (bank_fall_edges == 2) begin
+        enter_bank_reset();
+        bank_falling = 1'b0;
+      end
+    end
+
     // host port, on host clock edges
     if (host_edge) begin
       if (!host_in_reset && host_release_edges < 100)
         host_release_edges = host_release_edges + 1;
-      if (!bank_in_reset && host_bank_edges < 100)
+      if (!host_bank_down && host_bank_edges < 100)
         host_bank_edges = host_bank_edges + 1;
-      host_open = !host_in_reset && host_release_edges >= 4 && !bank_in_reset && host_bank_edges >= 3;
+      host_open = !host_in_reset && host_release_edges >= 4 && !host_bank_down && host_bank_edges >= 3;
+
+      // the bank side may start a waiting access up to the edge after the
+      // host side lowers request
+      if (host_bank_cut) begin
+        if (host_side_state == HOST_WAITING)
+          host_last_start = edge_count + 1;
+        host_bank_cut = 1'b0;
+      end
       if (!host_open && host_req_ready)
         fail("host port ready while in reset");
       if (host_in_reset && host_resp_valid)
@@ -631,35 +673,21 @@ module scratchpad_tb;
   endtask
 
   task automatic bank_reset(int host_cycles);
-    int unsigned assert_edge;
-    int          word;
-    #(($urandom % 1000) * 0.001 * period);
+    // The fall lands clear of every rising clk edge, because an edge within
+    // a setup time of it may or may not count.
+    #((50 + $urandom % 900) * 0.001 * period);
     if (verbose)
       $display("bank reset at %0t (edge %0d), %0d responses so far", $realtime, edge_count, responses);
     bank_resets = bank_resets + 1;
-    rst_n         = 1'b0;
-    bank_in_reset = 1'b1;
-    assert_edge   = edge_count;
+    rst_n           = 1'b0;
+    bank_falling    = 1'b1;
+    bank_fall_edges = 0;
 
-    // Writes whose macro cycle had not come may be lost. A full write is
-    // done on the edge after its grant, a partial one on the second.
-    for (int i = 0; i < LOG; i++) begin
-      if (log_edge[i] + 1 >= assert_edge && log_edge[i] != 0) begin
-        word = log_word[i];
-        memory_known[word] = memory_known[word] & ~log_bytes[i];
-      end
-    end
-    for (int p = 0; p < PORTS; p++)
-      reset_losses = reset_losses + expect_size[p] + int'(head_valid[p]);
-    reset_banks_model();
-    if (host_side_state == HOST_WAITING)
-      host_side_state = HOST_NONE;
+    // the host side sees the bank side's reset at once
+    host_bank_down = 1'b1;
+    host_bank_cut  = 1'b1;
     if (host_expect)
       host_may_error = 1'b1;
-    if (host_expect && host_write && !host_addr[11]) begin
-      word = int'(host_addr[10:1]);
-      memory_known[word] = memory_known[word] & ~(host_addr[0] ? 8'hf0 : 8'h0f);
-    end
 
     // every port offers a request until the first cycle after the reset
     offer_all         = 1'b1;
@@ -671,6 +699,7 @@ module scratchpad_tb;
     rst_n           = 1'b1;
     bank_open_edge  = edge_count + 3;
     bank_in_reset   = 1'b0;
+    host_bank_down  = 1'b0;
     host_bank_edges = 0;
     wait_open();
     offer_all  = 1'b0;
@@ -780,6 +809,9 @@ module scratchpad_tb;
     host_side_state = HOST_NONE;
     host_expect     = 1'b0;
     bank_in_reset   = 1'b1;
+    bank_falling    = 1'b0;
+    host_bank_down  = 1'b1;
+    host_bank_cut   = 1'b0;
     host_in_reset   = 1'b1;
     host_release_edges = 0;
     host_bank_edges    = 0;
@@ -802,6 +834,7 @@ module scratchpad_tb;
     rst_n = 1'b1;
     bank_open_edge = edge_count + 3;
     bank_in_reset  = 1'b0;
+    host_bank_down = 1'b0;
     host_rst_n     = 1'b1;
     host_in_reset  = 1'b0;
     wait_open();
