@@ -396,10 +396,12 @@ bank's access register in ``func`` and a requester's ``req_ready`` in ``test``.
 Resets
 ------
 
-The bank side's reset is sampled by a two-flop synchronizer on ``clk``, so it is both asserted and
-released on a ``clk`` edge, and the registers in front of the macros never change between edges.
-The host side's reset is asserted asynchronously and released through a two-flop synchronizer. A
-reset must be held low for at least two ``host_clk`` cycles.
+``rst_n`` is sampled by two-flop synchronizers, one on ``clk`` for the bank side and one on
+``host_clk`` for the host side's view of it, so the bank side's reset is both asserted and
+released on clock edges. The registers in front of the macros therefore never change between
+edges, and the host side sees the bank side's reset only on its own edges. The host side's reset is
+asserted asynchronously and released through a two-flop synchronizer. A reset must be held low for
+at least two ``host_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +425,7 @@ reset must be held low for at least two ``host_clk`` cycles.
    * - ``u_host_bank_rst_sync``
      - ``host_clk``
      - ``rst_n``
-     - at once
+     - on edge 2
      - none; it tells the host side that the bank side is in reset
 
 Every synchronizer is released on edge 2. Each edge count below starts at the first rising edge of
@@ -438,10 +440,15 @@ except for the writes that had not reached their macro cycle. A write whose macr
 2 or earlier takes effect, and a later one does not, so a write takes effect whole or not at all.
 For example, a partial write that reads its word on edge 2 is not written. After ``rst_n`` rises, a
 request offered in the first cycle that a port can take one is taken on ``clk`` edge 3.
-``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the arbiters to port 0 first. The host
-port is closed as well, from the fall of ``rst_n`` to ``host_clk`` edge 2 after it rises, and takes
-its first access on edge 3. A host access in progress ends with ``host_resp_error``, unless its
-response was already made. A window write in progress may or may not have taken effect.
+``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the arbiters to port 0 first.
+
+The host side sees the bank side's reset on ``host_clk`` edge 2 after ``rst_n`` falls. The host
+port can still take an access on edges 1 and 2, takes none from edge 3 on, and takes its first
+access again on ``host_clk`` edge 3 after ``rst_n`` rises. A host access that has no response by
+edge 2 after the fall gets exactly one response, with ``host_resp_error``, on edge 3. A response
+made on edge 2 or earlier is the access's normal response. A window write cut short follows the
+rule for writes above. After its reset the bank side starts no access until it has seen
+``request`` low, so an access cut short is never started again.
 
 Host side reset alone (``host_rst_n``). ``host_req_ready`` and ``host_resp_valid`` are low from the
 fall of ``host_rst_n``, and the host port takes its first access on ``host_clk`` edge 4, one edge

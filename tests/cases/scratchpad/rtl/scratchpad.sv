@@ -49,9 +49,9 @@ module scratchpad #(
     .host_quiet (host_quiet)
   );
 
-  // Resets. The bank side and the host side each follow their own reset;
-  // the host side also sees the bank side's reset, so that it closes the host
-  // port and ends an access cut short by it.
+  // Resets. The bank side and the host side each follow their own reset.
+  // The host side also samples the bank side's reset, so that it closes the
+  // host port and ends an access cut short by it.
   logic bank_rst_n;
   logic host_side_rst_n;
   logic host_bank_up;
@@ -72,7 +72,9 @@ module scratchpad #(
     .rst_n  (host_side_rst_n)
   );
 
-  spm_reset_sync u_host_bank_rst_sync (
+  spm_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_host_bank_rst_sync (
     .clk    (host_clk),
     .arst_n (rst_n),
     .rst_n  (host_bank_up)

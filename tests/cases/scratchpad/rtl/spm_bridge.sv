@@ -68,17 +68,21 @@ module spm_bridge #(
 
   assign conflicts_sum = {1'b0, conflicts} + 33'(lost_count);
 
+  // A reset leaves the bank side in DONE, so that it starts nothing until it
+  // has seen request low. The host side lowers a request cut short by the
+  // reset only once it has seen the reset, which can be after the bank side
+  // comes out of it. request_q has no reset for the same reason.
+  always_ff @(posedge clk)
+    request_q <= request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      request_q   <= 1'b0;
+      state       <= DONE;
       idle        <= 1'b1;
       done        <= 1'b0;
       port_enable <= '1;
       conflicts   <= '0;
     end else begin
-      request_q <= request;
-
       if (start && register_access && request_write && register_index == 2'd2)
         conflicts <= '0;
       else

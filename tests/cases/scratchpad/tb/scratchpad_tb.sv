@@ -136,20 +136,21 @@ module scratchpad_tb;
   // host response expected at the host port
   bit          host_expect;
   bit          host_expect_error;
-  bit          host_may_error;
+  bit          host_must_error;
   bit          host_started;
   logic [31:0] host_expect_data;
   logic [31:0] host_expect_known;
 
   // Reset windows. The bank side enters reset on the second clk edge after
   // rst_n falls and opens on the third clk edge after rst_n rises. The host
-  // port opens on the fourth host clock edge after host_rst_n rises, and not
-  // before the third after rst_n rises.
+  // port closes on the second host clock edge after rst_n falls, and opens on
+  // the fourth host clock edge after host_rst_n rises, and not before the
+  // third after rst_n rises.
   bit          bank_falling;
   int          bank_fall_edges;
   bit          bank_in_reset;
   bit          host_bank_down;
-  bit          host_bank_cut;
+  int          host_fall_edges;
   int unsigned bank_open_edge;
   bit          bank_was_open;
   bit          host_in_reset;
@@ -164,6 +165,7 @@ module scratchpad_tb;
   int reads_checked;
   int host_accesses;
   int host_errors;
+  int host_cuts;
   int port_conflicts;
   int first_accepts;
   int host_meets;
@@ -497,13 +499,17 @@ module scratchpad_tb;
         host_bank_edges = host_bank_edges + 1;
       host_open = !host_in_reset && host_release_edges >= 4 && !host_bank_down && host_bank_edges >= 3;
 
-      // the bank side may start a waiting access up to the edge after the
-      // host side lowers request
-      if (host_bank_cut) begin
-        if (host_side_state == HOST_WAITING)
-          host_last_start = edge_count + 1;
-        host_bank_cut = 1'b0;
+      // The host side sees a bank side reset on its second edge after rst_n
+      // falls. An access with no response by then gets exactly one, with
+      // host_resp_error, on the third edge, and the bank side never starts it
+      // again.
+      if (host_fall_edges >= 0)
+        host_fall_edges = host_fall_edges + 1;
+      if (host_fall_edges == 3 && host_expect && !host_resp_valid) begin
+        host_must_error = 1'b1;
+        host_side_state = HOST_NONE;
       end
+
       if (!host_open && host_req_ready)
         fail("host port ready while in reset");
       if (host_in_reset && host_resp_valid)
@@ -521,8 +527,12 @@ module scratchpad_tb;
           fail("host response with no access");
         end else if (host_resp_error) begin
           host_errors = host_errors + 1;
-          if (!host_expect_error && !host_may_error)
+          if (!host_expect_error && !host_must_error)
             fail($sformatf("host access to %h ended with an error", host_addr));
+          if (host_must_error)
+            host_cuts = host_cuts + 1;
+        end else if (host_must_error) begin
+          fail($sformatf("host access to %h cut short by a bank side reset ended without an error", host_addr));
         end else if (host_expect_error) begin
           fail($sformatf("host access to %h ended without its error", host_addr));
         end else if (!host_started) begin
@@ -532,8 +542,17 @@ module scratchpad_tb;
         end else if (!host_addr[11] && edge_count - host_accept_edge < host_latency) begin
           host_latency = edge_count - host_accept_edge;
         end
-        host_expect = 1'b0;
+        host_expect     = 1'b0;
+        host_must_error = 1'b0;
       end
+      if (host_fall_edges == 4) begin
+        if (host_must_error)
+          fail($sformatf("host access to %h cut short by a bank side reset got no response", host_addr));
+        host_must_error = 1'b0;
+        host_fall_edges = -1;
+      end
+      if (host_fall_edges == 2)
+        host_bank_down = 1'b1;
 
       if (host_req_valid && host_req_ready) begin
         if (host_expect || host_side_state == HOST_WAITING)
@@ -546,7 +565,7 @@ module scratchpad_tb;
         host_accept_edge  = edge_count;
         host_last_start   = 32'hffffffff;
         host_expect       = 1'b1;
-        host_may_error    = 1'b0;
+        host_must_error   = 1'b0;
         host_started      = 1'b0;
         host_expect_error = host_req_addr[11] && host_req_addr[10:0] > 11'd2;
         host_side_state   = host_expect_error ? HOST_NONE : HOST_WAITING;
@@ -682,12 +701,7 @@ module scratchpad_tb;
     rst_n           = 1'b0;
     bank_falling    = 1'b1;
     bank_fall_edges = 0;
-
-    // the host side sees the bank side's reset at once
-    host_bank_down = 1'b1;
-    host_bank_cut  = 1'b1;
-    if (host_expect)
-      host_may_error = 1'b1;
+    host_fall_edges = 0;
 
     // every port offers a request until the first cycle after the reset
     offer_all         = 1'b1;
@@ -811,7 +825,8 @@ module scratchpad_tb;
     bank_in_reset   = 1'b1;
     bank_falling    = 1'b0;
     host_bank_down  = 1'b1;
-    host_bank_cut   = 1'b0;
+    host_fall_edges = -1;
+    host_must_error = 1'b0;
     host_in_reset   = 1'b1;
     host_release_edges = 0;
     host_bank_edges    = 0;
@@ -861,8 +876,8 @@ module scratchpad_tb;
 
     $display("bank resets %0d, host resets %0d, shortest request to response %0d clk cycles, shortest window access %0d clk cycles",
              bank_resets, host_resets, request_latency, host_latency);
-    $display("responses %0d, reads of known data %0d, host accesses %0d (%0d errors), requests dropped by bank resets %0d",
-             responses, reads_checked, host_accesses, host_errors, reset_losses);
+    $display("responses %0d, reads of known data %0d, host accesses %0d (%0d errors, %0d cut short by bank resets), requests dropped by bank resets %0d",
+             responses, reads_checked, host_accesses, host_errors, host_cuts, reset_losses);
     $display("lost arbitrations %0d, same-address meetings %0d, host meetings %0d, partial writes %0d, write-back waits %0d",
              port_conflicts, address_meets, host_meets, partial_writes, write_back_waits);
     $display("port-cycles with every response slot owed %0d, offers to disabled ports %0d, first-cycle accesses %0d, errors %0d",
