@@ -40,4 +40,4 @@ sdc = ["tests/cases/scratchpad/flow/test.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
-reason = "each domain's reset port is asserted asynchronously and released through a two-flop synchronizer"
+reason = "rst_n is sampled by a two-flop synchronizer on clk and another on host_clk, so the bank side's reset is asserted and released on clock edges, and host_rst_n is asserted asynchronously and released through a two-flop synchronizer"
