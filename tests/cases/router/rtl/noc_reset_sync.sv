@@ -1,7 +1,10 @@
-// Reset synchronizer, asserted asynchronously and released on the second edge
+// Reset synchronizer. arst_n clears both stages at once, while sample_rst_n
+// is taken by the first stage, so it is asserted on the second edge. Either
+// is released on the second edge.
 module noc_reset_sync (
   input  logic clk,
   input  logic arst_n,
+  input  logic sample_rst_n,
   output logic rst_n
 );
 
@@ -13,7 +16,7 @@ module noc_reset_sync (
       rst_sync_ff1 <= 1'b0;
       rst_sync_ff2 <= 1'b0;
     end else begin
-      rst_sync_ff1 <= 1'b1;
+      rst_sync_ff1 <= sample_rst_n;
       rst_sync_ff2 <= rst_sync_ff1;
     end
   end

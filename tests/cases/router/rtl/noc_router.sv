@@ -100,27 +100,33 @@ module noc_router #(
   );
 
   // Resets. Either port reset clears both halves of every crossing FIFO,
-  // so the NI chains are released only when both resets are high.
+  // so the NI chains are released only when both resets are high. The
+  // network side samples core_rst_n rather than being cleared by it, so that
+  // the router's registers, which only the network reset clears, see the
+  // NI's network-side state change only on network clock edges.
   logic router_rst_n;
   logic net_ni_rst_n;
   logic core_ni_rst_n;
 
   noc_reset_sync u_router_rst_sync (
-    .clk    (net_domain_clk),
-    .arst_n (net_rst_n),
-    .rst_n  (router_rst_n)
+    .clk          (net_domain_clk),
+    .arst_n       (net_rst_n),
+    .sample_rst_n (1'b1),
+    .rst_n        (router_rst_n)
   );
 
   noc_reset_sync u_net_ni_rst_sync (
-    .clk    (net_domain_clk),
-    .arst_n (net_rst_n & core_rst_n),
-    .rst_n  (net_ni_rst_n)
+    .clk          (net_domain_clk),
+    .arst_n       (net_rst_n),
+    .sample_rst_n (core_rst_n),
+    .rst_n        (net_ni_rst_n)
   );
 
   noc_reset_sync u_core_ni_rst_sync (
-    .clk    (core_clk),
-    .arst_n (core_rst_n & net_rst_n),
-    .rst_n  (core_ni_rst_n)
+    .clk          (core_clk),
+    .arst_n       (core_rst_n & net_rst_n),
+    .sample_rst_n (1'b1),
+    .rst_n        (core_ni_rst_n)
   );
 
   // router
