@@ -50,6 +50,7 @@ module noc_router_tb;
   logic net_side_clk;
   logic clocks_on = 1'b0;
   realtime last_core_edge;
+  realtime last_net_edge;
 
   // DUT ports
   logic              net_rst_n  = 1'b0;
@@ -622,9 +623,11 @@ module noc_router_tb;
       net_probe_state = 0;
   endtask
 
-  always @(posedge net_side_clk)
+  always @(posedge net_side_clk) begin
+    last_net_edge = $realtime;
     if (started)
       network_edge();
+  end
 
   // core side: injection and ejection
   int  inject_packet;
@@ -720,8 +723,14 @@ module noc_router_tb;
     wait (net_probe_state == 0 && core_probe_state == 0);
   endtask
 
+  // The network side samples core_rst_n, so the fall is kept clear of the
+  // network clock's rising edge, and the network edges after it are exact.
   task automatic core_reset(input int cycles);
+    realtime network_period;
     #($urandom % 1000 * 0.001 * core_period);
+    network_period = bringup ? core_period : net_period;
+    if ($realtime - last_net_edge < 0.1 || last_net_edge + network_period - $realtime < 0.1)
+      #0.2;
     $display("core reset at %0t, %0d packets so far", $realtime, packet_count);
     core_rst_n       = 1'b0;
     core_probe_state = 1;
