@@ -267,28 +267,37 @@ nearly one flit a cycle spread over the VCs but only two flits in nine cycles on
 Resets
 ------
 
-Each port reset is asserted asynchronously and released through a two-flop synchronizer in the
-domain that it resets. A reset must be held low for at least two cycles of the slower clock.
+Each port reset is asserted asynchronously into its own domain and released through a two-flop
+synchronizer. The one exception is the NI's network side, whose synchronizer samples ``core_rst_n``
+on the network clock, so a core reset is asserted there on the second network edge after its fall.
+We do this because the router's registers, which only the network reset clears, read the NI's
+network-side state, and they must see it change only on a clock edge. A reset must be held low for
+at least two cycles of the slower clock, and ``core_rst_n`` also for at least three cycles of the
+network clock, so that the NI's network side is in reset before its core side is released.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 22 28
+   :widths: 24 16 20 16 24
 
    * - Synchronizer
      - Clock
-     - Cleared by
+     - Cleared at once by
+     - Sampled reset
      - Resets
    * - ``u_router_rst_sync``
      - network clock
      - ``net_rst_n``
+     - none
      - router, local link state of the NI
    * - ``u_net_ni_rst_sync``
      - network clock
-     - either reset
+     - ``net_rst_n``
+     - ``core_rst_n``
      - NI network side, local output credits
    * - ``u_core_ni_rst_sync``
      - ``core_clk``
      - either reset
+     - none
      - NI core side
 
 Either reset clears both halves of each crossing FIFO. If each half were cleared by its own domain
@@ -305,7 +314,8 @@ edge 1 (an edge within a setup time of the release may or may not count), and th
 take its first flit on edge 3. Likewise the link ports ignore ``in_valid`` and ``out_credit`` and
 hold ``out_valid`` and ``in_credit`` low from the fall of ``net_rst_n`` to edge 2 of the network
 clock after its rise, and take their first flit on edge 3. During a core reset the router's local
-output is closed as well, and flits for the core wait in the router.
+output is closed as well, from the second network edge after the fall, and flits for the core wait
+in the router.
 
 Network reset alone. Every flit inside the block is lost, including the flits that the core had
 injected and the packets waiting in the reorder buffer. The credit counters on both sides of every
@@ -314,15 +324,32 @@ link partner of the mesh at the same time. On the core side a packet being eject
 and the core sees the next head without a tail before it. If the core was part way through injecting
 a packet, the flits it offers after the reset, up to its next head, are taken and dropped.
 
-Core reset alone. Traffic between the link ports goes on unchanged. Every flit in the NI is lost.
-For a packet from the core whose head had already reached the router, the NI sends a cut tail on the
-packet's VC when its credit allows, so that the output VC that the head holds is released. The
-destination then receives the head, the flits that had passed the NI before the reset, and the cut
-tail. For a packet to the core whose head had reached the ejection FIFO, the flits that arrive after
-the reset are dropped, so that packet is lost whole. A packet whose head reaches the NI after the
-reset is delivered whole. No credit is lost or counted twice: the local output's credits are reset
-together with the ejection FIFO that they count, and the NI's credits for the router's local input
-are kept together with the router buffers that they count.
+Core reset alone. Traffic between the link ports goes on unchanged. The NI's core side is cleared
+when ``core_rst_n`` falls, and its network side on network edge 2, where edge 1 is the first rising
+edge of the network clock after the fall (an edge within a setup time of the fall may or may not
+count). Up to edge 2 the network side runs on:
+
+- It sends flits from the injection FIFO on edges 1 and 2 as credits allow, at most two flits, all
+  of them written before the fall.
+- The router's local output stays open. The flits that it sends up to edge 2 go into the ejection
+  FIFO's network half, which edge 2 clears, so they are lost.
+
+Every other flit in the NI is lost. For a packet from the core whose head has reached the router by
+edge 2, the NI then sends a cut tail on the packet's VC when its credit allows, so that the output
+VC that the head holds is released. The destination then receives the head, the flits that passed
+the NI by edge 2, and the cut tail. For a packet to the core whose head the router sent by edge 2,
+any flit that follows after the release has no head before it and is dropped, so that packet is
+lost whole. A packet whose head the router sends after the release is delivered whole. No credit is
+lost or counted twice: the local output's credits are reset on edge 2 together with the ejection
+FIFO that they count, and the NI's credits for the router's local input are kept together with the
+router buffers that they count.
+
+Note that the injection FIFO's core half is cleared at the fall while its network half is still
+read up to edge 2. The clear changes the write pointer between clock edges, and FIFO words as well
+if it meets a ``core_clk`` edge on which a flit is written. If the pointer's synchronizer catches the
+clear one network edge before ``u_net_ni_rst_sync`` catches the fall, or a word is changed that the
+network side has yet to send, a wrong flit may be sent before the network side enters reset. The
+testbench does not model either case.
 
 Where requests meet
 -------------------
