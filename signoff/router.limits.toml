@@ -32,4 +32,6 @@ sdc = ["tests/cases/router/flow/bringup.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["net_rst_n", "core_rst_n"]
-reason = "each domain's reset port is asserted asynchronously and released through a two-flop synchronizer"
+reason = """net_rst_n clears all three reset synchronizer chains at once and core_rst_n the core-side chain, \
+and each chain is released through two flops; the NI's network-side chain samples core_rst_n in its first \
+stage, so there the core reset is asserted and released on network clock edges"""
