@@ -345,11 +345,11 @@ FIFO that they count, and the NI's credits for the router's local input are kept
 router buffers that they count.
 
 Note that the injection FIFO's core half is cleared at the fall while its network half is still
-read up to edge 2. The clear changes the write pointer between clock edges, and FIFO words as well
-if it meets a ``core_clk`` edge on which a flit is written. If the pointer's synchronizer catches the
-clear one network edge before ``u_net_ni_rst_sync`` catches the fall, or a word is changed that the
-network side has yet to send, a wrong flit may be sent before the network side enters reset. The
-testbench does not model either case.
+read up to edge 2. Its write pointer therefore reaches the network half through three stages, so
+that the pointer's jump to 0 arrives no earlier than the network side's reset. The clear also moves
+the FIFO's write enable and address between clock edges. If the fall meets a ``core_clk`` edge on
+which a flit is written, a word that the network side has yet to send can change, and a wrong flit
+may then be sent before the network side enters reset. The testbench does not model this case.
 
 Where requests meet
 -------------------

@@ -1,12 +1,13 @@
-// Dual-clock FIFO with Gray-coded pointers and two-flop synchronizers.
-// The storage is written in the write domain and read through the read
-// pointer in the read domain. The write side also sees the synchronized read
+// Dual-clock FIFO with Gray-coded pointers and two-flop synchronizers, or
+// three on the write pointer (READ_STAGES). The storage is written in the
+// write domain and read through the read pointer in the read domain. The write side also sees the synchronized read
 // pointer and can look up its own entries, which the ejection path uses to
 // return one credit per freed entry.
 module noc_async_fifo #(
   parameter W     = 98,
   parameter DEPTH = 8,
-  parameter AW    = 3
+  parameter AW    = 3,
+  parameter READ_STAGES = 2
 ) (
   input  logic          wr_clk,
   input  logic          wr_rst_n,
@@ -75,10 +76,13 @@ module noc_async_fifo #(
   logic [AW:0] rd_gray;
   logic [AW:0] wr_gray_sync_ff1;
   logic [AW:0] wr_gray_sync_ff2;
+  logic [AW:0] wr_gray_sync_ff3;
+  logic [AW:0] wr_gray_seen;
   logic [AW:0] rd_binary_next;
 
+  assign wr_gray_seen   = READ_STAGES == 3 ? wr_gray_sync_ff3 : wr_gray_sync_ff2;
   assign rd_binary_next = rd_binary + 1'b1;
-  assign rd_empty = (rd_gray == wr_gray_sync_ff2);
+  assign rd_empty = (rd_gray == wr_gray_seen);
   assign rd_data  = storage[rd_binary[AW-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -87,9 +91,11 @@ module noc_async_fifo #(
       rd_gray          <= '0;
       wr_gray_sync_ff1 <= '0;
       wr_gray_sync_ff2 <= '0;
+      wr_gray_sync_ff3 <= '0;
     end else begin
       wr_gray_sync_ff1 <= wr_gray;
       wr_gray_sync_ff2 <= wr_gray_sync_ff1;
+      wr_gray_sync_ff3 <= wr_gray_sync_ff2;
       if (rd_en && !rd_empty) begin
         rd_binary <= rd_binary_next;
         rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);

@@ -104,10 +104,14 @@ module noc_ni #(
   logic [INJECT_FIFO_W:0]    inject_unused_pointer;
   logic [VC_W+FLIT_W-1:0]    inject_unused_peek;
 
+  // A core reset clears the write half at once and the read half on the
+  // second network edge, so the write pointer takes three stages to reach
+  // the read half, and its jump to 0 never arrives before that reset.
   noc_async_fifo #(
-    .W     (VC_W + FLIT_W),
-    .DEPTH (INJECT_FIFO),
-    .AW    (INJECT_FIFO_W)
+    .W           (VC_W + FLIT_W),
+    .DEPTH       (INJECT_FIFO),
+    .AW          (INJECT_FIFO_W),
+    .READ_STAGES (3)
   ) u_inject_fifo (
     .wr_clk          (core_clk),
     .wr_rst_n        (core_rst_n),
