@@ -18,7 +18,8 @@ gds = "$final.gds"
 [power]
 workload = "+test=traffic +seed=1 +core_ns=1.3"
 
-# The asynchronous FIFOs between the clocks: Gray pointers through two-flop synchronizers (the
+# The asynchronous FIFOs between the clocks: Gray pointers through two-flop synchronizers (three for
+# the injection FIFO's write pointer) (the
 # top bit of each binary pointer equals the Gray one, so synthesis keeps one register), and
 # FIFO words read under the synchronized write pointer
 [[crossing]]
@@ -26,7 +27,7 @@ scheme = "synchroniser"
 from = ["u_ni.u_eject_fifo.rd_binary[2]", "u_ni.u_eject_fifo.rd_gray", "u_ni.u_eject_fifo.wr_binary[2]",
         "u_ni.u_eject_fifo.wr_gray", "u_ni.u_inject_fifo.rd_binary[2]", "u_ni.u_inject_fifo.rd_gray",
         "u_ni.u_inject_fifo.wr_binary[2]", "u_ni.u_inject_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer, or three flops for the injection FIFO's write pointer"
 
 [[crossing]]
 scheme = "qualified"
