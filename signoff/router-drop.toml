@@ -18,11 +18,10 @@ gds = "$final.gds"
 [power]
 workload = "+test=traffic +seed=1 +core_ns=1.3"
 
-# The asynchronous FIFOs between the clocks: Gray pointers through two-flop synchronizers (three for
-# the injection FIFO's write pointer) (the
-# top bit of each binary pointer equals the Gray one, so synthesis keeps one register, and the
-# drop's netlist keeps the other one than the first router's in all four pointers), and
-# FIFO words read under the synchronized write pointer
+# The asynchronous FIFOs between the clocks: Gray pointers through two-flop synchronizers, three
+# for the injection FIFO's write pointer (the top bit of each binary pointer equals the Gray one,
+# so synthesis keeps one register, and the drop's netlist may keep the other one than the first
+# router's), and FIFO words read under the synchronized write pointer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ni.u_eject_fifo.rd_binary[3]", "u_ni.u_eject_fifo.rd_gray", "u_ni.u_eject_fifo.wr_binary[3]",
