@@ -53,6 +53,8 @@ The test command is `make test`, which CI runs through `.ci/run` with `make -k -
 | `drc-compare-selftest` | | the whole-die DRC comparison on written tables |
 | `check-frozen` | | the frozen sources, constraints, flow settings and limits of the router, the dropped router and the scratchpad are unchanged |
 | `scratchpad-bench` | | the scratchpad's testbench, four Verilator smoke runs (traffic and resets, divider on and bypassed), about a minute |
+| `router-bench` | | the router testbenches in Verilator for the full, dropped and reduced router: a traffic run, a resets run and the four rate runs each, about a minute |
+| `reset-check` | | the reset-assertion check on the RTL of all four blocks: no register, memory or macro input that an asynchronously asserted reset moves between clock edges without clearing it, but the waived ones (each block's `reset-waivers.tsv`, with reasons), about 12 s |
 | `router-reduced-start` | | the reduced router through the stock flow |
 | `router-reduced-start-signoff` | `router-reduced-start` | its sign-off in a fresh process |
 | `router-reduced-start-figures` | `router-reduced-start-signoff` | the rebuilt start's sign-off figures equal the committed ones, since its committed noise belongs to that layout alone |
