@@ -139,3 +139,8 @@ This is the one list of what is unmet, failing, skipped or weak.
 40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
 41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
 42. With the second release's Vt pass the full router misses bar 1: its Vt and final steps, run again from the stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. Refusal by estimate took 13,389 of the 18,312 swaps waiting for the one-at-a-time pass (item 29), and the time guard ended the pass after 1,766 of the other 4,923 (item 39). No whole pass was made, so this is one attempt, not three; which of the two causes weighs more was not measured.
+43. The router's sustained ejection rate is 0.842 flits a cycle in the full block (32 in 38 cycles) and 0.364 in the reduced one, where the earlier specification promised nearly one flit a cycle (`runs/rtl-mends.md`). The queue fault that held both ejection and injection to two flits in three cycles is mended, and packets already waiting now leave at L flits in L + 1 cycles, but writes that meet a read on their bank wait a cycle: in the full block the four VCs' write offsets advance together, so 6 of every 32 writes wait. The reduced block's single bank now reads back to back, so its sustained rate fell from 0.400 to 0.364. The router specification states both figures as built. The bench checks them with a margin of about 2 and 4 flits over 9,000 cycles, so a small change in timing could trip them.
+44. One reset hazard in the router is not excluded, and `make reset-check` waives it with that reason: a core reset clears the injection FIFO's core half at once and its network half on the second network edge, and if the fall meets a `core_clk` edge with a write, the FIFO's write enable and address move within the setup window, so a word that the network side has yet to send can change and be sent before the network side enters reset (router specification, Resets). The write pointer's jump to 0 is kept behind the reset by a third synchronizer stage, but that margin, like the agreement of two samplers of one reset within an edge, rests on reading: neither bench models metastability.
+45. The scratchpad's bank side enters reset on the second `clk` edge after `rst_n` falls, not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges (`runs/rtl-mends.md`). The host side's reset is still asserted asynchronously.
+46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
+47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
