@@ -46,8 +46,9 @@ ports (with narrower buses), the same clock mux, the same synchronizers and the 
 We read the cell counts from ``synth_stat.txt`` of the ORFS synthesis step (``make synth``, asap7,
 ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``SYNTH_HIERARCHICAL = 0``, with the fakeram7_256x32
 LEF and Liberty added) on the RTL of commit da31089. At that point the full block has 5,980
-flip-flops without reset and 672 with an asynchronous reset. The flow adds buffers, hold cells and taps, which should bring the
-full block to about 45,000 cells. The reduced block is larger than the 2,000 cells planned for it,
+flip-flops without reset and 672 with an asynchronous reset. The flow adds buffers and hold cells, and the full block's
+layout holds 38,017 placed cells without taps and fill, short of the 45,000 that the requirements
+ask for. The reduced block is larger than the 2,000 cells planned for it,
 because its 5-port router, NI, two crossings and SRAM control already hold about 950 flip-flops at a
 16-bit flit.
 

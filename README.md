@@ -73,25 +73,18 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Release 1.0 is made at commit 1f5ce3b. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. The figures here come from the runs recorded in `runs/`: the release run, the full-size starts and their noise (`runs/router-start.md`, `runs/router-noise.md`), the tool's full-size runs and probes (`runs/recover-full.md`), the whole sign-off runs (`runs/signoff-whole.md`) and clean-clone CI runs (`runs/recover-reduced.md`).
+Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their figures and reroute noise are committed, but the tool has run on none of them except the reduced router in CI. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
-| Block | Start | Tool result at commit 1f5ce3b, judged by sign-off in a fresh process |
-|---|---|---|
-| Reduced router (6,268 placed cells, two SRAMs, 65.0%) | 7.7% setup slack at 1.3 ns, 8,197.7 nW of cell leakage (`runs/router-reduced.md`), reroute noise measured (`runs/router-noise.md`) and reproduced exactly in the release run | three reroute rounds: 44.39% less leakage (8,197.7 to 4,558.7 nW), every bar met, tool pass 1,881 s. Clean-clone CI at commit 3319d3b, one round: 44.39%; at commit d4f7ddd, with the second release's Vt pass: 37.67% |
-| Full-size router (37,075 placed cells, twelve SRAMs, 64.3%) | 7.7% setup slack at 1.3 ns in func and 8.2% in bringup, 68,319.8 nW of cell leakage, 76% of it LVT (`runs/router-start.md`), reroute noise measured (`runs/router-noise.md`); the release run rebuilt both from committed files to the last printed digit | 27.84% less leakage (68,319.8 to 49,301.1 nW), 53 buffers and hold cells removed, 3 downsized and 12,533 Vt swaps (410 of them on clocked cells), every reroute round kept, all four bars met, tool pass 6,711 s |
+| Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
+|---|---|---|---|---|
+| Full router, twelve SRAMs | 38,017, 65.2% | 110.5 ps (8.5%) in func, 113.6 ps in bringup | 72,129.3 nW | slew pins, bringup's core_clk port skew |
+| Router after a netlist drop | 38,190, 65.4% | 118.1 ps (9.1%) in func, 120.6 ps in bringup | 73,607.6 nW | slew pins, bringup's core_clk port skew |
+| Scratchpad, eight SRAMs | 29,467, 64.0% | 92.0 ps (7.1%) in func, 96.0 ps in test | 37,989.5 nW | slew pins, test mode's clk port skew |
+| Reduced router, two SRAMs | 6,357, 65.6% | 96.1 ps (7.4%) in func, 90.1 ps in bringup | 8,314.2 nW | none (timing and layout checks) |
 
-Met: the start inside the requirements' slack window, rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there (56 moves in every full-size release attempt); ECO routes that change only the nets their batch destroyed; the whole tool pass inside the two-hour aim (112 minutes); register swaps kept in a signed-off full-size result (410, 1,822.2 nW by the tool's figures); all four bars on both blocks by sign-off at the release commit; the whole sign-off of the full router's start and result; clean-clone CI passing (1,434 s at commit 3319d3b). Open: the items below.
+Release 1.0 was made at commit 1f5ce3b on the earlier layouts. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% (68,319.8 to 49,301.1 nW, tool pass 6,711 s) and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. With the second release's code, on the earlier layouts: the scratchpad met every bar at 37.53% (39,435.5 to 24,633.4 nW, commit 805f157, `runs/scratchpad-recover.md`); the full router's Vt and final steps, rerun from a stalled pass, gave 14.40% with bar 1 missed (`runs/recover-full.md`); the dropped router has no result (`runs/router-drop-recover.md`); the reduced router gave 37.67% in a clean-clone CI run at commit 89af26c (`runs/recover-reduced.md`).
 
-The second release is under way and has not been made: `make release` with its four blocks has not completed, and the tool has no result with the second release's code on the full router or the dropped router. A first run of all four blocks in one clean checkout (`runs/release.md`, second release) rebuilt every start equal to its committed sign-off figures and reroute noise, and judged two blocks. What stands, each figure with the run that made it:
-
-| Block | Start | Tool result with the second release's code, judged by sign-off in a fresh process |
-|---|---|---|
-| Scratchpad (29,360 placed cells, eight SRAMs, 63.9%) | 7.0% setup slack at 1.3 ns in func and 7.7% in test (`clk_div2` at 2.6 ns in func), 39,435.5 nW of cell leakage, 95.6% of it LVT, frozen, signed off whole and its reroute noise measured (`runs/scratchpad-start.md`); rebuilt equal in the release checkout | default settings, commit 805f157 (tool as at 8d9a117): 37.53% less leakage (39,435.5 to 24,633.4 nW), every bar met, 16,312 Vt swaps, phase 1 keeping nothing, tool pass 7,359 s of which 376 s waiting for a step slot (`runs/scratchpad-recover.md`) |
-| Router after a netlist drop (38,093 placed cells, least-recently-granted switch arbitration) | 8.8% setup slack in func and 8.9% in bringup, 71,162.3 nW of cell leakage, frozen, signed off and its own reroute noise measured twice with equal figures (`runs/router-drop-start.md`); rebuilt equal in the release checkout; the first start's change list is refused on it by its fingerprint | none: its pass was stopped before its first route for lack of time (`runs/router-drop-recover.md`) |
-| Full-size router | as in release 1.0, rebuilt equal in the release checkout | no whole pass: it kept both of its reroute rounds (48 and 7 moves) and then stalled in its Vt phase on a fault since fixed. Its Vt and final steps run again with the fix from its work folder gave 14.40% by sign-off, bar 1 missed and the other three met, with 13,389 of 18,312 waiting swaps refused by estimate and the pass ended by its time guard (`runs/recover-full.md`) |
-| Reduced router | as in release 1.0, rebuilt equal | three rounds: 37.67%, every bar met (`runs/release.md`); clean-clone CI at commit 89af26c, one round: 37.67% (`runs/recover-reduced.md`) |
-
-Met for the second release: the scratchpad's specification, RTL and bench (passing, and seen to fail on a planted fault), both new starts inside the slack window in every mode and frozen before any tool run, and the tool's default run on the scratchpad meeting all four bars; modes with fewer clocks, port budgets after the whole SDC, generated clocks in the clock network and pick model, a reference pin that the SDC names (the scratchpad's `host_clk`), the synchronizer rule between related clocks, no register drive change in phase 1 and stale keep patterns refused, with tests written apart from the code (`divclk.test`, `refpin.test`, `vt_budget.test`, `bad_keep.test`); the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the full router, the dropped router and the scratchpad; the Vt pass budgeted in trials, which gave the same change list in four reduced router runs at 2 and 4 threads (`runs/vt-reproducible.md`); each step's peak memory in `summary.txt`, and the DRC check in parts, with the full router's start step at 7,207 MB (36.3 GB before) and its route steps at 13.1 GB, under the flow's 14.9 GB (`runs/recover-full.md`); the whole-die DRC comparison of the release 1.0 start and result and the cause of the 378 router markers (`runs/drc-whole.md`); the release's check that a rebuilt start equals its committed figures and noise, which passed on all four starts. Open: the items below, from item 29 on for the second release.
+Met: starts inside the requirements' slack window in every mode, for the earlier and the new layouts; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Open: the tool on the new layouts of the full router, the dropped router and the scratchpad, `make release` at the new layouts, and the items below.
 
 ## Known issues
 
@@ -144,3 +137,5 @@ This is the one list of what is unmet, failing, skipped or weak.
 45. The scratchpad's bank side enters reset on the second `clk` edge after `rst_n` falls, not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges (`runs/rtl-mends.md`). The host side's reset is still asserted asynchronously.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
+48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
+49. The new layouts have no tool result but the reduced router's in CI: the full router, the dropped router and the scratchpad were laid out again late in the session, and their tool passes and `make release` were not run.
