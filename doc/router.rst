@@ -484,7 +484,7 @@ none of the earlier packets again.
 
    * - Run
      - Clocks
-   * - ``+test=traffic +seed=1 +core_ns=1.0``
+   * - ``+test=traffic +seed=1 +core_ns=1.3``
      - ``func``, equal periods
    * - ``+test=traffic +seed=2 +core_ns=1.37``
      - ``func``, slower core
@@ -498,8 +498,19 @@ none of the earlier packets again.
      - ``bringup``
    * - ``+test=resets +seed=7 +core_ns=0.83``
      - ``func``
+   * - ``+test=inject_rate +seed=9 +core_ns=1.3``
+     - ``func``, equal periods
+   * - ``+test=inject_rate +seed=10 +bringup=1 +core_ns=1.3``
+     - ``bringup``
+   * - ``+test=inject_rate +seed=11 +core_ns=5.2``
+     - ``func``, network clock four times faster
+   * - ``+test=eject_rate +seed=12 +core_ns=1.3``
+     - ``func``, equal periods
 
-The network clock period comes from ``+period_ns``. All seven runs pass on both configurations in
+The ``inject_rate`` and ``eject_rate`` runs hold the rates of the table in Network interface, for
+the block that they run on. In the ``resets`` runs a core reset falls clear of a network edge, so
+that the bench knows on which edge the network side enters reset. The network clock period comes
+from ``+period_ns``. The seven traffic and resets runs pass on both configurations in
 ``signoff run --only design,bench`` with Verilator 5.046, and so did 124 further runs with seeds 100
 to 130 (both tests, both configurations, core periods from 0.55 to 1.8 ns, every third seed in
 ``bringup``). Copies of the RTL with one planted fault each were seen to fail: a single-stage reset
@@ -508,8 +519,9 @@ cleared by their own domain's reset only, no cut tail, and no dropping of headle
 reorder buffer. A local output left open during the NI's reset failed only one of six runs.
 
 The bench does not model metastability, so a synchronizer always takes exactly two edges. It does
-not check the fairness of arbitration, the throughput figures above, or the four-state behaviour of
-the RTL. Line and branch coverage, mutants and gate-level runs have not been measured yet.
+not check the fairness of arbitration, the rates at other clock ratios, or the four-state behaviour
+of the RTL. Reset assertion between clock edges, which a zero-delay bench cannot show, is checked on
+the RTL's structure by ``make reset-check``. Line and branch coverage, mutants and gate-level runs have not been measured yet.
 
 Netlist drop
 ------------

@@ -350,7 +350,7 @@ registers and, through the host access's priority, the arbiters and ``req_ready`
 only on the ``clk`` edges on which ``host_clk`` does not rise (``host_quiet``), so those paths have
 a whole ``clk`` period of hold margin in ``func``. ``result`` is read only once ``done`` has been
 seen. The host side samples ``done`` and ``idle`` with one register each, and the bank side
-samples ``request`` with one, because a reset of the other side changes them asynchronously.
+samples ``request`` with one, because ``host_rst_n`` changes ``request`` between ``clk`` edges.
 
 Clock periods
 -------------
@@ -515,8 +515,11 @@ In the ``resets`` runs, rounds of 500 to 2,500 cycles of traffic each end with o
 ``rst_n`` or ``host_rst_n``, held for 2 to 9 ``host_clk`` cycles, and every fourth round first
 drains the block. While a reset holds a port closed, every port offers a request and the host
 offers an access. The bench checks that none is taken, and that each is taken in the first cycle
-after the reset ends. After a bank side reset the model forgets every write of the last two cycles,
-drops every request and response, and accepts either outcome of a host access in progress.
+after the reset ends. After a bank side reset the model keeps the bank side running up to ``clk``
+edge 2 after the fall, forgets the writes whose macro cycle comes later, drops every request and
+response, and requires exactly one response, with ``host_resp_error``, for a host access that had
+none by ``host_clk`` edge 2. The bench measures the shortest window access but not the register and
+unmapped access latencies or when ``host_req_ready`` returns.
 
 The banks are simulated with ``rtl/fakeram7_128x64_model.sv``, a model written from the macro's
 Liberty view, since the kit gives the macro no model. Its ``rd_out`` is unknown after a write or an
