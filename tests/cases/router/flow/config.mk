@@ -1,4 +1,4 @@
-# noc_router, full configuration: twelve SRAMs, about 45,000 cells
+# noc_router, full configuration: twelve SRAMs
 export ROUTER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROUTER_FLOW)/flow.mk
 
