@@ -73,7 +73,7 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their figures and reroute noise are committed, but the tool has run on none of them except the reduced router in CI. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
+Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures are committed, with the reroute noise of the new reduced router start (item 49 for the others), but the tool has run on none of them except the reduced router in CI. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
 | Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|
