@@ -29,7 +29,8 @@ scratchpad  fail port_skew/test/SS/clk: 0.10258 ns (at most 0.065) ... 84 of 315
 The dropped router's hold miss at an input port in bringup, which its earlier start had, is gone.
 The reduced router's reroute noise was measured and committed (endpoints up to 2.61 ps, WNS up to
 0.12 ps, against 1.20 ps and 0.00 ps on the earlier start). The full-size starts' reroute noise was
-started last, at 5, 4 and 3 threads beside CI. The dropped router's and the scratchpad's runs were
-stopped in their first detailed route pass, so that the full router's could finish before the end of
-the session, and their committed noise tables are still those of the earlier layouts. No tool pass
-ran on any full-size start, and no placement picture of the new layouts was made.
+started last, at 5, 4 and 3 threads beside a CI run. The dropped router's and the scratchpad's runs
+were stopped in their first detailed route pass, and the full router's in its second, for lack of
+time, so the committed noise tables of the three full-size blocks are still those of the earlier
+layouts. No tool pass ran on any full-size start, and no placement picture of the new layouts was
+made.
