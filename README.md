@@ -73,7 +73,7 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures are committed, with the reroute noise of the new reduced router start (item 49 for the others), but the tool has run on none of them except the reduced router in CI. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
+Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures are committed, with the reroute noise of the new reduced router start (item 49 for the others), and the tool has run on the reduced router alone: a clean-clone CI run at commit 92d0f03 (`runs/recover-reduced.md`) cut its cell leakage by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the tool taking 1,578 s and the whole run 3,844 s beside the full-size noise runs. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
 | Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|

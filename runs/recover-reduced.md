@@ -185,3 +185,18 @@ bar 4 area       PASS  standard-cell area 869.61 -> 869.61 um2 (+0.00%)
 ```
 
 The release checkout's run of the same chain with three rounds (commit 36d61c5, the same tool) also gave 37.67% (8,197.7 to 5,109.7 nW), every bar met, in a tool pass of 1,896 s.
+
+## Clean-clone CI at commit 92d0f03, the new layout of the mended RTL
+
+The first CI run on the reduced start laid out from the mended RTL (`runs/starts-mended.md`) passed
+in 3,844 s, with three full-size reroute noise runs beside it for most of that time. Its rebuilt
+start equalled the committed figures (`start_figures: 75 sign-off figures equal the committed
+ones`), the new steps `reset-check` (13 s) and `router-bench` (79 s) passed, and the unit tests
+gave 301 passed and the two listed misses. The tool, with one reroute round, took 1,578 s:
+
+```
+bar 1 leakage    PASS  standard-cell leakage 8314.1714 -> 4600.9419 nW, 44.66% below the start (at least 15%)
+bar 2 timing     PASS  8 views and analyses, 11740 endpoints met at the start and none of them fails now
+bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 884.55 -> 884.34 um2 (-0.02%)
+```
