@@ -162,9 +162,26 @@ The flow's last hold repair (`post_grt.tcl`, 5 ps of margin) runs on global-rout
 | bringup/fast | max | 6.24 | 0.00 | 0.00 |
 | bringup/fast | min | 3.57 | 0.00 | 0.00 |
 
-The worst setup slacks improved a little (func from 114.24 to 114.89 ps, bringup from 115.90 to 116.32 ps). Func's hold WNS at the fast corner fell from 11.76 to 11.46 ps and bringup's at the slow corner from 19.87 to 19.85 ps, the only WNS losses. The one negative endpoint kept its slack, so every TNS shift is zero. The figures differ from the first start's (`tests/cases/router/noise.tsv`, up to 12.24 ps at an endpoint and no WNS loss), as expected of another layout. They are committed as `tests/cases/router-drop/noise.tsv`, before any tool run on this start.
+The worst setup slacks improved a little (func from 114.24 to 114.89 ps, bringup from 115.90 to 116.32 ps). Func's hold WNS at the fast corner fell from 11.76 to 11.46 ps and bringup's at the slow corner from 19.87 to 19.85 ps, the only WNS losses. The one negative endpoint kept its slack, so every TNS shift is zero. The figures differ from the first start's (`tests/cases/router/noise.tsv`, up to 12.24 ps at an endpoint and no WNS loss), as expected of another layout. They were committed as `tests/cases/router-drop/noise.tsv`, before any tool run on this start, until the new layout's replaced them (below).
 
 The step ran a second time at commit 93da98a, after the crossing list's change had made its stamp stale (25 min 43 s of detailed routing, with the same violation count after each of its eight passes). Every figure of `noise.tsv` came out the same to the last printed digit, and so did sign-off's figures of the rerouted layout (setup WNS 114.89 ps, the same slew counts and the same hold miss).
+
+## Reroute noise of the layout of commit 0c7d499
+
+The dropped router was laid out again from the mended RTL of commit 0c7d499 (`runs/starts-mended.md`). `make router-drop-noise NUM_CORES=5` measured that start's noise on 2026-12-24 with the same scripts, beside the full router's and the scratchpad's noise runs (6 and 4 threads). The step took 4,777 s. The detailed route took 60 min 35 s and went from 7,719 violations after its first pass to none after the fifth (1,072, 728, 44, 0), peaking at 13.6 GB. It never stopped with DRT-1231, and the instance count did not change. Sign-off's routing check passed on the rerouted layout, and its electrical and clocks checks failed as on the start (124, 111 and 120 slew pins at SS, TT and FF against the start's 123 at SS, and bringup's core_clk port skew of 75.7 ps).
+
+| View | Analysis | Endpoint shift (ps) | WNS shift (ps) | TNS shift (ps) |
+|---|---|---|---|---|
+| func/slow | max | 14.64 | 0.00 | 0.00 |
+| func/slow | min | 3.28 | 0.25 | 0.00 |
+| func/fast | max | 18.34 | 0.10 | 0.00 |
+| func/fast | min | 1.68 | 0.00 | 0.00 |
+| bringup/slow | max | 14.68 | 0.00 | 0.00 |
+| bringup/slow | min | 3.28 | 0.00 | 0.00 |
+| bringup/fast | max | 18.37 | 0.13 | 0.00 |
+| bringup/fast | min | 1.68 | 0.00 | 0.00 |
+
+Neither layout has negative slack, so every TNS shift is zero. The worst slacks barely moved (func setup at the slow corner from 118.10 to 118.47 ps, func hold at the slow corner from 44.19 to 43.94 ps, bringup hold at the fast corner from 5.30 to 5.34 ps), but single endpoints moved by up to 14.7 ps at the slow corner and 18.4 ps at the fast one, three to five times the earlier layout's shifts. Which endpoints moved that far was not examined. The figures are committed as `tests/cases/router-drop/noise.tsv`, before any tool run on this start.
 
 ## Failed or unchecked
 
