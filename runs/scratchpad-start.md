@@ -140,7 +140,24 @@ The slew misses appear after detailed routing, as on the router, where the flow'
 | test/fast | max | 15.00 | 0.00 | 0.00 |
 | test/fast | min | 2.72 | 0.00 | 0.00 |
 
-func/slow setup went from 90.66 to 81.49 ps, still 6.3% of the period, and test/slow from 100.53 to 101.84 ps. The only TNS shift is at func/fast hold, where the start already missed by 1.08 ps in all and the reroute by 1.91 ps. The figures are committed as `tests/cases/scratchpad/noise.tsv`, before any tool run on this start. Unlike the router's, the scratchpad's setup WNS moves by 9 ps on a reroute with no edit, so the tolerance that the bars allow it is wider.
+func/slow setup went from 90.66 to 81.49 ps, still 6.3% of the period, and test/slow from 100.53 to 101.84 ps. The only TNS shift is at func/fast hold, where the start already missed by 1.08 ps in all and the reroute by 1.91 ps. The figures were committed as `tests/cases/scratchpad/noise.tsv`, before any tool run on this start, until the new layout's replaced them (below). Unlike the router's, the scratchpad's setup WNS moves by 9 ps on a reroute with no edit, so the tolerance that the bars allow it is wider.
+
+## Reroute noise of the layout of commit 0c7d499
+
+The scratchpad was laid out again from the mended RTL of commit 0c7d499 (`runs/starts-mended.md`). `make scratchpad-noise NUM_CORES=4` measured that start's noise on 2026-12-24 with the same scripts, beside the full router's and the dropped router's noise runs (6 and 5 threads). The step took 7,218 s. The detailed route took 100 min 23 s and went from 12,210 violations after its first pass to none after the sixth (3,939, 3,336, 105, 4, 0), peaking at 10.9 GB. It never stopped with DRT-1231, and the instance count did not change. Sign-off's routing check passed on the rerouted layout, and its electrical and clocks checks failed as on the start: 196, 94 and 116 slew pins at SS, TT and FF (the start's 243, 139 and 178), and test mode's clk port skew of 103.9, 82.2 and 68.9 ps (the start's 102.6, 81.0 and 67.8 ps).
+
+| View | Analysis | Endpoint shift (ps) | WNS shift (ps) | TNS shift (ps) |
+|---|---|---|---|---|
+| func/slow | max | 15.64 | 2.58 | 0.00 |
+| func/slow | min | 3.48 | 0.27 | 0.00 |
+| func/fast | max | 19.19 | 0.00 | 0.00 |
+| func/fast | min | 2.44 | 0.45 | 0.00 |
+| test/slow | max | 16.12 | 3.26 | 0.00 |
+| test/slow | min | 3.24 | 0.04 | 0.00 |
+| test/fast | max | 19.53 | 4.48 | 0.00 |
+| test/fast | min | 2.92 | 0.45 | 0.00 |
+
+Neither layout has negative slack, so every TNS shift is zero. func/slow setup went from 92.02 to 89.44 ps and test/slow from 96.00 to 92.74 ps, both still inside the window of 5 to 10% of the period, and the fast-corner hold WNS of both modes from 1.88 to 1.42 ps. The setup WNS shifts are smaller than the earlier layout's 9.17 ps, and the endpoint shifts a little larger (up to 19.5 ps against 15.0 ps). The figures are committed as `tests/cases/scratchpad/noise.tsv`, before any tool run on this start.
 
 ## Whole sign-off
 
