@@ -73,7 +73,7 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures are committed, with the reroute noise of the new reduced router start (item 49 for the others), and the tool has run on the reduced router alone: a clean-clone CI run at commit 92d0f03 (`runs/recover-reduced.md`) cut its cell leakage by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the tool taking 1,578 s and the whole run 3,844 s beside the full-size noise runs. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
+Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures and reroute noise are committed (the full-size starts' noise in `runs/starts-mended.md`, measured at commit 0c7d499 and committed at 9cee2d1 and after), and the tool has run on the reduced router alone: a clean-clone CI run at commit 92d0f03 (`runs/recover-reduced.md`) cut its cell leakage by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the tool taking 1,578 s and the whole run 3,844 s beside the full-size noise runs. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
 | Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|
@@ -138,4 +138,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
 48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
-49. The new layouts have no tool result but the reduced router's in CI: the full router, the dropped router and the scratchpad were laid out again late in the session, and their tool passes and `make release` were not run. The reroute noise of the new full router, dropped router and scratchpad starts was not measured (their runs were stopped for time, `runs/starts-mended.md`), so `tests/cases/router/noise.tsv`, `tests/cases/router-drop/noise.tsv` and `tests/cases/scratchpad/noise.tsv` still hold the earlier layouts' noise, and their `-start-check` targets fail until it is measured again.
+49. The new layouts of the full router, the dropped router and the scratchpad have no tool result, and `make release` has not run at them. Their reroute noise is measured and committed (`runs/starts-mended.md`), and their `-start-check` targets pass against the build folder of those runs. The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.

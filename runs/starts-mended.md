@@ -29,8 +29,31 @@ scratchpad  fail port_skew/test/SS/clk: 0.10258 ns (at most 0.065) ... 84 of 315
 The dropped router's hold miss at an input port in bringup, which its earlier start had, is gone.
 The reduced router's reroute noise was measured and committed (endpoints up to 2.61 ps, WNS up to
 0.12 ps, against 1.20 ps and 0.00 ps on the earlier start). The full-size starts' reroute noise was
-started last, at 5, 4 and 3 threads beside a CI run. The dropped router's and the scratchpad's runs
-were stopped in their first detailed route pass, and the full router's in its second, for lack of
-time, so the committed noise tables of the three full-size blocks are still those of the earlier
-layouts. No tool pass ran on any full-size start, and no placement picture of the new layouts was
-made.
+first started at 5, 4 and 3 threads beside a CI run, and those runs were stopped in their first or
+second detailed route pass for lack of time.
+
+## Reroute noise of the full-size starts
+
+On 2026-12-24 `make router-noise`, `router-drop-noise` and `scratchpad-noise` ran again on the same
+start databases, side by side at 6, 5 and 4 threads in the checkout of commit 0c7d499, the memory
+peaking at 36 GB. Each reroute went to no violation without DRT-1231 and kept the instance count,
+and sign-off's routing check passed on each rerouted layout. Its other checks failed on each as on
+its start (slew pins and port skew).
+
+| Block | Step | Detailed route | Largest endpoint shift, setup / hold | Largest WNS shift | Record |
+|---|---|---|---|---|---|
+| Full router | 3,976 s | 50 min 49 s, 7 passes | 5.37 / 2.00 ps | 3.63 ps (func/fast setup) | `runs/router-noise.md` |
+| Dropped router | 4,777 s | 60 min 35 s, 5 passes | 18.37 / 3.28 ps | 0.25 ps (func/slow hold) | `runs/router-drop-start.md` |
+| Scratchpad | 7,218 s | 100 min 23 s, 6 passes | 19.53 / 3.48 ps | 4.48 ps (test/fast setup) | `runs/scratchpad-start.md` |
+
+Every TNS shift is zero, since no reroute made a negative slack. The tables replace the earlier
+layouts' in `tests/cases/router/noise.tsv`, `tests/cases/router-drop/noise.tsv` and
+`tests/cases/scratchpad/noise.tsv`, and were committed before any tool run on these starts. With
+them, `make router-start-check`, `router-drop-start-check` and `scratchpad-start-check`, run in a
+clean checkout of the commit that holds them against the same build folder, found 75, 75 and 74
+sign-off figures and 8 noise rows each equal to the committed ones.
+
+The picture shows the full router's new start with each standard cell coloured by flavour (LVT
+red, RVT green, SLVT blue) and the SRAMs grey, drawn by `scripts/flow/vt_picture.py` from its DEF.
+
+![Full router start, layout of commit 0c7d499](starts-mended-placement.png)
