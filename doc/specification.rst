@@ -567,8 +567,8 @@ the figures. The figures in this example are made up:
 
 A missing view or analysis row is bad input.
 
-The router block's figures, copied from its committed noise file (``tests/cases/router/noise.tsv``),
-are these:
+The router block's figures, copied from its committed noise file (``tests/cases/router/noise.tsv``,
+measured on the layout built from commit 0c7d499), are these:
 
 .. list-table::
    :header-rows: 1
@@ -581,47 +581,47 @@ are these:
      - TNS shift (ps)
    * - ``func/slow``
      - max
-     - 4.98
-     - 0.06
+     - 5.32
+     - 0.00
      - 0.00
    * - ``func/slow``
      - min
-     - 2.06
-     - 0.05
+     - 2.00
+     - 0.00
      - 0.00
    * - ``func/fast``
      - max
-     - 4.91
-     - 0.09
+     - 4.67
+     - 3.63
      - 0.00
    * - ``func/fast``
      - min
-     - 1.32
+     - 1.98
+     - 0.00
+     - 0.00
+   * - ``bringup/slow``
+     - max
+     - 5.37
+     - 0.00
+     - 0.00
+   * - ``bringup/slow``
+     - min
+     - 2.00
      - 0.02
      - 0.00
-   * - ``bringup/slow``
-     - max
-     - 4.98
-     - 0.00
-     - 0.00
-   * - ``bringup/slow``
-     - min
-     - 2.11
-     - 0.00
-     - 0.00
    * - ``bringup/fast``
      - max
-     - 4.75
-     - 0.00
+     - 4.51
+     - 3.47
      - 0.00
    * - ``bringup/fast``
      - min
-     - 1.45
-     - 0.00
+     - 1.98
+     - 0.01
      - 0.00
 
-With an endpoint noise of 4.98 ps and the estimate error of 14.0 ps, the setup floor of the full
-router's func/slow view lies 18.98 ps above its start WNS of 55.57 ps, at 74.55 ps.
+With an endpoint noise of 5.32 ps and the estimate error of 14.0 ps, the setup floor of the full
+router's func/slow view lies 19.32 ps above its start WNS of 110.53 ps, at 129.85 ps.
 
 Batch loop
 ----------
