@@ -125,7 +125,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 33. The second release's run has not been made. Its first run (`runs/release.md`, second release) rebuilt the four starts equal to their committed figures and noise and judged the scratchpad and the reduced router, but three full-size passes side by side at 5 threads with two step slots were slower than planned, the full router's pass stalled in its Vt phase on a fault since fixed (item 28), and the dropped router's pass was stopped before its first route. So the full router and the dropped router have no result with the second release's code, their leakage cut and run time under it are not measured, two full router runs from one start database have not been compared, and `make release` has not written its summary.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
-36. The full-size blocks' reroute noise is wide at single endpoints. On the new layouts a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. Why the dropped router's endpoints move three times as far as the full router's, on a layout of the same floorplan, was not examined.
+36. The full-size blocks' reroute noise is wide at single endpoints. On the new layouts a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. The largest shifts fall on the fan-out of one start point each, far from any limit: on the dropped router the endpoints behind input port `e_in_vc[0]` (up to 18.34 ps at func's fast corner, 310 to 811 ps of start slack), on the scratchpad the bank registers behind host address register `u_host.request_addr[1]` (up to 19.53 ps, 166 to 730 ps of start slack), on the full router those behind `n_in_vc[1]` and `n_in_valid` (up to 5.37 ps). A noise table holds one figure per view, so every endpoint of a view is allowed the shift of that view's most exposed net.
 37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view, and on the scratchpad's rebuilt start the tool's start table equals sign-off's at all 43,568 endpoints to 0.001 ps (`runs/scratchpad-recover.md`). Every `-recover` target run with `-keep_work` now prints that comparison (`scripts/flow/start_table_compare.tcl`); it reports and does not fail the target.
 38. After a run with `-phases 3` alone, `candidates.tsv` has no row for instances that no phase looked at (`host_out_0` and `host_mid` of the clock-port case), where the specification gives every instance with signal pins a row. Whether a default run leaves any instance out was not checked.
 39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.

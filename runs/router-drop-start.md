@@ -181,7 +181,7 @@ The dropped router was laid out again from the mended RTL of commit 0c7d499 (`ru
 | bringup/fast | max | 18.37 | 0.13 | 0.00 |
 | bringup/fast | min | 1.68 | 0.00 | 0.00 |
 
-Neither layout has negative slack, so every TNS shift is zero. The worst slacks barely moved (func setup at the slow corner from 118.10 to 118.47 ps, func hold at the slow corner from 44.19 to 43.94 ps, bringup hold at the fast corner from 5.30 to 5.34 ps), but single endpoints moved by up to 14.7 ps at the slow corner and 18.4 ps at the fast one, three to five times the earlier layout's shifts. Which endpoints moved that far was not examined. The figures are committed as `tests/cases/router-drop/noise.tsv`, before any tool run on this start.
+Neither layout has negative slack, so every TNS shift is zero. The worst slacks barely moved (func setup at the slow corner from 118.10 to 118.47 ps, func hold at the slow corner from 44.19 to 43.94 ps, bringup hold at the fast corner from 5.30 to 5.34 ps), but single endpoints moved by up to 14.7 ps at the slow corner and 18.4 ps at the fast one, three to five times the earlier layout's shifts. The endpoints that moved most are all behind input port `e_in_vc[0]`, whose net was routed again another way: the worst, `u_switch.input_port[1].u_input.buffer[2][1]$_DFFE_PP_/D`, lost 18.34 ps at func's fast corner from 622.6 ps of slack, and at the slow corner the largest loss, 14.65 ps, fell on `write_pointer[2]` of the same input from 654.6 ps (from the two sign-off runs' `sta.tsv` files). The figures are committed as `tests/cases/router-drop/noise.tsv`, before any tool run on this start.
 
 ## Failed or unchecked
 
