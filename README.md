@@ -73,7 +73,7 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures and reroute noise are committed (the full-size starts' noise in `runs/starts-mended.md`, measured at commit 0c7d499 and committed at 9cee2d1 and after), and the tool has run on the reduced router alone: a clean-clone CI run at commit 92d0f03 (`runs/recover-reduced.md`) cut its cell leakage by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the tool taking 1,578 s and the whole run 3,844 s beside the full-size noise runs. Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
+Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures and reroute noise are committed (the full-size starts' noise in `runs/starts-mended.md`, measured at commit 0c7d499 and committed at 9cee2d1 and after), and the tool has run on three of them, each result judged by sign-off in a fresh process with the four bars. The reduced router, in a clean-clone CI run at commit 41d346c (`runs/recover-reduced.md`), fell by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the whole run taking 3,165 s beside two full-size tool passes. The dropped router (tool at commit 7deef11, `runs/router-drop-recover.md`) fell by 22.87% (73,607.6 to 56,774.5 nW) and met all four bars, the pass taking 8,198 s. The full router (tool at commit 9cee2d1, `runs/recover-full.md`) fell by 9.71% (72,129.3 to 65,126.6 nW) and missed bar 1, meeting the other three, the pass taking 9,403 s (item 42). The two full-size passes ran side by side at 8 and 6 threads, and in both the wall-clock guard ended the Vt phase before its first one-at-a-time trial. The scratchpad's new layout has no tool result (item 49). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
 | Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|
@@ -84,7 +84,7 @@ Every test block was laid out again from the RTL of commit 0c7d499, which mends 
 
 Release 1.0 was made at commit 1f5ce3b on the earlier layouts. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% (68,319.8 to 49,301.1 nW, tool pass 6,711 s) and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. With the second release's code, on the earlier layouts: the scratchpad met every bar at 37.53% (39,435.5 to 24,633.4 nW, commit 805f157, `runs/scratchpad-recover.md`); the full router's Vt and final steps, rerun from a stalled pass, gave 14.40% with bar 1 missed (`runs/recover-full.md`); the dropped router has no result (`runs/router-drop-recover.md`); the reduced router gave 37.67% in a clean-clone CI run at commit 89af26c (`runs/recover-reduced.md`).
 
-Met: starts inside the requirements' slack window in every mode, for the earlier and the new layouts; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Open: the tool on the new layouts of the full router, the dropped router and the scratchpad, `make release` at the new layouts, and the items below.
+Met: starts inside the requirements' slack window in every mode, for the earlier and the new layouts; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Met on the new layouts: all four bars on the dropped router and the reduced router. Open: bar 1 on the full router's new layout (item 42), the tool on the scratchpad's new layout, `make release` at the new layouts, and the items below.
 
 ## Known issues
 
@@ -131,11 +131,11 @@ This is the one list of what is unmet, failing, skipped or weak.
 39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.
 40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
 41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
-42. With the second release's Vt pass the full router misses bar 1: its Vt and final steps, run again from the stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. Refusal by estimate took 13,389 of the 18,312 swaps waiting for the one-at-a-time pass (item 29), and the time guard ended the pass after 1,766 of the other 4,923 (item 39). No whole pass was made, so this is one attempt, not three; which of the two causes weighs more was not measured.
+42. With the second release's code the full router misses bar 1 in both attempts. On the earlier layout its Vt and final steps, run again from a stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. On the new layout a whole pass (tool at commit 9cee2d1) cut 9.71% with bars 2 to 4 met: phase 1's only batch failed on three views' WNS by at most 0.01 ps and one new DRC marker after a 59-minute route, the Vt batches kept 7,481 swaps, refusal by estimate took 13,799 of the 20,122 swaps waiting for the one-at-a-time pass (item 29), and the wall-clock guard left the other 6,323 untried (item 39). The dropped router, with the same code, the same floorplan and beside it on the machine, met bar 1 at 22.87%. These are two attempts, not three; which cause weighs most was not measured.
 43. The router's sustained ejection rate is 0.842 flits a cycle in the full block (32 in 38 cycles) and 0.364 in the reduced one, where the earlier specification promised nearly one flit a cycle (`runs/rtl-mends.md`). The queue fault that held both ejection and injection to two flits in three cycles is mended, and packets already waiting now leave at L flits in L + 1 cycles, but writes that meet a read on their bank wait a cycle: in the full block the four VCs' write offsets advance together, so 6 of every 32 writes wait. The reduced block's single bank now reads back to back, so its sustained rate fell from 0.400 to 0.364. The router specification states both figures as built. The bench checks them with a margin of about 2 and 4 flits over 9,000 cycles, so a small change in timing could trip them.
 44. One reset hazard in the router is not excluded, and `make reset-check` waives it with that reason: a core reset clears the injection FIFO's core half at once and its network half on the second network edge, and if the fall meets a `core_clk` edge with a write, the FIFO's write enable and address move within the setup window, so a word that the network side has yet to send can change and be sent before the network side enters reset (router specification, Resets). The write pointer's jump to 0 is kept behind the reset by a third synchronizer stage, but that margin, like the agreement of two samplers of one reset within an edge, rests on reading: neither bench models metastability.
 45. The scratchpad's bank side enters reset on the second `clk` edge after `rst_n` falls, not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges (`runs/rtl-mends.md`). The host side's reset is still asserted asynchronously.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
 48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
-49. The new layouts of the full router, the dropped router and the scratchpad have no tool result, and `make release` has not run at them. Their reroute noise is measured and committed (`runs/starts-mended.md`), and their `-start-check` targets pass against the build folder of those runs. The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.
+49. The scratchpad's new layout has no tool result, and `make release` has not run at the new layouts: the two router passes took the session's remaining hours, and a third pass beside them would have slowed both and risked the machine's memory. The full router's and the dropped router's passes ran in a checkout of a later commit against the build folder of the start runs, after `-start-check` passed there. The full-size starts' reroute noise is measured and committed (`runs/starts-mended.md`). The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.

@@ -1,6 +1,41 @@
 # Tool on the full router start
 
-The runs below are on two starts. The first sections are on the second full start (`runs/router-start.md`, 37,075 cells, 68,319.8 nW of cell leakage by sign-off), whose reroute noise was committed before any tool run on it. The later sections are on the first start, whose database is lost.
+The first section below is on the start built from the mended RTL of commit 0c7d499 (38,017 cells, 72,129.3 nW). The runs after it are on two earlier starts. The next sections are on the second full start (`runs/router-start.md`, 37,075 cells, 68,319.8 nW of cell leakage by sign-off), whose reroute noise was committed before any tool run on it. The later sections are on the first start, whose database is lost.
+
+## New layout (commit 0c7d499), tool at commit 9cee2d1
+
+The tool's first pass on the full router start built from the mended RTL (`runs/starts-mended.md`), run on 2026-12-24 from 18:06 by `make router-recover NUM_CORES=8 ROUTER_ROUNDS=3 RECOVER_FLAGS=-keep_work` in a clean checkout of commit 9cee2d1, which holds that start's noise table, against the build folder of the start runs. The dropped router's pass ran beside it from 18:33 at 6 threads, and a clean-clone CI run from 20:15. The tool's files are the same as at every later commit of this session.
+
+Sign-off judged the result in a fresh process (`--only timing,layout,equiv`):
+
+```
+bar 1 leakage    FAIL  standard-cell leakage 72129.3123 -> 65126.6403 nW, 9.71% below the start (at least 15%)
+bar 2 timing     PASS  8 views and analyses, 65636 endpoints met at the start and none of them fails now; WNS and TNS within the noise
+bar 3 electrical PASS  max-transition 2 -> 2, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
+bar 4 area       PASS  standard-cell area 5564.56 -> 5564.56 um2 (+0.00%)
+3 passed, 1 failed
+```
+
+Sign-off's equivalence check passed, and its electrical and clocks checks failed as on the start (the same slew pin, bringup's core_clk port skew of 84.0 ps). The tool's start table equalled sign-off's at all 65,636 endpoints to 0.001 ps (`start_table_compare.tcl`).
+
+| Step | Seconds | Peak memory |
+|---|---|---|
+| start | 939 | 7,568 MB |
+| round 1 evaluate | 689 | 2,783 MB |
+| round 1 route | 3,537 | 14,295 MB |
+| round 1 extract, judge | 427 | 2,643 MB |
+| round 2 evaluate | 343 | 2,426 MB |
+| vt | 2,667 | 2,932 MB |
+| final | 799 | 7,258 MB |
+| whole pass | 9,403 | 14,295 MB |
+
+What cost the cut:
+
+- Phase 1 kept nothing. Its first batch of 59 moves failed on the WNS of three views by at most 0.01 ps (func/slow hold 38.30 against 38.31 ps, and both slow-corner setup views at their start WNS) and on one new DRC marker (339 against 338), and was backed out. The round's route took 59 minutes, six times the earlier layout's rounds (`runs/release.md`), with two full-size passes and then CI on the machine. No second round was routed, since the time left went to the Vt phase.
+- The Vt phase's batches kept 7,481 swaps. Steering took back 610 and 4,634 swaps of clocked cells in its first repair and 812 in its second, for the port budgets' reference picks (item 12 of the README's known issues).
+- Refusal by estimate took 13,799 of the 20,122 swaps waiting for the one-at-a-time pass, and the wall-clock guard, reached at the pass's start, left the other 6,323 untried (`guard_left 6323`, 0 trials). The trial budget was 7,661.
+
+So this is a second attempt at bar 1 with the second release's code, and the second miss (the first, 14.40%, is below). Both lost the one-at-a-time pass to the guard and most of its queue to refusal by estimate; this one also lost phase 1 to one marker and to rounding-level WNS losses. The full router's pass still runs past the two hours under load, which the trial budget was meant to stop from shaping the result.
 
 ## Release checkout run with the second release's code, commit 805f157
 
