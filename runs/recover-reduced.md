@@ -200,3 +200,5 @@ bar 2 timing     PASS  8 views and analyses, 11740 endpoints met at the start an
 bar 3 electrical PASS  max-transition 0 -> 0, max-capacitance 0 -> 0, router markers 0 -> 0, shorts 0 -> 0, opens 0 -> 0
 bar 4 area       PASS  standard-cell area 884.55 -> 884.34 um2 (-0.02%)
 ```
+
+A second clean-clone CI run, at commit 41d346c (the same tool, RTL and flow; noise tables and records changed), passed in 3,165 s on 2026-12-24 beside the full router's and the dropped router's tool passes. Its rebuilt reduced start again equalled the committed figures, the tool took 1,263 s, and sign-off judged the result at the same 8,314.1714 to 4,600.9419 nW (44.66%) with all four bars met. The unit tests gave 301 passes besides the two listed misses, as before.
