@@ -138,4 +138,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
 48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
-49. The scratchpad's new layout has no tool result, and `make release` has not run at the new layouts: the two router passes took the session's remaining hours, and a third pass beside them would have slowed both and risked the machine's memory. The full router's and the dropped router's passes ran in a checkout of a later commit against the build folder of the start runs, after `-start-check` passed there. The full-size starts' reroute noise is measured and committed (`runs/starts-mended.md`). The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.
+49. The scratchpad's new layout has no tool result, and `make release` has not run at the new layouts: the two router passes took the hours that were left, and a third pass beside them would have slowed both and risked the machine's memory. The full router's and the dropped router's passes ran in a checkout of a later commit against the build folder of the start runs, after `-start-check` passed there. The full-size starts' reroute noise is measured and committed (`runs/starts-mended.md`). The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.
