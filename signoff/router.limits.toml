@@ -32,6 +32,6 @@ sdc = ["tests/cases/router/flow/bringup.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["net_rst_n", "core_rst_n"]
-reason = """net_rst_n clears all three reset synchronizer chains at once and core_rst_n the core-side chain, \
-and each chain is released through two flops; the NI's network-side chain samples core_rst_n in its first \
-stage, so there the core reset is asserted and released on network clock edges"""
+reason = """net_rst_n clears all three reset synchronizer chains at once, and each chain is released through \
+two flops; core_rst_n reaches only the first stage of the NI's two chains, which sample it, so the core reset \
+is asserted and released on core_clk edges on the core side and on network clock edges on the network side"""

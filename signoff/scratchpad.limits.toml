@@ -40,4 +40,4 @@ sdc = ["tests/cases/scratchpad/flow/test.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
-reason = "rst_n is sampled by a two-flop synchronizer on clk and another on host_clk, so the bank side's reset is asserted and released on clock edges, and host_rst_n is asserted asynchronously and released through a two-flop synchronizer"
+reason = "rst_n is sampled by a two-flop synchronizer on clk, so the bank side's reset is asserted and released on clk edges, and the host side reads it as data from a register on clk that changes only where host_clk does not rise; host_rst_n is asserted asynchronously and released through a two-flop synchronizer"

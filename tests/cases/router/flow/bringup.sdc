@@ -52,8 +52,10 @@ set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Resets
-# Both resets are asserted asynchronously and released through synchronizers, so their
-# paths are bounded to one period and have no removal check.
+# net_rst_n clears the reset synchronizers at once, and core_rst_n reaches only the first
+# flip-flops of the NI's two synchronizers, which sample it; each synchronizer releases its
+# reset on its second edge. So their paths are bounded to one period and have no hold or
+# removal check.
 set_max_delay -ignore_clock_latency [expr {min($net_period, $core_period)}] -from [get_ports {net_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {net_rst_n core_rst_n}]
 

@@ -104,9 +104,10 @@ module noc_ni #(
   logic [INJECT_FIFO_W:0]    inject_unused_pointer;
   logic [VC_W+FLIT_W-1:0]    inject_unused_peek;
 
-  // A core reset clears the write half at once and the read half on the
-  // second network edge, so the write pointer takes three stages to reach
-  // the read half, and its jump to 0 never arrives before that reset.
+  // A core reset clears the write half on the second core_clk edge and the
+  // read half on the second network edge, so the write pointer takes three
+  // stages to reach the read half: no word written after the fall is read,
+  // and the pointer's jump to 0 never arrives before the read half's reset.
   noc_async_fifo #(
     .W           (VC_W + FLIT_W),
     .DEPTH       (INJECT_FIFO),

@@ -100,10 +100,12 @@ module noc_router #(
   );
 
   // Resets. Either port reset clears both halves of every crossing FIFO,
-  // so the NI chains are released only when both resets are high. The
-  // network side samples core_rst_n rather than being cleared by it, so that
-  // the router's registers, which only the network reset clears, see the
-  // NI's network-side state change only on network clock edges.
+  // so the NI chains are released only when both resets are high. Both NI
+  // chains sample core_rst_n rather than being cleared by it, so that a core
+  // reset changes the NI's state only on clock edges: the router's
+  // registers, which only the network reset clears, read the network side,
+  // and the network side reads the crossing FIFO words that the core side
+  // writes.
   logic router_rst_n;
   logic net_ni_rst_n;
   logic core_ni_rst_n;
@@ -124,8 +126,8 @@ module noc_router #(
 
   noc_reset_sync u_core_ni_rst_sync (
     .clk          (core_clk),
-    .arst_n       (core_rst_n & net_rst_n),
-    .sample_rst_n (1'b1),
+    .arst_n       (net_rst_n),
+    .sample_rst_n (core_rst_n),
     .rst_n        (core_ni_rst_n)
   );
 

@@ -578,6 +578,9 @@ module noc_router_tb;
   int  net_probe_state;
   int  net_release_edges;
   int  core_probe_state;
+  // core edges since a fall of core_rst_n alone, or -1 while the core side
+  // is cleared at once (network reset) or out of reset
+  int  core_fall_edges = -1;
   int  core_release_edges;
 
   // nothing is judged until the resets have reached every flop
@@ -724,11 +727,18 @@ module noc_router_tb;
 
   task automatic core_edge();
     bit in_reset;
+    bit closed;
     bit taken;
 
     if (core_probe_state == 2)
       core_release_edges = core_release_edges + 1;
+    if (core_probe_state == 1 && core_fall_edges >= 0 && core_fall_edges < 100)
+      core_fall_edges = core_fall_edges + 1;
+    // The flits that the ports pass from the fall on are lost. The core side
+    // samples a core reset and enters it on edge 2 after the fall, so the
+    // ports are closed from edge 3 on; a network reset closes them at once.
     in_reset = core_probe_state == 1 || (core_probe_state == 2 && core_release_edges <= 2);
+    closed   = core_probe_state == 1 ? (core_fall_edges < 0 || core_fall_edges >= 3) : in_reset;
     taken = inj_valid && inj_ready;
     core_edge_count = core_edge_count + 1;
 
@@ -762,14 +772,14 @@ module noc_router_tb;
     end
 
     // ejection
-    if (in_reset && ej_valid)
+    if (closed && ej_valid)
       fail("ej_valid high in reset");
     if (ej_valid && ej_ready && !in_reset)
       check_eject(ej_flit);
     ej_ready <= $urandom % 100 < eject_percent;
 
     // injection
-    if (in_reset && inj_ready)
+    if (closed && inj_ready)
       fail("inj_ready high in reset");
     if (core_probe_state == 2 && core_release_edges == 3) begin
       if (!taken)
@@ -835,17 +845,20 @@ module noc_router_tb;
     wait (net_probe_state == 0 && core_probe_state == 0);
   endtask
 
-  // The network side samples core_rst_n, so the fall is kept clear of the
-  // network clock's rising edge, and the network edges after it are exact.
+  // Both sides of the NI sample core_rst_n, so the fall is kept clear of the
+  // rising edges of both clocks, and the edges after it are exact.
   task automatic core_reset(input int cycles);
     realtime network_period;
     #($urandom % 1000 * 0.001 * core_period);
     network_period = bringup ? core_period : net_period;
-    if ($realtime - last_net_edge < 0.1 || last_net_edge + network_period - $realtime < 0.1)
-      #0.2;
+    for (int tries = 0; tries < 50 &&
+         ($realtime - last_net_edge < 0.1 || last_net_edge + network_period - $realtime < 0.1 ||
+          $realtime - last_core_edge < 0.1 || last_core_edge + core_period - $realtime < 0.1); tries++)
+      #0.07;
     $display("core reset at %0t, %0d packets so far", $realtime, packet_count);
     core_rst_n       = 1'b0;
     core_probe_state = 1;
+    core_fall_edges  = 0;
     core_reset_model();
     inject_next_vc = 0;
     // the core is reset too, and starts again with a new packet
@@ -860,6 +873,7 @@ module noc_router_tb;
     core_rst_n         = 1'b1;
     core_release_edges = 0;
     core_probe_state   = 2;
+    core_fall_edges    = -1;
     wait (core_probe_state == 0);
   endtask
 

@@ -58,8 +58,8 @@ set_output_delay {*}$outside -max [expr {0.30 * $host_period}] $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
 # Resets
-# rst_n reaches only the first flip-flops of two synchronizers, and host_rst_n clears one
-# synchronizer and reaches nothing else, so their paths are bounded to one period and have
-# no hold or removal check.
+# rst_n reaches only the first flip-flop of the bank side's synchronizer, and host_rst_n
+# clears the host side's synchronizer and reaches nothing else, so their paths are bounded
+# to one period and have no hold or removal check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]

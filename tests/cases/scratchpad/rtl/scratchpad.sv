@@ -50,34 +50,34 @@ module scratchpad #(
   );
 
   // Resets. The bank side and the host side each follow their own reset.
-  // The host side also samples the bank side's reset, so that it closes the
-  // host port and ends an access cut short by it.
+  // The host side also reads the bank side's reset, so that it closes the
+  // host port while the bank side is in reset and ends an access cut short
+  // by it.
+  logic bank_sync_rst_n;
   logic bank_rst_n;
   logic host_side_rst_n;
-  logic host_bank_up;
 
   // The bank side's reset is sampled, so that it clears the access registers
-  // on a clk edge and a macro's controls never change between edges.
+  // on a clk edge and a macro's controls never change between edges. After
+  // the synchronizer it is taken on quiet edges only, like every signal that
+  // the host side reads from the bank side, so the host side sees it on its
+  // first edge after the one on which the bank side enters or leaves reset.
   spm_reset_sync #(
     .SAMPLED (1'b1)
   ) u_bank_rst_sync (
     .clk    (clk),
     .arst_n (rst_n),
-    .rst_n  (bank_rst_n)
+    .rst_n  (bank_sync_rst_n)
   );
+
+  always_ff @(posedge clk)
+    if (host_quiet)
+      bank_rst_n <= bank_sync_rst_n;
 
   spm_reset_sync u_host_rst_sync (
     .clk    (host_clk),
     .arst_n (host_rst_n),
     .rst_n  (host_side_rst_n)
-  );
-
-  spm_reset_sync #(
-    .SAMPLED (1'b1)
-  ) u_host_bank_rst_sync (
-    .clk    (host_clk),
-    .arst_n (rst_n),
-    .rst_n  (host_bank_up)
   );
 
   // Requester ports
@@ -305,7 +305,7 @@ module scratchpad #(
   spm_host u_host (
     .host_clk        (host_clk),
     .rst_n           (host_side_rst_n),
-    .bank_up         (host_bank_up),
+    .bank_up         (bank_rst_n),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
     .host_req_write  (host_req_write),

@@ -69,9 +69,10 @@ module spm_bridge #(
   assign conflicts_sum = {1'b0, conflicts} + 33'(lost_count);
 
   // A reset leaves the bank side in DONE, so that it starts nothing until it
-  // has seen request low. The host side lowers a request cut short by the
-  // reset only once it has seen the reset, which can be after the bank side
-  // comes out of it. request_q has no reset for the same reason.
+  // has seen request low. The host side can take an access up to the edge on
+  // which the bank side enters reset, and lowers it, with an error, on its
+  // next edge. request_q has no reset, so that it follows request through
+  // the reset.
   always_ff @(posedge clk)
     request_q <= request;
 

@@ -5,7 +5,7 @@
 module spm_host (
   input  logic        host_clk,
   input  logic        rst_n,
-  input  logic        bank_up,
+  input  logic        bank_up,         // the bank side's reset, on clk, changed on quiet edges only
 
   input  logic        host_req_valid,
   output logic        host_req_ready,

@@ -141,21 +141,25 @@ module scratchpad_tb;
   logic [31:0] host_expect_data;
   logic [31:0] host_expect_known;
 
-  // Reset windows. The bank side enters reset on the second clk edge after
-  // rst_n falls and opens on the third clk edge after rst_n rises. The host
-  // port closes on the second host clock edge after rst_n falls, and opens on
-  // the fourth host clock edge after host_rst_n rises, and not before the
-  // third after rst_n rises.
+  // Reset windows. The bank side enters reset on the first quiet clk edge
+  // from edge 3 after rst_n falls, leaves it on the first quiet clk edge from
+  // edge 3 after rst_n rises, and opens on the edge after that. A quiet edge
+  // is one where host_clk does not rise, and in test mode every edge. The
+  // host port is closed on every host clock edge after the clk edge on which
+  // the bank side entered reset, up to the bank side's opening edge, and it
+  // opens on the fourth host clock edge after host_rst_n rises.
   bit          bank_falling;
   int          bank_fall_edges;
+  bit          bank_rising;
+  int          bank_rise_edges;
   bit          bank_in_reset;
-  bit          host_bank_down;
+  int unsigned bank_reset_edge;
+  bit          host_bank_was_up;
   int          host_fall_edges;
   int unsigned bank_open_edge;
   bit          bank_was_open;
   bit          host_in_reset;
   int          host_release_edges;
-  int          host_bank_edges;
   bit          host_was_open;
   bit          host_probe;
   bit          enable_all;
@@ -239,7 +243,8 @@ module scratchpad_tb;
     reset_banks_model();
     if (host_side_state == HOST_WAITING)
       host_side_state = HOST_NONE;
-    bank_in_reset = 1'b1;
+    bank_in_reset   = 1'b1;
+    bank_reset_edge = edge_count;
   endfunction
 
   // the next port after the last one granted, among those that want the bank
@@ -271,6 +276,7 @@ module scratchpad_tb;
     bit [7:0]       next_hold;
     bit             bank_open;
     bit             host_open;
+    bit             host_bank_up;
     bit             register_done;
     bit             clear_conflicts;
     bit             enable_write;
@@ -482,12 +488,19 @@ module scratchpad_tb;
     end
     bank_was_open = bank_open;
 
-    // the bank side enters reset on the second edge after rst_n falls
+    // the bank side enters and leaves reset on quiet edges
     if (bank_falling) begin
       bank_fall_edges = bank_fall_edges + 1;
-      if (bank_fall_edges == 2) begin
+      if (bank_fall_edges >= 3 && (test_mode || !host_edge)) begin
         enter_bank_reset();
         bank_falling = 1'b0;
+      end
+    end
+    if (bank_rising) begin
+      bank_rise_edges = bank_rise_edges + 1;
+      if (bank_rise_edges >= 3 && (test_mode || !host_edge)) begin
+        bank_open_edge = edge_count + 1;
+        bank_rising    = 1'b0;
       end
     end
 
@@ -495,20 +508,23 @@ module scratchpad_tb;
     if (host_edge) begin
       if (!host_in_reset && host_release_edges < 100)
         host_release_edges = host_release_edges + 1;
-      if (!host_bank_down && host_bank_edges < 100)
-        host_bank_edges = host_bank_edges + 1;
-      host_open = !host_in_reset && host_release_edges >= 4 && !host_bank_down && host_bank_edges >= 3;
-
-      // The host side sees a bank side reset on its second edge after rst_n
-      // falls. An access with no response by then gets exactly one, with
-      // host_resp_error, on the third edge, and the bank side never starts it
-      // again.
+      // The host side sees the bank side in reset on its edges after the clk
+      // edge on which the bank side entered it, up to the bank side's opening
+      // edge. On the first of them, an access with no response gets exactly
+      // one, with host_resp_error, valid from the next host edge, and the bank
+      // side never starts it again.
+      host_bank_up = edge_count >= bank_open_edge && !(bank_in_reset && bank_reset_edge < edge_count);
+      host_open = !host_in_reset && host_release_edges >= 4 && host_bank_up;
       if (host_fall_edges >= 0)
         host_fall_edges = host_fall_edges + 1;
-      if (host_fall_edges == 3 && host_expect && !host_resp_valid) begin
-        host_must_error = 1'b1;
-        host_side_state = HOST_NONE;
+      if (host_bank_was_up && !host_bank_up) begin
+        host_fall_edges = 0;
+        if (host_expect && !host_resp_valid) begin
+          host_must_error = 1'b1;
+          host_side_state = HOST_NONE;
+        end
       end
+      host_bank_was_up = host_bank_up;
 
       if (!host_open && host_req_ready)
         fail("host port ready while in reset");
@@ -545,14 +561,11 @@ module scratchpad_tb;
         host_expect     = 1'b0;
         host_must_error = 1'b0;
       end
-      if (host_fall_edges == 4) begin
-        if (host_must_error)
+      if (host_fall_edges == 1) begin
+        if (host_must_error && !host_resp_valid)
           fail($sformatf("host access to %h cut short by a bank side reset got no response", host_addr));
-        host_must_error = 1'b0;
         host_fall_edges = -1;
       end
-      if (host_fall_edges == 2)
-        host_bank_down = 1'b1;
 
       if (host_req_valid && host_req_ready) begin
         if (host_expect || host_side_state == HOST_WAITING)
@@ -701,7 +714,6 @@ module scratchpad_tb;
     rst_n           = 1'b0;
     bank_falling    = 1'b1;
     bank_fall_edges = 0;
-    host_fall_edges = 0;
 
     // every port offers a request until the first cycle after the reset
     offer_all         = 1'b1;
@@ -711,10 +723,10 @@ module scratchpad_tb;
     repeat (host_cycles * 2) @(posedge clk);
     release_point();
     rst_n           = 1'b1;
-    bank_open_edge  = edge_count + 3;
+    bank_open_edge  = 32'hffffffff;
+    bank_rising     = 1'b1;
+    bank_rise_edges = 0;
     bank_in_reset   = 1'b0;
-    host_bank_down  = 1'b0;
-    host_bank_edges = 0;
     wait_open();
     offer_all  = 1'b0;
     host_probe = 1'b0;
@@ -824,12 +836,13 @@ module scratchpad_tb;
     host_expect     = 1'b0;
     bank_in_reset   = 1'b1;
     bank_falling    = 1'b0;
-    host_bank_down  = 1'b1;
+    bank_rising     = 1'b0;
+    bank_reset_edge = 0;
+    host_bank_was_up = 1'b0;
     host_fall_edges = -1;
     host_must_error = 1'b0;
     host_in_reset   = 1'b1;
     host_release_edges = 0;
-    host_bank_edges    = 0;
     bank_was_open      = 1'b0;
     host_was_open      = 1'b0;
     enable_all         = 1'b0;
@@ -847,9 +860,10 @@ module scratchpad_tb;
     repeat (4) @(posedge clk);
     release_point();
     rst_n = 1'b1;
-    bank_open_edge = edge_count + 3;
+    bank_open_edge  = 32'hffffffff;
+    bank_rising     = 1'b1;
+    bank_rise_edges = 0;
     bank_in_reset  = 1'b0;
-    host_bank_down = 1'b0;
     host_rst_n     = 1'b1;
     host_in_reset  = 1'b0;
     wait_open();
