@@ -82,7 +82,7 @@ the full block and 1 in the reduced one).
    * - ``core_rst_n``
      - in
      - 1
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, asynchronous to both clocks and sampled by the NI (see Resets)
    * - ``bringup``
      - in
      - 1
@@ -274,8 +274,8 @@ At equal clock rates an ejection credit comes back about nine cycles after it wa
 synchronizer stages each way, the FIFO write and read, and the credit pulse), so one VC alone carries
 only two flits in nine cycles, and a high rate needs packets on several VCs. When packets arrive on
 every VC while others are being read, the writes that wait for a read on their bank set the pace.
-In the full block the four VCs' write offsets then advance together, so the writes come in groups of
-four on one bank, and 6 of every 32 writes wait a cycle. In the reduced block no write can go while a
+In the full block how many writes wait, and so the rate, depends on how the arrivals fall against the
+reads. In the reduced block no write can go while a
 packet is read, so the ejection FIFO fills and the local output runs out of credits while each packet
 leaves.
 
@@ -296,24 +296,30 @@ cycle:
      - L flits in L + 1 cycles for each packet
      - L flits in L + 1 cycles for each packet
    * - 8-flit packets arriving on every VC from the four link inputs, ``ej_ready`` high
-     - 32 flits in 38 cycles (0.842 a cycle)
+     - between 32 flits in 44 cycles (0.727 a cycle) and 32 in 36 (0.889), depending on how the
+       arrivals fall against the reads
      - 16 flits in 44 cycles (0.364 a cycle)
 
 The injection figures hold in ``bringup`` and with the network clock up to four times faster. The runs
-``+test=inject_rate`` and ``+test=eject_rate`` of the testbench check every row. The last row is the
-steady state that ``+test=eject_rate +seed=12 +core_ns=1.3`` reached on both revisions and on the
-reduced block (Verilator 5.046, 9,000 cycles).
+``+test=inject_rate`` and ``+test=eject_rate`` of the testbench check the first two rows. In the last
+row the reduced block's figure is the steady state that ``+test=eject_rate +seed=12 +core_ns=1.3``
+reached (Verilator 5.046, 9,000 cycles), and the run checks it. The full block's range was measured
+on both revisions over 1,728 phases of that run's link partners, in which the north, east and south
+partners each started 0 to 11 network cycles after the west one. The run itself starts all four
+together, reaches 32 in 38 (0.842) and checks that figure.
 
 Resets
 ------
 
-Each port reset is asserted asynchronously into its own domain and released through a two-flop
-synchronizer. The one exception is the NI's network side, whose synchronizer samples ``core_rst_n``
-on the network clock, so a core reset is asserted there on the second network edge after its fall.
-We do this because the router's registers, which only the network reset clears, read the NI's
-network-side state, and they must see it change only on a clock edge. A reset must be held low for
-at least two cycles of the slower clock, and ``core_rst_n`` also for at least three cycles of the
-network clock, so that the NI's network side is in reset before its core side is released.
+``net_rst_n`` is asserted asynchronously and released through two-flop synchronizers. ``core_rst_n``
+is sampled by the NI's two synchronizers, one on ``core_clk`` and one on the network clock, so a core
+reset is asserted on each side of the NI on the second edge of that side's clock after its fall, and
+released on the second edge after its rise. We do this because each side's state is read on clock
+edges by logic that the core reset does not clear at that moment: the router's registers, which only
+the network reset clears, read the NI's network side, and the network side reads the injection FIFO
+words that the core side writes. So a core reset changes that state only on a clock edge. A reset
+must be held low for at least two cycles of the slower clock, and ``core_rst_n`` also for at least
+three cycles of each clock, so that each side of the NI is in reset before the other is released.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +342,8 @@ network clock, so that the NI's network side is in reset before its core side is
      - NI network side, local output credits
    * - ``u_core_ni_rst_sync``
      - ``core_clk``
-     - either reset
-     - none
+     - ``net_rst_n``
+     - ``core_rst_n``
      - NI core side
 
 Either reset clears both halves of each crossing FIFO. If each half were cleared by its own domain
@@ -349,7 +355,8 @@ reset, while the router and the state that describes the router's buffers follow
 alone.
 
 A port is closed while the logic behind it is in reset. ``inj_ready`` and ``ej_valid`` are low from
-the moment either reset falls. The first rising ``core_clk`` edge after both resets are high is
+the moment ``net_rst_n`` falls, and from ``core_clk`` edge 2 after a fall of ``core_rst_n``, the edge
+on which the NI's core side enters reset (see Core reset alone). The first rising ``core_clk`` edge after both resets are high is
 edge 1 (an edge within a setup time of the release may or may not count), and the injection port can
 take its first flit on edge 3. Likewise the link ports ignore ``in_valid`` and ``out_credit`` and
 hold ``out_valid`` and ``in_credit`` low from the fall of ``net_rst_n`` to edge 2 of the network
@@ -364,13 +371,16 @@ link partner of the mesh at the same time. On the core side a packet being eject
 and the core sees the next head without a tail before it. If the core was part way through injecting
 a packet, the flits it offers after the reset, up to its next head, are taken and dropped.
 
-Core reset alone. Traffic between the link ports goes on unchanged. The NI's core side is cleared
-when ``core_rst_n`` falls, and its network side on network edge 2, where edge 1 is the first rising
-edge of the network clock after the fall (an edge within a setup time of the fall may or may not
-count). Up to edge 2 the network side runs on:
+Core reset alone. Traffic between the link ports goes on unchanged. The NI's core side enters reset
+on ``core_clk`` edge 2 and its network side on network edge 2, where edge 1 is the first rising edge
+of each clock after the fall (an edge within a setup time of the fall may or may not count). Up to
+its edge 2 each side runs on:
 
-- It sends flits from the injection FIFO on edges 1 and 2 as credits allow, at most two flits, all
-  of them written before the fall.
+- The core side takes and sends flits at the core ports on ``core_clk`` edges 1 and 2 as usual, and
+  all it holds is lost on edge 2. The flits that it takes on these edges are still in the injection
+  buffer then, and a packet that it is sending to the core stops part way.
+- The network side sends flits from the injection FIFO on network edges 1 and 2 as credits allow, at
+  most two flits, all of them written before the fall.
 - The router's local output stays open. The flits that it sends up to edge 2 go into the ejection
   FIFO's network half, which edge 2 clears, so they are lost.
 
@@ -384,12 +394,11 @@ lost or counted twice: the local output's credits are reset on edge 2 together w
 FIFO that they count, and the NI's credits for the router's local input are kept together with the
 router buffers that they count.
 
-Note that the injection FIFO's core half is cleared at the fall while its network half is still
-read up to edge 2. Its write pointer therefore reaches the network half through three stages, so
-that the pointer's jump to 0 arrives no earlier than the network side's reset. The clear also moves
-the FIFO's write enable and address between clock edges. If the fall meets a ``core_clk`` edge on
-which a flit is written, a word that the network side has yet to send can change, and a wrong flit
-may then be sent before the network side enters reset. The testbench does not model this case.
+The injection FIFO's write pointer reaches the network half through three stages, so a word written
+on ``core_clk`` edge 1 or 2 after the fall is seen there no earlier than network edge 3, after the
+network side has entered reset, and the write pointer's jump to 0 arrives no earlier than that reset.
+The core side's reset moves the FIFO's write enable, address and data only just after ``core_clk``
+edge 2, and never writes a word that the network side has yet to send.
 
 Where requests meet
 -------------------
@@ -471,11 +480,16 @@ order within each stream, that every packet arrives whole and once, that no outp
 credit and that no input returns a credit it never took.
 
 In the runs named ``resets``, each reset is pulsed alone in mid-traffic, and every packet sent after
-it must arrive before the next reset. While each reset is low and up to edge 2 after its release,
-the bench offers a flit on every link input and on the injection port and checks that none is taken
-and that no output is active. On edge 3 it checks that the injection port and each link input take
-a new packet, which must then be delivered. After a core reset the model allows the cuts and losses
-described above for packets to and from the core, and no others. After a network reset it expects
+it must arrive before the next reset. While ``net_rst_n`` is low and up to edge 2 after its release,
+the bench offers a flit on every link input and on the injection port, and checks that none is taken
+and that no output is active. While ``core_rst_n`` is low and up to edge 2 after its release, it
+offers a flit on the injection port and checks that ``inj_ready`` and ``ej_valid`` are low from
+``core_clk`` edge 3 after the fall, and flits that the core ports pass on edges 1 and 2 count as
+lost. On edge 3 it checks that the injection port and each link input take
+a new packet, which must then be delivered. After a core reset, every packet to or from the core that
+was in flight at the fall may arrive whole, end in a cut tail or be lost, and every flit that
+arrives is checked. The bench does not check the network side's entry edge, or that at most two
+flits, all written before the fall, are sent. After a network reset it expects
 none of the earlier packets again.
 
 .. list-table::
@@ -508,15 +522,18 @@ none of the earlier packets again.
      - ``func``, equal periods
 
 The ``inject_rate`` and ``eject_rate`` runs hold the rates of the table in Network interface, for
-the block that they run on. In the ``resets`` runs a core reset falls clear of a network edge, so
-that the bench knows on which edge the network side enters reset. The network clock period comes
-from ``+period_ns``. The seven traffic and resets runs pass on both configurations in
-``signoff run --only design,bench`` with Verilator 5.046, and so did 124 further runs with seeds 100
-to 130 (both tests, both configurations, core periods from 0.55 to 1.8 ns, every third seed in
-``bringup``). Copies of the RTL with one planted fault each were seen to fail: a single-stage reset
-synchronizer, ``inj_ready`` high in reset, one credit too many per link VC, the crossing FIFOs
-cleared by their own domain's reset only, no cut tail, and no dropping of headless flits in the
-reorder buffer. A local output left open during the NI's reset failed only one of six runs.
+the block that they run on. In the ``resets`` runs a core reset falls clear of both clocks' rising
+edges, so that the core side's entry edge is exact, and the run fails if no such point is found. The network clock period comes
+from ``+period_ns``. On the RTL of commit df03a85 the seven traffic and resets runs pass on both
+configurations in ``signoff run --only design,bench`` with Verilator 5.046, and so did 124 further
+runs with seeds 100 to 130 (both tests, both configurations, core periods from 0.55 to 1.8 ns, every
+third seed in ``bringup``). The same 62 runs of the dropped router passed but one, a resets run in
+which the network reset fell exactly on a network clock edge, which the bench does not avoid for
+that reset. On the RTL of commit 87524d5, before the NI's core side sampled its reset, copies with
+one planted fault each were seen to fail: a single-stage reset synchronizer, ``inj_ready`` high in
+reset, one credit too many per link VC, the crossing FIFOs cleared by their own domain's reset only,
+no cut tail, and no dropping of headless flits in the reorder buffer. A local output left open
+during the NI's reset failed only one of six runs. These copies were not run again.
 
 The bench does not model metastability, so a synchronizer always takes exactly two edges. It does
 not check the fairness of arbitration, the rates at other clock ratios, or the four-state behaviour

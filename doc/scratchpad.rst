@@ -346,9 +346,10 @@ Every path between the two clocks is a synchronous path of one ``clk`` period, w
 timer assumes for a clock and a clock divided from it, and none needs a multicycle or false path.
 The host side's ``request`` and access registers feed the bank side's ``request_q``, the access
 registers and, through the host access's priority, the arbiters and ``req_ready``. The bank side's
-``done``, ``idle`` and ``result`` feed the host side. The bank side changes ``done`` and ``idle``
-only on the ``clk`` edges on which ``host_clk`` does not rise (``host_quiet``), so those paths have
-a whole ``clk`` period of hold margin in ``func``. ``result`` is read only once ``done`` has been
+``done``, ``idle``, ``result`` and its reset register ``bank_rst_n`` feed the host side. The bank
+side changes ``done``, ``idle`` and ``bank_rst_n`` only on the ``clk`` edges on which ``host_clk``
+does not rise (``host_quiet``), so those paths have a whole ``clk`` period of hold margin in
+``func``. ``result`` is read only once ``done`` has been
 seen. The host side samples ``done`` and ``idle`` with one register each, and the bank side
 samples ``request`` with one, because ``host_rst_n`` changes ``request`` between ``clk`` edges.
 
@@ -404,12 +405,16 @@ bank's access register in ``func`` and a requester's ``req_ready`` in ``test``.
 Resets
 ------
 
-``rst_n`` is sampled by two-flop synchronizers, one on ``clk`` for the bank side and one on
-``host_clk`` for the host side's view of it, so the bank side's reset is both asserted and
-released on clock edges. The registers in front of the macros therefore never change between
-edges, and the host side sees the bank side's reset only on its own edges. The host side's reset is
-asserted asynchronously and released through a two-flop synchronizer. A reset must be held low for
-at least two ``host_clk`` cycles.
+``rst_n`` is sampled by a two-flop synchronizer on ``clk``, whose output the register
+``bank_rst_n`` takes on quiet edges only. A quiet edge is a ``clk`` edge on which ``host_quiet`` is
+high: in ``func`` one on which ``host_clk`` does not rise, every other edge, and in ``test`` every
+edge. ``bank_rst_n`` resets the bank side, so the bank side's reset is both asserted and released on
+clock edges, and the registers in front of the macros never change between edges. The host side
+uses ``bank_rst_n`` directly, and like ``done`` and ``idle`` it changes only on quiet edges, so the
+host side sees the bank side enter or leave reset on its first edge after the one on which that
+happens. The host side's reset is asserted asynchronously
+and released through a two-flop synchronizer. A reset must be held low for at least two
+``host_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -420,41 +425,39 @@ at least two ``host_clk`` cycles.
      - Input
      - Asserted
      - Resets
-   * - ``u_bank_rst_sync``
+   * - ``u_bank_rst_sync``, then ``bank_rst_n``
      - ``clk``
      - ``rst_n``
-     - on edge 2
-     - ports, arbiters, banks' control, bridge, registers
+     - on the first quiet edge from edge 3
+     - ports, arbiters, banks' control, bridge, registers; closes the host port
    * - ``u_host_rst_sync``
      - ``host_clk``
      - ``host_rst_n``
      - at once
      - host side
-   * - ``u_host_bank_rst_sync``
-     - ``host_clk``
-     - ``rst_n``
-     - on edge 2
-     - none; it tells the host side that the bank side is in reset
 
-Every synchronizer is released on edge 2. Each edge count below starts at the first rising edge of
-the named clock after the reset input falls or rises (an edge within a setup time of the change may
-or may not count).
+The host side's synchronizer is released on edge 2, and ``bank_rst_n`` on the first quiet edge from
+edge 3. Each edge count below starts at the first rising edge of the named clock after the reset
+input falls or rises (an edge within a setup time of the change may or may not count).
 
-Bank side reset alone (``rst_n``). The bank side runs as usual up to ``clk`` edge 2 after ``rst_n``
-falls, and enters reset on that edge. From then on ``req_ready`` and ``resp_valid`` are low, and
+Bank side reset alone (``rst_n``). The bank side runs as usual up to the first quiet ``clk`` edge
+from edge 3 after ``rst_n`` falls (edge 3 or 4 in ``func``, edge 3 in ``test``), called edge R
+below, and enters reset on that edge. From then on ``req_ready`` and ``resp_valid`` are low, and
 every request in a request register, every access in flight and every response in a queue is lost
-and never answered, including requests taken on edges 1 and 2. The banks keep their contents,
-except for the writes that had not reached their macro cycle. A write whose macro cycle is on edge
-2 or earlier takes effect, and a later one does not, so a write takes effect whole or not at all.
-For example, a partial write that reads its word on edge 2 is not written. After ``rst_n`` rises, a
-request offered in the first cycle that a port can take one is taken on ``clk`` edge 3.
-``PORT_ENABLE`` returns to ``0xFF``, ``CONFLICTS`` to 0 and the arbiters to port 0 first.
+and never answered, including requests taken on edges 1 to R. The banks keep their contents, except
+for the writes that had not reached their macro cycle. A write whose macro cycle is on edge R or
+earlier takes effect, and a later one does not, so a write takes effect whole or not at all. For
+example, a partial write that reads its word on edge R is not written. After ``rst_n`` rises, the
+bank side leaves reset on the first quiet ``clk`` edge from edge 3, and a request offered in the
+first cycle that a port can take one is taken on the edge after it. ``PORT_ENABLE`` returns to
+``0xFF``, ``CONFLICTS`` to 0 and the arbiters to port 0 first.
 
-The host side sees the bank side's reset on ``host_clk`` edge 2 after ``rst_n`` falls. The host
-port can still take an access on edges 1 and 2, takes none from edge 3 on, and takes its first
-access again on ``host_clk`` edge 3 after ``rst_n`` rises. A host access that has no response by
-edge 2 after the fall gets exactly one response, with ``host_resp_error``, on edge 3. A response
-made on edge 2 or earlier is the access's normal response. A window write cut short follows the
+The host port can take an access on the ``host_clk`` edges up to edge R (in ``func`` R is not a
+``host_clk`` edge, in ``test`` it is), takes none on the ``host_clk`` edges after it while the bank
+side is in reset, and takes its first access again on the first ``host_clk`` edge after the ``clk``
+edge on which the bank side leaves reset. A host access that has no response before the first
+``host_clk`` edge after edge R gets exactly one response, with ``host_resp_error``, made on that
+edge. A response made earlier is the access's normal response. A window write cut short follows the
 rule for writes above. After its reset the bank side starts no access until it has seen
 ``request`` low, so an access cut short is never started again.
 
@@ -483,8 +486,8 @@ Instance names
      - bank side reset synchronizer
    * - ``u_host_rst_sync.rst_sync_ff1``, ``…_ff2``
      - host side reset synchronizer
-   * - ``u_host_bank_rst_sync.rst_sync_ff1``, ``…_ff2``
-     - bank side's reset seen on the host clock
+   * - ``bank_rst_n``
+     - bank side's reset, taken from ``u_bank_rst_sync`` on quiet edges
    * - ``u_bridge.request_q``, ``u_bridge.done``, ``u_bridge.idle``, ``u_bridge.result``
      - bank side of the host handshake
    * - ``u_host.request``, ``u_host.request_*``, ``u_host.done_seen``, ``u_host.idle_seen``
@@ -512,13 +515,15 @@ registers, disables ports for a while, reads ``CONFLICTS`` and clears it, and tr
 addresses.
 
 In the ``resets`` runs, rounds of 500 to 2,500 cycles of traffic each end with one reset alone, of
-``rst_n`` or ``host_rst_n``, held for 2 to 9 ``host_clk`` cycles, and every fourth round first
+``rst_n`` or ``host_rst_n``, held for 2 to 9 ``host_clk`` cycles in ``func`` and 4 to 18 in ``test``,
+and every fourth round first
 drains the block. While a reset holds a port closed, every port offers a request and the host
 offers an access. The bench checks that none is taken, and that each is taken in the first cycle
-after the reset ends. After a bank side reset the model keeps the bank side running up to ``clk``
-edge 2 after the fall, forgets the writes whose macro cycle comes later, drops every request and
-response, and requires exactly one response, with ``host_resp_error``, for a host access that had
-none by ``host_clk`` edge 2. The bench measures the shortest window access but not the register and
+after the reset ends. After a bank side reset the model keeps the bank side running up to edge R,
+forgets the writes whose macro cycle comes later, drops every request and response, checks that
+the host port takes no access on the ``host_clk`` edges after edge R until the bank side leaves
+reset, and requires exactly one response, with ``host_resp_error``, for a host access that had none
+before the first of those edges. The bench measures the shortest window access but not the register and
 unmapped access latencies or when ``host_req_ready`` returns.
 
 The banks are simulated with ``rtl/fakeram7_128x64_model.sv``, a model written from the macro's
@@ -549,7 +554,9 @@ traffic, 12,000 cycles by default and 3,000,000 in the make target (``SPM_CYCLES
 3,000,000 cycles checked over 5.4 million responses, about half of them reads of known data, with
 over 950,000 same-word meetings and 47,000 host meetings, and each ``resets`` run had about 980 resets
 of each side. A further 160 runs of 200,000 cycles (seeds 100 to 139, both tests, both modes)
-passed as well.
+passed as well. On the RTL of commit df03a85, with the bank side's reset taken on quiet edges, the
+four runs and the 160 further ones passed again, and the two ``resets`` runs had 994 and 966 bank
+side resets, with 675 host accesses cut short in each.
 
 Sign-off's function checks were run on these files at commit 61f4403, with the four runs at
 12,000 cycles and a configuration of their own that is not kept in the repository. The design and

@@ -980,16 +980,21 @@ module noc_router_tb;
     wait (net_probe_state == 0 && core_probe_state == 0);
   endtask
 
+  function automatic bit near_edge(realtime network_period);
+    return $realtime - last_net_edge < 0.1 || last_net_edge + network_period - $realtime < 0.1 ||
+           $realtime - last_core_edge < 0.1 || last_core_edge + core_period - $realtime < 0.1;
+  endfunction
+
   // Both sides of the NI sample core_rst_n, so the fall is kept clear of the
   // rising edges of both clocks, and the edges after it are exact.
   task automatic core_reset(input int cycles);
     realtime network_period;
     #($urandom % 1000 * 0.001 * core_period);
     network_period = bringup ? core_period : net_period;
-    for (int tries = 0; tries < 50 &&
-         ($realtime - last_net_edge < 0.1 || last_net_edge + network_period - $realtime < 0.1 ||
-          $realtime - last_core_edge < 0.1 || last_core_edge + core_period - $realtime < 0.1); tries++)
+    for (int tries = 0; tries < 50 && near_edge(network_period); tries++)
       #0.07;
+    if (near_edge(network_period))
+      fail("no core reset point clear of both clocks' edges");
     $display("core reset at %0t, %0d packets so far", $realtime, packet_count);
     core_rst_n       = 1'b0;
     core_probe_state = 1;

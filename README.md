@@ -73,6 +73,8 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
+The RTL of commit df03a85 mends two more reset faults: a core reset moved the router's injection FIFO write port between clock edges, and the scratchpad's host port could take an access after the bank side had entered reset (`runs/reset-mends.md`). Every block is being laid out again from it, and until its new starts are committed the figures below are of the layouts built from the RTL of commit 0c7d499.
+
 Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures and reroute noise are committed (the full-size starts' noise in `runs/starts-mended.md`, measured at commit 0c7d499 and committed at 9cee2d1 and after), and the tool has run on three of them, each result judged by sign-off in a fresh process with the four bars. The reduced router, in a clean-clone CI run at commit 41d346c (`runs/recover-reduced.md`), fell by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the whole run taking 3,165 s beside two full-size tool passes. The dropped router (tool at commit 7deef11, `runs/router-drop-recover.md`) fell by 22.87% (73,607.6 to 56,774.5 nW) and met all four bars, the pass taking 8,198 s. The full router (tool at commit 9cee2d1, `runs/recover-full.md`) fell by 9.71% (72,129.3 to 65,126.6 nW) and missed bar 1, meeting the other three, the pass taking 9,403 s (item 42). The two full-size passes ran side by side at 8 and 6 threads, and in both the wall-clock guard ended the Vt phase before its first one-at-a-time trial. The scratchpad's new layout has no tool result (item 49). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
 
 | Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
@@ -132,10 +134,10 @@ This is the one list of what is unmet, failing, skipped or weak.
 40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
 41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
 42. With the second release's code the full router misses bar 1 in both attempts. On the earlier layout its Vt and final steps, run again from a stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. On the new layout a whole pass (tool at commit 9cee2d1) cut 9.71% with bars 2 to 4 met: phase 1's only batch failed on three views' WNS by at most 0.01 ps and one new DRC marker after a 59-minute route, the Vt batches kept 7,481 swaps, refusal by estimate took 13,799 of the 20,122 swaps waiting for the one-at-a-time pass (item 29), and the wall-clock guard left the other 6,323 untried (item 39). The dropped router, with the same code, the same floorplan and beside it on the machine, met bar 1 at 22.87%. These are two attempts, not three; which cause weighs most was not measured.
-43. The router's sustained ejection rate is 0.842 flits a cycle in the full block (32 in 38 cycles) and 0.364 in the reduced one, where the earlier specification promised nearly one flit a cycle (`runs/rtl-mends.md`). The queue fault that held both ejection and injection to two flits in three cycles is mended, and packets already waiting now leave at L flits in L + 1 cycles, but writes that meet a read on their bank wait a cycle: in the full block the four VCs' write offsets advance together, so 6 of every 32 writes wait. The reduced block's single bank now reads back to back, so its sustained rate fell from 0.400 to 0.364. The router specification states both figures as built. The bench checks them with a margin of about 2 and 4 flits over 9,000 cycles, so a small change in timing could trip them.
-44. One reset hazard in the router is not excluded, and `make reset-check` waives it with that reason: a core reset clears the injection FIFO's core half at once and its network half on the second network edge, and if the fall meets a `core_clk` edge with a write, the FIFO's write enable and address move within the setup window, so a word that the network side has yet to send can change and be sent before the network side enters reset (router specification, Resets). The write pointer's jump to 0 is kept behind the reset by a third synchronizer stage, but that margin, like the agreement of two samplers of one reset within an edge, rests on reading: neither bench models metastability.
-45. The scratchpad's bank side enters reset on the second `clk` edge after `rst_n` falls, not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges (`runs/rtl-mends.md`). The host side's reset is still asserted asynchronously.
-46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset can be shorter than the three network cycles that the specification now requires, and passes only because no metastability is modelled. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
-47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 267 waived breaks (112, 38, 112 and 5 by block) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
+43. The router's sustained ejection rate, with 8-flit packets arriving on every VC from the four link inputs, lies between 32 flits in 44 cycles (0.727) and 32 in 36 (0.889) in the full block, depending on how the arrivals fall against the reads, and is 0.364 in the reduced one, where the earlier specification promised nearly one flit a cycle (`runs/rtl-mends.md`, `runs/eject-phase.md`). The queue fault that held both ejection and injection to two flits in three cycles is mended, and packets already waiting now leave at L flits in L + 1 cycles, but writes that meet a read on their bank wait a cycle, and in the full block how many do depends on the arrivals' phase. The reduced block's single bank now reads back to back, so its sustained rate fell from 0.400 to 0.364. The full block's range comes from 1,728 start phases of the link partners in a bench copy that delays each partner's start, which is not committed or run by `make test`, and a phase outside them could be slower. The bench's own run, whose partners start together, checks 32 in 38 in the full block (it reaches 0.842) and 16 in 44 in the reduced one, with margins of about 2 and 4 flits over 9,000 cycles, so a small change in timing could trip them.
+44. The router's core reset is not asserted asynchronously, as the architecture describes each domain's reset: both of the NI's synchronizers sample `core_rst_n`, so the NI's core side enters a core reset on `core_clk` edge 2 after the fall and its network side on network edge 2, and the core ports `inj_ready` and `ej_valid` close on `core_clk` edge 2, not at the fall (router specification, Resets). With the core side cleared at the fall, its clear moved the injection FIFO's write enable, address and data between clock edges while the network side still read the FIFO (`runs/reset-mends.md`). `net_rst_n` is still asserted asynchronously. The ordering margins of the crossing (the third stage on the injection FIFO's write pointer, and two samplers of one reset agreeing within an edge) rest on reading: neither bench models metastability, and a copy of the RTL with a two-stage write pointer passed all 43 resets runs tried (`runs/reset-mends.md`).
+45. The scratchpad's bank side enters reset on the first `clk` edge from edge 3 after `rst_n` falls on which `host_quiet` is high (edge 3 or 4 in func, edge 3 in test), not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges, and the host side must see the bank side's reset on its first edge after the bank side enters it, which a register changed on quiet edges only gives (`runs/rtl-mends.md`, `runs/reset-mends.md`). The host side's reset is still asserted asynchronously.
+46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset (about 3.5 core cycles) is shorter than the three network cycles that the specification requires when the core clock is the faster (0.83 ns in the committed resets run), and passes only because no metastability is modelled. After a core reset the router bench lets every packet to or from the core that was in flight at the fall arrive whole, cut or not at all, and it checks neither the network side's entry edge nor the two-flit limit on what the NI sends after the fall: a copy of the RTL whose network side entered a core reset one edge late failed only 1 of 43 resets runs (`runs/reset-mends.md`). The bench keeps a core reset's fall clear of clock edges but not a network reset's, so a network reset that falls exactly on a network clock edge fails the run on a race in the bench: the dropped router's resets run at seed 126 (core period 1.633 ns) fails so on the RTL and bench before and after the reset mends. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
+47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 163 waived breaks (65, 28, 65 and 5 for the full, reduced and dropped router and the scratchpad) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
 48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
 49. The scratchpad's new layout has no tool result, and `make release` has not run at the new layouts: the two router passes took the hours that were left, and a third pass beside them would have slowed both and risked the machine's memory. The full router's and the dropped router's passes ran in a checkout of a later commit against the build folder of the start runs, after `-start-check` passed there. The full-size starts' reroute noise is measured and committed (`runs/starts-mended.md`). The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.
