@@ -1,5 +1,31 @@
 # Tool on the reduced router start
 
+## Start built from the RTL of commit df03a85
+
+The reduced start was built again from the RTL of commit df03a85 (the NI's core side now samples its
+reset, `runs/reset-mends.md`), with its sign-off figures and noise committed at cab8d04
+(6,577 placed cells, 8,785.2 nW). We ran `make router-reduced-recover NUM_CORES=3` at commit cab8d04
+against that start's build folder, beside three full-size flow runs.
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| 1. Standard-cell leakage, typical corner, SRAMs left out | 8,785.2 nW | 3,974.2 nW (-54.76%) | PASS |
+| 2. Endpoints that met and now fail, over 8 views | 0 of 11,744 | 0 | PASS |
+| 3. Max-transition, max-capacitance, router markers, shorts, opens | 0, 0, 0, 0, 0 | 0, 0, 0, 0, 0 | PASS |
+| 4. Standard-cell area | 911.10 um2 | 911.10 um2 | PASS |
+
+Phase 1 put no move into a round: of its 338 removal and 56 downsizing candidates, 211 were kept out
+by the batch rules, 139 for reaching SRAM hold endpoints and 44 on timing, so no route step ran.
+The Vt phase kept 3,441 swaps and refused 683 by estimate. The tool took 1,081 s (start 259 s,
+evaluate 121 s, Vt 494 s, final 206 s), and the whole target 1,464 s, since the start's sign-off
+ran again for a changed bench file in the later checkout. Setup WNS rose by 2.2 to 2.8 ps in every
+view, and no hold WNS fell (`summary.txt`).
+
+The clean-clone CI run at the same commit (`.ci/run` with an empty HOME, beside the same three
+flows) rebuilt the start with figures equal to the committed ones and gave the same result, 3,974.2
+nW and all four bars met, the whole run taking 3,121 s. The unit tests passed 301 with the two
+listed misses.
+
 We ran `tool/recover_leakage -config tests/cases/router/recover-reduced.cfg -rounds 1 -threads 6` at commit 97e2ebc on the reduced start of `runs/router-reduced.md`, then signed the result off in a fresh process (`signoff run signoff/router-reduced.toml -D final=... --only timing,layout,equiv`) and compared it with the start's own sign-off run by `scripts/compare_bars.tcl`, with `tests/cases/router/noise-reduced.tsv` as the only tolerance. The machine was shared with a full-size flow run throughout. This is the same sequence as `make router-reduced-recover`, which CI runs.
 
 ## Result
