@@ -73,20 +73,18 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-The RTL of commit df03a85 mends two more reset faults: a core reset moved the router's injection FIFO write port between clock edges, and the scratchpad's host port could take an access after the bank side had entered reset (`runs/reset-mends.md`). Every block is being laid out again from it, and until its new starts are committed the figures below are of the layouts built from the RTL of commit 0c7d499.
+Every test block was laid out again from the RTL of commit df03a85, which mends two reset faults: a core reset moved the router's injection FIFO write port between clock edges, and the scratchpad's host port could take an access after the bank side had entered reset (`runs/reset-mends.md`). The new starts were signed off in a fresh process and their sign-off figures are committed (`runs/starts-reset.md`). The reduced router's reroute noise is committed, and the tool on it, in a clean-clone CI run at commit cab8d04 (`runs/recover-reduced.md`), fell by 54.76% (8,785.2 to 3,974.2 nW) with all four bars met, the whole run taking 3,121 s. The full-size starts' reroute noise was still being measured when these figures were committed, so their committed noise tables are of the layouts built from the RTL of commit 0c7d499 (item 49). The tool has not run on the new full-size starts. On the layouts built from the RTL of commit 0c7d499 it fell by 22.87% on the dropped router with all four bars met (`runs/router-drop-recover.md`) and by 9.71% on the full router, missing bar 1 (`runs/recover-full.md`, item 42). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of earlier layouts.
 
-Every test block was laid out again from the RTL of commit 0c7d499, which mends the router's injection and ejection queue rates and the assertion of one domain's reset into another's registers in the router and the scratchpad (`runs/rtl-mends.md`). The new starts were signed off in a fresh process (`runs/starts-mended.md`), and their sign-off figures and reroute noise are committed (the full-size starts' noise in `runs/starts-mended.md`, measured at commit 0c7d499 and committed at 9cee2d1 and after), and the tool has run on three of them, each result judged by sign-off in a fresh process with the four bars. The reduced router, in a clean-clone CI run at commit 41d346c (`runs/recover-reduced.md`), fell by 44.66% (8,314.2 to 4,600.9 nW) with one reroute round and met all four bars, the whole run taking 3,165 s beside two full-size tool passes. The dropped router (tool at commit 7deef11, `runs/router-drop-recover.md`) fell by 22.87% (73,607.6 to 56,774.5 nW) and met all four bars, the pass taking 8,198 s. The full router (tool at commit 9cee2d1, `runs/recover-full.md`) fell by 9.71% (72,129.3 to 65,126.6 nW) and missed bar 1, meeting the other three, the pass taking 9,403 s (item 42). The two full-size passes ran side by side at 8 and 6 threads, and in both the wall-clock guard ended the Vt phase before its first one-at-a-time trial. The scratchpad's new layout has no tool result (item 49). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of the earlier layouts.
-
-| Block (new layout, commit 0c7d499) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
+| Block (layout of commit df03a85) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|
-| Full router, twelve SRAMs | 38,017, 65.2% | 110.5 ps (8.5%) in func, 113.6 ps in bringup | 72,129.3 nW | slew pins, bringup's core_clk port skew |
-| Router after a netlist drop | 38,190, 65.4% | 118.1 ps (9.1%) in func, 120.6 ps in bringup | 73,607.6 nW | slew pins, bringup's core_clk port skew |
-| Scratchpad, eight SRAMs | 29,467, 64.0% | 92.0 ps (7.1%) in func, 96.0 ps in test | 37,989.5 nW | slew pins, test mode's clk port skew |
-| Reduced router, two SRAMs | 6,357, 65.6% | 96.1 ps (7.4%) in func, 90.1 ps in bringup | 8,314.2 nW | none (timing and layout checks) |
+| Full router, twelve SRAMs | 38,476, 65.3% | 120.2 ps (9.2%) in func, 120.8 ps in bringup | 68,103.9 nW | slew pins, bringup's core_clk port skew |
+| Router after a netlist drop | 38,327, 65.3% | 119.7 ps (9.2%) in func, 122.6 ps in bringup | 68,431.4 nW | slew pins, bringup's core_clk port skew |
+| Scratchpad, eight SRAMs | 29,583, 64.1% | 71.8 ps (5.5%) in func, 99.5 ps in test | 39,238.0 nW | slew pins, test mode's clk port skew, hold by 0.31 ps at one SRAM data pin at the fast corner |
+| Reduced router, two SRAMs | 6,577, 66.7% | 100.5 ps (7.7%) in func, 96.8 ps in bringup | 8,785.2 nW | none (timing and layout checks) |
 
 Release 1.0 was made at commit 1f5ce3b on the earlier layouts. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% (68,319.8 to 49,301.1 nW, tool pass 6,711 s) and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. With the second release's code, on the earlier layouts: the scratchpad met every bar at 37.53% (39,435.5 to 24,633.4 nW, commit 805f157, `runs/scratchpad-recover.md`); the full router's Vt and final steps, rerun from a stalled pass, gave 14.40% with bar 1 missed (`runs/recover-full.md`); the dropped router has no result (`runs/router-drop-recover.md`); the reduced router gave 37.67% in a clean-clone CI run at commit 89af26c (`runs/recover-reduced.md`).
 
-Met: starts inside the requirements' slack window in every mode, for the earlier and the new layouts; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Met on the new layouts: all four bars on the dropped router and the reduced router. Open: bar 1 on the full router's new layout (item 42), the tool on the scratchpad's new layout, `make release` at the new layouts, and the items below.
+Met: starts inside the requirements' slack window in every mode, for every layout so far; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Met on the layouts of commit df03a85: all four bars on the reduced router; on those of commit 0c7d499, all four bars on the dropped router. Open: the full-size starts' reroute noise and the tool on them (item 49), bar 1 on the full router (item 42), `make release` at the current layouts, and the items below.
 
 ## Known issues
 
@@ -121,23 +119,23 @@ This is the one list of what is unmet, failing, skipped or weak.
 27. A generated clock's path is traced back from its source through the source cell and single-input cells only. A divider behind other logic is not found, so it stays a candidate and its generated clock keeps the domain of its declared master alone. Generated clocks and asynchronous clock groups are noted as the SDC creates them; `delete_generated_clock` and `unset_clock_groups` are not followed.
 28. A swap of a cell on a constant net (a clock mux's select) makes OpenSTA propagate the clocks behind it again, and their latencies come out up to 0.000125 ps apart from before (4e-5 ps on the divided-clock case, 0.000125 ps on the clock-port case). The pick model measures the affected registers again, and the arrivals at named reference pins, so its check passes, but the tool's port budgets can then differ from a fresh load's by that much. For a short time (commits 8d9a117 to 89af26c) every swap of any cell with a constant pin measured every register of the model again. On the full router, whose bringup mode holds much logic constant, that kept the Vt phase's first repair in Tcl for over half an hour after its steering (the release checkout's router pass, `runs/recover-full.md`), and it slowed the scratchpad's repair rounds too. Now only a cell whose constant output reaches a cell with a clock on an input does that; no test checks that targeting on its own.
 29. Refusal by estimate, as the specification states it, refuses many swaps that would pass. On the reduced router 523 of the 961 swaps refused with `timing_estimate` passed their trial when the pass was run without refusal, and the leakage cut fell from 44.38% in the release run to 38.14% (`runs/vt-reproducible.md`). The room is taken from each reached endpoint's worst slack, whose path often does not pass through the cell. A refusal that also counted the slack through the cell (the larger of it and the endpoint's slack) would still be safe; it was not tried, because it departs from the architecture's definition of room.
-30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`.
+30. Sign-off fails the scratchpad's start on three checks (`runs/scratchpad-start.md`): 295, 157 and 212 pins over the slew limit at SS, TT and FF, hold misses below 1 ps at two requester inputs at the fast corner, and a port skew of 89 ps against 65 ps in test mode, where the host registers run on `clk` through the clock mux. The flow moves the divider's clock pin and the mux's `clk` input up the `clk` tree to clock the host registers at the bank registers' depth, but it judges that on placement parasitics at the tree step, and the mux input's target left out the 34 ps that the divider's own move had left, so sign-off finds the host side 122 ps behind in func. `runs/signoff.csv` has no scratchpad row, so its whole sign-off also fails `record`. The start built from the RTL of commit df03a85 fails slew (217, 117 and 131 pins at SS, TT and FF), test mode's clk port skew (84 ps) and hold by 0.31 ps at one SRAM write-data pin at the fast corner in both modes (`runs/starts-reset.md`).
 31. The dropped router's start keeps the first start's ports but not their places: 575 of its 631 signal pins moved, because the frozen flow places pins after global placement from where the logic lands (`runs/router-drop-start.md`). `make router-drop-pins` fails on it for that reason.
-32. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet.
+32. Sign-off fails the dropped router's start on one hold endpoint in bringup at the fast corner (-0.519 ps at an input port, where the tree's skew rose to 138 ps) and on bringup's core_clk port skew at all three corners (110, 84 and 70 ps against 65), besides the slew pins after detailed routing (15, 9 and 46). The tool has not run on it yet. The start built from the RTL of commit df03a85 has no hold miss, and fails bringup's core_clk port skew (101, 80 and 67 ps) and slew (51, 27 and 47 pins at SS, TT and FF) (`runs/starts-reset.md`).
 33. The second release's run has not been made. Its first run (`runs/release.md`, second release) rebuilt the four starts equal to their committed figures and noise and judged the scratchpad and the reduced router, but three full-size passes side by side at 5 threads with two step slots were slower than planned, the full router's pass stalled in its Vt phase on a fault since fixed (item 28), and the dropped router's pass was stopped before its first route. So the full router and the dropped router have no result with the second release's code, their leakage cut and run time under it are not measured, two full router runs from one start database have not been compared, and `make release` has not written its summary.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
-36. The full-size blocks' reroute noise is wide at single endpoints. On the new layouts a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. The largest shifts fall on the fan-out of one start point each, far from any limit: on the dropped router the endpoints behind input port `e_in_vc[0]` (up to 18.34 ps at func's fast corner, 310 to 811 ps of start slack), on the scratchpad the bank registers behind host address register `u_host.request_addr[1]` (up to 19.53 ps, 166 to 730 ps of start slack), on the full router those behind `n_in_vc[1]` and `n_in_valid` (up to 5.37 ps). A noise table holds one figure per view, so every endpoint of a view is allowed the shift of that view's most exposed net.
+36. The full-size blocks' reroute noise is wide at single endpoints. On the layouts built from the RTL of commit 0c7d499 a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. The largest shifts fall on the fan-out of one start point each, far from any limit: on the dropped router the endpoints behind input port `e_in_vc[0]` (up to 18.34 ps at func's fast corner, 310 to 811 ps of start slack), on the scratchpad the bank registers behind host address register `u_host.request_addr[1]` (up to 19.53 ps, 166 to 730 ps of start slack), on the full router those behind `n_in_vc[1]` and `n_in_valid` (up to 5.37 ps). A noise table holds one figure per view, so every endpoint of a view is allowed the shift of that view's most exposed net.
 37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view, and on the scratchpad's rebuilt start the tool's start table equals sign-off's at all 43,568 endpoints to 0.001 ps (`runs/scratchpad-recover.md`). Every `-recover` target run with `-keep_work` now prints that comparison (`scripts/flow/start_table_compare.tcl`); it reports and does not fail the target.
 38. After a run with `-phases 3` alone, `candidates.tsv` has no row for instances that no phase looked at (`host_out_0` and `host_mid` of the clock-port case), where the specification gives every instance with signal pins a row. Whether a default run leaves any instance out was not checked.
 39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.
 40. Phase 1 keeps nothing on the scratchpad. Both of its batches (24 and 12 moves) failed on the WNS of fast-corner views that did not move at two decimals, whose measured noise is 0.00 ps while the tool holds a view's WNS at 0.00005 ps, and on one pin that a reroute took over the slew limit (`_28924_/B1`). Its phase 1 saving is small on any block (item 10), but its rounds cost the pass 55 minutes.
 41. Three full-size tool passes side by side share the machine poorly: with two step slots for three passes, a route step at 5 threads took 17 to 21 minutes and the full router's second route waited 19 minutes for a slot. `make release` still runs them that way; a run with the full router and the dropped router side by side on one slot each, and the scratchpad after, was not tried.
-42. With the second release's code the full router misses bar 1 in both attempts. On the earlier layout its Vt and final steps, run again from a stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. On the new layout a whole pass (tool at commit 9cee2d1) cut 9.71% with bars 2 to 4 met: phase 1's only batch failed on three views' WNS by at most 0.01 ps and one new DRC marker after a 59-minute route, the Vt batches kept 7,481 swaps, refusal by estimate took 13,799 of the 20,122 swaps waiting for the one-at-a-time pass (item 29), and the wall-clock guard left the other 6,323 untried (item 39). The dropped router, with the same code, the same floorplan and beside it on the machine, met bar 1 at 22.87%. These are two attempts, not three; which cause weighs most was not measured.
+42. With the second release's code the full router misses bar 1 in both attempts. On the earlier layout its Vt and final steps, run again from a stalled pass's work folder with the fix of item 28, cut 14.40% by sign-off (`runs/recover-full.md`), against 27.84% in release 1.0. On the layout of commit 0c7d499's RTL a whole pass (tool at commit 9cee2d1) cut 9.71% with bars 2 to 4 met: phase 1's only batch failed on three views' WNS by at most 0.01 ps and one new DRC marker after a 59-minute route, the Vt batches kept 7,481 swaps, refusal by estimate took 13,799 of the 20,122 swaps waiting for the one-at-a-time pass (item 29), and the wall-clock guard left the other 6,323 untried (item 39). The dropped router, with the same code, the same floorplan and beside it on the machine, met bar 1 at 22.87%. These are two attempts, not three; which cause weighs most was not measured.
 43. The router's sustained ejection rate, with 8-flit packets arriving on every VC from the four link inputs, lies between 32 flits in 44 cycles (0.727) and 32 in 36 (0.889) in the full block, depending on how the arrivals fall against the reads, and is 0.364 in the reduced one, where the earlier specification promised nearly one flit a cycle (`runs/rtl-mends.md`, `runs/eject-phase.md`). The queue fault that held both ejection and injection to two flits in three cycles is mended, and packets already waiting now leave at L flits in L + 1 cycles, but writes that meet a read on their bank wait a cycle, and in the full block how many do depends on the arrivals' phase. The reduced block's single bank now reads back to back, so its sustained rate fell from 0.400 to 0.364. The full block's range comes from 1,728 start phases of the link partners in a bench copy that delays each partner's start, which is not committed or run by `make test`, and a phase outside them could be slower. The bench's own run, whose partners start together, checks 32 in 38 in the full block (it reaches 0.842) and 16 in 44 in the reduced one, with margins of about 2 and 4 flits over 9,000 cycles, so a small change in timing could trip them.
 44. The router's core reset is not asserted asynchronously, as the architecture describes each domain's reset: both of the NI's synchronizers sample `core_rst_n`, so the NI's core side enters a core reset on `core_clk` edge 2 after the fall and its network side on network edge 2, and the core ports `inj_ready` and `ej_valid` close on `core_clk` edge 2, not at the fall (router specification, Resets). With the core side cleared at the fall, its clear moved the injection FIFO's write enable, address and data between clock edges while the network side still read the FIFO (`runs/reset-mends.md`). `net_rst_n` is still asserted asynchronously. The ordering margins of the crossing (the third stage on the injection FIFO's write pointer, and two samplers of one reset agreeing within an edge) rest on reading: neither bench models metastability, and a copy of the RTL with a two-stage write pointer passed all 43 resets runs tried (`runs/reset-mends.md`).
 45. The scratchpad's bank side enters reset on the first `clk` edge from edge 3 after `rst_n` falls on which `host_quiet` is high (edge 3 or 4 in func, edge 3 in test), not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges, and the host side must see the bank side's reset on its first edge after the bank side enters it, which a register changed on quiet edges only gives (`runs/rtl-mends.md`, `runs/reset-mends.md`). The host side's reset is still asserted asynchronously.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset (about 3.5 core cycles) is shorter than the three network cycles that the specification requires when the core clock is the faster (0.83 ns in the committed resets run), and passes only because no metastability is modelled. After a core reset the router bench lets every packet to or from the core that was in flight at the fall arrive whole, cut or not at all, and it checks neither the network side's entry edge nor the two-flit limit on what the NI sends after the fall: a copy of the RTL whose network side entered a core reset one edge late failed only 1 of 43 resets runs (`runs/reset-mends.md`). The bench keeps a core reset's fall clear of clock edges but not a network reset's, so a network reset that falls exactly on a network clock edge fails the run on a race in the bench: the dropped router's resets run at seed 126 (core period 1.633 ns) fails so on the RTL and bench before and after the reset mends. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 163 waived breaks (65, 28, 65 and 5 for the full, reduced and dropped router and the scratchpad) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
-48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its new layout. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
-49. The scratchpad's new layout has no tool result, and `make release` has not run at the new layouts: the two router passes took the hours that were left, and a third pass beside them would have slowed both and risked the machine's memory. The full router's and the dropped router's passes ran in a checkout of a later commit against the build folder of the start runs, after `-start-check` passed there. The full-size starts' reroute noise is measured and committed (`runs/starts-mended.md`). The starts were built at commit 0c7d499, and a later commit changed one comment line of the router's `config.mk`, which the flow runner's stamps hash, so in that build folder `make router-start` and `make router-drop-start` would build the starts again. A release from an empty folder is not affected.
+48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its later layouts, and the one built from the RTL of commit df03a85 holds 38,476 placed cells (`runs/starts-reset.md`). The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
+49. The full-size starts built from the RTL of commit df03a85 have no committed reroute noise and no tool result, and `make release` has not run at these layouts. Their flows took 2.9 to 3.8 hours side by side, and their noise runs were still running when these figures were committed, so `tests/cases/router/noise.tsv`, `tests/cases/router-drop/noise.tsv` and `tests/cases/scratchpad/noise.tsv` still hold the noise of the layouts built from the RTL of commit 0c7d499, and `router-start-check`, `router-drop-start-check` and `scratchpad-start-check` fail on the new starts for that reason alone (their sign-off figures are committed and equal). A tool pass on these starts would be judged with noise of another layout, so none was run. The last full-size tool results are of earlier layouts: the dropped router's 22.87% and the full router's 9.71% on the layouts of commit 0c7d499, and the scratchpad's 37.53% on the layout before those.
