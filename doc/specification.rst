@@ -568,7 +568,7 @@ the figures. The figures in this example are made up:
 A missing view or analysis row is bad input.
 
 The router block's figures, copied from its committed noise file (``tests/cases/router/noise.tsv``,
-measured on the layout built from commit 0c7d499), are these:
+measured on the layout built from commit df03a85), are these:
 
 .. list-table::
    :header-rows: 1
@@ -581,47 +581,47 @@ measured on the layout built from commit 0c7d499), are these:
      - TNS shift (ps)
    * - ``func/slow``
      - max
-     - 5.32
+     - 4.30
      - 0.00
      - 0.00
    * - ``func/slow``
      - min
-     - 2.00
+     - 12.80
      - 0.00
      - 0.00
    * - ``func/fast``
      - max
-     - 4.67
-     - 3.63
+     - 4.66
+     - 0.00
      - 0.00
    * - ``func/fast``
      - min
-     - 1.98
-     - 0.00
+     - 9.47
+     - 0.21
      - 0.00
    * - ``bringup/slow``
      - max
-     - 5.37
+     - 4.06
      - 0.00
      - 0.00
    * - ``bringup/slow``
      - min
-     - 2.00
-     - 0.02
+     - 12.80
+     - 0.09
      - 0.00
    * - ``bringup/fast``
      - max
-     - 4.51
-     - 3.47
+     - 4.53
+     - 0.00
      - 0.00
    * - ``bringup/fast``
      - min
-     - 1.98
-     - 0.01
+     - 9.47
+     - 0.04
      - 0.00
 
-With an endpoint noise of 5.32 ps and the estimate error of 14.0 ps, the setup floor of the full
-router's func/slow view lies 19.32 ps above its start WNS of 110.53 ps, at 129.85 ps.
+With an endpoint noise of 4.30 ps and the estimate error of 14.0 ps, the setup floor of the full
+router's func/slow view lies 18.30 ps above its start WNS of 120.24 ps, at 138.54 ps.
 
 Batch loop
 ----------
