@@ -38,6 +38,22 @@ router's noise ran in its chain: a reroute with no cell change moved endpoints b
 WNS by up to 0.55 ps (bringup's slow-corner setup), and TNS not at all. Its sign-off figures and
 noise are committed at cab8d04, and the full-size starts' figures at fc02844 and a364970.
 
+## Reroute noise
+
+Each full-size start's signal wires were routed again with no cell change (`make router-noise`,
+`router-drop-noise`, `scratchpad-noise`, at 8, 6 and 5 threads side by side), and sign-off judged
+the reroute against the start's own run. Each reroute reached no violation without DRT-1231 and
+sign-off's routing check passed on it.
+
+| Block | Run | Largest endpoint shift | Largest WNS shift | TNS shift |
+|---|---|---|---|---|
+| Full router | 3,494 s | 12.80 ps (func and bringup, slow corner, hold) | 0.21 ps (func/fast hold) | none |
+| Dropped router | 5,255 s | 8.12 ps (func and bringup, slow corner, hold) | 2.17 ps (func/slow setup) | none |
+| Reduced router | 1,141 s | 2.71 ps (func/slow setup) | 0.55 ps (bringup/slow setup) | none |
+
+The full router's and the dropped router's tables are committed, and `start_figures.tcl check` finds
+the committed figures and noise rows equal to the runs' (75 figures and 8 rows each).
+
 The picture shows the scratchpad's new start with each standard cell coloured by flavour (LVT red,
 RVT green, SLVT blue) and the SRAMs grey, drawn by `scripts/flow/vt_picture.py` from its DEF.
 
