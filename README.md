@@ -137,5 +137,5 @@ This is the one list of what is unmet, failing, skipped or weak.
 45. The scratchpad's bank side enters reset on the first `clk` edge from edge 3 after `rst_n` falls on which `host_quiet` is high (edge 3 or 4 in func, edge 3 in test), not asynchronously as the architecture describes each domain's reset, and its ports close on that edge. Every bank control register feeds the banks' load logic, so no mend that kept asynchronous assertion kept the macros' controls still between edges, and the host side must see the bank side's reset on its first edge after the bank side enters it, which a register changed on quiet edges only gives (`runs/rtl-mends.md`, `runs/reset-mends.md`). The host side's reset is still asserted asynchronously.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset (about 3.5 core cycles) is shorter than the three network cycles that the specification requires when the core clock is the faster (0.83 ns in the committed resets run), and passes only because no metastability is modelled. After a core reset the router bench lets every packet to or from the core that was in flight at the fall arrive whole, cut or not at all, and it checks neither the network side's entry edge nor the two-flit limit on what the NI sends after the fall: a copy of the RTL whose network side entered a core reset one edge late failed only 1 of 43 resets runs (`runs/reset-mends.md`). The bench keeps a core reset's fall clear of clock edges but not a network reset's, so a network reset that falls exactly on a network clock edge fails the run on a race in the bench: the dropped router's resets run at seed 126 (core period 1.633 ns) fails so on the RTL and bench before and after the reset mends. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 163 waived breaks (65, 28, 65 and 5 for the full, reduced and dropped router and the scratchpad) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
-48. The full router is 38,017 placed cells (new layout, `runs/starts-mended.md`; 37,075 in the earlier one) against the "about 45,000" that the requirements ask for, 16% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its later layouts, and the one built from the RTL of commit df03a85 holds 38,476 placed cells (`runs/starts-reset.md`). The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
+48. The full router is 38,476 placed cells (layout built from the RTL of commit df03a85, `runs/starts-reset.md`; 38,017 and 37,075 in the two layouts before it) against the "about 45,000" that the requirements ask for, 15% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its later layouts. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
 49. The scratchpad's start built from the RTL of commit df03a85 has no committed reroute noise: its noise run was still running when these figures were committed, so `tests/cases/scratchpad/noise.tsv` still holds the noise of its layout built from the RTL of commit 0c7d499, and `scratchpad-start-check` fails on the new start for that reason alone (its sign-off figures are committed and equal). The tool has not run on any of the new full-size starts, and `make release` has not run at these layouts: the flows took 2.9 to 3.8 hours side by side and the noise runs 1 to 2 more. The last full-size tool results are of earlier layouts: the dropped router's 22.87% and the full router's 9.71% on the layouts of commit 0c7d499, and the scratchpad's 37.53% on the layout before those.
