@@ -73,7 +73,7 @@ The user guide for a block owner is `doc/user_guide.rst`.
 
 ## Status
 
-Every test block was laid out again from the RTL of commit df03a85, which mends two reset faults: a core reset moved the router's injection FIFO write port between clock edges, and the scratchpad's host port could take an access after the bank side had entered reset (`runs/reset-mends.md`). The new starts were signed off in a fresh process and their sign-off figures are committed (`runs/starts-reset.md`). The reroute noise of the full, dropped and reduced router starts is committed, and the tool on the reduced router, in a clean-clone CI run at commit cab8d04 (`runs/recover-reduced.md`), fell by 54.76% (8,785.2 to 3,974.2 nW) with all four bars met, the whole run taking 3,121 s. The scratchpad's reroute noise was still being measured when these figures were committed, so its committed noise table is of its layout built from the RTL of commit 0c7d499 (item 49). The tool has not run on the new full-size starts. On the layouts built from the RTL of commit 0c7d499 it fell by 22.87% on the dropped router with all four bars met (`runs/router-drop-recover.md`) and by 9.71% on the full router, missing bar 1 (`runs/recover-full.md`, item 42). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of earlier layouts.
+Every test block was laid out again from the RTL of commit df03a85, which mends two reset faults: a core reset moved the router's injection FIFO write port between clock edges, and the scratchpad's host port could take an access after the bank side had entered reset (`runs/reset-mends.md`). The new starts were signed off in a fresh process, and their sign-off figures and reroute noise are committed (`runs/starts-reset.md`). The tool on the reduced router, in a clean-clone CI run at commit cab8d04 (`runs/recover-reduced.md`), fell by 54.76% (8,785.2 to 3,974.2 nW) with all four bars met, the whole run taking 3,121 s. The tool has not run on the new full-size starts (item 49). On the layouts built from the RTL of commit 0c7d499 it fell by 22.87% on the dropped router with all four bars met (`runs/router-drop-recover.md`) and by 9.71% on the full router, missing bar 1 (`runs/recover-full.md`, item 42). Every tool result below the first table, and every figure in the known issues that names an earlier run, is of earlier layouts.
 
 | Block (layout of commit df03a85) | Placed cells, utilization | Setup slack at the slow corner | Cell leakage | Sign-off misses of the start |
 |---|---|---|---|---|
@@ -84,7 +84,7 @@ Every test block was laid out again from the RTL of commit df03a85, which mends 
 
 Release 1.0 was made at commit 1f5ce3b on the earlier layouts. Its release run (`make release` in a clean checkout, the fifth attempt in `runs/release.md`) met all four bars on both router blocks, judged by sign-off in a fresh process: the full router's standard-cell leakage fell by 27.84% (68,319.8 to 49,301.1 nW, tool pass 6,711 s) and the reduced router's by 44.39%, with no endpoint worse than the noise allows, no new limit violation, router marker or DRC marker, and area 0.08% smaller. With the second release's code, on the earlier layouts: the scratchpad met every bar at 37.53% (39,435.5 to 24,633.4 nW, commit 805f157, `runs/scratchpad-recover.md`); the full router's Vt and final steps, rerun from a stalled pass, gave 14.40% with bar 1 missed (`runs/recover-full.md`); the dropped router has no result (`runs/router-drop-recover.md`); the reduced router gave 37.67% in a clean-clone CI run at commit 89af26c (`runs/recover-reduced.md`).
 
-Met: starts inside the requirements' slack window in every mode, for every layout so far; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Met on the layouts of commit df03a85: all four bars on the reduced router; on those of commit 0c7d499, all four bars on the dropped router. Open: the scratchpad's reroute noise and the tool on the new full-size starts (item 49), bar 1 on the full router (item 42), `make release` at the current layouts, and the items below.
+Met: starts inside the requirements' slack window in every mode, for every layout so far; the earlier full router start rebuilt exactly from committed files; every phase 1 candidate screened on the full router, and phase 1 keeping moves there; ECO routes that change only the nets their batch destroyed; the whole tool pass in 112 minutes on the earlier full router of 37,075 cells, which is not the required block size (item 48); all four bars on both router blocks at release 1.0 and on the scratchpad with the second release's code; the whole sign-off of the earlier full router's start and result; the test blocks' specifications, RTL and benches, with the rate and reset faults mended and each shown by a run that fails on the old RTL; the tool's start tables equal to sign-off's at every endpoint to 0.001 ps on the earlier full router, dropped router and scratchpad. Met on the layouts of commit df03a85: all four bars on the reduced router; on those of commit 0c7d499, all four bars on the dropped router. Open: the tool on the new full-size starts (item 49), bar 1 on the full router (item 42), `make release` at the current layouts, and the items below.
 
 ## Known issues
 
@@ -125,7 +125,7 @@ This is the one list of what is unmet, failing, skipped or weak.
 33. The second release's run has not been made. Its first run (`runs/release.md`, second release) rebuilt the four starts equal to their committed figures and noise and judged the scratchpad and the reduced router, but three full-size passes side by side at 5 threads with two step slots were slower than planned, the full router's pass stalled in its Vt phase on a fault since fixed (item 28), and the dropped router's pass was stopped before its first route. So the full router and the dropped router have no result with the second release's code, their leakage cut and run time under it are not measured, two full router runs from one start database have not been compared, and `make release` has not written its summary.
 34. The fakeram7_128x64 has no write mask pins (its views have `clk`, `ce_in`, `we_in`, `addr_in`, `wd_in` and `rd_out` only), so the scratchpad writes a word with fewer than eight byte enables by read-modify-write, holding its bank for two cycles, where the plan has byte masks on writes (the scratchpad specification).
 35. The flow runner's stage stamps now take the RTL from the configuration's `VERILOG_FILES`, so that one runner serves the router, its drop and the scratchpad. The router's and the drop's stamps are unchanged, but the scratchpad's start was built under the earlier stamp, which also hashed its SRAM simulation model, so `make scratchpad-start` in that build folder would build the start again. A release from an empty folder is not affected.
-36. The full-size blocks' reroute noise is wide at single endpoints. On the layouts built from the RTL of commit df03a85 a reroute moved endpoints by up to 12.80 ps on the full router and 8.12 ps on the dropped router, both at slow-corner hold, and WNS by up to 0.21 and 2.17 ps (`runs/starts-reset.md`); the scratchpad's was not finished (item 49). On the layouts built from the RTL of commit 0c7d499 a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. The largest shifts fall on the fan-out of one start point each, far from any limit: on the dropped router the endpoints behind input port `e_in_vc[0]` (up to 18.34 ps at func's fast corner, 310 to 811 ps of start slack), on the scratchpad the bank registers behind host address register `u_host.request_addr[1]` (up to 19.53 ps, 166 to 730 ps of start slack), on the full router those behind `n_in_vc[1]` and `n_in_valid` (up to 5.37 ps). A noise table holds one figure per view, so every endpoint of a view is allowed the shift of that view's most exposed net.
+36. The full-size blocks' reroute noise is wide at single endpoints. On the layouts built from the RTL of commit df03a85 a reroute moved endpoints by up to 12.80 ps on the full router and 8.12 ps on the dropped router, both at slow-corner hold, and 15.88 ps on the scratchpad (func's fast-corner setup), and WNS by up to 0.21, 2.17 and 0.81 ps (`runs/starts-reset.md`). On the layouts built from the RTL of commit 0c7d499 a reroute with no cell change moved endpoints by up to 19.53 ps on the scratchpad, 18.37 ps on the dropped router and 5.37 ps on the full router, and setup WNS by up to 4.48 ps on the scratchpad and 3.63 ps on the full router (`runs/starts-mended.md`); on the earlier scratchpad layout it moved func's slow-corner setup WNS by 9.17 ps. The bars allow each result the same, as measured on its own layout. The largest shifts fall on the fan-out of one start point each, far from any limit: on the dropped router the endpoints behind input port `e_in_vc[0]` (up to 18.34 ps at func's fast corner, 310 to 811 ps of start slack), on the scratchpad the bank registers behind host address register `u_host.request_addr[1]` (up to 19.53 ps, 166 to 730 ps of start slack), on the full router those behind `n_in_vc[1]` and `n_in_valid` (up to 5.37 ps). A noise table holds one figure per view, so every endpoint of a view is allowed the shift of that view's most exposed net.
 37. On the scratchpad the tool's own start slacks differed from sign-off's at the host port, whose budgets count from the `host_clk` output port (`-reference_pin`): in test mode by up to 97.7 ps at the slow corner (setup, tool higher) and 45.8 ps at the fast corner (hold, tool lower), and in func by up to 12.1 ps at the fast corner (the start step of the scratchpad run started at commit d4f7ddd). The tool had replaced every reference pin with the register that `at_mean_arrival` would pick, and the fast corner's output nets missed their loads (item 15). Both are fixed (review row D5): on a small block with a clock output port the start's port slacks now equal single-mode loads' to 0.0001 ps in every view, and on the scratchpad's rebuilt start the tool's start table equals sign-off's at all 43,568 endpoints to 0.001 ps (`runs/scratchpad-recover.md`). Every `-recover` target run with `-keep_work` now prints that comparison (`scripts/flow/start_table_compare.tcl`); it reports and does not fail the target.
 38. After a run with `-phases 3` alone, `candidates.tsv` has no row for instances that no phase looked at (`host_out_0` and `host_mid` of the clock-port case), where the specification gives every instance with signal pins a row. Whether a default run leaves any instance out was not checked.
 39. The scratchpad's Vt pass was ended by its wall-clock guard, not its trial budget: it made 4,300 of its 7,799 trials and left 3,499 swaps with the reason `time_guard` (`runs/scratchpad-recover.md`). The guard is what the two hours leave after the steps so far, and at 5 threads phase 1 took 55 minutes and the batches' repair, slowed by the fault of item 28, 23 minutes. That result therefore depends on the machine's load, which the trial budget was meant to prevent; with the budget alone binding, the pass would have tried every swap and likely cut more.
@@ -138,4 +138,4 @@ This is the one list of what is unmet, failing, skipped or weak.
 46. The benches leave some stated behaviour unchecked. The router's rate runs cover equal clocks and a network clock four times faster, not two or three times, and the injection run prints whether the network kept up without checking it. The router bench's shortest core reset (about 3.5 core cycles) is shorter than the three network cycles that the specification requires when the core clock is the faster (0.83 ns in the committed resets run), and passes only because no metastability is modelled. After a core reset the router bench lets every packet to or from the core that was in flight at the fall arrive whole, cut or not at all, and it checks neither the network side's entry edge nor the two-flit limit on what the NI sends after the fall: a copy of the RTL whose network side entered a core reset one edge late failed only 1 of 43 resets runs (`runs/reset-mends.md`). The bench keeps a core reset's fall clear of clock edges but not a network reset's, so a network reset that falls exactly on a network clock edge fails the run on a race in the bench: the dropped router's resets run at seed 126 (core period 1.633 ns) fails so on the RTL and bench before and after the reset mends. The scratchpad's bench measures the shortest window access but not the register and unmapped access latencies or when `host_req_ready` returns, which the scratchpad specification states.
 47. The reset-assertion check (`make reset-check`) judges structure only. It folds no constants or exclusive conditions (so it can report a break that cannot happen, never miss one it models), leaves clock pins out, treats a memory as one unit, and judges neither a synchronizer's depth nor reconvergence. Its 163 waived breaks (65, 28, 65 and 5 for the full, reduced and dropped router and the scratchpad) rest on the written reasons in each block's `reset-waivers.tsv`, which no test checks.
 48. The full router is 38,476 placed cells (layout built from the RTL of commit df03a85, `runs/starts-reset.md`; 38,017 and 37,075 in the two layouts before it) against the "about 45,000" that the requirements ask for, 15% short. The size was planned from the synthesized netlist (36,472 cells) plus the buffers, hold cells and taps that the flow was expected to add, but the flow adds far fewer: the earlier layout held 37,075 placed cells, without taps and fill, against 36,472 synthesized. The block was not enlarged in its later layouts. The tool's run times (the 112-minute pass of release 1.0's run, `runs/release.md`) were measured on the 37,075-cell block, and the Vt pass's cost is sized per cell (specification, Vt phase), so the two-hour aim is not shown on a block of the required size.
-49. The scratchpad's start built from the RTL of commit df03a85 has no committed reroute noise: its noise run was still running when these figures were committed, so `tests/cases/scratchpad/noise.tsv` still holds the noise of its layout built from the RTL of commit 0c7d499, and `scratchpad-start-check` fails on the new start for that reason alone (its sign-off figures are committed and equal). The tool has not run on any of the new full-size starts, and `make release` has not run at these layouts: the flows took 2.9 to 3.8 hours side by side and the noise runs 1 to 2 more. The last full-size tool results are of earlier layouts: the dropped router's 22.87% and the full router's 9.71% on the layouts of commit 0c7d499, and the scratchpad's 37.53% on the layout before those.
+49. The tool has not run on the full-size starts built from the RTL of commit df03a85, and `make release` has not run at these layouts: their flows took 2.9 to 3.8 hours side by side and their noise runs 1 to 2 hours more, which left no time for the passes. Their start checks pass against the runs' build folder (`start_figures.tcl check`: 75, 75 and 74 sign-off figures and 8 noise rows each equal). The last full-size tool results are of earlier layouts: the dropped router's 22.87% and the full router's 9.71% on the layouts of commit 0c7d499, and the scratchpad's 37.53% on the layout before those.

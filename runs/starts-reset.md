@@ -49,10 +49,12 @@ sign-off's routing check passed on it.
 |---|---|---|---|---|
 | Full router | 3,494 s | 12.80 ps (func and bringup, slow corner, hold) | 0.21 ps (func/fast hold) | none |
 | Dropped router | 5,255 s | 8.12 ps (func and bringup, slow corner, hold) | 2.17 ps (func/slow setup) | none |
+| Scratchpad | 7,383 s | 15.88 ps (func/fast setup) | 0.81 ps (func/fast setup) | none |
 | Reduced router | 1,141 s | 2.71 ps (func/slow setup) | 0.55 ps (bringup/slow setup) | none |
 
-The full router's and the dropped router's tables are committed, and `start_figures.tcl check` finds
-the committed figures and noise rows equal to the runs' (75 figures and 8 rows each).
+The tables are committed, and `start_figures.tcl check` finds the committed figures and noise rows
+equal to the runs' (75, 75 and 74 figures and 8 rows each for the full router, the dropped router
+and the scratchpad).
 
 The picture shows the scratchpad's new start with each standard cell coloured by flavour (LVT red,
 RVT green, SLVT blue) and the SRAMs grey, drawn by `scripts/flow/vt_picture.py` from its DEF.
